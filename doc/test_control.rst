@@ -1,0 +1,147 @@
+Test control
+============
+
+dragonera_ec has three clock controllers at the roots of its clock trees. ``u_occ_sym`` and
+``u_occ_rx`` drive the sym_clk and rx_clk trees and give an at-speed capture of exactly two
+functional pulses. ``u_pclk_tm`` drives the pclk tree and uses scan_clk for both shift and capture.
+The controllers' own flip-flops are not on the scan chains, and they have no reset, so a reset port
+that the tester pulses never disturbs a capture.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``test_mode``
+     - 1 for the whole test. It selects the test clocks and bypasses the three reset
+       synchronizers, so the reset ports act directly on the registers.
+   * - ``scan_en``
+     - 1 while shifting, 0 for a capture. Its falling edge triggers the at-speed capture.
+   * - ``scan_clk``
+     - Shift clock, 40 ns period (25 MHz), 50% duty cycle. Also the capture clock of the pclk
+       logic.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Eight chains, each inside one clock domain.
+   * - ``sym_clk``, ``rx_clk``
+     - Must run at their functional periods throughout a test, because they time the capture.
+   * - ``pclk``
+     - May run or stop in test mode. It is not used there.
+   * - ``sym_rst_n``, ``rx_rst_n``, ``pclk_rst_n``
+     - Held high during shift and capture, unless a pattern tests a reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - sym and rx trees
+     - pclk tree
+   * - Functional
+     - 0
+     - 0
+     - sym_clk, rx_clk
+     - pclk
+   * - Shift
+     - 1
+     - 1
+     - scan_clk
+     - scan_clk
+   * - Capture
+     - 1
+     - 0
+     - two pulses of sym_clk, rx_clk
+     - one scan_clk pulse
+
+Each controller's output is the OR of two library clock gates, one on the functional clock and one
+on scan_clk. In u_occ_sym and u_occ_rx the scan_clk gate is open only while both test_mode and
+scan_en are high, and the functional gate is open while test_mode, seen through a two-flop
+synchronizer, is low, or during the capture window. The capture window follows scan_en through a
+two-flop synchronizer and three more flip-flops, and opens for exactly two cycles of the functional
+clock, one cycle after the synchronizer shows scan_en low. In u_pclk_tm the scan_clk gate follows
+test_mode alone. Every gate is latch based, so an enable that changes at any time only starts or
+ends a whole pulse.
+
+Entering and leaving test mode
+------------------------------
+
+#. With ``scan_en`` and ``scan_clk`` low, raise ``test_mode``.
+#. Hold ``scan_clk`` low for three cycles (120 ns). The functional gates close within three cycles
+   of their own clocks, which is 60 ns for pclk.
+#. Raise ``scan_en`` while ``scan_clk`` is low, and start shifting.
+
+To leave test mode, lower ``scan_en`` and then ``test_mode`` while ``scan_clk`` is low, and hold
+``scan_clk`` low. Each tree returns to its functional clock within three cycles of that clock.
+
+Capture sequence
+----------------
+
+Cycles are counted in scan_clk periods from the last shift edge, which is the rising edge of cycle
+0 at 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - scan_clk
+     - scan_en
+     - Effect
+   * - 0
+     - Last shift pulse
+     - Falls between 2 ns after the rising edge and the end of the cycle (2 to 40 ns)
+     - The scan_clk gates of u_occ_sym and u_occ_rx close. The gate's latch lets a pulse that is
+       high when scan_en falls finish at full width.
+   * - 1, 2
+     - Held low
+     - Low
+     - Each of u_occ_sym and u_occ_rx gives two functional pulses, one functional period apart.
+   * - 3
+     - One pulse, rising at 120 ns
+     - Low, then rises while scan_clk is low, between 142 and 155 ns
+     - The pclk logic captures on this edge.
+   * - 4
+     - Pulse
+     - High
+     - First shift edge of the next pattern.
+
+The timing of the functional pulses follows from the synchronizer. With scan_en falling at time t,
+the first sampling edge lies within one period T of t, one more period may be lost to
+metastability, and the window then passes the third and fourth edges after the synchronizer output
+falls. So the first capture pulse rises at least 3T after t (25.0 ns for sym_clk, 31.2 ns for
+rx_clk), later than the end of a shift pulse that was high when scan_en fell. The last capture pulse
+falls at most 6.5T after t, which is 54.2 ns for sym_clk and 67.7 ns for rx_clk. With t at most
+40 ns, every functional pulse is over by 108 ns, before the pclk capture edge at 120 ns.
+
+Every pulse on a tree is a whole pulse of its source clock: high for half of the functional period
+during capture and for 20 ns during shift.
+
+Crossings during capture
+------------------------
+
+The three domains capture on unrelated edges, so a register that receives data from another domain
+(the first stage of every synchronizer, and the handshake data registers behind them) captures an
+unknown value. Such registers must be masked in the capture compare. Paths between domains are
+untimed in the capture constraints for the same reason.
+
+Verification
+------------
+
+``tests/unit/occ`` simulates the three controllers with the kit's cell models through functional
+mode, 600 patterns of shift, capture and shift, and functional mode again. The scan_en falling edge
+moves over the whole of cycle 0 and, as the functional clocks drift against scan_clk, over every
+phase of sym_clk and rx_clk. For each pattern and each controller the testbench counts the capture
+pulses (exactly two for sym and rx, one for pclk), checks that the two functional pulses are one
+period apart, and checks that every shift pulse reaches the tree. Over the whole run it checks that
+no high or low phase on any tree is narrower than half of that controller's functional period, and
+that all 64 combinations of eight scan_clk phases and eight functional phases were reached.
+
+The checks were seen to fail on faulty controllers: with the capture window opened one cycle earlier,
+a sym_clk pulse merged with the last shift pulse in 11 patterns (a 0.18 ns low phase), and with the
+scan_clk gate enabled by test_mode alone, every pattern failed its pulse count. The same testbench
+is to run on the synthesized and routed netlists.
