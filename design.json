@@ -1,0 +1,76 @@
+{
+  "top": "dragonera_ec",
+  "files": [
+    "rtl/ec_sram_2p_256x32.sv",
+    "rtl/ec_sram_1p_512x64.sv",
+    "rtl/ec_sram_1p_256x32.sv",
+    "rtl/ec_sram_2p_256x16.sv",
+    "rtl/dragonera_ec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "sym_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 10.416,
+      "target_ns": 10.416
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "sym_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pclk_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc",
+      "constraints/capture.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
