@@ -1,0 +1,4 @@
+rtl/ec_sync.sv
+rtl/ec_sync_event.sv
+rtl/ec_apb.sv
+tests/unit/apb/apb_tb.sv
