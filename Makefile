@@ -1,0 +1,117 @@
+DESIGN   := dragonera_ec
+BUILD    := build/flow
+THREADS  ?= 8
+PYTHON   ?= python3
+
+design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES  := $(call design_key,d["files"])
+MODES      := func shift capture
+
+# Constraints come from constraints/ once they are written; until then a local copy under the build
+# folder stands in, and nothing of it is committed.
+SDC_DIR    := $(if $(wildcard constraints/func.sdc),constraints,$(BUILD)/interim)
+SDC_FILES  := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
+
+# The sign-off command takes the cells' views from the flow platform of the IHP kit, and each SRAM's
+# from there where it has one, else from the kit itself. The flow reads the same files.
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS     := $(call design_key,d["macros"])
+macro_view  = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(SRAM_VIEWS)/$(1)/$(2))
+KIT_LIB_SLOW   := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_LIB_FAST   := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_MACRO_LIBS := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_slow_1p08V_125C.lib))
+KIT_MACRO_FAST := $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_fast_1p32V_m55C.lib))
+KIT_TECH_LEF   := $(PLATFORM)/lef/sg13g2_tech.lef
+KIT_LEFS       := $(KIT_TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(foreach m,$(MACROS),$(call macro_view,lef,$(m).lef))
+
+export DESIGN BUILD THREADS RTL_FILES SDC_FILES KIT_LIB_SLOW KIT_LIB_FAST KIT_MACRO_LIBS KIT_MACRO_FAST KIT_LEFS
+export FLOW_SDC_FUNC := $(SDC_DIR)/func.sdc
+export FLOW_SDC_SHIFT := $(SDC_DIR)/shift.sdc
+export FLOW_SDC_CAPTURE := $(SDC_DIR)/capture.sdc
+
+FLOW_LIB := flow/settings.tcl flow/setup.tcl flow/timing.tcl flow/checks.tcl
+
+# STAGES
+# Each stage depends on a signature of its inputs' content, which is rewritten only when that content
+# changes, so a touched but unchanged file redoes nothing.
+NETLIST   := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN := $(BUILD)/1_floorplan.odb
+GPL       := $(BUILD)/2_gpl.odb
+PLACED    := $(BUILD)/3_place.odb
+CTS       := $(BUILD)/4_cts.odb
+ROUTED    := $(BUILD)/5_route.odb
+FINAL     := $(BUILD)/final.def
+
+define signature
+	@mkdir -p $(dir $@)
+	@sha1sum $(sort $(1)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: tools-present all synth floorplan gpl place cts route final ci check timing image eqcheck early signoff clean FORCE
+all: final
+
+$(BUILD)/synth.sig: FORCE
+	$(call signature,design.json $(RTL_FILES) $(FLOW_SDC_FUNC) flow/settings.tcl $(SYNTH_SCRIPT))
+$(BUILD)/floorplan.sig: $(NETLIST) FORCE
+	$(call signature,$(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
+$(BUILD)/gpl.sig: $(FLOORPLAN) FORCE
+	$(call signature,$(FLOORPLAN) $(FLOW_LIB) $(SDC_FILES) flow/gpl.tcl flow/scan.tcl)
+$(BUILD)/place.sig: $(GPL) FORCE
+	$(call signature,$(GPL) $(FLOW_LIB) $(SDC_FILES) flow/place.tcl)
+$(BUILD)/cts.sig: $(PLACED) FORCE
+	$(call signature,$(PLACED) $(FLOW_LIB) $(SDC_FILES) flow/cts.tcl)
+$(BUILD)/route.sig: $(CTS) FORCE
+	$(call signature,$(CTS) $(FLOW_LIB) $(SDC_FILES) flow/route.tcl)
+$(BUILD)/final.sig: $(ROUTED) FORCE
+	$(call signature,$(ROUTED) $(FLOW_LIB) $(SDC_FILES) flow/views.tcl)
+
+include tools/flow.mk
+
+$(FLOORPLAN): $(BUILD)/floorplan.sig
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
+$(GPL): $(BUILD)/gpl.sig
+	$(call run_stage,2_gpl,flow/gpl.tcl)
+$(PLACED): $(BUILD)/place.sig
+	$(call run_stage,3_place,flow/place.tcl)
+$(CTS): $(BUILD)/cts.sig
+	$(call run_stage,4_cts,flow/cts.tcl)
+$(ROUTED): $(BUILD)/route.sig
+	$(call run_stage,5_route,flow/route.tcl)
+$(FINAL): $(BUILD)/final.sig
+	$(call run_stage,6_final,flow/views.tcl)
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+gpl: $(GPL)
+place: $(PLACED)
+cts: $(CTS)
+route: $(ROUTED)
+final: $(FINAL)
+
+# CHECKS
+check: $(GPL)
+	CHECK_DEF=$(BUILD)/2_gpl.def $(PNR) scripts/check_floorplan.tcl
+
+timing: $(PLACED)
+	$(foreach mode,$(MODES),STAGE=3_place MODE=$(mode) $(PNR) flow/report.tcl &&) true
+
+image: $(BUILD)/placed.png
+
+early: $(GPL)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_gpl.def
+
+signoff: $(FINAL)
+	signoff run signoff/$(DESIGN).toml
+
+ci: tools-present
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) gpl
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check
+
+clean:
+	rm -rf $(BUILD)

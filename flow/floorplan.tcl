@@ -1,0 +1,173 @@
+source flow/setup.tcl
+source flow/scan.tcl
+read_physical
+read_verilog $build/synth/$design.v
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Synthesis leaves buffer trees that placement builds anew.
+remove_buffers
+
+# MACROS BY QUERY
+# Each SRAM sits in its wrapper as u_macro, so the wrapper's instance name identifies it.
+proc macro_by_unit {unit} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "$unit.*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "floorplan: no macro in $unit"
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc macro_width {inst} {
+  return [um [[$inst getMaster] getWidth]]
+}
+
+proc macro_height {inst} {
+  return [um [[$inst getMaster] getHeight]]
+}
+
+foreach unit {u_bank0 u_bank1 u_bank2 u_bank3 u_coef u_xdl u_txh u_adcq u_usq} {
+  set macro($unit) [macro_by_unit $unit]
+}
+
+# CORE SIZE
+# Utilization counts cells and macros over the core less the keep-out. Cell area includes the growth
+# of the scan swap below, so the figure holds for the scan netlist.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set scan_growth [scan_area_growth]
+set cell_area [expr {$cell_area + $scan_growth}]
+set sized_area [expr {max($cell_area, $::flow(cell_area_plan))}]
+
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {$site_width * ceil($::flow(die_margin) / $site_width)}]
+set margin_y [expr {$row_height * ceil($::flow(die_margin) / $row_height)}]
+set keepout_in_core [expr {($::flow(keepout) - $margin_x) * ($::flow(keepout) - $margin_y)}]
+set core_area [expr {($sized_area + $macro_area) / $::flow(utilization) + $keepout_in_core}]
+set core_height [expr {$row_height * round(sqrt($core_area / $::flow(aspect)) / $row_height)}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: cells %.0f um2 (scan %.0f, sized for %.0f), macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $scan_growth $sized_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/make_tracks.tcl
+
+# MACRO PLACEMENT
+# The macros' pins lie on their south edge in R0, and MX turns them north. Positions are snapped down
+# to the site and row grid so that the cut rows line up with the macro edges.
+proc snap {value step origin} {
+  return [expr {$origin + $step * floor(($value - $origin) / $step + 1e-6)}]
+}
+
+proc put_macro {inst x y orientation} {
+  set x [snap $x 0.48 $::margin_x]
+  set y [snap $y 3.78 $::margin_y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_y + $core_height}]
+set halo $::flow(macro_halo)
+set bank_width [macro_width $macro(u_bank0)]
+set bank_height [macro_height $macro(u_bank0)]
+set south_height [macro_height $macro(u_txh)]
+set north_height [macro_height $macro(u_coef)]
+
+# The height left over by the four macro rows goes to the south band, the channel between the bank
+# rows (u_tf) and the north band (u_bin).
+set spare [expr {$core_height - $south_height - 2 * $bank_height - $north_height}]
+set channel [expr {$::flow(channel_share) * $spare}]
+set north_band [expr {$::flow(north_share) * $spare}]
+set south_band [expr {$spare - $channel - $north_band}]
+
+set lower_bank_y [expr {$core_y0 + $south_height + $south_band}]
+set upper_bank_y [expr {$lower_bank_y + $bank_height + $channel}]
+set east_bank_x [expr {$core_x0 + $bank_width + $::flow(corridor)}]
+
+put_macro $macro(u_bank0) $core_x0 $upper_bank_y R0
+put_macro $macro(u_bank1) $east_bank_x $upper_bank_y R0
+put_macro $macro(u_bank2) $core_x0 $lower_bank_y MX
+put_macro $macro(u_bank3) $east_bank_x $lower_bank_y MX
+
+# North edge: u_xdl west, u_coef clear of the keep-out
+set keepout_x [expr {$die_width - $::flow(keepout)}]
+set keepout_y [expr {$die_height - $::flow(keepout)}]
+put_macro $macro(u_xdl) $core_x0 [expr {$core_y1 - [macro_height $macro(u_xdl)]}] R0
+put_macro $macro(u_coef) [expr {$keepout_x - $::flow(edge_gap) - [macro_width $macro(u_coef)]}] \
+  [expr {$core_y1 - $north_height}] R0
+
+# South edge: transmit history west, the two sample queues east with the ADC queue outermost
+put_macro $macro(u_txh) $core_x0 $core_y0 MX
+set queue_width [macro_width $macro(u_adcq)]
+put_macro $macro(u_adcq) [expr {$core_x1 - $queue_width}] $core_y0 MX
+put_macro $macro(u_usq) [expr {$core_x1 - 2 * $queue_width - $::flow(corridor)}] $core_y0 MX
+
+# KEEP-OUT
+# Nothing may be placed, routed or strapped in the north-east corner, so the corner gets a placement
+# blockage over the core and an obstruction on every metal and via layer up to the top of the stack.
+proc box_dbu {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+              [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+
+set keepout_box [box_dbu $keepout_x $keepout_y $die_width $die_height]
+odb::dbBlockage_create $block {*}$keepout_box
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer {*}$keepout_box
+  }
+}
+
+# ROWS
+# Rows stop a halo short of each macro and of the keep-out, so no cell and no rail enters either.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > [lindex $keepout_box 1] - $halo * $dbu && [$box xMax] > [lindex $keepout_box 0]} {
+    set end [expr {[lindex $keepout_box 0] - round($halo * $dbu)}]
+    set sites [expr {($end - [$box xMin]) / [[$row getSite] getWidth]}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+    }
+  }
+}
+
+# SCAN SWAP
+# Done before the power grid, because replacing cells on a block with a grid has crashed the tool.
+swap_scan_flops
+
+source flow/pins.tcl
+source flow/pdn.tcl
+
+write_stage 1_floorplan
+report_design_area

@@ -1,0 +1,126 @@
+# PIN STRETCHES
+# A stretch of an edge is free where no macro lies within reach of it, since a pin there could not
+# be routed into the core under the macro's obstruction.
+proc free_stretches {edge low high} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set reach [expr {$::flow(die_margin) + $::flow(macro_halo) + 5.0}]
+  set busy {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+    set gap $::flow(edge_gap)
+    switch $edge {
+      bottom { if {$y0 < $reach} { lappend busy [list [expr {$x0 - $gap}] [expr {$x1 + $gap}]] } }
+      top    { if {$y1 > [um [$die yMax]] - $reach} { lappend busy [list [expr {$x0 - $gap}] [expr {$x1 + $gap}]] } }
+      left   { if {$x0 < $reach} { lappend busy [list [expr {$y0 - $gap}] [expr {$y1 + $gap}]] } }
+      right  { if {$x1 > [um [$die xMax]] - $reach} { lappend busy [list [expr {$y0 - $gap}] [expr {$y1 + $gap}]] } }
+    }
+  }
+  set result {}
+  set start $low
+  foreach span [lsort -real -index 0 $busy] {
+    lassign $span from to
+    if {$from > $start} {
+      lappend result [list $start [expr {min($from, $high)}]]
+    }
+    set start [expr {max($start, $to)}]
+  }
+  if {$start < $high} {
+    lappend result [list $start $high]
+  }
+  set clipped {}
+  foreach span $result {
+    lassign $span from to
+    if {$to - $from > 0} {
+      lappend clipped [list $from $to]
+    }
+  }
+  return $clipped
+}
+
+proc widest {stretches} {
+  set best {}
+  foreach span $stretches {
+    if {$best eq "" || [lindex $span 1] - [lindex $span 0] > [lindex $best 1] - [lindex $best 0]} {
+      set best $span
+    }
+  }
+  if {$best eq ""} {
+    error "pins: no free stretch"
+  }
+  return $best
+}
+
+proc nearest {stretches target} {
+  set best {}
+  foreach span $stretches {
+    set distance [expr {abs(([lindex $span 0] + [lindex $span 1]) / 2.0 - $target)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $span
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "pins: no free stretch"
+  }
+  return $best
+}
+
+proc ports_matching {patterns} {
+  set result {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend result [$bterm getName]
+        break
+      }
+    }
+  }
+  return $result
+}
+
+proc constrain_pins {patterns edge stretch} {
+  set names [ports_matching $patterns]
+  if {[llength $names] == 0} {
+    error "pins: nothing matches $patterns"
+  }
+  lassign $stretch from to
+  set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $from]-[format %.2f $to]
+  puts [format "pins: %d on %s from %.1f to %.1f um" [llength $names] $edge $from $to]
+}
+
+set die_box [$block getDieArea]
+set die_x [um [$die_box xMax]]
+set die_y [um [$die_box yMax]]
+set edge_gap $::flow(edge_gap)
+
+# Transmit symbols on the lower half of the west edge, next to the transmit history
+set history [[macro_by_unit u_txh] getBBox]
+set history_top [um [$history yMax]]
+constrain_pins {tx_*} left [nearest [free_stretches left $edge_gap [expr {$die_y / 2}]] $history_top]
+
+# Upstream samples and their clock on the lower half of the east edge
+constrain_pins {adc_* us_* rx_clk} right [widest [free_stretches right $edge_gap [expr {$die_y / 2}]]]
+
+# APB on the widest stretch of the north edge west of the keep-out
+set north_end [expr {$die_x - $::flow(keepout) - $edge_gap}]
+constrain_pins {apb_* pclk pclk_rst_n} top [widest [free_stretches top $edge_gap $north_end]]
+
+# Test control and the sym_clk domain's inputs on the south edge. sym_clk enters at the middle
+# because its tree root is at the centre of the die.
+set south [widest [free_stretches bottom $edge_gap [expr {$die_x - $edge_gap}]]]
+set middle [expr {$die_x / 2}]
+if {$middle < [lindex $south 0] || $middle > [lindex $south 1]} {
+  set middle [expr {([lindex $south 0] + [lindex $south 1]) / 2}]
+}
+place_pin -pin_name sym_clk -layer $::flow(pin_layer_ver) -location [list $middle 0] \
+  -pin_size {0.3 0.6}
+constrain_pins {sym_rst_n rx_rst_n scan_clk test_mode scan_en scan_in* scan_out*} bottom $south
+
+place_pins -hor_layers $::flow(pin_layer_hor) -ver_layers $::flow(pin_layer_ver) \
+  -exclude top:[format %.2f [expr {$die_x - $::flow(keepout)}]]-[format %.2f $die_x] \
+  -exclude right:[format %.2f [expr {$die_y - $::flow(keepout)}]]-[format %.2f $die_y]

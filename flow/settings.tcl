@@ -1,0 +1,49 @@
+# SYNTHESIS
+set ::flow(threads)            8
+set ::flow(dont_use)           {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set ::flow(utilization)        0.53
+set ::flow(aspect)             1.4      ;# width over height
+set ::flow(cell_area_plan)     550000   ;# um2, sizes the core while synthesis gives less
+set ::flow(die_margin)         10.0     ;# die edge to core edge
+set ::flow(keepout)            160.0    ;# north-east corner, square
+set ::flow(macro_halo)         12.0
+set ::flow(corridor)           60.0     ;# splits each bank row
+set ::flow(channel_share)      0.40     ;# of the height left over by macros
+set ::flow(north_share)        0.32
+set ::flow(edge_gap)           20.0     ;# pin-free margin at macros and corners
+
+# ROUTING LAYERS
+set ::flow(min_layer)          Metal2
+set ::flow(max_layer)          Metal5
+set ::flow(pin_layer_hor)      Metal3
+set ::flow(pin_layer_ver)      Metal2
+
+# POWER GRID
+set ::flow(rail_width)         0.44
+set ::flow(tm1_width)          4.0
+set ::flow(tm1_pitch)          80.0
+set ::flow(m5_width)           2.0
+set ::flow(m5_pitch)           20.0
+
+# PLACEMENT
+set ::flow(place_density)      0.60
+set ::flow(seed)               1
+set ::flow(layer_adjust)       {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# CLOCK TREE
+set ::flow(cts_buffers)        {sg13g2_buf_8 sg13g2_buf_16}
+set ::flow(cts_cluster)        8
+set ::flow(cts_distance)       100
+set ::flow(hold_margin)        0.1
+
+# SCAN
+set ::flow(scan_chains)        8
+set ::flow(scan_domains)       {sym sym_clk* rx rx_clk* pclk pclk*}
+set ::flow(scan_exclude)       {u_occ_sym.* u_occ_rx.* u_pclk_tm.* *u_sync*.stage_reg*[0]*}
+
+# ROUTING
+set ::flow(fill_cells)         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ::flow(scan_en_buffer)     sg13g2_buf_4
+set ::flow(scan_en_fanout)     8
