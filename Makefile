@@ -27,6 +27,7 @@ KIT_LEFS       := $(KIT_TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
                   $(foreach m,$(MACROS),$(call macro_view,lef,$(m).lef))
 
 export DESIGN BUILD THREADS RTL_FILES SDC_FILES KIT_LIB_SLOW KIT_LIB_FAST KIT_MACRO_LIBS KIT_MACRO_FAST KIT_LEFS
+export ROUTED_STAGE ?= 5_route
 export FLOW_SDC_FUNC := $(SDC_DIR)/func.sdc
 export FLOW_SDC_SHIFT := $(SDC_DIR)/shift.sdc
 export FLOW_SDC_CAPTURE := $(SDC_DIR)/capture.sdc
@@ -50,7 +51,8 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: tools-present all synth floorplan gpl place cts route final ci check timing image eqcheck early signoff clean FORCE
+.DELETE_ON_ERROR:
+.PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing image eqcheck early signoff clean FORCE
 all: final
 
 $(BUILD)/synth.sig: FORCE
@@ -81,7 +83,27 @@ $(CTS): $(BUILD)/cts.sig
 $(ROUTED): $(BUILD)/route.sig
 	$(call run_stage,5_route,flow/route.tcl)
 $(FINAL): $(BUILD)/final.sig
+	@mkdir -p $(BUILD)/views
 	$(call run_stage,6_final,flow/views.tcl)
+
+# GDS
+# KLayout merges the cells' and SRAMs' layouts into the routed DEF, with the platform's layer map.
+# The SRAMs' LEF names bit-cell views that have no layout of their own, and those may stay empty.
+GDS      := $(BUILD)/final.gds
+KIT_GDS  := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(call macro_view,gds,$(m).gds))
+
+gds: $(GDS)
+$(GDS): $(FINAL)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
+	  --output $(BUILD)/views/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(BUILD) \
+	  --map-files $(PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL) -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/views/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1
+
+# An ECO round runs on the routed database, and the views then come from its result.
+eco: $(ROUTED)
+	$(call run_stage,6_eco,flow/eco.tcl)
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -103,7 +125,7 @@ image: $(BUILD)/placed.png
 early: $(GPL)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_gpl.def
 
-signoff: $(FINAL)
+signoff: $(FINAL) $(GDS)
 	signoff run signoff/$(DESIGN).toml
 
 ci: tools-present

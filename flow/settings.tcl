@@ -41,7 +41,7 @@ set ::flow(hold_margin)        0.1
 # SCAN
 set ::flow(scan_chains)        8
 set ::flow(scan_domains)       {sym sym_clk* rx rx_clk* pclk pclk*}
-set ::flow(scan_exclude)       {u_occ_sym.* u_occ_rx.* u_pclk_tm.* *u_sync*.stage_reg*[0]*}
+set ::flow(scan_exclude)       {u_occ_sym.* u_occ_rx.* u_pclk_tm.* *.u_first}
 
 # ROUTING
 set ::flow(fill_cells)         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

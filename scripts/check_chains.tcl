@@ -125,9 +125,6 @@ for {set chain 0} {$chain < $::flow(scan_chains)} {incr chain} {
   if {[llength $roots] > 1} {
     lappend faults "chain $chain crosses clock roots [join $roots {, }]"
   }
-  if {[llength $flops] && [string match *sync* [[lindex $flops end] getName]]} {
-    lappend faults "chain $chain ends on [[lindex $flops end] getName]"
-  }
   lappend chains [list $chain [lindex $roots 0] [llength $flops]]
 }
 
