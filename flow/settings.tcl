@@ -10,8 +10,8 @@ set ::flow(die_margin)         10.0     ;# die edge to core edge
 set ::flow(keepout)            160.0    ;# north-east corner, square
 set ::flow(macro_halo)         12.0
 set ::flow(corridor)           60.0     ;# splits each bank row
-set ::flow(channel_share)      0.40     ;# of the height left over by macros
-set ::flow(north_share)        0.32
+set ::flow(channel_share)      0.36     ;# of the height left over by macros
+set ::flow(north_share)        0.38     ;# u_bin is the largest unit
 set ::flow(edge_gap)           20.0     ;# pin-free margin at macros and corners
 
 # ROUTING LAYERS
