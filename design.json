@@ -47,7 +47,25 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "dragonera_ec_tb",
+    "files": ["tb/ec_tb_pkg.sv", "tb/dragonera_ec_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=converge",
+      "+test=nyquist",
+      "+test=drift +rx_ppm=10000 +seed=2",
+      "+test=drift +rx_ppm=-10000 +seed=3",
+      "+test=reset_sym +seed=4",
+      "+test=reset_rx +seed=5",
+      "+test=reset_pclk +seed=6",
+      "+test=reset_all +seed=7 +verilator+rand+reset+2",
+      "+test=apb"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [
