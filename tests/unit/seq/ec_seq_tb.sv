@@ -5,8 +5,9 @@ module ec_seq_tb;
   localparam int P          = 2;
   localparam int LATENCY    = 100;
   localparam int READ_DELAY = 3;
-  localparam int TF_CYCLES  = 162;
-  localparam int BIN_CYCLES = 276;
+  localparam int TF_CYCLES  = 121;   // busy cycles of one transform
+  localparam int T45_CYCLES = 234;   // T4 followed by T5
+  localparam int BIN_CYCLES = 290;
   localparam int BLOCKS     = 12;
 
   // CLOCKS AND RESETS
@@ -239,7 +240,7 @@ module ec_seq_tb;
   int bin_left = 0;
 
   always @(posedge sym_clk) begin
-    if (tf_start) tf_left <= TF_CYCLES;
+    if (tf_start) tf_left <= (tf_op == 3'd6) ? T45_CYCLES : TF_CYCLES;
     else if (tf_left > 0) tf_left <= tf_left - 1;
     if (bin_start) bin_left <= BIN_CYCLES;
     else if (bin_clear) bin_left <= 256;
@@ -353,7 +354,7 @@ module ec_seq_tb;
         $display("ERROR sample %0d presented before the latency", n);
         errors++;
       end else begin
-        expected = 17'($signed(history[n % 1024])) - 17'($signed(replica_value(n % 64)));
+        expected = 17'($signed(history[n % 1024])) - ((17'($signed(replica_value(n % 64))) + 17'sd1) >>> 1);
         if (expected > 8191) expected = 8191;
         if (expected < -8192) expected = -8192;
         if (us_data == 14'(expected)) begin
@@ -425,12 +426,13 @@ module ec_seq_tb;
   initial begin
     wait (blocks == BLOCKS + (test == "smoke" ? 0 : 6));
     #20000;
-    $display("blocks %0d, T1..T5 %0d %0d %0d %0d %0d, bin %0d, subtract %0d",
-             blocks, ops[1], ops[2], ops[3], ops[4], ops[5], bin_passes, subtracts);
+    $display("blocks %0d, T1 %0d, T2 %0d, T3 %0d, T4 and T5 %0d, bin %0d, subtract %0d",
+             blocks, ops[1], ops[2], ops[3], ops[6], bin_passes, subtracts);
     $display("outputs %0d, checked %0d, zeros %0d, underruns %0d", outputs, checked, zeros, underruns);
     $display("slips %0d, restarts %0d, clears %0d, load checks %0d", slips, restarts, clears, load_checks);
     $display("FIGURE latency_margin_ns %0.1f", margin);
-    for (int op = 1; op <= 5; op++) begin
+    for (int op = 1; op <= 6; op++) begin
+      if (op == 4 || op == 5) continue;
       if (ops[op] != blocks && !(test == "sym_reset" && ops[op] == blocks - 1)) begin
         $display("ERROR T%0d ran %0d times in %0d blocks", op, ops[op], blocks);
         errors++;

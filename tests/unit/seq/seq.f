@@ -1,5 +1,6 @@
 +define+FUNCTIONAL
 -nospecify
+rtl/ec_pkg.sv
 tests/unit/seq/ec_seq_tb.sv
 rtl/ec_seq.sv
 rtl/ec_seq_start.sv
