@@ -316,7 +316,16 @@ def self_test(trials=200):
     return failures
 
 
+def print_twiddles():
+    """Case items of the twiddle table in rtl/ec_tf_twiddle.sv."""
+    for index, (wr, wi) in enumerate(TWIDDLES):
+        print("      6'd%d: twiddle = {%s17'sd%d, 17'sd%d};" % (index, "-" if wr < 0 else "", abs(wr), wi))
+
+
 def main(argv):
+    if len(argv) > 1 and argv[1] == "--twiddles":
+        print_twiddles()
+        return 0
     if len(argv) > 1 and argv[1] == "--bad":
         # spoil the twiddle table to show that the self-test can fail
         TWIDDLES[5] = (TWIDDLES[5][0], -TWIDDLES[5][1])
