@@ -104,7 +104,7 @@ module ec_seq_tb;
 
   logic        tf_start, tf_parity, tf_busy;
   logic [2:0]  tf_op;
-  logic        bin_start, bin_clear, bin_busy;
+  logic        bin_start, bin_clear, bin_cfg_clear, bin_busy;
   logic [1:0]  bin_part_new, bin_part_old, bin_slot;
   logic        bin_skip_constraint, bin_no_update, bin_enable;
   logic        ups_start, ups_zero, ups_enable, ups_busy;
@@ -148,7 +148,8 @@ module ec_seq_tb;
     .tf_wr1_valid (seq_wr1_valid), .tf_wr1_region (seq_wr1_region),
     .tf_wr1_word (seq_wr1_word), .tf_wr1_data (seq_wr1_data),
     .tf_start (tf_start), .tf_op (tf_op), .tf_parity (tf_parity), .tf_busy (tf_busy),
-    .bin_start (bin_start), .bin_clear (bin_clear), .bin_part_new (bin_part_new),
+    .bin_start (bin_start), .bin_clear (bin_clear), .bin_cfg_clear (bin_cfg_clear),
+    .bin_part_new (bin_part_new),
     .bin_part_old (bin_part_old), .bin_slot (bin_slot),
     .bin_skip_constraint (bin_skip_constraint), .bin_no_update (bin_no_update),
     .bin_enable (bin_enable), .bin_busy (bin_busy),
@@ -265,6 +266,7 @@ module ec_seq_tb;
   int   slips = 0;
   int   restarts = 0;
   int   clears = 0;
+  int   clear_blocks = 0;
   real  last_start = 0.0;
   int   outputs = 0;
   int   checked = 0;
@@ -289,6 +291,7 @@ module ec_seq_tb;
     if (tf_start) ops[tf_op]++;
     if (bin_start) begin
       bin_passes++;
+      if (bin_cfg_clear) clear_blocks++;
       $display("%0t block %0d: part %0d old %0d slot %0d skip %b no_update %b zero %b",
                $time, blocks, bin_part_new, bin_part_old, bin_slot, bin_skip_constraint,
                bin_no_update, ups_zero);
@@ -416,9 +419,9 @@ module ec_seq_tb;
     if (test == "clear") begin
       wait (blocks == 4);
       snap_clear = 1'b1;
-      wait (clear_done);
+      wait (snap_ack);
+      wait (!snap_ack);
       snap_clear = 1'b0;
-      disturbed = 1'b1;
     end
   end
 
@@ -429,7 +432,8 @@ module ec_seq_tb;
     $display("blocks %0d, T1 %0d, T2 %0d, T3 %0d, T4 and T5 %0d, bin %0d, subtract %0d",
              blocks, ops[1], ops[2], ops[3], ops[6], bin_passes, subtracts);
     $display("outputs %0d, checked %0d, zeros %0d, underruns %0d", outputs, checked, zeros, underruns);
-    $display("slips %0d, restarts %0d, clears %0d, load checks %0d", slips, restarts, clears, load_checks);
+    $display("slips %0d, restarts %0d, clears %0d, clear blocks %0d, load checks %0d",
+             slips, restarts, clears, clear_blocks, load_checks);
     $display("FIGURE latency_margin_ns %0.1f", margin);
     for (int op = 1; op <= 6; op++) begin
       if (op == 4 || op == 5) continue;
@@ -458,8 +462,8 @@ module ec_seq_tb;
       $display("ERROR %0d restarts", restarts);
       errors++;
     end
-    if ((test == "clear") != (clears == 1)) begin
-      $display("ERROR %0d clears", clears);
+    if ((test == "clear") != (clears == 1) || clears != clear_blocks) begin
+      $display("ERROR %0d clears in %0d blocks", clears, clear_blocks);
       errors++;
     end
     if (margin < 100.0) begin
