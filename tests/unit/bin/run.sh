@@ -1,0 +1,51 @@
+#!/bin/sh
+# Build the bin processor testbench for P = 1, 2 and 3 and run each on fresh model vectors.
+# Usage: tests/unit/bin/run.sh [seeds per P] [passes per case]
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/bin/unit
+seeds=${1:-4}
+passes=${2:-6}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+failed=0
+
+mkdir -p "$out"
+for partitions in 1 2 3; do
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module ec_bin_tb -GNUM_PARTITIONS=$partitions \
+    --Mdir "$out/obj_p$partitions" -o ec_bin_tb \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+    "$root/rtl/ec_pkg.sv" \
+    "$root/rtl/ec_sram_1p_512x64.sv" \
+    "$root/rtl/ec_sram_1p_256x32.sv" \
+    "$root/rtl/ec_bin_mul.sv" \
+    "$root/rtl/ec_bin_dot.sv" \
+    "$root/rtl/ec_bin_recip.sv" \
+    "$root/rtl/ec_bin_datapath.sv" \
+    "$root/rtl/ec_bin.sv" \
+    "$root/tests/unit/bin/ec_bin_tb.sv" > "$out/build_p$partitions.log" 2>&1 \
+    || { echo "build for P = $partitions failed, see $out/build_p$partitions.log"; exit 1; }
+  seed=1
+  while [ $seed -le "$seeds" ]; do
+    case_dir=$out/p${partitions}_s$seed
+    python3 "$root/tests/unit/bin/make_cases.py" --partitions $partitions --seed $seed \
+      --passes "$passes" --out "$case_dir"
+    "$out/obj_p$partitions/ec_bin_tb" +case="$case_dir" +passes="$passes" > "$case_dir/run.log" 2>&1 || true
+    result=$(grep -E "BIN TEST (PASS|FAIL)" "$case_dir/run.log" | tail -1)
+    echo "P = $partitions seed $seed: ${result:-no result}"
+    case "$result" in
+      *PASS*) ;;
+      *) failed=$((failed + 1)) ;;
+    esac
+    seed=$((seed + 1))
+  done
+done
+
+if [ $failed -ne 0 ]; then
+  echo "$failed case(s) failed"
+  exit 1
+fi
+echo "all cases passed"
