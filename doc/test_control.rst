@@ -141,7 +141,8 @@ period apart, and checks that every shift pulse reaches the tree. Over the whole
 no high or low phase on any tree is narrower than half of that controller's functional period, and
 that all 64 combinations of eight scan_clk phases and eight functional phases were reached.
 
-The checks were seen to fail on faulty controllers: with the capture window opened one cycle earlier,
-a sym_clk pulse merged with the last shift pulse in 11 patterns (a 0.18 ns low phase), and with the
-scan_clk gate enabled by test_mode alone, every pattern failed its pulse count. The same testbench
+The checks were seen to fail on faulty controllers. With the capture window opened one cycle earlier,
+a sym_clk pulse merged with the last shift pulse in 10 of the 600 patterns (a low phase of 0.18 ns),
+and an rx_clk low phase shrank to 2.8 ns. With the scan_clk gate enabled by test_mode alone, every
+pattern failed its pulse count. The same testbench
 is to run on the synthesized and routed netlists.

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] clocks.sdc]
+
+# MODE
+set_case_analysis 1 [get_ports test_mode] ;# test clocks, reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]   ;# the chains shift
+
+# SCAN_CLK
+set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
+
+# SYM_CLK
+# Only the controller's own flops run on it in this mode, so it takes the general figure.
+set_clock_uncertainty -setup 0.31 [get_clocks sym_clk]
+
+# Idle: stopped at the functional side of its controller by the gate enable, which the synchronized
+# test_mode holds low.
+set_case_analysis 0 [get_pins {u_occ_sym.u_func_gate.u_cell/GATE}]
+
+# RX_CLK
+set_clock_uncertainty -setup 0.31 [get_clocks rx_clk]
+
+# Idle: stopped at the functional side of its controller, as sym_clk is.
+set_case_analysis 0 [get_pins {u_occ_rx.u_func_gate.u_cell/GATE}]
+
+# PCLK
+set_clock_uncertainty -setup 0.31 [get_clocks pclk]
+
+# Idle: stopped at the functional side of its switch, as sym_clk is.
+set_case_analysis 0 [get_pins {u_pclk_tm.u_func_gate.u_cell/GATE}]
+
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] test_io.sdc]
+source [file join [file dirname [info script]] resets.sdc]
+
+# FUNCTIONAL PORTS
+# Held by the tester while the chains shift. The specification gives them no budget in this mode, so
+# they are bounded like asynchronous ports.
+set_max_delay -ignore_clock_latency 7.0 -from [get_ports {tx_sym[*] tx_valid adc_data[*] adc_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set_max_delay -ignore_clock_latency 7.0 -to [get_ports {us_data[*] us_valid apb_prdata[*] apb_pready apb_pslverr}]
