@@ -293,3 +293,67 @@ parameter (``--offset``). A slip of +1 (the pointer advanced by 65) adds 1 to ``
 one, and a slip of -1 subtracts 1. The model also takes an explicit list of ``p(b)``. With ``A`` the tap-0
 sample of the replica for ADC sample ``n`` is decimated sample ``n + A``, so an echo path that starts
 ``k`` samples after that lands on tap ``k``.
+
+Convergence
+-----------
+
+We checked the arithmetic on a 120-tap echo path with ``P = 2``: an echo that decays over about 18 samples and
+rings, with a weak reflection near tap 70, scaled to an echo of 52.9 dB (about 440 LSB RMS) at the ADC. Gaussian
+noise of 0.5 LSB RMS and the rounding to 12 bits put the noise floor 57.7 dB below the echo. The time-domain
+reference is a floating-point sample-by-sample NLMS of the same length (128 taps, ``mu = 0.5``). Both see the same
+decimated transmit samples and the same ADC samples. The table comes from ``python3 model/ec_model.py --blocks 160``
+with the reset values of STEP and DELTA and the ERLE taken as the ratio of ADC power to error power.
+
+.. list-table:: ERLE over 16-block windows, P = 2
+   :header-rows: 1
+
+   * - Blocks
+     - Model ERLE (dB)
+     - NLMS reference ERLE (dB)
+   * - 0 to 15
+     - 4.4
+     - 14.8
+   * - 16 to 31
+     - 25.3
+     - 32.3
+   * - 32 to 47
+     - 43.0
+     - 41.1
+   * - 48 to 63
+     - 51.7
+     - 47.7
+   * - 64 to 79
+     - 51.7
+     - 51.0
+   * - 96 to 111
+     - 52.2
+     - 55.6
+   * - 144 to 159
+     - 53.1
+     - 57.0
+
+The model reaches 51 dB within 50 blocks (0.53 ms) and settles at 52 to 53 dB, 4 to 5 dB above the noise floor.
+The reference converges more slowly at first and then reaches the floor. The gap is the rounding inside the five
+transforms: with every transform replaced by an exact one the model settles within 1 dB of the floor. Other runs
+of the same command:
+
+* ``--partitions 1 --taps 60 --blocks 96``: 52.0 dB after 80 blocks (reference 54.8 dB).
+* ``--partitions 3 --taps 180 --blocks 96``: 50.6 dB after 80 blocks (reference 46.0 dB).
+* ``--hold --gain 0.08 --blocks 96``: a transmit spectrum with a null at Nyquist and bin powers of about 6,000
+  at DC and 50 at Nyquist reaches 47.9 dB (reference 40.2 dB).
+* ``--step 0x2000``: 53.5 dB, reached after about 110 blocks.
+
+Reference model
+---------------
+
+``model/ec_model.py`` runs the datapath block by block. It keeps the contents of u_coef, u_xdl and the bank
+regions from block to block, so that the rules for the first blocks after a start, a restart (``run(...,
+restarts=[...])``), ``FREEZE`` and ``CLEAR`` (a configuration per block) come out as the RTL must produce them.
+It returns for every ADC sample the word written to u_usq. The value on ``us_data`` when ADC sample ``n``
+arrives is that word for sample ``n - L``, or 0 while ``n < L``.
+
+The model needs the offset ``A`` of the transmit pointer. The testbench runs rx_clk and sym_clk at exactly 4:5,
+so that ``A`` stays constant, and holds rx_rst_n low until initialisation is done, so that the first block is
+block 0. ``A`` then follows from the cycle in which u_dec's reset is released, the decimator latency, the
+synchronizer delay of the ADC write pointer and the cycle in which u_seq captures the pointer. The vector
+generator writes ``A`` into the header of every file, and a different value is given with ``--offset``.
