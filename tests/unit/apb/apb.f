@@ -1,3 +1,4 @@
+rtl/ec_pkg.sv
 rtl/ec_sync.sv
 rtl/ec_sync_event.sv
 rtl/ec_apb.sv

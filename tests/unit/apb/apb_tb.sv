@@ -44,8 +44,7 @@ module apb_tb;
   always #4.1665 sym_clk = ~sym_clk;
   always #5.208 rx_clk = ~rx_clk;
 
-  ec_apb #(.NUM_PARTITIONS(2), .LATENCY_SAMPLES(100), .STEP_RESET(16'h0123), .LEAK_RESET(16'h0045),
-           .DELTA_RESET(16'h0678)) dut (
+  ec_apb #(.NUM_PARTITIONS(2), .LATENCY_SAMPLES(100)) dut (
     .pclk         (pclk),
     .pclk_rst_n   (pclk_rst_n),
     .apb_psel     (psel),
@@ -192,9 +191,9 @@ module apb_tb;
     // Reset values and identification
     check_reg(12'h000, {16'h4543, 8'h01, 8'd2});
     check_reg(12'h004, 32'd0);
-    check_reg(12'h008, 32'h0123);
-    check_reg(12'h00C, 32'h0045);
-    check_reg(12'h010, 32'h0678);
+    check_reg(12'h008, 32'h4000);
+    check_reg(12'h00C, 32'h0000);
+    check_reg(12'h010, 32'h0010);
     check_reg(12'h014, 32'd100);
     check_reg(12'h018, 32'd0);
     check_reg(12'h03C, 32'd0, 1'b1);
@@ -276,10 +275,10 @@ module apb_tb;
     #50;
     pclk_rst_n = 1'b1;
     check_reg(12'h004, 32'd0);
-    check_reg(12'h008, 32'h0123);
+    check_reg(12'h008, 32'h4000);
     check(cfg_step == 16'h1234 && cfg_enable, "snapshot kept over the APB reset");
     snapshot();
-    check(cfg_step == 16'h0123 && !cfg_enable, "snapshot of reset values");
+    check(cfg_step == 16'h4000 && !cfg_enable, "snapshot of reset values");
 
     // A sym reset clears INIT_DONE at once and cancels a readback
     write_reg(12'h02C, 32'h0000_0001);
