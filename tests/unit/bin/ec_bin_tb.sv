@@ -21,8 +21,7 @@ module ec_bin_tb;
   logic [1:0]  bin_slot = '0;
   logic        bin_skip_constraint = 1'b0;
   logic        bin_no_update = 1'b0;
-  logic        bin_coef_zero = 1'b0;
-  logic        bin_power_first = 1'b0;
+  logic        bin_cfg_clear = 1'b0;
   logic [15:0] cfg_step = '0;
   logic [15:0] cfg_leak = '0;
   logic [15:0] cfg_delta = '0;
@@ -74,8 +73,7 @@ module ec_bin_tb;
     .bin_slot            (bin_slot),
     .bin_skip_constraint (bin_skip_constraint),
     .bin_no_update       (bin_no_update),
-    .bin_coef_zero       (bin_coef_zero),
-    .bin_power_first     (bin_power_first),
+    .bin_cfg_clear       (bin_cfg_clear),
     .cfg_step            (cfg_step),
     .cfg_leak            (cfg_leak),
     .cfg_delta           (cfg_delta),
@@ -239,15 +237,38 @@ module ec_bin_tb;
     errors += pass_errors;
   endtask
 
+  task automatic memory_clear();
+    @(negedge clk);
+    bin_clear = 1'b1;
+    @(negedge clk);
+    bin_clear = 1'b0;
+    cycle_count = 1;
+    while (!bin_done) begin
+      @(negedge clk);
+      cycle_count++;
+    end
+    @(negedge clk);
+    for (int address = 0; address < 256; address++) begin
+      if (u_coef.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] !== 64'd0
+          || u_xdl.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] !== 32'd0) begin
+        $display("ERROR: address %0d not cleared", address);
+        errors++;
+      end
+    end
+    $display("clear: %0d cycles from command to done", cycle_count);
+  endtask
+
   task automatic run_pass(int pass);
     logic [63:0] flag_word;
     flag_word = flags[pass];
+    if (flag_word[59]) begin
+      memory_clear();
+    end
     for (int index = 0; index < BANK_WORDS; index++) begin
       bank[index] = bank_in[pass * BANK_WORDS + index];
     end
     @(negedge clk);
-    bin_power_first     = flag_word[59];
-    bin_coef_zero       = flag_word[58];
+    bin_cfg_clear       = flag_word[58];
     bin_no_update       = flag_word[57];
     bin_skip_constraint = flag_word[56];
     bin_slot            = flag_word[55:54];
@@ -324,24 +345,8 @@ module ec_bin_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // Clear, then check both stores
-    bin_clear = 1'b1;
-    @(negedge clk);
-    bin_clear = 1'b0;
-    cycle_count = 1;
-    while (!bin_done) begin
-      @(negedge clk);
-      cycle_count++;
-    end
-    @(negedge clk);
-    for (int address = 0; address < 256; address++) begin
-      if (u_coef.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] !== 64'd0
-          || u_xdl.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] !== 32'd0) begin
-        $display("ERROR: address %0d not cleared", address);
-        errors++;
-      end
-    end
-    $display("clear: %0d cycles from command to done", cycle_count);
+    // Clear, then load the starting contents
+    memory_clear();
 
     for (int address = 0; address < 256; address++) begin
       u_coef.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = coef_init[address];

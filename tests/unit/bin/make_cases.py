@@ -86,7 +86,7 @@ def run_pass(coef, xdl, bank, settings, partitions):
             "constrain": not settings["skip_constraint"],
             "constrained": settings["part_old"],
             "update": not settings["no_update"],
-            "clear": settings["coef_zero"],
+            "clear": settings["cfg_clear"],
             "first_power": settings["power_first"],
             "target": settings["part_new"],
             "spectra": [new_spectrum] + old_spectra[:partitions - 1],
@@ -105,7 +105,7 @@ def run_pass(coef, xdl, bank, settings, partitions):
 
 
 def flag_word(settings):
-    return (settings["power_first"] << 59 | settings["coef_zero"] << 58 | settings["no_update"] << 57
+    return (settings["memory_clear"] << 59 | settings["cfg_clear"] << 58 | settings["no_update"] << 57
             | settings["skip_constraint"] << 56 | settings["slot"] << 54 | settings["part_old"] << 52
             | settings["part_new"] << 50 | settings["step"] << 32 | settings["leak"] << 16
             | settings["delta"])
@@ -145,7 +145,13 @@ def main(argv):
     xdl_out = []
     bank_out = []
     block = rng.randrange(0, 1 << 16)
-    for _ in range(args.passes):
+    clear_pass = rng.randrange(1, args.passes) if args.passes > 1 else 0
+    for pass_index in range(args.passes):
+        # The testbench clears the memories before pass 0 and loads the starting contents, and clears
+        # them again before clear_pass. Both passes restart the bin power.
+        if pass_index == clear_pass:
+            coef = [0] * 256
+            xdl = [0] * 256
         magnitude = rng.choice((4, 10, 14, 16))
         bank = [random_word(rng, magnitude) for _ in range(REGIONS * 64)]
         settings = {
@@ -154,8 +160,9 @@ def main(argv):
             "part_old": (block - 1) % partitions,
             "skip_constraint": int(rng.random() < 0.25),
             "no_update": int(rng.random() < 0.2),
-            "coef_zero": int(rng.random() < 0.1),
-            "power_first": int(rng.random() < 0.15),
+            "cfg_clear": int(rng.random() < 0.1),
+            "memory_clear": int(pass_index == clear_pass),
+            "power_first": int(pass_index in (0, clear_pass)),
             "step": random_setting(rng),
             "leak": random_setting(rng),
             "delta": random_setting(rng),
