@@ -236,7 +236,7 @@ class Scenario:
                  gain=0.2, path_taps=120, bulk=2):
         self.blocks = blocks
         self.offset = offset
-        samples = blocks * BLOCK + max(0, offset) + 1
+        samples = blocks * BLOCK + max(0, offset) + 32
         self.cycles = symbols(samples * ec_dec.CYCLES_PER_SAMPLE, seed, hold, idle)
         self.decimated = ec_dec.decimate(self.cycles)
         self.path = echo_path(path_taps, seed + 7, gain)
