@@ -1,0 +1,317 @@
+Clocks, resets and test modes
+=============================
+
+The block has three functional clocks and one test clock. Every register of a domain runs on the tree clock
+that its controller gives, and the controllers sit at the roots of the trees.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Controller
+     - Tree clock
+   * - ``sym_clk``
+     - 8.333 ns
+     - transmit PLL
+     - ``u_occ_sym`` (``ec_occ``)
+     - ``sym_clk_tree``
+   * - ``rx_clk``
+     - 10.416 ns
+     - upstream phase interpolator, asynchronous
+     - ``u_occ_rx`` (``ec_occ``)
+     - ``rx_clk_tree``
+   * - ``pclk``
+     - 20 ns
+     - APB, asynchronous
+     - ``u_pclk_tm`` (``ec_pclk_tm``)
+     - ``pclk_tree``
+   * - ``scan_clk``
+     - 40 ns
+     - test pads
+     - all three
+     - none of its own
+
+Controllers
+-----------
+
+Each controller is the OR (``ec_clock_or``) of two latch-based library clock gates (``ec_clock_gate``, on
+``sg13g2_slgcp_1``), one on the functional clock and one on scan_clk. A gate's latch is open while its clock is
+low, so an enable that changes at any time starts or ends a whole pulse, never part of one. At most one gate
+of a controller is open in any mode, and the OR then passes that clock unchanged.
+
+In ``u_occ_sym`` and ``u_occ_rx``:
+
+- The scan_clk gate is enabled by ``test_mode & scan_en``. Scan_clk therefore reaches the tree only while the
+  chains shift, and the tester can pulse scan_clk during a capture to clock the pclk logic without clocking sym
+  or rx registers. Without that pulse the pclk logic would get no capture edge, because scan_clk is otherwise
+  held low around the capture.
+- ``test_mode`` is synchronized into the functional clock by two flops. The functional gate is open while the
+  synchronized value is low, so the switch follows test_mode alone, which is static during a test.
+- ``scan_en`` is synchronized by two flops and delayed by three more. The capture window is open for the two
+  cycles that start one cycle after the synchronized scan_en falls, so the functional gate passes exactly two
+  rising edges, one functional period apart. The spare cycle keeps the first pulse at least three periods
+  (25.0 ns for sym_clk) after scan_en falls, later than the end of a shift pulse that was still high at that
+  moment.
+
+``u_pclk_tm`` has no capture window. Its scan_clk gate is enabled by test_mode, so the pclk logic shifts on
+scan_clk and captures on the one scan_clk pulse that the tester gives while scan_en is low. Its functional gate
+follows test_mode through a two-flop synchronizer on pclk.
+
+The controllers' flops (seven in each ``ec_occ``, two in ``ec_pclk_tm``) have no reset. Their inputs are static during a test, so they settle
+within five cycles of their own clock, and a reset port that a pattern pulses cannot cut a capture short. They
+stay off the scan chains. Their timing in scan_clk cycles, the tester's sequence and the pulse test are in the
+test-control note.
+
+Modes
+-----
+
+.. list-table:: Modes and the clocks that reach the registers
+   :header-rows: 1
+
+   * - Mode
+     - test_mode, scan_en
+     - sym and rx registers
+     - pclk registers
+     - Gates held closed by case analysis
+   * - ``func``
+     - 0, 0
+     - sym_clk, rx_clk
+     - pclk
+     - scan_clk gate of all three controllers
+   * - ``shift``
+     - 1, 1
+     - scan_clk
+     - scan_clk
+     - functional gate of all three controllers
+   * - ``capture``
+     - 1, 0
+     - two pulses of sym_clk and of rx_clk
+     - one scan_clk pulse
+     - scan_clk gate of u_occ_sym and u_occ_rx, functional gate of u_pclk_tm
+
+All four clocks are defined in every mode, because the controllers' own flops keep running on the functional
+clocks. An idle clock is stopped by a case analysis of 0 on the ``GATE`` pin of its gate cell, never at its port,
+so those flops stay timed.
+
+Resets
+------
+
+Each domain has a reset synchronizer (``ec_reset_sync``): the port asserts the reset at once and two flops on
+the tree clock release it. In test mode a library multiplexer passes the port straight to the registers, so
+the tester controls every reset. The synchronized resets are ``sym_rst_sync_n``, ``rx_rst_sync_n`` and
+``pclk_rst_sync_n``.
+
+Some pclk registers of u_apb take the reset of another domain:
+
+- The receiving flops of each status event take the reset of the event's source. The source's toggle and the
+  receiver return to 0 together, so a reset never shows as an event. The receiver's reset is released while the
+  toggle is still 0, so its timing against pclk cannot change a flop.
+- The pclk side of the snapshot and readback handshakes takes the sym reset and not the APB reset. An APB
+  reset therefore never changes the snapshot bundle or an acknowledge while the sym side is reading them.
+
+A reset port must stay low for at least four pclk cycles (80 ns). The other domains see a reset as a level
+through two flops of their own clock, which takes at most three cycles of the slowest of them (pclk).
+
+Insertion delay and skew
+------------------------
+
+The specification allows 2.7 ns from each clock port through its controller to every sink, and 0.6 ns of skew
+per domain in every mode. The delays below are for the slow corner, rising edge, from the kit's Liberty with
+the SRAMs' clock pins as loads. The controller figure was measured on the gate and OR cells with a root buffer
+as load. The tree figure is an estimate until the first clock tree is built.
+
+.. list-table:: sym_clk insertion budget
+   :header-rows: 1
+
+   * - Stage
+     - Delay
+   * - port buffer and 0.6 mm of wire from the south edge to u_occ_sym at the die centre
+     - 0.5 ns
+   * - controller: gate 0.12 ns, OR 0.15 ns
+     - 0.3 ns
+   * - tree to about 5,000 flops and 14 macro clock pins, five levels at a fanout of 8 over 1.9 mm
+     - 1.4 ns
+   * - total
+     - 2.2 ns
+   * - margin to 2.7 ns
+     - 0.5 ns
+
+The rx_clk and pclk trees are smaller (a few hundred flops and two macro clock pins for rx_clk), and their
+controllers sit next to their ports. In shift mode scan_clk travels from the south edge to each controller, up
+to 1.3 mm to u_pclk_tm at the north edge, which adds about 0.8 ns to the small pclk tree and stays inside
+2.7 ns.
+
+Every gate of a domain is at its root, so the tree has no gated branch to balance against a free one. Skew
+comes from the tree alone. With 5% OCV on 2.2 ns the early and late arrivals differ by about 0.2 ns, so the
+tree is built to 0.3 ns of skew, which leaves 0.1 ns of the 0.6 ns limit for extraction.
+
+In shift mode the three trees run on scan_clk with different insertion delays, so the functional paths
+between domains can see several tenths of a nanosecond of skew. At 40 ns they have ample setup, and their hold is repaired
+like any other path of that mode.
+
+Constraints
+-----------
+
+There is one SDC per mode in ``constraints/``, and each sources the shared parts.
+
+.. list-table:: Constraint files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``clocks.sdc``
+     - the four clocks, hold uncertainty, 5% early and late derates on cells and nets, port drivers
+       (``sg13g2_buf_4``, clock ports too) and 20 fF output loads
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - the mode's case analysis, setup uncertainty and stopped gates per clock, its ports and crossings
+   * - ``datapath_io.sdc``
+     - transmit, ADC and cancelled-sample budgets (func and capture)
+   * - ``test_io.sdc``
+     - scan chain ports
+   * - ``resets.sdc``
+     - reset ports
+   * - ``crossings.sdc``
+     - the bound on one crossing
+
+.. list-table:: Setup uncertainty by mode (hold 0.05 ns everywhere)
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - capture
+   * - sym_clk
+     - 0.25 ns
+     - 0.31 ns
+     - 0.25 ns
+   * - rx_clk
+     - 0.31 ns
+     - 0.31 ns
+     - 0.31 ns
+   * - pclk
+     - 0.25 ns
+     - 0.31 ns
+     - 0.31 ns
+   * - scan_clk
+     - 0.31 ns
+     - 0.25 ns
+     - 0.25 ns
+
+A clock that only runs its controller's flops in a mode takes 0.31 ns, the figure that the specification gives
+to any clock it does not name for that mode.
+
+Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), with a minimum of 0:
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Modes
+     - Budget
+   * - ``tx_sym``, ``tx_valid``
+     - sym_clk
+     - func, capture
+     - 3.3 ns input
+   * - ``adc_data``, ``adc_valid``
+     - rx_clk
+     - func, capture
+     - 5.7 ns input
+   * - ``us_data``, ``us_valid``
+     - rx_clk
+     - func, capture
+     - 4.7 ns output
+   * - ``apb_*``
+     - pclk
+     - func
+     - 9.0 ns input and output
+
+The specification gives no budget to the scan ports, to the APB ports in capture or to the functional ports in
+shift. Those are bounded at 7.0 ns by ``set_max_delay -ignore_clock_latency``, as are the reset ports, which are
+asynchronous in every mode.
+
+Crossings
+---------
+
+In func every path between sym_clk, rx_clk and pclk is bounded at 7.0 ns with ``set_max_delay
+-ignore_clock_latency`` and has no hold check. 7.0 ns is shorter than the 8.333 ns in which the u_usq pointer
+can change again, so rx never samples a pointer between two codes. In capture the three capture clocks
+(sym_clk, rx_clk and scan_clk for the pclk logic) are asynchronous clock groups, because their pulses have no
+fixed relation. The groups use ``-allow_paths``, so the same 7.0 ns bound stays on every crossing, and the
+receiving registers are masked in the capture compare. Shift has one clock and no crossing.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - rx_clk
+     - sym_clk
+     - u_adcq write pointer, rx reset level
+     - Gray code or level into a two-flop synchronizer (schedule chapter)
+   * - sym_clk
+     - rx_clk
+     - u_usq write pointer, sym reset level, initialisation done
+     - Gray code or level into a two-flop synchronizer (schedule chapter)
+   * - sym_clk
+     - pclk
+     - ``snap_req``, ``rb_ack``, ``init_done``
+     - level into ``ec_sync``
+   * - sym_clk
+     - pclk
+     - ``slip``, ``restart``, ``clear_done``, ``busy_valid``
+     - toggle into ``ec_sync_event``
+   * - sym_clk
+     - pclk
+     - ``rb_data``, ``busy_hold``
+     - held data, read after the synchronized ``rb_ack`` or ``busy_valid`` event
+   * - sym_clk
+     - pclk
+     - ``sym_rst_sync_n`` on the event receivers and the handshakes' pclk side
+     - reset, released while the flops' inputs equal their reset value
+   * - pclk
+     - sym_clk
+     - ``snap_ack``, ``rb_req``
+     - level into ``ec_sync``
+   * - pclk
+     - sym_clk
+     - ``cfg_*``, ``rb_partition``, ``rb_bin``
+     - held data, read after the synchronized ``snap_ack`` or ``rb_req``
+   * - rx_clk
+     - pclk
+     - ``underrun``, ``overrun``
+     - toggle into ``ec_sync_event``
+   * - rx_clk
+     - pclk
+     - ``rx_rst_sync_n`` on the event receivers
+     - reset, as for sym
+   * - test_mode
+     - all
+     - controller switches
+     - static during a test, into ``ec_sync``
+   * - scan_en
+     - sym_clk, rx_clk
+     - capture trigger
+     - into ``ec_sync``, constant in every timed mode
+   * - reset ports
+     - own domain
+     - ``sym_rst_n``, ``rx_rst_n``, ``pclk_rst_n``
+     - ``ec_reset_sync``
+
+Checks
+------
+
+``signoff run --early`` was run on a synthesized netlist of the top with the three controllers, the reset
+synchronizers, u_apb and stand-in registers in each domain (``build/clk``). With one scan chain connected it
+passes sdc, constrained and exceptions in all three modes. Without a chain the two scan-port bounds match no
+path, so the check is meaningful only on a netlist or DEF after stitching. A timing check of the same netlist
+showed each register class on the intended clock in each mode: transmit registers on sym_clk in func and
+capture and on scan_clk in shift, and APB registers on pclk in func and on scan_clk in shift and capture.
+
+Not yet checked: the constraints on the real top and on a placed database with scan flops, where the scan
+multiplexer's case analysis may remove the shift-mode paths from the functional ports and leave their bounds
+matching nothing, and the insertion and skew figures after the first clock tree.
