@@ -106,7 +106,7 @@ module ec_seq_tb;
   logic [2:0]  tf_op;
   logic        bin_start, bin_clear, bin_cfg_clear, bin_busy;
   logic [1:0]  bin_part_new, bin_part_old, bin_slot;
-  logic        bin_skip_constraint, bin_no_update, bin_enable;
+  logic        bin_skip_constraint, bin_no_update;
   logic        ups_start, ups_zero, ups_enable, ups_busy;
   logic [9:0]  ups_base;
   logic        usq_clear_start, usq_clear_busy;
@@ -152,7 +152,7 @@ module ec_seq_tb;
     .bin_part_new (bin_part_new),
     .bin_part_old (bin_part_old), .bin_slot (bin_slot),
     .bin_skip_constraint (bin_skip_constraint), .bin_no_update (bin_no_update),
-    .bin_enable (bin_enable), .bin_busy (bin_busy),
+    .bin_busy (bin_busy),
     .ups_start (ups_start), .ups_base (ups_base), .ups_zero (ups_zero),
     .ups_enable (ups_enable), .ups_busy (ups_busy),
     .usq_clear_start (usq_clear_start), .usq_clear_busy (usq_clear_busy),
