@@ -280,6 +280,16 @@ module apb_tb;
     snapshot();
     check(cfg_step == 16'h4000 && !cfg_enable, "snapshot of reset values");
 
+    // A readback open over an APB reset completes after it
+    write_reg(12'h02C, 32'h0000_0107);
+    pclk_rst_n = 1'b0;
+    #400;
+    pclk_rst_n = 1'b1;
+    #200;
+    check_reg(12'h030, 32'h1);
+    check_reg(12'h034, 32'hFFA1_0007);
+    check_reg(12'h02C, 32'h0000_0107);
+
     // A sym reset clears INIT_DONE at once and cancels a readback
     write_reg(12'h02C, 32'h0000_0001);
     sym_rst_n = 1'b0;

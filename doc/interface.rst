@@ -1,0 +1,395 @@
+Interface
+=========
+
+dragonera_ec is seen through its ports and through the APB4 registers of ``u_apb``. The registers in pclk are
+the only copy of the configuration. The datapath takes a snapshot of them at every block start and after its own
+reset, so a change reaches the datapath at a block boundary, never inside a block.
+
+Ports
+-----
+
+APB
+---
+
+The block is an APB4 completer on pclk with a 12-bit byte address and 32-bit data.
+
+- ``apb_pready`` is always 1, so every transfer takes exactly two cycles, the setup phase and the access phase.
+- Read data and ``apb_pslverr`` are registered at the end of the setup phase and held until the end of the next
+  setup phase. No path runs from an APB input to an APB output.
+- A write takes effect at the end of its access phase. A read in the next transfer returns the new value.
+- ``apb_paddr[1:0]`` and ``apb_pprot`` are ignored.
+- ``apb_pstrb[0]`` and ``apb_pstrb[1]`` select the bytes of STEP, LEAK and DELTA. CTRL and STATUS are written
+  only when ``apb_pstrb[0]`` is set. COEF_SEL ignores the strobes.
+- Writes to read-only registers are ignored without an error.
+
+A transfer is answered with ``apb_pslverr`` = 1, read data 0 and no effect when:
+
+- its address is not in the register map (0x03C to 0xFFC),
+- it writes COEF_SEL while a readback is in progress, while STATUS.INIT_DONE is 0, or with a partition number of
+  NUM_PARTITIONS or more,
+- its setup phase ends while the pclk logic is in reset (see Resets below).
+
+.. list-table:: APB timing at the ports
+   :header-rows: 1
+
+   * - Signal
+     - Requirement
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
+     - valid at most 9.0 ns after the rising edge of pclk, held at least until that edge
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - valid at most 11.0 ns after the rising edge of pclk (9.0 ns before the next edge), held at least until
+       that edge
+
+Registers
+---------
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Function
+   * - 0x000
+     - ID
+     - RO
+     - identification and partition count
+   * - 0x004
+     - CTRL
+     - RW
+     - enable, freeze, clear
+   * - 0x008
+     - STEP
+     - RW
+     - step size
+   * - 0x00C
+     - LEAK
+     - RW
+     - leakage
+   * - 0x010
+     - DELTA
+     - RW
+     - regularisation of the bin power
+   * - 0x014
+     - LATENCY
+     - RO
+     - latency of the cancelled samples
+   * - 0x018
+     - STATUS
+     - W1C, RO
+     - event flags, initialisation done
+   * - 0x01C
+     - SLIP_COUNT
+     - RO
+     - transmit slips
+   * - 0x020
+     - UNDERRUN_COUNT
+     - RO
+     - underruns
+   * - 0x024
+     - OVERRUN_COUNT
+     - RO
+     - overruns
+   * - 0x028
+     - BUSY_MAX
+     - RC
+     - longest block schedule since the last read
+   * - 0x02C
+     - COEF_SEL
+     - RW
+     - coefficient readback selection, a write starts a readback
+   * - 0x030
+     - COEF_STATUS
+     - RO
+     - readback done and busy
+   * - 0x034
+     - COEF_RE
+     - RO
+     - real part of the coefficient read back
+   * - 0x038
+     - COEF_IM
+     - RO
+     - imaginary part of the coefficient read back
+
+Bits that a table does not list read 0. The numerics chapter gives the arithmetic behind STEP, LEAK, DELTA,
+ENABLE, FREEZE and CLEAR.
+
+.. list-table:: ID (0x000)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - CODE
+     - 31:16
+     - RO
+     - 0x4543
+     - block code
+   * - VERSION
+     - 15:8
+     - RO
+     - 0x01
+     - register map version
+   * - PARTITIONS
+     - 7:0
+     - RO
+     - NUM_PARTITIONS
+     - partitions of 64 taps in this instance
+
+.. list-table:: CTRL (0x004)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - ENABLE
+     - 0
+     - RW
+     - 0
+     - 1: u_usq gets the cancelled sample ``e``. 0: it gets the ADC sample, and the filter still adapts.
+   * - FREEZE
+     - 1
+     - RW
+     - 0
+     - 1: coefficients are written back unchanged, with no constraint, leakage or gradient
+   * - CLEAR
+     - 2
+     - W1S, RO
+     - 0
+     - Writing 1 requests a clear of every coefficient and of the bin power. The bit reads 1 from that write
+       until the block that performs the clear has finished its bin pass. Writing 0 has no effect.
+
+.. list-table:: STEP (0x008), LEAK (0x00C), DELTA (0x010)
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - STEP
+     - 15:0
+     - RW
+     - 0x4000
+     - step size ``mu = STEP / 2^16``, unsigned. 0 stops adaptation but not leakage.
+   * - LEAK
+     - 15:0
+     - RW
+     - 0x0000
+     - leakage per block ``LEAK / 2^24``, unsigned
+   * - DELTA
+     - 15:0
+     - RW
+     - 0x0010
+     - added to the bin power before the reciprocal, unsigned, in units of the bin power
+
+.. list-table:: LATENCY (0x014)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - LATENCY
+     - 7:0
+     - RO
+     - L
+     - constant latency ``L`` from an ADC sample to its cancelled sample, in sample periods (at most 128)
+
+.. list-table:: STATUS (0x018)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - SLIP
+     - 0
+     - W1C
+     - 0
+     - a transmit slip was applied (the captured transmit pointer moved by 63 or 65)
+   * - UNDERRUN
+     - 1
+     - W1C
+     - 0
+     - the rx side presented 0 for a sample (tag mismatch, initialisation not done, or fewer than ``L``
+       samples since the rx side left reset)
+   * - OVERRUN
+     - 2
+     - W1C
+     - 0
+     - the rx side refused an ADC sample that came too soon after the one before
+   * - RESTART
+     - 3
+     - W1C
+     - 0
+     - the sequencer restarted the block stream (the ADC pointer stepped by other than +1)
+   * - INIT_DONE
+     - 8
+     - RO
+     - 0
+     - the sym side has finished its initialisation after reset
+
+Writing 1 to SLIP, UNDERRUN or OVERRUN also clears its counter. An event in the same cycle as the clear sets
+the flag again and leaves the counter at 1.
+
+.. list-table:: SLIP_COUNT (0x01C), UNDERRUN_COUNT (0x020), OVERRUN_COUNT (0x024)
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - SLIP_COUNT, UNDERRUN_COUNT, OVERRUN_COUNT
+     - 15:0
+     - RO
+     - 0
+     - events since the flag was last cleared, holding at 65,535
+
+.. list-table:: BUSY_MAX (0x028)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - BUSY_MAX
+     - 10:0
+     - RC
+     - 0
+     - the most sym_clk cycles that one block's passes took since the last read of this register
+
+.. list-table:: COEF_SEL (0x02C)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - BIN
+     - 5:0
+     - RW
+     - 0
+     - bin ``k`` (0 to 63); bin 0 returns DC in COEF_RE and Nyquist in COEF_IM
+   * - PARTITION
+     - 9:8
+     - RW
+     - 0
+     - partition ``p``, below NUM_PARTITIONS
+
+A write starts a readback of ``W_p[k]``. COEF_SEL is cleared by a sym reset and kept over an APB reset.
+
+.. list-table:: COEF_STATUS (0x030)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - DONE
+     - 0
+     - RO
+     - 0
+     - COEF_RE and COEF_IM hold the coefficient that the last COEF_SEL write selected
+   * - BUSY
+     - 1
+     - RO
+     - 0
+     - a readback is in progress, and COEF_SEL writes are refused
+
+.. list-table:: COEF_RE (0x034), COEF_IM (0x038)
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - COEF_RE, COEF_IM
+     - 31:0
+     - RO
+     - 0
+     - real or imaginary part of the coefficient, 24 bits two's complement, sign-extended to 32 bits
+
+A readback is used as follows: write COEF_SEL, poll COEF_STATUS until DONE is 1, then read COEF_RE and COEF_IM.
+It takes about 2 pclk cycles and 2 sym_clk cycles each way, plus the wait for a cycle in which u_coef is free,
+which is at most one bin pass.
+
+Configuration snapshot
+----------------------
+
+The snapshot takes ENABLE, FREEZE, STEP, LEAK, DELTA and a pending CLEAR at the pclk edge on which the
+synchronized snapshot request is first seen. The request is raised at every block start and after a sym reset.
+The datapath keeps the snapshot for the whole block.
+
+Concurrent requests
+-------------------
+
+.. list-table:: Outcome where requests meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - APB write near a block start
+     - A write whose access phase ends before the snapshot edge is used from this block on, a later one from
+       the next block. Which of the two applies is not visible to software for a write within about four pclk
+       cycles of a block start.
+   * - Several fields written across a block start
+     - Each register is taken as it stands at the snapshot, so a block can use a new STEP with an old LEAK. To
+       change several fields together, set FREEZE first and clear it after the last write.
+   * - FREEZE, CLEAR, STEP, LEAK, DELTA or ENABLE changed during a block
+     - The running block finishes with its snapshot. The change applies from the next block start.
+   * - CLEAR written
+     - Exactly one snapshot carries the clear, the first after the write. A second write of 1 before CTRL.CLEAR
+       reads 0 again requests one more clear, in a later block.
+   * - Readback of a coefficient that the bin pass is updating
+     - The word is read from u_coef in a cycle that the bin pass does not use, so it is the value before or
+       after this block's update, never a mix. Both parts come from one word. With FREEZE set the value is
+       stable.
+   * - Readback while a clear runs
+     - The value before the clear or zero.
+   * - COEF_SEL written during a readback
+     - Refused with PSLVERR. The readback in progress completes.
+   * - Two events of one kind closer than 100 ns
+     - Events of one kind at least 100 ns apart are counted exactly. Closer events can be lost. The datapath
+       gives at most one slip or restart a block and one underrun or overrun a sample (167 ns).
+   * - BUSY_MAX read as a block reports
+     - The new figure is kept for the next read.
+   * - Event and W1C of its flag in one cycle
+     - Flag 1, counter 1.
+
+Resets
+------
+
+.. list-table:: A reset of one domain
+   :header-rows: 1
+
+   * - Reset
+     - Outcome at the registers
+   * - ``pclk_rst_n``
+     - Every register returns to its reset value at once, except COEF_SEL, COEF_STATUS.BUSY and
+       STATUS.INIT_DONE, which follow the sym side. A transfer whose setup phase ends while
+       the pclk logic is in reset is answered with PSLVERR and has no effect. The reset ends two or three pclk
+       edges after the port rises, so the first transfer served is the one whose setup phase ends on the third or
+       fourth rising edge after that. The datapath keeps its snapshot until the next block start, which takes
+       the reset values (ENABLE 0). A readback in progress completes after the reset, with BUSY 1 until it does,
+       and its result then appears with DONE 1. Events that arrive during the reset are not counted.
+   * - ``sym_rst_n``
+     - INIT_DONE reads 0 at once. A readback in progress is cancelled: BUSY falls and DONE stays 0, so it must
+       be started again once INIT_DONE is 1. A clear in progress ends and CTRL.CLEAR reads 0. Flags and counters
+       keep their values, and sym events in flight are lost. After the reset the datapath takes a snapshot of
+       the registers as they stand.
+   * - ``rx_rst_n``
+     - Underrun and overrun events in flight are lost. Flags and counters keep their values.
+
+In test mode the reset synchronizers are bypassed and each reset port acts on its registers directly.
