@@ -167,6 +167,28 @@ module top_tb #(
     end
   end
 
+  // Start of each pass in the third block, in cycles after the load start
+  always @(posedge sym_clk) begin
+    if (blocks == 3 && dut.u_seq.pass_start) begin
+      $display("pass %0d starts at cycle %0d", dut.u_seq.pass, dut.u_seq.load_pass_start ? 0 : dut.u_seq.busy_count);
+    end
+  end
+
+  // Initialisation time and snapshot handshake time in sym_clk cycles
+  int init_cycles = 0;
+  int snap_cycles = 0;
+  int snap_longest = 0;
+
+  always @(posedge sym_clk) begin
+    if (sym_rst_n && !dut.init_done) init_cycles++;
+    if (dut.snap_req) begin
+      snap_cycles++;
+    end else if (snap_cycles != 0) begin
+      if (snap_cycles > snap_longest) snap_longest = snap_cycles;
+      snap_cycles = 0;
+    end
+  end
+
   // With ENABLE low the output is the ADC sample itself, so each output can
   // be matched to the sample L periods before it.
   always @(posedge rx_clk) begin
@@ -207,6 +229,7 @@ module top_tb #(
     $display("outputs %0d, exact %0d, zeros %0d, underruns %0d", outputs, exact, zeros, underruns);
     $display("subtract start %0d cycles after the load start, limit %0d", subtract_start, dut.SUBTRACT_LIMIT);
     $display("FIGURE latency_margin_ns %0.1f", margin);
+    $display("initialisation %0d cycles, longest snapshot request %0d cycles", init_cycles, snap_longest);
     if (margin < 166.7) begin
       $display("ERROR output queue margin %0.1f ns is under one sample", margin);
       errors++;
