@@ -83,10 +83,39 @@ Sample ``j`` is taken at the cycle ``t = 20 j + 19``, so it holds ``Y(j) = sum h
 ``x(j) = sat(round(Y(j), 14), 16)``. Random PAM16 gives an RMS of about 1,840 and peaks below 7,600. A sustained
 run of one level saturates when the level is 13 or more in magnitude, which a scrambled transmitter never sends.
 
-u_dec keeps no pointer. It gives ``dec_valid`` for one cycle with ``dec_sample``, at a fixed number of cycles
-after the symbols of cycle ``20 j + 19`` entered, and ``dec_early`` one cycle before. The load in u_seq writes
-the sample to u_txh port A at address ``j mod 256`` in that cycle and uses port A for reads only in the other
-cycles. The latency is given with the decimator RTL below.
+u_dec keeps no pointer. The load in u_seq writes each sample to u_txh port A at address ``j mod 256`` in the
+cycle of ``dec_valid`` and uses port A for reads only in the other cycles.
+
+.. list-table:: u_dec ports (sym_clk)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``tx_sym``, ``tx_valid``
+     - in
+     - 16, 1
+     - symbols from the ports, taken by u_dec's own input register
+   * - ``dec_early``
+     - out
+     - 1
+     - high in the cycle before ``dec_valid``
+   * - ``dec_valid``
+     - out
+     - 1
+     - high for one cycle per sample
+   * - ``dec_sample``
+     - out
+     - 16
+     - sample ``x(j)``, valid with ``dec_valid`` and held until the next one
+
+``dec_valid`` for sample ``j`` is high 11 cycles after the cycle in which the input register holds the symbols
+of cycle ``20 j + 19``, so the u_txh write takes place at the 31st edge after the edge that took the first symbol
+of the sample. Every output is registered. The RTL is pipelined as follows: the weighted symbol pairs, the sum of
+the first section, the four integrators (each adds the registered output of the one before), and one subtractor
+that runs the four combs in the four cycles after a sample, followed by the rounding and saturation register.
+The unit test (``tests/unit/dec/run.sh``) checks 350 samples and the timing of each against the model.
 
 Transform scaling
 -----------------

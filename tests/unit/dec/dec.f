@@ -1,0 +1,3 @@
+rtl/ec_pkg.sv
+rtl/ec_dec.sv
+tests/unit/dec/ec_dec_tb.sv
