@@ -233,8 +233,8 @@ For each bin and partition the bin pass reads ``W_p`` and applies, in this order
 1. Constraint. For ``p = c(b - 1)``, when the constraint applies, ``W' = sat(W - (R << 6), 24)`` per part, with
    ``R`` the T5 result of block ``b - 1`` at the same word of region G. Otherwise ``W' = W``.
 2. Replica. ``W'`` is used for ``Y``.
-3. Leakage. ``L = W' - ((W' * LEAK + 2^23) >> 24)`` per part, a 24 by 16-bit product.
-4. Update. ``W'' = sat(L + G, 24)`` per part. When the update does not apply, ``W'' = W'``.
+3. Leakage. ``V = W' - ((W' * LEAK + 2^23) >> 24)`` per part, a 24 by 16-bit product.
+4. Update. ``W'' = sat(V + G, 24)`` per part. When the update does not apply, ``W'' = W'``.
 5. ``W''`` is written back to u_coef. For ``p = c(b)`` the bin pass also writes
    ``sat(round(W'', 8), 16)`` per part to region G at word ``bitrev6(k)``, the input of T4.
 
@@ -316,11 +316,12 @@ Block ``b`` uses ADC samples ``64 b`` to ``64 b + 63``, counted from the first s
 loads the 64 decimated samples ``p(b) - 64`` to ``p(b) - 1``, where ``p(b)`` is the u_txh write pointer (the
 count of samples that u_dec has delivered) captured at its start. A sample with a negative index reads as zero.
 
-When rx_clk and sym_clk keep the nominal ratio 4:5 exactly, ``p(b) = 64 b + 64 + A`` with a constant offset
-``A`` set by the clock phases, the reset release times and the pipeline depths. The model takes ``A`` as a
-parameter (``--offset``). A slip of +1 (the pointer advanced by 65) adds 1 to ``A`` for that block and every later
-one, and a slip of -1 subtracts 1. The model also takes an explicit list of ``p(b)``. With ``A`` the tap-0
-sample of the replica for ADC sample ``n`` is decimated sample ``n + A``, so an echo path that starts
+When rx_clk and sym_clk keep the nominal ratio 4:5 exactly, ``p(b) = 64 b + 64 + K`` with a constant offset
+``K`` set by the clock phases, the reset release times and the pipeline depths. The model takes ``K`` as a
+parameter (``--offset``). A slip of +1 (the pointer advanced by 65) adds 1 to ``K`` for that block and every later
+one, and a slip of -1 subtracts 1. The schedule chapter derives ``p(b)`` from the load's applied pointer, which moves by
+exactly 64 per block unless the clocks drift by two samples. The model also takes an explicit list of ``p(b)``. With ``K`` the tap-0
+sample of the replica for ADC sample ``n`` is decimated sample ``n + K``, so an echo path that starts
 ``k`` samples after that lands on tap ``k``.
 
 Convergence
@@ -381,8 +382,8 @@ restarts=[...])``), ``FREEZE`` and ``CLEAR`` (a configuration per block) come ou
 It returns for every ADC sample the word written to u_usq. The value on ``us_data`` when ADC sample ``n``
 arrives is that word for sample ``n - L``, or 0 while ``n < L``.
 
-The model needs the offset ``A`` of the transmit pointer. The testbench runs rx_clk and sym_clk at exactly 4:5,
-so that ``A`` stays constant, and holds rx_rst_n low until initialisation is done, so that the first block is
-block 0. ``A`` then follows from the cycle in which u_dec's reset is released, the decimator latency, the
+The model needs the offset ``K`` of the transmit pointer. The testbench runs rx_clk and sym_clk at exactly 4:5,
+so that ``K`` stays constant, and holds rx_rst_n low until initialisation is done, so that the first block is
+block 0. ``K`` then follows from the cycle in which u_dec's reset is released, the decimator latency, the
 synchronizer delay of the ADC write pointer and the cycle in which u_seq captures the pointer. The vector
-generator writes ``A`` into the header of every file, and a different value is given with ``--offset``.
+generator writes ``K`` into the header of every file, and a different value is given with ``--offset``.
