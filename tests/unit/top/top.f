@@ -3,6 +3,7 @@
 rtl/ec_pkg.sv
 tests/unit/top/top_tb.sv
 rtl/dragonera_ec.sv
+rtl/ec_dec.sv
 rtl/ec_seq.sv
 rtl/ec_seq_start.sv
 rtl/ec_seq_load.sv
