@@ -97,8 +97,8 @@ pass. The load takes 40 cycles plus one for each decimator write during it (one 
 The budget is 1,216 cycles, 95% of the 1,280-cycle block period. Every partition count fits, with 71 cycles to
 spare at P = 3, because the transform engine follows one pass with the next without draining: the five
 transforms take 609 cycles against 775 in the plan's schedule. BUSY_MAX reads the total of the slowest block since its
-last read. A block start that finds the previous block still running waits for it and is flagged by an
-assertion, since it would break the latency.
+last read. A block start that finds the previous block still running is dropped and flagged by an assertion,
+since it would break the latency.
 
 Block start
 -----------
@@ -265,7 +265,7 @@ side, and INIT_DONE rises when all have finished, 272 cycles after sym_rst_n ris
      - 320, two a cycle
    * - u_txh
      - u_seq, port B
-     - 256, skipping a cycle where u_dec writes the same address
+     - 256, one a cycle from address 0, always ahead of the decimator's writes
    * - u_usq
      - u_ups, port A
      - 256, starting 8 cycles after INIT_DONE fell

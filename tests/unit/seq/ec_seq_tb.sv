@@ -66,10 +66,14 @@ module ec_seq_tb;
   logic [15:0] dec_sample = '0;
   int          dec_phase = 0;
 
+  // Like u_dec, the source restarts with the sym reset and writes its first
+  // sample 20 cycles after it.
   always @(posedge sym_clk) begin
     dec_valid <= 1'b0;
     dec_phase <= (dec_phase + 1) % 20;
-    if (dec_phase == 7) begin
+    if (!sym_rst_n) begin
+      dec_phase <= 0;
+    end else if (dec_phase == 19) begin
       dec_valid  <= 1'b1;
       dec_sample <= dec_sample + 16'd1;
     end
