@@ -132,7 +132,7 @@ untimed in the capture constraints for the same reason.
 Verification
 ------------
 
-``tests/unit/occ`` simulates the three controllers with the kit's cell models through functional
+``tests/unit/occ/run.sh`` simulates the three controllers with the kit's cell models through functional
 mode, 600 patterns of shift, capture and shift, and functional mode again. The scan_en falling edge
 moves over the whole of cycle 0 and, as the functional clocks drift against scan_clk, over every
 phase of sym_clk and rx_clk. For each pattern and each controller the testbench counts the capture
@@ -144,5 +144,7 @@ that all 64 combinations of eight scan_clk phases and eight functional phases we
 The checks were seen to fail on faulty controllers. With the capture window opened one cycle earlier,
 a sym_clk pulse merged with the last shift pulse in 10 of the 600 patterns (a low phase of 0.18 ns),
 and an rx_clk low phase shrank to 2.8 ns. With the scan_clk gate enabled by test_mode alone, every
-pattern failed its pulse count. The same testbench
-is to run on the synthesized and routed netlists.
+pattern failed its pulse count. The script repeats both faults on every run.
+
+The same testbench passed on a synthesized netlist of each controller, started from unknown flop states. It is
+to run on the controllers of the routed netlist too.

@@ -305,13 +305,19 @@ receiving registers are masked in the capture compare. Shift has one clock and n
 Checks
 ------
 
-``signoff run --early`` was run on a synthesized netlist of the top with the three controllers, the reset
-synchronizers, u_apb and stand-in registers in each domain (``build/clk``). With one scan chain connected it
-passes sdc, constrained and exceptions in all three modes. Without a chain the two scan-port bounds match no
-path, so the check is meaningful only on a netlist or DEF after stitching. A timing check of the same netlist
-showed each register class on the intended clock in each mode: transmit registers on sym_clk in func and
-capture and on scan_clk in shift, and APB registers on pclk in func and on scan_clk in shift and capture.
+``signoff run --early`` on a synthesized netlist of the integrated top passes sdc and constrained in all three
+modes. Its exceptions check fails there only on the two scan-port bounds, because the chains are not yet
+stitched. On the placed DEF after stitching (global placement of the first integrated top) the exceptions
+check passes as well, so every exception matches a path. That run fails constrained on 1,073 tied SRAM inputs
+(BIST pins and others) that the placement's buffering left without a constant driver, which is a matter for
+the flow and not for the constraints.
 
-Not yet checked: the constraints on the real top and on a placed database with scan flops, where the scan
-multiplexer's case analysis may remove the shift-mode paths from the functional ports and leave their bounds
-matching nothing, and the insertion and skew figures after the first clock tree.
+A timing check of a smaller netlist with the controllers, u_apb and stand-in registers showed each register
+on the intended clock in each mode: transmit registers on sym_clk in func and capture and on scan_clk in shift,
+and APB registers on pclk in func and on scan_clk in shift and capture.
+
+``tests/unit/occ/run.sh`` and ``tests/unit/apb/run.sh`` simulate the controllers and u_apb with the kit's cell
+models, and check that each test fails on faulty copies of the RTL.
+
+Not yet checked: the insertion delay and skew after the first clock tree, and the controllers in the routed
+netlist.

@@ -141,22 +141,34 @@ module apb_tb;
     wait (snap_ack === 1'b0);
   endtask
 
-  task automatic sym_pulse(ref logic signal);
-    @(posedge sym_clk);
-    #1;
-    signal = 1'b1;
-    @(posedge sym_clk);
-    #1;
-    signal = 1'b0;
+  typedef enum int {SLIP, RESTART, CLEAR_DONE, BUSY_VALID, UNDERRUN, OVERRUN} event_t;
+
+  task automatic set_event(input event_t which, input logic value);
+    case (which)
+      SLIP:       slip       = value;
+      RESTART:    restart    = value;
+      CLEAR_DONE: clear_done = value;
+      BUSY_VALID: busy_valid = value;
+      UNDERRUN:   underrun   = value;
+      default:    overrun    = value;
+    endcase
   endtask
 
-  task automatic rx_pulse(ref logic signal);
-    @(posedge rx_clk);
+  // One cycle of the event's source clock.
+  task automatic pulse(input event_t which);
+    if (which == UNDERRUN || which == OVERRUN) begin
+      @(posedge rx_clk);
+      #1;
+      set_event(which, 1'b1);
+      @(posedge rx_clk);
+    end else begin
+      @(posedge sym_clk);
+      #1;
+      set_event(which, 1'b1);
+      @(posedge sym_clk);
+    end
     #1;
-    signal = 1'b1;
-    @(posedge rx_clk);
-    #1;
-    signal = 1'b0;
+    set_event(which, 1'b0);
   endtask
 
   // Answers a readback with a word made from its partition and bin.
@@ -226,7 +238,7 @@ module apb_tb;
     check_reg(12'h004, 32'h5);
     snapshot();
     check(!cfg_clear, "clear in a second snapshot");
-    sym_pulse(clear_done);
+    pulse(CLEAR_DONE);
     #200;
     check_reg(12'h004, 32'h1);
 
@@ -245,11 +257,11 @@ module apb_tb;
     check_reg(12'h038, 32'h0051_0005);
 
     // Status events and counters
-    repeat (3) sym_pulse(slip);
-    rx_pulse(underrun);
-    rx_pulse(overrun);
-    rx_pulse(overrun);
-    sym_pulse(restart);
+    repeat (3) pulse(SLIP);
+    pulse(UNDERRUN);
+    pulse(OVERRUN);
+    pulse(OVERRUN);
+    pulse(RESTART);
     #200;
     check_reg(12'h018, 32'h10F);
     check_reg(12'h01C, 32'd3);
@@ -262,10 +274,10 @@ module apb_tb;
 
     // Busy maximum, cleared by its read
     busy_cycles = 11'd700;
-    sym_pulse(busy_valid);
+    pulse(BUSY_VALID);
     #200;
     busy_cycles = 11'd650;
-    sym_pulse(busy_valid);
+    pulse(BUSY_VALID);
     #200;
     check_reg(12'h028, 32'd700);
     check_reg(12'h028, 32'd0);
