@@ -1,10 +1,35 @@
 {
   "top": "dragonera_ec",
   "files": [
-    "rtl/ec_sram_2p_256x32.sv",
-    "rtl/ec_sram_1p_512x64.sv",
+    "rtl/ec_pkg.sv",
+    "rtl/ec_apb.sv",
+    "rtl/ec_bin.sv",
+    "rtl/ec_bin_datapath.sv",
+    "rtl/ec_bin_dot.sv",
+    "rtl/ec_bin_mul.sv",
+    "rtl/ec_bin_recip.sv",
+    "rtl/ec_clock_gate.sv",
+    "rtl/ec_clock_or.sv",
+    "rtl/ec_occ.sv",
+    "rtl/ec_pclk_tm.sv",
+    "rtl/ec_reset_sync.sv",
+    "rtl/ec_seq.sv",
+    "rtl/ec_seq_init.sv",
+    "rtl/ec_seq_load.sv",
+    "rtl/ec_seq_start.sv",
     "rtl/ec_sram_1p_256x32.sv",
+    "rtl/ec_sram_1p_512x64.sv",
     "rtl/ec_sram_2p_256x16.sv",
+    "rtl/ec_sram_2p_256x32.sv",
+    "rtl/ec_sync.sv",
+    "rtl/ec_sync_event.sv",
+    "rtl/ec_tf.sv",
+    "rtl/ec_tf_bank_map.sv",
+    "rtl/ec_tf_butterfly.sv",
+    "rtl/ec_tf_schedule.sv",
+    "rtl/ec_tf_twiddle.sv",
+    "rtl/ec_ups.sv",
+    "rtl/ec_ups_rx.sv",
     "rtl/dragonera_ec.sv"
   ],
   "inc": [],
@@ -49,9 +74,14 @@
   ],
   "bench": {
     "top": "dragonera_ec_tb",
-    "files": ["tb/ec_tb_pkg.sv", "tb/dragonera_ec_tb.sv"],
+    "files": [
+      "tb/ec_tb_pkg.sv",
+      "tb/dragonera_ec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
@@ -63,7 +93,8 @@
       "+test=reset_rx +seed=5",
       "+test=reset_pclk +seed=6",
       "+test=reset_all +seed=7 +verilator+rand+reset+2",
-      "+test=apb"
+      "+test=apb",
+      "+test=collide +seed=8"
     ]
   },
   "spec": "doc/plan.rst",
