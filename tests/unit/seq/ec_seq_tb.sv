@@ -127,6 +127,12 @@ module ec_seq_tb;
     .clk (sym_clk), .rst_n (sym_rst_n), .d (adc_wptr_gray), .q (adc_wptr_sym)
   );
 
+  // The glitch test replaces the synchronised pointer for one cycle.
+  logic       glitch = 1'b0;
+  logic [9:0] adc_wptr_seen;
+
+  assign adc_wptr_seen = glitch ? (adc_wptr_sym ^ 10'h155) : adc_wptr_sym;
+
   ec_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rx_reset_sync (
     .clk (sym_clk), .rst_n (sym_rst_n), .d (!rx_rst_n), .q (rx_in_reset)
   );
@@ -141,7 +147,7 @@ module ec_seq_tb;
 
   ec_seq #(.NUM_PARTITIONS(P), .SUBTRACT_LIMIT((LATENCY - 64) * 20 - 40)) u_seq (
     .clk (sym_clk), .rst_n (sym_rst_n), .rx_in_reset (rx_in_reset),
-    .adc_wptr_gray (adc_wptr_sym),
+    .adc_wptr_gray (adc_wptr_seen),
     .dec_valid (dec_valid), .dec_sample (dec_sample),
     .txh_a_en (txh_a_en), .txh_a_we (txh_a_we), .txh_a_addr (txh_a_addr),
     .txh_a_wdata (txh_a_wdata), .txh_a_rdata (txh_a_rdata),
@@ -279,7 +285,13 @@ module ec_seq_tb;
   real  last_output = 0.0;
   logic disturbed = 1'b0;
 
-  // Block period, pass order and first-block flags
+  // Block period, pass order and first-block flags. A start is the first
+  // block after initialisation or after a pointer jump; block r after it
+  // updates nothing and presents zeros while r < P and skips the constraint
+  // while r < 2.
+  logic fresh = 1'b0;
+  int   since_start = 0;
+
   always @(posedge sym_clk) begin
     if (u_seq.load_pass_start) begin
       if (blocks > 0 && !disturbed && test != "slip") begin
@@ -293,6 +305,22 @@ module ec_seq_tb;
       disturbed = 1'b0;
     end
     if (tf_start) ops[tf_op]++;
+    if (u_seq.init_start || u_seq.pointer_jump) begin
+      fresh = 1'b1;
+    end
+    if (u_seq.load_pass_start) begin
+      since_start = fresh ? 0 : (since_start < 3 ? since_start + 1 : 3);
+      fresh       = 1'b0;
+    end
+    if (bin_start && (bin_no_update != (since_start < P) || bin_skip_constraint != (since_start < 2))) begin
+      $display("ERROR block %0d after a start: no_update %b, skip %b", since_start, bin_no_update,
+               bin_skip_constraint);
+      errors++;
+    end
+    if (ups_start && ups_zero != (since_start < P)) begin
+      $display("ERROR block %0d after a start: zero %b", since_start, ups_zero);
+      errors++;
+    end
     if (bin_start) begin
       bin_passes++;
       if (bin_cfg_clear) clear_blocks++;
@@ -312,6 +340,25 @@ module ec_seq_tb;
   // The first two blocks after initialisation are left out, because the
   // transmit history clear can overwrite samples written during it.
   int load_checks = 0;
+  logic [15:0] value_at [256];
+
+  // Every decimator write by the address it takes, and the applied pointer
+  // within one sample of the captured one after each block start
+  always @(posedge sym_clk) begin
+    if (dec_valid) value_at[u_seq.u_load.write_pointer] = dec_sample;
+  end
+
+  always @(posedge sym_clk) begin
+    if (u_seq.load_pass_start) begin
+      int distance;
+      @(posedge sym_clk);
+      distance = int'($signed(8'(u_seq.u_load.write_pointer - u_seq.u_load.applied)));
+      if (distance < -1 || distance > 2) begin
+        $display("ERROR applied pointer %0d is %0d from the write pointer", u_seq.u_load.applied, distance);
+        errors++;
+      end
+    end
+  end
 
   always @(posedge sym_clk) begin
     if (tf_start && tf_op == 3'd1 && u_seq.since_restart == 2'd3) begin
@@ -320,6 +367,12 @@ module ec_seq_tb;
       for (int word = 0; word < 64; word++) begin
         sample[2 * word]     = region[tf_parity][word][31:16];
         sample[2 * word + 1] = region[tf_parity][word][15:0];
+      end
+      if (sample[64] != value_at[8'(u_seq.u_load.applied - 8'd65)]
+          || sample[127] != value_at[8'(u_seq.u_load.applied - 8'd2)]) begin
+        $display("ERROR load holds %0d to %0d, applied pointer %0d, expected %0d to %0d", sample[64], sample[127],
+                 u_seq.u_load.applied, value_at[8'(u_seq.u_load.applied - 8'd65)], value_at[8'(u_seq.u_load.applied - 8'd2)]);
+        errors++;
       end
       for (int index = 1; index < 128; index++) begin
         step = int'(sample[index] - sample[index - 1]);
@@ -420,6 +473,17 @@ module ec_seq_tb;
       sym_rst_n = 1'b1;
       disturbed = 1'b1;
     end
+    if (test == "glitch") begin
+      wait (blocks == 4);
+      #4000;
+      @(posedge sym_clk);
+      #1;
+      glitch = 1'b1;
+      @(posedge sym_clk);
+      #1;
+      glitch = 1'b0;
+      disturbed = 1'b1;
+    end
     if (test == "clear") begin
       wait (blocks == 4);
       snap_clear = 1'b1;
@@ -462,7 +526,7 @@ module ec_seq_tb;
       $display("ERROR %0d slips without drift", slips);
       errors++;
     end
-    if ((test == "rx_reset") != (restarts != 0)) begin
+    if ((test == "rx_reset" || test == "glitch") != (restarts != 0)) begin
       $display("ERROR %0d restarts", restarts);
       errors++;
     end
