@@ -286,7 +286,8 @@ the flag again and leaves the counter at 1.
      - 0
      - partition ``p``, below NUM_PARTITIONS
 
-A write starts a readback of ``W_p[k]``. COEF_SEL is cleared by a sym reset and kept over an APB reset.
+A write starts a readback of ``W_p[k]``. The four readback registers (COEF_SEL, COEF_STATUS, COEF_RE and
+COEF_IM) are cleared by a sym reset and kept over an APB reset.
 
 .. list-table:: COEF_STATUS (0x030)
    :header-rows: 1
@@ -377,16 +378,16 @@ Resets
    * - Reset
      - Outcome at the registers
    * - ``pclk_rst_n``
-     - Every register returns to its reset value at once, except COEF_SEL, COEF_STATUS.BUSY and
-       STATUS.INIT_DONE, which follow the sym side. A transfer whose setup phase ends while
+     - Every register returns to its reset value at once, except STATUS.INIT_DONE and the readback registers
+       (COEF_SEL, COEF_STATUS, COEF_RE, COEF_IM), which take the sym reset. A transfer whose setup phase ends while
        the pclk logic is in reset is answered with PSLVERR and has no effect. The reset ends two or three pclk
        edges after the port rises, so the first transfer served is the one whose setup phase ends on the third or
        fourth rising edge after that. The datapath keeps its snapshot until the next block start, which takes
-       the reset values (ENABLE 0). A readback in progress completes after the reset, with BUSY 1 until it does,
-       and its result then appears with DONE 1. Events that arrive during the reset are not counted.
+       the reset values (ENABLE 0). A readback in progress completes during or after the reset, with BUSY 1 until it
+       does, and its result then appears with DONE 1. Events that arrive during the reset are not counted.
    * - ``sym_rst_n``
-     - INIT_DONE reads 0 at once. A readback in progress is cancelled: BUSY falls and DONE stays 0, so it must
-       be started again once INIT_DONE is 1. A clear in progress ends and CTRL.CLEAR reads 0. Flags and counters
+     - INIT_DONE reads 0 at once. A readback in progress is cancelled: BUSY and DONE read 0 and COEF_SEL, COEF_RE and
+       COEF_IM read 0, so the readback must be started again once INIT_DONE is 1. A clear in progress ends and CTRL.CLEAR reads 0. Flags and counters
        keep their values, and sym events in flight are lost. After the reset the datapath takes a snapshot of
        the registers as they stand.
    * - ``rx_rst_n``

@@ -108,8 +108,9 @@ Some pclk registers of u_apb take the reset of another domain:
 - The receiving flops of each status event take the reset of the event's source. The source's toggle and the
   receiver return to 0 together, so a reset never shows as an event. The receiver's reset is released while the
   toggle is still 0, so its timing against pclk cannot change a flop.
-- The pclk side of the snapshot and readback handshakes takes the sym reset and not the APB reset. An APB
-  reset therefore never changes the snapshot bundle or an acknowledge while the sym side is reading them.
+- The pclk side of the snapshot and readback handshakes, with the readback registers, takes the sym reset and
+  not the APB reset. An APB reset therefore never changes the snapshot bundle or an acknowledge while the sym
+  side is reading them, and no reset is used as data.
 
 A reset port must stay low for at least four pclk cycles (80 ns). The other domains see a reset as a level
 through two flops of their own clock, which takes at most three cycles of the slowest of them (pclk).
