@@ -384,19 +384,23 @@ Interfaces of u_seq
 Verification
 ------------
 
-Two unit benches run in the simulator with the kit's cell and SRAM models (``poppy sim -f tests/unit/seq/seq.f
---top ec_seq_tb +test=NAME`` and ``poppy sim -f tests/unit/top/top.f --top top_tb -G P=N``):
+Two unit benches run in the simulator with the kit's cell and SRAM models. ``tests/unit/seq/run.sh`` and
+``tests/unit/top/run.sh`` run them and print one line for each result.
 
 * ``tests/unit/seq`` runs u_seq, u_ups and u_ups_rx with the three sample queues against cycle models of the
   transform engine and bin processor, for the tests ``smoke``, ``slip`` (rx_clk 0.5% fast), ``rx_reset``,
-  ``sym_reset`` and ``clear``. It checks the block period, that each pass runs once a block, the sample order of
-  every transmit load, every cancelled sample against ``d - y'``, the slip count, the restart and clear counts and
-  the write-to-read margin of u_usq.
-* ``tests/unit/top`` runs the whole top level for ten blocks at P = 1, 2 and 3 with ENABLE low. It checks a block
-  every 1,280 cycles, every pass once a block, BUSY under 1,216 cycles, ``us_valid`` every 16 rx_clk cycles,
-  exactly ``L`` underruns and ``64 P`` zeros after reset, and every other output equal to the ADC sample ``L``
-  periods earlier.
+  ``sym_reset``, ``clear`` and ``glitch`` (the synchronised pointer jumps for one cycle). It checks the block
+  period, that each pass runs once a block, the first-block flags of every block, the first and last sample of
+  every transmit load against the decimator writes, the sample order within it, every cancelled sample against
+  ``d - y'``, the slip count, the restart and clear counts and the write-to-read margin of u_usq.
+* ``tests/unit/top`` runs the whole top level for ten blocks at P = 1, 2 and 3 with random symbols and ENABLE
+  low. It checks a block every 1,280 cycles, every pass once a block, BUSY under 1,216 cycles, ``us_valid`` every
+  16 rx_clk cycles, exactly ``L`` underruns and ``64 P`` zeros after reset, and every other output equal to the
+  ADC sample ``L`` periods earlier.
 
-All runs pass. The figures above come from these runs with random PAM16 symbols through u_dec. The unit bench
-applies its resets for 3 cycles, not at their minimum length, and not in every cycle of a transfer; the
-top-level testbench covers those cases.
+Each script also runs faulty copies of a unit and passes only if the bench fails on them: a missing tag check
+(stale words after the glitch), gradients applied one block early after a start, a load one sample late, an
+unreported pointer jump, and a latency of ``L + 1`` at the top level.
+
+All runs pass. The unit bench applies its resets for 3 cycles, not at their minimum length, and not in every
+cycle of a transfer; the top-level testbench covers those cases.

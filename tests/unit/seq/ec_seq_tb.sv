@@ -473,8 +473,11 @@ module ec_seq_tb;
       sym_rst_n = 1'b1;
       disturbed = 1'b1;
     end
+    // The glitch comes late enough that the words of the block it drops hold
+    // real samples from 256 samples before, which a missing tag check would
+    // present.
     if (test == "glitch") begin
-      wait (blocks == 4);
+      wait (blocks == 8);
       #4000;
       @(posedge sym_clk);
       #1;
