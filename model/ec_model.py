@@ -178,28 +178,31 @@ class Lcg:
         return sum(self.uniform() for _ in range(12)) - 6.0
 
 
-HOLD_CYCLES = 40
+LOW_PASS_HOLD = 40
 
 
-def symbols(count, seed, hold=False, idle=()):
-    """count cycles of PAM16 symbols as (tx_sym, tx_valid).
+def symbols(count, seed, low_pass=False, lead=0):
+    """lead silent cycles, then count cycles of PAM16 symbols, as (tx_sym, tx_valid).
 
-    hold keeps one code of level -3 to 3 for 40 cycles (160 symbols), which
-    puts the first null of the transmit spectrum at Nyquist while DC stays
-    strong. idle lists (first, last) cycle ranges with tx_valid low.
+    Each symbol takes the top four bits c of the next generator state, earliest
+    symbol first. With low_pass every symbol sends a held code instead, which
+    becomes 6 + (c >> 2) at the first symbol of every 40th cycle. The levels -3
+    to 3, held for 160 symbols, put the first null of the transmit spectrum at
+    Nyquist while DC stays strong.
     """
     generator = Lcg(seed)
-    cycles = []
+    cycles = [(0, 0)] * lead
     held = 8
     for cycle in range(count):
-        if hold and cycle % HOLD_CYCLES == 0:
-            held = 6 + generator.bits(2)
         word = 0
         for i in range(4):
-            code = held if hold else generator.bits(4)
+            code = generator.bits(4)
+            if low_pass:
+                if cycle % LOW_PASS_HOLD == 0 and i == 0:
+                    held = 6 + (code >> 2)
+                code = held
             word |= code << (4 * i)
-        valid = 0 if any(first <= cycle <= last for first, last in idle) else 1
-        cycles.append((word, valid))
+        cycles.append((word, 1))
     return cycles
 
 
@@ -232,12 +235,12 @@ def adc_samples(decimated, path, first, count, noise, seed):
 class Scenario:
     """Stimulus of one run: symbols, decimated samples and ADC samples."""
 
-    def __init__(self, blocks, offset=0, seed=1, hold=False, idle=(), noise=0.5,
+    def __init__(self, blocks, offset=0, seed=1, low_pass=False, lead=0, noise=0.5,
                  gain=0.2, path_taps=120, bulk=2):
         self.blocks = blocks
         self.offset = offset
         samples = blocks * BLOCK + max(0, offset) + 32
-        self.cycles = symbols(samples * ec_dec.CYCLES_PER_SAMPLE, seed, hold, idle)
+        self.cycles = symbols(samples * ec_dec.CYCLES_PER_SAMPLE, seed, low_pass, lead)
         self.decimated = ec_dec.decimate(self.cycles)
         self.path = echo_path(path_taps, seed + 7, gain)
         self.adc = adc_samples(self.decimated, self.path, offset - bulk, blocks * BLOCK,
@@ -308,13 +311,13 @@ def main(argv):
     parser.add_argument("--noise", type=float, default=0.5)
     parser.add_argument("--taps", type=int, default=120, help="echo path length")
     parser.add_argument("--gain", type=float, default=0.2, help="echo path norm")
-    parser.add_argument("--hold", action="store_true", help="transmit spectrum with a null at Nyquist")
+    parser.add_argument("--low-pass", action="store_true", help="transmit spectrum falling to Nyquist")
     parser.add_argument("--window", type=int, default=16, help="blocks per line")
     parser.add_argument("--reference", type=float, default=0.5, metavar="MU",
                         help="step of the time-domain NLMS reference, 0 to skip it")
     args = parser.parse_args(argv[1:])
 
-    scenario = Scenario(args.blocks, args.offset, hold=args.hold, noise=args.noise,
+    scenario = Scenario(args.blocks, args.offset, low_pass=args.low_pass, noise=args.noise,
                         gain=args.gain, path_taps=args.taps)
     result = run(args.partitions, scenario, lambda b: Config(step=args.step))
     adc = scenario.adc

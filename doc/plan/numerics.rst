@@ -313,8 +313,10 @@ Block alignment
 ---------------
 
 Block ``b`` uses ADC samples ``64 b`` to ``64 b + 63``, counted from the first sample after the rx reset. It
-loads the 64 decimated samples ``p(b) - 64`` to ``p(b) - 1``, where ``p(b)`` is the u_txh write pointer (the
-count of samples that u_dec has delivered) captured at its start. A sample with a negative index reads as zero.
+loads the 64 decimated samples ``p(b) - 64`` to ``p(b) - 1``. ``p(b)`` is one less than the load's applied
+pointer (see the schedule chapter), which in the first block after a start is the u_txh write pointer (the
+count of samples that u_dec has delivered) captured at the block start. A sample with a negative index reads as
+zero.
 
 When rx_clk and sym_clk keep the nominal ratio 4:5 exactly, ``p(b) = 64 b + 64 + K`` with a constant offset
 ``K`` set by the clock phases, the reset release times and the pipeline depths. The model takes ``K`` as a
@@ -369,9 +371,15 @@ of the same command:
 
 * ``--partitions 1 --taps 60 --blocks 96``: 52.0 dB after 80 blocks (reference 54.8 dB).
 * ``--partitions 3 --taps 180 --blocks 96``: 50.6 dB after 80 blocks (reference 46.0 dB).
-* ``--hold --gain 0.08 --blocks 96``: a transmit spectrum with a null at Nyquist and bin powers of about 6,000
-  at DC and 50 at Nyquist reaches 47.9 dB (reference 40.2 dB).
+* ``--low-pass --gain 0.08 --blocks 64``: codes of level -3 to 3 held for 160 symbols give a transmit spectrum
+  with a null at Nyquist and bin powers of about 20,000 at DC and 66 at Nyquist. The model reaches 47.7 dB
+  (reference 37.3 dB).
 * ``--step 0x2000``: 53.5 dB, reached after about 110 blocks.
+
+The formats are sized for a scrambled PAM16 transmitter, whose spectrum is white before the decimator. A
+transmitter that stays near one extreme level for many symbols (for example a code that walks by one step at
+a time) saturates the decimator output, T1 and the bin power (``|X|`` above 4,096 in a bin), and the filter
+does not converge. We do not cover such input.
 
 Reference model
 ---------------
@@ -382,8 +390,9 @@ restarts=[...])``), ``FREEZE`` and ``CLEAR`` (a configuration per block) come ou
 It returns for every ADC sample the word written to u_usq. The value on ``us_data`` when ADC sample ``n``
 arrives is that word for sample ``n - L``, or 0 while ``n < L``.
 
-The model needs the offset ``K`` of the transmit pointer. The testbench runs rx_clk and sym_clk at exactly 4:5,
-so that ``K`` stays constant, and holds rx_rst_n low until initialisation is done, so that the first block is
-block 0. ``K`` then follows from the cycle in which u_dec's reset is released, the decimator latency, the
-synchronizer delay of the ADC write pointer and the cycle in which u_seq captures the pointer. The vector
-generator writes ``K`` into the header of every file, and a different value is given with ``--offset``.
+``model/gen_cases.py`` writes the testbench cases in ``tests/cases`` from the model. The testbench runs rx_clk
+and sym_clk at exactly 4:5, so that ``K`` stays constant, and starts the ADC samples so that initialisation is
+done before block 0 starts. ``K`` then follows from the cycle in which u_dec's reset is released, the decimator
+latency, the synchronizer delay of the ADC write pointer and the cycle in which u_seq captures the pointer. The
+generator takes ``K`` (``--offset``) and the edge at which u_dec takes its first word, and writes both into the
+header of every file.
