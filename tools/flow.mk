@@ -12,6 +12,7 @@ define run_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR) -log $(BUILD)/logs/$(1).log $(2)
 	$(LOG_CHECK) $(BUILD)/logs/$(1).log
+	touch $(BUILD)/$(1).done
 endef
 
 $(NETLIST): $(BUILD)/synth.sig
