@@ -4,12 +4,14 @@ THREADS  ?= 8
 PYTHON   ?= python3
 
 design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
-RTL_FILES  := $(call design_key,d["files"])
+# SOURCE_DIR can point at an exported commit, to build it while the checkout moves on.
+SOURCE_DIR ?= .
+RTL_FILES  := $(addprefix $(SOURCE_DIR)/,$(call design_key,d["files"]))
 MODES      := func shift capture
 
 # Constraints come from constraints/ once they are written; until then a local copy under the build
 # folder stands in, and nothing of it is committed.
-SDC_DIR    := $(if $(wildcard constraints/func.sdc),constraints,$(BUILD)/interim)
+SDC_DIR    := $(if $(wildcard $(SOURCE_DIR)/constraints/func.sdc),$(SOURCE_DIR)/constraints,$(BUILD)/interim)
 SDC_FILES  := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
 
 # The sign-off command takes the cells' views from the flow platform of the IHP kit, and each SRAM's
@@ -37,13 +39,15 @@ FLOW_LIB := flow/settings.tcl flow/setup.tcl flow/timing.tcl flow/checks.tcl
 # STAGES
 # Each stage depends on a signature of its inputs' content, which is rewritten only when that content
 # changes, so a touched but unchanged file redoes nothing.
+# A stage's target is its stamp, written once the stage and its log check pass, so a failed stage
+# keeps its database for a look without passing it on.
 NETLIST   := $(BUILD)/synth/$(DESIGN).v
-FLOORPLAN := $(BUILD)/1_floorplan.odb
-GPL       := $(BUILD)/2_gpl.odb
-PLACED    := $(BUILD)/3_place.odb
-CTS       := $(BUILD)/4_cts.odb
-ROUTED    := $(BUILD)/5_route.odb
-FINAL     := $(BUILD)/final.def
+FLOORPLAN := $(BUILD)/1_floorplan.done
+GPL       := $(BUILD)/2_gpl.done
+PLACED    := $(BUILD)/3_place.done
+CTS       := $(BUILD)/4_cts.done
+ROUTED    := $(BUILD)/5_route.done
+FINAL     := $(BUILD)/6_final.done
 
 define signature
 	@mkdir -p $(dir $@)
@@ -60,15 +64,15 @@ $(BUILD)/synth.sig: FORCE
 $(BUILD)/floorplan.sig: $(NETLIST) FORCE
 	$(call signature,$(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
 $(BUILD)/gpl.sig: $(FLOORPLAN) FORCE
-	$(call signature,$(FLOORPLAN) $(FLOW_LIB) $(SDC_FILES) flow/gpl.tcl flow/scan.tcl)
+	$(call signature,$(BUILD)/1_floorplan.odb $(FLOW_LIB) $(SDC_FILES) flow/gpl.tcl flow/scan.tcl)
 $(BUILD)/place.sig: $(GPL) FORCE
-	$(call signature,$(GPL) $(FLOW_LIB) $(SDC_FILES) flow/place.tcl)
+	$(call signature,$(BUILD)/2_gpl.odb $(FLOW_LIB) $(SDC_FILES) flow/place.tcl)
 $(BUILD)/cts.sig: $(PLACED) FORCE
-	$(call signature,$(PLACED) $(FLOW_LIB) $(SDC_FILES) flow/cts.tcl)
+	$(call signature,$(BUILD)/3_place.odb $(FLOW_LIB) $(SDC_FILES) flow/cts.tcl)
 $(BUILD)/route.sig: $(CTS) FORCE
-	$(call signature,$(CTS) $(FLOW_LIB) $(SDC_FILES) flow/route.tcl)
+	$(call signature,$(BUILD)/4_cts.odb $(FLOW_LIB) $(SDC_FILES) flow/route.tcl)
 $(BUILD)/final.sig: $(ROUTED) FORCE
-	$(call signature,$(ROUTED) $(FLOW_LIB) $(SDC_FILES) flow/views.tcl)
+	$(call signature,$(BUILD)/$(ROUTED_STAGE).odb $(FLOW_LIB) $(SDC_FILES) flow/views.tcl)
 
 include tools/flow.mk
 
@@ -97,7 +101,7 @@ $(GDS): $(FINAL)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
 	  --output $(BUILD)/views/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(BUILD) \
 	  --map-files $(PLATFORM)/sg13g2.map
-	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL) -rd in_files="$(KIT_GDS)" \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(KIT_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/views/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1
 
@@ -123,7 +127,7 @@ timing: $(PLACED)
 image: $(BUILD)/placed.png
 
 early: $(GPL)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_gpl.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_gpl.def --out $(BUILD)/signoff_early
 
 signoff: $(FINAL) $(GDS)
 	signoff run signoff/$(DESIGN).toml

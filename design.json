@@ -10,6 +10,7 @@
     "rtl/ec_bin_recip.sv",
     "rtl/ec_clock_gate.sv",
     "rtl/ec_clock_or.sv",
+    "rtl/ec_dec.sv",
     "rtl/ec_occ.sv",
     "rtl/ec_pclk_tm.sv",
     "rtl/ec_reset_sync.sv",

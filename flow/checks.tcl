@@ -1,12 +1,51 @@
 # Stage checks that stop the flow. Each fails with the list of offenders.
 
+# Endpoints without a constraint, in every mode. A scan flop's data or scan input that the mode's
+# case analysis deselects is no gap and is passed over. A fault listed in signoff/pending under
+# flow_unconstrained_MODE is printed and does not stop the flow.
 proc check_endpoints_constrained {} {
-  set text [with_output_to_variable report \
-    {check_setup -unconstrained_endpoints -no_clock -verbose}]
-  if {[string trim $report] ne ""} {
-    puts $report
-    error "checks: unclocked registers or unconstrained endpoints"
+  set faults {}
+  foreach mode {func shift capture} {
+    set_mode $mode
+    set text [with_output_to_variable report \
+      {check_setup -unconstrained_endpoints -no_clock -verbose}]
+    set deselected [expr {$mode eq "shift" ? "D" : "SCD"}]
+    set open {}
+    foreach line [split $report \n] {
+      set pin [string trim $line]
+      if {$pin eq "" || [string match "Warning:*" $pin]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      if {[file tail $pin] eq $deselected && $inst ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+        continue
+      }
+      lappend open $pin
+    }
+    if {[llength $open]} {
+      set message "$mode: [llength $open] unconstrained endpoints, such as [lrange $open 0 4]"
+      if {[pending_listed flow_unconstrained_$mode]} {
+        puts "checks: open, listed in signoff/pending: $message"
+      } else {
+        puts "checks: $message"
+        lappend faults $mode
+      }
+    }
   }
+  set_mode func
+  if {[llength $faults]} {
+    error "checks: unclocked registers or unconstrained endpoints in [join $faults {, }]"
+  }
+}
+
+proc pending_listed {key} {
+  if {![file exists signoff/pending]} {
+    return 0
+  }
+  set file [open signoff/pending]
+  set text [read $file]
+  close $file
+  return [regexp -line "^[string map {* \\*} $key]\\s" $text]
 }
 
 proc check_macros_legal {} {

@@ -16,6 +16,8 @@ global_placement -density $::flow(place_density) -random_seed $::flow(seed) -tim
 
 # SCAN CHAINS
 # Stitched by location now that the flops have places, then placement goes on with the chain wires.
+# Domains are read in functional mode, where each register sees its own tree clock.
+set_mode func
 set chains [stitch_scan_chains]
 foreach chain $chains {
   puts [format "scan: chain %d %-5s %5d flops" {*}$chain]
@@ -25,13 +27,14 @@ puts $chain_file [join $chains \n]
 close $chain_file
 global_placement -density $::flow(place_density) -random_seed $::flow(seed) -incremental
 
-# CHECKS
-check_endpoints_constrained
-check_macros_legal
 global_connect
-check_supplies_connected
-
 estimate_parasitics -placement
 report_scenes 2_gpl
 write_stage 2_gpl
 write_verilog $build/2_gpl.v
+
+# CHECKS
+# They run after the database is written, so that a failed stage leaves its layout to look at.
+check_endpoints_constrained
+check_macros_legal
+check_supplies_connected

@@ -219,8 +219,7 @@ proc stitch_scan_chains {} {
           [$inst findITerm Q] connect $previous
         }
       }
-      set out_net [port_net "scan_out\[$chain\]"]
-      connect_chain_output $chain $out_net $previous
+      connect_chain_output $chain "scan_out\[$chain\]" $previous
       lappend report [list $chain $domain [llength $ordered]]
       incr chain
     }
@@ -228,56 +227,53 @@ proc stitch_scan_chains {} {
   return $report
 }
 
-# The output port is tied low in the RTL: its driver goes, and the last flop of the chain drives the
-# port through a buffer placed beside it.
-proc remove_cell_and_idle_source {inst} {
-  set sources {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend sources [$iterm getNet]
+# The output port is tied low in the RTL, and synthesis may use the port's net as the constant for
+# other pins too. The port therefore leaves that net for a new one, driven by a buffer beside the
+# chain's last flop, and the old net loses its driver only if nothing else reads it.
+proc remove_idle_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      return
     }
   }
-  odb::dbInst_destroy $inst
-  foreach net $sources {
-    set loads 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
+  foreach driver $drivers {
+    set sources {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend sources [$iterm getNet]
       }
     }
-    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-      foreach driver $drivers {
-        odb::dbInst_destroy $driver
-      }
-      odb::dbNet_destroy $net
+    odb::dbInst_destroy $driver
+    foreach source $sources {
+      remove_idle_net $source
     }
   }
+  odb::dbNet_destroy $net
 }
 
-proc connect_chain_output {chain out_net last_net} {
+proc connect_chain_output {chain name last_net} {
   set block [ord::get_db_block]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      $iterm disconnect
-      set used 0
-      foreach other [$driver getITerms] {
-        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-          set used 1
-        }
-      }
-      if {!$used} {
-        remove_cell_and_idle_source $driver
-      }
-    }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
   }
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    remove_idle_net $old
+  }
+  set net [odb::dbNet_create $block "scan_out_net_$chain"]
+  $bterm connect $net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] \
     "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $last_net
-  [$buffer findITerm X] connect $out_net
+  [$buffer findITerm X] connect $net
   set first [lindex [$last_net getITerms] 0]
   $buffer setLocation {*}[inst_location [$first getInst]]
   $buffer setPlacementStatus PLACED

@@ -27,6 +27,7 @@ proc slack_text {slack} {
 # Worst setup and hold paths and the totals of every scene, into one file per stage.
 proc report_scenes {stage} {
   set file $::build/reports/${stage}_timing.rpt
+  file delete $file
   set summary {}
   foreach scene [get_scenes *_*] {
     set name [get_name $scene]
@@ -39,8 +40,11 @@ proc report_scenes {stage} {
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $file
     report_checks -path_delay min -group_path_count 3 >> $file
   }
+  set summary_file [open $::build/reports/${stage}_summary.txt w]
   foreach line $summary {
     puts "timing: $line"
+    puts $summary_file $line
   }
+  close $summary_file
   return $summary
 }
