@@ -159,7 +159,7 @@ inverse DFT, so an inverse with ``s`` halved passes gives ``IDFT(V) * 128 / 2^(s
      - only the taps 64 to 127 remain, which are small once the filter has converged
 
 We chose the placements by running the model with each transform replaced by an exact one. With the masks above
-no single transform costs more than 1 dB of the converged error power, and all five together cost about 4 dB
+no single transform costs more than 0.6 dB of the converged error power, and all five together cost about 2 dB
 against exact transforms.
 
 Replica and subtract
@@ -364,10 +364,10 @@ with the reset values of STEP and DELTA and the ERLE taken as the ratio of ADC p
      - 53.1
      - 57.0
 
-The model reaches 51 dB within 50 blocks (0.53 ms) and settles at 52 to 53 dB, 4 to 5 dB above the noise floor.
-The reference converges more slowly at first and then reaches the floor. The gap is the rounding inside the five
-transforms: with every transform replaced by an exact one the model settles within 1 dB of the floor. Other runs
-of the same command:
+The model reaches 51 dB within 50 blocks (0.53 ms) and settles at 52 to 53 dB, about 5 dB above the noise floor.
+The reference converges more slowly at first and then reaches the floor. About 2 dB of the gap is the rounding
+inside the five transforms, measured by replacing them with exact ones. The rest is the rounding of the replica
+to whole ADC LSBs and the gradient noise of the block update. Other runs of the same command:
 
 * ``--partitions 1 --taps 60 --blocks 96``: 52.0 dB after 80 blocks (reference 54.8 dB).
 * ``--partitions 3 --taps 180 --blocks 96``: 50.6 dB after 80 blocks (reference 46.0 dB).
