@@ -110,11 +110,14 @@ cycle of ``dec_valid`` and uses port A for reads only in the other cycles.
      - 16
      - sample ``x(j)``, valid with ``dec_valid`` and held until the next one
 
-``dec_valid`` for sample ``j`` is high 11 cycles after the cycle in which the input register holds the symbols
-of cycle ``20 j + 19``, so the u_txh write takes place at the 31st edge after the edge that took the first symbol
-of the sample. Every output is registered. The RTL is pipelined as follows: the weighted symbol pairs, the sum of
-the first section, the four integrators (each adds the registered output of the one before), and one subtractor
-that runs the four combs in the four cycles after a sample, followed by the rounding and saturation register.
+``dec_valid`` for sample ``j`` is high 12 cycles after the cycle in which the input register holds the symbols
+of cycle ``20 j + 19``. Counting the edge that takes the word of cycle 0 as edge 0, the u_txh write of sample
+``j`` takes place at edge ``20 j + 32``. Every output is registered. The RTL is pipelined as follows: the weighted
+symbol pairs, the sum of the first section, the four integrators (each adds the registered output of the one
+before), the load of the comb register, one subtractor that runs the four combs in the next four cycles, and
+the rounding and saturation register. The four comb delays rotate by one place at each comb step, so that the
+subtractor always takes delay 0 and needs no operand multiplexer. After placement at the slow corner the
+decimator alone has 1.1 ns of setup slack, with 58 buffers added for the wide enables.
 The unit test (``tests/unit/dec/run.sh``) checks 350 samples and the timing of each against the model.
 
 Transform scaling

@@ -15,9 +15,12 @@ def main(argv):
     os.makedirs(directory, exist_ok=True)
 
     # random symbols with silent stretches, then both saturation limits
-    cycles = ec_model.symbols(4000, 11, idle=[(700, 760), (1500, 1501), (2999, 3100)])
+    cycles = ec_model.symbols(4000, 11)
+    for first, last in [(700, 760), (1500, 1501), (2999, 3100)]:
+        for cycle in range(first, last + 1):
+            cycles[cycle] = (cycles[cycle][0], 0)
     cycles += [(0xffff, 1)] * 600 + [(0x0000, 1)] * 600
-    cycles += ec_model.symbols(800, 12, hold=True)
+    cycles += ec_model.symbols(800, 12, low_pass=True)
     cycles += ec_model.symbols(1000, 13)
     samples = ec_dec.decimate(cycles)
     if max(samples) != 32767 or min(samples) != -32768:

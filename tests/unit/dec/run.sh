@@ -24,6 +24,7 @@ python3 model/ec_dec.py > "$build/model.log" 2>&1
 result $? "register model equals the convolution"
 
 # TESTBENCH
+rm -f "$build/stimulus.hex" "$build/expected.hex"
 python3 tests/unit/dec/dec_vectors.py "$build" > "$build/vectors.log" 2>&1
 result $? "vectors"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
