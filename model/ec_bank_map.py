@@ -36,6 +36,8 @@ REGION_NAMES = {REGION_XA: "XA", REGION_XB: "XB", REGION_Y: "Y",
 TWIST = {REGION_XA: 0, REGION_XB: 2, REGION_Y: 0, REGION_E: 1, REGION_G: 3}
 
 columns = MAPS["linear"]
+LATENCY = 8
+IDLE = 1
 
 
 def word_bank(word):
@@ -135,17 +137,24 @@ def split_slot(slot):
 
 
 def passes(kind):
-    """Passes of a transform kind as (direction, index, slots, zero_low)."""
-    forward = [("fwd", stage, 16, False) for stage in range(6)] + [("fwd", 6, 17, False)]
-    inverse = [("inv", 0, 17, False)] + [("inv", stage + 1, 16, False) for stage in range(6)]
+    """Passes of a transform kind as (direction, index, slots, zero_low, idle).
+
+    idle is the number of empty slots before the pass: one before the first
+    middle radix-2 pass, where a set needs the last sets of the pass before.
+    """
+    forward = [("fwd", index, 16, False, IDLE if index == 2 else 0) for index in range(6)]
+    forward.append(("fwd", 6, 17, False, 0))
+    inverse = [("inv", 0, 17, False, 0)]
+    inverse += [("inv", index, 16, False, IDLE if index == 3 else 0) for index in range(1, 7)]
+    first = ("fwd", 0, 16, True, 0)
     if kind in ("T1", "T3"):
         return forward
     if kind in ("T2", "T4"):
         return inverse
     if kind == "T5":
-        return [("fwd", 0, 16, True)] + forward[1:]
+        return [first] + forward[1:]
     if kind == "T45":
-        return inverse + [("fwd", 0, 16, True)] + forward[1:]
+        return inverse + [first] + forward[1:]
     raise ValueError(kind)
 
 
@@ -203,13 +212,14 @@ def compute_slot(direction, index, butterflies, values, zero_low, scale):
     return results
 
 
-def run_schedule(kind, region, latency, data, scale_bits):
+def run_schedule(kind, region, latency, data, scale_bits, gaps=None):
     """Run one transform through the timed schedule; return (region, cycles)."""
     schedule = passes(kind)
     memory = {place_of(region, word): data[word] for word in range(64)}
     reads = {}
     cycle = 0
-    for number, (direction, index, slots, zero_low) in enumerate(schedule):
+    for number, (direction, index, slots, zero_low, idle) in enumerate(schedule):
+        cycle += gaps[number] if gaps is not None else idle
         for slot in range(slots):
             reads[cycle] = (number, direction, index, slot, zero_low)
             cycle += 1
@@ -244,11 +254,15 @@ def run_schedule(kind, region, latency, data, scale_bits):
                               % (kind, number, slot, bank))
             read_banks.add(bank)
             if address in written:
-                raise Failure("%s cycle %d: word %d read and written in one cycle"
-                              % (kind, now, word))
+                error = Failure("%s cycle %d: word %d read and written in one cycle"
+                                % (kind, now, word))
+                error.pass_number = number
+                raise error
             if pending.get(address, 0):
-                raise Failure("%s pass %d slot %d: word %d read before its write lands"
-                              % (kind, number, slot, word))
+                error = Failure("%s pass %d slot %d: word %d read before its write lands"
+                                % (kind, number, slot, word))
+                error.pass_number = number
+                raise error
             values[word] = memory[address]
         results = compute_slot(direction, index, butterflies, values, zero_low,
                                scale_bits[number])
@@ -352,6 +366,22 @@ def check_addresses():
             seen.add(place)
 
 
+def find_gaps(kind, latency):
+    """Fewest idle cycles before each pass that the schedule needs."""
+    data = [(0, 0)] * 64
+    bits = [0] * len(passes(kind))
+    gaps = [0] * len(passes(kind))
+    while True:
+        try:
+            run_schedule(kind, REGION_E, latency, data, bits, gaps)
+            return gaps
+        except Failure as error:
+            number = getattr(error, "pass_number", None)
+            if number is None or gaps[number] > 16:
+                raise
+            gaps[number] += 1
+
+
 def print_table():
     print("word bits 5:2 | bank of word bits 1:0 = 0, 1, 2, 3 (twist 0)")
     for high in range(16):
@@ -364,12 +394,17 @@ def main(argv):
     global columns
     parser = argparse.ArgumentParser()
     parser.add_argument("--map", default="linear", choices=sorted(MAPS))
-    parser.add_argument("--latency", type=int, default=7)
+    parser.add_argument("--latency", type=int, default=LATENCY)
     parser.add_argument("--table", action="store_true")
+    parser.add_argument("--find-gaps", action="store_true")
     options = parser.parse_args(argv[1:])
     columns = MAPS[options.map]
     if options.table:
         print_table()
+        return 0
+    if options.find_gaps:
+        for kind in ("T1", "T2", "T5", "T45"):
+            print("%s: idle cycles before each pass %s" % (kind, find_gaps(kind, options.latency)))
         return 0
 
     failures = 0
