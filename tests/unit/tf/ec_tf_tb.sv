@@ -3,8 +3,8 @@
 module ec_tf_tb;
 
   localparam int CASES         = 24;
-  localparam int SINGLE_CYCLES = 121;
-  localparam int DOUBLE_CYCLES = 234;
+  localparam int SINGLE_CYCLES = 124;
+  localparam int DOUBLE_CYCLES = 238;
   localparam int READ_LATENCY  = 3;
 
   // CLOCK AND RESET

@@ -31,8 +31,11 @@ def expected(op, words):
 def region_words(rng, case):
     if case == 0:
         return [(32767, -32768)] * 64
-    if case == 1:
+    if case in (1, 2):
         return [(-32768, -32768)] * 64
+    if 7 <= case < 14:
+        extremes = [-32768, -32767, 0, 32767]
+        return [(rng.choice(extremes), rng.choice(extremes)) for _ in range(64)]
     amplitude = [300, 3000, 12000, 32767][case % 4]
     return [(rng.randint(-amplitude, min(amplitude, 32767)),
              rng.randint(-amplitude, min(amplitude, 32767))) for _ in range(64)]
