@@ -64,8 +64,8 @@ Butterfly arithmetic
 
 A butterfly takes two words ``a`` and ``b``, a twiddle and the pass's scale
 bit ``c``. It forms a 17-bit complex pair ``U`` and ``V``, multiplies ``V`` by
-the twiddle at full precision (``P = V W`` or ``V conj(W)``, 17 by 17 bits),
-and adds ``U`` scaled by 2^15.
+the twiddle at full precision (``P = V W`` or ``V conj(W)``), and adds ``U``
+scaled by 2^15.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ client patterns are always conflict-free:
   XA.
 
 Bins ``k`` and ``k + 1`` for odd ``k`` are not conflict-free in general
-(bins 3 and 4 share bank 2).
+(bins 3 and 4 share bank 3 in region XA).
 
 ``model/ec_bank_map.py`` runs every transform kind through the slot orders
 below, cycle by cycle, with the engine's read-to-write latency. It fails on a
@@ -237,10 +237,10 @@ selects the set by its fixed bits:
      - ``w[3:2] = c[1:0]``, ``w[1:0] = c[3:2]``
 
 ``M(c)`` for ``c`` = 0 to 15 is (0,0), (0,1), (1,0), (0,2), (1,1), (2,0),
-(2,1), (0,3), (1,2), (1,3), (2,2), (2,3), (3,0), (3,1), (3,2), (3,3). It
-orders the middle sets so that a set is read no earlier than 8 cycles after
-the last of the four sets that it depends on, and no later than 8 cycles
-before the sets of the next pair that depend on it. Within a set, the
+(2,1), (0,3), (1,2), (1,3), (2,2), (2,3), (3,0), (3,1), (3,2), (3,3). A middle
+set needs four sets of the pass before it, and the first sets of the last pair
+need four middle sets each, so the middle order starts with the sets whose
+inputs come first and ends with those that the last pair needs last. Within a set, the
 butterflies of a forward pass differ first in the upper bit of the pair, and
 those of an inverse pass first in the lower bit.
 
@@ -268,37 +268,56 @@ partner ``bitrev6(64 - k)``):
 The sets with ``w[5:4] = 0`` come first, so a split pass that follows pass 5
 and one that precedes pass 0 of the inverse both meet their sets in time.
 
+One empty slot is inserted before the first middle pass (forward pass 2,
+inverse pass 3). Without it the first middle set would read a word in the
+cycle in which the pass before writes it. The two passes of a pair need no
+gap at any latency up to 15. Across the two boundaries between pairs, a
+latency ``L`` needs at least ``2 L - 15`` idle slots, so one at latency 8 and
+three at latency 9.
+
 Pipeline and cycle counts
 -------------------------
 
-A word read at the bank pins in cycle ``t`` is written back in cycle ``t + 7``:
+A word read at the bank pins in cycle ``t`` is written back in cycle ``t + 8``:
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - stage
+   * - ``t - 2``
+     - slot decode, bank map (decode registers)
+   * - ``t - 1``
+     - per-bank read select (bank address registers)
    * - ``t``
      - read address at the bank pins (port A)
    * - ``t + 1``
      - bank output captured at the pins
    * - ``t + 2``
-     - bank multiplexer, pre-add (``U``, ``V``), twiddle table
+     - bank multiplexer across the channel (operand registers)
    * - ``t + 3``
-     - four 17 by 17 products
+     - pre-add (``U``, ``V``), twiddle table
    * - ``t + 4``
-     - sums ``U 2^15 + P``, ``U 2^15 - P`` with the rounding constant
+     - products, three real multiplies split at coefficient bit 9
    * - ``t + 5``
-     - shift, saturation, word 0 packing
+     - complex product ``P``
    * - ``t + 6``
-     - write multiplexer to the bank registers
+     - sums ``U 2^15 + P``, ``U 2^15 - P`` with rounding, shift, saturation
    * - ``t + 7``
+     - write multiplexer to the bank registers
+   * - ``t + 8``
      - write at the bank pins (port B)
 
-With this latency, and only with latency 7 or less, every pass can follow the
-previous one with no idle cycle: ``model/ec_bank_map.py --latency 8`` reports
-a read that meets its own write. A transform therefore reads for
-``6 x 16 + 17 = 113`` cycles and drains once.
+The multiplexer stage has a register of its own because the four banks spread
+over the whole channel, and the decode has one because it ends in the bank
+address registers next to the macros. The complex product uses
+``re = c (v_re + v_im) - v_im (c + d)`` and
+``im = c (v_re + v_im) + v_re (d - c)`` for the twiddle ``c + j d``, which is
+exact, so the results are those of the arithmetic above.
+
+A transform reads for ``6 x 16 + 17 + 1 = 114`` cycles, including the idle
+slot, and drains once. ``model/ec_bank_map.py`` runs the schedule at latency 8
+and fails at latency 9 without a further idle slot.
 
 .. list-table:: Cycles per command (``tf_start`` in cycle 0)
    :header-rows: 1
@@ -307,11 +326,107 @@ a read that meets its own write. A transform therefore reads for
      - ``tf_busy`` high
      - next command or client access from cycle
    * - T1, T2, T3, T4 or T5
-     - 1 to 121
-     - 122
+     - 1 to 124
+     - 125
    * - T4 followed by T5 (``tf_op`` = 6)
-     - 1 to 234
-     - 235
+     - 1 to 238
+     - 239
 
-The five transforms of a block take ``3 x 122 + 235 = 601`` cycles, against
-775 in the plan's block schedule with a drain of 6 cycles after every pass.
+The five transforms of a block take ``3 x 125 + 239 = 614`` cycles. A drain of
+6 cycles after every pass would take 775.
+
+Interface
+---------
+
+.. list-table:: Command and client ports (``clk`` is ``sym_clk``)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``tf_start``
+     - in
+     - 1
+     - one-cycle pulse, taken only while ``tf_busy`` is low
+   * - ``tf_op``
+     - in
+     - 3
+     - 1 = T1, 2 = T2, 3 = T3, 4 = T4, 5 = T5, 6 = T4 followed by T5
+   * - ``tf_parity``
+     - in
+     - 1
+     - T1 region: 0 = XA, 1 = XB
+   * - ``tf_busy``
+     - out
+     - 1
+     - high from the cycle after ``tf_start`` until the last write is at the
+       bank pins
+   * - ``rd0_valid``, ``rd1_valid``
+     - in
+     - 1
+     - client read request
+   * - ``rd0_region``, ``rd1_region``
+     - in
+     - 4
+     - logical region
+   * - ``rd0_word``, ``rd1_word``
+     - in
+     - 6
+     - logical word
+   * - ``rd0_data``, ``rd1_data``
+     - out
+     - 32
+     - word of a request made in cycle ``t``, valid in cycle ``t + 3``
+   * - ``wr0_valid``, ``wr0_region``, ``wr0_word``, ``wr0_data``
+     - in
+     - 1, 4, 6, 32
+     - client write, at the bank pins in the next cycle
+   * - ``wr1_valid``, ``wr1_region``, ``wr1_word``, ``wr1_data``
+     - in
+     - 1, 4, 6, 32
+     - second client write port
+
+The bank ports ``bank_a_*`` and ``bank_b_*`` (``en``, ``we``, ``addr[7:0]``,
+``wdata[31:0]``, ``rdata[31:0]``, one of each per bank) connect to ``u_bank0``
+to ``u_bank3``. Port A only reads and port B only writes. Every bank output is
+registered in ``u_tf`` with no logic in front, and ``bank_b_rdata`` is not
+used.
+
+Rules for the clients:
+
+* Clients access the banks only while ``tf_busy`` is low. A ``tf_start`` may
+  come in the same cycle as the last client write, because the first
+  transform read is at the pins three cycles later.
+* Two reads, or two writes, in one cycle must map to different banks (see the
+  bank map). On a clash port 0 wins and port 1 is lost.
+* A read and a write of one word in one cycle are not allowed (the bank
+  wrapper flags the address collision). A read issued in the cycle after a
+  write of the same word returns the new word.
+* ``tf_op`` values 0 and 7 are ignored.
+
+Assertions in ``ec_tf`` flag a bank clash of the transform's reads or writes
+in any cycle, a client read or write clash, a client access while
+``tf_busy`` is high, and a ``tf_start`` while busy or with an unknown
+``tf_op``.
+
+Verification
+------------
+
+``tests/unit/tf/run.sh`` runs these checks and ends with a count of passes
+and failures:
+
+* ``model/ec_transform.py`` against numpy's FFT on 200 random blocks and
+  tones (worst error 2.6 LSB forward and 2.3 LSB inverse with every pass
+  halved), a round trip, saturation and the T5 zeroing,
+* ``model/ec_bank_map.py``, the schedule and bank map check described above,
+  and its failure on the parity map,
+* the unit testbench, which loads a region through the client write ports,
+  runs a command, reads the region and another one back through both read
+  ports and compares every word with the model. Its 24 cases cover every
+  ``tf_op`` and both T1 regions, random data of four amplitudes, and
+  full-scale and saturating inputs, with a different scale mask for each
+  kind. It also checks the ``tf_busy`` cycle counts above,
+* the client read clash, which must trip its assertion, and a copy of the
+  engine with the parity map, which must trip the transform read clash
+  assertion.
