@@ -110,14 +110,19 @@ cycle of ``dec_valid`` and uses port A for reads only in the other cycles.
      - 16
      - sample ``x(j)``, valid with ``dec_valid`` and held until the next one
 
-``dec_valid`` for sample ``j`` is high 12 cycles after the cycle in which the input register holds the symbols
+``dec_valid`` for sample ``j`` is high 13 cycles after the cycle in which the input register holds the symbols
 of cycle ``20 j + 19``. Counting the edge that takes the word of cycle 0 as edge 0, the u_txh write of sample
-``j`` takes place at edge ``20 j + 32``. Every output is registered. The RTL is pipelined as follows: the weighted
-symbol pairs, the sum of the first section, the four integrators (each adds the registered output of the one
-before), the load of the comb register, one subtractor that runs the four combs in the next four cycles, and
-the rounding and saturation register. The four comb delays rotate by one place at each comb step, so that the
-subtractor always takes delay 0 and needs no operand multiplexer. After placement at the slow corner the
-decimator alone has 1.1 ns of setup slack, with 58 buffers added for the wide enables.
+``j`` takes place at edge ``20 j + 33``. Every output is registered.
+
+The pipeline holds the weighted symbol pairs, the sum of the first section, the four integrators, the comb
+registers and the rounding and saturation register. A 31-bit ripple adder does not fit the sym_clk period at the
+slow corner, so every 31-bit sum is split into a low half of 16 bits and a high half of 15 bits, and the carry
+(or borrow) of the low half enters the high half one cycle later. The high halves of all integrators lag their
+low halves by one cycle, which keeps the cascade exact, and the comb reads the high half one cycle after the low
+half. One subtractor per half runs the four combs in four consecutive cycles. The four comb delays rotate by
+one place at each step, so that the subtractor always takes delay 0 and needs no operand multiplexer. Synthesis
+of the decimator alone gives 1,986 cells (442 registers) and 1.4 ns of setup slack at the slow corner, an
+estimate with ideal clocks and wires.
 The unit test (``tests/unit/dec/run.sh``) checks 350 samples and the timing of each against the model.
 
 Transform scaling

@@ -4,7 +4,7 @@ module ec_dec_tb;
 
   localparam int CYCLES  = 7000;
   localparam int SAMPLES = CYCLES / DEC_CYCLES;
-  localparam int LATENCY = 12;   // cycles from taking the last symbols to dec_valid
+  localparam int LATENCY = 13;   // cycles from taking the last symbols to dec_valid
 
   logic        clk;
   logic        rst_n;
