@@ -410,6 +410,41 @@ in any cycle, a client read or write clash, a client access while
 ``tf_busy`` is high, and a ``tf_start`` while busy or with an unknown
 ``tf_op``.
 
+Size and timing
+---------------
+
+Synthesis of ``ec_tf`` alone at the slow corner (1.08 V, 125 C), before
+placement and with wires estimated from the area, gives these figures. They
+are estimates until the block is placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target period
+     - cells
+     - flip-flops
+     - area (um2)
+     - worst setup slack at 8.333 ns
+   * - 8.333 ns
+     - 17,680
+     - 1,854
+     - 241,700
+     - -0.89 ns (product sum, ``s3_p_im``)
+   * - 7.3 ns
+     - 18,089
+     - 1,854
+     - 244,600
+     - +0.21 ns (coefficient products, ``s2_k1_high``)
+
+Each butterfly takes about 7,000 cells and the flip-flops take 37% of the
+area. At the nominal period, synthesis trades the slack that its own layout
+estimate leaves for area, so the block is synthesized about 1 ns tighter than
+the clock. The paths that cross the channel keep their slack for the wires:
+5.4 ns from the bank output registers to the operand registers, 4.9 ns from
+the decode registers to the bank address registers, and 6.9 ns from the
+butterfly outputs to the bank write registers. Client requests that arrive
+2 ns after the clock edge reach the bank registers with 2.1 ns to spare.
+
 Verification
 ------------
 
