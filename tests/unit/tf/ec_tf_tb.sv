@@ -104,6 +104,7 @@ module ec_tf_tb;
   logic [31:0] shadow [5][64];
   string       folder;
   string       test;
+  bit          tight;
   int          passed = 0;
   int          failed = 0;
 
@@ -162,7 +163,9 @@ module ec_tf_tb;
     end
   endtask
 
-  task automatic write_region(input int region, input int base, input bit pairs);
+  // With start_op set, tf_start goes out in the cycle of the last write.
+  task automatic write_region(input int region, input int base, input bit pairs, input int start_op = 0,
+                              input int parity = 0);
     for (int word = 0; word < 32; word++) begin
       @(negedge clk);
       idle();
@@ -193,13 +196,21 @@ module ec_tf_tb;
         shadow[region][word] = case_input[base + word];
       end
     end
+    if (start_op != 0) begin
+      tf_start  = 1'b1;
+      tf_op     = 3'(start_op);
+      tf_parity = 1'(parity);
+    end
     @(negedge clk);
     idle();
   endtask
 
-  task automatic read_region(input int region);
+  // With now set, the first request goes out in the current cycle.
+  task automatic read_region(input int region, input bit now = 1'b0);
     for (int word = 0; word < 32; word++) begin
-      @(negedge clk);
+      if (!now || (word != 0)) begin
+        @(negedge clk);
+      end
       idle();
       rd_valid[0]  = 1'b1;
       rd_region[0] = 4'(region);
@@ -231,27 +242,46 @@ module ec_tf_tb;
       default: region = 4;
     endcase
 
-    write_region(region, number * 64, number % 3 != 2);
-
-    @(negedge clk);
-    idle();
-    tf_start  = 1'b1;
-    tf_op     = 3'(op);
-    tf_parity = 1'(parity);
     busy_cycles = 0;
-    @(negedge clk);
-    idle();
-    while (tf_busy) begin
-      busy_cycles++;
+    if (tight) begin
+      // last load write with the start, T4 and T5 as two commands back to
+      // back, and the read-back in the first idle cycle
+      write_region(region, number * 64, number % 3 != 2, (op == 6) ? 4 : op, parity);
+      while (tf_busy) begin
+        busy_cycles++;
+        @(negedge clk);
+      end
+      if (op == 6) begin
+        tf_start = 1'b1;
+        tf_op    = 3'd5;
+        @(negedge clk);
+        idle();
+        while (tf_busy) begin
+          busy_cycles++;
+          @(negedge clk);
+        end
+      end
+    end else begin
+      write_region(region, number * 64, number % 3 != 2);
       @(negedge clk);
+      idle();
+      tf_start  = 1'b1;
+      tf_op     = 3'(op);
+      tf_parity = 1'(parity);
+      @(negedge clk);
+      idle();
+      while (tf_busy) begin
+        busy_cycles++;
+        @(negedge clk);
+      end
     end
-    expected_cycles = (op == 6) ? DOUBLE_CYCLES : SINGLE_CYCLES;
+    expected_cycles = (op != 6) ? SINGLE_CYCLES : tight ? 2 * SINGLE_CYCLES : DOUBLE_CYCLES;
 
     for (int word = 0; word < 64; word++) begin
       shadow[region][word] = case_expect[number * 64 + word];
     end
     errors_before = read_errors;
-    read_region(region);
+    read_region(region, tight);
     read_region((region + 1 + number) % 5);
 
     if ((read_errors == errors_before) && (busy_cycles == expected_cycles)) begin
@@ -283,6 +313,7 @@ module ec_tf_tb;
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) folder = "build/tf/vectors";
     if (!$value$plusargs("test=%s", test)) test = "all";
+    tight = (test == "tight");
     $readmemh({folder, "/cases.hex"}, case_command);
     $readmemh({folder, "/input.hex"}, case_input);
     $readmemh({folder, "/expect.hex"}, case_expect);

@@ -40,6 +40,9 @@ result $? "testbench build"
 "$build/obj/ec_tf_tb" +vectors="$build/vectors" > "$build/sim.log" 2>&1
 [ $? -eq 0 ] && grep -q "^24 passed, 0 failed" "$build/sim.log"
 result $? "24 transforms against the model, cycle counts"
+"$build/obj/ec_tf_tb" +vectors="$build/vectors" +test=tight > "$build/tight.log" 2>&1
+[ $? -eq 0 ] && grep -q "^24 passed, 0 failed" "$build/tight.log"
+result $? "24 transforms with starts, reads and T4 to T5 in the first free cycle"
 
 # ASSERTIONS SEEN TO FIRE
 "$build/obj/ec_tf_tb" +vectors="$build/vectors" +test=client_conflict > "$build/conflict.log" 2>&1
