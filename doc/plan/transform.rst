@@ -461,7 +461,10 @@ and failures:
   ports and compares every word with the model. Its 24 cases cover every
   ``tf_op`` and both T1 regions, random data of four amplitudes, and
   full-scale and saturating inputs, with a different scale mask for each
-  kind. It also checks the ``tf_busy`` cycle counts above,
+  kind. It also checks the ``tf_busy`` cycle counts above. A second run
+  (``+test=tight``) starts each command in the cycle of the last load write,
+  runs T4 and T5 as two commands back to back, and reads back in the first
+  cycle after ``tf_busy`` falls,
 * the client read clash, which must trip its assertion, and a copy of the
   engine with the parity map, which must trip the transform read clash
   assertion.
