@@ -84,7 +84,7 @@ def generate(name, args):
 
 def main(argv):
     parser = argparse.ArgumentParser(description="write the testbench cases")
-    parser.add_argument("--offset", type=int, default=1, help="transmit pointer offset K")
+    parser.add_argument("--offset", type=int, default=3, help="transmit pointer offset K")
     parser.add_argument("--decimator-start", type=int, default=3,
                         help="sym_clk edge after sym_rst_n rises at which u_dec takes its first word")
     parser.add_argument("--symbol-start", type=int, default=32,
