@@ -83,17 +83,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=converge",
       "+test=nyquist",
       "+test=drift +rx_ppm=10000 +seed=2",
       "+test=drift +rx_ppm=-10000 +seed=3",
-      "+test=reset_sym +seed=4",
-      "+test=reset_rx +seed=5",
-      "+test=reset_pclk +seed=6",
-      "+test=reset_all +seed=7 +verilator+rand+reset+2",
+      "+test=reset_sym +seed=4 +repeats=8 +verilator+rand+reset+2",
+      "+test=reset_rx +seed=5 +repeats=8 +verilator+rand+reset+2",
+      "+test=reset_pclk +seed=6 +repeats=12 +verilator+rand+reset+2",
+      "+test=reset_all +seed=7 +repeats=4 +verilator+rand+reset+2",
       "+test=apb",
       "+test=collide +seed=8"
     ]
