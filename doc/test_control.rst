@@ -146,5 +146,8 @@ a sym_clk pulse merged with the last shift pulse in 10 of the 600 patterns (a lo
 and an rx_clk low phase shrank to 2.8 ns. With the scan_clk gate enabled by test_mode alone, every
 pattern failed its pulse count. The script repeats both faults on every run.
 
-The same testbench passed on a synthesized netlist of each controller, started from unknown flop states. It is
-to run on the controllers of the routed netlist too.
+``tests/unit/occ/run_netlist.sh`` runs the same testbench on a netlist of the whole block, by default the
+synthesized one, with the tree clocks taken at the output of each controller's OR cell. The reset ports are
+held low, so only the controllers and the trees move, and every flop starts unknown. It passed on the
+synthesized netlist and on the placed netlist with scan chains (global placement). It is to run on the routed
+netlist as well.

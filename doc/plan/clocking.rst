@@ -321,5 +321,8 @@ and APB registers on pclk in func and on scan_clk in shift and capture.
 ``tests/unit/occ/run.sh`` and ``tests/unit/apb/run.sh`` simulate the controllers and u_apb with the kit's cell
 models, and check that each test fails on faulty copies of the RTL.
 
+``tests/unit/occ/run_netlist.sh`` repeats the controller test on a netlist of the whole block. It passed on
+the synthesized netlist and on the placed netlist with scan chains.
+
 Not yet checked: the insertion delay and skew after the first clock tree, and the controllers in the routed
 netlist.

@@ -35,27 +35,16 @@ module occ_tb;
   end
 
   // CONTROLLERS
-  ec_occ u_occ_sym (
-    .func_clk  (sym_clk),
-    .scan_clk  (scan_clk),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .tree_clk  (sym_tree)
-  );
-
-  ec_occ u_occ_rx (
-    .func_clk  (rx_clk),
-    .scan_clk  (scan_clk),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .tree_clk  (rx_tree)
-  );
-
-  ec_pclk_tm u_pclk_tm (
+  occ_dut u_dut (
+    .sym_clk   (sym_clk),
+    .rx_clk    (rx_clk),
     .pclk      (pclk),
     .scan_clk  (scan_clk),
     .test_mode (test_mode),
-    .tree_clk  (pclk_tree)
+    .scan_en   (scan_en),
+    .sym_tree  (sym_tree),
+    .rx_tree   (rx_tree),
+    .pclk_tree (pclk_tree)
   );
 
   // PROBES
