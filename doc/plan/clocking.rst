@@ -308,11 +308,10 @@ Checks
 
 ``signoff run --early`` on a synthesized netlist of the integrated top passes sdc and constrained in all three
 modes. Its exceptions check fails there only on the two scan-port bounds, because the chains are not yet
-stitched. On the placed DEF after stitching (global placement of the first integrated top) the exceptions
-check passes as well, so every exception matches a path. That run fails constrained on 1,073 SRAM inputs that the RTL ties low
-(BIST pins and others). In that database they share one net with the eight scan_out ports, and the stitching
-drove that net from the last flop of a chain (in u_pclk_reset_sync), so the pins are no longer constant. This
-is a fault of the stitching, not of the constraints.
+stitched. On the DEF after global placement, with the chains stitched, lock, sdc, constrained and exceptions
+all pass in every mode (SIGNOFF PARTIAL, the best verdict of an early run), so every exception matches a path.
+An earlier placement of the same top failed constrained on 1,073 SRAM inputs that the RTL ties low, because
+the stitching had driven their net from the end of a chain. The flow now gives each chain end its own net.
 
 A timing check of a smaller netlist with the controllers, u_apb and stand-in registers showed each register
 on the intended clock in each mode: transmit registers on sym_clk in func and capture and on scan_clk in shift,
