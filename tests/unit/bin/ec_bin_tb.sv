@@ -164,12 +164,14 @@ module ec_bin_tb;
   assign tf_rd0_data = read_pipe0[TF_READ_LATENCY-1];
   assign tf_rd1_data = read_pipe1[TF_READ_LATENCY-1];
 
-  // Two reads in one cycle must be the pair (w, w + 32) of one region, and at most one write a cycle
+  // Two accesses of one kind in one cycle must be one word of two regions, and never Y with XA
   always_ff @(posedge clk) begin
     if (rst_n && tf_rd0_valid && tf_rd1_valid) begin
-      if (tf_rd0_region != tf_rd1_region || tf_rd1_word != (tf_rd0_word ^ 6'd32)) begin
+      if (tf_rd0_word != tf_rd1_word || tf_rd0_region == tf_rd1_region
+          || {tf_rd0_region, tf_rd1_region} inside {8'h02, 8'h20}) begin
         port_errors++;
-        $display("ERROR: read pair %0d:%0d and %0d:%0d", tf_rd0_region, tf_rd0_word, tf_rd1_region, tf_rd1_word);
+        $display("ERROR: reads %0d:%0d and %0d:%0d in one cycle", tf_rd0_region, tf_rd0_word,
+                 tf_rd1_region, tf_rd1_word);
       end
     end
     if (rst_n && (tf_rd0_valid || tf_rd1_valid) && (tf_rd0_region > 4'd4 || tf_rd1_region > 4'd4)) begin
@@ -177,8 +179,12 @@ module ec_bin_tb;
       $display("ERROR: read outside regions 0 to 4");
     end
     if (rst_n && tf_wr0_valid && tf_wr1_valid) begin
-      port_errors++;
-      $display("ERROR: two bank writes in one cycle");
+      if (tf_wr0_word != tf_wr1_word || tf_wr0_region == tf_wr1_region
+          || {tf_wr0_region, tf_wr1_region} inside {8'h02, 8'h20}) begin
+        port_errors++;
+        $display("ERROR: writes %0d:%0d and %0d:%0d in one cycle", tf_wr0_region, tf_wr0_word,
+                 tf_wr1_region, tf_wr1_word);
+      end
     end
     if (rst_n && coef_en && coef_addr[8]) begin
       port_errors++;

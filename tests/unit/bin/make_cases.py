@@ -24,7 +24,7 @@ NYQUIST_ADDRESS = 192
 
 # Cycles from the start command to the done pulse are PASS_CYCLES_PER_PART * P + PASS_CYCLES_FIXED
 PASS_CYCLES_PER_PART = 128
-PASS_CYCLES_FIXED = 28
+PASS_CYCLES_FIXED = 24
 
 
 def bitrev6(value):
