@@ -29,6 +29,15 @@ if not stages.is_dir():
     sys.exit("eqcheck_job: no synthesis stages in %s" % stages)
 shutil.copytree(stages, folder / "in" / "stages")
 
+# An x, an undriven net or a full or parallel case in the RTL leaves the netlist free to take any
+# value there, so the reference's x must count as a don't-care. The findings that force it are printed.
+findings = (folder / "ref.findings").read_text().splitlines()
+loose = [line for line in findings
+         if line.split(" ", 1)[0] in ("x", "undriven", "full_case", "parallel_case")]
+for line in loose:
+    print("eqcheck_job: the reference has %s" % line)
+golden_x = "dont_care" if loose else "free"
+
 libraries = [os.environ["KIT_LIB_SLOW"]] + os.environ["KIT_MACRO_LIBS"].split()
 clocks = [clock["port"] for clock in design["clocks"]]
 job = {
@@ -37,7 +46,7 @@ job = {
     "verilog_design2_top": "'%s'" % top,
     "liberty_files": "[%s]" % ", ".join("'%s'" % lib for lib in libraries),
     "mode": "replace",
-    "golden_x": "free",
+    "golden_x": golden_x,
     "coarse_cells": "true",
     "clock": "[%s]" % ", ".join(clocks),
     "constants": "{scan_en: 0}",

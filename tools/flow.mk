@@ -30,7 +30,7 @@ eqcheck: $(GPL)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN) --lib $(KIT_LIB_SLOW) $(foreach l,$(KIT_MACRO_LIBS),--lib $(l)) \
 	  --ignore-assertions --unit-per-file --all-boxes --remove-port scan_out \
-	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) 2> $(BUILD)/logs/eqcheck_ref.log
+	  --findings $(EQ_DIR)/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) 2> $(BUILD)/logs/eqcheck_ref.log
 	$(PYTHON) tools/eqcheck_job.py $(EQ_DIR) $(BUILD)/2_gpl.v
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
