@@ -66,7 +66,7 @@ $(BUILD)/floorplan.sig: $(NETLIST) FORCE
 $(BUILD)/gpl.sig: $(FLOORPLAN) FORCE
 	$(call signature,$(BUILD)/1_floorplan.odb $(FLOW_LIB) $(SDC_FILES) flow/gpl.tcl flow/scan.tcl)
 $(BUILD)/place.sig: $(GPL) FORCE
-	$(call signature,$(BUILD)/2_gpl.odb $(FLOW_LIB) $(SDC_FILES) flow/place.tcl)
+	$(call signature,$(BUILD)/2_gpl.odb $(FLOW_LIB) $(SDC_FILES) flow/place.tcl flow/scan.tcl)
 $(BUILD)/cts.sig: $(PLACED) FORCE
 	$(call signature,$(BUILD)/3_place.odb $(FLOW_LIB) $(SDC_FILES) flow/cts.tcl)
 $(BUILD)/route.sig: $(CTS) FORCE

@@ -12,6 +12,8 @@ foreach {layer adjustment} $::flow(layer_adjust) {
 }
 
 # FIRST PLACEMENT
+# scan_en is left alone here, because it gets a tree of its own after the chains are stitched.
+set_dont_touch [get_nets scan_en]
 global_placement -density $::flow(place_density) -random_seed $::flow(seed) -timing_driven
 
 # SCAN CHAINS

@@ -11,6 +11,7 @@ estimate_parasitics -placement
 # SCAN ENABLE
 # scan_en is held by case analysis in every mode, so repair leaves it alone. It gets a tree of its own,
 # clustered by location, before the other nets are repaired.
+unset_dont_touch [get_nets scan_en]
 set scan_buffers [buffer_scan_enable]
 puts "scan: $scan_buffers buffers on scan_en"
 

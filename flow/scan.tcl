@@ -302,13 +302,50 @@ proc split_groups {points size} {
                  [split_groups [lrange $points $half end] $size]]
 }
 
+# Buffers that synthesis or earlier repair put on scan_en go first, and their loads return to the
+# port's net, so the tree is built from the whole set of loads.
+proc flatten_buffer_tree {root} {
+  set nets [list $root]
+  set buffers {}
+  set leaves {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set out [$inst findITerm X]
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [$out getNet] ne "NULL" &&
+          [llength [[$out getNet] getBTerms]] == 0} {
+        lappend buffers $inst
+        lappend nets [$out getNet]
+      } elseif {$index > 0} {
+        lappend leaves $iterm
+      }
+    }
+  }
+  foreach iterm $leaves {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach net [lrange $nets 1 end] {
+    odb::dbNet_destroy $net
+  }
+  foreach inst $buffers {
+    odb::dbInst_destroy $inst
+  }
+  return [llength $buffers]
+}
+
 proc buffer_scan_enable {} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $::flow(scan_en_buffer)]
   set root [port_net scan_en]
+  set removed [flatten_buffer_tree $root]
   set loads [lmap iterm [$root getITerms] {
     if {[$iterm isInputSignal]} { set iterm } else { continue }
   }]
+  puts "scan: scan_en has [llength $loads] loads after $removed earlier buffers went"
   set level 0
   set count 0
   while {[llength $loads] > $::flow(scan_en_fanout)} {

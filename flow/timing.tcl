@@ -17,28 +17,43 @@ proc corner_libraries {corner} {
 }
 
 # REPORTS
-proc slack_text {slack} {
-  if {abs($slack) > 1e20} {
-    return none
+# Worst slack and the sum of negative slacks of one scene, in ns, from the timer's own reports.
+proc scene_slacks {scene delay} {
+  set text [with_output_to_variable report \
+    {report_checks -scenes $scene -path_delay $delay -format end -group_path_count 1000000 \
+       -endpoint_path_count 1 -slack_max 1e6}]
+  set worst ""
+  set total 0.0
+  foreach line [split $report \n] {
+    if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
   }
-  return [format %.3f $slack]
+  if {$worst eq ""} {
+    set worst none
+  }
+  return [list $worst $total]
 }
 
-# Worst setup and hold paths and the totals of every scene, into one file per stage.
+# Worst setup and hold paths of every scene go to one file per stage, and a line per scene to its
+# summary.
 proc report_scenes {stage} {
   set file $::build/reports/${stage}_timing.rpt
   file delete $file
   set summary {}
   foreach scene [get_scenes *_*] {
     set name [get_name $scene]
-    set_scene $name
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
-    set tns [sta::total_negative_slack_cmd max]
-    lappend summary [format "%-14s setup %8s  tns %10.3f  hold %8s" $name \
-      [slack_text $setup] $tns [slack_text $hold]]
-    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $file
-    report_checks -path_delay min -group_path_count 3 >> $file
+    lassign [scene_slacks $name max] setup tns
+    lassign [scene_slacks $name min] hold ths
+    lappend summary [format "%-14s setup %8s  tns %10.2f  hold %8s  ths %10.2f" \
+      $name $setup $tns $hold $ths]
+    report_checks -scenes $name -path_delay max -group_path_count 3 -format full_clock_expanded >> $file
+    report_checks -scenes $name -path_delay min -group_path_count 3 >> $file
   }
   set summary_file [open $::build/reports/${stage}_summary.txt w]
   foreach line $summary {
