@@ -40,25 +40,29 @@ How cancelled samples are judged
 The monitor ties each ``us_valid`` pulse to the last ADC sample that the design took before it. The
 specification says that the word presented at the arrival of sample ``n`` is the cancelled sample
 ``n - L``, so a constant latency shows as a constant difference of indices, whatever the phase of
-rx_clk. Outside a reset window the monitor demands exactly one pulse per ADC sample and none while
-rx_rst_n is low.
+rx_clk. Outside a reset window the monitor demands exactly one pulse per ADC sample, four rx_clk cycles
+after the cycle of its ``adc_valid``, and none while rx_rst_n is low, when ``us_data`` must also be 0.
+``us_data``, ``us_valid``, ``apb_prdata`` and ``apb_pslverr`` must change only just after a rising edge of
+their clock, which catches a tree clock of the wrong polarity.
 
 Two expectations are used:
 
 - Pass-through. With the coefficients at zero the replica is exactly zero and ``us_data`` is the ADC
-  sample sign-extended to 14 bits. We get a zero replica in two ways: CTRL.ENABLE low, or ENABLE high with
-  a STEP of 0 after initialisation. ADC samples then come from a 12-bit maximal-length sequence, which is
-  never 0 and does not repeat within 4,095 samples. A word from another sample, a stale queue entry or
-  an uncleared SRAM word can therefore never pass for the expected one, and the only other word
-  accepted is 0, inside the window that the specification allows after a reset.
+  sample sign-extended to 14 bits. We get this in two ways: CTRL.ENABLE low, which sends the ADC sample to
+  the output whatever the coefficients, or ENABLE high with a STEP of 0 from power-up. ADC samples then
+  come from a 12-bit maximal-length sequence, which is never 0 and does not repeat within 4,095 samples.
+  A word from another sample, a stale queue entry or an uncleared SRAM word can therefore never pass for
+  the expected one, and the only other word accepted is 0, inside the window that the specification
+  allows after a reset.
 - Model case. The bench drives the symbols and ADC samples of a case from ``tests/cases`` and compares
   every word with the model's output queue. The latency is taken as the one index difference at which
   the port stream matches the model, and it must equal the LATENCY register. Before the case's first
   word reaches the port the design must present 0.
 
 Any disagreement is printed with the sample and block number, the run goes on to the end, and the last
-line is ``BENCH FAIL``. A run that ends without a failure prints ``BENCH PASS``. A watchdog ends every run
-after ``+watchdog_us`` (2 ms of simulated time by default).
+line is ``BENCH FAIL``. A run that ends without a failure prints ``BENCH PASS``, after a line with the
+number of pulses, exact words and zero words it checked. A watchdog ends every run after
+``+watchdog_us`` (2 ms of simulated time by default).
 
 Runs
 ----
@@ -91,74 +95,100 @@ Runs
        or restart
      - slip rule, review finding 4 (the u_txh wrapper's assertion runs here)
    * - ``reset_sym``
-     - sym_rst_n alone at its minimum length, three times, at different cycles of a block and of the
-       snapshot handshake
-     - only exact words or 0 reach ``us_data``; CTRL and STEP keep their values; the datapath keeps STEP
-       = 0 (coefficients read back zero, words stay exact); UNDERRUN_COUNT moves
-     - review findings 6 and 7
+     - power-up from a random state, then sym_rst_n alone at 80 ns, eight times, stepped by three sym_clk
+       cycles across the snapshot handshake that opens a block
+     - only exact words or 0 reach ``us_data``; CTRL and STEP keep their values; the datapath keeps the
+       programmed STEP of 0 and not the reset value (coefficients read back zero, words stay exact);
+       INIT_DONE rises 272 sym_clk cycles after release; UNDERRUN_COUNT moves
+     - review findings 6, 7 and 8
    * - ``reset_rx``
-     - rx_rst_n alone, three times, with an ADC sample on the port in the first rx_clk cycle after
-       release
-     - no ``us_valid`` in reset; only exact words or 0; STATUS.RESTART and UNDERRUN set; coefficients
-       stay zero
+     - power-up from a random state, then rx_rst_n alone at 80 ns, eight times, stepped by two rx_clk
+       cycles across the last sample of a block, with an ADC sample on the port in the first rx_clk cycle
+       after release
+     - that sample is not answered; ``us_valid`` and ``us_data`` low in reset; exactly L + 64 P zero
+       words and L underruns, then exact words; STATUS.RESTART and UNDERRUN set; coefficients stay zero
      - review findings 5 and 6
    * - ``reset_pclk``
-     - pclk_rst_n alone, three times, stepped across the snapshot handshake at block start, with an APB
-       write in the first pclk cycle after release
-     - the write lands; registers back at reset values; the cancelled samples run on without a gap
-     - snapshot rule, review finding 7
+     - power-up from a random state, then pclk_rst_n alone, twelve times, stepped by three sym_clk cycles
+       across the snapshot handshake, with ENABLE low as programmed and as reset
+     - a transfer inside the reset and the one in the first pclk cycle after it get PSLVERR and have no
+       effect; every register is back at its reset value; the cancelled samples run on without a gap
+     - interface document, Resets; review finding 7
    * - ``reset_all``
      - power-up from a random state (``+verilator+rand+reset+2``), then all three resets together
-       mid-traffic
+       mid-traffic, four times
      - no stale or random word reaches ``us_data``; words exact after the window; coefficients zero
      - review findings 6 and 8
    * - ``apb``
-     - register sweep
-     - reset values, written values and masks, byte strobes, PSLVERR on every unmapped word address,
-       write-one-to-clear STATUS, clear-on-read BUSY_MAX
+     - register sweep, with a silent transmitter so that no register value can move the coefficients
+     - reset values, written values and masks, byte strobes, ignored address bits, PSLVERR and read data
+       0 on every unmapped word address, read-only registers, write-one-to-clear flags with their
+       counters, clear-on-read BUSY_MAX, COEF_SEL refused before INIT_DONE, during a readback and for
+       partition 2, CLEAR reading 1 until its block is done
      - interface document, Registers
+   * - ``collide``
+     - register writes against block starts and coefficient updates, each block's words classed as
+       exact or changed by the replica
+     - a STEP written during block b - 1 first changes the output of block b + 1; ENABLE cleared acts from
+       the next block; CTRL written within 60 ns of a block start acts from the next block at the latest;
+       FREEZE holds the coefficients; a readback during the bin pass returns the value before or after the
+       update; CLEAR with FREEZE leaves every coefficient at zero
+     - interface document, Concurrent requests; the requirements' update delay of two blocks
 
 Reset windows
 -------------
 
-After a reset the design may present 0 for a limited number of samples. The bench allows
-``L + (P + 4) x 64`` samples after a sym reset or power-up (initialisation, the next block start and the
-first P blocks), and ``L + (P + 3) x 64`` after an rx reset (L samples of underrun, then the first P
-blocks after the restart), with L at its limit of 128. Pulses may be missing for four samples after an
-rx reset, since the rx side's reset synchronizer releases after the port. Every word after the window
-must be exact.
+Every reset is held for 80 ns, the specification's minimum for each reset port, and released just after
+an edge of its own clock. After a reset the design may present 0 for a limited number of samples. The
+bench allows ``L + (P + 4) x 64`` samples after a sym reset or power-up (initialisation, the next block
+start and the first P blocks), with L at its limit of 128. After an rx reset it expects exactly
+``L + 64 P`` zero words (L samples of underrun, then the first P blocks after the restart), with L as
+measured. Pulses may be missing for four samples after an rx reset, because the rx side takes its first
+sample at the third rising edge after release. Every word after the window must be exact.
 
 Model cases
 -----------
 
-A case is a folder ``tests/cases/NAME`` with three files, written by the model's generator:
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``case.txt``
-     - one ``key value`` pair a line: ``blocks``, ``enable``, ``freeze``, ``step``, ``leak``, ``delta``,
-       ``seed`` and ``low_pass`` of the symbol generator, ``symbol_start``, ``adc_start``, and for
-       ``converge`` ``residual_window`` and ``residual_max_db``
-   * - ``adc.hex``
-     - one 12-bit ADC sample a line, ``64 x blocks`` lines
-   * - ``queue.hex``
-     - the model's ``u_usq`` word for each sample, 14-bit two's complement, same length
-
-The bench releases the three resets together, programs the case's configuration, and then drives:
-
-- symbol word ``t`` of the model's generator on ``tx_sym`` (tx_valid high) from sym_clk edge
-  ``symbol_start + t`` after sym_rst_n rises, edge 1 being the first, and tx_valid low before it;
-- ADC sample 0 at rx_clk edge ``adc_start`` after rx_rst_n rises, then one sample every 16 rx_clk cycles,
-  and no ADC sample before it.
-
-The transmit offset of the model follows from these two numbers and from the design's own reset
-release and decimator phase, which the specification gives.
+The cases, their file format and the numbers that tie the model to the design's timing are described in
+``tests/cases/README.rst``. The bench releases the three resets together, waits three pclk cycles for the
+APB logic, writes the case's configuration, and then drives symbol word ``t`` of the model's generator
+after sym_clk edge ``symbol_start + t`` and ADC sample 0 after rx_clk edge ``adc_start``, both counted
+from the resets' release, with tx_valid low and no ADC sample before. rx_clk runs at exactly 4/5 of
+sym_clk, so the transmit offset stays fixed over a case.
 
 Sign-off runs
 -------------
 
-``design.json`` lists the runs under its ``bench`` key. All runs together must stay under 40 seconds,
-because gate-level simulation and mutants repeat them.
+``design.json`` lists the eleven runs under its ``bench`` key. Together they simulate about 5 ms and take
+about 3 seconds in Verilator after a 35-second build, well inside the 40 seconds that gate-level
+simulation and mutants need, and about 15 seconds in the four-state simulator.
+
+Results
+-------
+
+On the integrated top at ``NUM_PARTITIONS`` = 2 the runs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``workload``
+     - every word equal to the model when the cases are written for a transmit offset of 1 (see below);
+       BUSY_MAX 1,028 cycles, latency 96 samples, equal to LATENCY
+   * - ``converge``
+     - every word equal to the model; residual echo power 1.46 dB against the reference bound of the case
+   * - ``nyquist``
+     - every word equal to the model
+   * - the eight other runs
+     - pass in Verilator and in the four-state simulator, the latter also from random start states
+
+The cases in ``tests/cases`` are at present written for a transmit offset of 3, which a top-level run
+showed while the bench still started the ADC samples after writing the configuration. With the ADC
+samples started at ``adc_start`` as the cases' README says, the design shows the offset of 1 that the
+README first derived, and the three model runs fail from block 3 until the cases are written again with
+``--offset 1``. The runs stay in the list and are reported as failing until then.
+
+Mutant runs (30 drawn over all modules and 20 in control logic) left survivors in the scan controllers,
+which no functional run exercises, in the leakage path (every case has LEAK = 0), and in pointer jumps
+that no port stimulus can make. The port timing checks above were added for three survivors.
