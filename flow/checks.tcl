@@ -1,7 +1,8 @@
 # Stage checks that stop the flow. Each fails with the list of offenders.
 
 # Endpoints without a constraint, in every mode. A scan flop's data or scan input that the mode's
-# case analysis deselects is no gap and is passed over. A fault listed in signoff/pending under
+# case analysis deselects is no gap and is passed over, and so is an endpoint that a path delay
+# bound (set_max_delay) times, as sign-off counts it. A fault listed in signoff/pending under
 # flow_unconstrained_MODE is printed and does not stop the flow.
 proc check_endpoints_constrained {} {
   set faults {}
@@ -20,6 +21,9 @@ proc check_endpoints_constrained {} {
       if {[file tail $pin] eq $deselected && $inst ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
         continue
       }
+      if {[llength $open] < 100 && [bounded_by_path_delay $mode $pin]} {
+        continue
+      }
       lappend open $pin
     }
     if {[llength $open]} {
@@ -36,6 +40,13 @@ proc check_endpoints_constrained {} {
   if {[llength $faults]} {
     error "checks: unclocked registers or unconstrained endpoints in [join $faults {, }]"
   }
+}
+
+proc bounded_by_path_delay {mode pin} {
+  set text [with_output_to_variable report \
+    {report_checks -scenes ${mode}_slow -to [get_pins [string map {[ \\[ ] \\]} $pin]] \
+       -path_delay max -format end}]
+  return [regexp {max_delay} $report]
 }
 
 proc pending_listed {key} {
