@@ -189,6 +189,9 @@ samples started at ``adc_start`` as the cases' README says, the design shows the
 README first derived, and the three model runs fail from block 3 until the cases are written again with
 ``--offset 1``. The runs stay in the list and are reported as failing until then.
 
-Mutant runs (30 drawn over all modules and 20 in control logic) left survivors in the scan controllers,
-which no functional run exercises, in the leakage path (every case has LEAK = 0), and in pointer jumps
-that no port stimulus can make. The port timing checks above were added for three survivors.
+With the cases written for an offset of 1, sign-off's coverage check passes and its mutant check
+catches 26 of 30 mutants drawn over all modules and 14 of 20 in control logic. The survivors sit in the
+scan controllers and the memory enables under scan_en, which no functional run exercises, in the leakage
+path (every case has LEAK = 0), in BUSY_MAX's comparison when two blocks differ by one cycle, and in
+pointer jumps that no port stimulus can make. Checks of port timing, of us_data in reset, of the
+INIT_DONE time and of CTRL.CLEAR through the clearing block were added for survivors of earlier draws.
