@@ -36,8 +36,8 @@ eqcheck: $(GPL)
 	  status=$$?; tail -5 run.log; exit $$status
 
 # PICTURE
-$(BUILD)/placed.png: $(GPL)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/2_gpl.def PICTURE=$(CURDIR)/$@ $(OPENROAD) scripts/picture.tcl
+$(BUILD)/placed.png: $(PLACED)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$(CURDIR)/$@ $(OPENROAD) scripts/picture.tcl
 
 # The tools that CI needs, all installed on the machine
 tools-present:
