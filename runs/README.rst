@@ -25,3 +25,11 @@ SRAMs.
      - 0
      - 0
      - 33,292
+   * - `02 <02_first_full_placement.rst>`_ first full RTL
+     - clock tree
+     - 1.05
+     - 0
+     - 0.10
+     - not routed
+     - not routed
+     - 964,825 (after the tree)
