@@ -9,8 +9,8 @@ set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer)
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take at most eight sinks.
 clock_tree_synthesis -buf_list $::flow(cts_buffers) -root_buf [lindex $::flow(cts_buffers) end] \
-  -sink_clustering_enable -sink_clustering_size $::flow(cts_cluster) \
-  -distance_between_buffers $::flow(cts_distance)
+  -sink_clustering_size $::flow(cts_cluster) -sink_clustering_max_diameter $::flow(cts_diameter) \
+  -distance_between_buffers $::flow(cts_distance) -max_skew $::flow(cts_skew)
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement

@@ -162,6 +162,38 @@ foreach row [$block getRows] {
   }
 }
 
+# CLOCK CONTROLLERS
+# Each controller sits at its tree's root: u_occ_sym at the centre of the die, in the channel between
+# the bank rows, u_occ_rx beside the rx_clk pin on the east edge and u_pclk_tm under the APB pins.
+# The regions draw the controllers' cells there and leave the room to others as well.
+proc draw_unit_to {unit x y} {
+  set block [ord::get_db_block]
+  set half [expr {$::flow(controller_box) / 2}]
+  set box [box_dbu [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+  set region [odb::dbRegion_create $block "${unit}_region"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region "${unit}_group"]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match "$unit.*" [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "floorplan: no cells in $unit"
+  }
+  puts [format "floorplan: %d cells of %s drawn to (%.0f, %.0f)" $count $unit $x $y]
+}
+
+set channel_middle [expr {$lower_bank_y + $bank_height + $channel / 2}]
+draw_unit_to u_occ_sym [expr {$die_width / 2}] $channel_middle
+draw_unit_to u_occ_rx [expr {$core_x1 - $::flow(controller_box)}] \
+  [expr {$core_y0 + $south_height + $south_band / 2}]
+draw_unit_to u_pclk_tm [expr {$die_width / 2 - $::flow(keepout) / 2}] \
+  [expr {$core_y1 - $north_height - $north_band / 2}]
+
 # SCAN SWAP
 # Done before the power grid, because replacing cells on a block with a grid has crashed the tool.
 swap_scan_flops

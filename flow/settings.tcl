@@ -13,6 +13,7 @@ set ::flow(corridor)           60.0     ;# splits each bank row
 set ::flow(channel_share)      0.36     ;# of the height left over by macros
 set ::flow(north_share)        0.38     ;# u_bin is the largest unit
 set ::flow(edge_gap)           20.0     ;# pin-free margin at macros and corners
+set ::flow(controller_box)     40.0     ;# region that draws each clock controller
 
 # ROUTING LAYERS
 set ::flow(min_layer)          Metal2
@@ -35,8 +36,10 @@ set ::flow(layer_adjust)       {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # CLOCK TREE
 set ::flow(cts_buffers)        {sg13g2_buf_8 sg13g2_buf_16}
 set ::flow(cts_cluster)        8
-set ::flow(cts_distance)       100
+set ::flow(cts_distance)       300
 set ::flow(hold_margin)        0.1
+set ::flow(cts_skew)           0.45     ;# ns, under the specification's 0.6 with room for routing
+set ::flow(cts_diameter)       60.0     ;# um, largest span of a leaf cluster
 
 # SCAN
 set ::flow(scan_chains)        8
