@@ -121,8 +121,10 @@ final: $(FINAL)
 check: $(GPL)
 	CHECK_DEF=$(BUILD)/2_gpl.def $(PNR) scripts/check_floorplan.tcl
 
-timing: $(PLACED)
-	$(foreach mode,$(MODES),STAGE=3_place MODE=$(mode) $(PNR) flow/report.tcl &&) true
+# Times a stage's database again in all scenes; STAGE names it (3_place by default).
+STAGE ?= 3_place
+timing:
+	STAGE=$(STAGE) $(PNR) -log $(BUILD)/logs/$(STAGE)_timing.log flow/report.tcl
 
 image: $(BUILD)/placed.png
 

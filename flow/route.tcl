@@ -19,12 +19,19 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
+# ANTENNAS
+# Diodes go in after global routing, with a margin on the ratio because rerouted long nets can
+# break the rule again.
+repair_antennas -ratio_margin 30
+check_placement
+
 # DETAILED ROUTE
 # Fill goes in before detailed routing, and without decap cells, which break Metal1 spacing here.
 filler_placement $::flow(fill_cells)
 global_connect
 detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 0
 check_placement
+check_antennas -report_file $build/reports/5_antennas.rpt
 
 report_scenes 5_route
 write_stage 5_route
