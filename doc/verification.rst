@@ -174,7 +174,7 @@ On the integrated top at ``NUM_PARTITIONS`` = 2 the runs give:
    * - Run
      - Result
    * - ``workload``
-     - every word equal to the model when the cases are written for a transmit offset of 1 (see below);
+     - every word equal to the model;
        BUSY_MAX 1,028 cycles, latency 96 samples, equal to LATENCY
    * - ``converge``
      - every word equal to the model; residual echo power 1.46 dB against the reference bound of the case
@@ -183,11 +183,9 @@ On the integrated top at ``NUM_PARTITIONS`` = 2 the runs give:
    * - the eight other runs
      - pass in Verilator and in the four-state simulator, the latter also from random start states
 
-The cases in ``tests/cases`` are at present written for a transmit offset of 3, which a top-level run
-showed while the bench still started the ADC samples after writing the configuration. With the ADC
-samples started at ``adc_start`` as the cases' README says, the design shows the offset of 1 that the
-README first derived, and the three model runs fail from block 3 until the cases are written again with
-``--offset 1``. The runs stay in the list and are reported as failing until then.
+The cases in ``tests/cases`` are written for a transmit offset of 1, the value the design shows when the
+ADC samples start at ``adc_start`` as the cases' README says. An earlier set written for an offset of 3
+failed from block 3 on, which shows that the model runs do see a misaligned transmit block.
 
 With the cases written for an offset of 1, sign-off's coverage check passes and its mutant check
 catches 26 of 30 mutants drawn over all modules and 14 of 20 in control logic. The survivors sit in the
