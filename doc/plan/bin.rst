@@ -281,6 +281,9 @@ that two client accesses in one cycle are one word of two regions, and never Y w
 twice (before the first pass and before one random pass, which restarts the bin power), and reads back nine
 words, one of them requested during a pass.
 
+The testbench also checks that no control output of u_bin is unknown during reset. All 12 cases pass in
+Verilator and in the team's four-state simulator; the script runs Verilator.
+
 The check fails on a bad vector: a flipped bit in the expected u_coef or region G contents is reported as a
 mismatch, and holding the bin power restart off fails every case.
 

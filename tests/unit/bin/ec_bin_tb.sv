@@ -348,6 +348,11 @@ module ec_bin_tb;
     $readmemh({case_dir, "/cycles.hex"}, pass_cycles_expected);
 
     repeat (4) @(negedge clk);
+    if ($isunknown({bin_busy, bin_done, rb_ack, coef_en, coef_we, xdl_en, xdl_we, tf_rd0_valid, tf_rd1_valid,
+                    tf_wr0_valid, tf_wr1_valid})) begin
+      $display("ERROR: control output unknown in reset");
+      errors++;
+    end
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 

@@ -11,22 +11,24 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 failed=0
 
 mkdir -p "$out"
+sources="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+  $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+  $root/rtl/ec_pkg.sv
+  $root/rtl/ec_sram_1p_512x64.sv
+  $root/rtl/ec_sram_1p_256x32.sv
+  $root/rtl/ec_bin_mul.sv
+  $root/rtl/ec_bin_dot.sv
+  $root/rtl/ec_bin_recip.sv
+  $root/rtl/ec_bin_datapath.sv
+  $root/rtl/ec_bin.sv
+  $root/tests/unit/bin/ec_bin_tb.sv"
+
 for partitions in 1 2 3; do
+  # shellcheck disable=SC2086
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --top-module ec_bin_tb -GNUM_PARTITIONS=$partitions \
-    --Mdir "$out/obj_p$partitions" -o ec_bin_tb \
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$root/rtl/ec_pkg.sv" \
-    "$root/rtl/ec_sram_1p_512x64.sv" \
-    "$root/rtl/ec_sram_1p_256x32.sv" \
-    "$root/rtl/ec_bin_mul.sv" \
-    "$root/rtl/ec_bin_dot.sv" \
-    "$root/rtl/ec_bin_recip.sv" \
-    "$root/rtl/ec_bin_datapath.sv" \
-    "$root/rtl/ec_bin.sv" \
-    "$root/tests/unit/bin/ec_bin_tb.sv" > "$out/build_p$partitions.log" 2>&1 \
+    --Mdir "$out/obj_p$partitions" -o ec_bin_tb $sources > "$out/build_p$partitions.log" 2>&1 \
     || { echo "build for P = $partitions failed, see $out/build_p$partitions.log"; exit 1; }
   seed=1
   while [ $seed -le "$seeds" ]; do
