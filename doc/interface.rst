@@ -8,6 +8,121 @@ reset, so a change reaches the datapath at a block boundary, never inside a bloc
 Ports
 -----
 
+Every input is sampled on the rising edge of its clock, and every output changes only after the rising edge
+of its clock. ``test_mode`` and ``scan_en`` are low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``sym_clk``
+     - in
+     - 1
+     -
+     - transmit symbol clock, 120 MHz
+   * - ``sym_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the sym_clk logic, active low
+   * - ``tx_sym``
+     - in
+     - 16
+     - sym_clk
+     - four symbols a cycle, symbol 0 (the earliest) in bits 3:0; code c is level 2c - 15
+   * - ``tx_valid``
+     - in
+     - 1
+     - sym_clk
+     - 0: the transmitter is silent and the four symbols count as level 0
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - upstream clock, 96 MHz, asynchronous to sym_clk
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the rx_clk logic, active low
+   * - ``adc_data``
+     - in
+     - 12
+     - rx_clk
+     - ADC sample, two's complement, taken when ``adc_valid`` is 1
+   * - ``adc_valid``
+     - in
+     - 1
+     - rx_clk
+     - one pulse per sample, every 16 rx_clk cycles
+   * - ``us_data``
+     - out
+     - 14
+     - rx_clk
+     - cancelled sample, saturated two's complement; 0 while the rx logic is in reset
+   * - ``us_valid``
+     - out
+     - 1
+     - rx_clk
+     - one pulse per ADC sample taken, four rx_clk cycles after its ``adc_valid``
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous
+   * - ``pclk_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - APB reset, active low
+   * - ``apb_*``
+     - in and out
+     -
+     - pclk
+     - APB4 completer, see APB below
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan clock, 25 MHz, shift only
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in every test mode, see the test-control note
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - 1 while shifting
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - scan_clk
+     - eight scan chains, none crossing a clock domain
+
+The word presented on ``us_data`` at the ``us_valid`` pulse that answers ADC sample ``n`` is the cancelled
+sample ``n - L``, where L is the constant read from LATENCY. It is 0, and an underrun is counted, while
+initialisation is not done, for the first L samples after the rx logic leaves reset, and when the output
+queue holds no word written for sample ``n - L``. For the first NUM_PARTITIONS blocks after a restart the
+block's cancelled samples are 0.
+
+.. list-table:: Data port timing (from the rising edge of the port's clock)
+   :header-rows: 1
+
+   * - Ports
+     - Requirement
+   * - ``tx_sym``, ``tx_valid``
+     - valid at most 3.3 ns after the edge
+   * - ``adc_data``, ``adc_valid``
+     - valid at most 5.7 ns after the edge
+   * - ``us_data``, ``us_valid``
+     - valid 4.7 ns before the next edge
+
 APB
 ---
 
