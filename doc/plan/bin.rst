@@ -300,15 +300,15 @@ after the clock, and 2 ns at the other ports.
    * - Figure
      - Value
    * - cells
-     - 23,032
+     - 22,497
    * - registers
      - 2,696
    * - area
-     - 323,225 um2 (41% of it registers)
+     - 320,140 um2 (41% of it registers)
    * - slack by the synthesis estimate of the layout
-     - +0.18 ns, replica product sum (stage 13)
+     - +0.14 ns, partial products of a replica multiplier (stage 12)
    * - slack by ideal clocks before repair
-     - -1.07 ns, partial products of the leakage multiplier (stage 12)
+     - -1.18 ns, partial products of a replica multiplier (stage 12)
 
 The limiting stages are the partial products of the 24 by 8-bit halves and the sums after them. A third stage
 in ``ec_bin_dot`` (products registered before their sum) moved the worst estimated path to the leakage
