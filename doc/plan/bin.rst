@@ -309,10 +309,17 @@ after the clock, and 2 ns at the other ports.
      - +0.14 ns, partial products of a replica multiplier (stage 12)
    * - slack by ideal clocks before repair
      - -1.18 ns, partial products of a replica multiplier (stage 12)
+   * - same RTL, clock of 6.8 ns
+     - met with 0.03 ns by the estimate, 23,130 cells
 
-The limiting stages are the partial products of the 24 by 8-bit halves and the sums after them. A third stage
-in ``ec_bin_dot`` (products registered before their sum) moved the worst estimated path to the leakage
-partial products at +0.19 ns for 286 more registers, so we did not keep it. Splitting the second operand into
-three parts is the next step if the layout misses here; it is not tried. The plan's
-estimate for the whole block is about 31,000 cells, so u_bin alone takes most of it, because the numerics need
-ten products of 24 by 16 bits per item at one item every second cycle.
+Synthesis sizes the gates only as far as the clock asks, so the small slack at 8.333 ns is not the limit of the
+RTL: the same source meets 6.8 ns by the estimate for 1% more area, about 1.5 ns of margin at the slow
+corner. The slack by ideal clocks is taken before any sizing and is not a figure to close on. The limiting
+stages are the partial products of the 24 by 8-bit halves (stage 12) and the sums after them (stage 13).
+
+Two deeper versions were tried and not kept. A third stage in ``ec_bin_dot`` (products registered before
+their sum) left the estimate at +0.19 ns for 286 more registers. Partial products on three slices of the
+second operand, together with that stage, gave +0.09 ns with 3,213 registers and 24,315 cells.
+
+The plan's estimate for the whole block is about 31,000 cells, so u_bin alone takes most of it, because the
+numerics need ten products of 24 by 16 bits per item at one item every second cycle.
