@@ -300,13 +300,13 @@ after the clock, and 2 ns at the other ports.
    * - Figure
      - Value
    * - cells
-     - 22,497
+     - 22,413
    * - registers
-     - 2,696
+     - 2,679
    * - area
-     - 320,140 um2 (41% of it registers)
+     - 319,652 um2 (41% of it registers)
    * - slack by the synthesis estimate of the layout
-     - +0.14 ns, partial products of a replica multiplier (stage 12)
+     - +0.15 ns, partial products of a replica multiplier (stage 12)
    * - slack by ideal clocks before repair
      - -1.18 ns, partial products of a replica multiplier (stage 12)
    * - same RTL, clock of 6.8 ns
