@@ -308,7 +308,7 @@ after the clock, and 2 ns at the other ports.
    * - slack by the synthesis estimate of the layout
      - +0.15 ns, partial products of a replica multiplier (stage 12)
    * - slack by ideal clocks before repair
-     - -1.18 ns, partial products of a replica multiplier (stage 12)
+     - -1.10 ns, partial products of the leakage multiplier (stage 12)
    * - same RTL, clock of 6.8 ns
      - met with 0.03 ns by the estimate, 23,130 cells
 
