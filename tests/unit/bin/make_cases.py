@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Write the vectors of one unit-test case of the bin processor from the bin model.
-
-The case is a run of consecutive bin passes with random transmit spectra,
-errors, corrections, coefficients, bin powers and settings. The coefficient
-store and the spectrum delay line carry over from pass to pass. Files are
-hex, one word a line, for the testbench's $readmemh.
-"""
 
 import argparse
 import os
@@ -118,7 +111,7 @@ def write_hex(path, words, digits):
 
 
 def main(argv):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Write the vectors of one unit case of the bin processor.")
     parser.add_argument("--partitions", type=int, required=True, choices=(1, 2, 3))
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--passes", type=int, default=6)

@@ -1,12 +1,10 @@
 #!/bin/sh
-# Build the bin processor testbench for P = 1, 2 and 3 and run each on fresh model vectors.
-# Usage: tests/unit/bin/run.sh [seeds per P] [passes per case]
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/bin/unit
-seeds=${1:-4}
-passes=${2:-6}
+seeds=${1:-4}     # cases for each of P = 1, 2, 3
+passes=${2:-6}    # passes in a case
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 failed=0
 
