@@ -1,0 +1,117 @@
+# OWN SIGN-OFF CHECKS
+# What the sign-off command does not measure, read from the final layout as the flow left it (make
+# final builds it). Each check writes its figures under build/checks and fails on a miss, or when a
+# file, a tool or a line of its result is missing.
+CHECKS        ?= build/checks
+CHECK_DEF     ?= $(BUILD)/final.def
+CHECK_SPEF    ?= $(BUILD)/views/$(DESIGN).spef
+CHECK_NETLIST ?= $(BUILD)/final.v
+CHECK_RTL     ?= $(RTL_FILES)
+CHAIN_FILE    := $(CHECKS)/chains.txt
+CHECKS_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CHECK_OPENROAD := openroad -exit -no_splash -threads 1
+SIMULATE       := tools/simulate.sh --threads 4
+CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS    := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
+                  $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+OWN_CHECKS     := check-clocks check-chains check-shift check-controllers check-reset check-utilization
+
+export KIT_LEFS KIT_LIB_SLOW KIT_MACRO_LIBS
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+
+own-checks:
+	$(CHECKS_MAKE) -k $(OWN_CHECKS)
+
+# CLOCK TREES
+# Insertion delay and skew per tree, clock and mode at the slow corner
+check-clocks:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/clocks*.txt
+	@printf '%-8s %-9s %-5s %6s %7s %7s %7s  %s\n' mode clock tree sinks min_ns max_ns skew_ns result > $(CHECKS)/clocks.txt
+	@status=0; for mode in $(MODES); do \
+	  MODE=$$mode CHECK_SDC=$(SDC_DIR)/$$mode.sdc CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	    CLOCK_FILE=$(CHECKS)/clocks_$$mode.txt $(CHECK_OPENROAD) scripts/check_clocks.tcl \
+	    > $(CHECKS)/clocks_$$mode.log 2>&1; \
+	  grep -q "^CHECK PASS" $(CHECKS)/clocks_$$mode.log || status=1; \
+	  grep -E "^(clocks|fault|CHECK|Error)" $(CHECKS)/clocks_$$mode.log; \
+	  cat $(CHECKS)/clocks_$$mode.txt >> $(CHECKS)/clocks.txt 2> /dev/null || status=1; \
+	done; cat $(CHECKS)/clocks.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-clocks"; exit 1; fi; echo "PASS check-clocks"
+
+# SCAN CHAINS
+# Count, domains, balance and ends, with the lengths kept for the shift simulation
+check-chains:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHAIN_FILE)
+	@CHECK_DEF=$(CHECK_DEF) CHAIN_FILE=$(CHAIN_FILE) $(CHECK_OPENROAD) scripts/check_scan.tcl \
+	  > $(CHECKS)/chains.log 2>&1; \
+	grep -E "^(PASS|FAIL|chains|CHECK|Error)" $(CHECKS)/chains.log; \
+	if grep -q "^CHECK PASS" $(CHECKS)/chains.log; then echo "PASS check-chains"; \
+	else rm -f $(CHAIN_FILE); echo "FAIL check-chains"; exit 1; fi
+
+# SCAN SHIFT
+# A pattern through all eight chains of the netlist, compared one chain length later
+check-shift: check-chains
+	@mkdir -p $(CHECKS)/shift
+	@printf '%s\n' +define+FUNCTIONAL scripts/scan_shift_tb.sv $(CHECK_NETLIST) $(SRAM_MODELS) \
+	  "-v $(CELL_MODELS)/sg13g2_stdcell.v" "-v $(CELL_MODELS)/sg13g2_udp.v" > $(CHECKS)/shift/files.f
+	@lengths=$$(awk '{printf "%s%s", separator, $$2; separator = ","}' $(CHAIN_FILE)); \
+	$(SIMULATE) --top scan_shift_tb --netlist --list $(CHECKS)/shift/files.f +chain_lengths=$$lengths \
+	  > $(CHECKS)/shift/run.log 2>&1; \
+	status=$$?; grep -E "^(chain|SCAN|ERROR)" $(CHECKS)/shift/run.log; \
+	if [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(CHECKS)/shift/run.log; then \
+	  echo "PASS check-shift"; else echo "FAIL check-shift (see $(CHECKS)/shift/run.log)"; exit 1; fi
+
+# CLOCK CONTROLLERS
+# Shift, capture and shift again on the netlist, at every trigger phase
+check-controllers:
+	@tests/unit/occ/run_netlist.sh $(CHECK_NETLIST) && echo "PASS check-controllers" || \
+	  { echo "FAIL check-controllers"; exit 1; }
+
+# UNKNOWN OUTPUTS AFTER RESET
+# Four-state run of the RTL from power-up, with the filter enabled and the registers read in turn
+check-reset:
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' +define+FUNCTIONAL -nospecify scripts/reset_x_tb.sv $(CHECK_RTL) $(SRAM_MODELS) \
+	  "-v $(CELL_MODELS)/sg13g2_stdcell.v" "-v $(CELL_MODELS)/sg13g2_udp.v" > $(CHECKS)/reset/files.f
+	@$(SIMULATE) --top reset_x_tb --list $(CHECKS)/reset/files.f > $(CHECKS)/reset/run.log 2>&1; \
+	status=$$?; grep -E "(is unknown|samples|RESET X|ERROR)" $(CHECKS)/reset/run.log | tail -n 12; \
+	if [ $$status -eq 0 ] && grep -q "^RESET X PASS" $(CHECKS)/reset/run.log; then \
+	  echo "PASS check-reset"; else echo "FAIL check-reset (see $(CHECKS)/reset/run.log)"; exit 1; fi
+
+# UTILIZATION
+# The floorplan check's own figure, taken from the final layout. Only its utilisation line is judged
+# here, and that line must be present.
+check-utilization:
+	@mkdir -p $(CHECKS)
+	@CHECK_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/utilization.log 2>&1; \
+	grep -E "^(PASS|FAIL) +utilisation" $(CHECKS)/utilization.log | tee $(CHECKS)/utilization.txt; \
+	if grep -q "^PASS" $(CHECKS)/utilization.txt; then echo "PASS check-utilization"; \
+	else echo "FAIL check-utilization"; exit 1; fi
+
+# BAD INPUTS
+# Every check must fail on its own bad input: the placed layout before the clock tree, the floorplan
+# before the chains are stitched, a netlist with one scan data pin tied low, a netlist whose sym_clk
+# controller opens its capture window for one cycle only, and an rx side that presents queue words
+# without the tag check.
+BAD := $(CHECKS)/bad
+
+own-checks-bad:
+	@mkdir -p $(BAD)
+	sed '0,/\.SCD([^)]*)/s//.SCD(1'"'"'b0)/' $(CHECK_NETLIST) > $(BAD)/broken_chain.v
+	sed '/\.Q(/!s/\.\([A-Z][0-9]*\)(\\u_occ_sym\.scan_en_delay\[2\] )/.\1(1'"'"'b0)/' $(CHECK_NETLIST) \
+	  > $(BAD)/short_window.v
+	sed 's/usable ? queue_word\[13:0\] : 14'"'"'d0/queue_word[13:0]/' rtl/ec_ups_rx.sv > $(BAD)/ec_ups_rx.sv
+	! cmp -s $(CHECK_NETLIST) $(BAD)/broken_chain.v
+	! cmp -s $(CHECK_NETLIST) $(BAD)/short_window.v
+	! cmp -s rtl/ec_ups_rx.sv $(BAD)/ec_ups_rx.sv
+	! $(CHECKS_MAKE) check-clocks CHECKS=$(BAD) CHECK_DEF=$(BUILD)/3_place.def CHECK_SPEF=
+	! $(CHECKS_MAKE) check-chains CHECKS=$(BAD) CHECK_DEF=$(BUILD)/1_floorplan.def
+	! $(CHECKS_MAKE) check-shift CHECKS=$(BAD) CHECK_NETLIST=$(BAD)/broken_chain.v
+	! $(CHECKS_MAKE) check-controllers CHECK_NETLIST=$(BAD)/short_window.v
+	! $(CHECKS_MAKE) check-reset CHECKS=$(BAD) \
+	  CHECK_RTL="$(subst ./rtl/ec_ups_rx.sv,$(BAD)/ec_ups_rx.sv,$(CHECK_RTL))"
+	@echo "PASS own-checks-bad: every check failed on its bad input"
