@@ -20,7 +20,7 @@ result() {
 
 # Runs test $1 with the file list $2; leaves the log in $3 and succeeds on BENCH PASS.
 simulate() {
-  poppy sim -f "$2" --top ec_seq_tb "+test=$1" > "$3" 2>&1
+  tools/simulate.sh --list "$2" --top ec_seq_tb "+test=$1" > "$3" 2>&1
   local status=$?
   [ $status -eq 0 ] && tail -n 1 "$3" | grep -q "^BENCH PASS"
 }

@@ -20,7 +20,7 @@ result() {
 
 # Runs the smoke test at $1 partitions with the file list $2; leaves the log in $3.
 simulate() {
-  poppy sim -f "$2" --top top_tb -G "P=$1" > "$3" 2>&1
+  tools/simulate.sh --list "$2" --top top_tb --param "P=$1" > "$3" 2>&1
   local status=$?
   [ $status -eq 0 ] && tail -n 1 "$3" | grep -q "^BENCH PASS"
 }
