@@ -193,3 +193,116 @@ scan controllers and the memory enables under scan_en, which no functional run e
 path (every case has LEAK = 0), in BUSY_MAX's comparison when two blocks differ by one cycle, and in
 pointer jumps that no port stimulus can make. Checks of port timing, of us_data in reset, of the
 INIT_DONE time and of CTRL.CLEAR through the clearing block were added for survivors of earlier draws.
+
+Own sign-off scripts
+--------------------
+
+These scripts measure what the sign-off command does not. They read the final layout as the flow leaves it
+under ``build/flow`` (``final.def``, ``final.v`` and the extracted ``views/dragonera_ec.spef``), so
+``make final`` must have run first. ``make own-checks`` runs all six and fails if any fails. Each has a
+target of its own in ``scripts/checks.mk`` and writes its figures under ``build/checks``. A missing file,
+a tool that does not start, or a result line that is not found fails the check. ``make own-checks-bad``
+runs each check on a bad input and passes only when every one of them fails.
+
+Clock trees
+~~~~~~~~~~~
+
+``check-clocks`` reads the routed DEF, the slow-corner libraries, the extracted parasitics and each mode's
+constraints with propagated clocks. Every register clock pin and every SRAM clock pin is assigned to the
+tree of the controller whose output it reaches back through buffers, inverters and clock gates. The late
+arrival of the rising edge at each pin, with the constraints' 5% derate, is its insertion delay from the
+clock port. For each tree and clock the largest arrival must be at most 2.7 ns and the spread at most
+0.6 ns. The trees and clocks judged are sym, rx and pclk in func, scan_clk on all three trees in shift, and
+sym_clk, rx_clk and scan_clk (pclk tree) in capture. A sink on no controller's tree, a sink reached by
+another clock or by none, and a tree with no sink fail the check. The controllers' own flops sit ahead of
+the switch and are left out. The figures go to ``build/checks/clocks.txt``.
+
+On the placed DEF before the clock tree (``3_place.def``, estimated wires) the check failed with an
+insertion delay of 72.3 ns and a skew of 11.5 ns on the sym tree.
+
+Scan chains
+~~~~~~~~~~~
+
+``check-chains`` runs the floorplan check's chain walk (``scripts/check_chains.tcl``) on the routed DEF.
+Each chain is followed from ``scan_in[i]`` through the scan data pins to ``scan_out[i]``. The check needs
+eight chains, each with one clock root, no inversion and no excluded flop (controller flops and every
+synchronizer's first stage), chains of one root within 5% of each other, and every scan flop on a chain.
+The lengths go to ``build/checks/chains.txt`` for the shift simulation.
+
+On the floorplan DEF, where the flops are swapped but not yet stitched, the check failed with eight
+empty chains.
+
+Scan shift
+~~~~~~~~~~
+
+``check-shift`` simulates the final netlist with the kit's cell and SRAM models and no cell delays, with
+``test_mode`` and ``scan_en`` at 1, the resets inactive and the functional clocks running. After the
+controllers settle, a different pseudo-random pattern goes into each chain on ``scan_clk`` for the
+longest chain's length plus 128 cycles. Each scan output must equal its input exactly one chain length
+(read from the DEF) earlier, and an unknown bit is a mismatch. The testbench is
+``scripts/scan_shift_tb.sv``.
+
+With the scan data pin of one flop tied low, chain 4 gave 64 mismatches and the check failed.
+
+Clock controllers on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check-controllers`` runs the controller test (``tests/unit/occ/run_netlist.sh``) on the final netlist.
+It goes through shift, capture and shift again 600 times, with scan enable falling at every phase of
+scan_clk against each functional clock. Every trigger must give two functional pulses at the sym_clk and
+rx_clk switches and one at the pclk switch, none narrower than half a period.
+
+With the second cycle of u_occ_sym's capture window cut from its logic in the netlist, every trigger
+gave one pulse and the check failed.
+
+Unknown outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check-reset`` runs the RTL in the four-state simulator from power-up, with memories and registers
+unknown. The three resets are released in turn, the filter is enabled, transmit symbols and ADC samples
+are random, and every register and an unmapped address are read in a loop. From eight cycles of its
+clock after its domain leaves reset, no bit of ``us_valid``, ``us_data``, ``apb_pready``, ``apb_pslverr``,
+``apb_prdata`` or ``scan_out`` may be unknown. The run lasts 1,200 ADC samples (about 19 blocks) and must
+see at least 1,000 cancelled samples. The testbench is ``scripts/reset_x_tb.sv``.
+
+With the tag check removed from the rx side, so that it presents queue words that were never written,
+``us_data`` was unknown for 112 samples and the check failed.
+
+Utilization
+~~~~~~~~~~~
+
+``check-utilization`` runs the floorplan check (``scripts/check_floorplan.tcl``) on the final DEF and
+judges only its utilisation line: cells without fill, and macros, over the core less the part of the
+keep-out inside it. It passes within one point of the specification's 53%.
+
+Results on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - clock trees
+     - worst insertion 2.683 ns (sym_clk, func and capture), worst skew 0.415 ns (sym tree)
+     - pass
+   * - scan chains
+     - sym 991 to 992 flops in six chains, rx 81, pclk 275
+     - pass
+   * - scan shift
+     - 8 chains, no mismatch
+     - pass
+   * - clock controllers
+     - 600 triggers at each switch, no error
+     - pass
+   * - unknown outputs
+     - 1,199 cancelled samples, no unknown bit
+     - pass
+   * - utilization
+     - 55.2% (cells 900,336 um2, macros 757,219 um2, free core 3,004,190 um2)
+     - fail
+
+The final layout counts the clock tree, hold and repair buffers, which the floorplan's 53% does not
+include, so utilization is listed as a miss. The floorplan check also stops on a routed DEF after this
+line, in its keep-out part, so its other items are not judged here.
