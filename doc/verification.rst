@@ -202,7 +202,7 @@ under ``build/flow`` (``final.def``, ``final.v`` and the extracted ``views/drago
 ``make final`` must have run first. ``make own-checks`` runs all six and fails if any fails. Each has a
 target of its own in ``scripts/checks.mk`` and writes its figures under ``build/checks``. A missing file,
 a tool that does not start, or a result line that is not found fails the check. ``make own-checks-bad``
-runs each check on a bad input and passes only when every one of them fails.
+runs each check on a bad input and passes only when every one of them fails, each on the fault that its input carries.
 
 Clock trees
 ~~~~~~~~~~~

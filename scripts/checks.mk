@@ -93,25 +93,31 @@ check-utilization:
 	else echo "FAIL check-utilization"; exit 1; fi
 
 # BAD INPUTS
-# Every check must fail on its own bad input: the placed layout before the clock tree, the floorplan
-# before the chains are stitched, a netlist with one scan data pin tied low, a netlist whose sym_clk
-# controller opens its capture window for one cycle only, and an rx side that presents queue words
-# without the tag check.
-BAD := $(CHECKS)/bad
+# Every check must fail on its own bad input, with the fault it was built for: the placed layout before
+# the clock tree, the floorplan before the chains are stitched, a netlist with one scan data pin tied
+# low, a netlist whose sym_clk controller opens its capture window for one cycle only, and an rx side
+# that presents queue words without the tag check.
+BAD    := $(CHECKS)/bad
+RX_RTL := $(filter %/ec_ups_rx.sv,$(CHECK_RTL))
 
 own-checks-bad:
 	@mkdir -p $(BAD)
 	sed '0,/\.SCD([^)]*)/s//.SCD(1'"'"'b0)/' $(CHECK_NETLIST) > $(BAD)/broken_chain.v
 	sed '/\.Q(/!s/\.\([A-Z][0-9]*\)(\\u_occ_sym\.scan_en_delay\[2\] )/.\1(1'"'"'b0)/' $(CHECK_NETLIST) \
 	  > $(BAD)/short_window.v
-	sed 's/usable ? queue_word\[13:0\] : 14'"'"'d0/queue_word[13:0]/' rtl/ec_ups_rx.sv > $(BAD)/ec_ups_rx.sv
+	sed 's/usable ? queue_word\[13:0\] : 14'"'"'d0/queue_word[13:0]/' $(RX_RTL) > $(BAD)/ec_ups_rx.sv
 	! cmp -s $(CHECK_NETLIST) $(BAD)/broken_chain.v
 	! cmp -s $(CHECK_NETLIST) $(BAD)/short_window.v
-	! cmp -s rtl/ec_ups_rx.sv $(BAD)/ec_ups_rx.sv
-	! $(CHECKS_MAKE) check-clocks CHECKS=$(BAD) CHECK_DEF=$(BUILD)/3_place.def CHECK_SPEF=
-	! $(CHECKS_MAKE) check-chains CHECKS=$(BAD) CHECK_DEF=$(BUILD)/1_floorplan.def
-	! $(CHECKS_MAKE) check-shift CHECKS=$(BAD) CHECK_NETLIST=$(BAD)/broken_chain.v
-	! $(CHECKS_MAKE) check-controllers CHECK_NETLIST=$(BAD)/short_window.v
+	! cmp -s $(RX_RTL) $(BAD)/ec_ups_rx.sv
+	! $(CHECKS_MAKE) check-clocks CHECKS=$(BAD) CHECK_DEF=$(BUILD)/3_place.def CHECK_SPEF= > $(BAD)/clocks.out 2>&1
+	grep -m 1 "on the sym tree: insertion" $(BAD)/clocks.out
+	! $(CHECKS_MAKE) check-chains CHECKS=$(BAD) CHECK_DEF=$(BUILD)/1_floorplan.def > $(BAD)/chains.out 2>&1
+	grep -m 1 "^FAIL scan_chains" $(BAD)/chains.out
+	! $(CHECKS_MAKE) check-shift CHECKS=$(BAD) CHECK_NETLIST=$(BAD)/broken_chain.v > $(BAD)/shift.out 2>&1
+	grep -E -m 1 "^chain .*, [1-9][0-9]* mismatches" $(BAD)/shift.out
+	! $(CHECKS_MAKE) check-controllers CHECK_NETLIST=$(BAD)/short_window.v > $(BAD)/controllers.out 2>&1
+	grep -m 1 "^sym: 1 capture pulses" $(BAD)/controllers.out
 	! $(CHECKS_MAKE) check-reset CHECKS=$(BAD) \
-	  CHECK_RTL="$(subst ./rtl/ec_ups_rx.sv,$(BAD)/ec_ups_rx.sv,$(CHECK_RTL))"
+	  CHECK_RTL="$(patsubst %/ec_ups_rx.sv,$(BAD)/ec_ups_rx.sv,$(CHECK_RTL))" > $(BAD)/reset.out 2>&1
+	grep -m 1 "us_data is unknown" $(BAD)/reset.out
 	@echo "PASS own-checks-bad: every check failed on its bad input"
