@@ -87,12 +87,12 @@
     "plusargs": [
       "+test=workload",
       "+test=converge",
-      "+test=nyquist",
-      "+test=config",
+      "+test=nyquist +verilator+rand+reset+2",
+      "+test=config +verilator+rand+reset+2",
       "+test=drift +rx_ppm=10000 +seed=2",
       "+test=drift +rx_ppm=-10000 +seed=3",
       "+test=reset_sym +seed=4 +repeats=72 +verilator+rand+reset+2",
-      "+test=reset_rx +seed=5 +repeats=17 +verilator+rand+reset+2",
+      "+test=reset_rx +seed=5 +repeats=18 +watchdog_us=4000 +verilator+rand+reset+2",
       "+test=reset_pclk +seed=6 +repeats=72 +verilator+rand+reset+2",
       "+test=reset_all +seed=7 +repeats=8 +verilator+rand+reset+2",
       "+test=apb",

@@ -40,6 +40,8 @@ SCHEDULES = {
         (29, "step", 0x2a5c),
         (29, "leak", 0x5a3c),
         (29, "delta", 0x0040),
+        (32, "step", 0x95a3),
+        (32, "delta", 0xfecc),
         (36, "freeze", 1),
     ],
 }
