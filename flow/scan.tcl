@@ -228,8 +228,9 @@ proc stitch_scan_chains {} {
 }
 
 # The output port is tied low in the RTL, and synthesis may use the port's net as the constant for
-# other pins too. The port therefore leaves that net for a new one, driven by a buffer beside the
-# chain's last flop, and the old net loses its driver only if nothing else reads it.
+# other pins too, such as the clock gates' test enables. The port therefore leaves that net for a
+# new one, driven by a buffer beside the chain's last flop, and the old net is renamed and loses its
+# driver only if nothing else reads it.
 proc remove_idle_net {net} {
   if {[llength [$net getBTerms]]} {
     return
@@ -266,9 +267,12 @@ proc connect_chain_output {chain name last_net} {
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
+    $old rename "scan_out_constant_$chain"
     remove_idle_net $old
   }
-  set net [odb::dbNet_create $block "scan_out_net_$chain"]
+  # The new net takes the port's name: a netlist written from the layout joins nets and ports by
+  # name, and an old net of that name would merge the constant with the chain.
+  set net [odb::dbNet_create $block $name]
   $bterm connect $net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] \
     "scan_out_buffer_$chain"]

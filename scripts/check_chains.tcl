@@ -39,8 +39,9 @@ proc clock_root {iterm} {
   return "unresolved"
 }
 
-# Follows a net through buffers to the scan data pins and the port that it reaches.
-proc scan_loads {net} {
+# Follows a net through buffers, inverters and delay cells to the scan data pins and the port that
+# it reaches, with the number of inversions on the way.
+proc scan_loads {net {inversions 0}} {
   set result {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -48,18 +49,20 @@ proc scan_loads {net} {
     }
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
     if {$pin eq "SCD"} {
-      lappend result [list flop $inst]
-    } elseif {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
-      set out [[$inst findITerm X] getNet]
+      lappend result [list flop $inst $inversions]
+    } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
+      set output [expr {$kind eq "inv" ? "Y" : "X"}]
+      set out [[$inst findITerm $output] getNet]
       if {$out ne "NULL"} {
-        lappend result {*}[scan_loads $out]
+        lappend result {*}[scan_loads $out [expr {$inversions + ($kind eq "inv")}]]
       }
     }
   }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend result [list port [$bterm getName]]
+      lappend result [list port [$bterm getName] $inversions]
     }
   }
   return $result
@@ -94,6 +97,9 @@ for {set chain 0} {$chain < $::flow(scan_chains)} {incr chain} {
     }
     if {[llength $flop_loads] == 1} {
       set inst [lindex $flop_loads 0 1]
+      if {[lindex $flop_loads 0 2] % 2} {
+        lappend faults "chain $chain inverts before [$inst getName]"
+      }
       if {[lsearch -exact $flops $inst] >= 0} {
         lappend faults "chain $chain loops"
         break
