@@ -39,3 +39,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement, so the synthesized netlist has none"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "every register access completes in its first access cycle, so PREADY is tied high"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]",
+         "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+         "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+         "apb_pwdata[31]"]
+reason = "registers are word aligned and at most 16 bits wide, and the block gives no access a protection level"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["sym_rst_n", "rx_rst_n", "pclk_rst_n"]
+modes = ["func"]
+reason = "each reset port reaches only its own domain's reset synchronizer and the running-state synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.rb_req_pclk", "u_apb.snap_ack_pclk", "u_apb.u_busy_event.toggle", "u_apb.u_clear_done_event.toggle",
+        "u_apb.u_overrun_event.toggle", "u_apb.u_restart_event.toggle", "u_apb.u_slip_event.toggle",
+        "u_apb.u_underrun_event.toggle", "u_bin.rb_ack", "u_seq.init_done", "u_seq.snap_req",
+        "u_ups_rx.adc_wptr_gray"]
+reason = "handshake levels, event toggles and the Gray-coded ADC queue pointer, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_step", "u_apb.cfg_leak", "u_apb.cfg_freeze", "u_apb.cfg_enable", "u_apb.cfg_delta",
+        "u_apb.cfg_clear"]
+to = ["u_seq.snap_step_q", "u_seq.snap_leak_q", "u_seq.snap_freeze_q", "u_seq.snap_enable_q",
+      "u_seq.snap_delta_q", "u_seq.snap_clear_q"]
+reason = "the configuration snapshot is held stable while the four-phase snapshot handshake is open, and taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.rb_bin", "u_apb.rb_partition"]
+to = ["u_bin.coef_addr"]
+reason = "the readback address is held stable while the synchronized readback request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bin.rb_data"]
+to = ["u_apb.coef_im", "u_apb.coef_re"]
+reason = "the readback data are held while the acknowledge, synchronized into pclk, is high"
