@@ -33,3 +33,19 @@ SRAMs.
      - not routed
      - not routed
      - 964,825 (after the tree)
+   * - `03 <03_clock_tree.rst>`_ controllers at their roots
+     - clock tree
+     - 1.04
+     - 0
+     - 0.10
+     - not routed
+     - not routed
+     - 896,105 (after the tree)
+   * - `04 <04_first_signoff.rst>`_ first whole sign-off
+     - GDS
+     - 0.908
+     - 0
+     - 0.055
+     - 0
+     - 0
+     - 900,340
