@@ -125,3 +125,5 @@ shifting writes nothing.
 .. include:: plan/schedule.rst
 
 .. include:: plan/clocking.rst
+
+.. include:: plan/floorplan.rst
