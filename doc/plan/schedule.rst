@@ -62,41 +62,41 @@ pass. The load takes 40 cycles plus one for each decimator write during it (one 
      - 41
      - 41
    * - T1
-     - 124
-     - 124
-     - 124
+     - 127
+     - 127
+     - 127
    * - bin pass
-     - 162
-     - 290
-     - 418
+     - 158
+     - 286
+     - 414
    * - T2
-     - 124
-     - 124
-     - 124
+     - 127
+     - 127
+     - 127
    * - subtract
      - 77
      - 77
      - 77
    * - T3
-     - 124
-     - 124
-     - 124
+     - 127
+     - 127
+     - 127
    * - T4 and T5
-     - 237
-     - 237
-     - 237
+     - 241
+     - 241
+     - 241
    * - total (BUSY_MAX)
-     - 889
-     - 1,017
-     - 1,145
+     - 898
+     - 1,026
+     - 1,154
    * - subtract start after load start
-     - 451
-     - 579
-     - 707
+     - 454
+     - 582
+     - 710
 
-The budget is 1,216 cycles, 95% of the 1,280-cycle block period. Every partition count fits, with 71 cycles to
+The budget is 1,216 cycles, 95% of the 1,280-cycle block period. Every partition count fits, with 62 cycles to
 spare at P = 3, because the transform engine follows one pass with the next without draining: the five
-transforms take 609 cycles against 775 in the plan's schedule. BUSY_MAX reads the total of the slowest block since its
+transforms take 622 cycles against 775 in the plan's schedule. BUSY_MAX reads the total of the slowest block since its
 last read. A block start that finds the previous block still running is dropped and flagged by an assertion,
 since it would break the latency.
 
@@ -150,7 +150,7 @@ The rx side reads the first sample of block ``b`` (sample ``64 b``) when sample 
 
 * the pointer of sample ``64 b + 63`` crosses to sym_clk and starts the block (two rx_clk cycles to the pointer
   register, two or three synchroniser flops, the converter and the start register),
-* the passes before the subtract pass run (451 + 128 (P - 1) cycles, table above, one more with a second
+* the passes before the subtract pass run (454 + 128 (P - 1) cycles, table above, one more with a second
   decimator write during the load),
 * the subtract pass writes its first word to u_usq (9 cycles after its start),
 * and one sample period (20 cycles) is kept for rx_clk phase steps and the crossing itself.
@@ -170,20 +170,20 @@ take ``L`` in steps of 8 per partition:
      - L
      - measured write-to-read margin
    * - 1
-     - 452
+     - 455
      - 88
      - 88
-     - 273 ns
+     - 257 ns
    * - 2
-     - 580
-     - 94
+     - 583
+     - 95
      - 96
-     - 540 ns
+     - 523 ns
    * - 3
-     - 708
+     - 711
      - 101
      - 104
-     - 806 ns
+     - 790 ns
 
 ``L`` is a constant of the top level and reads in the LATENCY register. u_seq asserts that every subtract pass
 starts within ``(L - 63) x 20 - 40`` cycles of its load, so a change to a pass that eats the margin fails in
