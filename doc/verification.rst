@@ -86,37 +86,56 @@ Runs
        the case's time-domain NLMS figure
      - review finding 1
    * - ``nyquist``
-     - model case ``nyquist``: a transmit spectrum that falls from DC to Nyquist
+     - model case ``nyquist`` from a random start state: a transmit spectrum that falls from DC to Nyquist
      - every word against the model
      - review findings 10 and 11
+   * - ``config``
+     - model case ``config`` from a random start state of every register and memory: leakage from the
+       first block, then LEAK, STEP, DELTA, FREEZE, ENABLE and CLEAR written between two snapshots at the
+       blocks that the case gives, with every bit of the three values both set and clear in some block; the
+       case ends frozen
+     - every word against the model; CTRL.CLEAR reads 1 after its write and 0 a block later; all 128
+       coefficients read back and compared with the model's final u_coef
+     - leakage, the snapshot rule, CLEAR, FREEZE and ENABLE at block boundaries, COEF_RE and COEF_IM
    * - ``drift`` (``+rx_ppm=10000`` and ``-10000``)
      - pass-through traffic with rx_clk 1% fast, then 1% slow, against sym_clk
      - exact words at one latency, SLIP_COUNT against the drift, STATUS.SLIP set, no underrun, overrun
-       or restart
+       or restart; BUSY_MAX read once a block for eight blocks and then over two windows of eight blocks,
+       where each window must give the longest single block
      - slip rule, review finding 4 (the u_txh wrapper's assertion runs here)
    * - ``reset_sym``
-     - power-up from a random state, then sym_rst_n alone at 80 ns, eight times, stepped by three sym_clk
-       cycles across the snapshot handshake that opens a block
-     - only exact words or 0 reach ``us_data``; CTRL and STEP keep their values; the datapath keeps the
-       programmed STEP of 0 and not the reset value (coefficients read back zero, words stay exact);
-       INIT_DONE rises 272 sym_clk cycles after release; UNDERRUN_COUNT moves
+     - power-up from a random state, then sym_rst_n alone at 80 ns, 72 times: stepped by one sym_clk
+       cycle over the 40 cycles after the design takes the last sample of a block (pointer crossing,
+       block start, snapshot handshake), then by one sym_clk cycle over 32 cycles after a COEF_SEL write
+       (readback handshake)
+     - only exact words or 0 reach ``us_data``; CTRL and STEP keep their values; COEF_SEL, COEF_STATUS,
+       COEF_RE and COEF_IM read 0 after each reset; the datapath keeps the programmed STEP of 0 and not
+       the reset value (coefficients read back zero, words stay exact); INIT_DONE rises 272 sym_clk cycles
+       after release; UNDERRUN_COUNT moves; no slip, overrun or restart
      - review findings 6, 7 and 8
    * - ``reset_rx``
-     - power-up from a random state, then rx_rst_n alone at 80 ns, eight times, stepped by two rx_clk
-       cycles across the last sample of a block, with an ADC sample on the port in the first rx_clk cycle
-       after release
-     - that sample is not answered; ``us_valid`` and ``us_data`` low in reset; exactly L + 64 P zero
-       words and L underruns, then exact words; STATUS.RESTART and UNDERRUN set; coefficients stay zero
+     - power-up from a random state, then rx_rst_n alone at 80 ns, 18 times, with an ADC sample on the
+       port in the first rx_clk cycle after release: at sample 1,100 since the rx side left reset (stale
+       tags, below), after exactly 1,023 samples (the ADC pointer falls from 1,023 to 0, which is also its
+       next value), twice 7 samples apart, and then stepped by one rx_clk cycle over the 16 cycles of the
+       sample period after the last sample of a block
+     - that sample is not answered; ``us_valid`` and ``us_data`` low in reset; the first answered sample
+       is the next one; exactly L + 64 P zero words and L underruns (7 + L + 64 P and 7 + L after the double
+       reset), then exact words; STATUS.RESTART and UNDERRUN set, SLIP and OVERRUN clear; coefficients
+       stay zero
      - review findings 5 and 6
    * - ``reset_pclk``
-     - power-up from a random state, then pclk_rst_n alone, twelve times, stepped by three sym_clk cycles
-       across the snapshot handshake, with ENABLE low as programmed and as reset
+     - power-up from a random state, then pclk_rst_n alone, 72 times, with ENABLE low as programmed and as
+       reset: stepped by one sym_clk cycle over the 40 cycles after the design takes the last sample of a
+       block (snapshot handshake), then by one sym_clk cycle over 32 cycles after a COEF_SEL write
+       (readback handshake)
      - a transfer inside the reset and the one in the first pclk cycle after it get PSLVERR and have no
-       effect; every register is back at its reset value; the cancelled samples run on without a gap
+       effect; every register is back at its reset value; a readback in progress completes with
+       COEF_STATUS 1 and COEF_SEL kept; the cancelled samples run on without a gap
      - interface document, Resets; review finding 7
    * - ``reset_all``
      - power-up from a random state (``+verilator+rand+reset+2``), then all three resets together
-       mid-traffic, four times
+       mid-traffic, eight times, stepped by five sym_clk cycles from the block start
      - no stale or random word reaches ``us_data``; words exact after the window; coefficients zero
      - review findings 6 and 8
    * - ``apb``
@@ -124,8 +143,9 @@ Runs
      - reset values, written values and masks, byte strobes, ignored address bits, PSLVERR and read data
        0 on every unmapped word address, read-only registers, write-one-to-clear flags with their
        counters, clear-on-read BUSY_MAX, COEF_SEL refused before INIT_DONE, during a readback and for
-       partition 2, CLEAR reading 1 until its block is done
-     - interface document, Registers
+       partition 2, CLEAR reading 1 until its block is done; an ADC sample 8 rx_clk cycles after the one
+       before is not answered and gives STATUS.OVERRUN and an OVERRUN_COUNT of 1
+     - interface document, Registers; the overrun rule
    * - ``collide``
      - register writes against block starts and coefficient updates, each block's words classed as
        exact or changed by the replica
@@ -135,6 +155,20 @@ Runs
        update; CLEAR with FREEZE leaves every coefficient at zero
      - interface document, Concurrent requests; the requirements' update delay of two blocks
 
+The second review's case for ``reset_rx`` works as follows at L = 96. At sample 1,100 since the last rx
+reset the output queue holds the words of samples 928 to 1,023, with tag 3, at addresses 160 to 255.
+After the reset the counter starts from 0 and reads addresses 160 to 255 with tag 3 for its first L
+samples, so the tags match and only the rule of L underruns after an rx reset keeps those words off
+``us_data``. The run fails when the reset comes more than 40 samples before or 50 after sample 1,100. With
+that rule removed from a copy of ``ec_ups_rx`` the run fails at the first sample after the L-sample
+window opens (sample 1,102: a word of sample 929, 173 samples old).
+
+The pointer-wrap round of ``reset_rx`` resets the rx side after exactly 1,023 samples, so the ADC pointer
+steps from 1,023 to 0 as it would for the next sample. The step rule alone would take that as the start of
+a block whose last sample was never written, so only the rx reset level seen in sym_clk makes it a
+restart. With that level tied off in a copy of the top level the run fails with 96 zero words instead of
+224 and no STATUS.RESTART.
+
 Reset windows
 -------------
 
@@ -143,7 +177,9 @@ an edge of its own clock. After a reset the design may present 0 for a limited n
 bench allows ``L + (P + 4) x 64`` samples after a sym reset or power-up (initialisation, the next block
 start and the first P blocks), with L at its limit of 128. After an rx reset it expects exactly
 ``L + 64 P`` zero words (L samples of underrun, then the first P blocks after the restart), with L as
-measured. Pulses may be missing for four samples after an rx reset, because the rx side takes its first
+measured, plus the samples answered before a second reset. An underrun still crossing into pclk is lost in
+an rx reset, as the interface document allows, so the second reset comes 12 rx_clk cycles after the last
+sample taken. Pulses may be missing for four samples after an rx reset, because the rx side takes its first
 sample at the third rising edge after release. Every word after the window must be exact.
 
 Model cases
@@ -156,12 +192,19 @@ after sym_clk edge ``symbol_start + t`` and ADC sample 0 after rx_clk edge ``adc
 from the resets' release, with tx_valid low and no ADC sample before. rx_clk runs at exactly 4/5 of
 sym_clk, so the transmit offset stays fixed over a case.
 
+A register change for block ``b`` is written while the bench drives sample ``64 b + 32`` of the case and the
+next one or two. The design takes the snapshot of block ``b - 1`` when it has seen sample ``64 b - 1`` and
+that of block ``b`` at sample ``64 b + 63``, so the write is 31 samples (about 5 us) from either. The run
+fails if a change would be written later than four samples before the snapshot. Each register is
+written once, STEP, LEAK and DELTA first and CTRL last, and CTRL is read back.
+
 Sign-off runs
 -------------
 
-``design.json`` lists the eleven runs under its ``bench`` key. Together they simulate about 5 ms and take
-about 3 seconds in Verilator after a 35-second build, well inside the 40 seconds that gate-level
-simulation and mutants need, and about 15 seconds in the four-state simulator.
+``design.json`` lists the twelve runs under its ``bench`` key, the most that sign-off accepts. Together
+they simulate about 10 ms and take 9.7 seconds in Verilator after a 45-second build (the sum of the runs'
+wall times in the sign-off logs), inside the 40 seconds that gate-level simulation and mutants need.
+``reset_rx`` simulates about 2 ms and sets ``+watchdog_us=4000``.
 
 Results
 -------
@@ -174,25 +217,102 @@ On the integrated top at ``NUM_PARTITIONS`` = 2 the runs give:
    * - Run
      - Result
    * - ``workload``
-     - every word equal to the model;
-       BUSY_MAX 1,028 cycles, latency 96 samples, equal to LATENCY
+     - every word equal to the model; BUSY_MAX 1,026 cycles, latency 96 samples, equal to LATENCY
    * - ``converge``
      - every word equal to the model; residual echo power 1.46 dB against the reference bound of the case
    * - ``nyquist``
-     - every word equal to the model
-   * - the eight other runs
-     - pass in Verilator and in the four-state simulator, the latter also from random start states
+     - every word equal to the model, from a random start state
+   * - ``config``
+     - every word (2,656) and every coefficient (128) equal to the model, from a random start state
+   * - ``drift``
+     - 13 slips for 12 samples of drift in each direction; every block takes 1,026 cycles at every
+       decimator phase, so BUSY_MAX never sees two blocks one cycle apart
+   * - ``reset_rx``
+     - exactly L + 64 P zero words and L underruns after every reset, 7 + L after the double reset
+   * - the other runs
+     - pass
 
 The cases in ``tests/cases`` are written for a transmit offset of 1, the value the design shows when the
 ADC samples start at ``adc_start`` as the cases' README says. An earlier set written for an offset of 3
 failed from block 3 on, which shows that the model runs do see a misaligned transmit block.
 
-With the cases written for an offset of 1, sign-off's coverage check passes and its mutant check
-catches 26 of 30 mutants drawn over all modules and 14 of 20 in control logic. The survivors sit in the
-scan controllers and the memory enables under scan_en, which no functional run exercises, in the leakage
-path (every case has LEAK = 0), in BUSY_MAX's comparison when two blocks differ by one cycle, and in
-pointer jumps that no port stimulus can make. Checks of port timing, of us_data in reset, of the
-INIT_DONE time and of CTRL.CLEAR through the clearing block were added for survivors of earlier draws.
+We checked that the new runs fail on faulty copies of the RTL, built outside the repository with one
+file changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run that fails
+   * - no underruns for the first L samples after an rx reset
+     - ``reset_rx``, stale-tag round: words of sample 929 and on reach ``us_data``
+   * - rx reset level not seen in sym_clk
+     - ``reset_rx``, pointer-wrap round: 96 zero words instead of 224, no STATUS.RESTART
+   * - overrun never flagged
+     - ``apb``: STATUS.OVERRUN and OVERRUN_COUNT stay 0
+   * - bit 6 of the event counters inverted in the increment
+     - ``reset_rx``, double reset: UNDERRUN_COUNT 39 instead of 103
+   * - the model's LEAK of block 20 one LSB lower (a wrong expectation)
+     - ``config``: 3 coefficients differ, while every word still matches
+
+All twelve runs also pass in the four-state simulator, where registers and memories start unknown
+instead of random (``+verilator+rand+reset+2`` is left out there). Together they take about a minute.
+
+Mutants and coverage
+--------------------
+
+The figures come from::
+
+    signoff run signoff/dragonera_ec.toml --only mutants
+    signoff run signoff/dragonera_ec.toml --only mutants --seed 2
+    signoff run signoff/dragonera_ec.toml --only mutants --seed 3
+    signoff run signoff/dragonera_ec.toml --only coverage
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Before the answers below
+   * - default
+     - 26 of 30
+     - 15 of 20
+     - 26 and 15
+   * - ``--seed 2``
+     - 25 of 30
+     - 19 of 20
+     - 23 and 19
+   * - ``--seed 3``
+     - 24 of 30
+     - 16 of 20
+     - 23 and 15
+
+Sign-off judges the default draw, which passes. The other draws are a review and miss the bar for all
+modules, mostly on scan logic. Coverage passes with 98.6% of lines (1,721 of 1,745) and 96.8% of branches
+(699 of 722). Among the points not reached are the decimator's saturation, BUSY_MAX read in the very cycle
+that a block reports, the case items of unused transform operations and the twiddle entries of odd index
+above 32, which no pass reads.
+
+Mutants that survived earlier draws and are now caught: a lost overrun event (``apb``), the rx reset level
+into sym_clk (``reset_rx``, pointer wrap), an underrun counter bit that only shows at an odd count
+(``reset_rx``, double reset) and a DELTA bit of the snapshot (``config``). The survivors that remain fall in
+these groups, none of which the ports can show in a functional run:
+
+- the scan controllers, the reset bypass and the memory enables under ``scan_en``, which act only with
+  ``test_mode`` or ``scan_en`` high (the controllers have their own tests);
+- registers of u_bin that load the snapshot at the start of the bin pass. Loaded in every cycle they hold
+  the same value, because the snapshot changes only about 10 cycles after a block start, long before the
+  bin pass, and never during it;
+- extra reads of a bank or of u_coef that no output uses, and a u_xdl address bit that only matters at
+  three partitions;
+- BUSY_MAX's comparison of two blocks one cycle apart, since every block takes 1,026 cycles;
+- a pointer step of +129 into sym_clk, which no port stimulus makes, and the u_usq clear starting a few
+  cycles early, which changes no word that the rx side presents;
+- the u_adcq write clock inverted at the macro, which zero-delay simulation cannot tell apart;
+- a snapshot taken at the request instead of at the acknowledge. This moves the snapshot by about two
+  pclk cycles, inside the four cycles in which the interface document leaves open which block a write
+  reaches.
 
 Own sign-off scripts
 --------------------
