@@ -100,8 +100,9 @@ Runs
    * - ``drift`` (``+rx_ppm=10000`` and ``-10000``)
      - pass-through traffic with rx_clk 1% fast, then 1% slow, against sym_clk
      - exact words at one latency, SLIP_COUNT against the drift, STATUS.SLIP set, no underrun, overrun
-       or restart; BUSY_MAX read once a block for eight blocks and then over two windows of eight blocks,
-       where each window must give the longest single block
+       or restart; BUSY_MAX read once a block for eight blocks, then over two windows of eight blocks,
+       where each window must give the longest single block, then back to back for eight blocks, where
+       every block's report must show in exactly one read
      - slip rule, review finding 4 (the u_txh wrapper's assertion runs here)
    * - ``reset_sym``
      - power-up from a random state, then sym_rst_n alone at 80 ns, 72 times: stepped by one sym_clk
@@ -202,7 +203,7 @@ Sign-off runs
 -------------
 
 ``design.json`` lists the twelve runs under its ``bench`` key, the most that sign-off accepts. Together
-they simulate about 10 ms and take 9.7 seconds in Verilator after a 45-second build (the sum of the runs'
+they simulate about 10 ms and take 7.5 to 9.7 seconds in Verilator after a 45-second build (the sum of the runs'
 wall times in the sign-off logs), inside the 40 seconds that gate-level simulation and mutants need.
 ``reset_rx`` simulates about 2 ms and sets ``+watchdog_us=4000``.
 
@@ -252,6 +253,8 @@ file changed:
      - ``apb``: STATUS.OVERRUN and OVERRUN_COUNT stay 0
    * - bit 6 of the event counters inverted in the increment
      - ``reset_rx``, double reset: UNDERRUN_COUNT 39 instead of 103
+   * - a BUSY_MAX read that meets a block's report drops the report
+     - ``drift``: none of eight reports shows in the reads back to back
    * - the model's LEAK of block 20 one LSB lower (a wrong expectation)
      - ``config``: 3 coefficients differ, while every word still matches
 
@@ -289,10 +292,10 @@ The figures come from::
      - 23 and 15
 
 Sign-off judges the default draw, which passes. The other draws are a review and miss the bar for all
-modules, mostly on scan logic. Coverage passes with 98.6% of lines (1,721 of 1,745) and 96.8% of branches
-(699 of 722). Among the points not reached are the decimator's saturation, BUSY_MAX read in the very cycle
-that a block reports, the case items of unused transform operations and the twiddle entries of odd index
-above 32, which no pass reads.
+modules, mostly on scan logic. Coverage passes with 98.6% of lines (1,721 of 1,745) and 97.0% of branches
+(700 of 722). The reads back to back in ``drift`` added the branch of a BUSY_MAX read in the cycle that a
+block reports. The points not reached are the decimator's saturation, the case items of unused transform
+operations and the twiddle entries of odd index above 32, which no pass reads.
 
 Mutants that survived earlier draws and are now caught: a lost overrun event (``apb``), the rx reset level
 into sym_clk (``reset_rx``, pointer wrap), an underrun counter bit that only shows at an odd count
