@@ -279,7 +279,7 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       set decoder [odb::dbWireDecoder]
       $decoder begin $wire
-      while {[set op [$decoder next]] != 8} {
+      while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
           set level [$layer getRoutingLevel]
