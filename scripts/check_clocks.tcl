@@ -78,6 +78,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A controller's own flops run on the clock port ahead of its gates, so they belong to the domain of
+# that port. Where the mode gives the tree another clock (scan_clk), they form a group of their own.
+array set port_clock {sym sym_clk rx rx_clk pclk pclk}
 set faults {}
 set controller_sinks 0
 foreach pin [lsort -unique $sinks] {
@@ -87,21 +90,23 @@ foreach pin [lsort -unique $sinks] {
     lappend faults "$name has no clock net"
     continue
   }
-  if {[regexp {^(u_occ_sym|u_occ_rx|u_pclk_tm)\.} $name]} {
-    incr controller_sinks
-    continue
-  }
-  set tree [tree_of_net [$iterm getNet]]
-  if {$tree eq "none"} {
-    lappend faults "$name is on no controller's tree"
-    continue
-  }
   set clocks {}
   foreach clock [get_property $pin clocks] {
     lappend clocks [get_name $clock]
   }
   set clocks [lsort -unique $clocks]
-  set wanted [dict get $expected($mode) $tree]
+  if {[regexp {^(u_occ_sym|u_occ_rx|u_pclk_tm)\.} $name -> unit]} {
+    incr controller_sinks
+    set tree $controller($unit)
+    set wanted $port_clock($tree)
+  } else {
+    set tree [tree_of_net [$iterm getNet]]
+    if {$tree eq "none"} {
+      lappend faults "$name is on no controller's tree"
+      continue
+    }
+    set wanted [dict get $expected($mode) $tree]
+  }
   if {$clocks ne [list $wanted]} {
     lappend faults "$name on the $tree tree is reached by {$clocks}, not $wanted"
     continue
@@ -111,17 +116,24 @@ foreach pin [lsort -unique $sinks] {
     lappend faults "$name has no arrival"
     continue
   }
-  lappend arrivals($tree) [list $arrival $name]
+  lappend arrivals($tree,$wanted) [list $arrival $name]
 }
 
 # FIGURES
 set file [open $::env(CLOCK_FILE) w]
+set groups {}
 foreach {tree clock} $expected($mode) {
-  if {![info exists arrivals($tree)]} {
-    lappend faults "no sink of the $tree tree in $mode mode"
+  lappend groups $tree $clock
+  if {$clock ne $port_clock($tree)} {
+    lappend groups $tree $port_clock($tree)
+  }
+}
+foreach {tree clock} $groups {
+  if {![info exists arrivals($tree,$clock)]} {
+    lappend faults "no sink of the $tree tree on $clock in $mode mode"
     continue
   }
-  set sorted [lsort -real -index 0 $arrivals($tree)]
+  set sorted [lsort -real -index 0 $arrivals($tree,$clock)]
   lassign [lindex $sorted 0] earliest first_pin
   lassign [lindex $sorted end] latest last_pin
   set skew [expr {$latest - $earliest}]
@@ -133,7 +145,7 @@ foreach {tree clock} $expected($mode) {
     [llength $sorted] $earliest $latest $skew [expr {$ok ? "PASS" : "FAIL"}] $first_pin $last_pin]
 }
 close $file
-puts "clocks: $mode mode, $wires wires, $controller_sinks flops of the controllers left out"
+puts "clocks: $mode mode, $wires wires, $controller_sinks flops of the controllers counted in their port's domain"
 foreach fault [lrange $faults 0 19] {
   puts "fault: $fault"
 }
