@@ -7,17 +7,18 @@ OPENROAD     := openroad -exit -no_splash -threads $(THREADS)
 LOG_CHECK    := tools/check_log.sh
 
 # Run one layout stage and keep its log; the log check fails the stage on messages that the tool
-# reports only as warnings (constraints that match nothing, unplaced or overlapping macros).
+# reports only as warnings (constraints that match nothing, unplaced or overlapping macros). A third
+# argument sets variables for the stage's script.
 define run_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(PNR) -log $(BUILD)/logs/$(1).log $(2)
+	$(3) $(PNR) -log $(BUILD)/logs/$(1).log $(2)
 	$(LOG_CHECK) $(BUILD)/logs/$(1).log
 	touch $(BUILD)/$(1).done
 endef
 
 $(NETLIST): $(BUILD)/synth.sig
 	@rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth $(BUILD)/logs
-	SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=$(FLOW_SDC_FUNC) \
+	SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=$(SYNTH_SDC) \
 	  gatesyn $(SYNTH_SCRIPT) 2> $(BUILD)/logs/0_synth.log
 	grep -A12 'FLOW-040' $(BUILD)/logs/0_synth.log | head -20 || true
 
@@ -38,6 +39,8 @@ eqcheck: $(GPL)
 # PICTURE
 $(BUILD)/placed.png: $(PLACED)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$(CURDIR)/$@ $(OPENROAD) scripts/picture.tcl
+$(BUILD)/routed.png: $(FINAL)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$(CURDIR)/$@ $(OPENROAD) scripts/picture.tcl
 
 # The tools that CI needs, all installed on the machine
 tools-present:

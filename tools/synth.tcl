@@ -28,7 +28,7 @@ set_design_rules -same_polarity -keep_macros
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_port_buffer sg13g2_buf_1
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(SYNTH_SDC)
 
 synthesize -effort medium -stages $out/stages
 
