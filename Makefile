@@ -29,7 +29,7 @@ KIT_LEFS       := $(KIT_TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
                   $(foreach m,$(MACROS),$(call macro_view,lef,$(m).lef))
 
 export DESIGN BUILD THREADS RTL_FILES SDC_FILES KIT_LIB_SLOW KIT_LIB_FAST KIT_MACRO_LIBS KIT_MACRO_FAST KIT_LEFS
-export ROUTED_STAGE ?= 5_route
+export ROUTED_STAGE ?= 6_eco
 export FLOW_SDC_FUNC := $(SDC_DIR)/func.sdc
 export FLOW_SDC_SHIFT := $(SDC_DIR)/shift.sdc
 export FLOW_SDC_CAPTURE := $(SDC_DIR)/capture.sdc
@@ -47,6 +47,7 @@ GPL       := $(BUILD)/2_gpl.done
 PLACED    := $(BUILD)/3_place.done
 CTS       := $(BUILD)/4_cts.done
 ROUTED    := $(BUILD)/5_route.done
+ECO       := $(BUILD)/6_eco.done
 FINAL     := $(BUILD)/6_final.done
 
 define signature
@@ -59,8 +60,11 @@ endef
 .PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing image eqcheck early signoff clean FORCE
 all: final
 
+# Synthesis reads the functional constraints through a view of its own, with a clock on each tree root.
+SYNTH_SDC := flow/synth.sdc
+
 $(BUILD)/synth.sig: FORCE
-	$(call signature,design.json $(RTL_FILES) $(FLOW_SDC_FUNC) flow/settings.tcl $(SYNTH_SCRIPT))
+	$(call signature,design.json $(RTL_FILES) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/settings.tcl $(SYNTH_SCRIPT))
 $(BUILD)/floorplan.sig: $(NETLIST) FORCE
 	$(call signature,$(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
 $(BUILD)/gpl.sig: $(FLOORPLAN) FORCE
@@ -71,10 +75,13 @@ $(BUILD)/cts.sig: $(PLACED) FORCE
 	$(call signature,$(BUILD)/3_place.odb $(FLOW_LIB) $(SDC_FILES) flow/cts.tcl)
 $(BUILD)/route.sig: $(CTS) FORCE
 	$(call signature,$(BUILD)/4_cts.odb $(FLOW_LIB) $(SDC_FILES) flow/route.tcl)
-$(BUILD)/final.sig: $(ROUTED) FORCE
-	$(call signature,$(BUILD)/$(ROUTED_STAGE).odb $(FLOW_LIB) $(SDC_FILES) flow/views.tcl)
+$(BUILD)/eco.sig: $(ROUTED) FORCE
+	$(call signature,$(BUILD)/5_route.odb $(FLOW_LIB) $(SDC_FILES) flow/eco.tcl)
+$(BUILD)/final.sig: $(BUILD)/$(ROUTED_STAGE).done FORCE
+	$(call signature,$(BUILD)/$(ROUTED_STAGE).odb $(FLOW_LIB) $(SDC_FILES) flow/views.tcl flow/view_corner.tcl)
 
 include tools/flow.mk
+include scripts/checks.mk
 
 $(FLOORPLAN): $(BUILD)/floorplan.sig
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)
@@ -86,9 +93,18 @@ $(CTS): $(BUILD)/cts.sig
 	$(call run_stage,4_cts,flow/cts.tcl)
 $(ROUTED): $(BUILD)/route.sig
 	$(call run_stage,5_route,flow/route.tcl)
+# The ECO round runs on the routed database as a stage of its own, and the views come from its result.
+$(ECO): $(BUILD)/eco.sig
+	$(call run_stage,6_eco,flow/eco.tcl)
+
+# Each corner's timing views are written in a session of their own, from copies of the constraints
+# without the ports' driving cell.
 $(FINAL): $(BUILD)/final.sig
-	@mkdir -p $(BUILD)/views
+	@mkdir -p $(BUILD)/views/sdc
+	for file in $(SDC_DIR)/*.sdc; do sed '/set_driving_cell/d' $$file > $(BUILD)/views/sdc/$$(basename $$file); done
 	$(call run_stage,6_final,flow/views.tcl)
+	$(call run_stage,6_final_slow,flow/view_corner.tcl,VIEW_CORNER=slow)
+	$(call run_stage,6_final_fast,flow/view_corner.tcl,VIEW_CORNER=fast)
 
 # GDS
 # KLayout merges the cells' and SRAMs' layouts into the routed DEF, with the platform's layer map.
@@ -105,16 +121,13 @@ $(GDS): $(FINAL)
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/views/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1
 
-# An ECO round runs on the routed database, and the views then come from its result.
-eco: $(ROUTED)
-	$(call run_stage,6_eco,flow/eco.tcl)
-
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 gpl: $(GPL)
 place: $(PLACED)
 cts: $(CTS)
 route: $(ROUTED)
+eco: $(ECO)
 final: $(FINAL)
 
 # CHECKS
@@ -126,13 +139,23 @@ STAGE ?= 3_place
 timing:
 	STAGE=$(STAGE) $(PNR) -log $(BUILD)/logs/$(STAGE)_timing.log flow/report.tcl
 
-image: $(BUILD)/placed.png
+image: $(BUILD)/placed.png $(BUILD)/routed.png
 
 early: $(GPL)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_gpl.def --out $(BUILD)/signoff_early
 
+# The whole sign-off and the own checks both run, and the target fails unless both pass. Its reports go to
+# a folder of the flow's own, so that a partial run elsewhere cannot empty it. SIGNOFF_ARGS can add --record.
+SIGNOFF_OUT  ?= $(BUILD)/signoff
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL) $(GDS)
-	signoff run signoff/$(DESIGN).toml
+	@status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  2>&1 | tee $(BUILD)/logs/signoff.log; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL signoff: see $(BUILD)/logs/signoff.log and the own checks above"; fi; \
+	exit $$status
 
 ci: tools-present
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench

@@ -39,7 +39,8 @@ foreach unit {u_bank0 u_bank1 u_bank2 u_bank3 u_coef u_xdl u_txh u_adcq u_usq} {
 
 # CORE SIZE
 # Utilization counts cells and macros over the core less the keep-out. Cell area includes the growth
-# of the scan swap below, so the figure holds for the scan netlist.
+# of the scan swap below and of placement (the scan_en buffer tree, port buffers and tie cells), so the
+# figure holds for the placed layout.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -52,7 +53,7 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_growth [scan_area_growth]
-set cell_area [expr {$cell_area + $scan_growth}]
+set cell_area [expr {($cell_area + $scan_growth) * (1.0 + $::flow(place_growth))}]
 set sized_area [expr {max($cell_area, $::flow(cell_area_plan))}]
 
 set site_width 0.48
@@ -65,7 +66,7 @@ set core_height [expr {$row_height * round(sqrt($core_area / $::flow(aspect)) / 
 set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2 (scan %.0f, sized for %.0f), macros %.0f um2, core %.2f x %.2f um" \
+puts [format "floorplan: cells %.0f um2 placed (scan %.0f, sized for %.0f), macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $scan_growth $sized_area $macro_area $core_width $core_height]
 
 initialize_floorplan -site CoreSite \
