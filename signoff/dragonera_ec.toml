@@ -60,7 +60,7 @@ reason = "registers are word aligned and at most 16 bits wide, and the block giv
 scheme = "reset"
 from = ["sym_rst_n", "rx_rst_n", "pclk_rst_n"]
 modes = ["func"]
-reason = "each reset port reaches only its own domain's reset synchronizer and the running-state synchronizers"
+reason = "in functional mode each reset port reaches only the two flops of its own domain's reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,7 +81,7 @@ reason = "the configuration snapshot is held stable while the four-phase snapsho
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.rb_bin", "u_apb.rb_partition"]
-to = ["u_bin.coef_addr"]
+to = ["u_bin.coef_address"]
 reason = "the readback address is held stable while the synchronized readback request is high"
 
 [[crossing]]
@@ -89,3 +89,46 @@ scheme = "qualified"
 from = ["u_bin.rb_data"]
 to = ["u_apb.coef_im", "u_apb.coef_re"]
 reason = "the readback data are held while the acknowledge, synchronized into pclk, is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.busy_hold"]
+to = ["u_apb.busy_max"]
+reason = "busy_hold is loaded on busy_valid and then held for a whole block of 1,280 sym_clk cycles, and BUSY_MAX takes it only on the busy_valid event that u_busy_event synchronizes into pclk"
+
+# RESETS INTO OTHER DOMAINS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sym_reset_sync.u_sync.g_bit[0].u_second", "u_rx_reset_sync.u_sync.g_bit[0].u_second"]
+to = ["u_sym_running_sync.g_bit[0].u_first", "u_rx_running_sync.g_bit[0].u_first"]
+modes = ["func"]
+reason = "each of the sym and rx domains sees the other's synchronized reset as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sym_reset_sync.u_sync.g_bit[0].u_second", "u_rx_reset_sync.u_sync.g_bit[0].u_second"]
+to = ["u_apb.u_*_sync.g_bit[0].u_first", "u_apb.u_*_sync.g_bit[0].u_second",
+      "u_apb.u_*_event.u_sync.g_bit[0].u_first", "u_apb.u_*_event.u_sync.g_bit[0].u_second"]
+modes = ["func"]
+reason = "the synchronized sym and rx resets clear the pclk synchronizers that carry their own domain's events and handshake levels, and u_apb.u_sym_running_sync, which releases the sym reset on pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_sym_reset_sync.u_sync.g_bit[0].u_second", "u_rx_reset_sync.u_sync.g_bit[0].u_second"]
+to = ["u_apb.snap_ack_pclk", "u_apb.cfg_*", "u_apb.rb_req_pclk", "u_apb.rb_partition", "u_apb.rb_bin",
+      "u_apb.coef_done", "u_apb.coef_re", "u_apb.coef_im", "u_apb.u_*_event.toggle_seen"]
+modes = ["func"]
+reason = "the pclk side of the snapshot and readback handshakes and the event edge detectors take the reset of the sym or rx side; when it is released every one of them already has its reset value at its input, because that side has raised no request, toggle or acknowledge yet, COEF_SEL is refused until INIT_DONE and the reset lasts at least four pclk cycles (clocking chapter, Resets)"
+
+# TEST MODE
+[[crossing]]
+scheme = "static"
+from = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata", "apb_pstrb"]
+modes = ["capture"]
+reason = "the tester sets the APB inputs before scan_en falls and holds them until scan_en rises, so they are constant through every capture (test-control note, Test ports)"
+
+[[crossing]]
+scheme = "static"
+from = ["sym_rst_n", "rx_rst_n", "pclk_rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds every reset port high while scan_en is low; a pattern that tests a reset changes it only while scan_en is high and scan_clk is held low (test-control note, Test ports)"
