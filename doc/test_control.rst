@@ -29,8 +29,12 @@ Test ports
      - Must run at their functional periods throughout a test, because they time the capture.
    * - ``pclk``
      - May run or stop in test mode. It is not used there.
+   * - ``apb_*`` inputs
+     - Set before ``scan_en`` falls and held until it rises again, so that the pclk logic captures a constant
+       value.
    * - ``sym_rst_n``, ``rx_rst_n``, ``pclk_rst_n``
-     - Held high during shift and capture, unless a pattern tests a reset.
+     - Held high while ``scan_en`` is low. A pattern that tests a reset changes the port only while
+       ``scan_en`` is high and ``scan_clk`` is held low, when no tree has a clock edge.
 
 Modes
 -----
@@ -126,8 +130,14 @@ Crossings during capture
 
 The three domains capture on unrelated edges, so a register that receives data from another domain
 (the first stage of every synchronizer, and the handshake data registers behind them) captures an
-unknown value. Such registers must be masked in the capture compare. Paths between domains are
-untimed in the capture constraints for the same reason.
+unknown value. Such registers must be masked in the capture compare. Paths between domains have no
+synchronous check in the capture constraints for the same reason, only the 7.0 ns bound that they
+also have in functional mode.
+
+The APB inputs and the reset ports have no clock in capture, because the pclk logic runs on
+scan_clk and the reset synchronizers are bypassed. They are static instead: the tester holds them,
+as the test ports table says, from before ``scan_en`` falls until after it rises, so every capture
+sees a constant value on them.
 
 Verification
 ------------

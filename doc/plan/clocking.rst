@@ -106,11 +106,26 @@ the tester controls every reset. The synchronized resets are ``sym_rst_sync_n``,
 Some pclk registers of u_apb take the reset of another domain:
 
 - The receiving flops of each status event take the reset of the event's source. The source's toggle and the
-  receiver return to 0 together, so a reset never shows as an event. The receiver's reset is released while the
-  toggle is still 0, so its timing against pclk cannot change a flop.
+  receiver return to 0 together, so a reset never shows as an event.
 - The pclk side of the snapshot and readback handshakes, with the readback registers, takes the sym reset and
   not the APB reset. An APB reset therefore never changes the snapshot bundle or an acknowledge while the sym
   side is reading them, and no reset is used as data.
+
+These resets are released on the source's clock, so the release is asynchronous to pclk. It cannot change a
+pclk flop, because every flop that it reaches already has its reset value at its input:
+
+- an event receiver's input is the source's toggle, which is still 0;
+- the snapshot registers and ``snap_ack`` load only on the synchronized ``snap_req``, which is 0 until u_seq
+  leaves reset and raises it;
+- the readback request and address load only on a COEF_SEL write, which is refused while INIT_DONE is 0. A
+  write whose setup phase ended before the reset lands in the first pclk cycle of the reset, and the reset lasts
+  at least four;
+- the readback result and DONE load only when both the request and the synchronized ``rb_ack`` are high, and
+  both are 0.
+
+The synchronizer chains among these flops (the event receivers' first stages, ``snap_req``, ``rb_ack``,
+``init_done``) take a changing input as any synchronizer does. ``u_apb.u_sym_running_sync`` releases the sym
+reset on pclk for the clear-in-progress flag.
 
 A reset port must stay low for at least four pclk cycles (80 ns). The other domains see a reset as a level
 through two flops of their own clock, which takes at most three cycles of the slowest of them (pclk).
@@ -237,11 +252,21 @@ Crossings
 ---------
 
 In func every path between sym_clk, rx_clk and pclk is bounded at 7.0 ns with ``set_max_delay
--ignore_clock_latency`` and has no hold check. 7.0 ns is shorter than the 8.333 ns in which the u_usq pointer
-can change again, so rx never samples a pointer between two codes. In capture the three capture clocks
-(sym_clk, rx_clk and scan_clk for the pclk logic) are asynchronous clock groups, because their pulses have no
-fixed relation. The groups use ``-allow_paths``, so the same 7.0 ns bound stays on every crossing, and the
+-ignore_clock_latency`` and has no hold check. 7.0 ns is the specification's bound, shorter than the
+8.333 ns in which a sym_clk source can change again, so a multi-bit source is never sampled between two codes.
+In capture the three capture clocks (sym_clk, rx_clk and scan_clk for the pclk logic) are asynchronous clock
+groups, because their pulses have no fixed relation. The groups use ``-allow_paths``, so the same 7.0 ns bound stays on every crossing, and the
 receiving registers are masked in the capture compare. Shift has one clock and no crossing.
+
+Every crossing is listed in the sign-off configuration with one of the schemes below, and sign-off checks the
+structure of the first three. The other two rest on the reason given in the table.
+
+- synchroniser: a single source flop into the first of two flops, whose first stage feeds only the second.
+- qualified: data held stable in the source domain and taken only when a synchronized request, acknowledge or
+  event from that domain enables the receiving register.
+- reset: a reset on the reset pins of synchronizer chains.
+- other: a reset released while the receiving flops already have their reset value at the input.
+- static: an input that is constant while the mode is active.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -252,56 +277,74 @@ receiving registers are masked in the capture compare. Shift has one clock and n
      - Scheme
    * - rx_clk
      - sym_clk
-     - u_adcq write pointer, rx reset level
-     - Gray code or level into a two-flop synchronizer (schedule chapter)
+     - u_adcq write pointer (Gray code)
+     - synchroniser (schedule chapter)
+   * - sym_clk
+     - pclk
+     - ``snap_req``, ``rb_ack``, ``init_done`` into ``ec_sync``
+     - synchroniser
    * - sym_clk
      - rx_clk
-     - u_usq write pointer, sym reset level, initialisation done
-     - Gray code or level into a two-flop synchronizer (schedule chapter)
-   * - sym_clk
+     - ``init_done`` into ``ec_sync``
+     - synchroniser
+   * - sym_clk, rx_clk
      - pclk
-     - ``snap_req``, ``rb_ack``, ``init_done``
-     - level into ``ec_sync``
-   * - sym_clk
-     - pclk
-     - ``slip``, ``restart``, ``clear_done``, ``busy_valid``
-     - toggle into ``ec_sync_event``
-   * - sym_clk
-     - pclk
-     - ``rb_data``, ``busy_hold``
-     - held data, read after the synchronized ``rb_ack`` or ``busy_valid`` event
-   * - sym_clk
-     - pclk
-     - ``sym_rst_sync_n`` on the event receivers and the handshakes' pclk side
-     - reset, released while the flops' inputs equal their reset value
+     - toggles of ``slip``, ``restart``, ``clear_done``, ``busy_valid``, ``underrun``, ``overrun`` into
+       ``ec_sync_event``
+     - synchroniser
    * - pclk
      - sym_clk
-     - ``snap_ack``, ``rb_req``
-     - level into ``ec_sync``
+     - ``snap_ack``, ``rb_req`` into ``ec_sync``
+     - synchroniser
+   * - sym_clk, rx_clk
+     - rx_clk, sym_clk
+     - ``sym_rst_sync_n`` and ``rx_rst_sync_n`` as a level into the other domain's ``ec_sync``
+       (``sym_in_reset_rx``, ``rx_in_reset_sym``)
+     - synchroniser
    * - pclk
      - sym_clk
-     - ``cfg_*``, ``rb_partition``, ``rb_bin``
-     - held data, read after the synchronized ``snap_ack`` or ``rb_req``
-   * - rx_clk
+     - ``cfg_*`` (snapshot bundle), ``rb_partition``, ``rb_bin``, held while the synchronized ``snap_ack`` or
+       ``rb_req`` is high
+     - qualified
+   * - sym_clk
      - pclk
-     - ``underrun``, ``overrun``
-     - toggle into ``ec_sync_event``
-   * - rx_clk
+     - ``rb_data``, held while ``rb_ack`` is high
+     - qualified
+   * - sym_clk
      - pclk
-     - ``rx_rst_sync_n`` on the event receivers
-     - reset, as for sym
-   * - test_mode
-     - all
-     - controller switches
-     - static during a test, into ``ec_sync``
-   * - scan_en
-     - sym_clk, rx_clk
-     - capture trigger
-     - into ``ec_sync``, constant in every timed mode
+     - ``busy_hold``, loaded on ``busy_valid`` and held for the block that follows, taken into BUSY_MAX on the
+       synchronized ``busy_valid`` event
+     - qualified
    * - reset ports
      - own domain
-     - ``sym_rst_n``, ``rx_rst_n``, ``pclk_rst_n``
-     - ``ec_reset_sync``
+     - ``sym_rst_n``, ``rx_rst_n``, ``pclk_rst_n`` into ``ec_reset_sync`` (func)
+     - reset
+   * - sym_clk, rx_clk
+     - pclk
+     - ``sym_rst_sync_n`` and ``rx_rst_sync_n`` on the pclk synchronizers of their own events and handshakes,
+       and on ``u_apb.u_sym_running_sync``
+     - reset
+   * - sym_clk, rx_clk
+     - pclk
+     - ``sym_rst_sync_n`` and ``rx_rst_sync_n`` on the handshakes' pclk registers, the readback registers and the
+       event edge detectors (see Resets)
+     - other
+   * - APB inputs
+     - pclk logic on scan_clk
+     - ``apb_*`` in capture, held by the tester (test-control note)
+     - static
+   * - reset ports
+     - every domain
+     - ``sym_rst_n``, ``rx_rst_n``, ``pclk_rst_n`` in capture, with the synchronizers bypassed and the ports
+       held high by the tester (test-control note)
+     - static
+
+The samples themselves cross inside u_adcq and u_usq, whose two ports run on different clocks, and sign-off
+does not look inside the macros. The Gray pointer orders the u_adcq words, and the tag in each u_usq word shows
+whether it was written for the sample that reads it (schedule chapter).
+
+test_mode and scan_en are held by case analysis in every timed mode, so the controllers' synchronizers on them
+are not crossings there. They are static during a test, and scan_en falls only between shift and capture.
 
 Checks
 ------
@@ -312,6 +355,34 @@ stitched. On the DEF after global placement, with the chains stitched, lock, sdc
 all pass in every mode (SIGNOFF PARTIAL, the best verdict of an early run), so every exception matches a path.
 An earlier placement of the same top failed constrained on 1,073 SRAM inputs that the RTL ties low, because
 the stitching had driven their net from the end of a chain. The flow now gives each chain end its own net.
+
+The sign-off crossings check passes on the routed layout in func and capture. Shift only moves the chains
+and is not searched. Each crossing counted below is one pair of a source (flop or port) and a receiving flop.
+
+.. list-table:: Crossings on the routed layout, by scheme
+   :header-rows: 1
+
+   * - Scheme
+     - func
+     - capture
+   * - synchroniser
+     - 24
+     - 22
+   * - qualified
+     - 194
+     - 194
+   * - reset
+     - 26
+     - 0
+   * - other
+     - 116
+     - 0
+   * - static
+     - 0
+     - 4,378
+
+Without the entries for ``busy_hold``, the synchronized resets and the test-mode inputs, 225 crossings in func
+and 4,469 in capture had none.
 
 A timing check of a smaller netlist with the controllers, u_apb and stand-in registers showed each register
 on the intended clock in each mode: transmit registers on sym_clk in func and capture and on scan_clk in shift,
