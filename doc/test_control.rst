@@ -159,5 +159,5 @@ pattern failed its pulse count. The script repeats both faults on every run.
 ``tests/unit/occ/run_netlist.sh`` runs the same testbench on a netlist of the whole block, by default the
 synthesized one, with the tree clocks taken at the output of each controller's OR cell. The reset ports are
 held low, so only the controllers and the trees move, and every flop starts unknown. It passed on the
-synthesized netlist and on the placed netlist with scan chains (global placement). It is to run on the routed
-netlist as well.
+synthesized netlist, on the placed netlist with scan chains (global placement) and on the routed netlist, with
+600 patterns at each controller and no pulse narrower than half a functional period.

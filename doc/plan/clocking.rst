@@ -392,7 +392,6 @@ and APB registers on pclk in func and on scan_clk in shift and capture.
 models, and check that each test fails on faulty copies of the RTL.
 
 ``tests/unit/occ/run_netlist.sh`` repeats the controller test on a netlist of the whole block. It passed on
-the synthesized netlist and on the placed netlist with scan chains.
+the synthesized netlist, on the placed netlist with scan chains and on the routed netlist.
 
-Not yet checked: the insertion delay and skew after the first clock tree, and the controllers in the routed
-netlist.
+Not yet checked in this chapter: the insertion delay and skew of the routed trees against the budget above.
