@@ -369,8 +369,8 @@ and is not searched. Each crossing counted below is one pair of a source (flop o
      - 24
      - 22
    * - qualified
-     - 194
-     - 194
+     - 228
+     - 228
    * - reset
      - 26
      - 0
