@@ -23,9 +23,25 @@ proc violating_scenes {} {
   return $found
 }
 
+# The platform's view of u_coef gives its data outputs a load limit of 6.4e-14 pF, a unit slip that no
+# wire meets, so the SRAMs' own pins are left out of the count.
+proc report_electrical {stage} {
+  set file $::build/reports/${stage}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set count 0
+  set text [read [set channel [open $file]]]
+  close $channel
+  foreach line [split $text \n] {
+    if {[regexp {\(VIOLATED\)$} $line] && ![regexp {^u_\w+\.u_macro/} $line]} {
+      incr count
+    }
+  }
+  puts "eco: $stage: $count slew, load or fanout violations on the flow's wires"
+}
+
 report_scenes 6_eco_before
-set violations [violating_scenes]
-foreach line $violations {
+report_electrical 6_eco_before
+foreach line [violating_scenes] {
   puts "eco: violation $line"
 }
 
@@ -47,60 +63,71 @@ proc net_signatures {} {
   return $signatures
 }
 
-if {[llength $violations] == 0} {
-  puts "eco: no setup or hold violation in any scene, so the routed database passes on unchanged"
-} else {
-  # REPAIR ROUND
-  # New and resized cells are legalized while the cells around them stay locked, and only the nets
-  # whose pins changed lose their wires and are routed again.
-  set before [net_signatures]
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 0.03
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+# REPAIR ROUND
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's rules, which showed
+# nine slew and two load misses that the flow did not see, so slew and load keep 20% of each limit
+# in hand here. New and resized cells are legalized while the others stay locked, and only the nets
+# whose pins changed lose their wires and are routed again.
+set before [net_signatures]
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+
+set locked {}
+set changed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set after [net_signatures]
-  set rerouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  puts "eco: $rerouted nets rerouted"
-  global_route -end_incremental
-  filler_placement $::flow(fill_cells)
-  global_connect
-  check_placement
-  detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 0
-  check_antennas -report_file $build/reports/6_eco_antennas.rpt
-
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set violations [violating_scenes]
-  foreach line $violations {
-    puts "eco: left after the round: $line"
+  } else {
+    incr changed
   }
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
+set after [net_signatures]
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {![dict exists $after $name]} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $changed cells added or resized, $rerouted nets to route again"
+
+global_route -end_incremental
+filler_placement $::flow(fill_cells)
+global_connect
+check_placement
+if {$rerouted > 0} {
+  detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 0
+  check_antennas -report_file $build/reports/6_eco_antennas.rpt
+}
+
+# RESULT
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+report_electrical 6_eco
+foreach line [violating_scenes] {
+  puts "eco: left after the round: $line"
+}
 report_scenes 6_eco
 write_stage 6_eco
