@@ -99,8 +99,8 @@ check-utilization:
 # BAD INPUTS
 # Every check must fail on its own bad input, with the fault it was built for: the placed layout before
 # the clock tree, the floorplan before the chains are stitched, a netlist with one scan data pin tied
-# low, a netlist whose sym_clk controller opens its capture window for one cycle only, and an rx side
-# that presents queue words without the tag check.
+# low, a netlist whose sym_clk controller opens its capture window for one cycle only, an rx side
+# that presents queue words without the tag check, and the final layout in place of the placed one.
 BAD    := $(CHECKS)/bad
 RX_RTL := $(filter %/ec_ups_rx.sv,$(CHECK_RTL))
 
@@ -124,4 +124,6 @@ own-checks-bad:
 	! $(CHECKS_MAKE) check-reset CHECKS=$(BAD) \
 	  CHECK_RTL="$(patsubst %/ec_ups_rx.sv,$(BAD)/ec_ups_rx.sv,$(CHECK_RTL))" > $(BAD)/reset.out 2>&1
 	grep -m 1 "us_data is unknown" $(BAD)/reset.out
+	! $(CHECKS_MAKE) check-utilization CHECKS=$(BAD) UTILIZATION_DEF=$(BUILD)/final.def > $(BAD)/utilization.out 2>&1
+	grep -m 1 "^placed: FAIL utilisation" $(BAD)/utilization.out
 	@echo "PASS own-checks-bad: every check failed on its bad input"
