@@ -49,3 +49,19 @@ SRAMs.
      - 0
      - 0
      - 900,340
+   * - `05 <05_synthesis_clocks.rst>`_ tree clocks in synthesis, fresh build
+     - GDS
+     - 0.67
+     - 0
+     - 0.05
+     - 0
+     - 0
+     - 882,437
+   * - `06 <06_whole_signoff_eco.rst>`_ whole sign-off, then the ECO round
+     - GDS and sign-off
+     - 0.053 (0.431 after the ECO)
+     - 0
+     - 0.057 (0.071 after the ECO)
+     - 0
+     - 0
+     - 882,437 (882,680 after the ECO)
