@@ -11,19 +11,20 @@ Core size
 ---------
 
 Utilization is the area of cells and macros over the core less the keep-out, and the requirements set it
-at 53% at RTL freeze. The floorplan sizes the core from the synthesized netlist with the growth of the
-scan swap added:
+at 53% at RTL freeze. We judge it on the placed layout, and the floorplan sizes the core for that layout
+from the synthesized netlist:
 
-- cells 828,350 um2 (91,243 um2 of it the scan swap) and macros 757,219 um2, from the floorplan log of
-  the current flow,
+- the synthesized cell area, plus the growth of the scan swap (91,243 um2), plus 6.5% for what placement
+  adds (the scan enable buffer tree, port buffers and tie cells, measured in the run that added them),
+  in all 837,316 um2, and macros of 757,219 um2, from the floorplan log of the current flow,
 - core area = (cells + macros) / 0.53 + the part of the keep-out inside the core (150 x 150 um),
 - core height = sqrt(core area / 1.4), snapped to the 3.78 um rows, and width = area / height, snapped
   to the 0.48 um sites.
 
-This gives a core of 2,054.9 x 1,466.6 um (1.40:1) inside a 10 um margin, against the plan's estimate
+This gives a core of 2,061.1 x 1,470.4 um (1.40:1) inside a 10 um margin, against the plan's estimate
 of 1,860 x 1,330 um, because the logic is about 1.5 times the plan's 550,000 um2 (see the sizing record
-in ``runs/``). The clock tree, the scan enable tree and timing repair add about two points of
-utilization after placement.
+in ``runs/``). Placement then measures 53.0%, and the clock tree and timing repair bring the final
+layout to 54.5%.
 
 Macros
 ------
@@ -60,8 +61,8 @@ Macros
      - south edge, east, u_adcq outermost
      - MX, pins facing north
 
-The height left between the four macro rows (about 864 um) is shared out as 36% to the bank channel
-(about 311 um, u_tf and u_occ_sym), 38% to the north band (u_bin, the largest unit) and the rest to the
+The height left between the four macro rows (about 868 um) is shared out as 36% to the bank channel
+(about 312 um, u_tf and u_occ_sym), 38% to the north band (u_bin, the largest unit) and the rest to the
 south band (u_dec, u_seq, u_ups, u_ups_rx). A 60 um corridor splits each bank row, so that u_bin and
 the south band reach the channel without going round 1.4 mm of macro. Rows stop 12 um short of every
 macro, because the macros obstruct Metal1 to Metal4 and their pin edge needs room for the capture
