@@ -68,8 +68,8 @@ What is open
 
 - ``rtl`` fails on 1,047 registers with 866 undecided (see run 05). It is listed.
 - ``record``: runs/signoff.csv is not written, because the run had an unlisted failure.
-- The whole run judged the layout before the ECO round. DRC and LVS were repeated on the ECO layout
-  in the partial run, and the other checks were not.
+- The whole run judged the layout before the ECO round. On the ECO layout the partial runs passed
+  DRC (no violation) and LVS as well, and the other checks were not repeated there.
 - The own checks (clocks, chains, scan shift, controllers, reset, utilization) passed on the layout
   before the ECO round, and the clock check passed again on the ECO layout (sym_clk insertion
   2.012 to 2.478 ns, skew 0.466 ns).
