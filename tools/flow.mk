@@ -27,7 +27,7 @@ $(NETLIST): $(BUILD)/synth.sig
 # outputs leave both sides. The checker refuses paths through a link and inputs in its own folder.
 EQ_DIR := $(BUILD)/eqcheck
 
-eqcheck: $(GPL)
+equivalence: $(GPL)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN) --lib $(KIT_LIB_SLOW) $(foreach l,$(KIT_MACRO_LIBS),--lib $(l)) \
 	  --ignore-assertions --unit-per-file --all-boxes --remove-port scan_out \
