@@ -57,7 +57,7 @@ define signature
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing image eqcheck early signoff clean FORCE
+.PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing image equivalence early signoff clean FORCE
 all: final
 
 # Synthesis reads the functional constraints through a view of its own, with a clock on each tree root.
@@ -158,9 +158,9 @@ signoff: $(FINAL) $(GDS)
 	exit $$status
 
 ci: tools-present
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
 	$(MAKE) gpl
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check
 

@@ -54,7 +54,7 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through global placement, equivalence, the early sign-off and the floorplan and scan check |
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through global placement, equivalence, the early sign-off and the floorplan and scan check |
 | `make final` | RTL to GDS, each stage redone only when its inputs' content changes |
 | `make signoff` | the whole sign-off and the project's own checks on the final layout |
 | `make own-checks` | the own checks alone |
