@@ -65,3 +65,11 @@ SRAMs.
      - 0
      - 0
      - 882,437 (882,680 after the ECO)
+   * - `07 <07_whole_signoff_record.rst>`_ whole sign-off on the ECO layout, recorded
+     - GDS and sign-off
+     - 0.431
+     - 0
+     - 0.071
+     - 0
+     - 0
+     - 882,680
