@@ -9,42 +9,44 @@ SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shif
 
 ![Routed layout](runs/routed.png)
 
-**Status: not signed off.** The last whole sign-off run gave SIGNOFF FAIL on `electrical`, which the ECO
-stage has since repaired (see the table), with `rtl` and `record` open. The figures below come from the
-runs named in each row, built from the commit given there.
+**Status: not signed off.** The last whole sign-off run (run 07) passed 28 checks, electrical, slack in
+all three modes, DRC and LVS among them. Its `rtl` check stayed open on 1,047 registers, which turned out to
+be a bit-order mismatch of unpacked one-bit arrays between sign-off's reader and synthesis. Commit b30e20d
+declares those arrays packed, and a whole run on the layout rebuilt from it has not been made yet.
 
 ## Targets
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.053 ns (all modes), +0.431 ns after the ECO round | runs/06 |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.057 ns, +0.071 ns after the ECO round | runs/06 |
-| Utilization at RTL freeze | 53% | 53.0% placed, 54.5% final | runs/05 |
-| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | runs/06 |
-| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | runs/06 |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.48 ns (sym_clk, func and capture) | runs/06 |
-| Skew | at most 0.6 ns per domain and mode | 0.466 ns (sym_clk) | runs/06 |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 991 or 992, 1 rx of 81, 1 pclk of 275 | runs/05 |
-| Static IR drop | at most 3% per rail | 0.06% with ideal supplies at the TopMetal1 pins | runs/06 |
-| Block period | 1,280 sym_clk cycles | 1,026 (BUSY_MAX, bench `workload`) | runs/06 |
-| Latency | constant, at most 128 samples | 96, spread 0 | runs/06 |
-| Update delay | block k's update used by block k+2 | bench `collide` passes | runs/06 |
-| Capture pulses | two functional-period pulses per trigger, none under half a period | 600 triggers per controller on the routed netlist, no error | runs/06 |
-| Size | about 31,000 placed cells | 48,509 synthesized cells, 1.6 times the estimate | runs/05, runs/00 |
+| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.431 ns in all modes | run 07 |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.071 ns | run 07 |
+| Utilization at RTL freeze | 53% | 53.0% placed, 54.5% final | run 05 |
+| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 07 |
+| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 07 |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.478 ns (sym_clk, func and capture) | run 07 |
+| Skew | at most 0.6 ns per domain and mode | 0.466 ns (sym_clk) | run 07 |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 988 or 989, 1 rx of 81, 1 pclk of 275 | run 07 |
+| Static IR drop | at most 3% per rail | 0.06% with ideal supplies at the TopMetal1 pins | run 07 |
+| Block period | 1,280 sym_clk cycles | 1,026 (BUSY_MAX, bench `workload`) | run 07 |
+| Latency | constant, at most 128 samples | 96, spread 0 | run 07 |
+| Update delay | block k's update used by block k+2 | bench `collide` passes | run 07 |
+| Capture pulses | two functional-period pulses per trigger, none under half a period | 600 triggers per controller on the routed netlist, no error | run 07 |
+| Size | about 31,000 placed cells | 48,500 synthesized cells, 1.6 times the estimate | runs 00 and 07 |
 
-The layout figures come from the RTL of commit 17cf3c6, which is unchanged since, and the flow of commit 840041b. Timing is flat, because the block has one level.
+Run 07's layout was built from the RTL of commit 17cf3c6 and the flow of commit 840041b. Runs are recorded in `runs/`. Timing is flat, because the block has one level.
 
 ## Open items
 
-- Sign-off `rtl` finds 1,047 of 6,360 registers in u_bin, u_tf and u_dec whose next state differs from the
-  RTL. The equivalence run of the flow proves the placed netlist equal to the RTL, with the reference's x
-  taken as a don't-care. The item stands in `signoff/pending`.
-- `record`: `runs/signoff.csv` is written only by a whole run with no unlisted failure.
-- The whole run judged the layout before the ECO round. Electrical, slack, clocks, routing, antenna,
-  placement, DRC and LVS were repeated on the ECO layout, the other checks were not.
+- Sign-off `rtl`: open in run 07 (see above). The fix in b30e20d passed the check on the transform and bin
+  units synthesized alone. The item stays in `signoff/pending` until a whole run on the rebuilt layout.
+- RTL freeze is not declared yet. It follows once `rtl` passes on the whole block.
 - The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`).
-- Mutant draws with seeds 2 and 3 catch 25 and 24 of 30 (the default draw, which sign-off uses, catches 26).
-- RTL freeze is not declared yet.
+  Nothing was padded or cut.
+- Mutant draws with seeds 2 and 3 catch 25 and 24 of 30 (the default draw, which sign-off uses, catches
+  26 of 30 and 15 of 20).
+- 116 pclk flops that other domains' synchronized resets clear are listed as crossings of scheme
+  `other`, with a written reason that sign-off does not check.
+- The sym_clk tree has 0.22 ns of margin to the 2.7 ns insertion limit.
 
 ## Using the repository
 
