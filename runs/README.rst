@@ -73,3 +73,11 @@ SRAMs.
      - 0
      - 0
      - 882,680
+   * - `08 <08_whole_signoff_packed.rst>`_ whole sign-off on the frozen RTL, recorded
+     - GDS and sign-off
+     - 0.685
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 883,070
