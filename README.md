@@ -9,44 +9,47 @@ SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shif
 
 ![Routed layout](runs/routed.png)
 
-**Status: not signed off.** The last whole sign-off run (run 07) passed 28 checks, electrical, slack in
-all three modes, DRC and LVS among them. Its `rtl` check stayed open on 1,047 registers, which turned out to
-be a bit-order mismatch of unpacked one-bit arrays between sign-off's reader and synthesis. Commit b30e20d
-declares those arrays packed, and a whole run on the layout rebuilt from it has not been made yet.
+**Status: not signed off yet.** The last whole sign-off run (run 08) passed all 28 checks that judge the
+design, among them rtl, slack in all three modes, electrical, clocks, crossings, DRC and LVS, and the own
+checks passed. Its verdict was SIGNOFF FAIL only because a pending row had nothing left under it. The row
+is removed and the pending list is empty, but no whole run has been made since.
+
+**RTL freeze** is declared at commit b30e20d. On the layout of run 08 the placed standard-cell area is
+839,585 um2 and the macro area 757,219 um2, which at 53% utilization (over the core less the keep-out) give
+a core of 2,063.5 x 1,470.4 um and a die of 2,083.7 x 1,493.1 um (1.40:1). An RTL change from here on needs
+a reason from a report, a review or a failing test, written in its commit.
 
 ## Targets
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.431 ns in all modes | run 07 |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.071 ns | run 07 |
-| Utilization at RTL freeze | 53% | 53.0% placed, 54.5% final | run 05 |
-| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 07 |
-| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 07 |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.478 ns (sym_clk, func and capture) | run 07 |
-| Skew | at most 0.6 ns per domain and mode | 0.466 ns (sym_clk) | run 07 |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 988 or 989, 1 rx of 81, 1 pclk of 275 | run 07 |
-| Static IR drop | at most 3% per rail | 0.06% with ideal supplies at the TopMetal1 pins | run 07 |
-| Block period | 1,280 sym_clk cycles | 1,026 (BUSY_MAX, bench `workload`) | run 07 |
-| Latency | constant, at most 128 samples | 96, spread 0 | run 07 |
-| Update delay | block k's update used by block k+2 | bench `collide` passes | run 07 |
-| Capture pulses | two functional-period pulses per trigger, none under half a period | 600 triggers per controller on the routed netlist, no error | run 07 |
-| Size | about 31,000 placed cells | 48,500 synthesized cells, 1.6 times the estimate | runs 00 and 07 |
+| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.685 ns in all modes | run 08 |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.047 ns | run 08 |
+| Utilization at RTL freeze | 53% | 53.0% placed, 54.5% final | run 08, run 05 |
+| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 08 |
+| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 08 |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.668 ns (sym_clk, the controller's own flops) | run 08 |
+| Skew | at most 0.6 ns per domain and mode | 0.500 ns (sym_clk) | run 08 |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 988 or 989, 1 rx of 81, 1 pclk of 275 | run 08 |
+| Static IR drop | at most 3% per rail | 0.06% with ideal supplies at the TopMetal1 pins | run 08 |
+| Block period | 1,280 sym_clk cycles | 1,026 (BUSY_MAX, bench `workload`) | run 08 |
+| Latency | constant, at most 128 samples | 96, spread 0 | run 08 |
+| Update delay | block k's update used by block k+2 | bench `collide` passes | run 08 |
+| Capture pulses | two functional-period pulses per trigger, none under half a period | 600 triggers per controller on the routed netlist, no error | run 08 |
+| Size | about 31,000 placed cells | 48,680 synthesized cells, 1.6 times the estimate | runs 00 and 08 |
 
-Run 07's layout was built from the RTL of commit 17cf3c6 and the flow of commit 840041b. Runs are recorded in `runs/`. Timing is flat, because the block has one level.
+Run 08's layout was built from the RTL of commit b30e20d and the flow of commit 840041b. Runs are recorded in `runs/`. Timing is flat, because the block has one level.
 
 ## Open items
 
-- Sign-off `rtl`: open in run 07 (see above). The fix in b30e20d passed the check on the transform and bin
-  units synthesized alone. The item stays in `signoff/pending` until a whole run on the rebuilt layout.
-- RTL freeze is not declared yet. It follows once `rtl` passes on the whole block.
+- A whole sign-off run with the empty pending list, which should give SIGNOFF PASS on the layout of run 08.
 - The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`).
   Nothing was padded or cut.
+- The sym_clk tree ends 32 ps inside the 2.7 ns insertion limit, at the clock controller's own flops.
 - Mutant draws with seeds 2 and 3 catch 25 and 24 of 30 (the default draw, which sign-off uses, catches
   26 of 30 and 15 of 20).
 - 116 pclk flops that other domains' synchronized resets clear are listed as crossings of scheme
   `other`, with a written reason that sign-off does not check.
-- The sym_clk tree has 0.22 ns of margin to the 2.7 ns insertion limit.
 
 ## Using the repository
 
