@@ -81,3 +81,11 @@ SRAMs.
      - 0
      - 0
      - 883,070
+   * - `09 <09_signoff_pass.rst>`_ whole sign-off with an empty pending list
+     - SIGNOFF PASS
+     - 0.685
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 883,070

@@ -9,10 +9,9 @@ SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shif
 
 ![Routed layout](runs/routed.png)
 
-**Status: not signed off yet.** The last whole sign-off run (run 08) passed all 28 checks that judge the
-design, among them rtl, slack in all three modes, electrical, clocks, crossings, DRC and LVS, and the own
-checks passed. Its verdict was SIGNOFF FAIL only because a pending row had nothing left under it. The row
-is removed and the pending list is empty, but no whole run has been made since.
+**Status: signed off.** `make signoff` on the layout of the frozen RTL gave SIGNOFF PASS (run 09, 30 checks
+passed, frozen, rebuilt, levels and faults not applicable) and every own check passed. DRC's density rules
+were not run, and IR drop was taken with each rail fed at its TopMetal1 pins.
 
 **RTL freeze** is declared at commit b30e20d. On the layout of run 08 the placed standard-cell area is
 839,585 um2 and the macro area 757,219 um2, which at 53% utilization (over the core less the keep-out) give
@@ -38,11 +37,10 @@ a reason from a report, a review or a failing test, written in its commit.
 | Capture pulses | two functional-period pulses per trigger, none under half a period | 600 triggers per controller on the routed netlist, no error | run 08 |
 | Size | about 31,000 placed cells | 48,680 synthesized cells, 1.6 times the estimate | runs 00 and 08 |
 
-Run 08's layout was built from the RTL of commit b30e20d and the flow of commit 840041b. Runs are recorded in `runs/`. Timing is flat, because the block has one level.
+Runs 08 and 09 used the layout built from the RTL of commit b30e20d and the flow of commit 840041b. Runs are recorded in `runs/`. Timing is flat, because the block has one level.
 
 ## Open items
 
-- A whole sign-off run with the empty pending list, which should give SIGNOFF PASS on the layout of run 08.
 - The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`).
   Nothing was padded or cut.
 - The sym_clk tree ends 32 ps inside the 2.7 ns insertion limit, at the clock controller's own flops.
