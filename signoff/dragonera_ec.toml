@@ -107,18 +107,10 @@ reason = "each of the sym and rx domains sees the other's synchronized reset as 
 [[crossing]]
 scheme = "reset"
 from = ["u_sym_reset_sync.u_sync.g_bit[0].u_second", "u_rx_reset_sync.u_sync.g_bit[0].u_second"]
-to = ["u_apb.u_*_sync.g_bit[0].u_first", "u_apb.u_*_sync.g_bit[0].u_second",
-      "u_apb.u_*_event.u_sync.g_bit[0].u_first", "u_apb.u_*_event.u_sync.g_bit[0].u_second"]
+to = ["u_sym_reset_pclk.u_sync.g_bit[0].u_first", "u_sym_reset_pclk.u_sync.g_bit[0].u_second",
+      "u_rx_reset_pclk.u_sync.g_bit[0].u_first", "u_rx_reset_pclk.u_sync.g_bit[0].u_second"]
 modes = ["func"]
-reason = "the synchronized sym and rx resets clear the pclk synchronizers that carry their own domain's events and handshake levels, and u_apb.u_sym_running_sync, which releases the sym reset on pclk"
-
-[[crossing]]
-scheme = "other"
-from = ["u_sym_reset_sync.u_sync.g_bit[0].u_second", "u_rx_reset_sync.u_sync.g_bit[0].u_second"]
-to = ["u_apb.snap_ack_pclk", "u_apb.cfg_*", "u_apb.rb_req_pclk", "u_apb.rb_partition", "u_apb.rb_bin",
-      "u_apb.coef_done", "u_apb.coef_re", "u_apb.coef_im", "u_apb.u_*_event.toggle_seen"]
-modes = ["func"]
-reason = "the pclk side of the snapshot and readback handshakes and the event edge detectors take the reset of the sym or rx side; when it is released every one of them already has its reset value at its input, because that side has raised no request, toggle or acknowledge yet, COEF_SEL is refused until INIT_DONE and the reset lasts at least four pclk cycles (clocking chapter, Resets)"
+reason = "the synchronized sym and rx resets enter a reset synchronizer of their own in pclk, which clears the pclk side of their handshakes and status events at once and releases it on pclk"
 
 # TEST MODE
 [[crossing]]

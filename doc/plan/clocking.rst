@@ -111,21 +111,16 @@ Some pclk registers of u_apb take the reset of another domain:
   not the APB reset. An APB reset therefore never changes the snapshot bundle or an acknowledge while the sym
   side is reading them, and no reset is used as data.
 
-These resets are released on the source's clock, so the release is asynchronous to pclk. It cannot change a
-pclk flop, because every flop that it reaches already has its reset value at its input:
-
-- an event receiver's input is the source's toggle, which is still 0;
-- the snapshot registers and ``snap_ack`` load only on the synchronized ``snap_req``, which is 0 until u_seq
-  leaves reset and raises it;
-- the readback request and address load only on a COEF_SEL write, which is refused while INIT_DONE is 0. A
-  write whose setup phase ended before the reset lands in the first pclk cycle of the reset, and the reset lasts
-  at least four;
-- the readback result and DONE load only when both the request and the synchronized ``rb_ack`` are high, and
-  both are 0.
+Each of these resets passes through a second reset synchronizer on the pclk tree (``u_sym_reset_pclk`` and
+``u_rx_reset_pclk``, outputs ``sym_rst_pclk_n`` and ``rx_rst_pclk_n``). It asserts as soon as the source
+domain's reset does and releases two pclk edges later, so every one of these registers leaves reset on a pclk
+edge. The later release loses nothing: a toggle or a request that the source raises in the meantime is a
+level, and the pclk side sees it on its first cycle out of reset. In test mode the synchronizer is bypassed like
+the others, and the reset port reaches these registers directly.
 
 The synchronizer chains among these flops (the event receivers' first stages, ``snap_req``, ``rb_ack``,
-``init_done``) take a changing input as any synchronizer does. ``u_apb.u_sym_running_sync`` releases the sym
-reset on pclk for the clear-in-progress flag.
+``init_done``) take a changing input as any synchronizer does. ``sym_rst_pclk_n`` also ends a clear in
+progress, as the clear-in-progress flag reads it as a level.
 
 A reset port must stay low for at least four pclk cycles (80 ns). The other domains see a reset as a level
 through two flops of their own clock, which takes at most three cycles of the slowest of them (pclk).
@@ -259,13 +254,12 @@ groups, because their pulses have no fixed relation. The groups use ``-allow_pat
 receiving registers are masked in the capture compare. Shift has one clock and no crossing.
 
 Every crossing is listed in the sign-off configuration with one of the schemes below, and sign-off checks the
-structure of the first three. The other two rest on the reason given in the table.
+structure of the first three. Static rests on the reason given in the table.
 
 - synchroniser: a single source flop into the first of two flops, whose first stage feeds only the second.
 - qualified: data held stable in the source domain and taken only when a synchronized request, acknowledge or
   event from that domain enables the receiving register.
 - reset: a reset on the reset pins of synchronizer chains.
-- other: a reset released while the receiving flops already have their reset value at the input.
 - static: an input that is constant while the mode is active.
 
 .. list-table:: Crossings
@@ -321,14 +315,8 @@ structure of the first three. The other two rest on the reason given in the tabl
      - reset
    * - sym_clk, rx_clk
      - pclk
-     - ``sym_rst_sync_n`` and ``rx_rst_sync_n`` on the pclk synchronizers of their own events and handshakes,
-       and on ``u_apb.u_sym_running_sync``
+     - ``sym_rst_sync_n`` and ``rx_rst_sync_n`` into ``u_sym_reset_pclk`` and ``u_rx_reset_pclk`` (func)
      - reset
-   * - sym_clk, rx_clk
-     - pclk
-     - ``sym_rst_sync_n`` and ``rx_rst_sync_n`` on the handshakes' pclk registers, the readback registers and the
-       event edge detectors (see Resets)
-     - other
    * - APB inputs
      - pclk logic on scan_clk
      - ``apb_*`` in capture, held by the tester (test-control note)

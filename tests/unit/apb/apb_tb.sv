@@ -44,6 +44,24 @@ module apb_tb;
   always #4.1665 sym_clk = ~sym_clk;
   always #5.208 rx_clk = ~rx_clk;
 
+  // The sym and rx resets reach the pclk side through synchronizers, as at the top.
+  logic sym_rst_pclk_n;
+  logic rx_rst_pclk_n;
+
+  ec_reset_sync u_sym_reset_pclk (
+    .clk        (pclk),
+    .rst_n      (sym_rst_n),
+    .test_mode  (1'b0),
+    .rst_sync_n (sym_rst_pclk_n)
+  );
+
+  ec_reset_sync u_rx_reset_pclk (
+    .clk        (pclk),
+    .rst_n      (rx_rst_n),
+    .test_mode  (1'b0),
+    .rst_sync_n (rx_rst_pclk_n)
+  );
+
   ec_apb #(.NUM_PARTITIONS(2), .LATENCY_SAMPLES(100)) dut (
     .pclk         (pclk),
     .pclk_rst_n   (pclk_rst_n),
@@ -59,6 +77,7 @@ module apb_tb;
     .apb_pslverr  (pslverr),
     .sym_clk      (sym_clk),
     .sym_rst_n    (sym_rst_n),
+    .sym_rst_pclk_n (sym_rst_pclk_n),
     .snap_req     (snap_req),
     .snap_ack     (snap_ack),
     .cfg_enable   (cfg_enable),
@@ -80,6 +99,7 @@ module apb_tb;
     .init_done    (init_done),
     .rx_clk       (rx_clk),
     .rx_rst_n     (rx_rst_n),
+    .rx_rst_pclk_n (rx_rst_pclk_n),
     .underrun     (underrun),
     .overrun      (overrun)
   );

@@ -38,7 +38,7 @@ simulate "$build/no_count_clear.sv" "$build/no_count_clear.log"
 grep -q "^read 01c: 00000003" "$build/no_count_clear.log" && grep -q "^APB FAIL" "$build/no_count_clear.log"
 result $? "a counter that W1C does not clear is reported"
 
-sed '/rb_data is held by the sym side/,/^  end/ s/sym_rst_n/pclk_rst_n/g' rtl/ec_apb.sv > "$build/lost_readback.sv"
+sed '/rb_data is held by the sym side/,/^  end/ s/sym_rst_pclk_n/pclk_rst_n/g' rtl/ec_apb.sv > "$build/lost_readback.sv"
 simulate "$build/lost_readback.sv" "$build/lost_readback.log"
 grep -q "^read 034: 00000000" "$build/lost_readback.log" && grep -q "^APB FAIL" "$build/lost_readback.log"
 result $? "a readback lost over an APB reset is reported"
