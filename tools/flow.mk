@@ -37,10 +37,8 @@ equivalence: $(GPL)
 	  status=$$?; tail -5 run.log; exit $$status
 
 # PICTURE
-$(BUILD)/placed.png: $(PLACED)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$(CURDIR)/$@ $(OPENROAD) scripts/picture.tcl
-$(BUILD)/routed.png: $(FINAL)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$(CURDIR)/$@ $(OPENROAD) scripts/picture.tcl
+$(BUILD)/layout.png: $(FINAL)
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ $(OPENROAD) -python scripts/picture.py
 
 # The tools that CI needs, all installed on the machine
 tools-present:
