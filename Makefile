@@ -139,7 +139,7 @@ STAGE ?= 3_place
 timing:
 	STAGE=$(STAGE) $(PNR) -log $(BUILD)/logs/$(STAGE)_timing.log flow/report.tcl
 
-image: $(BUILD)/placed.png $(BUILD)/routed.png
+image: $(BUILD)/layout.png
 
 early: $(GPL)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_gpl.def --out $(BUILD)/signoff_early
