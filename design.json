@@ -94,7 +94,7 @@
       "+test=reset_sym +seed=4 +repeats=72 +verilator+rand+reset+2",
       "+test=reset_rx +seed=5 +repeats=18 +watchdog_us=4000 +verilator+rand+reset+2",
       "+test=reset_pclk +seed=6 +repeats=72 +verilator+rand+reset+2",
-      "+test=reset_all +seed=7 +repeats=8 +verilator+rand+reset+2",
+      "+test=scan +seed=7 +repeats=8 +verilator+rand+reset+2",
       "+test=apb",
       "+test=collide +seed=8"
     ]
