@@ -4,7 +4,7 @@ source flow/checks.tcl
 read_stage 3_place
 define_mode_scenes
 set_wire_values
-set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer)
+set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer) -clock $::flow(clock_min_layer)-$::flow(max_layer)
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take at most eight sinks.

@@ -7,7 +7,7 @@ set_wire_values
 set ::clock_tree_built 1
 
 # GLOBAL ROUTE
-set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer) -clock $::flow(min_layer)-$::flow(max_layer)
+set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer) -clock $::flow(clock_min_layer)-$::flow(max_layer)
 foreach {layer adjustment} $::flow(layer_adjust) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -19,6 +19,7 @@ set ::flow(controller_box)     40.0     ;# region that draws each clock controll
 # ROUTING LAYERS
 set ::flow(min_layer)          Metal2
 set ::flow(max_layer)          Metal5
+set ::flow(clock_min_layer)    Metal4   ;# clock trees on the two upper signal layers
 set ::flow(pin_layer_hor)      Metal3
 set ::flow(pin_layer_ver)      Metal2
 
@@ -37,7 +38,7 @@ set ::flow(layer_adjust)       {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # CLOCK TREE
 set ::flow(cts_buffers)        {sg13g2_buf_8 sg13g2_buf_16}
 set ::flow(cts_cluster)        8
-set ::flow(cts_distance)       300
+set ::flow(cts_distance)       600      ;# um between tree cells, on Metal4 and Metal5
 set ::flow(hold_margin)        0.1
 set ::flow(cts_skew)           0.45     ;# ns, under the specification's 0.6 with room for routing
 set ::flow(cts_diameter)       60.0     ;# um, largest span of a leaf cluster
