@@ -9,11 +9,15 @@ set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer)
 estimate_parasitics -placement
 
 # SCAN ENABLE
-# scan_en is held by case analysis in every mode, so repair leaves it alone. It gets a tree of its own,
-# clustered by location, before the other nets are repaired.
+# scan_en gets a tree of its own, clustered by location, before the other nets are repaired.
 unset_dont_touch [get_nets scan_en]
 set scan_buffers [buffer_scan_enable]
 puts "scan: $scan_buffers buffers on scan_en"
+
+# Repair sees only a constant on these nets and would size the tree down and chain inverters into it, so
+# the tree is kept as built. Its delay is measured against the test sequence on the final layout.
+set_dont_touch [get_nets {scan_en scan_en_tree_*}]
+set_dont_touch [get_cells scan_en_tree_*_buffer]
 
 # REPAIR
 buffer_ports -inputs -outputs

@@ -16,7 +16,8 @@ CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS    := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS     := check-clocks check-chains check-shift check-controllers check-reset check-utilization
+OWN_CHECKS     := check-clocks check-chains check-shift check-controllers check-reset check-utilization \
+                  check-scan-en
 
 export KIT_LEFS KIT_LIB_SLOW KIT_MACRO_LIBS
 
@@ -71,6 +72,17 @@ check-controllers:
 	@tests/unit/occ/run_netlist.sh $(CHECK_NETLIST) && echo "PASS check-controllers" || \
 	  { echo "FAIL check-controllers"; exit 1; }
 
+# SCAN ENABLE
+# Arrival of scan_en at every pin that it reaches, against the capture and shift budgets, at the slow corner
+check-scan-en:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/scan_en.txt
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) SCAN_EN_FILE=$(CHECKS)/scan_en.txt \
+	  $(CHECK_OPENROAD) scripts/check_scan_en.tcl > $(CHECKS)/scan_en.log 2>&1; \
+	grep -E "^(scan_en|fault|CHECK|Error)" $(CHECKS)/scan_en.log; \
+	if grep -q "^CHECK PASS" $(CHECKS)/scan_en.log; then echo "PASS check-scan-en"; \
+	else echo "FAIL check-scan-en"; exit 1; fi
+
 # UNKNOWN OUTPUTS AFTER RESET
 # Four-state run of the RTL from power-up, with the filter enabled and the registers read in turn
 check-reset:
@@ -99,8 +111,9 @@ check-utilization:
 # BAD INPUTS
 # Every check must fail on its own bad input, with the fault it was built for: the placed layout before
 # the clock tree, the floorplan before the chains are stitched, a netlist with one scan data pin tied
-# low, a netlist whose sym_clk controller opens its capture window for one cycle only, an rx side
-# that presents queue words without the tag check, and the final layout in place of the placed one.
+# low, a netlist whose sym_clk controller opens its capture window for one cycle only, an rx side that
+# presents queue words without the tag check, the placement before scan_en gets its tree, and the final
+# layout in place of the placed one.
 BAD    := $(CHECKS)/bad
 RX_RTL := $(filter %/ec_ups_rx.sv,$(CHECK_RTL))
 
@@ -124,6 +137,8 @@ own-checks-bad:
 	! $(CHECKS_MAKE) check-reset CHECKS=$(BAD) \
 	  CHECK_RTL="$(patsubst %/ec_ups_rx.sv,$(BAD)/ec_ups_rx.sv,$(CHECK_RTL))" > $(BAD)/reset.out 2>&1
 	grep -m 1 "us_data is unknown" $(BAD)/reset.out
+	! $(CHECKS_MAKE) check-scan-en CHECKS=$(BAD) CHECK_DEF=$(BUILD)/2_gpl.def CHECK_SPEF= > $(BAD)/scan_en.out 2>&1
+	grep -m 1 "^scan_en: FAIL shift" $(BAD)/scan_en.out
 	! $(CHECKS_MAKE) check-utilization CHECKS=$(BAD) UTILIZATION_DEF=$(BUILD)/final.def > $(BAD)/utilization.out 2>&1
 	grep -m 1 "^placed: FAIL utilisation" $(BAD)/utilization.out
 	@echo "PASS own-checks-bad: every check failed on its bad input"
