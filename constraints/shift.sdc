@@ -28,8 +28,17 @@ set_clock_uncertainty -setup 0.31 [get_clocks pclk]
 set_case_analysis 0 [get_pins {u_pclk_tm.u_func_gate.u_cell/GATE}]
 
 source /opt/signoff/sdc.tcl
-source [file join [file dirname [info script]] test_io.sdc]
 source [file join [file dirname [info script]] resets.sdc]
+
+# SCAN CHAINS
+# The tester's own timing at the block's ports, against the scan_clk edge at its port: each scan_in
+# changes 15 to 25 ns after scan_clk rises, and each scan_out is strobed 33 to 37 ns after it, so 3 to 7 ns
+# before the next rising edge. Both are taken from the port edge, without the tree, so setup and hold count
+# the tree's insertion to the first and last flop of each chain.
+set_input_delay -clock scan_clk -max 25.0 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 15.0 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 7.0 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 3.0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
 # Held by the tester while the chains shift. The specification gives them no budget in this mode, so

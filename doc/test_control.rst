@@ -83,6 +83,45 @@ Entering and leaving test mode
 To leave test mode, lower ``scan_en`` and then ``test_mode`` while ``scan_clk`` is low, and hold
 ``scan_clk`` low. Each tree returns to its functional clock within three cycles of that clock.
 
+Shift timing
+------------
+
+All times are at the block's ports, from the rising edge of scan_clk at its port. The chains' first and
+last flops see that edge only after the tree's insertion delay (about 2 ns), so an input that changed just
+after the edge could be taken by the same edge. The tester therefore keeps its own timing away from the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Tester timing
+     - Constraint in shift mode
+   * - ``scan_in[7:0]``
+     - Changes 15 to 25 ns after scan_clk rises
+     - Input delay against scan_clk, 15.0 ns minimum and 25.0 ns maximum
+   * - ``scan_out[7:0]``
+     - Strobed 33 to 37 ns after scan_clk rises, 3 to 7 ns before the next rising edge
+     - Output delay against scan_clk, 3.0 ns minimum and 7.0 ns maximum
+   * - ``scan_en``
+     - Changes only while scan_clk is low, at least 5 ns before the next rising edge
+     - Held by case analysis, measured on its own (below)
+
+The timer checks setup and hold of the scan ports against these figures at both corners, with the tree's
+insertion to each chain's end. In the other modes the scan ports carry no data and have only the 7.0 ns
+bound of an asynchronous port.
+
+scan_en reaches about 6,300 scan-enable pins through a buffer tree of its own. Every mode holds it constant
+by case analysis, so the timer never sees it switch. ``make check-scan-en`` times its network alone on the
+final layout at the slow corner, against an ideal capture edge, and fails if the arrival at any pin that it
+reaches, with that pin's setup time, exceeds either budget of the test sequence:
+
+- shift, 5.0 ns: scan_en rises by 155 ns and the first shift edge of the next pattern comes at 160 ns;
+- capture, 25.0 ns: scan_en may fall at the end of cycle 0, and the first sym_clk capture pulse comes at
+  least 3T later (below).
+
+Both budgets are taken at the port, so the tree's insertion at the sink adds margin that the check does not
+count.
+
 Capture sequence
 ----------------
 
