@@ -158,7 +158,7 @@ signoff: $(FINAL) $(GDS)
 	exit $$status
 
 ci: tools-present
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) gpl
 	$(MAKE) equivalence
 	$(MAKE) early
