@@ -28,7 +28,7 @@ Every clock runs at its functional period in every run: sym_clk at the period th
 ``+period_ns`` (8.333 ns), rx_clk at exactly 1.25 times that (10.416 ns) unless a drift is asked for,
 pclk at 20 ns and scan_clk at 40 ns. Keeping 16 rx_clk cycles equal to 20 sym_clk cycles holds the block
 starts at one phase against the decimator over a long run, which a model case needs. test_mode and
-scan_en stay low.
+scan_en stay low in every run but ``scan``, which drives scan_clk itself while the design is in test mode.
 
 Inputs change 1 ns after the clock edge that launches them. The transmit driver puts four symbols on
 ``tx_sym`` every sym_clk cycle. The ADC driver gives one ``adc_valid`` pulse every 16 rx_clk cycles and
@@ -134,11 +134,18 @@ Runs
        effect; every register is back at its reset value; a readback in progress completes with
        COEF_STATUS 1 and COEF_SEL kept; the cancelled samples run on without a gap
      - interface document, Resets; review finding 7
-   * - ``reset_all``
-     - power-up from a random state (``+verilator+rand+reset+2``), then all three resets together
-       mid-traffic, eight times, stepped by five sym_clk cycles from the block start
-     - no stale or random word reaches ``us_data``; words exact after the window; coefficients zero
-     - review findings 6 and 8
+   * - ``scan``
+     - power-up from a random state and two blocks of traffic, then test mode as the test-control note
+       enters it: 1,024 shift edges of ones, 129 patterns of shift, capture and shift with scan_en falling 2 to
+       39 ns into cycle 0, and a reset of the rx side alone at pointer 127 (see Test mode below). Then all three
+       resets together, straight after the test and seven more times mid-traffic, stepped by five sym_clk
+       cycles from the block start
+     - ``scan_out`` tied low; rx tree edges only on shift edges and on two capture pulses one period apart,
+       the first at least 3T after scan_en falls and the second at most 6T; read data registered on the
+       scan_clk pulse of cycle 3 alone; INIT_DONE first read 272 to 276 sym tree edges after sym_rst_n rises;
+       STATUS.RESTART after the rx reset; after the resets no stale or random word reaches ``us_data``,
+       words exact after the window, coefficients zero
+     - test-control note, Capture sequence; review findings 2, 5, 6 and 8
    * - ``apb``
      - register sweep, with a silent transmitter so that no register value can move the coefficients
      - reset values, written values and masks, byte strobes, ignored address bits, PSLVERR and read data
@@ -169,6 +176,48 @@ steps from 1,023 to 0 as it would for the next sample. The step rule alone would
 a block whose last sample was never written, so only the rx reset level seen in sym_clk makes it a
 restart. With that level tied off in a copy of the top level the run fails with 96 zero words instead of
 224 and no STATUS.RESTART.
+
+Test mode
+---------
+
+The bench does not look inside the design, and sign-off's design check refuses a testbench that does,
+through a hierarchical name or a ``bind`` alike (we tried a ``bind`` on the tree OR cell, and the check
+failed). The ``scan`` run therefore counts tree edges through registers that keep their function while
+shifting. This holds at RTL and in the synthesized netlist, where the chains are not stitched yet and
+``scan_out`` is tied low.
+
+- rx tree. An ADC sample on the port for one tree edge raises ``us_valid`` on the fourth rx tree edge after
+  it. The run puts the sample three and two shift edges before the capture in turn. With three,
+  ``us_valid`` rises on the first capture pulse and falls on the second. With two, it rises on the second
+  pulse and must fall on the next shift edge, so a third pulse would end it early. Every change of
+  ``us_valid`` must fall on one of these edges, so a tree that also passes rx_clk while shifting fails at
+  once.
+- pclk tree. A read of ID is set up after the last shift edge and held through the capture. Read data is
+  registered at the end of the setup phase, so ``apb_prdata`` must change exactly once, on the scan_clk
+  pulse of cycle 3 (120 ns after the last shift edge).
+- sym tree. The sym side is reset from its port when the patterns begin (test mode bypasses the reset
+  synchronizers), and STATUS is read on every second shift edge. INIT_DONE must first read 1 between
+  272 and 276 sym tree edges after the release, counting two edges for every capture. The window takes
+  in the two-flop synchronizer into pclk and the setup edge of the read. It is first read at 273 edges,
+  after 13 captures, so a controller that gives one or three pulses a capture is 13 edges off.
+
+The patterns give the rx side one sample each, 18 to 24 rx tree edges apart, so none is refused as an
+overrun. After 127 samples rx_rst_n is pulsed for 10 ns while scan_clk is low. No tree edge sees that
+pulse, so the sym side never sees the rx reset as a level and must find the restart from the pointer
+alone, which falls from 127 to 0. That is one bit away from the expected next value of 128.
+STATUS.RESTART must read 1 in the last read of that pattern, 16 shift edges after the pulse.
+
+When the first 1,024 shift edges bring the ones from ``scan_in`` out on every ``scan_out``, the chains
+are stitched, which is the case in the layout's netlist. Shifting then moves chain data through the
+registers, so the run prints that it judges no tree edge at the ports and goes on to the resets. The
+controllers and chains of that netlist are simulated by the controller and scan shift scripts below. A
+``scan_out`` that is neither tied low nor eight chains fails the run. The SRAM enables under ``scan_en``
+are not checked, because no port shows them (see Mutants and coverage).
+
+Sign-off's gate-level check (``--only gatesim``, run on its own for this) passes ``scan`` from all four
+starts on both netlists. The synthesized netlist goes through every check above with the same figures as
+the RTL (INIT_DONE at 273 edges, 26 of them in 13 captures), and the layout's netlist takes the chain
+path.
 
 Reset windows
 -------------
@@ -202,9 +251,11 @@ written once, STEP, LEAK and DELTA first and CTRL last, and CTRL is read back.
 Sign-off runs
 -------------
 
-``design.json`` lists the twelve runs under its ``bench`` key, the most that sign-off accepts. Together
-they simulate about 10 ms and take 7.5 to 9.7 seconds in Verilator after a 45-second build (the sum of the runs'
-wall times in the sign-off logs), inside the 40 seconds that gate-level simulation and mutants need.
+``design.json`` lists the twelve runs under its ``bench`` key, the most that sign-off accepts, so ``scan``
+took the place of the former ``reset_all`` run and keeps its eight rounds of resets. Together they simulate
+about 9.4 ms and take 6.9 seconds in Verilator after a 45-second build (the sum of the runs' wall times in
+the sign-off logs), inside the 40 seconds that gate-level simulation and mutants need. ``scan`` simulates
+1 ms and takes 0.8 seconds.
 ``reset_rx`` simulates about 2 ms and sets ``+watchdog_us=4000``.
 
 Results
@@ -230,6 +281,9 @@ On the integrated top at ``NUM_PARTITIONS`` = 2 the runs give:
        decimator phase, so BUSY_MAX never sees two blocks one cycle apart
    * - ``reset_rx``
      - exactly L + 64 P zero words and L underruns after every reset, 7 + L after the double reset
+   * - ``scan``
+     - 129 patterns without a fault, INIT_DONE first read after 273 sym tree edges, STATUS.RESTART after
+       the rx reset at pointer 127
    * - the other runs
      - pass
 
@@ -257,19 +311,28 @@ file changed:
      - ``drift``: none of eight reports shows in the reads back to back
    * - the model's LEAK of block 20 one LSB lower (a wrong expectation)
      - ``config``: 3 coefficients differ, while every word still matches
+   * - u_occ_sym's capture window left open after its first pulse
+     - ``scan``: INIT_DONE first read after 182 sym tree edges
+   * - u_occ_rx's capture window open while shifting (two faults of its logic)
+     - ``scan``: rx tree edges between shift edges and before 3T
+   * - the start pointer's jump missed where the pointer differs from the next value in bit 7
+     - ``scan``: no STATUS.RESTART after the rx reset at pointer 127
+   * - u_pclk_tm's functional gate left open in test mode
+     - ``scan``: read data registered 27 ns after the last shift edge, on a pclk edge
 
 All twelve runs also pass in the four-state simulator, where registers and memories start unknown
 instead of random (``+verilator+rand+reset+2`` is left out there). Together they take about a minute.
+``scan`` was run there on its own after it replaced ``reset_all``, with the same result.
 
 Mutants and coverage
 --------------------
 
-The figures come from::
+The figures are the mutants check of the default draw and of seeds 2 and 3, each run with the bench and
+coverage::
 
-    signoff run signoff/dragonera_ec.toml --only mutants
-    signoff run signoff/dragonera_ec.toml --only mutants --seed 2
-    signoff run signoff/dragonera_ec.toml --only mutants --seed 3
-    signoff run signoff/dragonera_ec.toml --only coverage
+    signoff run signoff/dragonera_ec.toml --only bench,mutants,coverage -j 4
+    signoff run signoff/dragonera_ec.toml --only bench,mutants,coverage -j 4 --seed 2
+    signoff run signoff/dragonera_ec.toml --only bench,mutants,coverage -j 4 --seed 3
 
 .. list-table::
    :header-rows: 1
@@ -277,43 +340,62 @@ The figures come from::
    * - Draw
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
-     - Before the answers below
+     - Proved equivalent and replaced
+     - Wall time
    * - default
-     - 26 of 30
-     - 15 of 20
-     - 26 and 15
+     - 27 of 30
+     - 18 of 20
+     - 1 and 2
+     - 204 s
    * - ``--seed 2``
-     - 25 of 30
+     - 26 of 30
      - 19 of 20
-     - 23 and 19
+     - 0 and 3
+     - 261 s
    * - ``--seed 3``
-     - 24 of 30
+     - 28 of 30
      - 16 of 20
-     - 23 and 15
+     - 2 and 0
+     - 245 s
 
-Sign-off judges the default draw, which passes. The other draws are a review and miss the bar for all
-modules, mostly on scan logic. Coverage passes with 98.6% of lines (1,721 of 1,745) and 97.0% of branches
-(700 of 722). The reads back to back in ``drift`` added the branch of a BUSY_MAX read in the cycle that a
-block reports. The points not reached are the decimator's saturation, the case items of unused transform
-operations and the twiddle entries of odd index above 32, which no pass reads.
+Sign-off judges the default draw. All three draws now meet both bars. Before the ``scan`` run, and before
+the pclk reset synchronizers of the sym and rx domains moved the draw, the same three commands gave 26 and
+15, 25 and 19, and 24 and 16. The ``scan`` run catches the mutants of the two capture windows and of the
+start pointer's jump that the functional runs could not reach.
 
-Mutants that survived earlier draws and are now caught: a lost overrun event (``apb``), the rx reset level
-into sym_clk (``reset_rx``, pointer wrap), an underrun counter bit that only shows at an odd count
-(``reset_rx``, double reset) and a DELTA bit of the snapshot (``config``). The survivors that remain fall in
-these groups, none of which the ports can show in a functional run:
+Coverage passes with 98.6% of lines (1,721 of 1,745) and 97.0% of branches (700 of 722), the same in all
+three runs, and the check takes 52 to 72 seconds beside the bench. The points not reached are the
+decimator's saturation, the case items of unused transform operations and the twiddle entries of odd
+index above 32, which no pass reads.
 
-- the scan controllers, the reset bypass and the memory enables under ``scan_en``, which act only with
-  ``test_mode`` or ``scan_en`` high (the controllers have their own tests);
-- registers of u_bin that load the snapshot at the start of the bin pass. Loaded in every cycle they hold
-  the same value, because the snapshot changes only about 10 cycles after a block start, long before the
-  bin pass, and never during it;
-- extra reads of a bank or of u_coef that no output uses, and a u_xdl address bit that only matters at
-  three partitions;
-- BUSY_MAX's comparison of two blocks one cycle apart, since every block takes 1,026 cycles;
-- a pointer step of +129 into sym_clk, which no port stimulus makes, and the u_usq clear starting a few
-  cycles early, which changes no word that the rx side presents;
-- the u_adcq write clock inverted at the macro, which zero-delay simulation cannot tell apart;
-- a snapshot taken at the request instead of at the acknowledge. This moves the snapshot by about two
+The survivors fall in the groups below. No test at the ports can tell any of them from the design, so
+they stay listed rather than answered:
+
+- The memory enables under ``scan_en`` (u_xdl, and u_adcq on either port, in these draws). At RTL and in
+  the synthesized netlist the datapath keeps running while shifting, so an enable that ignores
+  ``scan_en`` only changes memory words. Every test ends with the resets, and initialisation clears
+  every region that a block reads before writing it, so no such word reaches an output. Only the macro's
+  enable pin shows the fault, and sign-off does not let the bench look at it.
+- The pclk-side release of the rx reset (mutants at the select of u_rx_reset_pclk's bypass). Taking the
+  port reset in place of its release on pclk, or the reverse in test mode, moves the release of the pclk
+  event flops by at most two pclk edges. The first rx event comes at least seven rx_clk edges after the
+  rx side leaves reset, so zero-delay simulation cannot see the difference. The release on pclk is there
+  for timing.
+- Registers of u_bin loaded at the start of the bin pass (LEAK, the constraint skip flag, the clear flag)
+  and loaded in every cycle instead. Their sources in u_seq change only on the edge that raises
+  ``bin_start`` or at the block's load, and u_bin is always idle when ``bin_start`` comes, so both
+  versions hold the same value throughout every bin pass.
+- BUSY_MAX's comparison with its low bit inverted. It differs only when a block takes one cycle more than
+  an even BUSY_MAX. Every block takes 1,026 cycles, because the load needs 33 cycles whether the decimator
+  writes u_txh once or twice during it, so BUSY_MAX only ever holds 0 or 1,026.
+- Extra bank reads of the transform engine at address 0 of a bank that the pass does not read in that
+  cycle. No output takes that bank's data in the next cycle.
+- Initialisation details that change no output: the u_usq clear starting a few cycles early, the
+  initialisation request cleared one cycle late or left out of the initialising flag in the first cycle
+  after reset, when no block can start, and the bank clear writing the 32 words of a region in another
+  order.
+- A u_xdl address bit that only matters at three partitions.
+- A snapshot taken at the request instead of at the acknowledge. This moves the snapshot by about two
   pclk cycles, inside the four cycles in which the interface document leaves open which block a write
   reaches.
 
