@@ -201,6 +201,10 @@ shifting. This holds at RTL and in the synthesized netlist, where the chains are
   in the two-flop synchronizer into pclk and the setup edge of the read. It is first read at 273 edges,
   after 13 captures, so a controller that gives one or three pulses a capture is 13 edges off.
 
+scan_en falls at a random time 2 to 39 ns into cycle 0, and over the 129 patterns its fall must reach
+every eighth of cycle 0 and of the sym_clk and rx_clk periods. With the fall held to 2 to 6 ns the run
+failed on six eighths of cycle 0.
+
 The patterns give the rx side one sample each, 18 to 24 rx tree edges apart, so none is refused as an
 overrun. After 127 samples rx_rst_n is pulsed for 10 ns while scan_clk is low. No tree edge sees that
 pulse, so the sym side never sees the rx reset as a level and must find the restart from the pointer
