@@ -70,5 +70,6 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `doc/verification.rst`: the testbench runs and the own sign-off scripts
 - `doc/test_control.rst`: the test-control note for the chip's DFT owner
+- `doc/integration.rst`: the integration notes for the chip team
 - `runs/`: the table of runs and a record of each run that decided something
 - `tools/README.rst`: the tools and which one runs each step
