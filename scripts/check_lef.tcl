@@ -1,0 +1,183 @@
+source flow/settings.tcl
+read_lef $::env(KIT_TECH_LEF)
+read_lef $::env(CHECK_LEF)
+set tech [ord::get_db_tech]
+
+set master ""
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findMaster $::env(DESIGN)]
+  if {$found ne "NULL"} {
+    set master $found
+  }
+}
+if {$master eq ""} {
+  puts "CHECK FAIL: $::env(CHECK_LEF) holds no macro $::env(DESIGN)"
+  exit 1
+}
+set dbu [$tech getDbUnitsPerMicron]
+set width [$master getWidth]
+set height [$master getHeight]
+set keepout [expr {round($::flow(keepout) * $dbu)}]
+set keepout_box [list [expr {$width - $keepout}] [expr {$height - $keepout}] $width $height]
+set top_layer [$tech findLayer TopMetal1]
+
+set failed {}
+proc result {item faults text} {
+  if {[llength $faults]} {
+    lappend ::failed $item
+    set text [join [lrange $faults 0 9] "; "]
+    if {[llength $faults] > 10} {
+      append text "; and [expr {[llength $faults] - 10}] more"
+    }
+  }
+  puts [format "%-4s %-12s %s" [expr {[llength $faults] ? "FAIL" : "PASS"}] $item $text]
+}
+
+proc um {value} {
+  return [format %.2f [expr {double($value) / $::dbu}]]
+}
+
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc above_top {layer} {
+  return [expr {[$layer getNumber] > [$::top_layer getNumber]}]
+}
+
+# SHAPES
+# Every shape of the abstract, pins and obstructions, as {owner layer box}
+set shapes {}
+foreach box [$master getObstructions] {
+  lappend shapes [list OBS [$box getTechLayer] [box_list $box]]
+}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [$mterm getName] [$box getTechLayer] [box_list $box]]
+    }
+  }
+}
+
+# KEEP-OUT AND TOP LAYERS
+set faults {}
+set high {}
+set layers {}
+foreach shape $shapes {
+  lassign $shape owner layer box
+  if {[overlaps $box $keepout_box]} {
+    lappend faults "$owner on [$layer getName] enters the keep-out"
+  }
+  if {[above_top $layer]} {
+    lappend high "$owner on [$layer getName]"
+  }
+  if {$owner eq "OBS"} {
+    dict incr layers [$layer getName]
+  }
+}
+result keepout $faults [format "no shape in the %.0f x %.0f um keep-out at (%s, %s)" \
+  $::flow(keepout) $::flow(keepout) [um [lindex $keepout_box 0]] [um [lindex $keepout_box 1]]]
+result top_layers $high "nothing above TopMetal1; obstructions: [join [lmap {name count} $layers {format %s:%d $name $count}] {, }]"
+
+# SUPPLY PINS
+set faults {}
+set straps {}
+foreach net {VDD VSS} {
+  set mterm [$master findMTerm $net]
+  if {$mterm eq "NULL"} {
+    lappend faults "no pin $net"
+    continue
+  }
+  set count 0
+  foreach shape $shapes {
+    lassign $shape owner layer box
+    if {$owner ne $net} {
+      continue
+    }
+    incr count
+    if {[$layer getName] ne "TopMetal1"} {
+      lappend faults "$net on [$layer getName]"
+    }
+  }
+  if {!$count} {
+    lappend faults "$net has no shape"
+  }
+  lappend straps "$net $count"
+}
+result supply_pins $faults "on TopMetal1 ([join $straps {, }] shapes)"
+
+# SIGNAL PINS
+# Sides as the floorplan places them; horizontal pins on the east and west edges, vertical ones on the
+# north and south edges.
+set rules {
+  {tx_*}                                   left   lower
+  {adc_* us_* rx_clk}                      right  lower
+  {apb_* pclk pclk_rst_n}                  top    any
+  {sym_clk sym_rst_n rx_rst_n scan_clk test_mode scan_en scan_in* scan_out*} bottom any
+}
+set edge_layer [dict create left $::flow(pin_layer_hor) right $::flow(pin_layer_hor) \
+  top $::flow(pin_layer_ver) bottom $::flow(pin_layer_ver)]
+set faults {}
+set count 0
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr count
+  set boxes {}
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq $name} {
+      lappend boxes [lrange $shape 1 2]
+    }
+  }
+  if {![llength $boxes]} {
+    lappend faults "$name has no shape"
+    continue
+  }
+  set rule ""
+  foreach {patterns edge half} $rules {
+    foreach pattern $patterns {
+      if {$rule eq "" && [string match $pattern $name]} {
+        set rule [list $edge $half]
+      }
+    }
+  }
+  if {$rule eq ""} {
+    lappend faults "$name has no rule"
+    continue
+  }
+  lassign $rule edge half
+  foreach item $boxes {
+    lassign $item layer box
+    lassign $box x0 y0 x1 y1
+    set side inside
+    if {$y0 <= 0} { set side bottom }
+    if {$y1 >= $height} { set side top }
+    if {$x0 <= 0} { set side left }
+    if {$x1 >= $width} { set side right }
+    if {$side ne $edge} {
+      lappend faults "$name on $side, not $edge"
+    } elseif {$half eq "lower" && ($y0 + $y1) / 2 > $height / 2} {
+      lappend faults "$name on the upper half of the $edge edge"
+    }
+    if {[$layer getName] ne [dict get $edge_layer $edge]} {
+      lappend faults "$name on [$layer getName], not [dict get $edge_layer $edge]"
+    }
+  }
+}
+result signal_pins $faults "$count pins on their sides and layers"
+
+puts [format "abstract: %s, %s x %s um" $::env(CHECK_LEF) [um $width] [um $height]]
+if {[llength $failed] || $count == 0} {
+  puts "CHECK FAIL: [join $failed {, }]"
+  exit 1
+}
+puts "CHECK PASS: LEF abstract"
+exit 0
