@@ -27,8 +27,16 @@ set notes {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set arrivals {}
+  set stopped 1
   foreach corner {slow fast} {
-    lappend arrivals [format "%.3f ns %s" [mean_clock_arrival $name $corner] $corner]
+    set arrival [mean_clock_arrival $name $corner]
+    lappend arrivals [format "%.3f ns %s" $arrival $corner]
+    if {$arrival != 0.0} {
+      set stopped 0
+    }
+  }
+  if {$stopped} {
+    set arrivals [list "reaches no register in this mode"]
   }
   lappend notes [format "#   %-9s %s" $name [join $arrivals ", "]]
 }
