@@ -82,6 +82,7 @@ $(BUILD)/final.sig: $(BUILD)/$(ROUTED_STAGE).done FORCE
 
 include tools/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 $(FLOORPLAN): $(BUILD)/floorplan.sig
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)
