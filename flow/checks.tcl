@@ -42,10 +42,15 @@ proc check_endpoints_constrained {} {
   }
 }
 
+# An endpoint is a register pin or an output port.
 proc bounded_by_path_delay {mode pin} {
+  set name [string map {[ \\[ ] \\]} $pin]
+  set endpoint [get_ports -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_pins $name]
+  }
   set text [with_output_to_variable report \
-    {report_checks -scenes ${mode}_slow -to [get_pins [string map {[ \\[ ] \\]} $pin]] \
-       -path_delay max -format end}]
+    {report_checks -scenes ${mode}_slow -to $endpoint -path_delay max -format end}]
   return [regexp {max_delay} $report]
 }
 
