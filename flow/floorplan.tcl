@@ -62,12 +62,18 @@ set margin_x [expr {$site_width * ceil($::flow(die_margin) / $site_width)}]
 set margin_y [expr {$row_height * ceil($::flow(die_margin) / $row_height)}]
 set keepout_in_core [expr {($::flow(keepout) - $margin_x) * ($::flow(keepout) - $margin_y)}]
 set core_area [expr {($sized_area + $macro_area) / $::flow(utilization) + $keepout_in_core}]
-set core_height [expr {$row_height * round(sqrt($core_area / $::flow(aspect)) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set sized_height [expr {$row_height * round(sqrt($core_area / $::flow(aspect)) / $row_height)}]
+set sized_width [expr {$site_width * round($core_area / $sized_height / $site_width)}]
+puts [format "floorplan: cells %.0f um2 placed (scan %.0f, sized for %.0f), macros %.0f um2, core for %.0f%%: %.2f x %.2f um" \
+  $cell_area $scan_growth $sized_area $macro_area [expr {100 * $::flow(utilization)}] $sized_width $sized_height]
+
+# The outline is fixed at RTL freeze. A netlist that needs more shows here and in the utilization check.
+lassign $::flow(core_size) core_width core_height
+if {$sized_width * $sized_height > $core_width * $core_height} {
+  puts "floorplan: the netlist needs more than the frozen core of $core_width x $core_height um"
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2 placed (scan %.0f, sized for %.0f), macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $scan_growth $sized_area $macro_area $core_width $core_height]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

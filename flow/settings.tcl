@@ -6,6 +6,7 @@ set ::flow(dont_use)           {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13
 set ::flow(utilization)        0.53
 set ::flow(aspect)             1.4      ;# width over height
 set ::flow(cell_area_plan)     550000   ;# um2, sizes the core while synthesis gives less
+set ::flow(core_size)          {2063.52 1470.42}   ;# um, the outline at RTL freeze
 set ::flow(place_growth)       0.065    ;# cell area that placement adds to the scan netlist
 set ::flow(die_margin)         10.0     ;# die edge to core edge
 set ::flow(keepout)            160.0    ;# north-east corner, square
