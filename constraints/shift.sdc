@@ -30,18 +30,18 @@ set_case_analysis 0 [get_pins {u_pclk_tm.u_func_gate.u_cell/GATE}]
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] resets.sdc]
 
-# SCAN CHAINS
-# The tester's own timing at the block's ports, against the scan_clk edge at its port: each scan_in
-# changes 15 to 25 ns after scan_clk rises, and each scan_out is strobed 33 to 37 ns after it, so 3 to 7 ns
-# before the next rising edge. Both are taken from the port edge, without the tree, so setup and hold count
-# the tree's insertion to the first and last flop of each chain.
-set_input_delay -clock scan_clk -max 25.0 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 15.0 [get_ports {scan_in[*]}]
-set_output_delay -clock scan_clk -max 7.0 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min 3.0 [get_ports {scan_out[*]}]
-
 # FUNCTIONAL PORTS
 # Held by the tester while the chains shift. The specification gives them no budget in this mode, so
 # they are bounded like asynchronous ports.
 set_max_delay -ignore_clock_latency 7.0 -from [get_ports {tx_sym[*] tx_valid adc_data[*] adc_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set_max_delay -ignore_clock_latency 7.0 -to [get_ports {us_data[*] us_valid apb_prdata[*] apb_pready apb_pslverr}]
+
+# SCAN CHAINS
+# The tester's own timing, against the mean scan_clk arrival at the chains' registers (about 2 ns after the
+# port's edge): each scan_in changes 13 to 23 ns after that arrival, and each scan_out is strobed 3 to
+# 7 ns before the next one.
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 23.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 13.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max 7.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 3.0 [get_ports {scan_out[*]}]

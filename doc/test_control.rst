@@ -86,29 +86,31 @@ To leave test mode, lower ``scan_en`` and then ``test_mode`` while ``scan_clk`` 
 Shift timing
 ------------
 
-All times are at the block's ports, from the rising edge of scan_clk at its port. The chains' first and
-last flops see that edge only after the tree's insertion delay (about 2 ns), so an input that changed just
-after the edge could be taken by the same edge. The tester therefore keeps its own timing away from the edge:
+The tester's timing is given against the mean arrival of scan_clk at the chains' registers, as every port
+budget of the block is. On the signed-off layout that arrival lies about 2.0 ns after the rising edge at the
+scan_clk port (the shift insertion in the integration notes). An input that changed just after the edge
+could otherwise be taken by the same edge at the chain's first flop, so the tester keeps its own timing away
+from it:
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Tester timing
-     - Constraint in shift mode
+     - Tester timing, against the mean scan_clk arrival
+     - At the scan_clk port, about
    * - ``scan_in[7:0]``
-     - Changes 15 to 25 ns after scan_clk rises
-     - Input delay against scan_clk, 15.0 ns minimum and 25.0 ns maximum
+     - Changes 13 to 23 ns after it
+     - 15 to 25 ns after the rising edge
    * - ``scan_out[7:0]``
-     - Strobed 33 to 37 ns after scan_clk rises, 3 to 7 ns before the next rising edge
-     - Output delay against scan_clk, 3.0 ns minimum and 7.0 ns maximum
+     - Strobed 7 to 3 ns before the next one
+     - 35 to 39 ns after the rising edge
    * - ``scan_en``
-     - Changes only while scan_clk is low, at least 5 ns before the next rising edge
      - Held by case analysis, measured on its own (below)
+     - Changes only while scan_clk is low, at least 5 ns before the next rising edge
 
-The timer checks setup and hold of the scan ports against these figures at both corners, with the tree's
-insertion to each chain's end. In the other modes the scan ports carry no data and have only the 7.0 ns
-bound of an asynchronous port.
+The shift constraints carry these figures as input and output delays, so the timer checks setup and hold of
+the scan ports at both corners, with the tree's insertion to each chain's end. In the other modes the scan
+ports carry no data and have only the 7.0 ns bound of an asynchronous port.
 
 scan_en reaches about 6,300 scan-enable pins through a buffer tree of its own. Every mode holds it constant
 by case analysis, so the timer never sees it switch. ``make check-scan-en`` times its network alone on the

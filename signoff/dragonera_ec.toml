@@ -27,6 +27,19 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# SCAN PORTS
+# The specification gives the chains no budget. These are the tester's timing in shift, from the
+# test-control note, against the mean scan_clk arrival at the chains' registers.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [13.0, 23.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [3.0, 7.0]
+
 # LAYOUT FILES
 [files]
 synth = "build/flow/synth/dragonera_ec.v"
