@@ -150,6 +150,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# CORRIDORS
+# The gaps between the banks of each row carry the wires between the u_tf channel and the bands north
+# and south of it, and are kept free of cells. A register placed there was reached by its clock only
+# round the whole bank row.
+set corridor_x0 [expr {$core_x0 + $bank_width}]
+foreach bank_y [list $lower_bank_y $upper_bank_y] {
+  odb::dbBlockage_create $block {*}[box_dbu $corridor_x0 $bank_y $east_bank_x [expr {$bank_y + $bank_height}]]
+}
+
 # ROWS
 # Rows stop a halo short of each macro and of the keep-out, so no cell and no rail enters either.
 cut_rows -halo_width_x $halo -halo_width_y $halo
