@@ -33,6 +33,7 @@ export ROUTED_STAGE ?= 6_eco
 export FLOW_SDC_FUNC := $(SDC_DIR)/func.sdc
 export FLOW_SDC_SHIFT := $(SDC_DIR)/shift.sdc
 export FLOW_SDC_CAPTURE := $(SDC_DIR)/capture.sdc
+export FLOW_SDC_SCAN_ENABLE := $(SDC_DIR)/scan_enable.sdc
 
 FLOW_LIB := flow/settings.tcl flow/setup.tcl flow/timing.tcl flow/checks.tcl
 

@@ -14,11 +14,6 @@ unset_dont_touch [get_nets scan_en]
 set scan_buffers [buffer_scan_enable]
 puts "scan: $scan_buffers buffers on scan_en"
 
-# Repair sees only a constant on these nets and would size the tree down and chain inverters into it, so
-# the tree is kept as built. Its delay is measured against the test sequence on the final layout.
-set_dont_touch [get_nets {scan_en scan_en_tree_*}]
-set_dont_touch [get_cells scan_en_tree_*_buffer]
-
 # REPAIR
 buffer_ports -inputs -outputs
 repair_design

@@ -36,9 +36,11 @@ proc set_wire_values {} {
 }
 
 # CONSTRAINTS
-# Every mode is read into the session and timed at both corners, so repairs see all six scenes.
+# Every mode is read into the session and timed at both corners, so repairs see all six scenes. The
+# scan_en network gets a mode of its own at the slow corner, because the others hold it constant.
 proc read_modes {} {
   read_sdc -mode func $::env(FLOW_SDC_FUNC)
   read_sdc -mode shift $::env(FLOW_SDC_SHIFT)
   read_sdc -mode capture $::env(FLOW_SDC_CAPTURE)
+  read_sdc -mode scan_enable $::env(FLOW_SDC_SCAN_ENABLE)
 }

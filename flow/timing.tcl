@@ -7,6 +7,7 @@ proc define_mode_scenes {} {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
     }
   }
+  define_scene scan_enable_slow -mode scan_enable -liberty [corner_libraries slow]
 }
 
 proc corner_libraries {corner} {
