@@ -126,6 +126,19 @@ if {$rerouted > 0} {
 # RESULT
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 report_electrical 6_eco
+
+# Sign-off allows 150 ps of slew at a clock pin at the typical corner. The flow has no such limit, so
+# the sinks near it are named here.
+set slow_sinks {}
+foreach pin [get_pins -of_objects [get_nets -quiet clknet_*] -filter "direction == input"] {
+  if {[string match clkbuf_* [get_name [get_property $pin instance]]]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $::flow(clock_sink_slew)} {
+    lappend slow_sinks [get_full_name $pin]
+  }
+}
+puts "eco: [llength $slow_sinks] clock sinks with a slew over $::flow(clock_sink_slew) ns: [lrange $slow_sinks 0 9]"
 foreach line [violating_scenes] {
   puts "eco: left after the round: $line"
 }

@@ -43,6 +43,7 @@ set ::flow(cts_distance)       600      ;# um between tree cells, on Metal4 and 
 set ::flow(hold_margin)        0.1
 set ::flow(cts_skew)           0.45     ;# ns, under the specification's 0.6 with room for routing
 set ::flow(cts_diameter)       60.0     ;# um, largest span of a leaf cluster
+set ::flow(clock_sink_slew)    0.12     ;# ns, slow corner, reported after the ECO round
 
 # SCAN
 set ::flow(scan_chains)        8
