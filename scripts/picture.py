@@ -177,16 +177,18 @@ for inst in macros:
     put_text(inst.getMaster().getName(), 10, rect.center().x, rect.center().y - pixels(10), "centre")
 
 # KEEP-OUT AND DIE
+# The keep-out is the blockage in the die's corner; the others keep the bank corridors free of cells.
 for blockage in block.getBlockages():
     rect = box(blockage.getBBox())
     top.shapes(keepout_layer).insert(rect)
-    put_text("keep-out", 13, rect.center().x, rect.center().y, "centre", True)
+    if rect.right >= box(die).right and rect.top >= box(die).top:
+        put_text("keep-out", 13, rect.center().x, rect.center().y, "centre", True)
 top.shapes(die_layer).insert(kdb.Region(box(die)) - kdb.Region(box(die).enlarged(-3 * um)))
 
 # CONTROLLERS
 # Each controller holds a few cells, so a ring and its name mark where it is placed.
 for name, _, _ in CONTROLLERS:
-    boxes = [box(inst.getBBox()) for inst in cells if group_of[inst.getId()] == name]
+    boxes = [box(inst.getBBox()) for inst in cells if inst.getName().startswith(name + ".")]
     centre = kdb.Point(sum(b.center().x for b in boxes) // len(boxes), sum(b.center().y for b in boxes) // len(boxes))
     radius = int(max(max(b.center().distance(centre) for b in boxes) + 10 * um, 32 * um))
     top.shapes(ring_layer[name]).insert(ring(centre.x, centre.y, radius, 7 * um))
@@ -287,7 +289,7 @@ for index, (name, text, swatch_layer, swatch_ring) in enumerate(entries):
     extents.append(put_text(text, 13, x + swatch + pixels(8) + indent, y))
 
 caption = (f"{block.getName()} ({os.path.basename(os.environ['PICTURE_DEF'])}), die {die.dx() / um:,.1f} x "
-           f"{die.dy() / um:,.1f} um, routing and supply grid not drawn")
+           f"{die.dy() / um:,.1f} um, hatched: keep-out and cell-free bank corridors, routing and supply grid not drawn")
 extents.append(put_text(caption, 12, die.xMin() - margin + 30 * um, min(extent.bottom for extent in extents) - pixels(16)))
 
 # RENDER
