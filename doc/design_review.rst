@@ -55,7 +55,8 @@ specification, and each names the test or run that covers it. Bench runs are tho
      - serious
      - 2-bit tags in u_usq, initialisation clears u_usq, and a tag mismatch or unfinished initialisation
        presents 0 and counts an underrun.
-     - bench ``reset_sym``, ``reset_all`` (pass-through data from an m-sequence, so no stale word can pass)
+     - bench ``reset_sym`` and the resets that close ``scan`` (pass-through data from an m-sequence, so no
+       stale word can pass)
    * - 7
      - After a reset of one side the datapath ran on a configuration that the registers did not show.
      - serious
@@ -133,3 +134,84 @@ specification, and each names the test or run that covers it. Bench runs are tho
      - serious
      - The rx side presents 0 and counts underruns until its sample counter first reaches L.
      - bench ``reset_rx`` (exactly L underruns after each rx reset, eight reset times)
+
+Implementation review
+---------------------
+
+After the first signed-off layout (run 09), what had landed was read again as a physical design and DFT
+reviewer would read it: the constraints, the tree reports, the mutant survivors and the pictures. No flow
+was run for the review. Each finding was closed at its cause in one rebuild, signed off in run 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - ``scan_in`` and ``scan_out`` had only a 7.0 ns bound in shift, with no clock and no minimum. A
+       tester that changes ``scan_in`` just after a scan_clk edge would have the chain's first flop take
+       the new bit on the same edge, about 2 ns later through the tree, and load the chain shifted by one.
+     - serious
+     - The tester's timing is stated in the test-control note, and the shift constraints give the scan
+       ports input and output delays against the mean scan_clk arrival, minimum and maximum, with
+       budgets for them in the sign-off configuration.
+     - sign-off slack in shift at both corners (run 10: worst scan-port setup 15.48 ns at ``scan_in[4]``,
+       worst hold 3.39 ns at ``scan_out[6]``, fast corner)
+   * - I2
+     - ``scan_en`` was held constant by case analysis in every mode, so nothing timed its tree. On the
+       layout of run 08 repair had sized it down to buf_1 cells and inverter chains: the last scan-enable
+       pin saw it 10.9 ns after the port, where shift leaves 5.0 ns between scan_en rising and the next
+       shift edge. Shift would have captured functional data on the first edge of every pattern.
+     - serious
+     - The flow times the scan_en network in a mode of its own against the shift budget, so placement
+       and repair size it like any other path. ``make check-scan-en`` measures it on the final layout at
+       the slow corner against both budgets of the test sequence (5.0 ns shift, 25.0 ns capture).
+     - ``make check-scan-en`` (run 10: 2.848 ns worst arrival with setup; fails on the placement before the
+       tree and on the layout of run 08)
+   * - I3
+     - 116 pclk flops were cleared by the sym and rx domains' synchronized resets and released on those
+       domains' clocks, asynchronously to pclk. Their safety rested on a written argument that sign-off
+       listed as crossing scheme ``other``, not verified.
+     - serious
+     - Each of the two resets passes through a reset synchronizer on the pclk tree (``u_sym_reset_pclk``,
+       ``u_rx_reset_pclk``) before it reaches those flops: asserted at once, released on pclk. RTL change
+       after freeze.
+     - sign-off crossings (scheme ``reset``, nothing left as ``other``), bench ``reset_sym``, ``reset_rx``,
+       ``reset_pclk`` and the resets that close ``scan``, ``tests/unit/apb/run.sh``
+   * - I4
+     - Eight mutants survived, four of them (the capture windows and scan_en delays of u_occ_sym and
+       u_occ_rx, and an SRAM enable under scan_en) because the top-level bench never entered test mode.
+     - moderate
+     - Bench run ``scan``: shift, capture and shift again for 129 patterns with the tree edges counted at
+       the ports, then the resets. Survivors that no test at the ports can tell from the design are listed
+       with their reasons in the verification note.
+     - sign-off mutants (run 10), draws with seeds 2 and 3 (verification note)
+   * - I5
+     - Coverage was not in CI although RTL freeze was declared.
+     - minor
+     - ``make ci`` runs the coverage check beside lock, design, bench and mutants.
+     - ``make ci``
+   * - I6
+     - The sym_clk tree ended 32 ps inside the 2.7 ns insertion limit. Below the controller it had 13
+       buffer levels, several of them single-fanout repeaters on Metal2 and Metal3.
+     - moderate
+     - The clock trees are estimated and routed on Metal4 and Metal5, about four times less resistive, with
+       600 um allowed between tree cells. The same registers are counted.
+     - ``make check-clocks`` (run 10: 2.191 ns worst insertion, sym tree in func and capture)
+   * - I7
+     - The README's picture showed routing too dense to see cells or units, and the placed picture no
+       cells.
+     - minor
+     - ``make image`` draws the final layout with every unit shaded, the controllers ringed and the SRAMs
+       named.
+     - ``runs/layout.png`` (run 10)
+
+Two faults were found while closing these, and fixed in the same rebuild. A u_tf register placed in the
+corridor between u_bank2 and u_bank3 was reached by its clock only round the bank row (227 ps of slew at the
+typical corner, over the 150 ps that sign-off allows), so the corridors between the banks now carry no
+cells. The core had been sized from each synthesis, so the reset change above moved the die by 1.9 um; the
+outline at RTL freeze is now fixed in the flow's settings.

@@ -89,3 +89,11 @@ SRAMs.
      - 0
      - 0
      - 883,070
+   * - `10 <10_closure_rebuild.rst>`_ closure rebuild of the implementation review, recorded
+     - SIGNOFF PASS
+     - 0.796
+     - 0
+     - 0.067
+     - 0
+     - 0
+     - 879,309
