@@ -2,10 +2,11 @@ Integration notes
 =================
 
 dragonera_ec is placed as one hard block, four times on the chip, one instance per wire pair. It is a
-rectangle of 2,081.76 x 1,493.10 um whose north-east corner is a 160 x 160 um keep-out, where the chip places
-its process monitor beside the line driver. The block routes its signals on Metal2 to Metal5, takes its
-supplies on TopMetal1 straps and leaves TopMetal2 to the chip. Every figure below is from run 10, the final
-layout of the current flow, as measured by our own checks or by the sign-off command.
+rectangle of 2,083.68 x 1,493.10 um whose north-east corner is a 160 x 160 um keep-out, where the chip places
+its process monitor beside the line driver. The block routes its signals on Metal2 to Metal5 and its clock
+trees on Metal4 and Metal5, takes its supplies on TopMetal1 straps and leaves TopMetal2 to the chip. Every
+figure below is from run 10, the final layout of the current flow, as measured by our own checks or by the
+sign-off command.
 
 Outline
 -------
@@ -17,15 +18,17 @@ Coordinates are in um from the south-west corner of the die, which is the block'
    ===========  ====================  ====================  ===================
    Area         From                  To                    Size
    ===========  ====================  ====================  ===================
-   Die          (0, 0)                (2,081.76, 1,493.10)  2,081.76 x 1,493.10
-   Core (rows)  (10.08, 11.34)        (2,071.68, 1,481.76)  2,061.60 x 1,470.42
-   Keep-out     (1,921.76, 1,333.10)  (2,081.76, 1,493.10)  160.00 x 160.00
+   Die          (0, 0)                (2,083.68, 1,493.10)  2,083.68 x 1,493.10
+   Core (rows)  (10.08, 11.34)        (2,073.60, 1,481.76)  2,063.52 x 1,470.42
+   Keep-out     (1,923.68, 1,333.10)  (2,083.68, 1,493.10)  160.00 x 160.00
    ===========  ====================  ====================  ===================
 
 The keep-out holds no cell, row, wire or strap. The DEF gives it a placement blockage and an obstruction on
-every metal and via layer, TopMetal2 included, and rows stop 12 um short of it, so the nearest cell is at least
-12 um from its edges. No pin lies on the north edge east of x = 1,921.76 or on the east edge north of
-y = 1,333.10, and the four TopMetal1 straps below the keep-out end at y = 1,331.46.
+every metal and via layer, TopMetal2 included. Rows stop at least 12 um short of it (the nearest ends
+13.88 um below it), and the nearest SRAM, u_coef, ends 20.32 um to its west. No pin lies on the north edge
+east of x = 1,923.68 or on the east edge north of y = 1,333.10, and the four TopMetal1 straps below the
+keep-out end at y = 1,331.46. The DEF's two other placement blockages, 60 um wide at x = 712.91 to 772.91,
+keep the corridors between the SRAM banks free of cells and concern only the block.
 
 The hand-off LEF obstructs Metal1 to TopMetal1 over the die less the keep-out and less the pins. The keep-out is
 therefore free on every layer, and TopMetal2 is free over the whole block. The abstract that the router writes
@@ -35,39 +38,41 @@ Signal pins
 -----------
 
 Pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges. Each is 0.2 um wide
-along the edge and 0.72 um deep (sym_clk 0.3 by 0.6 um). Positions are the pin centres along the edge, x on
-the north and south edges and y on the west and east edges, read from the final DEF (run 10).
+along the edge and 0.72 um deep. ``sym_clk`` is 0.3 by 0.6 um and centred on the south edge, and half of it
+lies 0.3 um outside the outline in the DEF and in the hand-off LEF. Positions are the pin centres along the
+edge, x on the north and south edges and y on the west and east edges, read from the final DEF (run 10).
 
 .. table:: Signal pins by edge (run 10)
 
    =====  ==========================================================  ============  ======  ====================
    Edge   Ports                                                       Direction     Layer   Position (um)
    =====  ==========================================================  ============  ======  ====================
-   west   ``tx_sym[15:0]``, ``tx_valid``                              in            Metal3  233.76 to 349.92
-   east   ``adc_data[11:0]``                                          in            Metal3  168.48 to 181.92
-   east   ``us_data[13:0]``, ``us_valid``                             out           Metal3  176.16 to 193.44
-   east   ``adc_valid``                                               in            Metal3  202.08
+   west   ``tx_sym[15:0]``, ``tx_valid``                              in            Metal3  232.80 to 349.92
+   east   ``adc_data[11:0]``                                          in            Metal3  168.48 to 180.96
+   east   ``us_data[13:0]``, ``us_valid``                             out           Metal3  178.08 to 193.44
+   east   ``adc_valid``                                               in            Metal3  204.96
    east   ``rx_clk``                                                  in            Metal3  269.28
    north  ``apb_pwdata[31:16]``                                       in, not read  Metal2  447.30 to 459.90
    north  ``apb_pstrb[3:2]``, ``apb_pprot[2:0]``, ``apb_paddr[1:0]``  in, not read  Metal2  460.74 to 465.78
-   north  ``pclk``                                                    in            Metal2  975.66
-   north  ``pclk_rst_n``                                              in            Metal2  1,025.22
-   north  ``apb_pready``, ``apb_prdata[31:0]``, ``apb_pslverr``       out           Metal2  1,028.58 to 1,084.02
-   north  ``apb_paddr[11:2]``, ``apb_pstrb[1:0]``                     in            Metal2  1,048.74 to 1,079.82
-   north  ``apb_psel``, ``apb_penable``, ``apb_pwrite``               in            Metal2  1,057.14 to 1,064.70
-   north  ``apb_pwdata[15:0]``                                        in            Metal2  1,082.34 to 1,096.62
-   south  ``scan_in[5:0]``                                            in            Metal2  455.70 to 459.90
-   south  ``scan_out[7:0]``                                           out           Metal2  884.10 to 889.98
-   south  ``scan_en``                                                 in            Metal2  1,007.58
-   south  ``sym_clk``                                                 in            Metal2  1,040.88 (middle)
-   south  ``scan_in[7:6]``                                            in            Metal2  1,131.90 to 1,132.74
-   south  ``sym_rst_n``, ``test_mode``, ``scan_clk``, ``rx_rst_n``    in            Metal2  1,148.70 to 1,151.22
+   north  ``pclk``                                                    in            Metal2  976.50
+   north  ``pclk_rst_n``                                              in            Metal2  1,026.90
+   north  ``apb_pready``, ``apb_prdata[31:0]``, ``apb_pslverr``       out           Metal2  1,032.78 to 1,093.26
+   north  ``apb_paddr[11:2]``, ``apb_pstrb[1:0]``                     in            Metal2  1,050.42 to 1,074.78
+   north  ``apb_psel``, ``apb_penable``, ``apb_pwrite``               in            Metal2  1,058.82 to 1,063.86
+   north  ``apb_pwdata[15:0]``                                        in            Metal2  1,079.82 to 1,098.30
+   south  ``scan_in[4:0]``                                            in            Metal2  456.54 to 459.90
+   south  ``scan_out[7:0]``                                           out           Metal2  885.78 to 891.66
+   south  ``scan_en``                                                 in            Metal2  1,013.46
+   south  ``sym_clk``                                                 in            Metal2  1,041.84 (middle)
+   south  ``sym_rst_n``                                               in            Metal2  1,133.58
+   south  ``scan_in[7:5]``                                            in            Metal2  1,147.02 to 1,148.70
+   south  ``test_mode``, ``scan_clk``, ``rx_rst_n``                   in            Metal2  1,151.22 to 1,152.90
    =====  ==========================================================  ============  ======  ====================
 
 The APB inputs that the block does not read sit together at the west end of the APB stretch, and the chip
 may drive or tie them. Neighbouring pins are 0.84 um apart on Metal2 and at least 0.96 um apart on Metal3. The
-groups on the north edge interleave, and the bits of a bus are not in order along an edge. The last south
-group is in the order given.
+groups on the north edge interleave, as do ``adc_data`` and ``us_data`` on the east edge, and the bits of a bus
+are not always in order along an edge. The last south group is in the order given.
 
 Supplies and power grid
 -----------------------
@@ -86,10 +91,11 @@ block. The supply pins are the TopMetal1 straps themselves.
    TopMetal2  none                                                          left to the chip
    =========  ==============  ==========  ================================  ======================================================
 
-The TopMetal1 straps run from y = 11.12 to 1,481.98, with VSS centred at x = 30.08 + 80 k and VDD at
-x = 70.08 + 80 k (k = 0 to 25). VDD also has three short pieces in the gaps between SRAMs, so the LEF has 29
-VDD and 26 VSS pin shapes. The chip's grid lands on the straps through TopVia2, and there is no ring. At the
-workload's power (below) each instance draws about 68 mA on average from 1.20 V.
+The TopMetal1 straps run from y = 11.12 to 1,481.98 (some reach 0.41 um further at one end), with VSS centred
+at x = 30.08 + 80 k and VDD at x = 70.08 + 80 k (k = 0 to 25). VDD also has three short pieces in the gaps
+between SRAMs, so the LEF has 29 VDD and 26 VSS pin shapes. The chip's grid lands on the straps through
+TopVia2, and there is no ring. At the workload's power (below) each instance draws about 68 mA on average from
+1.20 V.
 
 IR drop
 -------
@@ -102,8 +108,8 @@ at all its TopMetal1 pin shapes as ideal supplies, at 1.20 V, and finds:
    ====  ==========  ===============
    Rail  Worst drop  Share of supply
    ====  ==========  ===============
-   VDD   0.616 mV    0.051%
-   VSS   0.623 mV    0.052%
+   VDD   0.656 mV    0.055%
+   VSS   0.609 mV    0.051%
    ====  ==========  ===============
 
 These figures cover only the block, from its TopMetal1 pins to its cells. Drops in a hierarchy add, so the
@@ -123,19 +129,19 @@ check at the slow corner (1.08 V, 125 C), rising edge, with extracted wires, the
    =======  ==========  ======================  =====  ========  ========  =========
    Mode     Clock port  Sinks                   Count  Min (ns)  Max (ns)  Skew (ns)
    =======  ==========  ======================  =====  ========  ========  =========
-   func     sym_clk     sym tree                5,965  1.614     2.118     0.504
-   func     rx_clk      rx tree                 93     0.910     1.298     0.388
-   func     pclk        pclk tree               290    1.226     1.245     0.019
-   shift    scan_clk    sym tree                5,958  1.621     2.125     0.504
-   shift    scan_clk    rx tree                 86     1.653     2.041     0.388
-   shift    scan_clk    pclk tree               288    2.039     2.053     0.013
-   shift    sym_clk     u_occ_sym's own flops   7      1.990     1.992     0.003
-   shift    rx_clk      u_occ_rx's own flops    7      1.281     1.284     0.002
-   shift    pclk        u_pclk_tm's own flops   2      1.226     1.226     0.000
-   capture  sym_clk     sym tree                5,965  1.614     2.118     0.504
-   capture  rx_clk      rx tree                 93     0.910     1.298     0.388
-   capture  scan_clk    pclk tree               288    2.039     2.053     0.013
-   capture  pclk        u_pclk_tm's own flops   2      1.226     1.226     0.000
+   func     sym_clk     sym tree                5,965  1.728     2.191     0.463
+   func     rx_clk      rx tree                 93     0.830     1.209     0.379
+   func     pclk        pclk tree               290    1.228     1.242     0.014
+   shift    scan_clk    sym tree                5,958  1.696     2.158     0.463
+   shift    scan_clk    rx tree                 86     1.761     2.140     0.379
+   shift    scan_clk    pclk tree               288    2.128     2.142     0.014
+   shift    sym_clk     u_occ_sym's own flops   7      2.134     2.135     0.001
+   shift    rx_clk      u_occ_rx's own flops    7      1.183     1.186     0.003
+   shift    pclk        u_pclk_tm's own flops   2      1.231     1.231     0.000
+   capture  sym_clk     sym tree                5,965  1.728     2.191     0.463
+   capture  rx_clk      rx tree                 93     0.830     1.209     0.379
+   capture  scan_clk    pclk tree               288    2.128     2.142     0.014
+   capture  pclk        u_pclk_tm's own flops   2      1.231     1.231     0.000
    =======  ==========  ======================  =====  ========  ========  =========
 
 The func rows and the capture rows of sym_clk and rx_clk include the controllers' own flops (seven in
@@ -143,7 +149,7 @@ u_occ_sym and in u_occ_rx, two in u_pclk_tm), which run on the port's clock ahea
 
 The timing models carry the same paths at both corners, without the derate, as minimum and maximum clock
 tree paths against the port's transition. In func at the fast corner and zero input transition they are
-0.63 to 0.88 ns for sym_clk, 0.35 to 0.51 ns for rx_clk and 0.46 to 0.48 ns for pclk (run 10). The chip
+0.66 to 0.88 ns for sym_clk, 0.32 to 0.47 ns for rx_clk and 0.46 to 0.47 ns for pclk (run 10). The chip
 balances its trees to the clock ports against these figures. sym_clk, rx_clk and pclk are asynchronous to
 each other inside the block, and the chip needs no relation between them.
 
@@ -171,13 +177,38 @@ low (test-control note, Test ports).
 Power
 -----
 
-The sign-off's power check (run 10) gives 82.15 mW per instance at the typical corner (1.20 V, 25 C) in func
+The sign-off's power check (run 10) gives 81.83 mW per instance at the typical corner (1.20 V, 25 C) in func
 mode, with the activity of the testbench's workload run (continuous traffic at two partitions). Of this,
-65.55 mW is internal, 16.58 mW switching and 0.013 mW leakage. The clock network takes 19.22 mW and the nine
+65.31 mW is internal, 16.51 mW switching and 0.013 mW leakage. The clock network takes 18.98 mW and the nine
 SRAMs 16.90 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-Timing models and constraints
------------------------------
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of the final layout in one folder:
+
+.. table:: Hand-off views (run 10)
+
+   ====================================  ================================================================
+   File                                  Content
+   ====================================  ================================================================
+   ``dragonera_ec.gds``                  layout, with the cells' and SRAMs' layouts merged
+   ``dragonera_ec.lef``                  abstract, with obstructions up to TopMetal1 outside the keep-out
+   ``dragonera_ec.v``                    netlist of the final layout, scan chains included
+   ``dragonera_ec.spef``                 parasitics from the kit's nominal extraction rules
+   ``dragonera_ec_<mode>_<corner>.lib``  timing models, six in all (below)
+   ``dragonera_ec_<mode>.sdc``           constraints of each mode, written out on the final layout
+   ``dragonera_ec_scan_chains.csv``      the eight chains in shift order
+   ``dragonera_ec_capture_masks.csv``    registers to mask in the capture compare (1,040 of 6,287)
+   ``README.txt``                        the files, the chains and the masks by clock and reason
+   ====================================  ================================================================
+
+The target fails unless the LEF, every model and every written SDC pass their checks. In run 10 the LEF check
+found no shape in the keep-out, nothing above TopMetal1, the supply pins on TopMetal1 (29 VDD and 26 VSS
+shapes) and the 158 signal pins on their edges and layers. Each model is compared with flat timing of the
+final layout in its own mode and corner, and no arc may be optimistic by over 20 ps or pessimistic by over 50
+ps. The closest in run 10 was the minimum clock-to-output of ``apb_prdata`` in func at the slow corner, 19.3
+ps optimistic.
 
 There is one Liberty model per mode (func, shift, capture) and corner (slow 1.08 V and 125 C, fast 1.32 V and
 -40 C with the SRAMs at -55 C), six in all. Each corner's models are written in a session that holds only that
@@ -191,13 +222,18 @@ The models leave out:
 - every path exception with ``-through`` or ``-to``, as the timing tool warns when it writes them, so a model
   may be too tight. These are the 7.0 ns bounds and hold waivers between the block's clocks, which stay inside
   the block, and the 7.0 ns bounds to output ports in modes that give them no budget,
-- the relation between the block's clocks, which the chip must treat as asynchronous, as the block does.
+- the relation between the block's clocks, which the chip must treat as asynchronous, as the block does,
+- any arc on ``scan_en`` and ``test_mode``, because every mode holds both constant. The scan_en network is
+  measured on its own instead (below).
 
-The committed constraints source shared files and a helper of the sign-off command, so they cannot be read
-outside the project. The hand-off gives each mode's SDC read on the final layout and written out with every
-command resolved. Port delays there count from a reference register at the mean clock arrival, which the
-file's header gives for each corner. The port budgets of the interface document are the contract between
-block and chip, and the models give the block's own setup, hold and clock-to-output at its pins.
+The committed constraints source a helper of the sign-off command, so they cannot be read outside the project.
+The hand-off SDC of each mode is instead read on the final layout and written out with every command resolved.
+Port delays there count from the register nearest the clock's mean arrival, which the file's header gives for
+each corner. Each written SDC must read back without warnings or errors and give the committed constraints'
+worst slack within 10 ps at both corners, for setup and hold. In run 10 the largest gap was 2.5 ps (func and
+capture, slow corner, hold). The port budgets of the interface document, and those of the scan ports in shift
+in the test-control note (Shift timing), are the contract between block and chip. The models give the block's
+own setup, hold and clock-to-output at its pins.
 
 Not checked by the block's sign-off
 -----------------------------------
@@ -213,6 +249,9 @@ Not checked by the block's sign-off
   does not verify it.
 - Crossings inside the two-port SRAMs that take unrelated clocks (u_adcq and u_usq) are not seen by the
   crossing check, and shift mode was not searched for crossings.
-- In run 10 the sign-off's sdc check failed on the scan ports in shift, because the specification's limits
-  give those ports no budget. Their timing rests on our constraints, from the tester's timing in the
-  test-control note.
+- ``scan_en`` is held constant in every sign-off mode, so its network is timed only by the layout flow, in a
+  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. In run 10
+  the worst arrival with setup was 2.848 ns against the test sequence's budgets of 5.0 ns in shift and 25.0 ns
+  in capture, over 6,293 scan-enable pins, none of them untimed.
+- Equivalence and the RTL comparison ran with ``scan_en`` at 0 and left out ``scan_out[7:0]``. The chains were
+  checked by our own shift simulation of the final netlist, in which all eight shifted without a mismatch.
