@@ -117,7 +117,8 @@ set middle [expr {$die_x / 2}]
 if {$middle < [lindex $south 0] || $middle > [lindex $south 1]} {
   set middle [expr {([lindex $south 0] + [lindex $south 1]) / 2}]
 }
-place_pin -pin_name sym_clk -layer $::flow(pin_layer_ver) -location [list $middle 0] \
+# The location is the pin's centre, so it stands half its depth inside the die.
+place_pin -pin_name sym_clk -layer $::flow(pin_layer_ver) -location [list $middle 0.3] \
   -pin_size {0.3 0.6}
 constrain_pins {sym_rst_n rx_rst_n scan_clk test_mode scan_en scan_in* scan_out*} bottom $south
 

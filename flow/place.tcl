@@ -18,6 +18,33 @@ puts "scan: $scan_buffers buffers on scan_en"
 buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -repair_tns 100
+
+# PORT BUFFERS
+# buffer_ports now and then leaves a port out (pclk_rst_n once met its synchronizer directly), and sign-off
+# wants a buffer at every input that switches. Clock ports and the two held by case analysis are left alone.
+set unbuffered {sym_clk rx_clk pclk scan_clk test_mode scan_en}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $name in $unbuffered || $net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set iterm } else { continue }
+  }]
+  set logic [lmap iterm $loads {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { continue } else { set iterm }
+  }]
+  if {[llength $logic] == 0} {
+    continue
+  }
+  set label [regsub -all {[^A-Za-z0-9_]} $name _]
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -buffer_name port_$label -net_name port_$label
+  puts "place: buffer added at input $name"
+}
+
+# Later repair takes a port buffer out as readily, so the port buffers are kept from here on.
+set_dont_touch [get_cells -quiet {input* port_*}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
