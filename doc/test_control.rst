@@ -180,6 +180,93 @@ scan_clk and the reset synchronizers are bypassed. They are static instead: the 
 as the test ports table says, from before ``scan_en`` falls until after it rises, so every capture
 sees a constant value on them.
 
+Scan chains
+-----------
+
+Each chain stays inside one clock domain and shifts on scan_clk. ``make handoff`` writes the full order of
+every chain, from the register next to ``scan_in`` to the one that drives ``scan_out``, into
+``dragonera_ec_scan_chains.csv``. The registers at the ends follow from the placement, so the table below
+holds for the layout of run 10 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Capture clock
+     - Length
+     - First register (next to scan_in)
+     - Last register (drives scan_out)
+   * - 0
+     - sym_clk
+     - 988
+     - ``u_dec.symbols[2]``
+     - ``u_bin.u_datapath.u_gradient.u_mul1.partial_high[13]``
+   * - 1
+     - sym_clk
+     - 988
+     - ``u_dec.delay_high[2][14]``
+     - ``u_bin.u_datapath.gradient_shifted[0]``
+   * - 2
+     - sym_clk
+     - 989
+     - ``u_tf.g_unit[1].u_butterfly.s3_p_im[11]``
+     - ``u_bin.u_datapath.shift_pipe[0][3]``
+   * - 3
+     - sym_clk
+     - 988
+     - ``u_tf.stage_word_a[7][0][3]``
+     - ``u_bin.clear_addr[2]``
+   * - 4
+     - sym_clk
+     - 988
+     - ``u_tf.stage_word_b[0][1][1]``
+     - ``u_bin.rb_data[31]``
+   * - 5
+     - sym_clk
+     - 989
+     - ``u_seq.u_start.tracked[0]``
+     - ``u_bin.coef_q[63]``
+   * - 6
+     - rx_clk
+     - 81
+     - ``u_rx_reset_sync.u_sync.g_bit[0].u_second``
+     - ``u_sym_running_sync.g_bit[0].u_second``
+   * - 7
+     - scan_clk (pclk logic)
+     - 276
+     - ``u_sym_reset_pclk.u_sync.g_bit[0].u_second``
+     - ``u_apb.prdata_q[23]``
+
+The first stage of every synchronizer and the controllers' own flops are not on the chains. No chain ends
+on a synchronizer's first stage.
+
+Capture masks
+-------------
+
+``make handoff`` also writes ``dragonera_ec_capture_masks.csv``, the registers whose captured value is
+unknown after a capture and must be masked when the tester compares the unloaded chains. It is found by
+tracing each register's data input back to its sources on the final netlist, with the capture
+constraints. On the layout of run 10 it lists 1,040 registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Registers
+   * - Loads an SRAM output (the SRAMs are not on the chains, so their outputs are unknown)
+     - 284
+   * - Loads a register of another clock domain
+     - 118
+   * - Loads a register that is not on a chain (a synchronizer's first stage)
+     - 29
+   * - Loads one of the above on the second capture pulse of sym_clk or rx_clk
+     - 609
+
+The pattern generator should take the list as it stands: each row gives the chain and position of the
+register, so the mask is applied to the bit that leaves ``scan_out`` at that position of the unload. The
+list is conservative, because it treats every register behind an unknown source as unknown on the second
+pulse, whatever the logic between them.
+
 Verification
 ------------
 
@@ -202,3 +289,8 @@ synthesized one, with the tree clocks taken at the output of each controller's O
 held low, so only the controllers and the trees move, and every flop starts unknown. It passed on the
 synthesized netlist, on the placed netlist with scan chains (global placement) and on the routed netlist, with
 600 patterns at each controller and no pulse narrower than half a functional period.
+
+The top-level testbench's ``scan`` run drives the whole block through test mode at RTL: 129 patterns of
+shift, capture and shift, with the scan_en fall moved over every eighth of cycle 0, of sym_clk and of rx_clk.
+It counts the tree edges through registers that keep their function at the ports, and is described in the
+verification note.
