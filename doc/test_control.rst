@@ -186,7 +186,7 @@ Scan chains
 Each chain stays inside one clock domain and shifts on scan_clk. ``make handoff`` writes the full order of
 every chain, from the register next to ``scan_in`` to the one that drives ``scan_out``, into
 ``dragonera_ec_scan_chains.csv``. The registers at the ends follow from the placement, so the table below
-holds for the layout of run 10 only.
+holds for the layout of run 11, the release run, only.
 
 .. list-table::
    :header-rows: 1
@@ -199,43 +199,43 @@ holds for the layout of run 10 only.
    * - 0
      - sym_clk
      - 988
-     - ``u_dec.symbols[2]``
-     - ``u_bin.u_datapath.u_gradient.u_mul1.partial_high[13]``
+     - ``u_dec.symbols[10]``
+     - ``u_bin.u_datapath.u_gradient.u_mul1.partial_high[16]``
    * - 1
      - sym_clk
      - 988
-     - ``u_dec.delay_high[2][14]``
-     - ``u_bin.u_datapath.gradient_shifted[0]``
+     - ``u_dec.comb_high[8]``
+     - ``u_bin.u_datapath.gradient_shift[1][3]``
    * - 2
      - sym_clk
      - 989
-     - ``u_tf.g_unit[1].u_butterfly.s3_p_im[11]``
-     - ``u_bin.u_datapath.shift_pipe[0][3]``
+     - ``u_tf.g_unit[1].u_butterfly.s2_k2_low[7]``
+     - ``u_bin.xdl_addr[3]``
    * - 3
      - sym_clk
      - 988
-     - ``u_tf.stage_word_a[7][0][3]``
-     - ``u_bin.clear_addr[2]``
+     - ``u_tf.g_unit[1].u_butterfly.s2_k1_low[7]``
+     - ``u_bin.rb_data[0]``
    * - 4
      - sym_clk
      - 988
-     - ``u_tf.stage_word_b[0][1][1]``
-     - ``u_bin.rb_data[31]``
+     - ``u_tf.stage_word_b[2][1][0]``
+     - ``u_bin.u_datapath.delayed_coef[1][35]``
    * - 5
      - sym_clk
      - 989
-     - ``u_seq.u_start.tracked[0]``
+     - ``u_seq.u_start.pointer[4]``
      - ``u_bin.coef_q[63]``
    * - 6
      - rx_clk
      - 81
+     - ``u_ups_rx.queue_word[0]``
      - ``u_rx_reset_sync.u_sync.g_bit[0].u_second``
-     - ``u_sym_running_sync.g_bit[0].u_second``
    * - 7
      - scan_clk (pclk logic)
      - 276
      - ``u_sym_reset_pclk.u_sync.g_bit[0].u_second``
-     - ``u_apb.prdata_q[23]``
+     - ``u_apb.prdata_q[29]``
 
 The first stage of every synchronizer and the controllers' own flops are not on the chains. No chain ends
 on a synchronizer's first stage.
@@ -246,7 +246,7 @@ Capture masks
 ``make handoff`` also writes ``dragonera_ec_capture_masks.csv``, the registers whose captured value is
 unknown after a capture and must be masked when the tester compares the unloaded chains. It is found by
 tracing each register's data input back to its sources on the final netlist, with the capture
-constraints. On the layout of run 10 it lists 1,040 registers:
+constraints. On the layout of run 11 it lists 1,040 registers:
 
 .. list-table::
    :header-rows: 1
