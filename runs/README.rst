@@ -97,3 +97,11 @@ SRAMs.
      - 0
      - 0
      - 879,309
+   * - `11 <11_release.rst>`_ release 1.0 from a clean checkout
+     - SIGNOFF PASS (release)
+     - 0.834
+     - 0
+     - 0.044
+     - 0
+     - 0
+     - 886,340

@@ -9,10 +9,12 @@ SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shif
 
 ![Final layout: SRAMs named, units shaded, routing not drawn](runs/layout.png)
 
-**Status: signed off.** `make signoff` on the closure rebuild gave SIGNOFF PASS (run 10: 29 checks passed;
-frozen, rebuilt, levels, faults and record had nothing to judge) and every own check passed. The layout
-was built from the RTL of commit 2e80fd0 and the flow and constraints of commit a083db4. DRC's density
-rules were not run, and IR drop was taken with each rail fed at its TopMetal1 pins.
+**Status: signed off, release 1.0.** The release run (run 11) built the layout from a clean checkout of
+commit 4b801bf with an empty build folder and gave SIGNOFF PASS with the release bars (30 checks passed,
+record included; frozen, rebuilt, levels and faults had nothing to judge), every own check passed, and
+`make handoff` passed its LEF and Liberty checks. DRC's density rules were not run, the kit's extra DRC
+rules are left out of a release of this size (they passed in run 10, before the last pin change), and IR
+drop was taken with each rail fed at its TopMetal1 pins.
 
 **RTL freeze** was declared at commit b30e20d with a core of 2,063.5 x 1,470.4 um and a die of
 2,083.7 x 1,493.1 um (1.40:1), which the flow now keeps fixed. The one RTL change since, the pclk reset
@@ -21,9 +23,10 @@ Implementation review).
 
 ## Release 1.0
 
-Release 1.0 is the state of this repository once the release run below has passed. The release run is
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, followed by
-`make handoff`. Its record goes to `runs/`, and this section then names its commit.
+Release 1.0 is commit 4b801bf, signed off by run 11 (`runs/11_release.rst`):
+
+    make signoff SIGNOFF_ARGS=--release
+    make handoff
 
 `make handoff` builds the hand-off views of the final layout into `build/flow/handoff/`, and fails unless
 the LEF and Liberty checks pass:
@@ -40,31 +43,32 @@ the LEF and Liberty checks pass:
 | Registers to mask in the capture compare | `dragonera_ec_capture_masks.csv` |
 
 The integration notes (`doc/integration.rst`) and the test-control note (`doc/test_control.rst`) go with
-them.
+them. What stays open is listed under Open items below.
 
 ## Targets
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.796 ns in all modes | run 10 |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.067 ns | run 10 |
-| Utilization at RTL freeze | 53% | 53.0% placed, 54.3% final | run 10 |
-| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 10 |
-| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 10 |
-| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 10 |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.191 ns (sym_clk tree, func and capture) | run 10 |
-| Skew | at most 0.6 ns per domain and mode | 0.463 ns (sym_clk) | run 10 |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 988 or 989, 1 rx of 81, 1 pclk of 276 | run 10 |
-| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | 2.848 ns | run 10 |
-| Static IR drop | at most 3% per rail | 0.055% VDD, 0.051% VSS, ideal supplies at the TopMetal1 pins | run 10 |
-| Block period | 1,280 sym_clk cycles | 1,026 (BUSY_MAX, bench `workload`) | run 10 |
-| Latency | constant, at most 128 samples | 96, spread 0 | run 10 |
-| Update delay | block k's update used by block k+2 | bench `collide` passes | run 10 |
-| Capture pulses | two functional-period pulses per trigger, none under half a period | 600 triggers per controller on the routed netlist, no error | run 10 |
-| Size | about 31,000 placed cells | 48,547 synthesized cells, 1.6 times the estimate | runs 00 and 10 |
-| Power | none given | 81.8 mW at the workload's activity, typical corner | run 10 |
+| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.834 ns in all modes | run 11 |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.044 ns | run 11 |
+| Utilization at RTL freeze | 53% | 53.1% placed, 54.6% final | run 11 |
+| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 11 |
+| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 11 |
+| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 11 |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.137 ns (sym tree, scan_clk in shift) | run 11 |
+| Skew | at most 0.6 ns per domain and mode | 0.535 ns (sym tree) | run 11 |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 988 or 989, 1 rx of 81, 1 pclk of 276 | run 11 |
+| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | 2.440 ns | run 11 |
+| Static IR drop | at most 3% per rail | 0.055% VDD, 0.058% VSS, ideal supplies at the TopMetal1 pins | run 11 |
+| Block period | 1,280 sym_clk cycles | 1,026 (BUSY_MAX, bench `workload`) | run 11 |
+| Latency | constant, at most 128 samples | 96, spread 0 | run 11 |
+| Update delay | block k's update used by block k+2 | bench `collide` passes | run 11 |
+| Capture pulses | two functional-period pulses per trigger, none under half a period | 600 triggers per controller on the routed netlist, no error | run 11 |
+| Size | about 31,000 placed cells | 48,547 synthesized cells, 1.6 times the estimate | runs 00 and 11 |
+| Power | none given | 82.9 mW at the workload's activity, typical corner | run 11 |
 
-Runs are recorded in `runs/`. Timing is flat, because the block has one level.
+Run 11 built the layout from commit 4b801bf. Runs are recorded in `runs/`. Timing is flat, because the block
+has one level.
 
 ## Open items
 
@@ -76,6 +80,10 @@ Runs are recorded in `runs/`. Timing is flat, because the block has one level.
   the test-control note says. Sign-off lists them and does not verify them.
 - DRC's density rules were not run, and the block draws no metal fill. IR drop uses ideal supplies at the
   TopMetal1 pins.
+- The sym tree's skew is 0.535 ns, 65 ps inside the 0.6 ns limit (run 11); the tree builder's own bound is
+  0.45 ns before routing.
+- The capture mask list is conservative: every register behind an unknown source is masked on the second
+  capture pulse (609 of its 1,040 rows).
 
 ## Using the repository
 
