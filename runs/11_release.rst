@@ -11,8 +11,11 @@ to a new folder under /var/cache), and then ran::
 ``make signoff`` built the layout from RTL to GDS and gave ``SIGNOFF PASS`` with the release bars: 30 checks
 passed, record among them (18 of 18 figures within 2% of ``runs/signoff.csv``), and frozen, rebuilt, levels
 and faults had nothing to judge. Every own check passed, and the command exited 0 after 24 minutes 14
-seconds, flow included. ``make handoff`` then built the hand-off views, and its LEF and Liberty checks
-passed. The verdict lines and the own checks' figures are in ``11_release_excerpt.txt``.
+seconds, flow included. ``make handoff`` then built the hand-off views in 19 minutes 20 seconds, and
+its checks passed: nothing of the LEF lies in the keep-out or above TopMetal1, the supplies are on TopMetal1
+and all 158 signal pins on their edges and layers, and each of the six Liberty models lies within 20 ps
+(optimistic) and 50 ps (pessimistic) of flat timing on every arc. Each mode's self-contained SDC read back
+within 8.1 ps of the committed constraints' worst slack. The verdict lines and the own checks' figures are in ``11_release_excerpt.txt``.
 
 Layout
 ------
