@@ -158,6 +158,11 @@ Every gate of a domain is at its root, so the tree has no gated branch to balanc
 comes from the tree alone. With 5% OCV on 2.2 ns the early and late arrivals differ by about 0.2 ns, so the
 tree is built to 0.3 ns of skew, which leaves 0.1 ns of the 0.6 ns limit for extraction.
 
+On the release layout (run 11) the largest insertion is 2.137 ns (sym tree, scan_clk in shift) and the
+largest skew 0.535 ns (sym tree). The tree builder holds skew to 0.45 ns before routing, which is more than
+the 0.3 ns above. The insertion came down from 2.668 ns once the trees were routed on Metal4 and Metal5
+with up to 600 um between tree cells, where they had used 13 levels of buffers on the lower layers.
+
 In shift mode the three trees run on scan_clk with different insertion delays, so the functional paths
 between domains can see several tenths of a nanosecond of skew. At 40 ns they have ample setup, and their hold is repaired
 like any other path of that mode.
@@ -347,7 +352,7 @@ the stitching had driven their net from the end of a chain. The flow now gives e
 The sign-off crossings check passes on the routed layout in func and capture. Shift only moves the chains
 and is not searched. Each crossing counted below is one pair of a source (flop or port) and a receiving flop.
 
-.. list-table:: Crossings on the routed layout, by scheme
+.. list-table:: Crossings on the routed layout of run 11, by scheme
    :header-rows: 1
 
    * - Scheme
@@ -360,14 +365,11 @@ and is not searched. Each crossing counted below is one pair of a source (flop o
      - 228
      - 228
    * - reset
-     - 26
-     - 0
-   * - other
-     - 116
+     - 10
      - 0
    * - static
      - 0
-     - 4,378
+     - 4,381
 
 Without the entries for ``busy_hold``, the synchronized resets and the test-mode inputs, 225 crossings in func
 and 4,469 in capture had none.

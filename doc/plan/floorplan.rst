@@ -21,10 +21,11 @@ from the synthesized netlist:
 - core height = sqrt(core area / 1.4), snapped to the 3.78 um rows, and width = area / height, snapped
   to the 0.48 um sites.
 
-This gives a core of 2,061.1 x 1,470.4 um (1.40:1) inside a 10 um margin, against the plan's estimate
-of 1,860 x 1,330 um, because the logic is about 1.5 times the plan's 550,000 um2 (see the sizing record
-in ``runs/``). Placement then measures 53.0%, and the clock tree and timing repair bring the final
-layout to 54.5%.
+This gave a core of 2,063.5 x 1,470.4 um (1.40:1) inside a 10 um margin at RTL freeze, against the plan's
+estimate of 1,860 x 1,330 um, because the logic is about 1.5 times the plan's 550,000 um2 (see the sizing
+record in ``runs/``). That outline is now fixed in the flow's settings, and the floorplan only prints the
+core that 53% would give. On the release layout (run 11) placement measures 53.1%, and the clock tree and
+timing repair bring the final layout to 54.6%.
 
 Macros
 ------
@@ -64,9 +65,10 @@ Macros
 The height left between the four macro rows (about 868 um) is shared out as 36% to the bank channel
 (about 312 um, u_tf and u_occ_sym), 38% to the north band (u_bin, the largest unit) and the rest to the
 south band (u_dec, u_seq, u_ups, u_ups_rx). A 60 um corridor splits each bank row, so that u_bin and
-the south band reach the channel without going round 1.4 mm of macro. Rows stop 12 um short of every
-macro, because the macros obstruct Metal1 to Metal4 and their pin edge needs room for the capture
-registers.
+the south band reach the channel without going round 1.4 mm of macro. The corridors carry wires only: a
+placement blockage covers each of them over its bank row's height, since a register placed there got its
+clock only round the row. Rows stop 12 um short of every macro, because the macros obstruct Metal1 to
+Metal4 and their pin edge needs room for the capture registers.
 
 The 160 x 160 um keep-out at the north-east corner of the die holds a placement blockage and an
 obstruction on every routing and cut layer, so no cell, wire or strap enters it, and no pin lies on its
@@ -96,4 +98,5 @@ Power grid
   the pin edge and VDDARRAY over the rest. Metal5 straps of 2 um at a 20 um pitch cross every macro, so
   that at least two straps of each net land on the narrow VDD band. Both SRAM supplies join VDD.
 
-Signals route on Metal2 to Metal5.
+Signals route on Metal2 to Metal5, and the clock trees on Metal4 and Metal5, whose resistance per micron
+is about a quarter of Metal2's and Metal3's.
