@@ -5,15 +5,15 @@ dragonera_ec is placed as one hard block, four times on the chip, one instance p
 rectangle of 2,083.68 x 1,493.10 um whose north-east corner is a 160 x 160 um keep-out, where the chip places
 its process monitor beside the line driver. The block routes its signals on Metal2 to Metal5 and its clock
 trees on Metal4 and Metal5, takes its supplies on TopMetal1 straps and leaves TopMetal2 to the chip. Every
-figure below is from run 10, the final layout of the current flow, as measured by our own checks or by the
-sign-off command.
+figure below is from run 11, the release run, which built the final layout from a clean checkout, as measured
+by our own checks or by the sign-off command.
 
 Outline
 -------
 
 Coordinates are in um from the south-west corner of the die, which is the block's origin.
 
-.. table:: Outline (run 10, final DEF)
+.. table:: Outline (run 11, final DEF)
 
    ===========  ====================  ====================  ===================
    Area         From                  To                    Size
@@ -38,33 +38,33 @@ Signal pins
 -----------
 
 Pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges. Each is 0.2 um wide
-along the edge and 0.72 um deep. ``sym_clk`` is 0.3 by 0.6 um and centred on the south edge, and half of it
-lies 0.3 um outside the outline in the DEF and in the hand-off LEF. Positions are the pin centres along the
-edge, x on the north and south edges and y on the west and east edges, read from the final DEF (run 10).
+along the edge and 0.72 um deep. ``sym_clk`` is 0.3 by 0.6 um, centred along the south edge and wholly inside
+the outline (y = 0 to 0.6 um) in the DEF and in the hand-off LEF. Positions are the pin centres along the edge,
+x on the north and south edges and y on the west and east edges, read from the final DEF (run 11).
 
-.. table:: Signal pins by edge (run 10)
+.. table:: Signal pins by edge (run 11)
 
    =====  ==========================================================  ============  ======  ====================
    Edge   Ports                                                       Direction     Layer   Position (um)
    =====  ==========================================================  ============  ======  ====================
    west   ``tx_sym[15:0]``, ``tx_valid``                              in            Metal3  232.80 to 349.92
-   east   ``adc_data[11:0]``                                          in            Metal3  168.48 to 180.96
-   east   ``us_data[13:0]``, ``us_valid``                             out           Metal3  178.08 to 193.44
-   east   ``adc_valid``                                               in            Metal3  204.96
-   east   ``rx_clk``                                                  in            Metal3  269.28
+   east   ``adc_data[11:0]``                                          in            Metal3  168.48 to 181.92
+   east   ``us_data[13:0]``, ``us_valid``                             out           Metal3  179.04 to 193.44
+   east   ``adc_valid``                                               in            Metal3  203.04
+   east   ``rx_clk``                                                  in            Metal3  268.32
    north  ``apb_pwdata[31:16]``                                       in, not read  Metal2  447.30 to 459.90
    north  ``apb_pstrb[3:2]``, ``apb_pprot[2:0]``, ``apb_paddr[1:0]``  in, not read  Metal2  460.74 to 465.78
    north  ``pclk``                                                    in            Metal2  976.50
-   north  ``pclk_rst_n``                                              in            Metal2  1,026.90
-   north  ``apb_pready``, ``apb_prdata[31:0]``, ``apb_pslverr``       out           Metal2  1,032.78 to 1,093.26
-   north  ``apb_paddr[11:2]``, ``apb_pstrb[1:0]``                     in            Metal2  1,050.42 to 1,074.78
-   north  ``apb_psel``, ``apb_penable``, ``apb_pwrite``               in            Metal2  1,058.82 to 1,063.86
-   north  ``apb_pwdata[15:0]``                                        in            Metal2  1,079.82 to 1,098.30
+   north  ``apb_pready``, ``apb_prdata[31:0]``, ``apb_pslverr``       out           Metal2  1,033.62 to 1,093.26
+   north  ``pclk_rst_n``                                              in            Metal2  1,034.46
+   north  ``apb_paddr[11:2]``, ``apb_pstrb[1:0]``                     in            Metal2  1,049.58 to 1,073.94
+   north  ``apb_psel``, ``apb_penable``, ``apb_pwrite``               in            Metal2  1,058.82 to 1,063.02
+   north  ``apb_pwdata[15:0]``                                        in            Metal2  1,080.66 to 1,098.30
    south  ``scan_in[4:0]``                                            in            Metal2  456.54 to 459.90
    south  ``scan_out[7:0]``                                           out           Metal2  885.78 to 891.66
-   south  ``scan_en``                                                 in            Metal2  1,013.46
+   south  ``scan_en``                                                 in            Metal2  1,015.14
    south  ``sym_clk``                                                 in            Metal2  1,041.84 (middle)
-   south  ``sym_rst_n``                                               in            Metal2  1,133.58
+   south  ``sym_rst_n``                                               in            Metal2  1,134.42
    south  ``scan_in[7:5]``                                            in            Metal2  1,147.02 to 1,148.70
    south  ``test_mode``, ``scan_clk``, ``rx_rst_n``                   in            Metal2  1,151.22 to 1,152.90
    =====  ==========================================================  ============  ======  ====================
@@ -80,7 +80,7 @@ Supplies and power grid
 The block has two supply nets, VDD and VSS. The SRAMs' periphery and array supplies both join VDD inside the
 block. The supply pins are the TopMetal1 straps themselves.
 
-.. table:: Power grid (flow settings, run 10)
+.. table:: Power grid (flow settings, run 11)
 
    =========  ==============  ==========  ================================  ======================================================
    Layer      Direction       Width (um)  Pitch (um)                        Use
@@ -94,26 +94,26 @@ block. The supply pins are the TopMetal1 straps themselves.
 The TopMetal1 straps run from y = 11.12 to 1,481.98 (some reach 0.41 um further at one end), with VSS centred
 at x = 30.08 + 80 k and VDD at x = 70.08 + 80 k (k = 0 to 25). VDD also has three short pieces in the gaps
 between SRAMs, so the LEF has 29 VDD and 26 VSS pin shapes. The chip's grid lands on the straps through
-TopVia2, and there is no ring. At the workload's power (below) each instance draws about 68 mA on average from
+TopVia2, and there is no ring. At the workload's power (below) each instance draws about 69 mA on average from
 1.20 V.
 
 IR drop
 -------
 
-The specification allows a static drop of 3% per rail. The sign-off's static analysis (run 10) feeds each rail
+The specification allows a static drop of 3% per rail. The sign-off's static analysis (run 11) feeds each rail
 at all its TopMetal1 pin shapes as ideal supplies, at 1.20 V, and finds:
 
-.. table:: Static IR drop in the block (run 10)
+.. table:: Static IR drop in the block (run 11)
 
    ====  ==========  ===============
    Rail  Worst drop  Share of supply
    ====  ==========  ===============
-   VDD   0.656 mV    0.055%
-   VSS   0.609 mV    0.051%
+   VDD   0.663 mV    0.055%
+   VSS   0.693 mV    0.058%
    ====  ==========  ===============
 
 These figures cover only the block, from its TopMetal1 pins to its cells. Drops in a hierarchy add, so the
-chip's own drop from its supply to those pins comes on top. The block takes about 0.05% of each rail's 3%,
+chip's own drop from its supply to those pins comes on top. The block takes about 0.06% of each rail's 3%,
 which leaves the chip about 2.9% (35 mV at 1.20 V) for its grid, TopMetal2 and the vias down to TopMetal1.
 
 Clocks
@@ -124,24 +124,24 @@ clock port to every sink, registers and SRAM clock pins, and the skew between th
 check at the slow corner (1.08 V, 125 C), rising edge, with extracted wires, the 5% late derate and a
 ``sg13g2_buf_4`` driving the port. The specification allows at most 2.7 ns and 0.6 ns.
 
-.. table:: Insertion delay and skew per mode (run 10, slow corner)
+.. table:: Insertion delay and skew per mode (run 11, slow corner)
 
    =======  ==========  ======================  =====  ========  ========  =========
    Mode     Clock port  Sinks                   Count  Min (ns)  Max (ns)  Skew (ns)
    =======  ==========  ======================  =====  ========  ========  =========
-   func     sym_clk     sym tree                5,965  1.728     2.191     0.463
-   func     rx_clk      rx tree                 93     0.830     1.209     0.379
-   func     pclk        pclk tree               290    1.228     1.242     0.014
-   shift    scan_clk    sym tree                5,958  1.696     2.158     0.463
-   shift    scan_clk    rx tree                 86     1.761     2.140     0.379
-   shift    scan_clk    pclk tree               288    2.128     2.142     0.014
-   shift    sym_clk     u_occ_sym's own flops   7      2.134     2.135     0.001
-   shift    rx_clk      u_occ_rx's own flops    7      1.183     1.186     0.003
-   shift    pclk        u_pclk_tm's own flops   2      1.231     1.231     0.000
-   capture  sym_clk     sym tree                5,965  1.728     2.191     0.463
-   capture  rx_clk      rx tree                 93     0.830     1.209     0.379
-   capture  scan_clk    pclk tree               288    2.128     2.142     0.014
-   capture  pclk        u_pclk_tm's own flops   2      1.231     1.231     0.000
+   func     sym_clk     sym tree                5,965  1.585     2.120     0.535
+   func     rx_clk      rx tree                 93     0.980     1.366     0.386
+   func     pclk        pclk tree               290    1.224     1.236     0.012
+   shift    scan_clk    sym tree                5,958  1.602     2.137     0.535
+   shift    scan_clk    rx tree                 86     1.656     2.042     0.386
+   shift    scan_clk    pclk tree               288    1.999     2.011     0.012
+   shift    sym_clk     u_occ_sym's own flops   7      2.015     2.015     0.000
+   shift    rx_clk      u_occ_rx's own flops    7      1.355     1.355     0.000
+   shift    pclk        u_pclk_tm's own flops   2      1.225     1.225     0.000
+   capture  sym_clk     sym tree                5,965  1.585     2.120     0.535
+   capture  rx_clk      rx tree                 93     0.980     1.366     0.386
+   capture  scan_clk    pclk tree               288    1.999     2.011     0.012
+   capture  pclk        u_pclk_tm's own flops   2      1.225     1.225     0.000
    =======  ==========  ======================  =====  ========  ========  =========
 
 The func rows and the capture rows of sym_clk and rx_clk include the controllers' own flops (seven in
@@ -149,7 +149,7 @@ u_occ_sym and in u_occ_rx, two in u_pclk_tm), which run on the port's clock ahea
 
 The timing models carry the same paths at both corners, without the derate, as minimum and maximum clock
 tree paths against the port's transition. In func at the fast corner and zero input transition they are
-0.66 to 0.88 ns for sym_clk, 0.32 to 0.47 ns for rx_clk and 0.46 to 0.47 ns for pclk (run 10). The chip
+0.61 to 0.91 ns for sym_clk, 0.38 to 0.54 ns for rx_clk and 0.46 to 0.47 ns for pclk (run 11). The chip
 balances its trees to the clock ports against these figures. sym_clk, rx_clk and pclk are asynchronous to
 each other inside the block, and the chip needs no relation between them.
 
@@ -177,9 +177,9 @@ low (test-control note, Test ports).
 Power
 -----
 
-The sign-off's power check (run 10) gives 81.83 mW per instance at the typical corner (1.20 V, 25 C) in func
+The sign-off's power check (run 11) gives 82.88 mW per instance at the typical corner (1.20 V, 25 C) in func
 mode, with the activity of the testbench's workload run (continuous traffic at two partitions). Of this,
-65.31 mW is internal, 16.51 mW switching and 0.013 mW leakage. The clock network takes 18.98 mW and the nine
+66.11 mW is internal, 16.75 mW switching and 0.013 mW leakage. The clock network takes 19.88 mW and the nine
 SRAMs 16.90 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Hand-off views
@@ -187,7 +187,7 @@ Hand-off views
 
 ``make handoff`` gathers the views of the final layout in one folder:
 
-.. table:: Hand-off views (run 10)
+.. table:: Hand-off views (run 11)
 
    ====================================  ================================================================
    File                                  Content
@@ -203,12 +203,13 @@ Hand-off views
    ``README.txt``                        the files, the chains and the masks by clock and reason
    ====================================  ================================================================
 
-The target fails unless the LEF, every model and every written SDC pass their checks. In run 10 the LEF check
+The target fails unless the LEF, every model and every written SDC pass their checks. In run 11 the LEF check
 found no shape in the keep-out, nothing above TopMetal1, the supply pins on TopMetal1 (29 VDD and 26 VSS
 shapes) and the 158 signal pins on their edges and layers. Each model is compared with flat timing of the
 final layout in its own mode and corner, and no arc may be optimistic by over 20 ps or pessimistic by over 50
-ps. The closest in run 10 was the minimum clock-to-output of ``apb_prdata`` in func at the slow corner, 19.3
-ps optimistic.
+ps. The arc closest to its limit in run 11 was the maximum clock-to-output of ``apb_prdata[0]`` at the slow
+corner, 18.5 ps optimistic in shift and 17.9 ps in func. The largest pessimism was 38.8 ps, for hold on the APB
+inputs in func at the slow corner.
 
 There is one Liberty model per mode (func, shift, capture) and corner (slow 1.08 V and 125 C, fast 1.32 V and
 -40 C with the SRAMs at -55 C), six in all. Each corner's models are written in a session that holds only that
@@ -230,7 +231,7 @@ The committed constraints source a helper of the sign-off command, so they canno
 The hand-off SDC of each mode is instead read on the final layout and written out with every command resolved.
 Port delays there count from the register nearest the clock's mean arrival, which the file's header gives for
 each corner. Each written SDC must read back without warnings or errors and give the committed constraints'
-worst slack within 10 ps at both corners, for setup and hold. In run 10 the largest gap was 2.5 ps (func and
+worst slack within 10 ps at both corners, for setup and hold. In run 11 the largest gap was 8.1 ps (func and
 capture, slow corner, hold). The port budgets of the interface document, and those of the scan ports in shift
 in the test-control note (Shift timing), are the contract between block and chip. The models give the block's
 own setup, hold and clock-to-output at its pins.
@@ -240,6 +241,8 @@ Not checked by the block's sign-off
 
 - DRC density rules were not run, and the block has no metal fill. The chip's fill and density check must
   cover it.
+- The kit's extra DRC rules were not run in the release run, because the sign-off leaves them out of a release
+  of over 10,000 cells (590 rules ran, against 862 in run 10). The chip's full DRC must cover them.
 - The SRAMs are black boxes to DRC and LVS, as the kit gives them, so their insides were not checked.
 - The kit's extraction rules are nominal only. The sign-off's maximum and minimum RC corners are the nominal
   capacitance times 1.12 and 0.88.
@@ -250,8 +253,8 @@ Not checked by the block's sign-off
 - Crossings inside the two-port SRAMs that take unrelated clocks (u_adcq and u_usq) are not seen by the
   crossing check, and shift mode was not searched for crossings.
 - ``scan_en`` is held constant in every sign-off mode, so its network is timed only by the layout flow, in a
-  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. In run 10
-  the worst arrival with setup was 2.848 ns against the test sequence's budgets of 5.0 ns in shift and 25.0 ns
+  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. In run 11
+  the worst arrival with setup was 2.440 ns against the test sequence's budgets of 5.0 ns in shift and 25.0 ns
   in capture, over 6,293 scan-enable pins, none of them untimed.
 - Equivalence and the RTL comparison ran with ``scan_en`` at 0 and left out ``scan_out[7:0]``. The chains were
   checked by our own shift simulation of the final netlist, in which all eight shifted without a mismatch.
