@@ -43,7 +43,8 @@ the LEF and Liberty checks pass:
 | Registers to mask in the capture compare | `dragonera_ec_capture_masks.csv` |
 
 The integration notes (`doc/integration.rst`) and the test-control note (`doc/test_control.rst`) go with
-them. What stays open is listed under Open items below.
+them. Commits after 4b801bf change only documents, run records and the picture, which describe the release
+layout. What stays open is listed under Open items below.
 
 ## Targets
 
@@ -82,6 +83,9 @@ has one level.
   TopMetal1 pins.
 - The sym tree's skew is 0.535 ns, 65 ps inside the 0.6 ns limit (run 11); the tree builder's own bound is
   0.45 ns before routing.
+- Two hand-off checks pass close to their tolerance on the release layout: a clock-to-output arc of the
+  slow models is 18.5 ps optimistic against 20 ps, and a written SDC reads back within 8.1 ps of the
+  committed one against 10 ps (run 11).
 - The capture mask list is conservative: every register behind an unknown source is masked on the second
   capture pulse (609 of its 1,040 rows).
 
