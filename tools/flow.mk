@@ -2,6 +2,7 @@
 # Pictures come from OpenROAD, which cannot read laypnr's database, so layouts pass between them as DEF.
 
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTHESIS    := gatesyn
 PNR          := laypnr -exit -no_splash -threads $(THREADS)
 OPENROAD     := openroad -exit -no_splash -threads $(THREADS)
 LOG_CHECK    := tools/check_log.sh
@@ -19,7 +20,7 @@ endef
 $(NETLIST): $(BUILD)/synth.sig
 	@rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth $(BUILD)/logs
 	SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=$(SYNTH_SDC) \
-	  gatesyn $(SYNTH_SCRIPT) 2> $(BUILD)/logs/0_synth.log
+	  $(SYNTHESIS) $(SYNTH_SCRIPT) 2> $(BUILD)/logs/0_synth.log
 	grep -A12 'FLOW-040' $(BUILD)/logs/0_synth.log | head -20 || true
 
 # EQUIVALENCE
