@@ -7,6 +7,8 @@ CHECK_DEF     ?= $(BUILD)/final.def
 CHECK_SPEF    ?= $(BUILD)/views/$(DESIGN).spef
 CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_RTL     ?= $(RTL_FILES)
+RESET_BENCH   ?= scripts/reset_x_tb.sv
+SHIFT_BENCH   ?= scripts/scan_shift_tb.sv
 CHAIN_FILE    := $(CHECKS)/chains.txt
 CHECKS_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -57,7 +59,7 @@ check-chains:
 # A pattern through all eight chains of the netlist, compared one chain length later
 check-shift: check-chains
 	@mkdir -p $(CHECKS)/shift
-	@printf '%s\n' +define+FUNCTIONAL scripts/scan_shift_tb.sv $(CHECK_NETLIST) $(SRAM_MODELS) \
+	@printf '%s\n' +define+FUNCTIONAL $(SHIFT_BENCH) $(CHECK_NETLIST) $(SRAM_MODELS) \
 	  "-v $(CELL_MODELS)/sg13g2_stdcell.v" "-v $(CELL_MODELS)/sg13g2_udp.v" > $(CHECKS)/shift/files.f
 	@lengths=$$(awk '{printf "%s%s", separator, $$2; separator = ","}' $(CHAIN_FILE)); \
 	$(SIMULATE) --top scan_shift_tb --netlist --list $(CHECKS)/shift/files.f +chain_lengths=$$lengths \
@@ -87,7 +89,7 @@ check-scan-en:
 # Four-state run of the RTL from power-up, with the filter enabled and the registers read in turn
 check-reset:
 	@mkdir -p $(CHECKS)/reset
-	@printf '%s\n' +define+FUNCTIONAL -nospecify scripts/reset_x_tb.sv $(CHECK_RTL) $(SRAM_MODELS) \
+	@printf '%s\n' +define+FUNCTIONAL -nospecify $(RESET_BENCH) $(CHECK_RTL) $(SRAM_MODELS) \
 	  "-v $(CELL_MODELS)/sg13g2_stdcell.v" "-v $(CELL_MODELS)/sg13g2_udp.v" > $(CHECKS)/reset/files.f
 	@$(SIMULATE) --top reset_x_tb --list $(CHECKS)/reset/files.f > $(CHECKS)/reset/run.log 2>&1; \
 	status=$$?; grep -E "(is unknown|samples|RESET X|ERROR)" $(CHECKS)/reset/run.log | tail -n 12; \
