@@ -112,6 +112,39 @@ foreach net {VDD VSS} {
 }
 result supply_pins $faults "on TopMetal1 ([join $straps {, }] shapes)"
 
+# PORTS
+# Every port of the final DEF has a pin of the same direction, and every signal pin is a port.
+set ports {}
+set input [open $::env(CHECK_DEF)]
+set section 0
+while {[gets $input line] >= 0} {
+  if {[regexp {^PINS } $line]} {
+    set section 1
+  } elseif {[regexp {^END PINS} $line]} {
+    break
+  } elseif {$section && [regexp {^\s*- (\S+) .*\+ DIRECTION (\S+)} $line -> name direction]} {
+    if {![string match "* + SPECIAL *" $line]} {
+      dict set ports $name $direction
+    }
+  }
+}
+close $input
+set faults {}
+dict for {name direction} $ports {
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    lappend faults "$name has no pin"
+  } elseif {[$mterm getIoType] ne $direction} {
+    lappend faults "$name is [$mterm getIoType], not $direction"
+  }
+}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND} && ![dict exists $ports [$mterm getName]]} {
+    lappend faults "[$mterm getName] is no port of the DEF"
+  }
+}
+result ports $faults "[dict size $ports] signal ports of [file tail $::env(CHECK_DEF)], each with its pin"
+
 # SIGNAL PINS
 # Sides as the floorplan places them; horizontal pins on the east and west edges, vertical ones on the
 # north and south edges.
@@ -173,6 +206,45 @@ foreach mterm [$master getMTerms] {
   }
 }
 result signal_pins $faults "$count pins on their sides and layers"
+
+# APB OUTPUTS
+# The chip's APB fabric meets the block at one stretch of the north edge, so each APB output, the
+# interrupt included, lies within 20 um of another one along the edge.
+set beside 20.0
+set centres {}
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  if {![string match apb_* $name] || [$mterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq $name} {
+      lassign [lindex $shape 2] x0 y0 x1 y1
+      dict set centres $name [expr {($x0 + $x1) / 2.0 / $dbu}]
+    }
+  }
+}
+set faults {}
+dict for {name x} $centres {
+  set nearest ""
+  dict for {other position} $centres {
+    set distance [expr {abs($position - $x)}]
+    if {$other ne $name && ($nearest eq "" || $distance < $nearest)} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || $nearest > $beside} {
+    lappend faults [format "%s lies %s um from the nearest APB output" $name \
+      [expr {$nearest eq "" ? "far" : [format %.2f $nearest]}]]
+  }
+}
+set span [lsort -real [dict values $centres]]
+if {[llength $span] < 2} {
+  lappend faults "[llength $span] APB outputs"
+  set span {0 0}
+}
+result apb_outputs $faults [format "%d outputs from x = %.2f to %.2f um, none over %.0f um from the next" \
+  [dict size $centres] [lindex $span 0] [lindex $span end] $beside]
 
 puts [format "abstract: %s, %s x %s um" $::env(CHECK_LEF) [um $width] [um $height]]
 if {[llength $failed] || $count == 0} {

@@ -93,6 +93,7 @@ def interpolate(axis, values, point):
 
 
 def table_value(table, templates, load):
+    """The table's value and the first point of its load axis (None without one)."""
     name, arguments, attributes, _ = table
     template = templates.get(arguments[0], {}) if arguments else {}
     rows = numbers(attributes["values"])
@@ -103,13 +104,14 @@ def table_value(table, templates, load):
         variable_2 = template.get("variable_2", "")
     else:
         index_2, variable_2 = [0.0], ""
-    # Transitions are read at zero, loads at the SDC's.
+    # Transitions are read at zero, loads at the total that the caller gives.
     point_1 = load if "capacitance" in variable_1 else 0.0
     point_2 = load if "capacitance" in variable_2 else 0.0
+    start = index_1[0] if "capacitance" in variable_1 else index_2[0] if "capacitance" in variable_2 else None
     if len(rows) == 1 and len(index_1) > 1 and len(index_2) == 1:
-        return interpolate(index_1, rows[0], point_1)
+        return interpolate(index_1, rows[0], point_1), start
     column = [interpolate(index_2, row, point_2) for row in rows]
-    return interpolate(index_1, column, point_1)
+    return interpolate(index_1, column, point_1), start
 
 
 def model_figures(path, load):
@@ -133,8 +135,14 @@ def model_figures(path, load):
             elif child[0] == "bus":
                 yield from pins(child)
 
+    # Arcs to an output are read at the SDC's load plus the pin's own capacitance, which is the load of
+    # its net inside the block and the first point of the table's load axis. The chip's timer counts a
+    # driving pin's capacitance into its net in the same way, and flat timing's driver sees the same
+    # sum. A load axis that starts elsewhere would need another rule, so it stops the check.
     for pin in pins(cells[0]):
         port = pin[1][0]
+        own = {edge: float(pin[2].get(f"{edge}_capacitance", pin[2].get("capacitance", "0")))
+               for edge in ("rise", "fall")}
         for timing in (child for child in pin[3] if child[0] == "timing"):
             attributes = timing[2]
             timing_type = attributes.get("timing_type", "combinational")
@@ -155,7 +163,11 @@ def model_figures(path, load):
                     continue
                 if kind.startswith("insertion"):
                     clock = port
-                figures[(kind, port, clock, edge)] = table_value(table, templates, load)
+                value, start = table_value(table, templates, load + own[edge])
+                if start is not None and abs(start - own[edge]) > 1e-6:
+                    raise ValueError(f"{path}: {port} {table[0]} starts its load axis at {start} pF, "
+                                     f"not at the pin's {own[edge]} pF")
+                figures[(kind, port, clock, edge)] = value
     return figures
 
 
