@@ -1,5 +1,5 @@
 diff --git a/scripts/reset_x_tb.sv b/scripts/reset_x_tb.sv
-index 644705f..48411b6 100644
+index 644705f..ba60a2f 100644
 --- a/scripts/reset_x_tb.sv
 +++ b/scripts/reset_x_tb.sv
 @@ -31,6 +31,7 @@ module reset_x_tb;
@@ -27,7 +27,20 @@ index 644705f..48411b6 100644
          transfer(1'b0, 12'(address), 32'h0);
        end
      end
-@@ -170,6 +172,7 @@ module reset_x_tb;
+@@ -151,9 +153,12 @@ module reset_x_tb;
+     end
+   endtask
+ 
++  // On a netlist with chains, scan_out is the last register of a chain, which need not have a reset.
+   always @(posedge sym_clk) begin
+     sym_cycles = sym_rst_n ? sym_cycles + 1 : 0;
++`ifndef NETLIST
+     if (sym_cycles > SETTLE && $isunknown(scan_out)) flag("scan_out");
++`endif
+   end
+ 
+   always @(posedge rx_clk) begin
+@@ -170,6 +175,7 @@ module reset_x_tb;
      if (pclk_cycles > SETTLE) begin
        if ($isunknown(pready)) flag("apb_pready");
        if ($isunknown(pslverr)) flag("apb_pslverr");

@@ -13,7 +13,8 @@ IRQ_NETLIST := $(IRQ_BUILD)/synth/$(DESIGN).v
 IRQ_STAGE   := $(IRQ_BUILD)/7_irq.done
 IRQ_MAKE    := $(MAKE) --no-print-directory BUILD=$(IRQ_BUILD) SOURCE_DIR=$(IRQ_SRC) ROUTED_STAGE=7_irq
 
-.PHONY: irq-src irq-synth irq-layout irq-signoff irq-own-checks irq-clocks irq-clocks-bad irq-frozen-bad irq-bad
+.PHONY: irq-src irq-synth irq-layout irq-signoff irq-own-checks irq-clocks irq-clocks-bad irq-frozen-bad irq-bad irq-reset-netlist \
+  irq-reset-netlist-bad
 
 # The rules below run in the release's build. The ECO's views are made by a second make in the ECO's
 # build folder, which needs only the release's rules.
@@ -79,7 +80,7 @@ irq-signoff: irq-layout
 
 # The release's own checks read the ECO layout, the patched RTL and the patched reset bench. Utilization
 # is judged on the placed layout of release 1.0, which the ECO does not change.
-irq-own-checks: irq-clocks
+irq-own-checks: irq-clocks irq-reset-netlist
 	$(IRQ_MAKE) own-checks UTILIZATION_DEF=$(BUILD)/3_place.def RESET_BENCH=$(IRQ_SRC)/scripts/reset_x_tb.sv \
 	  SHIFT_BENCH=$(IRQ_SRC)/scripts/scan_shift_tb.sv
 
@@ -111,8 +112,28 @@ irq-frozen-bad: irq-layout
 	grep -qF "$$cell" $(IRQ_BAD)/frozen.log || { echo "FAIL irq-frozen-bad: $$cell not named"; exit 1; }; \
 	echo "PASS irq-frozen-bad: the frozen check fails on $$cell moved"
 
+# FOUR-STATE RESET RUN OF THE ECO NETLIST
+# The patched reset bench on the ECO layout's netlist as well as on the patched RTL, since the interrupt
+# logic of the layout was written by the ECO stage and not by synthesis.
+IRQ_RESET_NETLIST := $(IRQ_DIR)/netlist_reset
+
+irq-reset-netlist: irq-layout
+	@$(IRQ_MAKE) check-reset CHECKS=$(IRQ_RESET_NETLIST) CHECK_RTL=$(IRQ_BUILD)/final.v \
+	  RESET_BENCH="+define+NETLIST $(IRQ_SRC)/scripts/reset_x_tb.sv"
+
+# The same run must fail on apb_irq when IRQ_EN of the netlist loses its reset.
+irq-reset-netlist-bad: irq-layout
+	@mkdir -p $(IRQ_BAD)
+	@awk '/irq_enable\[[0-3]\]\$$_DFF/ { cell = 1 } cell && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); cell = 0 } \
+	  { print }' $(IRQ_BUILD)/final.v > $(IRQ_BAD)/final.v
+	@! cmp -s $(IRQ_BUILD)/final.v $(IRQ_BAD)/final.v
+	@! $(IRQ_MAKE) check-reset CHECKS=$(IRQ_BAD)/netlist CHECK_RTL=$(IRQ_BAD)/final.v \
+	  RESET_BENCH="+define+NETLIST $(IRQ_SRC)/scripts/reset_x_tb.sv" > $(IRQ_BAD)/netlist_reset.out 2>&1
+	@grep -m 1 "apb_irq is unknown" $(IRQ_BAD)/netlist_reset.out
+	@echo "PASS irq-reset-netlist-bad: the netlist reset run failed on apb_irq"
+
 # Every own check of release 1.1 that is new or patched, each on its bad input
-irq-bad: irq-frozen-bad irq-clocks-bad irq-reset-bad irq-shift-bad
+irq-bad: irq-frozen-bad irq-clocks-bad irq-reset-bad irq-reset-netlist-bad irq-shift-bad
 
 include eco/bench.mk
 
