@@ -215,3 +215,63 @@ corridor between u_bank2 and u_bank3 was reached by its clock only round the ban
 typical corner, over the 150 ps that sign-off allows), so the corridors between the banks now carry no
 cells. The core had been sized from each synthesis, so the reset change above moved the die by 1.9 um; the
 outline at RTL freeze is now fixed in the flow's settings.
+
+Release 1.1 review
+------------------
+
+Release 1.1 adds the interrupt output ``apb_irq`` and the register IRQ_EN as a functional ECO on the
+release 1.0 layout. Before the change was made, its plan was read against the requirements, the released
+interface, the test-control note, the APB RTL and the constraints, and cases were worked through the
+change. Five findings changed the plan. They are numbered E1 to E5 here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The constraints name the APB outputs one by one, so a patch of the RTL alone would have left
+       ``apb_irq`` without the 9 ns output budget in func and without the 7.0 ns bound in shift and capture.
+     - serious
+     - ``eco/constraints.patch`` puts ``apb_irq`` among the APB outputs of func and under the 7.0 ns bound
+       of shift and capture.
+     - sign-off ``sdc``, ``constrained`` and ``slack`` in all three modes on the ECO layout (run 12)
+   * - E2
+     - The pclk leaves beside u_apb each drive eight registers, the kit's fanout limit, so a ninth sink
+       would break the electrical check and slow the release's sinks.
+     - serious
+     - The ECO stage hangs a new register only on a leaf with fewer than eight loads within the tree's
+       cluster diameter, found by query, or else on one new leaf buffer from the nearest tree node with
+       spare fanout. On the release layout no leaf in reach had room for all five, so ``clkbuf_leaf_irq``
+       was added.
+     - sign-off ``electrical``, ``make irq-clocks`` (pclk tree before and after, run 12)
+   * - E3
+     - A frozen table that kept placement and the clock tree without exceptions would fail on the change's
+       own new sinks and pin.
+     - minor
+     - ``signoff/dragonera_ec_irq.toml`` keeps placement, clock tree, outline and pins, names the new leaf,
+       the five registers and ``apb_irq`` under its exceptions with the reason, and holds ``cells_moved``
+       to 0 as a goal. The change removes no cell.
+     - sign-off ``frozen`` (run 12), ``make irq-frozen-bad`` (fails on a start with one release cell moved)
+   * - E4
+     - The four-state reset bench checks named outputs only, so it would not have looked at ``apb_irq``.
+     - minor
+     - ``eco/bench.patch`` adds ``apb_irq`` to the outputs that the bench checks, and the ECO's own checks
+       run the bench on the patched RTL and on the ECO layout's netlist.
+     - ``make check-reset`` and ``make irq-reset-netlist`` in the ECO's own checks (run 12), each seen to
+       fail on ``apb_irq`` with the reset of IRQ_EN removed (``make irq-reset-bad``,
+       ``make irq-reset-netlist-bad``). With only the reset of ``irq_q`` removed the four-state run passes,
+       because that register loads known flags and enables on the first pclk edge. Bench run ``apb``
+       catches that fault, since ``apb_irq`` must fall at once in a pclk reset.
+   * - E5
+     - IRQ_EN, the flags and the interrupt register keep the last shifted values when test mode ends, so
+       ``apb_irq`` can rise from scan data.
+     - minor
+     - The test exit sequence ends with a ``pclk_rst_n`` pulse, and the chip ignores ``apb_irq`` until it
+       has ended (test-control note, Entering and leaving test mode).
+     - bench run ``scan`` and ``make check-shift`` on the ECO netlist (a last load that sets an enabled
+       flag, ``apb_irq`` low after the exit reset)

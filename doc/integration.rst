@@ -4,16 +4,22 @@ Integration notes
 dragonera_ec is placed as one hard block, four times on the chip, one instance per wire pair. It is a
 rectangle of 2,083.68 x 1,493.10 um whose north-east corner is a 160 x 160 um keep-out, where the chip places
 its process monitor beside the line driver. The block routes its signals on Metal2 to Metal5 and its clock
-trees on Metal4 and Metal5, takes its supplies on TopMetal1 straps and leaves TopMetal2 to the chip. Every
-figure below is from run 11, the release run, which built the final layout from a clean checkout, as measured
-by our own checks or by the sign-off command.
+trees on Metal4 and Metal5, takes its supplies on TopMetal1 straps and leaves TopMetal2 to the chip.
+
+This note describes release 1.1, which adds the interrupt output ``apb_irq`` to release 1.0 by a functional ECO
+on the routed layout of release 1.0. The ECO added the pin and 36 cells beside u_apb (five scan flip-flops, a
+pclk leaf buffer, an output buffer and 29 gates), and moved, resized or removed no cell of release 1.0 other
+than fillers. The outline, the other pins, the power grid and the sym_clk and rx_clk trees are therefore those
+of release 1.0. Figures marked run 11 were measured on release 1.0 in its release run, which built the layout
+from a clean checkout. Figures marked release 1.1 were measured on the ECO layout by ``make handoff``, by our
+clock check and by a comparison of the two final DEFs.
 
 Outline
 -------
 
 Coordinates are in um from the south-west corner of the die, which is the block's origin.
 
-.. table:: Outline (run 11, final DEF)
+.. table:: Outline (final DEF, both releases)
 
    ===========  ====================  ====================  ===================
    Area         From                  To                    Size
@@ -40,9 +46,9 @@ Signal pins
 Pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges. Each is 0.2 um wide
 along the edge and 0.72 um deep. ``sym_clk`` is 0.3 by 0.6 um, centred along the south edge and wholly inside
 the outline (y = 0 to 0.6 um) in the DEF and in the hand-off LEF. Positions are the pin centres along the edge,
-x on the north and south edges and y on the west and east edges, read from the final DEF (run 11).
+x on the north and south edges and y on the west and east edges, read from the final DEF (release 1.1).
 
-.. table:: Signal pins by edge (run 11)
+.. table:: Signal pins by edge (release 1.1)
 
    =====  ==========================================================  ============  ======  ====================
    Edge   Ports                                                       Direction     Layer   Position (um)
@@ -60,6 +66,7 @@ x on the north and south edges and y on the west and east edges, read from the f
    north  ``apb_paddr[11:2]``, ``apb_pstrb[1:0]``                     in            Metal2  1,049.58 to 1,073.94
    north  ``apb_psel``, ``apb_penable``, ``apb_pwrite``               in            Metal2  1,058.82 to 1,063.02
    north  ``apb_pwdata[15:0]``                                        in            Metal2  1,080.66 to 1,098.30
+   north  ``apb_irq``                                                 out           Metal2  1,099.14
    south  ``scan_in[4:0]``                                            in            Metal2  456.54 to 459.90
    south  ``scan_out[7:0]``                                           out           Metal2  885.78 to 891.66
    south  ``scan_en``                                                 in            Metal2  1,015.14
@@ -72,7 +79,9 @@ x on the north and south edges and y on the west and east edges, read from the f
 The APB inputs that the block does not read sit together at the west end of the APB stretch, and the chip
 may drive or tie them. Neighbouring pins are 0.84 um apart on Metal2 and at least 0.96 um apart on Metal3. The
 groups on the north edge interleave, as do ``adc_data`` and ``us_data`` on the east edge, and the bits of a bus
-are not always in order along an edge. The last south group is in the order given.
+are not always in order along an edge. The last south group is in the order given. ``apb_irq`` is new in
+release 1.1 and lies 0.84 um east of the last ``apb_pwdata`` pin, 5.88 um from the nearest other APB output.
+Every other pin is where release 1.0 has it.
 
 Supplies and power grid
 -----------------------
@@ -112,8 +121,8 @@ at all its TopMetal1 pin shapes as ideal supplies, at 1.20 V, and finds:
    VSS   0.693 mV    0.058%
    ====  ==========  ===============
 
-These figures cover only the block, from its TopMetal1 pins to its cells. Drops in a hierarchy add, so the
-chip's own drop from its supply to those pins comes on top. The block takes about 0.06% of each rail's 3%,
+These figures were measured on release 1.0 and cover only the block, from its TopMetal1 pins to its cells.
+Drops in a hierarchy add, so the chip's own drop from its supply to those pins comes on top. The block takes about 0.06% of each rail's 3%,
 which leaves the chip about 2.9% (35 mV at 1.20 V) for its grid, TopMetal2 and the vias down to TopMetal1.
 
 Clocks
@@ -124,33 +133,36 @@ clock port to every sink, registers and SRAM clock pins, and the skew between th
 check at the slow corner (1.08 V, 125 C), rising edge, with extracted wires, the 5% late derate and a
 ``sg13g2_buf_4`` driving the port. The specification allows at most 2.7 ns and 0.6 ns.
 
-.. table:: Insertion delay and skew per mode (run 11, slow corner)
+.. table:: Insertion delay and skew per mode (release 1.1, slow corner)
 
    =======  ==========  ======================  =====  ========  ========  =========
    Mode     Clock port  Sinks                   Count  Min (ns)  Max (ns)  Skew (ns)
    =======  ==========  ======================  =====  ========  ========  =========
    func     sym_clk     sym tree                5,965  1.585     2.120     0.535
    func     rx_clk      rx tree                 93     0.980     1.366     0.386
-   func     pclk        pclk tree               290    1.224     1.236     0.012
+   func     pclk        pclk tree               295    1.224     1.260     0.036
    shift    scan_clk    sym tree                5,958  1.602     2.137     0.535
    shift    scan_clk    rx tree                 86     1.656     2.042     0.386
-   shift    scan_clk    pclk tree               288    1.999     2.011     0.012
+   shift    scan_clk    pclk tree               293    1.999     2.035     0.036
    shift    sym_clk     u_occ_sym's own flops   7      2.015     2.015     0.000
    shift    rx_clk      u_occ_rx's own flops    7      1.355     1.355     0.000
    shift    pclk        u_pclk_tm's own flops   2      1.225     1.225     0.000
    capture  sym_clk     sym tree                5,965  1.585     2.120     0.535
    capture  rx_clk      rx tree                 93     0.980     1.366     0.386
-   capture  scan_clk    pclk tree               288    1.999     2.011     0.012
+   capture  scan_clk    pclk tree               293    1.999     2.035     0.036
    capture  pclk        u_pclk_tm's own flops   2      1.225     1.225     0.000
    =======  ==========  ======================  =====  ========  ========  =========
 
 The func rows and the capture rows of sym_clk and rx_clk include the controllers' own flops (seven in
-u_occ_sym and in u_occ_rx, two in u_pclk_tm), which run on the port's clock ahead of the gates.
+u_occ_sym and in u_occ_rx, two in u_pclk_tm), which run on the port's clock ahead of the gates. The pclk
+tree has five more sinks than in release 1.0 (290 in func), the ECO's flip-flops, on a leaf buffer of their
+own. The latest of them, ``u_apb.irq_q``, sets the tree's maximum, so its skew rose from 0.012 to 0.036 ns.
+The sym_clk and rx_clk rows are unchanged.
 
 The timing models carry the same paths at both corners, without the derate, as minimum and maximum clock
 tree paths against the port's transition. In func at the fast corner and zero input transition they are
-0.61 to 0.91 ns for sym_clk, 0.38 to 0.54 ns for rx_clk and 0.46 to 0.47 ns for pclk (run 11). The chip
-balances its trees to the clock ports against these figures. sym_clk, rx_clk and pclk are asynchronous to
+0.61 to 0.91 ns for sym_clk, 0.38 to 0.54 ns for rx_clk and 0.46 to 0.47 ns for pclk (release 1.1, as in
+release 1.0). The chip balances its trees to the clock ports against these figures. sym_clk, rx_clk and pclk are asynchronous to
 each other inside the block, and the chip needs no relation between them.
 
 Resets
@@ -167,12 +179,17 @@ registers and checks no hold, so the chip needs no timing relation between a res
   rising edge of rx_clk (the fourth if the release meets the first edge).
 - After ``pclk_rst_n`` rises, the first APB transfer served is the one whose setup phase ends on the third or
   fourth rising edge of pclk. Earlier transfers get ``apb_pslverr`` and have no effect.
+- ``pclk_rst_n`` also clears IRQ_EN and the ``apb_irq`` register. ``sym_rst_n`` and ``rx_rst_n`` leave both as
+  they are, so an enabled flag keeps ``apb_irq`` high through them.
 - After ``sym_rst_n`` rises, the sym side initialises its memories and then sets STATUS.INIT_DONE (272 sym_clk
   cycles after the release in the testbench). Until then a coefficient readback is refused and ``us_data``
   gives 0 with an underrun counted.
 
 In test mode the synchronizers are bypassed, and the tester holds the reset ports high while ``scan_en`` is
-low (test-control note, Test ports).
+low (test-control note, Test ports). The interrupt register and IRQ_EN are on the pclk chain and keep shifted
+data when test mode ends. The test exit sequence therefore ends with a ``pclk_rst_n`` pulse, and the chip must
+ignore ``apb_irq`` from the rise of ``test_mode`` until that pulse has ended (test-control note, Entering and
+leaving test mode).
 
 Power
 -----
@@ -187,7 +204,7 @@ Hand-off views
 
 ``make handoff`` gathers the views of the final layout in one folder:
 
-.. table:: Hand-off views (run 11)
+.. table:: Hand-off views (release 1.1)
 
    ====================================  ================================================================
    File                                  Content
@@ -199,22 +216,46 @@ Hand-off views
    ``dragonera_ec_<mode>_<corner>.lib``  timing models, six in all (below)
    ``dragonera_ec_<mode>.sdc``           constraints of each mode, written out on the final layout
    ``dragonera_ec_scan_chains.csv``      the eight chains in shift order
-   ``dragonera_ec_capture_masks.csv``    registers to mask in the capture compare (1,040 of 6,287)
+   ``dragonera_ec_capture_masks.csv``    registers to mask in the capture compare (1,040 of 6,292)
    ``README.txt``                        the files, the chains and the masks by clock and reason
    ====================================  ================================================================
 
-The target fails unless the LEF, every model and every written SDC pass their checks. In run 11 the LEF check
-found no shape in the keep-out, nothing above TopMetal1, the supply pins on TopMetal1 (29 VDD and 26 VSS
-shapes) and the 158 signal pins on their edges and layers. Each model is compared with flat timing of the
-final layout in its own mode and corner, and no arc may be optimistic by over 20 ps or pessimistic by over 50
-ps. The arc closest to its limit in run 11 was the maximum clock-to-output of ``apb_prdata[0]`` at the slow
-corner, 18.5 ps optimistic in shift and 17.9 ps in func. The largest pessimism was 38.8 ps, for hold on the APB
-inputs in func at the slow corner.
+The target fails unless the LEF, every model and every written SDC pass their checks. On release 1.1 the LEF
+check found no shape in the keep-out, nothing above TopMetal1 and the supply pins on TopMetal1 (29 VDD and 26
+VSS shapes). Each of the final DEF's 159 signal ports has a pin of its direction, on its edge and layer, and
+each of the 35 APB outputs lies within 20 um of another along the north edge.
+
+Each model is compared with flat timing of the final layout in its own mode and corner, and no arc may be
+optimistic by over 20 ps or pessimistic by over 50 ps.
+
+.. table:: Largest optimism and pessimism of each model against flat timing (release 1.1)
+
+   ============  ====  ===============  ====================================  ================  =======================
+   Model         Arcs  Optimistic (ps)  Arc                                   Pessimistic (ps)  Arc
+   ============  ====  ===============  ====================================  ================  =======================
+   func slow     519   5.6              setup, ``apb_pwrite``                 39.5              hold, ``apb_paddr[10]``
+   func fast     519   4.2              setup, ``apb_paddr[7]``               16.0              hold, ``apb_pstrb[0]``
+   shift slow    525   2.7              setup, ``scan_in[6]``                 38.9              hold, ``apb_paddr[10]``
+   shift fast    525   3.0              setup, ``scan_in[2]``                 15.8              hold, ``apb_pstrb[0]``
+   capture slow  530   1.9              clock-to-output min, ``scan_out[2]``  38.9              hold, ``apb_paddr[10]``
+   capture fast  530   0.9              hold, ``scan_in[7]``                  15.8              hold, ``apb_pstrb[0]``
+   ============  ====  ===============  ====================================  ================  =======================
+
+Every model has four arcs more than in release 1.0, those of ``apb_irq`` (from pclk in func, from scan_clk in
+shift and capture), and they lie within 1.4 ps of flat timing. The clock tree paths agree within 0.7 ps.
+
+A model gives each output pin the capacitance of its net inside the block (2.0 fF for ``apb_irq``, 3.8 fF
+for ``apb_prdata[0]``), and tables the pin's arcs against the total net capacitance from that value up. The
+chip's timer must count the pin's capacitance into the net that it drives, as OpenSTA does, and then reads
+the arcs at the load that flat timing sees. A timer that reads them at the outside load alone gets them too
+early, by 18.5 ps for ``apb_prdata[0]`` from scan_clk at the slow corner with 20 fF outside. Our check read
+them so in run 11, and reported that arc as 18.5 ps optimistic in shift and 17.9 ps in func. Read at 20 fF
+plus the pin's own 3.8 fF, as the check now reads it, the shift model gives 2.9475 ns against 2.9470 ns flat.
 
 There is one Liberty model per mode (func, shift, capture) and corner (slow 1.08 V and 125 C, fast 1.32 V and
 -40 C with the SRAMs at -55 C), six in all. Each corner's models are written in a session that holds only that
-corner's libraries, because with both loaded the fast model took the slow corner's clock-to-output and would
-hide hold at the chip. They are written from copies of each mode's constraints without the
+corner's libraries, because with both loaded the fast model took the slow corner's minimum periods (4.24 ns
+for pclk in func, against 1.93 ns). They are written from copies of each mode's constraints without the
 ``set_driving_cell`` lines, so that the chip's own drivers apply and no assumed driver is counted into every
 arc. The block's wires come from the kit's nominal extraction rules at both corners.
 
@@ -231,10 +272,11 @@ The committed constraints source a helper of the sign-off command, so they canno
 The hand-off SDC of each mode is instead read on the final layout and written out with every command resolved.
 Port delays there count from the register nearest the clock's mean arrival, which the file's header gives for
 each corner. Each written SDC must read back without warnings or errors and give the committed constraints'
-worst slack within 10 ps at both corners, for setup and hold. In run 11 the largest gap was 8.1 ps (func and
-capture, slow corner, hold). The port budgets of the interface document, and those of the scan ports in shift
-in the test-control note (Shift timing), are the contract between block and chip. The models give the block's
-own setup, hold and clock-to-output at its pins.
+worst slack within 10 ps at both corners, for setup and hold. On release 1.1 the largest gap was 8.1 ps (func
+and capture, slow corner, hold), as in run 11. ``apb_irq`` has the 9 ns budget of the APB outputs in func and
+the 7.0 ns bound of the other outputs in shift and capture. The port budgets of the interface document, and
+those of the scan ports in shift in the test-control note (Shift timing), are the contract between block and
+chip. The models give the block's own setup, hold and clock-to-output at its pins.
 
 Not checked by the block's sign-off
 -----------------------------------
@@ -257,4 +299,16 @@ Not checked by the block's sign-off
   the worst arrival with setup was 2.440 ns against the test sequence's budgets of 5.0 ns in shift and 25.0 ns
   in capture, over 6,293 scan-enable pins, none of them untimed.
 - Equivalence and the RTL comparison ran with ``scan_en`` at 0 and left out ``scan_out[7:0]``. The chains were
-  checked by our own shift simulation of the final netlist, in which all eight shifted without a mismatch.
+  checked by our own shift simulation of the final netlist, in which all eight shifted without a mismatch
+  (run 11).
+- IR drop, power, the scan-enable arrival and the shift simulation were not measured again on the release 1.1
+  layout for this note. Their figures above are those of release 1.0.
+
+Release 1.0
+-----------
+
+``make handoff HANDOFF_RELEASE=1.0`` still builds the views of release 1.0 from its own layout. They have no
+``apb_irq`` pin or arcs, 158 signal pins, and chain 7 of 276 registers, which ends at ``u_apb.prdata_q[29]``.
+Every other pin, the outline and the supply pins are as in release 1.1. The models of both releases are checked
+in the same way, and on release 1.0 the largest optimism is 5.5 ps (setup of ``apb_pwdata[1]``, func, slow
+corner).

@@ -1,7 +1,9 @@
 Interface
 =========
 
-dragonera_ec is seen through its ports and through the APB4 registers of ``u_apb``. The registers in pclk are
+dragonera_ec is seen through its ports and through the APB4 registers of ``u_apb``. This note describes
+release 1.1, which adds the interrupt output ``apb_irq`` and the register IRQ_EN to release 1.0 (see Release 1.0
+below). The registers in pclk are
 the only copy of the configuration. The datapath takes a snapshot of them at every block start and after its own
 reset, so a change reaches the datapath at a block boundary, never inside a block.
 
@@ -84,6 +86,11 @@ of its clock. ``test_mode`` and ``scan_en`` are low in functional operation.
      -
      - pclk
      - APB4 completer, see APB below
+   * - ``apb_irq``
+     - out
+     - 1
+     - pclk
+     - interrupt request, active high level, see Interrupt below
    * - ``scan_clk``
      - in
      - 1
@@ -133,13 +140,13 @@ The block is an APB4 completer on pclk with a 12-bit byte address and 32-bit dat
   setup phase. No path runs from an APB input to an APB output.
 - A write takes effect at the end of its access phase. A read in the next transfer returns the new value.
 - ``apb_paddr[1:0]`` and ``apb_pprot`` are ignored.
-- ``apb_pstrb[0]`` and ``apb_pstrb[1]`` select the bytes of STEP, LEAK and DELTA. CTRL and STATUS are written
-  only when ``apb_pstrb[0]`` is set. COEF_SEL ignores the strobes.
+- ``apb_pstrb[0]`` and ``apb_pstrb[1]`` select the bytes of STEP, LEAK and DELTA. CTRL, STATUS and IRQ_EN are
+  written only when ``apb_pstrb[0]`` is set. COEF_SEL ignores the strobes.
 - Writes to read-only registers are ignored without an error.
 
 A transfer is answered with ``apb_pslverr`` = 1, read data 0 and no effect when:
 
-- its address is not in the register map (0x03C to 0xFFC),
+- its address is not in the register map (0x040 to 0xFFC),
 - it writes COEF_SEL while a readback is in progress, while STATUS.INIT_DONE is 0, or with a partition number of
   NUM_PARTITIONS or more,
 - its setup phase ends while the pclk logic is in reset (see Resets below).
@@ -151,7 +158,7 @@ A transfer is answered with ``apb_pslverr`` = 1, read data 0 and no effect when:
      - Requirement
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
      - valid at most 9.0 ns after the rising edge of pclk, held at least until that edge
-   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
      - valid at most 11.0 ns after the rising edge of pclk (9.0 ns before the next edge), held at least until
        that edge
 
@@ -225,6 +232,10 @@ Registers
      - COEF_IM
      - RO
      - imaginary part of the coefficient read back
+   * - 0x03C
+     - IRQ_EN
+     - RW
+     - interrupt enables of the STATUS flags
 
 Bits that a table does not list read 0. The numerics chapter gives the arithmetic behind STEP, LEAK, DELTA,
 ENABLE, FREEZE and CLEAR.
@@ -245,8 +256,8 @@ ENABLE, FREEZE and CLEAR.
    * - VERSION
      - 15:8
      - RO
-     - 0x01
-     - register map version
+     - 0x02
+     - register map version (0x01 in release 1.0)
    * - PARTITIONS
      - 7:0
      - RO
@@ -441,6 +452,55 @@ A readback is used as follows: write COEF_SEL, poll COEF_STATUS until DONE is 1,
 It takes about 2 pclk cycles and 2 sym_clk cycles each way, plus the wait for a cycle in which u_coef is free,
 which is at most one bin pass.
 
+.. list-table:: IRQ_EN (0x03C)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - SLIP
+     - 0
+     - RW
+     - 0
+     - 1: STATUS.SLIP requests an interrupt
+   * - UNDERRUN
+     - 1
+     - RW
+     - 0
+     - 1: STATUS.UNDERRUN requests an interrupt
+   * - OVERRUN
+     - 2
+     - RW
+     - 0
+     - 1: STATUS.OVERRUN requests an interrupt
+   * - RESTART
+     - 3
+     - RW
+     - 0
+     - 1: STATUS.RESTART requests an interrupt
+
+IRQ_EN is written only when ``apb_pstrb[0]`` is set, and bits 31:4 read 0. Its reset is ``pclk_rst_n`` alone.
+
+Interrupt
+---------
+
+``apb_irq`` is a level from a register in pclk. At every rising edge of pclk it takes the OR over bits 3:0 of
+STATUS AND IRQ_EN, as both stood before that edge, and it changes only after a rising edge of pclk.
+
+- It rises on the pclk edge after the one that sets an enabled flag, and on the edge after the end of the
+  access phase of an IRQ_EN write that enables a flag that is set.
+- It falls on the edge after the end of the access phase of the W1C that clears the last enabled flag that
+  is set, or of the IRQ_EN write that disables it.
+- An event and the W1C of its flag in one cycle leave the flag set (see Concurrent requests), so
+  ``apb_irq`` stays high.
+- Reads change nothing.
+
+A handler reads STATUS, serves the flags that it finds set, and writes them back to STATUS to clear them.
+``apb_irq`` falls one pclk cycle after the end of that write's access phase, so a handler that returns at once
+can still see it high for that cycle.
+
 Configuration snapshot
 ----------------------
 
@@ -482,7 +542,9 @@ Concurrent requests
    * - BUSY_MAX read as a block reports
      - The new figure is kept for the next read.
    * - Event and W1C of its flag in one cycle
-     - Flag 1, counter 1.
+     - Flag 1, counter 1. With the flag enabled, ``apb_irq`` stays high.
+   * - IRQ_EN written while an event sets an enabled flag
+     - ``apb_irq`` follows the flags and enables one cycle later, whichever order they change in.
 
 Resets
 ------
@@ -493,7 +555,7 @@ Resets
    * - Reset
      - Outcome at the registers
    * - ``pclk_rst_n``
-     - Every register returns to its reset value at once, except STATUS.INIT_DONE and the readback registers
+     - ``apb_irq`` falls at once, and IRQ_EN reads 0. Every register returns to its reset value at once, except STATUS.INIT_DONE and the readback registers
        (COEF_SEL, COEF_STATUS, COEF_RE, COEF_IM), which take the sym reset. A transfer whose setup phase ends while
        the pclk logic is in reset is answered with PSLVERR and has no effect. The reset ends two or three pclk
        edges after the port rises, so the first transfer served is the one whose setup phase ends on the third or
@@ -501,11 +563,23 @@ Resets
        the reset values (ENABLE 0). A readback in progress completes during or after the reset, with BUSY 1 until it
        does, and its result then appears with DONE 1. Events that arrive during the reset are not counted.
    * - ``sym_rst_n``
-     - INIT_DONE reads 0 at once. A readback in progress is cancelled: BUSY and DONE read 0 and COEF_SEL, COEF_RE and
+     - ``apb_irq`` and IRQ_EN are kept. INIT_DONE reads 0 at once. A readback in progress is cancelled: BUSY and DONE read 0 and COEF_SEL, COEF_RE and
        COEF_IM read 0, so the readback must be started again once INIT_DONE is 1. A clear in progress ends and CTRL.CLEAR reads 0. Flags and counters
        keep their values, and sym events in flight are lost. After the reset the datapath takes a snapshot of
        the registers as they stand.
    * - ``rx_rst_n``
-     - Underrun and overrun events in flight are lost. Flags and counters keep their values.
+     - ``apb_irq`` and IRQ_EN are kept. Underrun and overrun events in flight are lost. Flags and counters keep
+       their values.
 
 In test mode the reset synchronizers are bypassed and each reset port acts on its registers directly.
+
+In test mode ``apb_irq`` carries no request. Its register and IRQ_EN hold shifted data when test mode ends, so
+the test exit sequence ends with a ``pclk_rst_n`` pulse, and the chip ignores ``apb_irq`` from the rise of
+``test_mode`` until that reset has ended (see the test-control note).
+
+Release 1.0
+-----------
+
+Release 1.0 has no ``apb_irq`` port and no IRQ_EN register. Its ID.VERSION reads 0x01 and its unmapped range is
+0x03C to 0xFFC, so a transfer to 0x03C is answered with PSLVERR. Software that serves the block by polling
+STATUS works with both releases. Its pclk scan chain is five flip-flops shorter.

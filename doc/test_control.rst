@@ -80,8 +80,16 @@ Entering and leaving test mode
    of their own clocks, which is 60 ns for pclk.
 #. Raise ``scan_en`` while ``scan_clk`` is low, and start shifting.
 
-To leave test mode, lower ``scan_en`` and then ``test_mode`` while ``scan_clk`` is low, and hold
-``scan_clk`` low. Each tree returns to its functional clock within three cycles of that clock.
+To leave test mode:
+
+#. Lower ``scan_en`` and then ``test_mode`` while ``scan_clk`` is low, and hold ``scan_clk`` low. Each
+   tree returns to its functional clock within three cycles of that clock.
+#. Pulse ``pclk_rst_n`` low for at least two pclk cycles, with pclk running.
+
+The registers keep the last shifted data when test mode ends. Release 1.1 adds the interrupt register
+and IRQ_EN to the pclk chain, so a last load can leave an enabled flag set and ``apb_irq`` high. The chip
+must ignore ``apb_irq`` from the rise of ``test_mode`` until the end of that ``pclk_rst_n`` pulse, which
+clears both.
 
 Shift timing
 ------------
@@ -186,7 +194,8 @@ Scan chains
 Each chain stays inside one clock domain and shifts on scan_clk. ``make handoff`` writes the full order of
 every chain, from the register next to ``scan_in`` to the one that drives ``scan_out``, into
 ``dragonera_ec_scan_chains.csv``. The registers at the ends follow from the placement, so the table below
-holds for the layout of run 11, the release run, only.
+holds for the layout of release 1.1 (run 12) only. Release 1.1 appended its five pclk registers to the end
+of chain 7, which in release 1.0 (run 11) held 276 registers and ended at ``u_apb.prdata_q[29]``.
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +242,9 @@ holds for the layout of run 11, the release run, only.
      - ``u_rx_reset_sync.u_sync.g_bit[0].u_second``
    * - 7
      - scan_clk (pclk logic)
-     - 276
+     - 281
      - ``u_sym_reset_pclk.u_sync.g_bit[0].u_second``
-     - ``u_apb.prdata_q[29]``
+     - ``u_apb.irq_enable[0]``
 
 The first stage of every synchronizer and the controllers' own flops are not on the chains. No chain ends
 on a synchronizer's first stage.

@@ -533,3 +533,248 @@ From run 11, the release run:
    * - utilization
      - 53.1% placed (54.6% final, not judged)
      - pass
+
+Release 1.1: interrupt output
+-----------------------------
+
+Release 1.1 adds the output ``apb_irq`` and the register IRQ_EN at 0x03C (interface document, Interrupt).
+Its bench is the patch ``eco/bench.patch``, which make applies with the RTL and constraint patches to the
+copy under ``build/eco/src``. The files in ``tb/`` and ``scripts/`` stay those of release 1.0 and still pass
+on the release 1.0 RTL. The model keeps no register map and no ID value, so it needs no patch.
+
+The patch connects ``apb_irq`` in the testbench, the four-state reset bench and the scan shift bench. In the
+register table of ``tb/ec_tb_pkg.sv`` IRQ_EN is a read-write register with reset value 0 and bits 3:0
+writable, ID reads version 0x02, and the unmapped range starts at 0x040.
+
+Interrupt monitor
+~~~~~~~~~~~~~~~~~
+
+A monitor in the testbench judges ``apb_irq`` in every run. It keeps the IRQ_EN value that the design has
+accepted, which is the data of a write to 0x03C with ``apb_pstrb[0]`` set and no PSLVERR, and 0 after a pclk
+reset. The read data of a transfer is registered on the edge that ends its setup phase, from the flags as
+they stood before that edge, and ``apb_irq`` is registered from the same flags on the same edge. The
+monitor therefore checks exactly to the cycle, without knowing when an event arrives. Outside test mode it
+checks 1 ns after every pclk edge that:
+
+- after the setup edge of a STATUS read, ``apb_irq`` equals the OR of the read's bits 3:0 AND IRQ_EN,
+- ``apb_irq`` falls only on the edge after a write to STATUS or IRQ_EN has ended,
+- a read of IRQ_EN returns the value that the monitor keeps,
+- ``apb_irq`` is never unknown once the pclk reset has ended, and is low 0.1 ns after ``pclk_rst_n`` falls
+  and at every pclk edge of the reset from the second on.
+
+``apb_irq`` must also change only just after a rising edge of pclk, as ``apb_prdata`` and ``apb_pslverr``
+must. Every run prints the number of STATUS reads at which it judged ``apb_irq``.
+
+New checks
+~~~~~~~~~~
+
+Twelve runs are the most that sign-off accepts, so the interrupt checks are added to the runs that already
+exist, and most of them to ``apb``. The flags are raised from the ports. A pause of three sample periods in
+the ADC samples gives a slip, a sym reset alone gives underruns, an early ADC sample gives an overrun, and an
+rx reset alone gives a restart with 96 underruns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - What it checks
+   * - ``apb``
+     - each flag raised with its own enable clear and the others set (SLIP and OVERRUN alone for RESTART,
+       whose rx reset also raises UNDERRUN), then its enable written while the flag is set, then the W1C of
+       that flag; each flag raised again with its enable set alone, then its enable cleared
+     - ``apb_irq`` stays low while the flag is disabled; after each write to IRQ_EN or STATUS it keeps its
+       level at the end of the access phase and takes the new one on the next pclk edge; it is high at the
+       first STATUS read that shows an enabled flag
+   * - ``apb``
+     - W1C of UNDERRUN during the underruns after an rx reset, 24 times, stepped by one pclk cycle from an ADC
+       sample over 12 cycles, twice, each followed at once by a read of UNDERRUN_COUNT
+     - the count read is 0 or 1, and ``apb_irq`` one cycle after the W1C equals it; at least one W1C meets an
+       underrun in its own cycle and leaves ``apb_irq`` high (2 of 24 in the run)
+   * - ``apb``
+     - RESTART set and enabled, then sym_rst_n alone, rx_rst_n alone and pclk_rst_n alone, each at 80 ns with
+       a transfer set up in the first pclk cycle after the reset ends
+     - through the sym and rx resets ``apb_irq`` stays high, the STATUS read after each is served and shows
+       RESTART, and IRQ_EN keeps its value; in the pclk reset ``apb_irq`` is low after 1 ns, the write to
+       IRQ_EN after it gets PSLVERR, and IRQ_EN and the flags read 0
+   * - ``apb``
+     - register sweep, byte strobes and unmapped addresses
+     - IRQ_EN resets to 0, holds bits 3:0 and reads 0 in bits 31:4; a write without ``apb_pstrb[0]``
+       changes nothing and one with it alone takes effect; ID reads 0x4543_0202; 0x03C is served and every
+       word from 0x040 to 0xFFC gets PSLVERR with read data 0
+   * - ``reset_sym``, ``reset_rx``
+     - IRQ_EN written with 0xF after power-up
+     - the monitor over 72 sym resets and 18 rx resets with flags set and cleared; IRQ_EN still 0xF after
+       every sym reset
+   * - ``reset_pclk``
+     - IRQ_EN written with 0xF before each of the 72 resets; in the first round UNDERRUN is still set from
+       power-up, so ``apb_irq`` is high when the reset comes
+     - IRQ_EN reads 0 after every reset
+   * - ``scan``
+     - without chains (RTL and synthesized netlist), IRQ_EN written on the pclk tree after the pattern that
+       sets STATUS.RESTART; with chains (layout netlist), the 1,024 shift edges of ones load every flag, IRQ_EN
+       and the interrupt register. Then the exit sequence of the test-control note: scan_en and then
+       test_mode low, and a pclk reset of 80 ns
+     - ``apb_irq`` high at the end of the last load and low in each of the 8 pclk cycles after the exit reset
+
+The ``apb`` run now simulates 760 us instead of 204 us. The watchdog of 2 ms is unchanged.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+All twelve runs pass on the patched RTL in Verilator and in the four-state simulator, where each takes 1.1
+to 2.3 seconds, and the release 1.0 bench still passes on the release 1.0 RTL. In the sign-off bench check of
+release 1.1 the runs took 11.6 seconds together (the sum of their wall times), against 11.4 seconds for
+release 1.0 on the same shared machine, and ``apb`` took 1.2 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - STATUS reads at which ``apb_irq`` was judged
+   * - ``apb``
+     - 385
+   * - ``reset_sym``
+     - 2,368
+   * - ``scan``
+     - 308
+   * - ``reset_pclk``
+     - 74
+   * - ``reset_rx``
+     - 52
+   * - ``workload``, ``drift``, ``collide``
+     - 34 or 35 each
+   * - ``converge``, ``nyquist``, ``config``
+     - none, because they read no STATUS
+
+Sign-off's gate-level check (``--only gatesim``) passes all twelve runs from all four starts on the
+synthesized netlist of the patched RTL. On the netlist of the first ECO layout, eight runs pass, ``scan``
+among them with the chain path: ``apb_irq`` is high after the ones are loaded and low after the exit reset.
+``apb``, ``reset_sym``, ``reset_rx`` and ``reset_pclk`` fail from every start, on the first access to IRQ_EN::
+
+    ERROR at 1093.3 ns: PSLVERR on a read of 03c
+    ERROR at 225353.3 ns: apb_irq 1 after the read of STATUS 00000101 with IRQ_EN 0
+
+That netlist answers every transfer to 0x03C with PSLVERR and still takes the writes. In the synthesized
+netlist of release 1.0 the PSLVERR register holds its complement, and the ECO's new decode drives its data
+input with the polarity of the RTL. This is open in the ECO layout, and the bench is not changed for it.
+
+We checked that the interrupt checks fail on faulty copies of the patched ``ec_apb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail, first message
+   * - interrupt register without its reset
+     - ``apb``: apb_irq did not fall at once in a pclk reset
+   * - ``apb_irq`` taken from the flags and enables without the register
+     - ``apb``: apb_irq fell on a pclk edge that followed no write to STATUS or IRQ_EN
+   * - interrupt register cleared in the cycle of a W1C
+     - ``apb``: W1C of SLIP, the last enabled flag, at the end of the write: apb_irq 0, expected 1
+   * - interrupt register fed from the flags' inputs, one cycle early
+     - ``apb``: apb_irq 1 after the read of STATUS 00000100 with IRQ_EN 1
+   * - RESTART left out of the interrupt
+     - ``apb`` and ``scan``
+   * - IRQ_EN written without ``apb_pstrb[0]``
+     - ``apb``: IRQ_EN after a write without byte 0
+   * - IRQ_EN without its reset
+     - ``apb``, ``reset_pclk`` and ``scan``, and the four-state reset check (below)
+   * - IRQ_EN cleared by the sym reset
+     - ``apb`` and ``reset_sym``
+   * - interrupt register cleared by the rx reset
+     - ``apb`` and ``reset_rx``
+
+Own checks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make irq-own-checks`` runs the release's own checks on the ECO layout with the patched benches. Two of them
+change:
+
+- Unknown outputs after reset. ``apb_irq`` is one of the control outputs, and the register loop reads up to
+  0x040, so that it still reads an unmapped address. The bench never writes IRQ_EN, which therefore stays
+  at its reset value. On the patched RTL the check passes with 1,199 cancelled samples and no unknown bit.
+- Scan shift. After the chain test the bench shifts ones into every chain for the longest chain's length,
+  which sets the four flags, IRQ_EN and the interrupt register, and ``apb_irq`` must then be high. It
+  lowers ``scan_en`` and then ``test_mode`` with ``scan_clk`` low, waits three scan_clk cycles, pulses
+  ``pclk_rst_n`` low for two pclk cycles and requires ``apb_irq`` low in each of the 16 pclk cycles after.
+  On the netlist of the first ECO layout the chains hold 988 or 989 flops (six sym chains), 81 (rx) and
+  281 (pclk), with no mismatch, and ``apb_irq`` is high after the load and low after the exit reset.
+
+``make irq-reset-netlist`` runs the same reset bench on the ECO layout's netlist, with the kit's cell models,
+because the ECO stage and not synthesis wrote the interrupt logic there. On a netlist the bench leaves
+``scan_out`` unjudged (``NETLIST`` defined), since the last register of a chain need not have a reset.
+
+Each has a bad input, whose target passes only when the check fails on ``apb_irq``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Result
+   * - ``irq-reset-bad``
+     - the patched ``ec_apb`` with the reset of IRQ_EN removed
+     - ``apb_irq is unknown`` from 1,733 ns, when the first flag is set, 10,570 unknown outputs in all
+   * - ``irq-reset-netlist-bad``
+     - the ECO layout's netlist with the RESET_B pins of the four IRQ_EN registers tied high
+     - ``apb_irq is unknown`` from 1,713 ns
+   * - ``irq-shift-bad``
+     - the scan shift bench without the exit reset, on the ECO layout's netlist
+     - ``apb_irq: 1 after ones were loaded, not low in 16 of 16 pclk cycles after the exit reset``
+
+The interrupt register alone without its reset passes the four-state check, because it is loaded from
+known flags and enables on the first pclk edge after the reset, before the outputs are judged. The ``apb``
+run catches that fault, as the table above shows.
+
+Mutants and coverage of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the release 1.1 configuration, with the bench as patched::
+
+    signoff run signoff/dragonera_ec_irq.toml --only bench,mutants,coverage -j 4
+    signoff run signoff/dragonera_ec_irq.toml --only mutants -j 4 --seed 2
+    signoff run signoff/dragonera_ec_irq.toml --only mutants -j 4 --seed 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Proved equivalent and replaced
+     - Wall time
+   * - default
+     - 27 of 30
+     - 18 of 20
+     - 1 and 2
+     - 276 s
+   * - ``--seed 2``
+     - 26 of 30
+     - 19 of 20
+     - 0 and 3
+     - 278 s
+   * - ``--seed 3``
+     - 28 of 30
+     - 17 of 20
+     - 2 and 1
+     - 272 s
+
+No mutant of the three draws falls in the interrupt logic, so the faults above stand in for them. Every
+survivor belongs to a group listed for release 1.0 under Mutants and coverage: BUSY_MAX's comparison, the
+memory enables under ``scan_en``, the select of u_rx_reset_pclk's bypass, the u_bin registers loaded at
+the start of the bin pass, the extra bank read of the transform engine, initialisation details, the u_xdl
+address bit that only matters at three partitions, and the snapshot taken at the request.
+
+Coverage passes with 98.6% of lines (1,730 of 1,754) and 97.0% of branches (705 of 727). Every line and
+branch of the interrupt logic is reached, and the points not reached are those of release 1.0.
+
+Not run
+~~~~~~~
+
+- The unit bench of u_apb under ``tests/unit/apb`` is not in the patched copy, and it still expects
+  PSLVERR at 0x03C as in release 1.0.
+- The gate-level check passes on the synthesized netlist only, and the ECO layout's netlist fails as shown
+  above.
+- Of the own checks, only the reset check and the scan shift check were run for release 1.1, with their
+  bad inputs. The others read the layout and do not depend on the bench.
