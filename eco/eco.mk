@@ -105,9 +105,8 @@ irq-frozen-bad: irq-layout
 	@cat $(IRQ_BAD)/moved.txt
 	@signoff run signoff/$(DESIGN)_irq.toml --only frozen -D release_def=$(IRQ_BAD)/moved_start.def \
 	  --out $(IRQ_BAD)/signoff > $(IRQ_BAD)/frozen.log 2>&1; \
-	cell=$$(awk '{print $$2}' $(IRQ_BAD)/moved.txt); \
-	if grep -q "^SIGNOFF PASS\|^SIGNOFF PARTIAL" $(IRQ_BAD)/frozen.log && ! grep -q "FAIL" $(IRQ_BAD)/frozen.log; then \
-	  echo "FAIL irq-frozen-bad: the frozen check passed a moved start"; exit 1; fi; \
+	cell=$$(awk '{gsub(/\\/, "", $$2); print $$2}' $(IRQ_BAD)/moved.txt); \
+	grep -q "^FAIL  frozen" $(IRQ_BAD)/frozen.log || { echo "FAIL irq-frozen-bad: the frozen check passed a moved start"; exit 1; }; \
 	grep -F "$$cell" $(IRQ_BAD)/frozen.log | head -3; \
 	grep -qF "$$cell" $(IRQ_BAD)/frozen.log || { echo "FAIL irq-frozen-bad: $$cell not named"; exit 1; }; \
 	echo "PASS irq-frozen-bad: the frozen check fails on $$cell moved"
