@@ -105,3 +105,11 @@ SRAMs.
      - 0
      - 0
      - 886,340
+   * - `12 <12_eco_signoff.rst>`_ release 1.1 ECO on the release 1.0 layout, recorded
+     - SIGNOFF PASS
+     - 0.833
+     - 0
+     - 0.044
+     - 0
+     - 0 (extra rules too)
+     - 887,017
