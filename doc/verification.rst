@@ -655,9 +655,11 @@ among them with the chain path: ``apb_irq`` is high after the ones are loaded an
     ERROR at 1093.3 ns: PSLVERR on a read of 03c
     ERROR at 225353.3 ns: apb_irq 1 after the read of STATUS 00000101 with IRQ_EN 0
 
-That netlist answers every transfer to 0x03C with PSLVERR and still takes the writes. In the synthesized
-netlist of release 1.0 the PSLVERR register holds its complement, and the ECO's new decode drives its data
-input with the polarity of the RTL. This is open in the ECO layout, and the bench is not changed for it.
+That netlist answered every transfer to 0x03C with PSLVERR and still took the writes. In the synthesized
+netlist of release 1.0 the PSLVERR register holds its complement, and the ECO's new decode drove its data
+input with the polarity of the RTL. The ECO stage now builds the decode for the polarity that it finds, and in
+run 12 the gate-level check passed all twelve runs from all four starts on both netlists, the synthesized one
+and the ECO layout's. The bench was not changed for it.
 
 We checked that the interrupt checks fail on faulty copies of the patched ``ec_apb``:
 
@@ -774,7 +776,6 @@ Not run
 
 - The unit bench of u_apb under ``tests/unit/apb`` is not in the patched copy, and it still expects
   PSLVERR at 0x03C as in release 1.0.
-- The gate-level check passes on the synthesized netlist only, and the ECO layout's netlist fails as shown
-  above.
-- Of the own checks, only the reset check and the scan shift check were run for release 1.1, with their
-  bad inputs. The others read the layout and do not depend on the bench.
+- The figures of this section, bar the gate-level result, come from runs of the release 1.1 configuration
+  made while the bench was written. Run 12 repeated the bench, mutant and coverage checks with the same
+  results (27 of 30 and 18 of 20 mutants, 98.6% of lines and 97.0% of branches).
