@@ -113,3 +113,11 @@ SRAMs.
      - 0
      - 0 (extra rules too)
      - 887,017
+   * - `13 <13_release_1_1.rst>`_ release 1.1 from a clean checkout
+     - SIGNOFF PASS (release)
+     - 0.833
+     - 0
+     - 0.044
+     - 0
+     - 0
+     - 887,017
