@@ -11,8 +11,8 @@ on the routed layout of release 1.0. The ECO added the pin and 36 cells beside u
 pclk leaf buffer, an output buffer and 29 gates), and moved, resized or removed no cell of release 1.0 other
 than fillers. The outline, the other pins, the power grid and the sym_clk and rx_clk trees are therefore those
 of release 1.0. Figures marked run 11 were measured on release 1.0 in its release run, which built the layout
-from a clean checkout. Figures marked release 1.1 were measured on the ECO layout by ``make handoff``, by our
-clock check and by a comparison of the two final DEFs.
+from a clean checkout. Figures marked run 13 were measured on the ECO layout in its release run, which built both layouts
+from a clean checkout, by sign-off, by our own checks and by ``make handoff``.
 
 Outline
 -------
@@ -46,9 +46,9 @@ Signal pins
 Pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges. Each is 0.2 um wide
 along the edge and 0.72 um deep. ``sym_clk`` is 0.3 by 0.6 um, centred along the south edge and wholly inside
 the outline (y = 0 to 0.6 um) in the DEF and in the hand-off LEF. Positions are the pin centres along the edge,
-x on the north and south edges and y on the west and east edges, read from the final DEF (release 1.1).
+x on the north and south edges and y on the west and east edges, read from the final DEF (run 13).
 
-.. table:: Signal pins by edge (release 1.1)
+.. table:: Signal pins by edge (run 13)
 
    =====  ==========================================================  ============  ======  ====================
    Edge   Ports                                                       Direction     Layer   Position (um)
@@ -109,10 +109,10 @@ TopVia2, and there is no ring. At the workload's power (below) each instance dra
 IR drop
 -------
 
-The specification allows a static drop of 3% per rail. The sign-off's static analysis (run 11) feeds each rail
+The specification allows a static drop of 3% per rail. The sign-off's static analysis (run 13) feeds each rail
 at all its TopMetal1 pin shapes as ideal supplies, at 1.20 V, and finds:
 
-.. table:: Static IR drop in the block (run 11)
+.. table:: Static IR drop in the block (run 13)
 
    ====  ==========  ===============
    Rail  Worst drop  Share of supply
@@ -121,9 +121,9 @@ at all its TopMetal1 pin shapes as ideal supplies, at 1.20 V, and finds:
    VSS   0.693 mV    0.058%
    ====  ==========  ===============
 
-These figures were measured on release 1.0 and cover only the block, from its TopMetal1 pins to its cells.
-Drops in a hierarchy add, so the chip's own drop from its supply to those pins comes on top. The block takes about 0.06% of each rail's 3%,
-which leaves the chip about 2.9% (35 mV at 1.20 V) for its grid, TopMetal2 and the vias down to TopMetal1.
+These figures are those of release 1.0 as well. They cover only the block, from its TopMetal1 pins to its
+cells. Drops in a hierarchy add, so the chip's own drop from its supply to those pins comes on top. The
+block takes about 0.06% of each rail's 3%, which leaves the chip about 2.9% (35 mV at 1.20 V) for its grid, TopMetal2 and the vias down to TopMetal1.
 
 Clocks
 ------
@@ -133,7 +133,7 @@ clock port to every sink, registers and SRAM clock pins, and the skew between th
 check at the slow corner (1.08 V, 125 C), rising edge, with extracted wires, the 5% late derate and a
 ``sg13g2_buf_4`` driving the port. The specification allows at most 2.7 ns and 0.6 ns.
 
-.. table:: Insertion delay and skew per mode (release 1.1, slow corner)
+.. table:: Insertion delay and skew per mode (run 13, slow corner)
 
    =======  ==========  ======================  =====  ========  ========  =========
    Mode     Clock port  Sinks                   Count  Min (ns)  Max (ns)  Skew (ns)
@@ -161,8 +161,8 @@ The sym_clk and rx_clk rows are unchanged.
 
 The timing models carry the same paths at both corners, without the derate, as minimum and maximum clock
 tree paths against the port's transition. In func at the fast corner and zero input transition they are
-0.61 to 0.91 ns for sym_clk, 0.38 to 0.54 ns for rx_clk and 0.46 to 0.47 ns for pclk (release 1.1, as in
-release 1.0). The chip balances its trees to the clock ports against these figures. sym_clk, rx_clk and pclk are asynchronous to
+0.61 to 0.91 ns for sym_clk, 0.38 to 0.54 ns for rx_clk and 0.46 to 0.47 ns for pclk (run 13, as in
+run 11). The chip balances its trees to the clock ports against these figures. sym_clk, rx_clk and pclk are asynchronous to
 each other inside the block, and the chip needs no relation between them.
 
 Resets
@@ -194,17 +194,17 @@ leaving test mode).
 Power
 -----
 
-The sign-off's power check (run 11) gives 82.88 mW per instance at the typical corner (1.20 V, 25 C) in func
+The sign-off's power check (run 13) gives 82.90 mW per instance at the typical corner (1.20 V, 25 C) in func
 mode, with the activity of the testbench's workload run (continuous traffic at two partitions). Of this,
-66.11 mW is internal, 16.75 mW switching and 0.013 mW leakage. The clock network takes 19.88 mW and the nine
-SRAMs 16.90 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
+66.12 mW is internal, 16.76 mW switching and 0.013 mW leakage. The clock network takes 19.89 mW and the nine
+SRAMs 16.90 mW. Release 1.0 took 82.88 mW (run 11). The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views of the final layout in one folder:
 
-.. table:: Hand-off views (release 1.1)
+.. table:: Hand-off views (run 13)
 
    ====================================  ================================================================
    File                                  Content
@@ -220,7 +220,7 @@ Hand-off views
    ``README.txt``                        the files, the chains and the masks by clock and reason
    ====================================  ================================================================
 
-The target fails unless the LEF, every model and every written SDC pass their checks. On release 1.1 the LEF
+The target fails unless the LEF, every model and every written SDC pass their checks. In run 13 the LEF
 check found no shape in the keep-out, nothing above TopMetal1 and the supply pins on TopMetal1 (29 VDD and 26
 VSS shapes). Each of the final DEF's 159 signal ports has a pin of its direction, on its edge and layer, and
 each of the 35 APB outputs lies within 20 um of another along the north edge.
@@ -228,21 +228,21 @@ each of the 35 APB outputs lies within 20 um of another along the north edge.
 Each model is compared with flat timing of the final layout in its own mode and corner, and no arc may be
 optimistic by over 20 ps or pessimistic by over 50 ps.
 
-.. table:: Largest optimism and pessimism of each model against flat timing (release 1.1)
+.. table:: Largest optimism and pessimism of each model against flat timing (run 13)
 
    ============  ====  ===============  ====================================  ================  =======================
    Model         Arcs  Optimistic (ps)  Arc                                   Pessimistic (ps)  Arc
    ============  ====  ===============  ====================================  ================  =======================
-   func slow     519   5.6              setup, ``apb_pwrite``                 39.5              hold, ``apb_paddr[10]``
-   func fast     519   4.2              setup, ``apb_paddr[7]``               16.0              hold, ``apb_pstrb[0]``
-   shift slow    525   2.7              setup, ``scan_in[6]``                 38.9              hold, ``apb_paddr[10]``
+   func slow     519   5.4              setup, ``apb_paddr[4]``               39.2              hold, ``apb_paddr[10]``
+   func fast     519   5.0              setup, ``apb_pwrite``                 16.1              hold, ``apb_pstrb[0]``
+   shift slow    525   2.7              setup, ``scan_in[6]``                 38.6              hold, ``apb_paddr[10]``
    shift fast    525   3.0              setup, ``scan_in[2]``                 15.8              hold, ``apb_pstrb[0]``
-   capture slow  530   1.9              clock-to-output min, ``scan_out[2]``  38.9              hold, ``apb_paddr[10]``
+   capture slow  530   1.9              clock-to-output min, ``scan_out[2]``  38.6              hold, ``apb_paddr[10]``
    capture fast  530   0.9              hold, ``scan_in[7]``                  15.8              hold, ``apb_pstrb[0]``
    ============  ====  ===============  ====================================  ================  =======================
 
 Every model has four arcs more than in release 1.0, those of ``apb_irq`` (from pclk in func, from scan_clk in
-shift and capture), and they lie within 1.4 ps of flat timing. The clock tree paths agree within 0.7 ps.
+shift and capture), and they lie within 1.2 ps of flat timing. The clock tree paths agree within 0.7 ps.
 
 A model gives each output pin the capacitance of its net inside the block (2.0 fF for ``apb_irq``, 3.8 fF
 for ``apb_prdata[0]``), and tables the pin's arcs against the total net capacitance from that value up. The
@@ -272,7 +272,7 @@ The committed constraints source a helper of the sign-off command, so they canno
 The hand-off SDC of each mode is instead read on the final layout and written out with every command resolved.
 Port delays there count from the register nearest the clock's mean arrival, which the file's header gives for
 each corner. Each written SDC must read back without warnings or errors and give the committed constraints'
-worst slack within 10 ps at both corners, for setup and hold. On release 1.1 the largest gap was 8.1 ps (func
+worst slack within 10 ps at both corners, for setup and hold. In run 13 the largest gap was 8.1 ps (func
 and capture, slow corner, hold), as in run 11. ``apb_irq`` has the 9 ns budget of the APB outputs in func and
 the 7.0 ns bound of the other outputs in shift and capture. The port budgets of the interface document, and
 those of the scan ports in shift in the test-control note (Shift timing), are the contract between block and
@@ -295,14 +295,12 @@ Not checked by the block's sign-off
 - Crossings inside the two-port SRAMs that take unrelated clocks (u_adcq and u_usq) are not seen by the
   crossing check, and shift mode was not searched for crossings.
 - ``scan_en`` is held constant in every sign-off mode, so its network is timed only by the layout flow, in a
-  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. In run 11
+  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. In run 13
   the worst arrival with setup was 2.440 ns against the test sequence's budgets of 5.0 ns in shift and 25.0 ns
-  in capture, over 6,293 scan-enable pins, none of them untimed.
+  in capture, over 6,298 scan-enable pins, none of them untimed.
 - Equivalence and the RTL comparison ran with ``scan_en`` at 0 and left out ``scan_out[7:0]``. The chains were
   checked by our own shift simulation of the final netlist, in which all eight shifted without a mismatch
-  (run 11).
-- IR drop, power, the scan-enable arrival and the shift simulation were not measured again on the release 1.1
-  layout for this note. Their figures above are those of release 1.0.
+  (run 13).
 
 Release 1.0
 -----------

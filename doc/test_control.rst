@@ -194,7 +194,7 @@ Scan chains
 Each chain stays inside one clock domain and shifts on scan_clk. ``make handoff`` writes the full order of
 every chain, from the register next to ``scan_in`` to the one that drives ``scan_out``, into
 ``dragonera_ec_scan_chains.csv``. The registers at the ends follow from the placement, so the table below
-holds for the layout of release 1.1 (run 12) only. Release 1.1 appended its five pclk registers to the end
+holds for the layout of release 1.1 (runs 12 and 13) only. Release 1.1 appended its five pclk registers to the end
 of chain 7, which in release 1.0 (run 11) held 276 registers and ended at ``u_apb.prdata_q[29]``.
 
 .. list-table::
@@ -255,7 +255,8 @@ Capture masks
 ``make handoff`` also writes ``dragonera_ec_capture_masks.csv``, the registers whose captured value is
 unknown after a capture and must be masked when the tester compares the unloaded chains. It is found by
 tracing each register's data input back to its sources on the final netlist, with the capture
-constraints. On the layout of run 11 it lists 1,040 registers:
+constraints. On the layout of run 13 it lists 1,040 of the 6,292 registers on the chains, as many as on
+release 1.0's layout (run 11), and none of the five new registers. By reason:
 
 .. list-table::
    :header-rows: 1

@@ -9,12 +9,14 @@ SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shif
 
 ![Final layout of release 1.1: SRAMs named, units shaded, routing not drawn](runs/layout.png)
 
-**Status: release 1.0 signed off (run 11); release 1.1 built and signed off on the ECO layout, release run
-to follow.** Release 1.1 adds the interrupt output `apb_irq` and the register IRQ_EN by a functional ECO on
-the routed layout of release 1.0 (`eco/`, `flow/eco_irq.tcl`). A whole sign-off of the ECO layout with
-`make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS (30 checks, configuration
-`signoff/dragonera_ec_irq.toml`) and every own check passed. That was run 12. DRC's density rules were not run. The kit's extra DRC rules ran on the release 1.1 GDS in a run
-of their own and found nothing. IR drop was taken with each rail fed at its TopMetal1 pins.
+**Status: signed off, release 1.1.** Release 1.1 adds the interrupt output `apb_irq` and the register
+IRQ_EN by a functional ECO on the routed layout of release 1.0 (`eco/`, `flow/eco_irq.tcl`). The release run
+(run 13) built release 1.0's layout and then the ECO from a clean checkout of commit 9c2d46d with an empty
+build folder, and gave SIGNOFF PASS with the release bars on the ECO layout (31 checks, lock, frozen, the
+ECO's goals and record among them, configuration `signoff/dragonera_ec_irq.toml`). Every own check passed,
+and `make handoff` passed its LEF and Liberty checks. DRC's density rules were not run. The kit's extra DRC
+rules, which a release of this size leaves out, ran on the same GDS in run 12 and found nothing. IR drop was
+taken with each rail fed at its TopMetal1 pins.
 
 **RTL freeze** was declared at commit b30e20d with a core of 2,063.5 x 1,470.4 um and a die of
 2,083.7 x 1,493.1 um (1.40:1), which the flow keeps fixed. The one RTL change after it, the pclk reset
@@ -27,7 +29,7 @@ Implementation review). The RTL of release 1.0 is frozen, and release 1.1 change
 | Release | Commit | Release run | Content |
 |---|---|---|---|
 | 1.0 | 4b801bf | run 11 (`runs/11_release.rst`) | the block as specified, signed off with `signoff/dragonera_ec.toml` |
-| 1.1 | see run 13 | run 13, to follow (run 12 signed off the ECO layout, `runs/12_eco_signoff.rst`) | `apb_irq`, IRQ_EN at 0x03C and ID version 0x02, by a functional ECO on the release 1.0 layout, signed off with `signoff/dragonera_ec_irq.toml` |
+| 1.1 | 9c2d46d | run 13 (`runs/13_release_1_1.rst`); run 12 (`runs/12_eco_signoff.rst`) with the extra DRC rules | `apb_irq`, IRQ_EN at 0x03C and ID version 0x02, by a functional ECO on the release 1.0 layout, signed off with `signoff/dragonera_ec_irq.toml` |
 
 Release 1.1 is rebuilt and signed off from its commit with
 
@@ -65,39 +67,40 @@ unless the LEF and Liberty checks pass:
 | Registers to mask in the capture compare | `dragonera_ec_capture_masks.csv` |
 
 The integration notes (`doc/integration.rst`) and the test-control note (`doc/test_control.rst`) go with
-them. What stays open is listed under Open items below.
+them. Commits after 9c2d46d change only documents, run records and the picture. What stays open is listed
+under Open items below.
 
 ## Targets
 
-Measured on the release 1.1 layout in run 12, the whole sign-off of the ECO layout, except where a row names
-another run.
+Measured on the release 1.1 layout in run 13, the release run, except where a row names another run. Run 12,
+the whole sign-off of the same layout with `--record`, gave the same figures.
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.833 ns in func and capture, +2.199 ns in shift | run 12 |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.044 ns (fast corner) | run 12 |
-| Utilization at RTL freeze | 53% | 53.1% placed (release 1.0's placement), 54.6% final | run 12 |
-| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 12 |
-| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 12 |
-| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns (`apb_irq` too) | sign-off `sdc` and `slack` pass | run 12 |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.137 ns (sym tree, scan_clk in shift) | run 12 |
-| Skew | at most 0.6 ns per domain and mode | 0.535 ns (sym tree), pclk tree 0.036 ns (0.012 ns in release 1.0) | run 12 |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 988 or 989, 1 rx of 81, 1 pclk of 281 | run 12 |
-| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | 2.440 ns | run 12 |
-| Static IR drop | at most 3% per rail | 0.055% VDD, 0.058% VSS, ideal supplies at the TopMetal1 pins | run 12 |
-| Block period | 1,280 sym_clk cycles | 1,026 (BUSY_MAX, bench `workload`) | run 12 |
-| Latency | constant, at most 128 samples | 96, spread 0 | run 12 |
-| Update delay | block k's update used by block k+2 | bench `collide` passes | run 12 |
-| Capture pulses | two functional-period pulses per trigger, none under half a period | 600 triggers per controller on the routed netlist, no error | run 12 |
-| Size | about 31,000 placed cells | 48,423 synthesized cells of the patched RTL, 1.6 times the estimate | runs 00 and 12 |
-| Power | none given | 82.9 mW at the workload's activity, typical corner | run 12 |
-| ECO: cells added | at most 100 | 36 | run 12 |
-| ECO: release 1.0 cells moved | 0 | 0 (none removed or resized either) | run 12 |
-| ECO: sym_clk and rx_clk trees | no tree cell or sink changed | sign-off `frozen` passes, sinks and arrivals equal before and after (`make irq-clocks`) | run 12 |
-| ECO: equivalence | with the resynthesized patched RTL | sign-off `equiv` and `rtl` pass | run 12 |
+| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.833 ns in func and capture, +2.199 ns in shift | run 13 |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.044 ns (fast corner) | run 13 |
+| Utilization at RTL freeze | 53% | 53.1% placed (release 1.0's placement), 54.6% final | run 13 |
+| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 13 |
+| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 13 |
+| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns (`apb_irq` too) | sign-off `sdc` and `slack` pass | run 13 |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.137 ns (sym tree, scan_clk in shift) | run 13 |
+| Skew | at most 0.6 ns per domain and mode | 0.535 ns (sym tree), pclk tree 0.036 ns (0.012 ns in release 1.0) | run 13 |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 988 or 989, 1 rx of 81, 1 pclk of 281 | run 13 |
+| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | 2.440 ns | run 13 |
+| Static IR drop | at most 3% per rail | 0.055% VDD, 0.058% VSS, ideal supplies at the TopMetal1 pins | run 13 |
+| Block period | 1,280 sym_clk cycles | 1,026 (BUSY_MAX, bench `workload`) | run 13 |
+| Latency | constant, at most 128 samples | 96, spread 0 | run 13 |
+| Update delay | block k's update used by block k+2 | bench `collide` passes | run 13 |
+| Capture pulses | two functional-period pulses per trigger, none under half a period | 600 triggers per controller on the routed netlist, no error | run 13 |
+| Size | about 31,000 placed cells | 48,423 synthesized cells of the patched RTL, 1.6 times the estimate | runs 00 and 13 |
+| Power | none given | 82.9 mW at the workload's activity, typical corner | run 13 |
+| ECO: cells added | at most 100 | 36 | run 13 |
+| ECO: release 1.0 cells moved | 0 | 0 (none removed or resized either) | run 13 |
+| ECO: sym_clk and rx_clk trees | no tree cell or sink changed | sign-off `frozen` passes, sinks and arrivals equal before and after (`make irq-clocks`) | run 13 |
+| ECO: equivalence | with the resynthesized patched RTL | sign-off `equiv` and `rtl` pass | run 13 |
 | Extra DRC rules of the kit | no marker | 0 markers on the release 1.1 GDS | run 12 (`--only drc`) |
 
-Run 11 built the layout from commit 4b801bf. Runs are recorded in `runs/`.
+Run 13 built the layout from commit 9c2d46d, run 11 from commit 4b801bf. Runs are recorded in `runs/`.
 Timing is flat, because the block has one level.
 
 ## Open items
@@ -112,10 +115,10 @@ Timing is flat, because the block has one level.
   the test-control note says. Sign-off lists them and does not verify them.
 - DRC's density rules were not run, and the block draws no metal fill. IR drop uses ideal supplies at the
   TopMetal1 pins.
-- The sym tree's skew is 0.535 ns, 65 ps inside the 0.6 ns limit (runs 11 and 12); the tree builder's own
+- The sym tree's skew is 0.535 ns, 65 ps inside the 0.6 ns limit (runs 11 and 13); the tree builder's own
   bound is 0.45 ns before routing.
 - A written SDC reads back within 8.1 ps of the committed one against the hand-off check's 10 ps (runs 11 and
-  12). The slow models' clock-to-output arc that run 11 read as 18.5 ps optimistic was read at the wrong
+  13). The slow models' clock-to-output arc that run 11 read as 18.5 ps optimistic was read at the wrong
   load by the Liberty check. Read at the outside load plus the pin's own capacitance, as the chip's timer
   reads it, the arc is within 0.5 ps of flat timing (integration notes, Hand-off views).
 - The capture mask list is conservative: every register behind an unknown source is masked on the second
