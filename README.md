@@ -50,7 +50,8 @@ and `make handoff HANDOFF_RELEASE=1.0` builds its views.
 The ECO added 36 cells beside u_apb (five scan flip-flops, one pclk leaf buffer, the port buffer and 29
 gates) and the pin `apb_irq` on the north edge beside the other APB pins, and moved, removed or resized no
 cell of release 1.0. The sym_clk and rx_clk trees, the outline, the other pins and the power grid are those
-of release 1.0, which sign-off's frozen check confirms against the release 1.0 database.
+of release 1.0. Sign-off's frozen check confirms the placement, the clock trees, the outline and the pins
+against the release 1.0 database.
 
 `make handoff` builds the hand-off views of the release 1.1 layout into `build/eco/flow/handoff/`, and fails
 unless the LEF and Liberty checks pass:
