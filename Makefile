@@ -58,7 +58,7 @@ define signature
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing image equivalence early signoff signoff-1.0 clean FORCE
+.PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing image equivalence early signoff clean FORCE
 all: final
 
 # Synthesis reads the functional constraints through a view of its own, with a clock on each tree root.
@@ -84,7 +84,6 @@ $(BUILD)/final.sig: $(BUILD)/$(ROUTED_STAGE).done FORCE
 include tools/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 $(FLOORPLAN): $(BUILD)/floorplan.sig
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)
@@ -147,13 +146,12 @@ image: $(BUILD)/layout.png
 early: $(GPL)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_gpl.def --out $(BUILD)/signoff_early
 
-# The whole sign-off of release 1.0's layout and the own checks on it; both must pass. Its reports go to
-# a folder of the flow's own, so that a partial run elsewhere cannot empty it. SIGNOFF_ARGS can add --record.
-# make signoff signs off release 1.1, the ECO on this layout (eco/eco.mk).
+# The whole sign-off of the final layout and the own checks on it; both must pass. Its reports go to a
+# folder of the flow's own, so that a partial run elsewhere cannot empty it. SIGNOFF_ARGS can add --record.
 SIGNOFF_OUT  ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 
-signoff-1.0: $(FINAL) $(GDS)
+signoff: $(FINAL) $(GDS)
 	@status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  2>&1 | tee $(BUILD)/logs/signoff.log; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/logs/signoff.log || status=1; \
@@ -163,8 +161,6 @@ signoff-1.0: $(FINAL) $(GDS)
 
 ci: tools-present
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
-	$(MAKE) irq-src
-	signoff run signoff/$(DESIGN)_irq.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) gpl
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -35,7 +35,7 @@ source [file join [file dirname [info script]] resets.sdc]
 # The pclk logic captures on one scan_clk pulse. The specification gives these ports no budget in this
 # mode, so they are bounded like asynchronous ports.
 set_max_delay -ignore_clock_latency 7.0 -from [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-set_max_delay -ignore_clock_latency 7.0 -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_max_delay -ignore_clock_latency 7.0 -to [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 
 # CROSSINGS
 # The sym_clk pulses, the rx_clk pulses and the scan_clk pulse of one capture have no fixed relation, so

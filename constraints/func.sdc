@@ -30,7 +30,7 @@ source [file join [file dirname [info script]] resets.sdc]
 # APB
 set pclk_outside [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 set_input_delay {*}$pclk_outside -max 9.0 $apb_inputs
 set_input_delay {*}$pclk_outside -min 0.0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 9.0 $apb_outputs

@@ -6,7 +6,8 @@ set_thread_count $::env(THREADS)
 
 # ONE CORNER
 # Each corner's timing views come from a session that holds only that corner's Liberty. With both
-# loaded, the fast view takes the slow corner's clock-to-output, which would hide hold at the chip.
+# loaded, the fast view took the slow corner's minimum periods, while its clock-to-output arcs stayed
+# the fast corner's.
 if {$corner eq "slow"} {
   set libraries [list $::env(KIT_LIB_SLOW) {*}$::env(KIT_MACRO_LIBS)]
 } else {

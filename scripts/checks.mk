@@ -18,8 +18,8 @@ CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS    := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS     := check-clocks check-chains check-shift check-controllers check-reset check-utilization \
-                  check-scan-en
+OWN_CHECKS     := check-clocks check-chains check-shift check-controllers check-reset check-reset-netlist \
+                  check-utilization check-scan-en
 
 export KIT_LEFS KIT_LIB_SLOW KIT_MACRO_LIBS
 
@@ -96,6 +96,15 @@ check-reset:
 	if [ $$status -eq 0 ] && grep -q "^RESET X PASS" $(CHECKS)/reset/run.log; then \
 	  echo "PASS check-reset"; else echo "FAIL check-reset (see $(CHECKS)/reset/run.log)"; exit 1; fi
 
+# The same run on the final netlist, whose registers and clock gates come from synthesis and layout
+RESET_NETLIST := $(CHECKS)/reset_netlist
+
+check-reset-netlist:
+	@mkdir -p $(RESET_NETLIST)
+	@$(CHECKS_MAKE) check-reset CHECKS=$(RESET_NETLIST) CHECK_RTL=$(CHECK_NETLIST) \
+	  RESET_BENCH="+define+NETLIST $(RESET_BENCH)" > $(RESET_NETLIST)/check.log 2>&1; \
+	status=$$?; sed 's/check-reset/check-reset-netlist/' $(RESET_NETLIST)/check.log; exit $$status
+
 # UTILIZATION
 # The specification gives utilization at RTL freeze, which the placed layout measures: that figure is
 # judged. The final layout's, with the clock tree and repairs, is printed beside it and not judged.
@@ -114,10 +123,14 @@ check-utilization:
 # Every check must fail on its own bad input, with the fault it was built for: the placed layout before
 # the clock tree, the floorplan before the chains are stitched, a netlist with one scan data pin tied
 # low, a netlist whose sym_clk controller opens its capture window for one cycle only, an rx side that
-# presents queue words without the tag check, the placement before scan_en gets its tree, and the final
-# layout in place of the placed one.
+# presents queue words without the tag check, IRQ_EN without its reset in the RTL and in the netlist, a
+# shift bench without the pclk reset that ends test mode, the placement before scan_en gets its tree, and
+# the final layout in place of the placed one. The reset bench never writes IRQ_EN, so without its reset
+# apb_irq goes unknown once a flag is set. The interrupt register alone is not used, because it loads
+# known flags and enables on the first pclk edge after the reset.
 BAD    := $(CHECKS)/bad
 RX_RTL := $(filter %/ec_ups_rx.sv,$(CHECK_RTL))
+APB_RTL := $(filter %/ec_apb.sv,$(CHECK_RTL))
 
 own-checks-bad:
 	@mkdir -p $(BAD)
@@ -128,6 +141,13 @@ own-checks-bad:
 	! cmp -s $(CHECK_NETLIST) $(BAD)/broken_chain.v
 	! cmp -s $(CHECK_NETLIST) $(BAD)/short_window.v
 	! cmp -s $(RX_RTL) $(BAD)/ec_ups_rx.sv
+	sed '/irq_enable <= .0;/d' $(APB_RTL) > $(BAD)/ec_apb.sv
+	! cmp -s $(APB_RTL) $(BAD)/ec_apb.sv
+	awk '/irq_enable\[[0-3]\]\$$_DFF/ { cell = 1 } cell && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); cell = 0 } \
+	  { print }' $(CHECK_NETLIST) > $(BAD)/irq_enable_unreset.v
+	! cmp -s $(CHECK_NETLIST) $(BAD)/irq_enable_unreset.v
+	sed '/pclk_rst_n = 1.b0;/d' $(SHIFT_BENCH) > $(BAD)/scan_shift_tb.sv
+	! cmp -s $(SHIFT_BENCH) $(BAD)/scan_shift_tb.sv
 	! $(CHECKS_MAKE) check-clocks CHECKS=$(BAD) CHECK_DEF=$(BUILD)/3_place.def CHECK_SPEF= > $(BAD)/clocks.out 2>&1
 	grep -m 1 "on the sym tree: insertion" $(BAD)/clocks.out
 	! $(CHECKS_MAKE) check-chains CHECKS=$(BAD) CHECK_DEF=$(BUILD)/1_floorplan.def > $(BAD)/chains.out 2>&1
@@ -139,6 +159,14 @@ own-checks-bad:
 	! $(CHECKS_MAKE) check-reset CHECKS=$(BAD) \
 	  CHECK_RTL="$(patsubst %/ec_ups_rx.sv,$(BAD)/ec_ups_rx.sv,$(CHECK_RTL))" > $(BAD)/reset.out 2>&1
 	grep -m 1 "us_data is unknown" $(BAD)/reset.out
+	! $(CHECKS_MAKE) check-reset CHECKS=$(BAD)/irq CHECK_RTL="$(patsubst %/ec_apb.sv,$(BAD)/ec_apb.sv,$(CHECK_RTL))" \
+	  > $(BAD)/reset_irq.out 2>&1
+	grep -m 1 "apb_irq is unknown" $(BAD)/reset_irq.out
+	! $(CHECKS_MAKE) check-reset-netlist CHECKS=$(BAD)/netlist CHECK_NETLIST=$(BAD)/irq_enable_unreset.v \
+	  > $(BAD)/reset_netlist.out 2>&1
+	grep -m 1 "apb_irq is unknown" $(BAD)/reset_netlist.out
+	! $(CHECKS_MAKE) check-shift CHECKS=$(BAD)/exit SHIFT_BENCH=$(BAD)/scan_shift_tb.sv > $(BAD)/shift_exit.out 2>&1
+	grep -m 1 "^apb_irq: 1 after ones were loaded, not low in [1-9]" $(BAD)/exit/shift/run.log
 	! $(CHECKS_MAKE) check-scan-en CHECKS=$(BAD) CHECK_DEF=$(BUILD)/2_gpl.def CHECK_SPEF= > $(BAD)/scan_en.out 2>&1
 	grep -m 1 "^scan_en: FAIL shift" $(BAD)/scan_en.out
 	! $(CHECKS_MAKE) check-utilization CHECKS=$(BAD) UTILIZATION_DEF=$(BUILD)/final.def > $(BAD)/utilization.out 2>&1

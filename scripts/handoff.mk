@@ -1,24 +1,12 @@
 # HAND-OFF
 # The chip team's views of the final layout, gathered in one folder. The LEF and Liberty checks run on
 # them, and the target fails unless both pass. Their reports go to a folder beside it.
-# Release 1.1 is handed off from the interrupt ECO's layout and its patched constraints, which make
-# irq-layout builds. HANDOFF_RELEASE=1.0 hands off release 1.0 from the flow's own build folder.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_RELEASE     ?= 2.0
 HANDOFF_LAYOUT      := $(BUILD)
 HANDOFF_STAGE       := $(ROUTED_STAGE)
 HANDOFF_CONSTRAINTS := constraints
 HANDOFF_BUILT       := $(BUILD)/6_final.done $(BUILD)/final.gds
-HANDOFF_PIN         := apb_pslverr
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_LAYOUT      := build/eco/flow
-HANDOFF_STAGE       := 7_irq
-HANDOFF_CONSTRAINTS := build/eco/src/constraints
-HANDOFF_BUILT       := irq-layout
 HANDOFF_PIN         := apb_irq
-else
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
-endif
 
 HANDOFF          := $(HANDOFF_LAYOUT)/handoff
 HANDOFF_CHECKS   := $(HANDOFF_LAYOUT)/handoff_checks
@@ -125,9 +113,8 @@ endef
 # BAD INPUTS
 # Each check must fail on a bad copy: the router's own abstract, which obstructs the keep-out and
 # TopMetal2; the hand-off LEF with tx_sym[0] on Metal2 and VDD on Metal5; the hand-off LEF without the
-# pin HANDOFF_PIN, as release 1.0's LEF lacks apb_irq; the same pin moved 400 um west along the north
-# edge, away from the other APB outputs; and the slow func model in place of the fast one, as a session
-# with both corners loaded would write it. Release 1.0 has no apb_irq, so there apb_pslverr stands in.
+# pin HANDOFF_PIN; the same pin moved 400 um west along the north edge, away from the other APB outputs;
+# and the slow func model in place of the fast one, as a session with both corners loaded would write it.
 HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
 
 handoff-bad: handoff-files $(HANDOFF_CHECKS)/flat_func_fast.txt

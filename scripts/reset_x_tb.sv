@@ -31,6 +31,7 @@ module reset_x_tb;
   logic [31:0] prdata;
   logic        pready;
   logic        pslverr;
+  logic        irq;
   logic [7:0]  scan_out;
 
   // CLOCKS
@@ -67,6 +68,7 @@ module reset_x_tb;
     .apb_prdata  (prdata),
     .apb_pready  (pready),
     .apb_pslverr (pslverr),
+    .apb_irq     (irq),
     .sym_clk     (sym_clk),
     .sym_rst_n   (sym_rst_n),
     .scan_clk    (scan_clk),
@@ -131,7 +133,7 @@ module reset_x_tb;
     repeat (4) @(posedge pclk);
     transfer(1'b1, 12'h004, 32'h1);
     forever begin
-      for (int address = 0; address <= 12'h03c; address += 4) begin
+      for (int address = 0; address <= 12'h040; address += 4) begin
         transfer(1'b0, 12'(address), 32'h0);
       end
     end
@@ -151,9 +153,12 @@ module reset_x_tb;
     end
   endtask
 
+  // On a netlist with chains, scan_out is the last register of a chain, which need not have a reset.
   always @(posedge sym_clk) begin
     sym_cycles = sym_rst_n ? sym_cycles + 1 : 0;
+`ifndef NETLIST
     if (sym_cycles > SETTLE && $isunknown(scan_out)) flag("scan_out");
+`endif
   end
 
   always @(posedge rx_clk) begin
@@ -170,6 +175,7 @@ module reset_x_tb;
     if (pclk_cycles > SETTLE) begin
       if ($isunknown(pready)) flag("apb_pready");
       if ($isunknown(pslverr)) flag("apb_pslverr");
+      if ($isunknown(irq)) flag("apb_irq");
       if ($isunknown(prdata)) flag("apb_prdata");
     end
   end

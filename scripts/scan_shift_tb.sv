@@ -15,6 +15,7 @@ module scan_shift_tb;
   logic              scan_clk  = 1'b0;
   logic              test_mode = 1'b1;
   logic              scan_en   = 1'b1;
+  logic              pclk_rst_n = 1'b1;
   logic [CHAINS-1:0] scan_in   = '0;
   logic [CHAINS-1:0] scan_out;
   logic [13:0]       us_data;
@@ -22,6 +23,7 @@ module scan_shift_tb;
   logic [31:0]       apb_prdata;
   logic              apb_pready;
   logic              apb_pslverr;
+  logic              apb_irq;
 
   // CLOCKS
   // The functional clocks run throughout, so that each controller's switch settles on the scan side.
@@ -47,7 +49,7 @@ module scan_shift_tb;
     .us_data     (us_data),
     .us_valid    (us_valid),
     .pclk        (pclk),
-    .pclk_rst_n  (1'b1),
+    .pclk_rst_n  (pclk_rst_n),
     .apb_psel    (1'b0),
     .apb_penable (1'b0),
     .apb_pwrite  (1'b0),
@@ -58,6 +60,7 @@ module scan_shift_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
     .sym_clk     (sym_clk),
     .sym_rst_n   (1'b1),
     .scan_clk    (scan_clk),
@@ -89,6 +92,8 @@ module scan_shift_tb;
   int                mismatches [CHAINS];
   int                expected;
   logic              failed;
+  logic              irq_loaded;
+  int                irq_after_exit;
 
   initial begin
     #0.1;
@@ -129,15 +134,42 @@ module scan_shift_tb;
       end
     end
 
+    // INTERRUPT AFTER THE TEST
+    // Ones in every chain set the status flags, IRQ_EN and the interrupt register. The exit sequence of
+    // the test-control note ends with a pclk reset of two cycles, after which apb_irq must stay low.
+    scan_in = '1;
+    repeat (longest) begin
+      #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+    end
+    irq_loaded = apb_irq;
+
+    #(SCAN_PERIOD / 4.0) scan_en = 1'b0;
+    #(SCAN_PERIOD / 4.0) test_mode = 1'b0;
+    #(3 * SCAN_PERIOD);
+    @(posedge pclk);
+    #1 pclk_rst_n = 1'b0;
+    repeat (2) @(posedge pclk);
+    #1 pclk_rst_n = 1'b1;
+    irq_after_exit = 0;
+    repeat (16) begin
+      @(posedge pclk);
+      #1;
+      if (apb_irq !== 1'b0)
+        irq_after_exit++;
+    end
+    $display("apb_irq: %b after ones were loaded, not low in %0d of 16 pclk cycles after the exit reset",
+             irq_loaded, irq_after_exit);
+
     // VERDICT
-    failed = 0;
+    failed = (irq_loaded !== 1'b1) || (irq_after_exit != 0);
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: length %0d, %0d bits compared, %0d mismatches", chain, length[chain],
                compared[chain], mismatches[chain]);
       failed |= (mismatches[chain] != 0) || (compared[chain] < EXTRA_CYCLES);
     end
     if (failed) begin
-      $error("scan shift mismatches");
+      $error("scan shift mismatches, or apb_irq wrong before or after the exit reset");
       $display("SCAN SHIFT FAIL");
     end else begin
       $display("SCAN SHIFT PASS");

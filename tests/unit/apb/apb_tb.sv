@@ -17,6 +17,7 @@ module apb_tb;
   logic [31:0] prdata;
   logic        pready;
   logic        pslverr;
+  logic        irq;
   logic        snap_req   = 1'b0;
   logic        snap_ack;
   logic        cfg_enable;
@@ -75,6 +76,7 @@ module apb_tb;
     .apb_prdata   (prdata),
     .apb_pready   (pready),
     .apb_pslverr  (pslverr),
+    .apb_irq      (irq),
     .sym_clk      (sym_clk),
     .sym_rst_n    (sym_rst_n),
     .sym_rst_pclk_n (sym_rst_pclk_n),
@@ -221,15 +223,18 @@ module apb_tb;
     #100;
 
     // Reset values and identification
-    check_reg(12'h000, {16'h4543, 8'h01, 8'd2});
+    check_reg(12'h000, {16'h4543, 8'h02, 8'd2});
     check_reg(12'h004, 32'd0);
     check_reg(12'h008, 32'h4000);
     check_reg(12'h00C, 32'h0000);
     check_reg(12'h010, 32'h0010);
     check_reg(12'h014, 32'd100);
     check_reg(12'h018, 32'd0);
-    check_reg(12'h03C, 32'd0, 1'b1);
+    check_reg(12'h03C, 32'd0);
+    check_reg(12'h040, 32'd0, 1'b1);
+    write_reg(12'h040, 32'd1, 1'b1);
     write_reg(12'h800, 32'd1, 1'b1);
+    check(!irq, "apb_irq low after reset");
 
     // Configuration and byte strobes
     write_reg(12'h008, 32'hFFFF_1234);
@@ -287,10 +292,33 @@ module apb_tb;
     check_reg(12'h01C, 32'd3);
     check_reg(12'h020, 32'd1);
     check_reg(12'h024, 32'd2);
+    check(!irq, "apb_irq low with every flag disabled");
+
+    // Interrupt enables: byte 0 only, flags OR enables, W1C of the last enabled flag
+    write_reg(12'h03C, 32'hFFFF_FFF1);
+    check_reg(12'h03C, 32'h1);
+    @(posedge pclk);
+    #1;
+    check(irq, "apb_irq high with SLIP set and enabled");
     write_reg(12'h018, 32'h9);
     check_reg(12'h018, 32'h106);
     check_reg(12'h01C, 32'd0);
     check_reg(12'h024, 32'd2);
+    check(!irq, "apb_irq low once SLIP is cleared");
+    begin
+      logic [31:0] unused;
+      logic        error;
+      access(1'b1, 12'h03C, 32'h0000_0004, 4'b1110, unused, error);
+    end
+    check_reg(12'h03C, 32'h1);
+    write_reg(12'h03C, 32'h4);
+    @(posedge pclk);
+    #1;
+    check(irq, "apb_irq high once OVERRUN is enabled");
+    write_reg(12'h03C, 32'h0);
+    @(posedge pclk);
+    #1;
+    check(!irq, "apb_irq low once every enable is cleared");
 
     // Busy maximum, cleared by its read
     busy_cycles = 11'd700;

@@ -43,5 +43,10 @@ simulate "$build/lost_readback.sv" "$build/lost_readback.log"
 grep -q "^read 034: 00000000" "$build/lost_readback.log" && grep -q "^APB FAIL" "$build/lost_readback.log"
 result $? "a readback lost over an APB reset is reported"
 
+sed 's/irq_enable <= apb_pwdata\[3:0\];/irq_enable <= apb_pwdata[7:4];/' rtl/ec_apb.sv > "$build/irq_wrong_bits.sv"
+simulate "$build/irq_wrong_bits.sv" "$build/irq_wrong_bits.log"
+grep -q "^read 03c: 0000000f" "$build/irq_wrong_bits.log" && grep -q "^APB FAIL" "$build/irq_wrong_bits.log"
+result $? "IRQ_EN loaded from the wrong bits is reported"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
