@@ -84,6 +84,9 @@ $(BUILD)/final.sig: $(BUILD)/$(ROUTED_STAGE).done FORCE
 include tools/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/power/duty.mk
+include scripts/power/power_table.mk
+include tests/lockstep/lockstep.mk
 
 $(FLOORPLAN): $(BUILD)/floorplan.sig
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)
@@ -161,6 +164,7 @@ signoff: $(FINAL) $(GDS)
 
 ci: tools-present
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
+	$(MAKE) check-lockstep
 	$(MAKE) gpl
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -1,0 +1,96 @@
+# REGISTER DUTY AND SRAM ACCESSES
+# The RTL is elaborated with each register's load condition as synthesis infers it, probed and run
+# under the frozen bench's workload. The first run finds the steady-state window, the second counts
+# in it. Include after the Makefile's own settings (RTL_FILES, BUILD, PYTHON, MACROS, SRAM_VIEWS).
+DUTY_OUT      ?= $(dir $(BUILD))power
+DUTY_WORK     := $(DUTY_OUT)/duty
+DUTY_BAD      := $(DUTY_OUT)/duty_bad
+DUTY_THREADS  ?= 4
+DUTY_CELLS    := scripts/power/duty_cells.sv
+DUTY_NETLIST  := $(PYTHON) scripts/power/duty_netlist.py
+DUTY_REPORT   := $(PYTHON) scripts/power/duty_report.py
+DUTY_BENCH    := tb/ec_tb_pkg.sv tb/dragonera_ec_tb.sv
+DUTY_RUN      := +verilator+seed+1 +test=workload +period_ns=8.333
+DUTY_LIBS     := $(foreach m,$(MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+DUTY_MODELS   := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
+                 $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+DUTY_TABLES   := $(DUTY_OUT)/duty.csv $(DUTY_OUT)/sram_access.csv $(DUTY_OUT)/duty_summary.txt
+
+.PHONY: power-duty power-duty-bad
+
+power-duty: $(DUTY_TABLES) $(DUTY_OUT)/window.txt
+
+# ELABORATION
+# Unpacked arrays stay registers and the design is flattened after the enables are found, so that
+# every register keeps its instance path in its name.
+define duty_elaborate
+	@mkdir -p $(dir $(2))
+	yosys -q -l $(2).log -p "read_liberty -lib $(DUTY_LIBS); \
+	  read_slang --keep-hierarchy --ignore-assertions --no-implicit-memories $(DUTY_CELLS) $(1) --top $(DESIGN); \
+	  hierarchy -top $(DESIGN); proc -norom; opt_clean; opt_dff; opt_clean; flatten; memory_map; opt_clean; \
+	  write_json $(2)"
+endef
+
+$(DUTY_WORK)/elab.json: $(RTL_FILES) $(DUTY_CELLS)
+	$(call duty_elaborate,$(RTL_FILES),$@)
+
+$(DUTY_WORK)/netlist.v: $(DUTY_WORK)/elab.json scripts/power/duty_netlist.py
+	$(DUTY_NETLIST) $< --probed $(DUTY_WORK)/probed.json --map $(DUTY_WORK)/map.json --probe-sv $(DUTY_WORK)/probe.sv
+	yosys -q -p "read_json $(DUTY_WORK)/probed.json; write_verilog -noattr $(DUTY_WORK)/netlist_raw.v"
+	$(DUTY_NETLIST) --splice $(DUTY_WORK)/netlist_raw.v $(DUTY_WORK)/probe.sv $@
+
+# SIMULATION
+# The sign-off command takes the workload's activity from Verilator, so the window is measured in
+# the same simulator, with the same options and clock rounding.
+$(DUTY_WORK)/obj/bench: $(DUTY_WORK)/netlist.v $(DUTY_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN --x-initial unique --x-assign unique \
+	  -j $(DUTY_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(DUTY_WORK)/obj \
+	  --top-module $(DESIGN)_tb -o bench $(DUTY_BENCH) $< $(DUTY_MODELS) > $(DUTY_WORK)/build.log 2>&1 \
+	  || { tail -20 $(DUTY_WORK)/build.log; exit 1; }
+
+define duty_run
+	$(DUTY_WORK)/obj/bench $(DUTY_RUN) +duty_log=$(1) $(2) > $(1:.log=.out) 2>&1
+	@grep -q "^BENCH PASS" $(1:.log=.out) || { tail -20 $(1:.log=.out); echo "the workload run failed"; exit 1; }
+endef
+
+$(DUTY_WORK)/pass1.log: $(DUTY_WORK)/obj/bench
+	$(call duty_run,$@)
+
+$(DUTY_OUT)/window.txt: $(DUTY_WORK)/pass1.log scripts/power/duty_report.py
+	$(DUTY_REPORT) window $< --out $@
+
+$(DUTY_WORK)/pass2.log: $(DUTY_WORK)/obj/bench $(DUTY_OUT)/window.txt
+	$(call duty_run,$@,$(shell awk '/^(from|to)_ns/ {printf "+duty_%s=%s ", $$1, $$2}' $(DUTY_OUT)/window.txt))
+
+$(DUTY_TABLES) &: $(DUTY_WORK)/pass2.log $(DUTY_OUT)/window.txt scripts/power/duty_report.py
+	$(DUTY_REPORT) tables $< --map $(DUTY_WORK)/map.json --window $(DUTY_OUT)/window.txt \
+	  --liberty $(SRAM_VIEWS)/lib --pass-enum $(filter %/ec_seq.sv,$(RTL_FILES)) \
+	  --duty $(DUTY_OUT)/duty.csv --sram $(DUTY_OUT)/sram_access.csv --summary $(DUTY_OUT)/duty_summary.txt
+
+# BAD INPUTS
+# A run without initialisation, a run cut short, a count missing from the run, and an RTL in which
+# the block start register has another name: each must stop with its own message.
+power-duty-bad: $(DUTY_WORK)/pass1.log $(DUTY_WORK)/pass2.log
+	@rm -rf $(DUTY_BAD) && mkdir -p $(DUTY_BAD)
+	grep -v "^E init_done" $(DUTY_WORK)/pass1.log > $(DUTY_BAD)/no_init.log
+	! $(DUTY_REPORT) window $(DUTY_BAD)/no_init.log --out $(DUTY_BAD)/window.txt > $(DUTY_BAD)/no_init.out 2>&1
+	grep "has no end of memory initialisation" $(DUTY_BAD)/no_init.out
+	grep -v "^F " $(DUTY_WORK)/pass2.log > $(DUTY_BAD)/cut.log
+	! $(DUTY_REPORT) tables $(DUTY_BAD)/cut.log --map $(DUTY_WORK)/map.json --window $(DUTY_OUT)/window.txt \
+	  --liberty $(SRAM_VIEWS)/lib --duty $(DUTY_BAD)/d.csv --sram $(DUTY_BAD)/s.csv --summary $(DUTY_BAD)/s.txt \
+	  > $(DUTY_BAD)/cut.out 2>&1
+	grep "did not reach its end" $(DUTY_BAD)/cut.out
+	grep -v "^G 7 " $(DUTY_WORK)/pass2.log > $(DUTY_BAD)/missing.log
+	! $(DUTY_REPORT) tables $(DUTY_BAD)/missing.log --map $(DUTY_WORK)/map.json --window $(DUTY_OUT)/window.txt \
+	  --liberty $(SRAM_VIEWS)/lib --duty $(DUTY_BAD)/d.csv --sram $(DUTY_BAD)/s.csv --summary $(DUTY_BAD)/s.txt \
+	  > $(DUTY_BAD)/missing.out 2>&1
+	grep "has no count in the run" $(DUTY_BAD)/missing.out
+	sed 's/\bblock_start\b/block_begin/g' $(filter %/ec_seq_start.sv,$(RTL_FILES)) > $(DUTY_BAD)/ec_seq_start.sv
+	sed 's/\.block_start *(block_start)/.block_begin (block_start)/' $(filter %/ec_seq.sv,$(RTL_FILES)) > $(DUTY_BAD)/ec_seq.sv
+	$(call duty_elaborate,$(patsubst %/ec_seq.sv,$(DUTY_BAD)/ec_seq.sv,$(patsubst %/ec_seq_start.sv,$(DUTY_BAD)/ec_seq_start.sv,$(RTL_FILES))),$(DUTY_BAD)/elab.json)
+	! $(DUTY_NETLIST) $(DUTY_BAD)/elab.json --probed $(DUTY_BAD)/probed.json --map $(DUTY_BAD)/map.json \
+	  --probe-sv $(DUTY_BAD)/probe.sv > $(DUTY_BAD)/renamed.out 2>&1
+	grep "for the block start is not in the design" $(DUTY_BAD)/renamed.out
+	@echo "PASS power-duty-bad: every bad input stopped the measurement"

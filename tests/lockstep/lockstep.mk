@@ -1,0 +1,78 @@
+# LOCKSTEP AGAINST RELEASE 1.1
+# Release 1.1's RTL is taken from its commit at every run, patched and renamed, and runs beside the
+# working tree's RTL (check-lockstep) or a netlist (check-lockstep-netlist) on one stimulus.
+LOCKSTEP           := $(BUILD)/lockstep
+LOCKSTEP_COMMIT    := 9c2d46d
+LOCKSTEP_REFERENCE := $(LOCKSTEP)/release_1.1
+LOCKSTEP_SEEDS     ?= 1 2 3 4 5 6 7 8
+LOCKSTEP_NETLIST_SEEDS ?= 1 2 3
+CHECK_NETLIST      ?= $(BUILD)/final.v
+LOCKSTEP_SRAMS     := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
+                      $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                      $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+LOCKSTEP_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+LOCKSTEP_SIMULATE  := tools/simulate.sh --threads 4
+
+.PHONY: lockstep-reference check-lockstep check-lockstep-netlist lockstep-bad
+
+lockstep-reference:
+	@$(PYTHON) tests/lockstep/reference.py $(LOCKSTEP_COMMIT) $(LOCKSTEP_REFERENCE) r11_
+
+# RTL AGAINST RTL
+check-lockstep: lockstep-reference
+	@LOCKSTEP_SEEDS="$(LOCKSTEP_SEEDS)" tests/lockstep/run_rtl.sh $(LOCKSTEP)/rtl $(LOCKSTEP_REFERENCE)/files.f \
+	  $(LOCKSTEP_SRAMS) $(RTL_FILES) && echo "PASS check-lockstep" || { echo "FAIL check-lockstep"; exit 1; }
+
+# NETLIST AGAINST RTL
+# The netlist starts from unknown values, with the kit's cell models. Its stitched chains leave scan_out
+# and the test-mode segment out of the comparison, as the bench describes.
+check-lockstep-netlist: lockstep-reference
+	@test -s $(CHECK_NETLIST) || { echo "FAIL check-lockstep-netlist: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(LOCKSTEP)/netlist
+	@printf '%s\n' +define+FUNCTIONAL tests/lockstep/lockstep_tb.sv $$(cat $(LOCKSTEP_REFERENCE)/files.f) \
+	  $(CHECK_NETLIST) $(LOCKSTEP_SRAMS) "-v $(LOCKSTEP_CELLS)/sg13g2_stdcell.v" "-v $(LOCKSTEP_CELLS)/sg13g2_udp.v" \
+	  > $(LOCKSTEP)/netlist/files.f
+	@status=0; for seed in $(LOCKSTEP_NETLIST_SEEDS); do \
+	  log=$(LOCKSTEP)/netlist/seed_$$seed.log; \
+	  timeout 900 $(LOCKSTEP_SIMULATE) --top lockstep_tb --netlist --list $(LOCKSTEP)/netlist/files.f \
+	    +netlist +seed=$$seed > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q "^LOCKSTEP PASS" $$log; then \
+	    echo "PASS lockstep netlist seed $$seed: $$(grep -m 1 '^compared' $$log | cut -d' ' -f2) comparisons"; \
+	  else grep -m 10 "^MISMATCH" $$log; grep -m 1 "^LOCKSTEP FAIL" $$log; \
+	    echo "FAIL lockstep netlist seed $$seed (see $$log)"; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-lockstep-netlist ($(CHECK_NETLIST))"; exit 1; fi; \
+	echo "PASS check-lockstep-netlist ($(CHECK_NETLIST))"
+
+# BAD INPUTS
+# The RTL check must fail on a copy whose us_data output stage loads one rx_clk cycle after its valid,
+# through an extra flop, and the netlist check on a netlist whose apb_irq is cut from its driver and
+# tied low.
+LOCKSTEP_BAD := $(LOCKSTEP)/bad
+RX_SOURCE    := $(filter %/ec_ups_rx.sv,$(RTL_FILES))
+
+lockstep-bad: lockstep-reference
+	@mkdir -p $(LOCKSTEP_BAD)
+	@grep -q '^ *if (read_valid\[1\]) begin$$' $(RX_SOURCE) || \
+	  { echo "FAIL lockstep-bad: the us_data load on read_valid[1] is gone from $(RX_SOURCE)"; exit 1; }
+	@sed -e 's/^\( *\)if (read_valid\[1\]) begin$$/\1if (read_valid_late) begin/' \
+	  -e 's/^\( *\)logic \[1:0\] *read_valid;$$/&\n\1logic        read_valid_late;\n\n\1always_ff @(posedge clk) read_valid_late <= read_valid[1];/' \
+	  $(RX_SOURCE) > $(LOCKSTEP_BAD)/ec_ups_rx.sv
+	@test $$(grep -c read_valid_late $(LOCKSTEP_BAD)/ec_ups_rx.sv) -eq 3 || \
+	  { echo "FAIL lockstep-bad: the delayed enable was not placed in $(LOCKSTEP_BAD)/ec_ups_rx.sv"; exit 1; }
+	@LOCKSTEP_SEEDS=1 tests/lockstep/run_rtl.sh $(LOCKSTEP_BAD)/rtl $(LOCKSTEP_REFERENCE)/files.f $(LOCKSTEP_SRAMS) \
+	  $(patsubst %/ec_ups_rx.sv,$(LOCKSTEP_BAD)/ec_ups_rx.sv,$(RTL_FILES)) > $(LOCKSTEP_BAD)/rtl.out 2>&1; \
+	  status=$$?; cat $(LOCKSTEP_BAD)/rtl.out; \
+	  if [ $$status -eq 0 ] || ! grep -q "^MISMATCH .*: us_data is" $(LOCKSTEP_BAD)/rtl.out; then \
+	    echo "FAIL lockstep-bad: the RTL check passed a us_data stage one cycle late"; exit 1; fi
+	@test -s $(CHECK_NETLIST) || { echo "FAIL lockstep-bad: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@awk '/^ *output apb_irq;/ { print; print " assign apb_irq = 1'"'"'b0;"; next } \
+	  /\.[A-Z]+\(apb_irq\)/ { cut += sub(/\(apb_irq\)/, "(apb_irq_cut)") } { print } \
+	  END { if (cut != 1) exit 1 }' $(CHECK_NETLIST) > $(LOCKSTEP_BAD)/final.v || \
+	  { echo "FAIL lockstep-bad: no single driver of apb_irq in $(CHECK_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-lockstep-netlist CHECK_NETLIST=$(LOCKSTEP_BAD)/final.v \
+	  LOCKSTEP_NETLIST_SEEDS=1 LOCKSTEP=$(LOCKSTEP_BAD) > $(LOCKSTEP_BAD)/netlist.out 2>&1; \
+	  status=$$?; grep -E "^(MISMATCH|PASS|FAIL)" $(LOCKSTEP_BAD)/netlist.out; \
+	  if [ $$status -eq 0 ] || ! grep -q "^MISMATCH .*: apb_irq is" $(LOCKSTEP_BAD)/netlist.out; then \
+	    echo "FAIL lockstep-bad: the netlist check passed apb_irq tied low"; exit 1; fi
+	@echo "PASS lockstep-bad: both checks failed on their bad inputs with a mismatch"
