@@ -86,6 +86,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/power/duty.mk
 include scripts/power/power_table.mk
+include scripts/power/baseline.mk
 include tests/lockstep/lockstep.mk
 
 $(FLOORPLAN): $(BUILD)/floorplan.sig
