@@ -19,7 +19,7 @@ SRAM_MODELS    := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 OWN_CHECKS     := check-clocks check-chains check-shift check-controllers check-reset check-reset-netlist \
-                  check-utilization check-scan-en
+                  check-utilization check-scan-en check-gates check-lockstep-netlist
 
 export KIT_LEFS KIT_LIB_SLOW KIT_MACRO_LIBS
 
@@ -85,6 +85,16 @@ check-scan-en:
 	if grep -q "^CHECK PASS" $(CHECKS)/scan_en.log; then echo "PASS check-scan-en"; \
 	else echo "FAIL check-scan-en"; exit 1; fi
 
+# CLOCK GATES
+# Every gate outside the controllers has its test enable on the scan_en network, one gate level only, and
+# at least four registers behind the gates of each enable
+check-gates:
+	@mkdir -p $(CHECKS)
+	@DESIGN=$(DESIGN) CHECK_NETLIST=$(CHECK_NETLIST) $(CHECK_OPENROAD) scripts/check_gates.tcl > $(CHECKS)/gates.log 2>&1; \
+	grep -E "^(gates|fault|CHECK|Error)" $(CHECKS)/gates.log; \
+	if grep -q "^CHECK PASS" $(CHECKS)/gates.log; then echo "PASS check-gates"; \
+	else echo "FAIL check-gates"; exit 1; fi
+
 # UNKNOWN OUTPUTS AFTER RESET
 # Four-state run of the RTL from power-up, with the filter enabled and the registers read in turn
 check-reset:
@@ -124,7 +134,7 @@ check-utilization:
 # the clock tree, the floorplan before the chains are stitched, a netlist with one scan data pin tied
 # low, a netlist whose sym_clk controller opens its capture window for one cycle only, an rx side that
 # presents queue words without the tag check, IRQ_EN without its reset in the RTL and in the netlist, a
-# shift bench without the pclk reset that ends test mode, the placement before scan_en gets its tree, and
+# shift bench without the pclk reset that ends test mode, a netlist with one gate's test enable tied low, the placement before scan_en gets its tree, and
 # the final layout in place of the placed one. The reset bench never writes IRQ_EN, so without its reset
 # apb_irq goes unknown once a flag is set. The interrupt register alone is not used, because it loads
 # known flags and enables on the first pclk edge after the reset.
@@ -146,6 +156,10 @@ own-checks-bad:
 	awk '/irq_enable\[[0-3]\]\$$_DFF/ { cell = 1 } cell && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); cell = 0 } \
 	  { print }' $(CHECK_NETLIST) > $(BAD)/irq_enable_unreset.v
 	! cmp -s $(CHECK_NETLIST) $(BAD)/irq_enable_unreset.v
+	awk '/^ *sg13g2_slgcp_1 / && !/u_occ_sym|u_occ_rx|u_pclk_tm/ && !done { gate = 1 } \
+	  gate && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)"); gate = 0; done = 1 } { print }' \
+	  $(CHECK_NETLIST) > $(BAD)/test_enable_tied.v
+	! cmp -s $(CHECK_NETLIST) $(BAD)/test_enable_tied.v
 	sed '/pclk_rst_n = 1.b0;/d' $(SHIFT_BENCH) > $(BAD)/scan_shift_tb.sv
 	! cmp -s $(SHIFT_BENCH) $(BAD)/scan_shift_tb.sv
 	! $(CHECKS_MAKE) check-clocks CHECKS=$(BAD) CHECK_DEF=$(BUILD)/3_place.def CHECK_SPEF= > $(BAD)/clocks.out 2>&1
@@ -167,6 +181,8 @@ own-checks-bad:
 	grep -m 1 "apb_irq is unknown" $(BAD)/reset_netlist.out
 	! $(CHECKS_MAKE) check-shift CHECKS=$(BAD)/exit SHIFT_BENCH=$(BAD)/scan_shift_tb.sv > $(BAD)/shift_exit.out 2>&1
 	grep -m 1 "^apb_irq: 1 after ones were loaded, not low in [1-9]" $(BAD)/exit/shift/run.log
+	! $(CHECKS_MAKE) check-gates CHECKS=$(BAD)/gates CHECK_NETLIST=$(BAD)/test_enable_tied.v > $(BAD)/gates.out 2>&1
+	grep -m 1 "test enable not on the scan_en network" $(BAD)/gates.out
 	! $(CHECKS_MAKE) check-scan-en CHECKS=$(BAD) CHECK_DEF=$(BUILD)/2_gpl.def CHECK_SPEF= > $(BAD)/scan_en.out 2>&1
 	grep -m 1 "^scan_en: FAIL shift" $(BAD)/scan_en.out
 	! $(CHECKS_MAKE) check-utilization CHECKS=$(BAD) UTILIZATION_DEF=$(BUILD)/final.def > $(BAD)/utilization.out 2>&1
