@@ -66,6 +66,7 @@ module ec_bin_tb;
   ) dut (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (1'b0),
     .bin_start           (bin_start),
     .bin_clear           (bin_clear),
     .bin_part_new        (bin_part_new),

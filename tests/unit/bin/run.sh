@@ -2,7 +2,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/bin/unit
+out=${UNIT_BUILD:-$root/build/bin/unit}
 seeds=${1:-4}     # cases for each of P = 1, 2, 3
 passes=${2:-6}    # passes in a case
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -24,7 +24,7 @@ sources="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 for partitions in 1 2 3; do
   # shellcheck disable=SC2086
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --top-module ec_bin_tb -GNUM_PARTITIONS=$partitions \
     --Mdir "$out/obj_p$partitions" -o ec_bin_tb $sources > "$out/build_p$partitions.log" 2>&1 \
     || { echo "build for P = $partitions failed, see $out/build_p$partitions.log"; exit 1; }
@@ -43,6 +43,28 @@ for partitions in 1 2 3; do
     seed=$((seed + 1))
   done
 done
+
+# FAULTY UNIT
+# The gradient swap registers keep turning over between passes, which their hold assertion must report.
+faulty=$out/ec_bin_datapath_faulty.sv
+sed "s/^    if (lane_valid\[11\]) begin\$/    if (1'b1) begin/" "$root/rtl/ec_bin_datapath.sv" > "$faulty"
+if cmp -s "$root/rtl/ec_bin_datapath.sv" "$faulty"; then
+  echo "the fault in ec_bin_datapath.sv matched nothing"
+  failed=$((failed + 1))
+else
+  # shellcheck disable=SC2086
+  verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module ec_bin_tb -GNUM_PARTITIONS=2 --Mdir "$out/obj_faulty" -o ec_bin_tb \
+    $(echo $sources | sed "s#$root/rtl/ec_bin_datapath.sv#$faulty#") > "$out/build_faulty.log" 2>&1 \
+    || { echo "build of the faulty unit failed, see $out/build_faulty.log"; exit 1; }
+  "$out/obj_faulty/ec_bin_tb" +case="$out/p2_s1" +passes=2 > "$out/faulty.log" 2>&1 || true
+  if grep -q "swap_hold" "$out/faulty.log" && ! grep -q "BIN TEST PASS" "$out/faulty.log"; then
+    echo "faulty swap enable: reported"
+  else
+    echo "faulty swap enable: not reported, see $out/faulty.log"
+    failed=$((failed + 1))
+  fi
+fi
 
 if [ $failed -ne 0 ]; then
   echo "$failed case(s) failed"

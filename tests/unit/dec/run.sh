@@ -1,10 +1,11 @@
 #!/bin/bash
 # Decimator unit test: model self-check, testbench against the model's
-# samples, and the testbench seen to fail on a spoiled sample.
+# samples, the testbench seen to fail on a spoiled sample, and a hold
+# assertion seen to fire.
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=build/numerics/dec
+build=${1:-build/numerics/dec}
 mkdir -p "$build"
 passed=0
 failed=0
@@ -48,8 +49,19 @@ SPOIL
   grep -q "^DEC FAIL" "$build/bad.log"
 result $? "a spoiled sample is reported"
 
+# ENABLE HELD OPEN
+# The comb delays loading every cycle must trip their hold assertion.
+mkdir -p "$build/open"
+sed "s/^    end else if (low_step) begin/    end else begin/" rtl/ec_dec.sv > "$build/open/ec_dec.sv"
+sed "s#^rtl/ec_dec.sv#$build/open/ec_dec.sv#" tests/unit/dec/dec.f > "$build/open/dec.f"
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  --top-module ec_dec_tb -Mdir "$build/open/obj" -o ec_dec_tb -f "$build/open/dec.f" > "$build/open/build.log" 2>&1
+"$build/open/obj/ec_dec_tb" +vectors="$build" > "$build/open.log" 2>&1
+grep -q "delay_low_hold" "$build/open.log"
+result $? "comb delay hold flagged on an enable held open"
+
 # OTHER READERS
-yosys -q -p "read_slang rtl/ec_pkg.sv rtl/ec_dec.sv; hierarchy -top ec_dec; proc; check -assert" \
+yosys -q -p "read_slang --ignore-assertions rtl/ec_pkg.sv rtl/ec_dec.sv; hierarchy -top ec_dec; proc; check -assert" \
   > "$build/yosys.log" 2>&1
 result $? "synthesis front end reads the RTL"
 

@@ -146,7 +146,7 @@ module ec_seq_tb;
   );
 
   ec_seq #(.NUM_PARTITIONS(P), .SUBTRACT_LIMIT((LATENCY - 64) * 20 - 40)) u_seq (
-    .clk (sym_clk), .rst_n (sym_rst_n), .rx_in_reset (rx_in_reset),
+    .clk (sym_clk), .rst_n (sym_rst_n), .test_mode (1'b0), .rx_in_reset (rx_in_reset),
     .adc_wptr_gray (adc_wptr_seen),
     .dec_valid (dec_valid), .dec_sample (dec_sample),
     .txh_a_en (txh_a_en), .txh_a_we (txh_a_we), .txh_a_addr (txh_a_addr),

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=build/system/seq
+build=${UNIT_BUILD:-build/system/seq}
 mkdir -p "$build"
 passed=0
 failed=0
@@ -59,6 +59,11 @@ result $? "a load one sample late is reported"
 faulty ec_seq_start.sv 's/restart <= !jumping;/restart <= 1'"'"'b0;/' \
   && ! simulate glitch "$build/faulty.f" "$build/no_restart.log"
 result $? "a pointer jump that is not reported is caught"
+
+faulty ec_seq.sv 's/^      end else if (block_running) begin$/      end else begin/' \
+  && ! simulate smoke "$build/faulty.f" "$build/busy_count_open.log" \
+  && grep -q "ec_seq_faulty.sv:.*assertion failed" "$build/busy_count_open.log"
+result $? "a busy count that runs on between blocks is reported"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

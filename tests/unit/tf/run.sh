@@ -1,10 +1,10 @@
 #!/bin/bash
 # Transform engine unit test: model self-checks, bank map check, testbench
-# against the model's vectors, and the conflict assertions seen to fire.
+# against the model's vectors, and the conflict and hold assertions seen to fire.
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=build/tf
+build=${1:-build/tf}
 mkdir -p "$build"
 passed=0
 failed=0
@@ -60,6 +60,16 @@ compile "$build/bad/obj" -f "$build/bad/tf.f"
 "$build/bad/obj/ec_tf_tb" +vectors="$build/vectors" > "$build/bad.log" 2>&1
 grep -q "transform_read_conflict" "$build/bad.log"
 result $? "transform read conflict flagged on the parity map"
+
+# An operand register that loads every cycle must trip its hold assertion,
+# because the client reads change the bank outputs between transforms.
+mkdir -p "$build/open"
+sed -e "s/^    if (valid\[0\]) begin/    if (1'b1) begin/" rtl/ec_tf_butterfly.sv > "$build/open/ec_tf_butterfly.sv"
+sed -e "s#^rtl/ec_tf_butterfly.sv#$build/open/ec_tf_butterfly.sv#" tests/unit/tf/tf.f > "$build/open/tf.f"
+compile "$build/open/obj" -f "$build/open/tf.f"
+"$build/open/obj/ec_tf_tb" +vectors="$build/vectors" > "$build/open.log" 2>&1
+grep -q "operands_hold" "$build/open.log"
+result $? "operand hold flagged on an enable held open"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=build/system/top
+build=${UNIT_BUILD:-build/system/top}
 mkdir -p "$build"
 passed=0
 failed=0
