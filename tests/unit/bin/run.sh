@@ -6,15 +6,19 @@ out=${UNIT_BUILD:-$root/build/bin/unit}
 seeds=${1:-4}     # cases for each of P = 1, 2, 3
 passes=${2:-6}    # passes in a case
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 failed=0
 
 mkdir -p "$out"
 sources="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+  $cells/sg13g2_udp.v
+  $cells/sg13g2_stdcell.v
   $root/rtl/ec_pkg.sv
   $root/rtl/ec_sram_1p_512x64.sv
   $root/rtl/ec_sram_1p_256x32.sv
+  $root/rtl/ec_clock_gate.sv
   $root/rtl/ec_bin_mul.sv
   $root/rtl/ec_bin_dot.sv
   $root/rtl/ec_bin_recip.sv
@@ -47,7 +51,7 @@ done
 # FAULTY UNIT
 # The gradient swap registers keep turning over between passes, which their hold assertion must report.
 faulty=$out/ec_bin_datapath_faulty.sv
-sed "s/^    if (lane_valid\[11\]) begin\$/    if (1'b1) begin/" "$root/rtl/ec_bin_datapath.sv" > "$faulty"
+sed "s/^  always_ff @(posedge stage_clk\[12\]) begin\$/  always_ff @(posedge clk) begin/" "$root/rtl/ec_bin_datapath.sv" > "$faulty"
 if cmp -s "$root/rtl/ec_bin_datapath.sv" "$faulty"; then
   echo "the fault in ec_bin_datapath.sv matched nothing"
   failed=$((failed + 1))

@@ -49,20 +49,21 @@ SPOIL
   grep -q "^DEC FAIL" "$build/bad.log"
 result $? "a spoiled sample is reported"
 
-# ENABLE HELD OPEN
+# GATE HELD OPEN
 # The comb delays loading every cycle must trip their hold assertion.
 mkdir -p "$build/open"
-sed "s/^    end else if (low_step) begin/    end else begin/" rtl/ec_dec.sv > "$build/open/ec_dec.sv"
+sed "s/^    \.enable      (low_step),/    .enable      (1'b1),/" rtl/ec_dec.sv > "$build/open/ec_dec.sv"
 sed "s#^rtl/ec_dec.sv#$build/open/ec_dec.sv#" tests/unit/dec/dec.f > "$build/open/dec.f"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
   --top-module ec_dec_tb -Mdir "$build/open/obj" -o ec_dec_tb -f "$build/open/dec.f" > "$build/open/build.log" 2>&1
 "$build/open/obj/ec_dec_tb" +vectors="$build" > "$build/open.log" 2>&1
 grep -q "delay_low_hold" "$build/open.log"
-result $? "comb delay hold flagged on an enable held open"
+result $? "comb delay hold flagged on a gate held open"
 
 # OTHER READERS
-yosys -q -p "read_slang --ignore-assertions rtl/ec_pkg.sv rtl/ec_dec.sv; hierarchy -top ec_dec; proc; check -assert" \
-  > "$build/yosys.log" 2>&1
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+yosys -q -p "read_liberty -lib $cells; read_slang --ignore-assertions rtl/ec_pkg.sv rtl/ec_dec.sv rtl/ec_clock_gate.sv;
+  hierarchy -top ec_dec; proc; check -assert" > "$build/yosys.log" 2>&1
 result $? "synthesis front end reads the RTL"
 
 echo "$passed passed, $failed failed"

@@ -60,7 +60,7 @@ faulty ec_seq_start.sv 's/restart <= !jumping;/restart <= 1'"'"'b0;/' \
   && ! simulate glitch "$build/faulty.f" "$build/no_restart.log"
 result $? "a pointer jump that is not reported is caught"
 
-faulty ec_seq.sv 's/^      end else if (block_running) begin$/      end else begin/' \
+faulty ec_seq.sv "s/^    .enable      (block_running),\$/    .enable      (1'b1),/" \
   && ! simulate smoke "$build/faulty.f" "$build/busy_count_open.log" \
   && grep -q "ec_seq_faulty.sv:.*assertion failed" "$build/busy_count_open.log"
 result $? "a busy count that runs on between blocks is reported"

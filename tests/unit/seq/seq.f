@@ -9,6 +9,7 @@ rtl/ec_seq_init.sv
 rtl/ec_ups.sv
 rtl/ec_ups_rx.sv
 rtl/ec_sync.sv
+rtl/ec_clock_gate.sv
 rtl/ec_sram_2p_256x16.sv
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v

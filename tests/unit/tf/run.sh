@@ -61,15 +61,15 @@ compile "$build/bad/obj" -f "$build/bad/tf.f"
 grep -q "transform_read_conflict" "$build/bad.log"
 result $? "transform read conflict flagged on the parity map"
 
-# An operand register that loads every cycle must trip its hold assertion,
-# because the client reads change the bank outputs between transforms.
+# An operand gate held open must trip its hold assertion, because the client
+# reads change the bank outputs between transforms.
 mkdir -p "$build/open"
-sed -e "s/^    if (valid\[0\]) begin/    if (1'b1) begin/" rtl/ec_tf_butterfly.sv > "$build/open/ec_tf_butterfly.sv"
+sed -e "s/^    \.enable      (valid\[0\]),/    .enable      (1'b1),/" rtl/ec_tf_butterfly.sv > "$build/open/ec_tf_butterfly.sv"
 sed -e "s#^rtl/ec_tf_butterfly.sv#$build/open/ec_tf_butterfly.sv#" tests/unit/tf/tf.f > "$build/open/tf.f"
 compile "$build/open/obj" -f "$build/open/tf.f"
 "$build/open/obj/ec_tf_tb" +vectors="$build/vectors" > "$build/open.log" 2>&1
 grep -q "operands_hold" "$build/open.log"
-result $? "operand hold flagged on an enable held open"
+result $? "operand hold flagged on a gate held open"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
