@@ -70,7 +70,25 @@ proc swap_scan_flops {} {
     incr count
   }
   puts "scan: $count flops swapped"
+  connect_gate_test_enables $scan_en
   return $count
+}
+
+# CLOCK GATES
+# The RTL ties the test enable of every register clock gate low, and it goes to scan_en here, so that
+# shift clocks every register. The controllers' own gates make the test clocking and keep theirs.
+proc connect_gate_test_enables {scan_en} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [scan_excluded [$inst getName]]} {
+      continue
+    }
+    set test [$inst findITerm SCE]
+    $test disconnect
+    $test connect $scan_en
+    incr count
+  }
+  puts "scan: $count clock gate test enables on scan_en"
 }
 
 # STITCH

@@ -41,7 +41,7 @@ set ::flow(cts_buffers)        {sg13g2_buf_8 sg13g2_buf_16}
 set ::flow(cts_cluster)        8
 set ::flow(cts_distance)       600      ;# um between tree cells, on Metal4 and Metal5
 set ::flow(hold_margin)        0.1
-set ::flow(cts_skew)           0.45     ;# ns, under the specification's 0.6 with room for routing
+set ::flow(cts_skew)           0.30     ;# ns; behind the clock gates the tree reads 0.2 ns more skew than it builds
 set ::flow(cts_diameter)       60.0     ;# um, largest span of a leaf cluster
 set ::flow(clock_sink_slew)    0.12     ;# ns, slow corner, reported after the ECO round
 
