@@ -16,23 +16,34 @@ set gate_master sg13g2_slgcp_1
 set min_registers 4
 
 # SCAN_EN NETWORK
-# Every net that scan_en reaches through buffers
+# Every net that scan_en reaches through buffers and inverters, with its polarity. Repair may put pairs
+# of inverters on the net.
 set scan_nets {}
-set queue [list [[$block findBTerm scan_en] getNet]]
+set queue [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $queue]} {
-  set net [lindex $queue 0]
+  lassign [lindex $queue 0] net inverted
   set queue [lrange $queue 1 end]
   if {[dict exists $scan_nets [$net getName]]} {
     continue
   }
-  dict set scan_nets [$net getName] 1
+  dict set scan_nets [$net getName] $inverted
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set output [$inst findITerm X]
-      if {[$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
+      set flip 0
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+      set output [$inst findITerm Y]
+      set flip 1
+    } else {
+      continue
+    }
+    if {[$output getNet] ne "NULL"} {
+      lappend queue [list [$output getNet] [expr {$inverted ^ $flip}]]
     }
   }
 }
@@ -77,6 +88,8 @@ foreach inst [$block getInsts] {
   set test [$inst findITerm SCE]
   if {[$test getNet] eq "NULL" || ![dict exists $scan_nets [[$test getNet] getName]]} {
     lappend faults "$name: test enable not on the scan_en network"
+  } elseif {[dict get $scan_nets [[$test getNet] getName]]} {
+    lappend faults "$name: test enable takes scan_en inverted"
   }
   set output [$inst findITerm GCLK]
   if {[$output getNet] eq "NULL"} {
