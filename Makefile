@@ -67,7 +67,7 @@ SYNTH_SDC := flow/synth.sdc
 $(BUILD)/synth.sig: FORCE
 	$(call signature,design.json $(RTL_FILES) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/settings.tcl $(SYNTH_SCRIPT))
 $(BUILD)/floorplan.sig: $(NETLIST) FORCE
-	$(call signature,$(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
+	$(call signature,$(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pins.tcl flow/pins_release_1_1.csv flow/pdn.tcl flow/scan.tcl)
 $(BUILD)/gpl.sig: $(FLOORPLAN) FORCE
 	$(call signature,$(BUILD)/1_floorplan.odb $(FLOW_LIB) $(SDC_FILES) flow/gpl.tcl flow/scan.tcl)
 $(BUILD)/place.sig: $(GPL) FORCE

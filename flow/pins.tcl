@@ -93,6 +93,46 @@ proc constrain_pins {patterns edge stretch} {
   puts [format "pins: %d on %s from %.1f to %.1f um" [llength $names] $edge $from $to]
 }
 
+# PINS OF AN EARLIER RELEASE
+# A release that must stay pin-compatible takes every pin from the table of the release before it, and
+# the table must hold each port exactly once.
+proc place_pins_from_table {file} {
+  set block [ord::get_db_block]
+  set input [open $file]
+  set placed {}
+  while {[gets $input line] >= 0} {
+    if {[string match "#*" $line] || [string match "name,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] name direction layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $name of $file is no port"
+    }
+    if {[$bterm getIoType] ne $direction} {
+      error "pins: $name is [$bterm getIoType], not $direction as in $file"
+    }
+    if {[dict exists $placed $name]} {
+      error "pins: $name stands twice in $file"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    dict set placed $name 1
+  }
+  close $input
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      error "pins: port [$bterm getName] has no row in $file"
+    }
+  }
+  puts "pins: [dict size $placed] placed from $file"
+}
+
+if {$::flow(pin_table) ne ""} {
+  place_pins_from_table $::flow(pin_table)
+  return
+}
+
 set die_box [$block getDieArea]
 set die_x [um [$die_box xMax]]
 set die_y [um [$die_box yMax]]

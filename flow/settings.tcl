@@ -23,6 +23,7 @@ set ::flow(max_layer)          Metal5
 set ::flow(clock_min_layer)    Metal4   ;# clock trees on the two upper signal layers
 set ::flow(pin_layer_hor)      Metal3
 set ::flow(pin_layer_ver)      Metal2
+set ::flow(pin_table)          flow/pins_release_1_1.csv   ;# release 1.1's pins, for pin compatibility
 
 # POWER GRID
 set ::flow(rail_width)         0.44

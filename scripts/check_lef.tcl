@@ -145,6 +145,50 @@ foreach mterm [$master getMTerms] {
 }
 result ports $faults "[dict size $ports] signal ports of [file tail $::env(CHECK_DEF)], each with its pin"
 
+# PINS OF THE EARLIER RELEASE
+# Every signal pin stands where the earlier release's table puts it, on the same layer, and the
+# abstract has no signal pin that the table lacks.
+set faults {}
+set table {}
+set input [open $::env(CHECK_PINS)]
+while {[gets $input line] >= 0} {
+  if {[string match "#*" $line] || [string match "name,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] name direction layer x0 y0 x1 y1
+  dict lappend table $name [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+close $input
+dict for {name shapes} $table {
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    lappend faults "$name has no pin"
+    continue
+  }
+  set found {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach shape $shapes {
+    if {$shape ni $found} {
+      lassign $shape layer x0 y0 x1 y1
+      lappend faults "$name lacks its $layer shape at ([um $x0], [um $y0]) to ([um $x1], [um $y1])"
+    }
+  }
+  if {[llength $found] != [llength $shapes]} {
+    lappend faults "$name has [llength $found] shapes, not [llength $shapes]"
+  }
+}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND} && ![dict exists $table [$mterm getName]]} {
+    lappend faults "[$mterm getName] is not in [file tail $::env(CHECK_PINS)]"
+  }
+}
+result pin_table $faults "[dict size $table] pins as in [file tail $::env(CHECK_PINS)]"
+
 # SIGNAL PINS
 # Sides as the floorplan places them; horizontal pins on the east and west edges, vertical ones on the
 # north and south edges.

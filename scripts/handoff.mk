@@ -7,6 +7,7 @@ HANDOFF_STAGE       := $(ROUTED_STAGE)
 HANDOFF_CONSTRAINTS := constraints
 HANDOFF_BUILT       := $(BUILD)/6_final.done $(BUILD)/final.gds
 HANDOFF_PIN         := apb_irq
+HANDOFF_PINS        := flow/pins_release_1_1.csv
 
 HANDOFF          := $(HANDOFF_LAYOUT)/handoff
 HANDOFF_CHECKS   := $(HANDOFF_LAYOUT)/handoff_checks
@@ -80,7 +81,7 @@ check-lef: handoff-files
 	@$(call lef_check,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF_CHECKS)/lef.log)
 
 define lef_check
-CHECK_LEF=$(1) CHECK_DEF=$(HANDOFF_DEF) KIT_TECH_LEF=$(KIT_TECH_LEF) $(HANDOFF_OPENROAD) scripts/check_lef.tcl > $(2) 2>&1; \
+CHECK_LEF=$(1) CHECK_DEF=$(HANDOFF_DEF) CHECK_PINS=$(HANDOFF_PINS) KIT_TECH_LEF=$(KIT_TECH_LEF) $(HANDOFF_OPENROAD) scripts/check_lef.tcl > $(2) 2>&1; \
 grep -E "^(PASS|FAIL|abstract|CHECK|Error)" $(2); \
 if grep -q "^CHECK PASS" $(2); then echo "PASS check-lef"; else echo "FAIL check-lef (see $(2))"; exit 1; fi
 endef
@@ -140,6 +141,7 @@ handoff-bad: handoff-files $(HANDOFF_CHECKS)/flat_func_fast.txt
 	grep -m 1 "^FAIL ports .*$(HANDOFF_PIN) has no pin" $(HANDOFF_BAD)/missing.out
 	! ($(call lef_check,$(HANDOFF_BAD)/moved.lef,$(HANDOFF_BAD)/moved.log)) > $(HANDOFF_BAD)/moved.out 2>&1
 	grep -m 1 "^FAIL apb_outputs .*$(HANDOFF_PIN) lies" $(HANDOFF_BAD)/moved.out
+	grep -m 1 "^FAIL pin_table .*$(HANDOFF_PIN) lacks its" $(HANDOFF_BAD)/moved.out
 	! $(PYTHON) scripts/check_liberty.py --model $(HANDOFF_BAD)/$(DESIGN)_func_fast.lib \
 	  --flat $(HANDOFF_CHECKS)/flat_func_fast.txt --load $(HANDOFF_LOAD) --report $(HANDOFF_BAD)/liberty.txt \
 	  > $(HANDOFF_BAD)/liberty.out 2>&1
