@@ -121,3 +121,19 @@ SRAMs.
      - 0
      - 0
      - 887,017
+   * - `14 <14_power_baseline.rst>`_ release 1.1 rebuilt from 9c2d46d, power in the steady-state window
+     - power check only
+     - as run 13
+     - as run 13
+     - as run 13
+     - as run 13
+     - as run 13
+     - 887,017
+   * - `15 <15_gated_trials.rst>`_ trial trees, first layout with 121 clock gates
+     - final views (not signed off)
+     - 0.92
+     - 0
+     - 0.09
+     - 0
+     - 0 (router)
+     - 888,492
