@@ -275,3 +275,76 @@ change. Five findings changed the plan. They are numbered E1 to E5 here.
        has ended (test-control note, Entering and leaving test mode).
      - bench run ``scan`` and ``make check-shift`` on the ECO netlist (a last load that sets an enabled
        flag, ``apb_irq`` low after the exit reset)
+
+Release 1.1 was merged into the sources for release 2.0. The patches and the ECO targets named above stand
+in release 1.1's commit (9c2d46d). In the merged sources the same bad inputs are part of
+``make own-checks-bad``.
+
+Release 2.0 review
+------------------
+
+Release 2.0 recovers power by clock gating from RTL, pin-compatible with release 1.1 and with the same
+function at its ports in every cycle. Its plan was read against the requirements, the release 1.1 run record,
+the sign-off configuration, the flow's clock and synthesis settings, parts of the RTL and the bench, and the
+kit's Liberty for the clock gate, the leaf buffer, the scan flop and the SRAMs. Six findings changed the
+plan. They continue the numbering of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A gate is an extra stage of the tree with drive strength 1 (0.26 to 0.29 ns of slew into eight flops
+       at the slow corner, against 0.11 ns for a leaf buffer). The sym tree's 0.535 ns of skew would grow
+       to 0.75 to 0.85 ns on its gated sinks, over the 0.6 ns limit.
+     - serious
+     - The tree is built and measured on a trial from the first gated netlist before the gated groups are
+       fixed. The tree builder balances the branches behind gates against the free ones level by level,
+       and the flow bounds its skew at 0.30 ns instead of 0.45 ns, since the gated branches read about
+       0.2 ns more after the tree than the builder reports.
+     - ``make check-clocks`` per domain and mode on the trial trees (run 15) and on the final layout
+   * - 22
+     - No check showed the ports matching release 1.1 cycle for cycle. A re-registered enable that delays
+       the subtract pass gives a latency of 97, and every bench run and sign-off still pass.
+     - serious
+     - A lockstep check runs release 1.1's RTL, taken from its commit, beside release 2.0's RTL and final
+       netlist on one stimulus and compares every output in every cycle, through each reset alone,
+       initialisation, CLEAR, FREEZE, slips, restart, readback idle and busy, and test mode. Latency 96 and
+       BUSY_MAX 1,026 are exact goals of the configuration.
+     - ``make check-lockstep`` (CI), ``make check-lockstep-netlist`` (own checks), ``make lockstep-bad``
+       (fails on a 2.0 RTL whose ``us_data`` stage loads one cycle late), sign-off ``goals``
+   * - 23
+     - The power target rested on unmeasured duty figures, and a whole-run window counts reset and
+       initialisation, where release 1.1 clocks every register and release 2.0 almost none.
+     - serious
+     - The goal is 25% below release 1.1, both measured over the steady-state window of the workload run,
+       with release 1.1's layout measured again there. The power by unit and class and each group's duty
+       come first (specification, Power).
+     - ``make power-baseline`` (run 14), ``make power-duty``, sign-off ``power`` and ``goals``
+   * - 24
+     - A gate's test enable could be left tied low, and a gate closed during shift stops its registers'
+       chain.
+     - minor
+     - The RTL connects every gate's test enable to ``scan_en``, and a netlist check shows each one on the
+       scan_en network.
+     - ``make check-gates`` (fails on a netlist with one test enable tied low), ``make check-shift``
+       through every chain
+   * - 25
+     - A mutant that holds a new enable open gives release 1.1's behaviour at the ports, and the proof that
+       would set it aside may not finish at this size.
+     - minor
+     - Each gated group has an assertion of its intent in the RTL (its registers hold while its enable is
+       low), which the lockstep check and the unit benches run.
+     - sign-off ``mutants``, with survivors and their reasons in the verification note
+   * - 26
+     - Gates replace the per-bit feedback multiplexers, so the cell area can fall and utilization drop under
+       the 53% at which release 1.0's outline was sized.
+     - minor
+     - The outline stays for pin compatibility with release 1.1, and release 2.0 reports its utilization at
+       its RTL freeze against 53%.
+     - ``make check-utilization`` at release 2.0's RTL freeze

@@ -127,3 +127,5 @@ shifting writes nothing.
 .. include:: plan/clocking.rst
 
 .. include:: plan/floorplan.rst
+
+.. include:: plan/power.rst
