@@ -24,7 +24,7 @@ Order and layout
   decimation in time with conjugate twiddles, from bit-reversed input to
   natural output. Word ``n`` then holds ``x[2n] + j x[2n+1]``.
 * T5 is a forward transform in which words 0 to 31 read as zero in the first
-  pass.
+  pass. Those words are not read from the banks.
 
 Radix-2 pass ``s`` (0 to 5 in execution order) pairs words ``i`` and ``i + h``.
 The span ``h`` is ``32 >> s`` in the forward transform and ``1 << s`` in the
@@ -390,8 +390,10 @@ Interface
 The bank ports ``bank_a_*`` and ``bank_b_*`` (``en``, ``we``, ``addr[7:0]``,
 ``wdata[31:0]``, ``rdata[31:0]``, one of each per bank) connect to ``u_bank0``
 to ``u_bank3``. Port A only reads and port B only writes. Every bank output is
-registered in ``u_tf`` with no logic in front, and ``bank_b_rdata`` is not
-used.
+registered in ``u_tf`` with no logic in front, and that register loads only in
+the cycle after a read of its bank. ``bank_b_rdata`` is not used. The port
+address registers have no reset, because a macro ignores its address while its
+enable is low.
 
 Rules for the clients:
 
