@@ -1,7 +1,9 @@
 # REGISTER DUTY AND SRAM ACCESSES
 # The RTL is elaborated with each register's load condition as synthesis infers it, probed and run
 # under the frozen bench's workload. The first run finds the steady-state window, the second counts
-# in it. Include after the Makefile's own settings (RTL_FILES, BUILD, PYTHON, MACROS, SRAM_VIEWS).
+# in it. A register on a clock gate's output is counted on the gate's input clock and loads while the
+# gate's enable and its own enable are both true. Include after the Makefile's own settings
+# (RTL_FILES, BUILD, PYTHON, MACROS, SRAM_VIEWS).
 DUTY_OUT      ?= $(dir $(BUILD))power
 DUTY_WORK     := $(DUTY_OUT)/duty
 DUTY_BAD      := $(DUTY_OUT)/duty_bad
@@ -17,7 +19,7 @@ DUTY_MODELS   := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                  $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 DUTY_TABLES   := $(DUTY_OUT)/duty.csv $(DUTY_OUT)/sram_access.csv $(DUTY_OUT)/duty_summary.txt
 
-.PHONY: power-duty power-duty-bad
+.PHONY: power-duty power-duty-bad power-duty-compare
 
 power-duty: $(DUTY_TABLES) $(DUTY_OUT)/window.txt
 
@@ -70,8 +72,9 @@ $(DUTY_TABLES) &: $(DUTY_WORK)/pass2.log $(DUTY_OUT)/window.txt scripts/power/du
 	  --duty $(DUTY_OUT)/duty.csv --sram $(DUTY_OUT)/sram_access.csv --summary $(DUTY_OUT)/duty_summary.txt
 
 # BAD INPUTS
-# A run without initialisation, a run cut short, a count missing from the run, and an RTL in which
-# the block start register has another name: each must stop with its own message.
+# A run without initialisation, a run cut short, a count missing from the run, an RTL in which the
+# block start register has another name, an RTL with one clock gate's enable left unconnected, and a
+# register clock that is neither a unit clock nor a gate output: each must stop with its own message.
 power-duty-bad: $(DUTY_WORK)/pass1.log $(DUTY_WORK)/pass2.log
 	@rm -rf $(DUTY_BAD) && mkdir -p $(DUTY_BAD)
 	grep -v "^E init_done" $(DUTY_WORK)/pass1.log > $(DUTY_BAD)/no_init.log
@@ -93,4 +96,36 @@ power-duty-bad: $(DUTY_WORK)/pass1.log $(DUTY_WORK)/pass2.log
 	! $(DUTY_NETLIST) $(DUTY_BAD)/elab.json --probed $(DUTY_BAD)/probed.json --map $(DUTY_BAD)/map.json \
 	  --probe-sv $(DUTY_BAD)/probe.sv > $(DUTY_BAD)/renamed.out 2>&1
 	grep "for the block start is not in the design" $(DUTY_BAD)/renamed.out
+	sed '/u_comb_low_gate/,/);/{/\.enable/d}' $(filter %/ec_dec.sv,$(RTL_FILES)) > $(DUTY_BAD)/ec_dec.sv
+	$(call duty_elaborate,$(patsubst %/ec_dec.sv,$(DUTY_BAD)/ec_dec.sv,$(RTL_FILES)),$(DUTY_BAD)/open_gate.json)
+	! $(DUTY_NETLIST) $(DUTY_BAD)/open_gate.json --probed $(DUTY_BAD)/probed.json --map $(DUTY_BAD)/map.json \
+	  --probe-sv $(DUTY_BAD)/probe.sv > $(DUTY_BAD)/open_gate.out 2>&1
+	grep "the enable of clock gate u_dec.u_comb_low_gate cannot be traced" $(DUTY_BAD)/open_gate.out
+	! $(DUTY_NETLIST) $(DUTY_WORK)/elab.json --probed $(DUTY_BAD)/probed.json --map $(DUTY_BAD)/map.json \
+	  --probe-sv $(DUTY_BAD)/probe.sv --unit-clocks sym_clk,sym_clk_tree,rx_clk,rx_clk_tree,pclk > $(DUTY_BAD)/clock.out 2>&1
+	grep "is clocked by pclk_tree, which is neither a unit clock nor a clock gate's output" $(DUTY_BAD)/clock.out
 	@echo "PASS power-duty-bad: every bad input stopped the measurement"
+
+# RELEASE 1.1 AGAINST RELEASE 2.0
+# Release 1.1's table is power-duty's output on the sources before the first release 2.0 RTL commit.
+# It is made from that commit only when it is missing, and by a shell test rather than a file rule,
+# because a rule would clash with power-duty's own at the default DUTY_OUT and let make remake it
+# from the working tree. Variables that release 2.0 renamed or moved into generate loops are joined
+# through scripts/power/duty_renames.csv. The saving per bit is the clock-pin and leaf-buffer power
+# of a register clocked in every cycle.
+DUTY_RELEASE_1_1_COMMIT := e02db12^
+DUTY_RELEASE_1_1        ?= $(dir $(BUILD))power
+DUTY_RELEASE_1_1_SOURCE := $(DUTY_RELEASE_1_1)/duty_release_1_1
+DUTY_RELEASE_2_0        ?= $(dir $(BUILD))power/duty_2_0
+DUTY_COMPARE            ?= $(dir $(BUILD))power/duty_compare
+
+power-duty-compare:
+	@test -f $(DUTY_RELEASE_1_1)/duty.csv || git cat-file -e $(DUTY_RELEASE_1_1_COMMIT)^{commit} \
+	  || { echo "FAIL power-duty-compare: commit $(DUTY_RELEASE_1_1_COMMIT) is not in this checkout"; exit 1; }
+	test -f $(DUTY_RELEASE_1_1)/duty.csv || { rm -rf $(DUTY_RELEASE_1_1_SOURCE) && mkdir -p $(DUTY_RELEASE_1_1_SOURCE) \
+	  && git archive $(DUTY_RELEASE_1_1_COMMIT) | tar -x -C $(DUTY_RELEASE_1_1_SOURCE) \
+	  && $(MAKE) -C $(DUTY_RELEASE_1_1_SOURCE) --no-print-directory power-duty DUTY_OUT=$(abspath $(DUTY_RELEASE_1_1)) \
+	     DUTY_THREADS=$(DUTY_THREADS); }
+	$(MAKE) --no-print-directory power-duty DUTY_OUT=$(DUTY_RELEASE_2_0)
+	$(PYTHON) scripts/power/duty_compare.py $(DUTY_RELEASE_1_1)/duty.csv $(DUTY_RELEASE_2_0)/duty.csv \
+	  --renames scripts/power/duty_renames.csv --csv $(DUTY_COMPARE).csv --text $(DUTY_COMPARE).txt

@@ -8,6 +8,7 @@ from collections import defaultdict
 FF_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$aldffe", "$dffsr", "$dffsre"}
 NOT_COMB = FF_TYPES | {"$dlatch", "$adlatch", "$dlatchsr", "$meminit", "$meminit_v2", "$scopeinfo", "$print", "$check"}
 FUNCTIONAL_CLOCKS = ("sym_clk", "rx_clk", "pclk")
+UNIT_CLOCKS = "sym_clk,sym_clk_tree,rx_clk,rx_clk_tree,pclk,pclk_tree"
 LIBRARY_CELLS = "duty_cells.sv"
 
 
@@ -206,10 +207,31 @@ def main():
     parser.add_argument("--init-done", default="u_seq.init_done")
     parser.add_argument("--enable", default="u_apb.ctrl_enable")
     parser.add_argument("--pass-state", default="u_seq.pass")
+    parser.add_argument("--unit-clocks", default=UNIT_CLOCKS)
+    parser.add_argument("--gate-module", default="ec_clock_gate")
     args = parser.parse_args()
 
     netlist = Netlist(args.elaborated)
     cells = netlist.cells
+
+    # UNIT CLOCKS AND CLOCK GATES
+    unit_clocks = {}
+    for name in args.unit_clocks.split(","):
+        if name not in netlist.netnames:
+            fail(f"unit clock {name} is not in the design")
+        unit_clocks[netlist.netnames[name]["bits"][0]] = name
+    gate_of_clock = {}
+    for cell in cells.values():
+        if cell["type"] != "$scopeinfo" or cell["attributes"].get("module", "").split("$")[0] != args.gate_module:
+            continue
+        instance = cell["attributes"]["hdlname"].replace(" ", ".")
+        pins = {}
+        for pin in ("clk", "enable", "gated_clk"):
+            if f"{instance}.{pin}" not in netlist.netnames:
+                fail(f"clock gate {instance} has no net for its pin {pin}")
+            pins[pin] = netlist.netnames[f"{instance}.{pin}"]["bits"]
+        gate_of_clock[pins["gated_clk"][0]] = {"name": instance, "clk": pins["clk"][0], "enable": pins["enable"]}
+    gates = []
 
     # REGISTER GROUPS
     groups = {}
@@ -244,14 +266,32 @@ def main():
             variable = best[3][len(scope) + 1:]
         group_name = merge_generate(f"{scope}.{variable}" if scope else variable)
 
+        # A gated register counts on its gate's clock and loads only while the gate is open
         clock_bit = cell["connections"]["CLK"][0]
+        gate = None
+        if clock_bit not in unit_clocks:
+            if clock_bit not in gate_of_clock:
+                net = next((a[0] for a in netlist.aliases.get(clock_bit, [])), str(clock_bit))
+                fail(f"register {group_name} is clocked by {net}, which is neither a unit clock nor a clock gate's output")
+            gate = gate_of_clock[clock_bit]
+            if "index" not in gate:
+                if gate["clk"] not in unit_clocks:
+                    fail(f"clock gate {gate['name']} is not on a unit clock")
+                enable = gate["enable"]
+                if len(enable) != 1 or not isinstance(enable[0], int) or enable[0] not in netlist.driver:
+                    fail(f"the enable of clock gate {gate['name']} cannot be traced (net {enable}, no driver)")
+                gate["index"] = len(gates)
+                netlist.add_net(f"duty_gate_{gate['index']}", enable)
+                gates.append(gate)
+            clock_bit = gate["clk"]
         domains = netlist.fanin_ports(clock_bit) & set(FUNCTIONAL_CLOCKS)
         if len(domains) != 1:
             fail(f"register {group_name} has clock sources {sorted(domains)}")
         domain = domains.pop()
         if clock_bit not in clock_names:
-            clock_names[clock_bit] = {"index": len(clock_names), "domain": domain,
-                                      "net": next((a[0] for a in netlist.aliases.get(clock_bit, [])), "?")}
+            clock_names[clock_bit] = {"index": len(clock_names), "domain": domain, "net": unit_clocks[clock_bit]}
+        if gate is not None:
+            gate.setdefault("clock", clock_names[clock_bit]["index"])
 
         kind = cell["type"]
         index = len(ff_list)
@@ -269,8 +309,11 @@ def main():
             load = enable
         else:
             load = None
+        if gate is not None:
+            load = f"(duty_gate_{gate['index']} && {load})" if load else f"duty_gate_{gate['index']}"
         ff = {"cell": name, "type": kind, "bits": len(q_bits), "src": source.split("-")[0],
               "load": load, "clock": clock_names[clock_bit]["index"], "library": library,
+              "gate": gate["index"] if gate else None,
               "async_reset": "ARST" in cell["connections"], "sync_clear": "SRST" in cell["connections"]}
         ff_list.append(ff)
         key = (group_name, clock_names[clock_bit]["index"])
@@ -440,12 +483,13 @@ def main():
 
     json.dump(netlist.design, open(args.probed, "w"))
     clocks = sorted(clock_names.values(), key=lambda c: c["index"])
+    gate_list = [{"index": g["index"], "name": g["name"], "clock": g["clock"]} for g in gates]
     json.dump({"clocks": clocks, "registers": ff_list, "groups": [{k: v for k, v in g.items() if k != "q_bits"} | {"bits": len(g["q_bits"])} for g in group_list],
-               "srams": sram_ports, "window": window}, open(args.map, "w"), indent=1)
-    write_probe(args.probe_sv, clocks, ff_list, group_list, sram_ports, window)
+               "gates": gate_list, "srams": sram_ports, "window": window}, open(args.map, "w"), indent=1)
+    write_probe(args.probe_sv, clocks, ff_list, group_list, gate_list, sram_ports, window)
 
 
-def write_probe(path, clocks, ff_list, group_list, sram_ports, window):
+def write_probe(path, clocks, ff_list, group_list, gate_list, sram_ports, window):
     lines = []
     out = lines.append
     count = len(group_list)
@@ -457,6 +501,8 @@ def write_probe(path, clocks, ff_list, group_list, sram_ports, window):
     out(f"  longint duty_load [0:{count - 1}];")
     out(f"  longint duty_cycles [0:{len(clocks) - 1}];")
     out(f"  longint duty_edge [0:{len(clocks) - 1}];")
+    if gate_list:
+        out(f"  longint duty_open [0:{len(gate_list) - 1}];")
     for group in group_list:
         out(f"  logic [{len(group['q_bits']) - 1}:0] duty_last_{group['index']};")
     out("  string duty_path;")
@@ -469,6 +515,8 @@ def write_probe(path, clocks, ff_list, group_list, sram_ports, window):
     out("    duty_log = $fopen(duty_path, \"w\");")
     out(f"    for (int i = 0; i < {count}; i++) begin duty_change[i] = 0; duty_load[i] = 0; end")
     out(f"    for (int i = 0; i < {len(clocks)}; i++) begin duty_cycles[i] = 0; duty_edge[i] = 0; end")
+    if gate_list:
+        out(f"    for (int i = 0; i < {len(gate_list)}; i++) duty_open[i] = 0;")
     out("  end")
     out("")
 
@@ -489,6 +537,8 @@ def write_probe(path, clocks, ff_list, group_list, sram_ports, window):
         out(f"    duty_edge[{index}] = duty_edge[{index}] + 1;")
         out("    if ($realtime > duty_from_ns && $realtime <= duty_to_ns) begin")
         out(f"      duty_cycles[{index}] = duty_cycles[{index}] + 1;")
+        for gate in (g for g in gate_list if g["clock"] == index):
+            out(f"      if (duty_gate_{gate['index']}) duty_open[{gate['index']}] = duty_open[{gate['index']}] + 1;")
         for group in members:
             terms = [ff_list[i]["load"] for i in group["cells"]]
             gi = group["index"]
@@ -518,6 +568,8 @@ def write_probe(path, clocks, ff_list, group_list, sram_ports, window):
     for clock in clocks:
         out(f"    $fwrite(duty_log, \"C {clock['index']} %0d %0d\\n\", duty_cycles[{clock['index']}], duty_edge[{clock['index']}]);")
     out(f"    for (int i = 0; i < {count}; i++) $fwrite(duty_log, \"G %0d %0d %0d\\n\", i, duty_change[i], duty_load[i]);")
+    if gate_list:
+        out(f"    for (int i = 0; i < {len(gate_list)}; i++) $fwrite(duty_log, \"K %0d %0d\\n\", i, duty_open[i]);")
     out("    $fclose(duty_log);")
     out("  end")
     open(path, "w").write("\n".join(lines) + "\n")

@@ -19,6 +19,7 @@ def fail(message):
 def read_log(path):
     events, accesses, takes, cycles, groups = [], defaultdict(list), defaultdict(set), {}, {}
     edges = {}
+    opens = {}
     finish = None
     try:
         lines = open(path)
@@ -41,6 +42,8 @@ def read_log(path):
                 edges[int(fields[1])] = int(fields[3])
             elif fields[0] == "G":
                 groups[int(fields[1])] = (int(fields[2]), int(fields[3]))
+            elif fields[0] == "K":
+                opens[int(fields[1])] = int(fields[2])
             elif fields[0] == "F":
                 finish = float(fields[1])
             else:
@@ -49,7 +52,7 @@ def read_log(path):
             fail(f"{path}:{number}: line not understood: {line.strip()}")
     if finish is None:
         fail(f"{path}: the run did not reach its end (no final line)")
-    return events, accesses, takes, cycles, groups, finish, edges
+    return events, accesses, takes, cycles, groups, finish, edges, opens
 
 
 def find_window(events, finish):
@@ -104,7 +107,7 @@ def pass_names(path):
 
 
 def window_command(args):
-    events, _, _, _, _, finish, _ = read_log(args.log)
+    events, _, _, _, _, finish, _, _ = read_log(args.log)
     start, end, init_rise, enable_rise = find_window(events, finish)
     with open(args.out, "w") as out:
         out.write(f"from_ns {start:.3f}\n")
@@ -116,7 +119,7 @@ def window_command(args):
 
 def tables_command(args):
     design = json.load(open(args.map))
-    events, accesses, takes, cycles, counts, finish, edges = read_log(args.log)
+    events, accesses, takes, cycles, counts, finish, edges, opens = read_log(args.log)
     window = dict(line.split()[:2] for line in open(args.window) if line.startswith(("from_ns", "to_ns")))
     start, end = float(window["from_ns"]), float(window["to_ns"])
     if abs(end - finish) > 0.001:
@@ -128,6 +131,14 @@ def tables_command(args):
     sym_clock = next(c["index"] for c in clocks if c["net"] == "sym_clk_tree")
     blocks = cycles[sym_clock] / BLOCK_CYCLES
 
+    # CLOCK GATES
+    gates = design.get("gates", [])
+    open_fraction = {}
+    for gate in gates:
+        if gate["index"] not in opens:
+            fail(f"clock gate {gate['name']} has no count in the run")
+        open_fraction[gate["index"]] = opens[gate["index"]] / cycles[gate["clock"]]
+
     # REGISTERS
     registers = design["registers"]
     rows = []
@@ -138,11 +149,17 @@ def tables_command(args):
         total = cycles[group["clock"]]
         members = [registers[i] for i in group["cells"]]
         enables = [ff["load"] is not None for ff in members]
+        gated = [ff.get("gate") for ff in members]
+        clock_fraction = sum(ff["bits"] * (1.0 if ff.get("gate") is None else open_fraction[ff["gate"]])
+                             for ff in members) / group["bits"]
         rows.append({
             "group": group["name"], "unit": group["unit"], "clock": group["domain"],
             "clock_net": clocks[group["clock"]]["net"], "bits": group["bits"], "cycles": total,
             "change_fraction": round(changes / total, 5), "load_fraction": round(loads / total, 5),
+            "clock_fraction": round(clock_fraction, 5),
             "enable": "yes" if all(enables) else "no" if not any(enables) else "partial",
+            "gate": ";".join(sorted(set(gates[g]["name"] for g in gated if g is not None))
+                             + (["ungated"] if None in gated and any(g is not None for g in gated) else [])),
             "reset": "async" if all(ff["async_reset"] for ff in members) else "none" if not any(ff["async_reset"] for ff in members) else "partial",
             "sync_clear": "yes" if any(ff["sync_clear"] for ff in members) else "no",
             "never_gated": group["never_gated"],
@@ -236,7 +253,7 @@ def tables_command(args):
     lines += [f"clock {c['net']} ({c['domain']}): {cycles[c['index']]} cycles" for c in clocks]
     lines.append("")
     lines.append("Register bits by the fraction of cycles in which the value changes")
-    header = f"{'unit':<20}" + "".join(f"{label:>9}" for _, _, label in BANDS) + f"{'bits':>8}{'no enable':>11}"
+    header = f"{'unit':<20}" + "".join(f"{label:>9}" for _, _, label in BANDS) + f"{'bits':>8}{'no enable':>11}{'gated':>8}"
     lines.append(header)
     units = sorted(set(r["unit"] for r in rows))
     totals = Counter()
@@ -244,15 +261,17 @@ def tables_command(args):
         selected = [r for r in rows if unit in ("all", r["unit"])]
         band_bits = [sum(r["bits"] for r in selected if low <= r["change_fraction"] < high) for low, high, _ in BANDS]
         plain = sum(r["bits"] for r in selected if r["enable"] == "no")
-        lines.append(f"{unit:<20}" + "".join(f"{b:>9}" for b in band_bits) + f"{sum(r['bits'] for r in selected):>8}{plain:>11}")
+        gated = sum(r["bits"] for r in selected if r["gate"])
+        lines.append(f"{unit:<20}" + "".join(f"{b:>9}" for b in band_bits)
+                     + f"{sum(r['bits'] for r in selected):>8}{plain:>11}{gated:>8}")
     lines.append("")
-    lines.append("Gating candidates: bits x (1 - change fraction), never-gated kinds left out")
-    lines.append(f"{'group':<48}{'clock':>8}{'bits':>6}{'change':>9}{'load':>9}{'score':>8}")
+    lines.append("Gating candidates: bits x (clock fraction - change fraction), never-gated kinds left out")
+    lines.append(f"{'group':<48}{'clock':>8}{'bits':>6}{'change':>9}{'load':>9}{'clocked':>9}{'score':>8}")
     candidates = sorted((r for r in rows if not r["never_gated"]),
-                        key=lambda r: -r["bits"] * (1 - r["change_fraction"]))
+                        key=lambda r: -r["bits"] * (r["clock_fraction"] - r["change_fraction"]))
     for r in candidates[:30]:
         lines.append(f"{r['group']:<48}{r['clock']:>8}{r['bits']:>6}{r['change_fraction']:>9.4f}{r['load_fraction']:>9.4f}"
-                     f"{r['bits'] * (1 - r['change_fraction']):>8.1f}")
+                     f"{r['clock_fraction']:>9.4f}{r['bits'] * (r['clock_fraction'] - r['change_fraction']):>8.1f}")
     lines.append("")
     lines.append("SRAM accesses per block, and the power of reads nobody takes and of writes overwritten unread")
     lines.append(f"{'port':<12}{'reads':>8}{'writes':>8}{'unused':>8}{'late':>7}{'dead wr':>9}{'rd pJ':>8}{'wr pJ':>8}{'mW':>8}")
