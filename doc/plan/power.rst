@@ -314,8 +314,30 @@ its registers, which its enable path has to meet as the timer's clock-gating set
 Expected saving
 ---------------
 
-A sym_clk register behind a closed gate saves about 7.5 uW, and 5,288 of the 6,279 registers sit behind
-gates. The transform's groups load in 44 to 48% of the cycles and the bin processor's in about 20%, so the
-registers and their clock tree were expected to fall by about 25 mW, and the logic by a few mW where the
-idle pipelines stop toggling. The SRAMs' 17.4 mW stays, since their accesses are needed. The first gated
-layout drew 52.13 mW in the window, 38% below release 1.1 (run 15).
+A sym_clk register behind a closed gate saves about 7.5 uW, its clock pin and its share of a leaf buffer
+(5.2 and 2.3 uW, release 1.1 in the window). ``make power-duty`` counts how often each gate is open in the
+window, and ``make power-duty-compare`` joins release 1.1's and 2.0's groups and prices every cycle in which a
+gate stays closed at that figure, scaled by the clock's frequency. 5,327 of the 6,272 register bits are gated.
+
+.. list-table:: Expected saving by unit, from the cycles in which the gates stay closed
+   :header-rows: 1
+
+   * - Unit
+     - Saving (mW)
+   * - ``u_bin``
+     - 17.0
+   * - ``u_tf``
+     - 7.7
+   * - ``u_seq``
+     - 2.4
+   * - ``u_ups``
+     - 1.7
+   * - ``u_dec``
+     - 1.0
+   * - All
+     - 29.9
+
+The same join priced by the change in load fraction alone gives 22.0 mW, because it counts nothing for a
+group whose release 1.1 enable already held its data while its clock pins still toggled (all of ``u_dec``).
+The logic saves a few mW more where the idle pipelines stop toggling, and the SRAMs' 17.4 mW stays. The first
+gated layout drew 52.13 mW in the window, 32.0 mW or 38% below release 1.1 (run 15).
