@@ -155,31 +155,31 @@ while {[gets $input line] >= 0} {
   if {[string match "#*" $line] || [string match "name,*" $line]} {
     continue
   }
-  lassign [split $line ,] name direction layer x0 y0 x1 y1
-  dict lappend table $name [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+  lassign [split $line ,] pin_name direction layer x0 y0 x1 y1
+  dict lappend table $pin_name [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
 }
 close $input
-dict for {name shapes} $table {
-  set mterm [$master findMTerm $name]
+dict for {pin_name rows} $table {
+  set mterm [$master findMTerm $pin_name]
   if {$mterm eq "NULL"} {
-    lappend faults "$name has no pin"
+    lappend faults "$pin_name has no pin"
     continue
   }
-  set found {}
+  set pin_boxes {}
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
-      lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend pin_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  foreach shape $shapes {
-    if {$shape ni $found} {
-      lassign $shape layer x0 y0 x1 y1
-      lappend faults "$name lacks its $layer shape at ([um $x0], [um $y0]) to ([um $x1], [um $y1])"
+  foreach row $rows {
+    if {$row ni $pin_boxes} {
+      lassign $row layer x0 y0 x1 y1
+      lappend faults "$pin_name lacks its $layer shape at ([um $x0], [um $y0]) to ([um $x1], [um $y1])"
     }
   }
-  if {[llength $found] != [llength $shapes]} {
-    lappend faults "$name has [llength $found] shapes, not [llength $shapes]"
+  if {[llength $pin_boxes] != [llength $rows]} {
+    lappend faults "$pin_name has [llength $pin_boxes] shapes, not [llength $rows]"
   }
 }
 foreach mterm [$master getMTerms] {
