@@ -779,3 +779,80 @@ Not run
 - The figures of this section, bar the gate-level result, come from runs of the release 1.1 configuration
   made while the bench was written. Run 12 repeated the bench, mutant and coverage checks with the same
   results (27 of 30 and 18 of 20 mutants, 98.6% of lines and 97.0% of branches).
+
+Release 2.0: clock gating
+-------------------------
+
+Release 2.0 is a new implementation from RTL whose ports must behave as release 1.1's in every cycle. The
+frozen bench of release 1.1 (``tb/``, the locked copy) runs unchanged: it passes all twelve runs on the RTL,
+on the synthesized netlist and on the final netlist, with latency 96 and BUSY_MAX 1,026, which are exact goals
+of the sign-off configuration. The bench searches the latency over a window and bounds BUSY_MAX only by 1,280,
+so it cannot show alone that nothing moved by a cycle. Three additions close that gap.
+
+Lockstep check
+~~~~~~~~~~~~~~
+
+``make check-lockstep`` takes release 1.1's RTL from its commit (9c2d46d, with its RTL patch), renames its
+modules, and runs it beside the working tree's RTL on one stimulus in the two-state simulator. Every output
+is compared 50 ps before each edge of every clock. The stimulus is random under a seed: symbols with gaps,
+ADC samples with rx_clk up to 0.6% off sym_clk, APB traffic to every register, and each of these events once
+in random order, each reset alone and all together, CLEAR, FREEZE on and off, late and early ADC samples (slip
+and overrun), a long transmit gap, ENABLE off and on, coefficient readback with the bin pass idle and busy, a
+register sweep, and test-mode entry, shift, capture and exit. CI runs seeds 1 to 8 (about 35 s).
+``make check-lockstep-netlist``, one of the own checks of ``make signoff``, runs the final netlist against
+release 1.1's RTL on seeds 1 to 3. The stitched chains leave other register contents after shift than the RTL
+has, so the netlist run compares nothing from the rise of ``test_mode`` until the reset that follows the test
+exit, and never ``scan_out``. ``make lockstep-bad`` fails the RTL check on a copy whose ``us_data`` stage loads
+one cycle after its valid, through an extra flop, and the netlist check on a netlist with ``apb_irq`` tied low.
+Both checks pass on release 2.0 (run 16).
+
+Hold assertions
+~~~~~~~~~~~~~~~
+
+Each gated group has an assertion in the RTL that its registers hold while its enable is low, written against
+the ungated clock and the named enable. A mutant that opens an enable gives release 1.1's behaviour at the
+ports, so without the assertion only a proof could catch it. The lockstep check and the unit benches run the
+assertions (``--assert``). Sign-off's bench builds without it, so its mutant check relies on its own proofs
+there. Every unit bench has a bad input that forces one gate open and must trip the group's assertion: the
+transform's operand stage, the decimator's comb stage, the bin processor's gradient swap and the sequencer's
+busy count.
+
+Gates on the netlist
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-gates`` reads the final netlist. Every gate outside the controllers must have its test enable
+on the scan_en network (through buffers and pairs of inverters, not inverted), no gate may lie behind another,
+and the gates of each enable must hold at least four registers. On run 16 it found 121 gates in 99 enable
+groups with 5,288 registers behind them. It fails on a netlist with one test enable tied low
+(``make own-checks-bad``). The scan shift run goes through all eight chains of the gated netlist, and the
+four-state reset run and the controllers' capture pulse run pass on it.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw caught 27 of 30 mutants over all modules and 18 of 20 in control logic (run 16), with one and
+two more proved equivalent. Line coverage is 98.3% and branch coverage 96.1%. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no test at the ports tells it from the design
+   * - 8
+     - bit 0 of BUSY_MAX inverted in ``busy_hold > busy_max``
+     - every block busies the sym side for the same 1,026 cycles, so the comparison's bit 0 never decides
+   * - 18
+     - the reciprocal's saturation ``rounded > 65535`` stuck at 0
+     - the bin power never falls low enough in any case for the reciprocal to saturate
+   * - 21
+     - ``~scan_en`` stuck at 1 in ``u_xdl``'s memory enable
+     - in the RTL the functional logic keeps its values while scan_en is high, so a write that the mutant lets
+       through stores what the block would store anyway
+   * - 101
+     - the datapath's busy term stuck at 0 in ``pass_end``
+     - the datapath is always empty by the time ``pass_cycle`` passes the Nyquist write, so the term never
+       decides
+   * - 107
+     - ``u_seq.u_load``'s half-word enable stuck at 1
+     - the loads it adds take the SRAM's held output, which equals what the register already holds

@@ -137,3 +137,11 @@ SRAMs.
      - 0
      - 0 (router)
      - 888,492
+   * - `16 <16_signoff_2_0.rst>`_ release 2.0 from RTL, 121 clock gates, release 1.1's pins, recorded
+     - SIGNOFF PASS
+     - 0.684
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 888,737

@@ -7,54 +7,47 @@ normalized LMS, two partitions of 64 taps), subtracts the replica from the 12-bi
 cancelled samples at a constant latency of 96 samples. It is one flat block in IHP SG13G2 with nine of the kit's
 SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shift, capture).
 
-![Final layout of release 1.1: SRAMs named, units shaded, routing not drawn](runs/layout.png)
+![Final layout of release 2.0: SRAMs named, units shaded, routing not drawn](runs/layout.png)
 
-**Status: signed off, release 1.1.** Release 1.1 adds the interrupt output `apb_irq` and the register
-IRQ_EN by a functional ECO on the routed layout of release 1.0 (`eco/`, `flow/eco_irq.tcl`). The release run
-(run 13) built release 1.0's layout and then the ECO from a clean checkout of commit 9c2d46d with an empty
-build folder, and gave SIGNOFF PASS with the release bars on the ECO layout (31 checks, lock, frozen, the
-ECO's goals and record among them, configuration `signoff/dragonera_ec_irq.toml`). Every own check passed,
-and `make handoff` passed its LEF and Liberty checks. DRC's density rules were not run. The kit's extra DRC
-rules, which a release of this size leaves out, ran on the same GDS in run 12 and found nothing. IR drop was
-taken with each rail fed at its TopMetal1 pins.
+**Status: release 2.0 signed off in run 16; its release run from a clean checkout is open.** Release 2.0
+recovers power by clock gating. It is a new implementation from RTL, pin-compatible with release 1.1 and with
+the same function at its ports in every cycle: 121 clock gates hold 5,288 of the 6,279 registers, the
+transform's reads of zeroed words are dropped, and every pin stands where release 1.1 has it. Run 16 built the
+layout from RTL with `make signoff SIGNOFF_ARGS=--record` on commit f3c21bf and gave SIGNOFF PASS (29 checks),
+with every own check passing. The block draws 52.72 mW in the workload's steady-state window, 37% below
+release 1.1's 84.11 mW in the same window (goal at most 63.08 mW). DRC's density rules were not run, and IR drop
+was taken with each rail fed at its TopMetal1 pins.
 
-**RTL freeze** was declared at commit b30e20d with a core of 2,063.5 x 1,470.4 um and a die of
-2,083.7 x 1,493.1 um (1.40:1), which the flow keeps fixed. The one RTL change after it, the pclk reset
-synchronizers of commit 2e80fd0, answers a finding of the implementation review (design review,
-Implementation review). The RTL of release 1.0 is frozen, and release 1.1 changes it only by the patch
-`eco/rtl.patch`, which make applies to a copy under `build/eco/src`.
+**RTL freeze.** The outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of 2,063.5 x
+1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization. Release 2.0 keeps it for pin
+compatibility. Its RTL is frozen at commit f3c21bf, where its placed layout stands at 52.5% (run 15's RTL, run
+16's layout figures). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Releases
 
 | Release | Commit | Release run | Content |
 |---|---|---|---|
-| 1.0 | 4b801bf | run 11 (`runs/11_release.rst`) | the block as specified, signed off with `signoff/dragonera_ec.toml` |
-| 1.1 | 9c2d46d | run 13 (`runs/13_release_1_1.rst`); run 12 (`runs/12_eco_signoff.rst`) with the extra DRC rules | `apb_irq`, IRQ_EN at 0x03C and ID version 0x02, by a functional ECO on the release 1.0 layout, signed off with `signoff/dragonera_ec_irq.toml` |
+| 1.0 | 4b801bf | run 11 (`runs/11_release.rst`) | the block as specified |
+| 1.1 | 9c2d46d | run 13 (`runs/13_release_1_1.rst`) | `apb_irq`, IRQ_EN at 0x03C and ID version 0x02, by a functional ECO on the release 1.0 layout |
+| 2.0 | f3c21bf (sign-off run 16) | open | clock gating from RTL, pin-compatible with 1.1, same function at the ports |
 
-Release 1.1 is rebuilt and signed off from its commit with
+Release 2.0 is built and signed off with
 
-    make signoff SIGNOFF_ARGS=--release
+    make signoff
     make handoff
 
-`make signoff` builds release 1.0's database first (`build/flow`), then the patched copy, its synthesis and
-the ECO stage (`build/eco`), and signs off the ECO layout. Release 1.0 is rebuilt exactly from its own
-commit with the same two commands:
+Releases 1.0 and 1.1 are rebuilt exactly from their own commits with the same two commands, each with
+`SIGNOFF_ARGS=--release` for its release bars:
 
-    git checkout 4b801bf
-    make signoff SIGNOFF_ARGS=--release
-    make handoff
+    git checkout 4b801bf      # release 1.0
+    git checkout 9c2d46d      # release 1.1: make signoff builds release 1.0's layout, then the ECO
 
-In a checkout of release 1.1, `make signoff-1.0` signs off release 1.0's layout with its own configuration,
-and `make handoff HANDOFF_RELEASE=1.0` builds its views.
+`make power-baseline` rebuilds release 1.1's layout from its commit in a folder of its own and measures its
+power in the steady-state window, the baseline of release 2.0's goal (run 14).
 
-The ECO added 36 cells beside u_apb (five scan flip-flops, one pclk leaf buffer, the port buffer and 29
-gates) and the pin `apb_irq` on the north edge beside the other APB pins, and moved, removed or resized no
-cell of release 1.0. The sym_clk and rx_clk trees, the outline, the other pins and the power grid are those
-of release 1.0. Sign-off's frozen check confirms the placement, the clock trees, the outline and the pins
-against the release 1.0 database.
-
-`make handoff` builds the hand-off views of the release 1.1 layout into `build/eco/flow/handoff/`, and fails
-unless the LEF and Liberty checks pass:
+`make handoff` builds the hand-off views of the final layout into `build/flow/handoff/`, and fails unless the
+LEF and Liberty checks pass. The LEF check compares every pin with release 1.1's pin table
+(`flow/pins_release_1_1.csv`, generated by `scripts/pin_table.tcl` from release 1.1's final DEF).
 
 | View | File |
 |---|---|
@@ -67,67 +60,52 @@ unless the LEF and Liberty checks pass:
 | Scan chains in shift order, with length and domain | `dragonera_ec_scan_chains.csv` |
 | Registers to mask in the capture compare | `dragonera_ec_capture_masks.csv` |
 
-The integration notes (`doc/integration.rst`) and the test-control note (`doc/test_control.rst`) go with
-them. Commits after 9c2d46d change only documents, run records and the picture. What stays open is listed
-under Open items below.
-
 ## Targets
 
-Measured on the release 1.1 layout in run 13, the release run, except where a row names another run. Run 12,
-the whole sign-off of the same layout with `--record`, gave the same figures.
+Measured on release 2.0's layout in run 16, except where a row names another run.
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.833 ns in func and capture, +2.199 ns in shift | run 13 |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.044 ns (fast corner) | run 13 |
-| Utilization at RTL freeze | 53% | 53.1% placed (release 1.0's placement), 54.6% final | run 13 |
-| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 13 |
-| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 13 |
-| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns (`apb_irq` too) | sign-off `sdc` and `slack` pass | run 13 |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.137 ns (sym tree, scan_clk in shift) | run 13 |
-| Skew | at most 0.6 ns per domain and mode | 0.535 ns (sym tree), pclk tree 0.036 ns (0.012 ns in release 1.0) | run 13 |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 988 or 989, 1 rx of 81, 1 pclk of 281 | run 13 |
-| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | 2.440 ns | run 13 |
-| Static IR drop | at most 3% per rail | 0.055% VDD, 0.058% VSS, ideal supplies at the TopMetal1 pins | run 13 |
-| Block period | 1,280 sym_clk cycles | 1,026 (BUSY_MAX, bench `workload`) | run 13 |
-| Latency | constant, at most 128 samples | 96, spread 0 | run 13 |
-| Update delay | block k's update used by block k+2 | bench `collide` passes | run 13 |
-| Capture pulses | two functional-period pulses per trigger, none under half a period | 600 triggers per controller on the routed netlist, no error | run 13 |
-| Size | about 31,000 placed cells | 48,423 synthesized cells of the patched RTL, 1.6 times the estimate | runs 00 and 13 |
-| Power | none given | 82.9 mW at the workload's activity, typical corner | run 13 |
-| ECO: cells added | at most 100 | 36 | run 13 |
-| ECO: release 1.0 cells moved | 0 | 0 (none removed or resized either) | run 13 |
-| ECO: sym_clk and rx_clk trees | no tree cell or sink changed | sign-off `frozen` passes, sinks and arrivals equal before and after (`make irq-clocks`) | run 13 |
-| ECO: equivalence | with the resynthesized patched RTL | sign-off `equiv` and `rtl` pass | run 13 |
-| Extra DRC rules of the kit | no marker | 0 markers on the release 1.1 GDS | run 12 (`--only drc`) |
-
-Run 13 built the layout from commit 9c2d46d, run 11 from commit 4b801bf. Runs are recorded in `runs/`.
-Timing is flat, because the block has one level.
+| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.684 ns in func and capture, +2.553 ns in shift | run 16 |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.050 ns (fast corner) | run 16 |
+| Utilization at RTL freeze | 53% (release 1.0's outline) | 52.5% placed, 54.6% final | runs 15 and 16 |
+| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 16 |
+| Pins | those of release 1.1 | 159 of 159 as in release 1.1's table (LEF check) | `make handoff` |
+| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 16 |
+| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 16 |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.517 ns (sym tree, sym_clk in func) | run 16 |
+| Skew | at most 0.6 ns per domain and mode | 0.427 ns (sym tree), 0.252 ns (rx), 0.014 ns (pclk) | run 16 |
+| Clock-gating setup and hold | met in func and capture at both corners | sign-off `slack` passes | run 16 |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 978 or 979, 1 rx of 81, 1 pclk of 281 | run 16 |
+| Clock gates | test enable on scan_en, one level, at least 4 registers an enable | 121 gates in 99 enable groups, 5,288 registers | run 16 (`make check-gates`) |
+| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | passes | run 16 |
+| Static IR drop | at most 3% per rail | 0.067% VDD, 0.116% VSS, ideal supplies at the TopMetal1 pins | run 16 |
+| Block period | 1,280 sym_clk cycles, 1,026 exactly in release 2.0 | 1,026 (BUSY_MAX, bench `workload`) | run 16 |
+| Latency | constant, 96 samples exactly in release 2.0 | 96, spread 0 | run 16 |
+| Function at the ports | release 1.1's in every cycle | lockstep against release 1.1's RTL passes on the RTL (8 seeds) and the final netlist (3 seeds) | run 16 |
+| Power | at most 75% of release 1.1 in the steady-state window (63.08 mW) | 52.72 mW: registers 16.32, clock tree 12.41, SRAMs 17.32, logic 6.67 | runs 14 and 16 |
+| Size | about 31,000 placed cells | 46,022 synthesized cells, 1.5 times the estimate | run 16 |
 
 ## Open items
 
-- The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`).
+- The release run of release 2.0, from a clean checkout of its release commit with an empty build folder
+  (`make signoff SIGNOFF_ARGS=--release` and `make handoff`), has not been run.
+- The design is about 1.5 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`).
   Nothing was padded or cut.
-- Mutants 9, 20, 26, 91 and 97 survive sign-off's draw on the patched RTL (27 of 30 and 18 of 20 caught, as
-  in release 1.0). No test at the ports can tell them from the design; `doc/verification.rst` gives the
-  reason for each. No mutant of the draws falls in the interrupt logic, so nine hand-made faults there stand
-  in for them, and the bench catches each.
+- Mutants 8, 18, 21, 101 and 107 survive sign-off's draw (27 of 30 and 18 of 20 caught). The verification
+  note gives the reason for each.
+- Synthesis makes no clock gate from this design's load enables (`tools/README.rst`), so the RTL instantiates
+  them. The plan expected synthesis to map the enables.
+- The frozen bench's twelve runs take 47 s together on release 2.0's RTL, over the 40 s that sign-off
+  advises, because the gated clocks slow the simulator. Its gate-level and mutant runs take longer for it.
 - The static crossings of capture mode (APB and reset inputs) rest on the tester holding those inputs, as
   the test-control note says. Sign-off lists them and does not verify them.
 - DRC's density rules were not run, and the block draws no metal fill. IR drop uses ideal supplies at the
   TopMetal1 pins.
-- The sym tree's skew is 0.535 ns, 65 ps inside the 0.6 ns limit (runs 11 and 13); the tree builder's own
-  bound is 0.45 ns before routing.
-- A written SDC reads back within 8.1 ps of the committed one against the hand-off check's 10 ps (runs 11 and
-  13). The slow models' clock-to-output arc that run 11 read as 18.5 ps optimistic was read at the wrong
-  load by the Liberty check. Read at the outside load plus the pin's own capacitance, as the chip's timer
-  reads it, the arc is within 0.5 ps of flat timing (integration notes, Hand-off views).
-- The capture mask list is conservative: every register behind an unknown source is masked on the second
-  capture pulse (609 of its 1,040 rows).
-- Sign-off counts 99 nets rerouted by the ECO. The ECO stage removed the wires of 77, those whose pins
-  changed, and the detailed router moved the wires of 22 neighbouring nets while it routed them.
-- The unit bench of u_apb (`tests/unit/apb`) tests release 1.0's `ec_apb.sv` only. It is not applied to the
-  patched copy, where it would still expect PSLVERR at 0x03C. The top-level bench covers the new register.
+- The capture mask list is conservative: every register behind an unknown source or an unknown gate enable is
+  masked on the second capture pulse.
+- Sign-off's rtl check compares 805 of its 21,179 points, all in the bin datapath's products, on random cycles
+  rather than by proof.
 
 ## Using the repository
 
@@ -137,19 +115,19 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement, equivalence, the early sign-off and the floorplan and scan check |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the lockstep check against release 1.1's RTL, the flow through global placement, equivalence, the early sign-off and the floorplan and scan check |
 | `make final` | RTL to GDS, each stage redone only when its inputs' content changes |
-| `make signoff` | release 1.0's layout, then the release 1.1 ECO, the whole sign-off of the ECO layout and the project's own checks on it |
-| `make irq-layout` | release 1.0's layout and the ECO stage on it, with views and GDS, in `build/eco/flow` |
-| `make irq-own-checks` | the own checks on the ECO layout, with the pclk tree before and after (`make irq-bad` and `make own-checks-bad` show the checks failing on their bad inputs) |
-| `make signoff-1.0` | the whole sign-off and the own checks of release 1.0's layout |
-| `make handoff` | the hand-off views of release 1.1 and their LEF and Liberty checks (`make handoff-bad` shows both failing; `HANDOFF_RELEASE=1.0` for release 1.0) |
+| `make signoff` | the layout from RTL, its whole sign-off and the project's own checks on it (`make own-checks-bad` and `make lockstep-bad` show the checks failing on their bad inputs) |
+| `make handoff` | the hand-off views and their LEF and Liberty checks (`make handoff-bad` shows both failing) |
+| `make power-baseline` | release 1.1's layout from its commit and its power in the steady-state window |
+| `make power-duty`, `make power-duty-compare` | each register group's duty and each SRAM's accesses in the workload run, and release 1.1's and 2.0's groups side by side with the expected saving |
+| `make power-table` | sign-off's per-instance power by unit and class (`POWER_REPORT`, `POWER_DEF`) |
 | `make image` | the layout picture, `build/flow/layout.png` |
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with its numerics, transform, bin processor, schedule, clocking and
-  floorplan chapters
+- `doc/plan.rst`: the specification, with its numerics, transform, bin processor, schedule, clocking,
+  floorplan and power chapters
 - `doc/interface.rst`: ports and registers
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `doc/verification.rst`: the testbench runs and the own sign-off scripts
