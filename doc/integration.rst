@@ -6,20 +6,19 @@ rectangle of 2,083.68 x 1,493.10 um whose north-east corner is a 160 x 160 um ke
 its process monitor beside the line driver. The block routes its signals on Metal2 to Metal5 and its clock
 trees on Metal4 and Metal5, takes its supplies on TopMetal1 straps and leaves TopMetal2 to the chip.
 
-This note describes release 1.1, which adds the interrupt output ``apb_irq`` to release 1.0 by a functional ECO
-on the routed layout of release 1.0. The ECO added the pin and 36 cells beside u_apb (five scan flip-flops, a
-pclk leaf buffer, an output buffer and 29 gates), and moved, resized or removed no cell of release 1.0 other
-than fillers. The outline, the other pins, the power grid and the sym_clk and rx_clk trees are therefore those
-of release 1.0. Figures marked run 11 were measured on release 1.0 in its release run, which built the layout
-from a clean checkout. Figures marked run 13 were measured on the ECO layout in its release run, which built both layouts
-from a clean checkout, by sign-off, by our own checks and by ``make handoff``.
+This note describes release 2.0, which recovers power by clock gating. It is a new implementation from RTL,
+pin-compatible with release 1.1 and with the same function at its ports in every cycle: the outline, the
+keep-out, the SRAMs' places and every pin are those of release 1.1, so its LEF differs from release 1.1's only
+inside the block. Figures marked run 16 were measured on release 2.0's layout in its first whole sign-off,
+which built it from RTL, by sign-off, by our own checks and by ``make handoff``. Figures marked run 13 are
+release 1.1's.
 
 Outline
 -------
 
 Coordinates are in um from the south-west corner of the die, which is the block's origin.
 
-.. table:: Outline (final DEF, both releases)
+.. table:: Outline (final DEF, every release)
 
    ===========  ====================  ====================  ===================
    Area         From                  To                    Size
@@ -46,9 +45,11 @@ Signal pins
 Pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges. Each is 0.2 um wide
 along the edge and 0.72 um deep. ``sym_clk`` is 0.3 by 0.6 um, centred along the south edge and wholly inside
 the outline (y = 0 to 0.6 um) in the DEF and in the hand-off LEF. Positions are the pin centres along the edge,
-x on the north and south edges and y on the west and east edges, read from the final DEF (run 13).
+x on the north and south edges and y on the west and east edges, read from the final DEF. The floorplan
+places every pin from a table of release 1.1's final DEF (``flow/pins_release_1_1.csv``), and the hand-off's
+LEF check compares each pin's layer and rectangle with that table (run 16: 159 of 159).
 
-.. table:: Signal pins by edge (run 13)
+.. table:: Signal pins by edge (runs 13 and 16)
 
    =====  ==========================================================  ============  ======  ====================
    Edge   Ports                                                       Direction     Layer   Position (um)
@@ -79,9 +80,8 @@ x on the north and south edges and y on the west and east edges, read from the f
 The APB inputs that the block does not read sit together at the west end of the APB stretch, and the chip
 may drive or tie them. Neighbouring pins are 0.84 um apart on Metal2 and at least 0.96 um apart on Metal3. The
 groups on the north edge interleave, as do ``adc_data`` and ``us_data`` on the east edge, and the bits of a bus
-are not always in order along an edge. The last south group is in the order given. ``apb_irq`` is new in
+are not always in order along an edge. The last south group is in the order given. ``apb_irq`` came with
 release 1.1 and lies 0.84 um east of the last ``apb_pwdata`` pin, 5.88 um from the nearest other APB output.
-Every other pin is where release 1.0 has it.
 
 Supplies and power grid
 -----------------------
@@ -103,27 +103,28 @@ block. The supply pins are the TopMetal1 straps themselves.
 The TopMetal1 straps run from y = 11.12 to 1,481.98 (some reach 0.41 um further at one end), with VSS centred
 at x = 30.08 + 80 k and VDD at x = 70.08 + 80 k (k = 0 to 25). VDD also has three short pieces in the gaps
 between SRAMs, so the LEF has 29 VDD and 26 VSS pin shapes. The chip's grid lands on the straps through
-TopVia2, and there is no ring. At the workload's power (below) each instance draws about 69 mA on average from
+TopVia2, and there is no ring. At the workload's power (below) each instance draws about 44 mA on average from
 1.20 V.
 
 IR drop
 -------
 
-The specification allows a static drop of 3% per rail. The sign-off's static analysis (run 13) feeds each rail
+The specification allows a static drop of 3% per rail. The sign-off's static analysis (run 16) feeds each rail
 at all its TopMetal1 pin shapes as ideal supplies, at 1.20 V, and finds:
 
-.. table:: Static IR drop in the block (run 13)
+.. table:: Static IR drop in the block (run 16)
 
    ====  ==========  ===============
    Rail  Worst drop  Share of supply
    ====  ==========  ===============
-   VDD   0.663 mV    0.055%
-   VSS   0.693 mV    0.058%
+   VDD   0.807 mV    0.067%
+   VSS   1.390 mV    0.116%
    ====  ==========  ===============
 
-These figures are those of release 1.0 as well. They cover only the block, from its TopMetal1 pins to its
-cells. Drops in a hierarchy add, so the chip's own drop from its supply to those pins comes on top. The
-block takes about 0.06% of each rail's 3%, which leaves the chip about 2.9% (35 mV at 1.20 V) for its grid, TopMetal2 and the vias down to TopMetal1.
+Release 1.1 dropped 0.055% and 0.058% at its higher power (run 13). The worst VSS drop now sits at a sym_clk
+leaf buffer in the middle of the transform's area. The figures cover only the block, from its TopMetal1 pins
+to its cells. Drops in a hierarchy add, so the chip's own drop from its supply to those pins comes on top. The
+block takes about 0.12% of each rail's 3%, which leaves the chip about 2.9% (34 mV at 1.20 V) for its grid, TopMetal2 and the vias down to TopMetal1.
 
 Clocks
 ------
@@ -133,37 +134,38 @@ clock port to every sink, registers and SRAM clock pins, and the skew between th
 check at the slow corner (1.08 V, 125 C), rising edge, with extracted wires, the 5% late derate and a
 ``sg13g2_buf_4`` driving the port. The specification allows at most 2.7 ns and 0.6 ns.
 
-.. table:: Insertion delay and skew per mode (run 13, slow corner)
+.. table:: Insertion delay and skew per mode (run 16, slow corner)
 
    =======  ==========  ======================  =====  ========  ========  =========
    Mode     Clock port  Sinks                   Count  Min (ns)  Max (ns)  Skew (ns)
    =======  ==========  ======================  =====  ========  ========  =========
-   func     sym_clk     sym tree                5,965  1.585     2.120     0.535
-   func     rx_clk      rx tree                 93     0.980     1.366     0.386
-   func     pclk        pclk tree               295    1.224     1.260     0.036
-   shift    scan_clk    sym tree                5,958  1.602     2.137     0.535
-   shift    scan_clk    rx tree                 86     1.656     2.042     0.386
-   shift    scan_clk    pclk tree               293    1.999     2.035     0.036
-   shift    sym_clk     u_occ_sym's own flops   7      2.015     2.015     0.000
-   shift    rx_clk      u_occ_rx's own flops    7      1.355     1.355     0.000
-   shift    pclk        u_pclk_tm's own flops   2      1.225     1.225     0.000
-   capture  sym_clk     sym tree                5,965  1.585     2.120     0.535
-   capture  rx_clk      rx tree                 93     0.980     1.366     0.386
-   capture  scan_clk    pclk tree               293    1.999     2.035     0.036
-   capture  pclk        u_pclk_tm's own flops   2      1.225     1.225     0.000
+   func     sym_clk     sym tree                5,907  2.090     2.517     0.427
+   func     rx_clk      rx tree                 93     0.853     1.105     0.252
+   func     pclk        pclk tree               295    1.231     1.244     0.014
+   shift    scan_clk    sym tree                5,900  2.007     2.434     0.427
+   shift    scan_clk    rx tree                 86     2.007     2.260     0.252
+   shift    scan_clk    pclk tree               293    2.237     2.251     0.014
+   shift    sym_clk     u_occ_sym's own flops   7      2.303     2.304     0.000
+   shift    rx_clk      u_occ_rx's own flops    7      1.079     1.079     0.000
+   shift    pclk        u_pclk_tm's own flops   2      1.240     1.240     0.000
+   capture  sym_clk     sym tree                5,907  2.090     2.517     0.427
+   capture  rx_clk      rx tree                 93     0.853     1.105     0.252
+   capture  scan_clk    pclk tree               293    2.237     2.251     0.014
+   capture  pclk        u_pclk_tm's own flops   2      1.240     1.240     0.000
    =======  ==========  ======================  =====  ========  ========  =========
 
 The func rows and the capture rows of sym_clk and rx_clk include the controllers' own flops (seven in
-u_occ_sym and in u_occ_rx, two in u_pclk_tm), which run on the port's clock ahead of the gates. The pclk
-tree has five more sinks than in release 1.0 (290 in func), the ECO's flip-flops, on a leaf buffer of their
-own. The latest of them, ``u_apb.irq_q``, sets the tree's maximum, so its skew rose from 0.012 to 0.036 ns.
-The sym_clk and rx_clk rows are unchanged.
+u_occ_sym and in u_occ_rx, two in u_pclk_tm), which run on the port's clock ahead of the gates. The sym
+tree's sinks include the 121 clock gates' registers: each gate is a stage of its controller's tree, with a
+subtree behind it, and the tree builder balances the gated branches against the free ones (specification,
+Power). The gates add about one stage, so the sym tree's insertion rose from 2.120 ns in release 1.1 (run 13)
+to 2.517 ns, and its skew fell from 0.535 to 0.427 ns under the tree's tighter bound.
 
 The timing models carry the same paths at both corners, without the derate, as minimum and maximum clock
-tree paths against the port's transition. In func at the fast corner and zero input transition they are
-0.61 to 0.91 ns for sym_clk, 0.38 to 0.54 ns for rx_clk and 0.46 to 0.47 ns for pclk (run 13, as in
-run 11). The chip balances its trees to the clock ports against these figures. sym_clk, rx_clk and pclk are asynchronous to
-each other inside the block, and the chip needs no relation between them.
+tree paths against the port's transition. In func at the fast corner, rising edge and zero input transition
+they are 0.81 to 1.00 ns for sym_clk, 0.33 to 0.43 ns for rx_clk and 0.46 to 0.47 ns for pclk (run 16). The
+chip balances its trees to the clock ports against these figures. sym_clk, rx_clk and pclk are asynchronous
+to each other inside the block, and the chip needs no relation between them.
 
 Resets
 ------
@@ -194,17 +196,43 @@ leaving test mode).
 Power
 -----
 
-The sign-off's power check (run 13) gives 82.90 mW per instance at the typical corner (1.20 V, 25 C) in func
-mode, with the activity of the testbench's workload run (continuous traffic at two partitions). Of this,
-66.12 mW is internal, 16.76 mW switching and 0.013 mW leakage. The clock network takes 19.89 mW and the nine
-SRAMs 16.90 mW. Release 1.0 took 82.88 mW (run 11). The activity comes from a simulation without cell delays, so glitch power is left out.
+The sign-off's power check (run 16) gives 52.72 mW per instance at the typical corner (1.20 V, 25 C) in func
+mode, with the activity of the testbench's workload run (continuous traffic at two partitions) over its
+steady-state window, from the first block after initialisation to the end of the run. Of this, 42.19 mW is
+internal, 10.52 mW switching and 0.013 mW leakage. Release 1.1 drew 84.11 mW in the same window (run 14) and
+82.90 mW over the whole run (run 13). The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+.. table:: Power by class and unit, release 1.1 (run 14) and release 2.0 (run 16), mW
+
+   ==========================  ===========  ===========
+   Class or unit               Release 1.1  Release 2.0
+   ==========================  ===========  ===========
+   Registers                   36.39        16.32
+   Clock tree                  19.89        12.41
+   SRAMs                       17.42        17.32
+   Logic                       10.41        6.67
+   ``u_bin``                   29.16        8.53
+   ``u_tf``                    22.21        16.22
+   ``u_dec``                   5.41         4.84
+   ``u_seq``                   3.98         1.22
+   ``u_ups``, ``u_ups_rx``     3.41         1.91
+   Transform banks (four)      14.69        14.65
+   Other SRAMs (five)          3.23         3.18
+   Total                       84.11        52.72
+   ==========================  ===========  ===========
+
+121 clock gates, each the library's integrated gate ``sg13g2_slgcp_1``, hold 5,288 of the 6,279 registers
+while their units have nothing to load. Every gate's test enable is on the ``scan_en`` network, so shift clocks
+every register, and in capture the gates follow their functional enables. The gates' latches are not on the
+chains. The chip needs to do nothing for the gates beyond the test sequence of the test-control note.
 
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views of the final layout in one folder:
 
-.. table:: Hand-off views (run 13)
+.. table:: Hand-off views (run 16)
 
    ====================================  ================================================================
    File                                  Content
@@ -216,33 +244,34 @@ Hand-off views
    ``dragonera_ec_<mode>_<corner>.lib``  timing models, six in all (below)
    ``dragonera_ec_<mode>.sdc``           constraints of each mode, written out on the final layout
    ``dragonera_ec_scan_chains.csv``      the eight chains in shift order
-   ``dragonera_ec_capture_masks.csv``    registers to mask in the capture compare (1,040 of 6,292)
+   ``dragonera_ec_capture_masks.csv``    registers to mask in the capture compare (1,105 of 6,234)
    ``README.txt``                        the files, the chains and the masks by clock and reason
    ====================================  ================================================================
 
-The target fails unless the LEF, every model and every written SDC pass their checks. In run 13 the LEF
-check found no shape in the keep-out, nothing above TopMetal1 and the supply pins on TopMetal1 (29 VDD and 26
-VSS shapes). Each of the final DEF's 159 signal ports has a pin of its direction, on its edge and layer, and
-each of the 35 APB outputs lies within 20 um of another along the north edge.
+The target fails unless the LEF, every model and every written SDC pass their checks. On run 16's layout the
+LEF check found no shape in the keep-out, nothing above TopMetal1 and the supply pins on TopMetal1 (29 VDD and
+26 VSS shapes). Each of the final DEF's 159 signal ports has a pin of its direction, on its edge and layer,
+every pin has the layer and rectangle of release 1.1's pin table, and each of the 35 APB outputs lies within
+20 um of another along the north edge.
 
 Each model is compared with flat timing of the final layout in its own mode and corner, and no arc may be
 optimistic by over 20 ps or pessimistic by over 50 ps.
 
-.. table:: Largest optimism and pessimism of each model against flat timing (run 13)
+.. table:: Largest optimism and pessimism of each model against flat timing (run 16)
 
    ============  ====  ===============  ====================================  ================  =======================
    Model         Arcs  Optimistic (ps)  Arc                                   Pessimistic (ps)  Arc
    ============  ====  ===============  ====================================  ================  =======================
-   func slow     519   5.4              setup, ``apb_paddr[4]``               39.2              hold, ``apb_paddr[10]``
-   func fast     519   5.0              setup, ``apb_pwrite``                 16.1              hold, ``apb_pstrb[0]``
-   shift slow    525   2.7              setup, ``scan_in[6]``                 38.6              hold, ``apb_paddr[10]``
-   shift fast    525   3.0              setup, ``scan_in[2]``                 15.8              hold, ``apb_pstrb[0]``
-   capture slow  530   1.9              clock-to-output min, ``scan_out[2]``  38.6              hold, ``apb_paddr[10]``
-   capture fast  530   0.9              hold, ``scan_in[7]``                  15.8              hold, ``apb_pstrb[0]``
+   func slow     519   5.3              setup, ``apb_pstrb[1]``               40.8              hold, ``apb_pstrb[1]``
+   func fast     519   4.0              setup, ``apb_pwrite``                 16.4              hold, ``apb_pstrb[1]``
+   shift slow    525   3.6              setup, ``scan_in[2]``                 40.0              hold, ``apb_pstrb[1]``
+   shift fast    525   4.3              setup, ``scan_in[1]``                 16.0              hold, ``apb_pstrb[1]``
+   capture slow  530   1.6              clock-to-output min, ``scan_out[5]``  42.2              setup, ``sym_rst_n``
+   capture fast  530   0.7              clock-to-output min, ``scan_out[4]``  16.0              hold, ``apb_pstrb[1]``
    ============  ====  ===============  ====================================  ================  =======================
 
-Every model has four arcs more than in release 1.0, those of ``apb_irq`` (from pclk in func, from scan_clk in
-shift and capture), and they lie within 1.2 ps of flat timing. The clock tree paths agree within 0.7 ps.
+The models have the arcs of release 1.1's, ``apb_irq`` included, and the clock tree paths agree with flat
+timing within 0.3 ps.
 
 A model gives each output pin the capacitance of its net inside the block (2.0 fF for ``apb_irq``, 3.8 fF
 for ``apb_prdata[0]``), and tables the pin's arcs against the total net capacitance from that value up. The
@@ -272,8 +301,8 @@ The committed constraints source a helper of the sign-off command, so they canno
 The hand-off SDC of each mode is instead read on the final layout and written out with every command resolved.
 Port delays there count from the register nearest the clock's mean arrival, which the file's header gives for
 each corner. Each written SDC must read back without warnings or errors and give the committed constraints'
-worst slack within 10 ps at both corners, for setup and hold. In run 13 the largest gap was 8.1 ps (func
-and capture, slow corner, hold), as in run 11. ``apb_irq`` has the 9 ns budget of the APB outputs in func and
+worst slack within 10 ps at both corners, for setup and hold. On run 16's layout the largest gap was 5.7 ps
+(func and capture, slow corner, hold), against 8.1 ps in run 13. ``apb_irq`` has the 9 ns budget of the APB outputs in func and
 the 7.0 ns bound of the other outputs in shift and capture. The port budgets of the interface document, and
 those of the scan ports in shift in the test-control note (Shift timing), are the contract between block and
 chip. The models give the block's own setup, hold and clock-to-output at its pins.
@@ -283,8 +312,9 @@ Not checked by the block's sign-off
 
 - DRC density rules were not run, and the block has no metal fill. The chip's fill and density check must
   cover it.
-- The kit's extra DRC rules were not run in the release run, because the sign-off leaves them out of a release
-  of over 10,000 cells (590 rules ran, against 862 in run 10). The chip's full DRC must cover them.
+- The release run leaves the kit's extra DRC rules out, because the sign-off does so for a release of over
+  10,000 cells (590 rules run). Run 16, without the release bars, ran all 862 rules on release 2.0's GDS and
+  found nothing.
 - The SRAMs are black boxes to DRC and LVS, as the kit gives them, so their insides were not checked.
 - The kit's extraction rules are nominal only. The sign-off's maximum and minimum RC corners are the nominal
   capacitance times 1.12 and 0.88.
@@ -295,18 +325,16 @@ Not checked by the block's sign-off
 - Crossings inside the two-port SRAMs that take unrelated clocks (u_adcq and u_usq) are not seen by the
   crossing check, and shift mode was not searched for crossings.
 - ``scan_en`` is held constant in every sign-off mode, so its network is timed only by the layout flow, in a
-  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. In run 13
-  the worst arrival with setup was 2.440 ns against the test sequence's budgets of 5.0 ns in shift and 25.0 ns
-  in capture, over 6,298 scan-enable pins, none of them untimed.
+  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. In run 16
+  the worst arrival with setup was 2.886 ns against the test sequence's budgets of 5.0 ns in shift and 25.0 ns
+  in capture, over 6,375 scan-enable pins (the 121 gates' test enables among them), none of them untimed.
 - Equivalence and the RTL comparison ran with ``scan_en`` at 0 and left out ``scan_out[7:0]``. The chains were
   checked by our own shift simulation of the final netlist, in which all eight shifted without a mismatch
-  (run 13).
+  (run 16).
 
-Release 1.0
------------
+Earlier releases
+----------------
 
-``make handoff HANDOFF_RELEASE=1.0`` still builds the views of release 1.0 from its own layout. They have no
-``apb_irq`` pin or arcs, 158 signal pins, and chain 7 of 276 registers, which ends at ``u_apb.prdata_q[29]``.
-Every other pin, the outline and the supply pins are as in release 1.1. The models of both releases are checked
-in the same way, and on release 1.0 the largest optimism is 5.5 ps (setup of ``apb_pwdata[1]``, func, slow
-corner).
+Releases 1.0 (commit 4b801bf) and 1.1 (commit 9c2d46d) are rebuilt from their own commits with ``make signoff``
+and ``make handoff`` (README, Releases). Release 1.0 has no ``apb_irq`` pin or arcs, 158 signal pins and a
+pclk chain of 276 registers. Release 1.1's pins are release 2.0's, and its views carry the same arcs.

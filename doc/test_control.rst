@@ -194,8 +194,9 @@ Scan chains
 Each chain stays inside one clock domain and shifts on scan_clk. ``make handoff`` writes the full order of
 every chain, from the register next to ``scan_in`` to the one that drives ``scan_out``, into
 ``dragonera_ec_scan_chains.csv``. The registers at the ends follow from the placement, so the table below
-holds for the layout of release 1.1 (runs 12 and 13) only. Release 1.1 appended its five pclk registers to the end
-of chain 7, which in release 1.0 (run 11) held 276 registers and ended at ``u_apb.prdata_q[29]``.
+holds for the layout of release 2.0 (run 16) only. Every register clock gate's test enable is on ``scan_en``,
+so while the chains shift every gate is open and every register on a chain is clocked. The gates' latches are
+not on the chains.
 
 .. list-table::
    :header-rows: 1
@@ -207,44 +208,44 @@ of chain 7, which in release 1.0 (run 11) held 276 registers and ended at ``u_ap
      - Last register (drives scan_out)
    * - 0
      - sym_clk
-     - 988
-     - ``u_dec.symbols[10]``
-     - ``u_bin.u_datapath.u_gradient.u_mul1.partial_high[16]``
+     - 978
+     - ``u_dec.symbols[3]``
+     - ``u_bin.u_datapath.gradient_sum[20]``
    * - 1
      - sym_clk
-     - 988
-     - ``u_dec.comb_high[8]``
-     - ``u_bin.u_datapath.gradient_shift[1][3]``
+     - 979
+     - ``u_dec.high_sum[2][10]``
+     - ``u_bin.u_datapath.u_square_mul.partial_low[14]``
    * - 2
      - sym_clk
-     - 989
-     - ``u_tf.g_unit[1].u_butterfly.s2_k2_low[7]``
-     - ``u_bin.xdl_addr[3]``
+     - 979
+     - ``u_tf.g_unit[0].u_butterfly.s2_k3_low[4]``
+     - ``u_bin.u_datapath.u_leak_mul.partial_high[11]``
    * - 3
      - sym_clk
-     - 988
-     - ``u_tf.g_unit[1].u_butterfly.s2_k1_low[7]``
-     - ``u_bin.rb_data[0]``
+     - 978
+     - ``u_tf.g_unit[0].u_butterfly.s2_k2_high[4]``
+     - ``u_bin.u_datapath.g_flags[16].word0``
    * - 4
      - sym_clk
-     - 988
-     - ``u_tf.stage_word_b[2][1][0]``
-     - ``u_bin.u_datapath.delayed_coef[1][35]``
+     - 979
+     - ``u_tf.g_stage[2].slot_word_a[0][1]``
+     - ``u_bin.rb_data[41]``
    * - 5
      - sym_clk
-     - 989
-     - ``u_seq.u_start.pointer[4]``
+     - 979
+     - ``u_ups.g_adc_line[0].value[2]``
      - ``u_bin.coef_q[63]``
    * - 6
      - rx_clk
      - 81
-     - ``u_ups_rx.queue_word[0]``
+     - ``u_ups_rx.sample_count[4]``
      - ``u_rx_reset_sync.u_sync.g_bit[0].u_second``
    * - 7
      - scan_clk (pclk logic)
      - 281
-     - ``u_sym_reset_pclk.u_sync.g_bit[0].u_second``
-     - ``u_apb.irq_enable[0]``
+     - ``u_apb.cfg_leak[2]``
+     - ``u_apb.prdata_q[23]``
 
 The first stage of every synchronizer and the controllers' own flops are not on the chains. No chain ends
 on a synchronizer's first stage.
@@ -255,8 +256,9 @@ Capture masks
 ``make handoff`` also writes ``dragonera_ec_capture_masks.csv``, the registers whose captured value is
 unknown after a capture and must be masked when the tester compares the unloaded chains. It is found by
 tracing each register's data input back to its sources on the final netlist, with the capture
-constraints. On the layout of run 13 it lists 1,040 of the 6,292 registers on the chains, as many as on
-release 1.0's layout (run 11), and none of the five new registers. By reason:
+constraints. A register behind a clock gate captures only while the gate's enable is high, so its gate's
+enable is traced as well. On the layout of run 16 it lists 1,105 of the 6,234 registers on the chains
+(release 1.1: 1,040 of 6,292, run 13). By reason:
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +272,7 @@ release 1.0's layout (run 11), and none of the five new registers. By reason:
    * - Loads a register that is not on a chain (a synchronizer's first stage)
      - 29
    * - Loads one of the above on the second capture pulse of sym_clk or rx_clk
-     - 609
+     - 674
 
 The pattern generator should take the list as it stands: each row gives the chain and position of the
 register, so the mask is applied to the bit that leaves ``scan_out`` at that position of the unload. The

@@ -538,9 +538,9 @@ Release 1.1: interrupt output
 -----------------------------
 
 Release 1.1 adds the output ``apb_irq`` and the register IRQ_EN at 0x03C (interface document, Interrupt).
-Its bench is the patch ``eco/bench.patch``, which make applies with the RTL and constraint patches to the
-copy under ``build/eco/src``. The files in ``tb/`` and ``scripts/`` stay those of release 1.0 and still pass
-on the release 1.0 RTL. The model keeps no register map and no ID value, so it needs no patch.
+In release 1.1's commit its bench is the patch ``eco/bench.patch``, which make applies with the RTL and
+constraint patches to a copy under the build folder. Release 2.0 merged the patches into ``rtl/``, ``tb/``,
+``constraints/`` and ``scripts/``, and the merged bench is the locked copy of release 1.1's. The model keeps no register map and no ID value, so it needs no patch.
 
 The patch connects ``apb_irq`` in the testbench, the four-state reset bench and the scan shift bench. In the
 register table of ``tb/ec_tb_pkg.sv`` IRQ_EN is a read-write register with reset value 0 and bits 3:0
