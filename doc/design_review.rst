@@ -307,7 +307,8 @@ plan. They continue the numbering of the first review.
        fixed. The tree builder balances the branches behind gates against the free ones level by level,
        and the flow bounds its skew at 0.30 ns instead of 0.45 ns, since the gated branches read about
        0.2 ns more after the tree than the builder reports.
-     - ``make check-clocks`` per domain and mode on the trial trees (run 15) and on the final layout
+     - ``make check-clocks`` per domain and mode on the trial trees (run 15) and on the final layout (run 16:
+       0.427 ns of skew and 2.517 ns of insertion on the sym tree)
    * - 22
      - No check showed the ports matching release 1.1 cycle for cycle. A re-registered enable that delays
        the subtract pass gives a latency of 97, and every bench run and sign-off still pass.
@@ -317,7 +318,7 @@ plan. They continue the numbering of the first review.
        initialisation, CLEAR, FREEZE, slips, restart, readback idle and busy, and test mode. Latency 96 and
        BUSY_MAX 1,026 are exact goals of the configuration.
      - ``make check-lockstep`` (CI), ``make check-lockstep-netlist`` (own checks), ``make lockstep-bad``
-       (fails on a 2.0 RTL whose ``us_data`` stage loads one cycle late), sign-off ``goals``
+       (fails on a 2.0 RTL whose ``us_data`` stage loads one cycle late), sign-off ``goals`` (run 16)
    * - 23
      - The power target rested on unmeasured duty figures, and a whole-run window counts reset and
        initialisation, where release 1.1 clocks every register and release 2.0 almost none.
@@ -325,26 +326,28 @@ plan. They continue the numbering of the first review.
      - The goal is 25% below release 1.1, both measured over the steady-state window of the workload run,
        with release 1.1's layout measured again there. The power by unit and class and each group's duty
        come first (specification, Power).
-     - ``make power-baseline`` (run 14), ``make power-duty``, sign-off ``power`` and ``goals``
+     - ``make power-baseline`` (run 14: 84.108 mW), ``make power-duty``, sign-off ``power`` and ``goals``
+       (run 16: 52.721 mW against at most 63.081 mW)
    * - 24
      - A gate's test enable could be left tied low, and a gate closed during shift stops its registers'
        chain.
      - minor
      - The RTL connects every gate's test enable to ``scan_en``, and a netlist check shows each one on the
        scan_en network.
-     - ``make check-gates`` (fails on a netlist with one test enable tied low), ``make check-shift``
-       through every chain
+     - ``make check-gates`` (run 16: 121 gates, fails on a netlist with one test enable tied low),
+       ``make check-shift`` through every chain
    * - 25
      - A mutant that holds a new enable open gives release 1.1's behaviour at the ports, and the proof that
        would set it aside may not finish at this size.
      - minor
      - Each gated group has an assertion of its intent in the RTL (its registers hold while its enable is
        low), which the lockstep check and the unit benches run.
-     - sign-off ``mutants``, with survivors and their reasons in the verification note
+     - sign-off ``mutants`` (run 16: 27 of 30 and 18 of 20), with survivors and their reasons in the
+       verification note
    * - 26
      - Gates replace the per-bit feedback multiplexers, so the cell area can fall and utilization drop under
        the 53% at which release 1.0's outline was sized.
      - minor
      - The outline stays for pin compatibility with release 1.1, and release 2.0 reports its utilization at
        its RTL freeze against 53%.
-     - ``make check-utilization`` at release 2.0's RTL freeze
+     - ``make check-utilization`` at release 2.0's RTL freeze (52.5% placed, runs 15 and 16)

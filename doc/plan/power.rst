@@ -307,8 +307,8 @@ Each gate is a stage of its controller's tree. The tree builder places the gates
 stage, builds a subtree behind each of them and balances those branches against the free ones level by
 level, so every sink has the same number of stages from its controller. It reports less skew than the timer
 reads once the tree stands (0.45 ns against 0.77 ns on the first trial tree), so the flow bounds its skew at
-0.30 ns (run 15). On the first gated layout the sym tree's skew was 0.382 ns and its insertion 2.405 ns in
-func, against 0.535 ns and 2.137 ns in release 1.1. A gate's clock pin is reached about one leaf stage before
+0.30 ns (run 15). On the signed-off layout the sym tree's skew is 0.427 ns and its insertion 2.517 ns in
+func (run 16), against 0.535 ns and 2.120 ns in release 1.1. A gate's clock pin is reached about one leaf stage before
 its registers, which its enable path has to meet as the timer's clock-gating setup check.
 
 Expected saving
@@ -339,5 +339,6 @@ gate stays closed at that figure, scaled by the clock's frequency. 5,327 of the 
 
 The same join priced by the change in load fraction alone gives 22.0 mW, because it counts nothing for a
 group whose release 1.1 enable already held its data while its clock pins still toggled (all of ``u_dec``).
-The logic saves a few mW more where the idle pipelines stop toggling, and the SRAMs' 17.4 mW stays. The first
-gated layout drew 52.13 mW in the window, 32.0 mW or 38% below release 1.1 (run 15).
+The logic saves a few mW more where the idle pipelines stop toggling, and the SRAMs' 17.4 mW stays. Release
+2.0's signed-off layout draws 52.72 mW in the window, 31.4 mW or 37% below release 1.1 (run 16): registers
+16.32 mW, clock tree 12.41 mW, SRAMs 17.32 mW and logic 6.67 mW.
