@@ -84,7 +84,7 @@ then, which changes only the pins' wiring.
      - +0.09 ns
      - +0.09 ns
    * - sym tree in func: insertion, skew (extracted)
-     - 2.137 ns, 0.535 ns
+     - 2.120 ns, 0.535 ns
      - not measured
      - 2.405 ns, 0.382 ns
    * - scan_clk in shift: latest insertion

@@ -54,7 +54,7 @@ Results
      - 6 (controllers)
      - 6 and 121, 5,288 of 6,279
    * - sym tree in func: insertion, skew
-     - 2.137 ns, 0.535 ns
+     - 2.120 ns, 0.535 ns
      - 2.517 ns, 0.427 ns
    * - Scan chains
      - 6 of 988 or 989, 81, 281
