@@ -23,7 +23,7 @@ OWN_CHECKS     := check-clocks check-chains check-shift check-controllers check-
 
 export KIT_LEFS KIT_LIB_SLOW KIT_MACRO_LIBS
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad report-gating $(OWN_CHECKS)
 
 own-checks:
 	$(CHECKS_MAKE) -k $(OWN_CHECKS)
@@ -94,6 +94,23 @@ check-gates:
 	grep -E "^(gates|fault|CHECK|Error)" $(CHECKS)/gates.log; \
 	if grep -q "^CHECK PASS" $(CHECKS)/gates.log; then echo "PASS check-gates"; \
 	else echo "FAIL check-gates"; exit 1; fi
+
+# CLOCK-GATING SLACK
+# Setup and hold at the gates' enables in func and capture at both corners, from sign-off's parasitics.
+# Sign-off's own slack check judges them among all endpoints; this prints the gates' share.
+GATING_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+
+report-gating:
+	@mkdir -p $(CHECKS)
+	@for mode in func capture; do for corner in slow fast; do \
+	  spef=$$(ls $(GATING_SPEF_DIR)/$${corner}_*.spef 2>/dev/null | head -1); \
+	  test -n "$$spef" || { echo "report-gating: no $$corner parasitics in $(GATING_SPEF_DIR)"; exit 1; }; \
+	  MODE=$$mode CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$$spef CHECK_SDC=$(SDC_DIR)/$$mode.sdc \
+	    KIT_LIB_FAST=$(KIT_LIB_FAST) KIT_MACRO_FAST="$(KIT_MACRO_FAST)" \
+	    $(CHECK_OPENROAD) scripts/report_gating.tcl > $(CHECKS)/gating_$${mode}_$$corner.log 2>&1 || \
+	    { tail -3 $(CHECKS)/gating_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^gating:" $(CHECKS)/gating_$${mode}_$$corner.log; \
+	done; done
 
 # UNKNOWN OUTPUTS AFTER RESET
 # Four-state run of the RTL from power-up, with the filter enabled and the registers read in turn
