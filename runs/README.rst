@@ -145,3 +145,11 @@ SRAMs.
      - 0
      - 0
      - 888,737
+   * - `17 <17_release_2_0.rst>`_ release 2.0 from a clean checkout
+     - SIGNOFF PASS (release)
+     - 0.684
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 888,737

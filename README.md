@@ -9,19 +9,21 @@ SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shif
 
 ![Final layout of release 2.0: SRAMs named, units shaded, routing not drawn](runs/layout.png)
 
-**Status: release 2.0 signed off in run 16; its release run from a clean checkout is open.** Release 2.0
-recovers power by clock gating. It is a new implementation from RTL, pin-compatible with release 1.1 and with
-the same function at its ports in every cycle: 121 clock gates hold 5,288 of the 6,279 registers, the
-transform's reads of zeroed words are dropped, and every pin stands where release 1.1 has it. Run 16 built the
-layout from RTL with `make signoff SIGNOFF_ARGS=--record` on commit f3c21bf and gave SIGNOFF PASS (29 checks),
-with every own check passing. The block draws 52.72 mW in the workload's steady-state window, 37% below
-release 1.1's 84.11 mW in the same window (goal at most 63.08 mW). DRC's density rules were not run, and IR drop
-was taken with each rail fed at its TopMetal1 pins.
+**Status: signed off, release 2.0.** Release 2.0 recovers power by clock gating. It is a new implementation
+from RTL, pin-compatible with release 1.1 and with the same function at its ports in every cycle: 121 clock
+gates hold 5,288 of the 6,279 registers, the transform's reads of zeroed words are dropped, and every pin
+stands where release 1.1 has it. The release run (run 17) built the layout from a clean checkout of commit
+83b3221 with an empty build folder and gave SIGNOFF PASS with the release bars (30 checks, lock, goals and
+record among them). Every own check passed, the lockstep run of the final netlist against release 1.1's RTL
+among them, and `make handoff` passed its LEF and Liberty checks. The block draws 52.72 mW in the workload's
+steady-state window, 37% below release 1.1's 84.11 mW in the same window (goal at most 63.08 mW). DRC's density
+rules were not run, and IR drop was taken with each rail fed at its TopMetal1 pins. The kit's extra DRC rules,
+which a release of this size leaves out, ran on the same layout in run 16 and found nothing.
 
 **RTL freeze.** The outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of 2,063.5 x
 1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization. Release 2.0 keeps it for pin
-compatibility. Its RTL is frozen at commit f3c21bf, where its placed layout stands at 52.5% (run 15's RTL, run
-16's layout figures). A later RTL change needs a reason from a report, a review or a failing test.
+compatibility. Its RTL is frozen at commit f3c21bf, where its placed layout stands at 52.5% (runs 16 and 17). A
+later RTL change needs a reason from a report, a review or a failing test.
 
 ## Releases
 
@@ -29,12 +31,14 @@ compatibility. Its RTL is frozen at commit f3c21bf, where its placed layout stan
 |---|---|---|---|
 | 1.0 | 4b801bf | run 11 (`runs/11_release.rst`) | the block as specified |
 | 1.1 | 9c2d46d | run 13 (`runs/13_release_1_1.rst`) | `apb_irq`, IRQ_EN at 0x03C and ID version 0x02, by a functional ECO on the release 1.0 layout |
-| 2.0 | f3c21bf (sign-off run 16) | open | clock gating from RTL, pin-compatible with 1.1, same function at the ports |
+| 2.0 | 83b3221 | run 17 (`runs/17_release_2_0.rst`); run 16 with the extra DRC rules | clock gating from RTL, pin-compatible with 1.1, same function at the ports |
 
-Release 2.0 is built and signed off with
+Release 2.0 is rebuilt and signed off from its commit with
 
-    make signoff
+    make signoff SIGNOFF_ARGS=--release
     make handoff
+
+Commits after 83b3221 change only documents, run records and the report target `make report-gating`.
 
 Releases 1.0 and 1.1 are rebuilt exactly from their own commits with the same two commands, each with
 `SIGNOFF_ARGS=--release` for its release bars:
@@ -62,34 +66,33 @@ LEF and Liberty checks pass. The LEF check compares every pin with release 1.1's
 
 ## Targets
 
-Measured on release 2.0's layout in run 16, except where a row names another run.
+Measured on release 2.0's layout in run 17, the release run, except where a row names another run. Run 16, the whole
+sign-off of the same layout (the same final DEF) with `--record`, gave the same figures.
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.684 ns in func and capture, +2.553 ns in shift | run 16 |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.050 ns (fast corner) | run 16 |
-| Utilization at RTL freeze | 53% (release 1.0's outline) | 52.5% placed, 54.6% final | runs 15 and 16 |
-| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 16 |
-| Pins | those of release 1.1 | 159 of 159 as in release 1.1's table (LEF check) | `make handoff` |
-| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 16 |
-| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 16 |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.517 ns (sym tree, sym_clk in func) | run 16 |
-| Skew | at most 0.6 ns per domain and mode | 0.427 ns (sym tree), 0.252 ns (rx), 0.014 ns (pclk) | run 16 |
-| Clock-gating setup and hold | met in func and capture at both corners | sign-off `slack` passes | run 16 |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 978 or 979, 1 rx of 81, 1 pclk of 281 | run 16 |
-| Clock gates | test enable on scan_en, one level, at least 4 registers an enable | 121 gates in 99 enable groups, 5,288 registers | run 16 (`make check-gates`) |
-| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | passes | run 16 |
-| Static IR drop | at most 3% per rail | 0.067% VDD, 0.116% VSS, ideal supplies at the TopMetal1 pins | run 16 |
-| Block period | 1,280 sym_clk cycles, 1,026 exactly in release 2.0 | 1,026 (BUSY_MAX, bench `workload`) | run 16 |
-| Latency | constant, 96 samples exactly in release 2.0 | 96, spread 0 | run 16 |
-| Function at the ports | release 1.1's in every cycle | lockstep against release 1.1's RTL passes on the RTL (8 seeds) and the final netlist (3 seeds) | run 16 |
-| Power | at most 75% of release 1.1 in the steady-state window (63.08 mW) | 52.72 mW: registers 16.32, clock tree 12.41, SRAMs 17.32, logic 6.67 | runs 14 and 16 |
-| Size | about 31,000 placed cells | 46,022 synthesized cells, 1.5 times the estimate | run 16 |
+| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.684 ns in func and capture, +2.553 ns in shift | run 17 |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.050 ns (fast corner) | run 17 |
+| Utilization at RTL freeze | 53% (release 1.0's outline) | 52.5% placed, 54.6% final | run 17 |
+| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 17 |
+| Pins | those of release 1.1 | 159 of 159 as in release 1.1's table (LEF check) | run 17 (`make handoff`) |
+| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 17 |
+| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 17 |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.517 ns (sym tree, sym_clk in func) | run 17 |
+| Skew | at most 0.6 ns per domain and mode | 0.427 ns (sym tree), 0.252 ns (rx), 0.014 ns (pclk) | run 17 |
+| Clock-gating setup and hold | met in func and capture at both corners | +3.109 ns setup (slow), +0.269 ns hold (fast) at the 121 gates' enables; sign-off `slack` passes | run 17 (`make report-gating`) |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 978 or 979, 1 rx of 81, 1 pclk of 281 | run 17 |
+| Clock gates | test enable on scan_en, one level, at least 4 registers an enable | 121 gates in 99 enable groups, 5,288 registers | run 17 (`make check-gates`) |
+| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | 2.886 ns over 6,375 pins | run 17 |
+| Static IR drop | at most 3% per rail | 0.067% VDD, 0.116% VSS, ideal supplies at the TopMetal1 pins | run 17 |
+| Block period | 1,280 sym_clk cycles, 1,026 exactly in release 2.0 | 1,026 (BUSY_MAX, bench `workload`) | run 17 |
+| Latency | constant, 96 samples exactly in release 2.0 | 96, spread 0 | run 17 |
+| Function at the ports | release 1.1's in every cycle | lockstep against release 1.1's RTL passes on the RTL (8 seeds) and the final netlist (3 seeds) | run 17 |
+| Power | at most 75% of release 1.1 in the steady-state window (63.08 mW) | 52.72 mW: registers 16.32, clock tree 12.41, SRAMs 17.32, logic 6.67 | runs 14 and 17 |
+| Size | about 31,000 placed cells | 46,022 synthesized cells, 1.5 times the estimate | run 17 |
 
 ## Open items
 
-- The release run of release 2.0, from a clean checkout of its release commit with an empty build folder
-  (`make signoff SIGNOFF_ARGS=--release` and `make handoff`), has not been run.
 - The design is about 1.5 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`).
   Nothing was padded or cut.
 - Mutants 8, 18, 21, 101 and 107 survive sign-off's draw (27 of 30 and 18 of 20 caught). The verification
