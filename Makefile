@@ -137,8 +137,9 @@ eco: $(ECO)
 final: $(FINAL)
 
 # CHECKS
-check: $(GPL)
-	CHECK_DEF=$(BUILD)/2_gpl.def $(PNR) scripts/check_floorplan.tcl
+# The placed layout, with its repair buffers, is what the utilization target of 53% was sized for.
+check: $(PLACED)
+	CHECK_DEF=$(BUILD)/3_place.def $(PNR) scripts/check_floorplan.tcl
 
 # Times a stage's database again in all scenes; STAGE names it (3_place by default).
 STAGE ?= 3_place

@@ -118,7 +118,7 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the lockstep check against release 1.1's RTL, the flow through global placement, equivalence, the early sign-off and the floorplan and scan check |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the lockstep check against release 1.1's RTL, the flow through placement, equivalence, the early sign-off and the floorplan and scan check on the placed layout |
 | `make final` | RTL to GDS, each stage redone only when its inputs' content changes |
 | `make signoff` | the layout from RTL, its whole sign-off and the project's own checks on it (`make own-checks-bad` and `make lockstep-bad` show the checks failing on their bad inputs) |
 | `make handoff` | the hand-off views and their LEF and Liberty checks (`make handoff-bad` shows both failing) |
