@@ -38,7 +38,9 @@ Release 2.0 is rebuilt and signed off from its commit with
     make signoff SIGNOFF_ARGS=--release
     make handoff
 
-Commits after 83b3221 change only documents, run records and the report target `make report-gating`.
+Commits after 83b3221 change only documents, run records, the report target `make report-gating` and the layout
+that CI's floorplan check reads (the placed one, as the own utilization check reads, in place of the global
+placement, which stands at 51.6% before repair).
 
 Releases 1.0 and 1.1 are rebuilt exactly from their own commits with the same two commands, each with
 `SIGNOFF_ARGS=--release` for its release bars:
