@@ -67,13 +67,14 @@ SYNTH_SDC := flow/synth.sdc
 $(BUILD)/synth.sig: FORCE
 	$(call signature,design.json $(RTL_FILES) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/settings.tcl $(SYNTH_SCRIPT))
 $(BUILD)/floorplan.sig: $(NETLIST) FORCE
-	$(call signature,$(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pins.tcl flow/pins_release_1_1.csv flow/pdn.tcl flow/scan.tcl)
+	$(call signature,$(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pins.tcl flow/pins_release_1_1.csv flow/pdn.tcl flow/scan.tcl \
+	  flow/spares.tcl flow/spare_groups.csv)
 $(BUILD)/gpl.sig: $(FLOORPLAN) FORCE
-	$(call signature,$(BUILD)/1_floorplan.odb $(FLOW_LIB) $(SDC_FILES) flow/gpl.tcl flow/scan.tcl)
+	$(call signature,$(BUILD)/1_floorplan.odb $(FLOW_LIB) $(SDC_FILES) flow/gpl.tcl flow/scan.tcl flow/spares.tcl)
 $(BUILD)/place.sig: $(GPL) FORCE
-	$(call signature,$(BUILD)/2_gpl.odb $(FLOW_LIB) $(SDC_FILES) flow/place.tcl flow/scan.tcl)
+	$(call signature,$(BUILD)/2_gpl.odb $(FLOW_LIB) $(SDC_FILES) flow/place.tcl flow/scan.tcl flow/spares.tcl)
 $(BUILD)/cts.sig: $(PLACED) FORCE
-	$(call signature,$(BUILD)/3_place.odb $(FLOW_LIB) $(SDC_FILES) flow/cts.tcl)
+	$(call signature,$(BUILD)/3_place.odb $(FLOW_LIB) $(SDC_FILES) flow/cts.tcl flow/spares.tcl)
 $(BUILD)/route.sig: $(CTS) FORCE
 	$(call signature,$(BUILD)/4_cts.odb $(FLOW_LIB) $(SDC_FILES) flow/route.tcl)
 $(BUILD)/eco.sig: $(ROUTED) FORCE
@@ -84,6 +85,7 @@ $(BUILD)/final.sig: $(BUILD)/$(ROUTED_STAGE).done FORCE
 include tools/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/spares.mk
 include scripts/power/duty.mk
 include scripts/power/power_table.mk
 include scripts/power/baseline.mk

@@ -18,6 +18,7 @@
     "rtl/ec_seq_init.sv",
     "rtl/ec_seq_load.sv",
     "rtl/ec_seq_start.sv",
+    "rtl/ec_spare_group.sv",
     "rtl/ec_sram_1p_256x32.sv",
     "rtl/ec_sram_1p_512x64.sv",
     "rtl/ec_sram_2p_256x16.sv",

@@ -1,18 +1,22 @@
 source flow/setup.tcl
 source flow/timing.tcl
 source flow/checks.tcl
+source flow/spares.tcl
 read_stage 3_place
 define_mode_scenes
 set_wire_values
 set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer) -clock $::flow(clock_min_layer)-$::flow(max_layer)
 
 # CLOCK TREES
-# The kit's fanout limit of 8 holds on clock nets too, so leaves take at most eight sinks.
+# The kit's fanout limit of 8 holds on clock nets too, so leaves take at most eight sinks. The spare
+# flops are ordinary sinks, let go while the builder connects their clock pins.
+release_spare_flops
 clock_tree_synthesis -buf_list $::flow(cts_buffers) -root_buf [lindex $::flow(cts_buffers) end] \
   -sink_clustering_size $::flow(cts_cluster) -sink_clustering_max_diameter $::flow(cts_diameter) \
   -distance_between_buffers $::flow(cts_distance) -max_skew $::flow(cts_skew)
 set_propagated_clock [all_clocks]
 repair_clock_nets
+hold_spares
 detailed_placement
 
 # REPAIR BEHIND THE TREE

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 read_physical
 read_verilog $build/synth/$design.v
 link_design $design
@@ -7,7 +8,9 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Synthesis leaves buffer trees that placement builds anew.
+# Synthesis leaves buffer trees that placement builds anew. The spare cells, their buffers among them,
+# are held first.
+hold_spares
 remove_buffers
 
 # MACROS BY QUERY
@@ -177,6 +180,9 @@ foreach row [$block getRows] {
     }
   }
 }
+
+# SPARE GROUPS
+place_spare_groups
 
 # CLOCK CONTROLLERS
 # Each controller sits at its tree's root: u_occ_sym at the centre of the die, in the channel between

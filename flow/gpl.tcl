@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source flow/timing.tcl
 source flow/checks.tcl
 read_stage 1_floorplan
@@ -20,7 +21,9 @@ global_placement -density $::flow(place_density) -random_seed $::flow(seed) -tim
 # Stitched by location now that the flops have places, then placement goes on with the chain wires.
 # Domains are read in functional mode, where each register sees its own tree clock.
 set_mode func
+release_spare_flops
 set chains [stitch_scan_chains]
+hold_spares
 foreach chain $chains {
   puts [format "scan: chain %d %-5s %5d flops" {*}$chain]
 }

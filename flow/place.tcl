@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source flow/timing.tcl
 source flow/checks.tcl
 read_stage 2_gpl
@@ -11,7 +12,9 @@ estimate_parasitics -placement
 # SCAN ENABLE
 # scan_en gets a tree of its own, clustered by location, before the other nets are repaired.
 unset_dont_touch [get_nets scan_en]
+release_spare_flops
 set scan_buffers [buffer_scan_enable]
+hold_spares
 puts "scan: $scan_buffers buffers on scan_en"
 
 # REPAIR

@@ -71,7 +71,24 @@ proc swap_scan_flops {} {
   }
   puts "scan: $count flops swapped"
   connect_gate_test_enables $scan_en
+  connect_spare_scan_enables $scan_en
   return $count
+}
+
+# SPARE FLOPS
+# They are scan flops in the RTL, with SCE tied low. Joined to scan_en they shift with their domain's
+# chains, so a spare that a change takes into use stays scanned.
+proc connect_spare_scan_enables {scan_en} {
+  release_spare_flops
+  set count 0
+  foreach inst [spare_flops] {
+    set test [$inst findITerm SCE]
+    $test disconnect
+    $test connect $scan_en
+    incr count
+  }
+  hold_spares
+  puts "scan: $count spare flops with SCE on scan_en"
 }
 
 # CLOCK GATES

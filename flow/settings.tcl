@@ -46,6 +46,14 @@ set ::flow(cts_skew)           0.30     ;# ns; behind the clock gates the tree r
 set ::flow(cts_diameter)       60.0     ;# um, largest span of a leaf cluster
 set ::flow(clock_sink_slew)    0.12     ;# ns, slow corner, reported after the ECO round
 
+# SPARE CELLS
+set ::flow(spare_table)        flow/spare_groups.csv
+set ::flow(spare_reach)        200.0    ;# um, Manhattan, from a register to a group on its clock
+set ::flow(spare_aim)          175.0    ;# um, the table's reach, leaving room for placement to move registers
+set ::flow(spare_block)        {40.32 3}   ;# um wide, rows high
+set ::flow(spare_grid)         10.0     ;# um between candidate places
+set ::flow(spare_pin_band)     40.0     ;# um from a macro's pin edge kept free of groups
+
 # SCAN
 set ::flow(scan_chains)        8
 set ::flow(scan_domains)       {sym sym_clk* rx rx_clk* pclk pclk*}
