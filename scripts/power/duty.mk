@@ -3,12 +3,14 @@
 # under the frozen bench's workload. The first run finds the steady-state window, the second counts
 # in it. A register on a clock gate's output is counted on the gate's input clock and loads while the
 # gate's enable and its own enable are both true. Include after the Makefile's own settings
-# (RTL_FILES, BUILD, PYTHON, MACROS, SRAM_VIEWS).
-DUTY_OUT      ?= $(dir $(BUILD))power
+# (RTL_FILES, BUILD, PYTHON, MACROS, SRAM_VIEWS). The checkout's tables go to a folder of their own, so
+# that no run of the working tree can take the place of release 1.1's.
+DUTY_ROOT     := $(dir $(BUILD))power
+DUTY_OUT      ?= $(DUTY_ROOT)/duty_checkout
 DUTY_WORK     := $(DUTY_OUT)/duty
 DUTY_BAD      := $(DUTY_OUT)/duty_bad
 DUTY_THREADS  ?= 4
-DUTY_CELLS    := scripts/power/duty_cells.sv
+DUTY_CELLS    := tests/models/kit_cells.sv
 DUTY_NETLIST  := $(PYTHON) scripts/power/duty_netlist.py
 DUTY_REPORT   := $(PYTHON) scripts/power/duty_report.py
 DUTY_BENCH    := tb/ec_tb_pkg.sv tb/dragonera_ec_tb.sv
@@ -106,26 +108,34 @@ power-duty-bad: $(DUTY_WORK)/pass1.log $(DUTY_WORK)/pass2.log
 	grep "is clocked by pclk_tree, which is neither a unit clock nor a clock gate's output" $(DUTY_BAD)/clock.out
 	@echo "PASS power-duty-bad: every bad input stopped the measurement"
 
-# RELEASE 1.1 AGAINST RELEASE 2.0
-# Release 1.1's table is power-duty's output on the sources before the first release 2.0 RTL commit.
-# It is made from that commit only when it is missing, and by a shell test rather than a file rule,
-# because a rule would clash with power-duty's own at the default DUTY_OUT and let make remake it
-# from the working tree. Variables that release 2.0 renamed or moved into generate loops are joined
-# through scripts/power/duty_renames.csv. The saving per bit is the clock-pin and leaf-buffer power
-# of a register clocked in every cycle.
+# RELEASE 1.1 AGAINST THE CHECKOUT
+# Release 1.1's tables are power-duty's output on the sources before the first release 2.0 RTL commit,
+# made with that commit's own scripts in a folder that only this target writes. They are made again when
+# the folder lacks the stamp with that commit's hash, which is written last. Variables that release 2.0
+# renamed or moved into generate loops are joined through scripts/power/duty_renames.csv. The saving
+# per bit is the clock-pin and leaf-buffer power of a register clocked in every cycle.
 DUTY_RELEASE_1_1_COMMIT := e02db12^
-DUTY_RELEASE_1_1        ?= $(dir $(BUILD))power
-DUTY_RELEASE_1_1_SOURCE := $(DUTY_RELEASE_1_1)/duty_release_1_1
-DUTY_RELEASE_2_0        ?= $(dir $(BUILD))power/duty_2_0
-DUTY_COMPARE            ?= $(dir $(BUILD))power/duty_compare
+DUTY_RELEASE_1_1        ?= $(DUTY_ROOT)/duty_release_1_1
+DUTY_RELEASE_1_1_SOURCE := $(DUTY_RELEASE_1_1)/source
+DUTY_RELEASE_1_1_STAMP  := $(DUTY_RELEASE_1_1)/commit.txt
+DUTY_COMPARE            ?= $(DUTY_ROOT)/duty_compare
+
+ifeq ($(abspath $(DUTY_OUT)),$(abspath $(DUTY_RELEASE_1_1)))
+$(error DUTY_OUT is release 1.1's duty folder $(DUTY_RELEASE_1_1), which only power-duty-compare writes)
+endif
 
 power-duty-compare:
-	@test -f $(DUTY_RELEASE_1_1)/duty.csv || git cat-file -e $(DUTY_RELEASE_1_1_COMMIT)^{commit} \
-	  || { echo "FAIL power-duty-compare: commit $(DUTY_RELEASE_1_1_COMMIT) is not in this checkout"; exit 1; }
-	test -f $(DUTY_RELEASE_1_1)/duty.csv || { rm -rf $(DUTY_RELEASE_1_1_SOURCE) && mkdir -p $(DUTY_RELEASE_1_1_SOURCE) \
-	  && git archive $(DUTY_RELEASE_1_1_COMMIT) | tar -x -C $(DUTY_RELEASE_1_1_SOURCE) \
+	@commit=$$(git rev-parse --verify --quiet $(DUTY_RELEASE_1_1_COMMIT)^{commit}) \
+	  || { echo "FAIL power-duty-compare: commit $(DUTY_RELEASE_1_1_COMMIT) is not in this checkout"; exit 1; }; \
+	if [ -f $(DUTY_RELEASE_1_1)/duty.csv ] && [ "$$(cat $(DUTY_RELEASE_1_1_STAMP) 2>/dev/null)" = "$$commit" ]; then \
+	  echo "release 1.1 tables of $$commit in $(DUTY_RELEASE_1_1)"; \
+	else \
+	  rm -rf $(DUTY_RELEASE_1_1) && mkdir -p $(DUTY_RELEASE_1_1_SOURCE) \
+	  && git archive $$commit | tar -x -C $(DUTY_RELEASE_1_1_SOURCE) \
 	  && $(MAKE) -C $(DUTY_RELEASE_1_1_SOURCE) --no-print-directory power-duty DUTY_OUT=$(abspath $(DUTY_RELEASE_1_1)) \
-	     DUTY_THREADS=$(DUTY_THREADS); }
-	$(MAKE) --no-print-directory power-duty DUTY_OUT=$(DUTY_RELEASE_2_0)
-	$(PYTHON) scripts/power/duty_compare.py $(DUTY_RELEASE_1_1)/duty.csv $(DUTY_RELEASE_2_0)/duty.csv \
+	     DUTY_THREADS=$(DUTY_THREADS) \
+	  && echo "$$commit" > $(DUTY_RELEASE_1_1_STAMP) || { echo "FAIL power-duty-compare: release 1.1's tables"; exit 1; }; \
+	fi
+	$(MAKE) --no-print-directory power-duty
+	$(PYTHON) scripts/power/duty_compare.py $(DUTY_RELEASE_1_1)/duty.csv $(DUTY_OUT)/duty.csv \
 	  --renames scripts/power/duty_renames.csv --csv $(DUTY_COMPARE).csv --text $(DUTY_COMPARE).txt

@@ -9,7 +9,7 @@ FF_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$
 NOT_COMB = FF_TYPES | {"$dlatch", "$adlatch", "$dlatchsr", "$meminit", "$meminit_v2", "$scopeinfo", "$print", "$check"}
 FUNCTIONAL_CLOCKS = ("sym_clk", "rx_clk", "pclk")
 UNIT_CLOCKS = "sym_clk,sym_clk_tree,rx_clk,rx_clk_tree,pclk,pclk_tree"
-LIBRARY_CELLS = "duty_cells.sv"
+LIBRARY_CELLS = "kit_cells.sv"
 
 
 def fail(message):

@@ -11,6 +11,7 @@ LOCKSTEP_SRAMS     := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                       $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                       $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LOCKSTEP_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_MODELS         := tests/models/kit_cells.sv
 LOCKSTEP_SIMULATE  := tools/simulate.sh --threads 4
 
 .PHONY: lockstep-reference check-lockstep check-lockstep-netlist lockstep-bad
@@ -21,7 +22,7 @@ lockstep-reference:
 # RTL AGAINST RTL
 check-lockstep: lockstep-reference
 	@LOCKSTEP_SEEDS="$(LOCKSTEP_SEEDS)" tests/lockstep/run_rtl.sh $(LOCKSTEP)/rtl $(LOCKSTEP_REFERENCE)/files.f \
-	  $(LOCKSTEP_SRAMS) $(RTL_FILES) && echo "PASS check-lockstep" || { echo "FAIL check-lockstep"; exit 1; }
+	  $(KIT_MODELS) $(LOCKSTEP_SRAMS) $(RTL_FILES) && echo "PASS check-lockstep" || { echo "FAIL check-lockstep"; exit 1; }
 
 # NETLIST AGAINST RTL
 # The netlist starts from unknown values, with the kit's cell models. Its stitched chains leave scan_out
@@ -60,7 +61,7 @@ lockstep-bad: lockstep-reference
 	  $(RX_SOURCE) > $(LOCKSTEP_BAD)/ec_ups_rx.sv
 	@test $$(grep -c read_valid_late $(LOCKSTEP_BAD)/ec_ups_rx.sv) -eq 3 || \
 	  { echo "FAIL lockstep-bad: the delayed enable was not placed in $(LOCKSTEP_BAD)/ec_ups_rx.sv"; exit 1; }
-	@LOCKSTEP_SEEDS=1 tests/lockstep/run_rtl.sh $(LOCKSTEP_BAD)/rtl $(LOCKSTEP_REFERENCE)/files.f $(LOCKSTEP_SRAMS) \
+	@LOCKSTEP_SEEDS=1 tests/lockstep/run_rtl.sh $(LOCKSTEP_BAD)/rtl $(LOCKSTEP_REFERENCE)/files.f $(KIT_MODELS) $(LOCKSTEP_SRAMS) \
 	  $(patsubst %/ec_ups_rx.sv,$(LOCKSTEP_BAD)/ec_ups_rx.sv,$(RTL_FILES)) > $(LOCKSTEP_BAD)/rtl.out 2>&1; \
 	  status=$$?; cat $(LOCKSTEP_BAD)/rtl.out; \
 	  if [ $$status -eq 0 ] || ! grep -q "^MISMATCH .*: us_data is" $(LOCKSTEP_BAD)/rtl.out; then \
@@ -76,3 +77,41 @@ lockstep-bad: lockstep-reference
 	  if [ $$status -eq 0 ] || ! grep -q "^MISMATCH .*: apb_irq is" $(LOCKSTEP_BAD)/netlist.out; then \
 	    echo "FAIL lockstep-bad: the netlist check passed apb_irq tied low"; exit 1; fi
 	@echo "PASS lockstep-bad: both checks failed on their bad inputs with a mismatch"
+
+# KIT CELL MODELS
+# The RTL runs here and the duty elaboration read one model file, written from the slow Liberty by make
+# kit-cells. check-cell-models fails when that file differs from what the Liberty gives, or when a cell
+# type of the synthesized or final netlist has neither a kit cell model nor an SRAM model.
+KIT_CELLS       := $(PYTHON) scripts/kit_cells.py
+CELL_NETLISTS   ?= $(NETLIST) $(BUILD)/final.v
+CELL_MODELS_BAD := $(LOCKSTEP)/cell_models_bad
+
+.PHONY: kit-cells check-cell-models check-cell-models-bad
+
+kit-cells:
+	$(KIT_CELLS) write $(KIT_LIB_SLOW) $(KIT_MODELS)
+
+check-cell-models:
+	@$(KIT_CELLS) check --liberty $(KIT_LIB_SLOW) --models $(KIT_MODELS) --macros "$(LOCKSTEP_SRAMS)" $(CELL_NETLISTS) \
+	  && echo "PASS check-cell-models" || { echo "FAIL check-cell-models"; exit 1; }
+
+# The check must fail on the synthesized netlist with one nand2 of a size that the kit lacks, and on a
+# model file without the inverter.
+check-cell-models-bad:
+	@test -s $(NETLIST) || { echo "FAIL check-cell-models-bad: no netlist $(NETLIST)"; exit 1; }
+	@rm -rf $(CELL_MODELS_BAD) && mkdir -p $(CELL_MODELS_BAD)
+	@sed '0,/^ *sg13g2_nand2_1 /s//  sg13g2_nand2_3 /' $(NETLIST) > $(CELL_MODELS_BAD)/unknown_cell.v
+	@awk '/^module sg13g2_inv_1 /,/^endmodule/ { next } { print }' $(KIT_MODELS) > $(CELL_MODELS_BAD)/kit_cells.sv
+	@status=0; \
+	$(KIT_CELLS) check --liberty $(KIT_LIB_SLOW) --models $(KIT_MODELS) --macros "$(LOCKSTEP_SRAMS)" \
+	  $(CELL_MODELS_BAD)/unknown_cell.v > $(CELL_MODELS_BAD)/unknown_cell.out 2>&1; \
+	code=$$?; cat $(CELL_MODELS_BAD)/unknown_cell.out; \
+	if [ $$code -eq 0 ] || ! grep -q "cell type sg13g2_nand2_3 (1 instances) has no model" $(CELL_MODELS_BAD)/unknown_cell.out; then \
+	  echo "not stopped on the unknown cell"; status=1; fi; \
+	$(KIT_CELLS) check --liberty $(KIT_LIB_SLOW) --models $(CELL_MODELS_BAD)/kit_cells.sv --macros "$(LOCKSTEP_SRAMS)" \
+	  $(NETLIST) > $(CELL_MODELS_BAD)/no_inverter.out 2>&1; \
+	code=$$?; cat $(CELL_MODELS_BAD)/no_inverter.out; \
+	if [ $$code -eq 0 ] || ! grep -q "cell type sg13g2_inv_1 (.*) has no model" $(CELL_MODELS_BAD)/no_inverter.out; then \
+	  echo "not stopped on the missing inverter model"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-cell-models-bad"; exit 1; fi; \
+	echo "PASS check-cell-models-bad: the check failed on both bad inputs"

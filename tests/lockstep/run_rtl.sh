@@ -1,6 +1,6 @@
 #!/bin/sh
 set -u
-[ $# -ge 3 ] || { echo "usage: run_rtl.sh FOLDER RELEASE_1.1_LIST RTL_FILE..."; exit 1; }
+[ $# -ge 3 ] || { echo "usage: run_rtl.sh FOLDER RELEASE_1.1_LIST SOURCE..."; exit 1; }
 folder=$1
 reference=$2
 shift 2
@@ -14,7 +14,7 @@ command -v verilator > /dev/null || { echo "FAIL lockstep: verilator is not inst
 rm -rf "$folder/obj"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -DFUNCTIONAL \
   --top-module lockstep_tb --Mdir "$folder/obj" -o lockstep \
-  tests/lockstep/kit_cells.sv "$@" $(cat "$reference") tests/lockstep/lockstep_tb.sv > "$folder/build.log" 2>&1
+  "$@" $(cat "$reference") tests/lockstep/lockstep_tb.sv > "$folder/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$folder/obj/lockstep" ]; then
   grep -m 10 "%Error" "$folder/build.log"
   echo "FAIL lockstep: the bench did not build (see $folder/build.log)"
