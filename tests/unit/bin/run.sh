@@ -48,6 +48,54 @@ for partitions in 1 2 3; do
   done
 done
 
+# RECIPROCAL OVER EVERY DENOMINATOR
+recip_sources="$cells/sg13g2_udp.v
+  $cells/sg13g2_stdcell.v
+  $root/rtl/ec_pkg.sv
+  $root/rtl/ec_clock_gate.sv
+  $root/rtl/ec_bin_mul.sv
+  $root/rtl/ec_bin_recip.sv
+  $root/tests/unit/bin/ec_bin_recip_tb.sv"
+expected=$out/reciprocal/expected.hex
+
+python3 "$root/tests/unit/bin/make_reciprocal.py" --out "$expected"
+# shellcheck disable=SC2086
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module ec_bin_recip_tb --Mdir "$out/obj_recip" -o ec_bin_recip_tb $recip_sources \
+  > "$out/build_recip.log" 2>&1 \
+  || { echo "build of the reciprocal sweep failed, see $out/build_recip.log"; exit 1; }
+"$out/obj_recip/ec_bin_recip_tb" +expected="$expected" > "$out/reciprocal/run.log" 2>&1 || true
+result=$(grep -E "RECIPROCAL TEST (PASS|FAIL)" "$out/reciprocal/run.log" | tail -1)
+echo "reciprocal sweep: ${result:-no result}; $(grep "largest y1" "$out/reciprocal/run.log")"
+case "$result" in
+  *PASS*) ;;
+  *) failed=$((failed + 1)) ;;
+esac
+
+# FAULTY RECIPROCAL
+# The saturation bound is lowered to 65531, just under the largest y1 that any denominator gives (65532),
+# so that the clamp fires and the sweep must report it. The bound itself is never reached.
+faulty=$out/ec_bin_recip_faulty.sv
+sed "s/(rounded > 19'd65535)/(rounded > 19'd65531)/" "$root/rtl/ec_bin_recip.sv" > "$faulty"
+if cmp -s "$root/rtl/ec_bin_recip.sv" "$faulty"; then
+  echo "the fault in ec_bin_recip.sv matched nothing"
+  failed=$((failed + 1))
+else
+  # shellcheck disable=SC2086
+  verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module ec_bin_recip_tb --Mdir "$out/obj_recip_faulty" -o ec_bin_recip_tb \
+    $(echo $recip_sources | sed "s#$root/rtl/ec_bin_recip.sv#$faulty#") > "$out/build_recip_faulty.log" 2>&1 \
+    || { echo "build of the faulty reciprocal failed, see $out/build_recip_faulty.log"; exit 1; }
+  "$out/obj_recip_faulty/ec_bin_recip_tb" +expected="$expected" > "$out/reciprocal/faulty.log" 2>&1 || true
+  if grep -q "^ERROR: denominator" "$out/reciprocal/faulty.log" \
+      && ! grep -q "RECIPROCAL TEST PASS" "$out/reciprocal/faulty.log"; then
+    echo "faulty saturation bound: reported"
+  else
+    echo "faulty saturation bound: not reported, see $out/reciprocal/faulty.log"
+    failed=$((failed + 1))
+  fi
+fi
+
 # FAULTY UNIT
 # The gradient swap registers keep turning over between passes, which their hold assertion must report.
 faulty=$out/ec_bin_datapath_faulty.sv
