@@ -19,7 +19,7 @@ SRAM_MODELS    := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 OWN_CHECKS     := check-clocks check-chains check-shift check-controllers check-reset check-reset-netlist \
-                  check-utilization check-scan-en check-gates check-lockstep-netlist
+                  check-utilization check-scan-en check-gates check-lockstep-netlist check-spares
 
 export KIT_LEFS KIT_LIB_SLOW KIT_MACRO_LIBS
 
