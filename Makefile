@@ -170,6 +170,8 @@ ci: tools-present
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) check-lockstep
 	$(MAKE) gpl
+	$(MAKE) check-spares-netlist
+	$(MAKE) check-cell-models CELL_NETLISTS=$(NETLIST)
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check

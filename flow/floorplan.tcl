@@ -188,37 +188,49 @@ place_spare_groups
 # Each controller sits at its tree's root: u_occ_sym at the centre of the die, in the channel between
 # the bank rows, u_occ_rx beside the rx_clk pin on the east edge and u_pclk_tm under the APB pins.
 # The regions draw the controllers' cells there and leave the room to others as well.
-proc draw_unit_to {unit x y} {
+proc draw_units_to {name units x y side {except {}}} {
   set block [ord::get_db_block]
-  set half [expr {$::flow(controller_box) / 2}]
+  set half [expr {$side / 2.0}]
   set box [box_dbu [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
-  set region [odb::dbRegion_create $block "${unit}_region"]
+  set region [odb::dbRegion_create $block "${name}_region"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region "${unit}_group"]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match "$unit.*" [$inst getName]]} {
-      $group addInst $inst
-      incr count
+  set group [odb::dbGroup_create $region "${name}_group"]
+  foreach unit $units {
+    set count 0
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      if {[string match "$unit.*" $inst_name] && ![string match $except $inst_name]} {
+        $group addInst $inst
+        incr count
+      }
     }
+    if {$count == 0} {
+      error "floorplan: no cells in $unit"
+    }
+    puts [format "floorplan: %d cells of %s drawn to (%.0f, %.0f)" $count $unit $x $y]
   }
-  if {$count == 0} {
-    error "floorplan: no cells in $unit"
-  }
-  puts [format "floorplan: %d cells of %s drawn to (%.0f, %.0f)" $count $unit $x $y]
 }
 
 set channel_middle [expr {$lower_bank_y + $bank_height + $channel / 2}]
-draw_unit_to u_occ_sym [expr {$die_width / 2}] $channel_middle
-draw_unit_to u_occ_rx [expr {$core_x1 - $::flow(controller_box)}] \
-  [expr {$core_y0 + $south_height + $south_band / 2}]
-draw_unit_to u_pclk_tm [expr {$die_width / 2 - $::flow(keepout) / 2}] \
-  [expr {$core_y1 - $north_height - $north_band / 2}]
+draw_units_to u_occ_sym u_occ_sym [expr {$die_width / 2}] $channel_middle $::flow(controller_box)
+draw_units_to u_occ_rx u_occ_rx [expr {$core_x1 - $::flow(controller_box)}] \
+  [expr {$core_y0 + $south_height + $south_band / 2}] $::flow(controller_box)
+draw_units_to u_pclk_tm u_pclk_tm [expr {$die_width / 2 - $::flow(keepout) / 2}] \
+  [expr {$core_y1 - $north_height - $north_band / 2}] $::flow(controller_box)
 
 # SCAN SWAP
 # Done before the power grid, because replacing cells on a block with a grid has crashed the tool.
 swap_scan_flops
+
+# PCLK REGISTERS
+# The APB unit and the pclk reset synchronizers are drawn to where release 2.0's placement put u_apb, so
+# that the spare groups on pclk stay in reach of them: without the region u_apb moved by 170 um between
+# two placements. It comes after the swap, because a replaced flop leaves its group. The event toggles
+# in u_apb are clocked by their source's domain and stay beside the source.
+lassign $::flow(pclk_region) pclk_x pclk_y pclk_side
+draw_units_to pclk {u_apb u_pclk_reset_sync u_sym_reset_pclk u_rx_reset_pclk} $pclk_x $pclk_y $pclk_side \
+  {u_apb.u_*_event.toggle*}
 
 source flow/pins.tcl
 source flow/pdn.tcl

@@ -16,6 +16,7 @@ set ::flow(channel_share)      0.36     ;# of the height left over by macros
 set ::flow(north_share)        0.38     ;# u_bin is the largest unit
 set ::flow(edge_gap)           20.0     ;# pin-free margin at macros and corners
 set ::flow(controller_box)     40.0     ;# region that draws each clock controller
+set ::flow(pclk_region)        {1402.8 1162.4 240.0}   ;# um, centre and side, at u_apb's registers in release 2.0
 
 # ROUTING LAYERS
 set ::flow(min_layer)          Metal2
@@ -49,10 +50,11 @@ set ::flow(clock_sink_slew)    0.12     ;# ns, slow corner, reported after the E
 # SPARE CELLS
 set ::flow(spare_table)        flow/spare_groups.csv
 set ::flow(spare_reach)        200.0    ;# um, Manhattan, from a register to a group on its clock
-set ::flow(spare_aim)          175.0    ;# um, the table's reach, leaving room for placement to move registers
+set ::flow(spare_aim)          185.0    ;# um, the table's reach, less than the target for the block's own size
+set ::flow(spare_margin)       {rx 150}   ;# um round the registers of a domain that has no region
 set ::flow(spare_block)        {40.32 3}   ;# um wide, rows high
-set ::flow(spare_grid)         10.0     ;# um between candidate places
-set ::flow(spare_pin_band)     40.0     ;# um from a macro's pin edge kept free of groups
+set ::flow(spare_grid)         20.0     ;# um between candidate places
+set ::flow(spare_pin_band)     30.0     ;# um from a macro's pin edge kept free of groups
 
 # SCAN
 set ::flow(scan_chains)        8

@@ -19,7 +19,7 @@ SRAM_MODELS    := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 OWN_CHECKS     := check-clocks check-chains check-shift check-controllers check-reset check-reset-netlist \
-                  check-utilization check-scan-en check-gates check-lockstep-netlist check-spares
+                  check-utilization check-scan-en check-gates check-lockstep-netlist check-spares check-cell-models
 
 export KIT_LEFS KIT_LIB_SLOW KIT_MACRO_LIBS
 
@@ -204,4 +204,6 @@ own-checks-bad:
 	grep -m 1 "^scan_en: FAIL shift" $(BAD)/scan_en.out
 	! $(CHECKS_MAKE) check-utilization CHECKS=$(BAD) UTILIZATION_DEF=$(BUILD)/final.def > $(BAD)/utilization.out 2>&1
 	grep -m 1 "^placed: FAIL utilisation" $(BAD)/utilization.out
+	$(CHECKS_MAKE) check-spares-bad
+	$(CHECKS_MAKE) check-cell-models-bad
 	@echo "PASS own-checks-bad: every check failed on its bad input"

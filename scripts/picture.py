@@ -22,6 +22,7 @@ CONTROLLERS = [
     ("u_pclk_tm", 0x202020, "pclk test switch"),
 ]
 WRAPPER_COLOUR = 0x6a8a9a
+SPARE_COLOUR = 0x000000
 OTHER_COLOUR = 0xb4b4b4
 MACRO_FILL = 0xf2ecd8
 PIN_COLOUR = 0xb00000
@@ -58,6 +59,8 @@ for inst in cells:
         label[inst.getId()] = prefix
     elif prefix in wrappers:
         label[inst.getId()] = "wrapper"
+    elif prefix is not None and prefix.startswith("u_spare_"):
+        label[inst.getId()] = "spare"
     elif prefix is not None:
         label[inst.getId()] = "other"
     elif name.startswith("_"):
@@ -80,7 +83,7 @@ for net in block.getNets():
     for inst_id in ids:
         members[inst_id].append(ids)
 
-frontier = set(label)
+frontier = {inst_id for inst_id, name in label.items() if name != "spare"}
 while frontier:
     votes = defaultdict(Counter)
     for inst_id in frontier:
@@ -100,7 +103,7 @@ for inst in cells:
     group_of[inst_id] = label.get(inst_id, "other") if named else "other"
 
 counts = Counter(group_of.values())
-for name in group_names + ["wrapper", "other"]:
+for name in group_names + ["wrapper", "spare", "other"]:
     print(f"picture: {name:10s} {counts[name]:6d} cells")
 
 # PICTURE LAYOUT
@@ -127,6 +130,7 @@ def new_layer(fill, frame=None, pattern=0, line_width=1):
 group_layer = {"other": new_layer(OTHER_COLOUR), "wrapper": new_layer(WRAPPER_COLOUR)}
 for name, colour, _ in UNITS + CONTROLLERS:
     group_layer[name] = new_layer(colour)
+group_layer["spare"] = new_layer(SPARE_COLOUR)
 macro_layer = new_layer(MACRO_FILL, frame=0x605030, line_width=2)
 macro_pin_layer = new_layer(0x605030)
 keepout_layer = new_layer(0xa02020, pattern=5, line_width=2)
@@ -273,6 +277,7 @@ for side in ("west", "east"):
 entries = [(name, text, group_layer[name], None) for name, _, text in UNITS] + \
           [(name, text, None, ring_layer[name]) for name, _, text in CONTROLLERS] + \
           [("SRAM wrappers", "", group_layer["wrapper"], None),
+           ("spare groups", "spare cells for metal-only changes", group_layer["spare"], None),
            ("no unit", "clock tree, buffers, top level", group_layer["other"], None)]
 column = (die.dx() + 2 * margin) // 3
 legend_top = min(extent.bottom for extent in extents) - 30 * um

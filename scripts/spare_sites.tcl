@@ -41,6 +41,20 @@ if {$count == 0} {
 }
 puts "spare sites: $count registers"
 
+# ROW POINTS
+# Where any cell can stand: each row's middle line, sampled at the grid step.
+set file [open $out/rows.csv w]
+puts $file "x_um,y_um"
+set pitch [expr {round($::flow(spare_grid) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + $pitch / 2}]} {$x < [$box xMax]} {incr x $pitch} {
+    puts $file [format "%.3f,%.3f" [um $x] [um $y]]
+  }
+}
+close $file
+
 # KEEP-OUT BOXES
 # Placement blockages (keep-out, bank corridors), the controllers' regions, and each macro's halo with
 # a band along its pin edge: south in R0, north in MX.
@@ -49,11 +63,16 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set file [open $out/regions.csv w]
+puts $file "region,x0_um,y0_um,x1_um,y1_um"
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
     lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    puts $file [format "%s,%.3f,%.3f,%.3f,%.3f" [$region getName] [um [$box xMin]] [um [$box yMin]] \
+      [um [$box xMax]] [um [$box yMax]]]
   }
 }
+close $file
 set halo [expr {round($::flow(macro_halo) * $dbu)}]
 set band [expr {round($::flow(spare_pin_band) * $dbu)}]
 foreach inst [$block getInsts] {

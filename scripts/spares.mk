@@ -6,6 +6,11 @@ SPARE_BASE_DIR    := $(dir $(BUILD))release_2_0
 SPARE_SITES       := $(dir $(BUILD))spares/sites
 SPARE_TABLE       := $(shell sed -n 's/^set ::flow(spare_table) *//p' flow/settings.tcl)
 SPARE_AIM         := $(shell sed -n 's/^set ::flow(spare_aim) *\([0-9.]*\).*/\1/p' flow/settings.tcl)
+SPARE_REACH       := $(shell sed -n 's/^set ::flow(spare_reach) *\([0-9.]*\).*/\1/p' flow/settings.tcl)
+SPARE_MARGIN      := $(shell sed -n 's/^set ::flow(spare_margin) *{\([^}]*\)}.*/\1/p' flow/settings.tcl | \
+                       awk '{for (i = 1; i < NF; i += 2) printf "%s=%s ", $$i, $$(i + 1)}')
+PCLK_BOX          := $(shell sed -n 's/^set ::flow(pclk_region) *{\([^}]*\)}.*/\1/p' flow/settings.tcl | \
+                       awk '{half = $$3 / 2; printf "%.2f,%.2f,%.2f,%.2f", $$1 - half, $$2 - half, $$1 + half, $$2 + half}')
 
 .PHONY: spare-table spare-table-layout
 
@@ -19,7 +24,8 @@ spare-table: spare-table-layout
 	@mkdir -p $(SPARE_SITES)
 	SPARE_LAYOUT=$(SPARE_BASE_DIR)/build/flow/3_place.odb SPARE_SITES=$(SPARE_SITES) \
 	  $(PNR) -log $(SPARE_SITES)/sites.log scripts/spare_sites.tcl > /dev/null
-	$(PYTHON) scripts/spare_table.py $(SPARE_SITES) --reach $(SPARE_AIM) --near-unit u_apb:pclk:3 \
+	$(PYTHON) scripts/spare_table.py $(SPARE_SITES) --reach $(SPARE_AIM) --limit $(SPARE_REACH) \
+	  --everywhere sym --margin $(SPARE_MARGIN) --box pclk=$(PCLK_BOX) --region pclk=u_pclk_tm_region --near-unit u_apb:pclk:3 \
 	  --source "release 2.0's placed layout (commit $(SPARE_BASE_COMMIT))" --output $(SPARE_TABLE)
 
 # SPARE CELL CHECKS

@@ -116,7 +116,3 @@ from = ["sym_rst_n", "rx_rst_n", "pclk_rst_n"]
 modes = ["capture"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds every reset port high while scan_en is low; a pattern that tests a reset changes it only while scan_en is high and scan_clk is held low (test-control note, Test ports)"
 
-# SPARE GROUPS
-[[coverage.exclude]]
-module = "ec_spare_group"
-reason = "spare cells for metal-only changes: every input is tied and every output open, so no bit of the module ever changes"
