@@ -351,3 +351,76 @@ plan. They continue the numbering of the first review.
      - The outline stays for pin compatibility with release 1.1, and release 2.0 reports its utilization at
        its RTL freeze against 53%.
      - ``make check-utilization`` at release 2.0's RTL freeze (52.5% placed, runs 15 and 16)
+
+Release 2.1 review
+------------------
+
+Release 2.1 is release 2.0 with spare cells for metal-only ECOs, laid out again with the same function, pins
+and outline, and a metal-only ECO stage shown on a trial change. Its plan was read against the requirements,
+release 2.0's run record, the test-control and integration notes, the sign-off configuration, the top-level
+RTL, the flow's stage scripts, the own scan and floorplan checks, release 1.1's ECO stage, and the manuals of
+synthesis and layout on keep, dont_touch, buffer removal, tie and antenna repair. Six findings changed the
+plan. They continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - Synthesis ignores keep on a module instance and removes a cell whose outputs nothing reads, and the
+       floorplan's buffer removal takes every buffer not marked dont_touch, so the netlist would have none of
+       the spare cells.
+     - serious
+     - Keep on every kit-cell instance of the spare module, tie cells included. The floorplan marks every
+       spare cell and tie net dont_touch before it removes buffers, places the groups fixed, and lets the
+       flops go only while scan connects them and the tree builder moves their clock pins.
+     - ``make check-spares-netlist`` (2,240 cells by name and type in the synthesized netlist, CI),
+       ``make check-spares-placed`` and ``make check-spares`` (at their table places), ``make
+       check-spares-bad`` (no spare cell is left when keep stands on the group instances only)
+   * - 28
+     - A group has about 50 tied inputs, and the kit's fanout limit is 8. With two tie cells each tie net
+       would have 20 or more loads and fail the electrical check, and the flow's tie repair would scatter
+       loose tie cells round the fixed groups.
+     - serious
+     - Eight tie cells a group (seven low, one high), none with more than eight pins, fixed and held with
+       the group.
+     - ``make check-spares`` (560 spare tie nets, at most 8 loads, all within their group), sign-off
+       ``electrical``
+   * - 29
+     - The stitcher takes every flop with a scan pin on a domain's clock, but only swapped flops get SCE on
+       ``scan_en``. A spare flop with SCE tied low would load its tied D in shift and break its chain, and
+       leaving the spares off the chains fails the chain check and the hand-off's chain list.
+     - serious
+     - The scan swap joins the spare flops' SCE to ``scan_en`` and the stitcher takes them with their
+       domain, so they shift and capture their tied D like any register, and a used spare stays scanned.
+     - ``make check-chains`` (eight chains, none crossing a domain), ``make check-shift`` through every chain
+       of the final netlist, ``make handoff``
+   * - 30
+     - Sign-off's equiv and rtl pair registers by name. A change written in the RTL under new register names
+       leaves the unused spare flop beside the new register after resynthesis, while the ECO netlist has the
+       function on the spare flop's instance, so one register on each side stays unpaired.
+     - serious
+     - The change is written in a copy of the RTL onto the spare instances it uses, under their names, so
+       that resynthesis gives each register the name and reset of the ECO netlist.
+     - the trial's equiv and rtl checks, every register paired (run 20)
+   * - 31
+     - Groups placed by distance alone could leave too few flops and gates beside u_apb for a change of
+       release 1.1's size (5 pclk flops and 36 gates), and a trial cut to fit would not show it.
+     - serious
+     - At least three groups within reach of u_apb's registers, a mix taken from release 1.1's cell list,
+       and a trial of release 1.1's size with five pclk flops.
+     - ``make check-spares`` (spare flops and cell types within 200 um of each unit's registers, three pclk
+       groups by u_apb), the trial's sign-off (run 20)
+   * - 32
+     - A metal-only change cannot add a hold buffer or an antenna diode, the change list must move existing
+       loads as well as connect spare pins, and the groups must stay out of the SRAMs' pin edges.
+     - minor
+     - A delay cell in every group, antenna repair by jumpers only, a change list of spare pins, moved loads
+       and re-tied pins, a 30 um band along each SRAM's pin edge free of groups, and group places generated
+       from release 2.0's placed layout.
+     - the trial's ``frozen`` check (run 20), ``make check-spares`` (places inside their blocks)

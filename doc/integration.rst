@@ -6,12 +6,12 @@ rectangle of 2,083.68 x 1,493.10 um whose north-east corner is a 160 x 160 um ke
 its process monitor beside the line driver. The block routes its signals on Metal2 to Metal5 and its clock
 trees on Metal4 and Metal5, takes its supplies on TopMetal1 straps and leaves TopMetal2 to the chip.
 
-This note describes release 2.0, which recovers power by clock gating. It is a new implementation from RTL,
-pin-compatible with release 1.1 and with the same function at its ports in every cycle: the outline, the
-keep-out, the SRAMs' places and every pin are those of release 1.1, so its LEF differs from release 1.1's only
-inside the block. Figures marked run 16 were measured on release 2.0's layout in its first whole sign-off,
-which built it from RTL, by sign-off, by our own checks and by ``make handoff``. Figures marked run 13 are
-release 1.1's.
+This note describes release 2.1, which is release 2.0 with spare cells for metal-only changes, laid out
+again from RTL. Release 2.0 recovered power by clock gating and has the function of release 1.1 at its ports
+in every cycle, and release 2.1 keeps that function: the outline, the keep-out, the SRAMs' places and every
+pin are those of release 1.1, so its LEF differs from release 1.1's only inside the block. Figures marked run
+19 were measured on release 2.1's layout in its first whole sign-off, by sign-off, by our own checks and by
+``make handoff``. Figures marked run 16 are release 2.0's and run 13 release 1.1's.
 
 Outline
 -------
@@ -47,7 +47,7 @@ along the edge and 0.72 um deep. ``sym_clk`` is 0.3 by 0.6 um, centred along the
 the outline (y = 0 to 0.6 um) in the DEF and in the hand-off LEF. Positions are the pin centres along the edge,
 x on the north and south edges and y on the west and east edges, read from the final DEF. The floorplan
 places every pin from a table of release 1.1's final DEF (``flow/pins_release_1_1.csv``), and the hand-off's
-LEF check compares each pin's layer and rectangle with that table (run 16: 159 of 159).
+LEF check compares each pin's layer and rectangle with that table (run 19: 159 of 159).
 
 .. table:: Signal pins by edge (runs 13 and 16)
 
@@ -109,22 +109,23 @@ TopVia2, and there is no ring. At the workload's power (below) each instance dra
 IR drop
 -------
 
-The specification allows a static drop of 3% per rail. The sign-off's static analysis (run 16) feeds each rail
+The specification allows a static drop of 3% per rail. The sign-off's static analysis (run 19) feeds each rail
 at all its TopMetal1 pin shapes as ideal supplies, at 1.20 V, and finds:
 
-.. table:: Static IR drop in the block (run 16)
+.. table:: Static IR drop in the block (run 19)
 
    ====  ==========  ===============
    Rail  Worst drop  Share of supply
    ====  ==========  ===============
-   VDD   0.807 mV    0.067%
-   VSS   1.390 mV    0.116%
+   VDD   0.651 mV    0.054%
+   VSS   0.474 mV    0.040%
    ====  ==========  ===============
 
-Release 1.1 dropped 0.055% and 0.058% at its higher power (run 13). The worst VSS drop now sits at a sym_clk
-leaf buffer in the middle of the transform's area. The figures cover only the block, from its TopMetal1 pins
+Release 2.0 dropped 0.067% and 0.116% (run 16) and release 1.1 0.055% and 0.058% (run 13). The worst VDD drop
+sits at an input port buffer on the west edge, the worst VSS drop in the transform's area. The figures cover only the block, from its TopMetal1 pins
 to its cells. Drops in a hierarchy add, so the chip's own drop from its supply to those pins comes on top. The
-block takes about 0.12% of each rail's 3%, which leaves the chip about 2.9% (34 mV at 1.20 V) for its grid, TopMetal2 and the vias down to TopMetal1.
+block takes under 0.1% of each rail's 3%, which leaves the chip about 2.9% (34 mV at 1.20 V) for its grid,
+TopMetal2 and the vias down to TopMetal1.
 
 Clocks
 ------
@@ -134,24 +135,24 @@ clock port to every sink, registers and SRAM clock pins, and the skew between th
 check at the slow corner (1.08 V, 125 C), rising edge, with extracted wires, the 5% late derate and a
 ``sg13g2_buf_4`` driving the port. The specification allows at most 2.7 ns and 0.6 ns.
 
-.. table:: Insertion delay and skew per mode (run 16, slow corner)
+.. table:: Insertion delay and skew per mode (run 19, slow corner)
 
    =======  ==========  ======================  =====  ========  ========  =========
    Mode     Clock port  Sinks                   Count  Min (ns)  Max (ns)  Skew (ns)
    =======  ==========  ======================  =====  ========  ========  =========
-   func     sym_clk     sym tree                5,907  2.090     2.517     0.427
-   func     rx_clk      rx tree                 93     0.853     1.105     0.252
-   func     pclk        pclk tree               295    1.231     1.244     0.014
-   shift    scan_clk    sym tree                5,900  2.007     2.434     0.427
-   shift    scan_clk    rx tree                 86     2.007     2.260     0.252
-   shift    scan_clk    pclk tree               293    2.237     2.251     0.014
-   shift    sym_clk     u_occ_sym's own flops   7      2.303     2.304     0.000
-   shift    rx_clk      u_occ_rx's own flops    7      1.079     1.079     0.000
-   shift    pclk        u_pclk_tm's own flops   2      1.240     1.240     0.000
-   capture  sym_clk     sym tree                5,907  2.090     2.517     0.427
-   capture  rx_clk      rx tree                 93     0.853     1.105     0.252
-   capture  scan_clk    pclk tree               293    2.237     2.251     0.014
-   capture  pclk        u_pclk_tm's own flops   2      1.240     1.240     0.000
+   func     sym_clk     sym tree                6,029  2.106     2.490     0.384
+   func     rx_clk      rx tree                 103    0.848     1.109     0.260
+   func     pclk        pclk tree               303    1.126     1.160     0.034
+   shift    scan_clk    sym tree                6,022  2.073     2.457     0.384
+   shift    scan_clk    rx tree                 96     2.078     2.339     0.260
+   shift    scan_clk    pclk tree               301    2.339     2.363     0.024
+   shift    sym_clk     u_occ_sym's own flops   7      2.355     2.357     0.003
+   shift    rx_clk      u_occ_rx's own flops    7      1.086     1.087     0.001
+   shift    pclk        u_pclk_tm's own flops   2      1.126     1.126     0.000
+   capture  sym_clk     sym tree                6,029  2.106     2.490     0.384
+   capture  rx_clk      rx tree                 103    0.848     1.109     0.260
+   capture  scan_clk    pclk tree               301    2.339     2.363     0.024
+   capture  pclk        u_pclk_tm's own flops   2      1.126     1.126     0.000
    =======  ==========  ======================  =====  ========  ========  =========
 
 The func rows and the capture rows of sym_clk and rx_clk include the controllers' own flops (seven in
@@ -159,11 +160,13 @@ u_occ_sym and in u_occ_rx, two in u_pclk_tm), which run on the port's clock ahea
 tree's sinks include the 121 clock gates' registers: each gate is a stage of its controller's tree, with a
 subtree behind it, and the tree builder balances the gated branches against the free ones (specification,
 Power). The gates add about one stage, so the sym tree's insertion rose from 2.120 ns in release 1.1 (run 13)
-to 2.517 ns, and its skew fell from 0.535 to 0.427 ns under the tree's tighter bound.
+to 2.517 ns in release 2.0 (run 16), and its skew fell from 0.535 to 0.427 ns under the tree's tighter
+bound. The spare flops are ordinary sinks of their domain's tree, ahead of every gate: 122 on the sym tree,
+10 on the rx tree and 8 on the pclk tree. With them release 2.1's sym tree reads 2.490 ns and 0.384 ns.
 
 The timing models carry the same paths at both corners, without the derate, as minimum and maximum clock
 tree paths against the port's transition. In func at the fast corner, rising edge and zero input transition
-they are 0.81 to 1.00 ns for sym_clk, 0.33 to 0.43 ns for rx_clk and 0.46 to 0.47 ns for pclk (run 16). The
+they are 0.82 to 1.04 ns for sym_clk, 0.33 to 0.43 ns for rx_clk and 0.41 to 0.43 ns for pclk (run 19). The
 chip balances its trees to the clock ports against these figures. sym_clk, rx_clk and pclk are asynchronous
 to each other inside the block, and the chip needs no relation between them.
 
@@ -196,43 +199,95 @@ leaving test mode).
 Power
 -----
 
-The sign-off's power check (run 16) gives 52.72 mW per instance at the typical corner (1.20 V, 25 C) in func
+The sign-off's power check (run 19) gives 54.31 mW per instance at the typical corner (1.20 V, 25 C) in func
 mode, with the activity of the testbench's workload run (continuous traffic at two partitions) over its
-steady-state window, from the first block after initialisation to the end of the run. Of this, 42.19 mW is
-internal, 10.52 mW switching and 0.013 mW leakage. Release 1.1 drew 84.11 mW in the same window (run 14) and
-82.90 mW over the whole run (run 13). The activity comes from a simulation without cell delays, so glitch
-power is left out.
+steady-state window, from the first block after initialisation to the end of the run. Of this, 43.46 mW is
+internal, 10.83 mW switching and 0.014 mW leakage. Release 2.0 drew 52.72 mW in the same window (run 16) and
+release 1.1 84.11 mW (run 14). The activity comes from a simulation without cell delays, so glitch power is
+left out. The spare groups draw 0.72 mW, nearly all in their flops' clock pins, since their inputs never
+change.
 
-.. table:: Power by class and unit, release 1.1 (run 14) and release 2.0 (run 16), mW
+.. table:: Power by class and unit, release 1.1 (run 14), release 2.0 (run 16) and release 2.1 (run 19), mW
 
-   ==========================  ===========  ===========
-   Class or unit               Release 1.1  Release 2.0
-   ==========================  ===========  ===========
-   Registers                   36.39        16.32
-   Clock tree                  19.89        12.41
-   SRAMs                       17.42        17.32
-   Logic                       10.41        6.67
-   ``u_bin``                   29.16        8.53
-   ``u_tf``                    22.21        16.22
-   ``u_dec``                   5.41         4.84
-   ``u_seq``                   3.98         1.22
-   ``u_ups``, ``u_ups_rx``     3.41         1.91
-   Transform banks (four)      14.69        14.65
-   Other SRAMs (five)          3.23         3.18
-   Total                       84.11        52.72
-   ==========================  ===========  ===========
+   ==========================  ===========  ===========  ===========
+   Class or unit               Release 1.1  Release 2.0  Release 2.1
+   ==========================  ===========  ===========  ===========
+   Registers                   36.39        16.32        16.92
+   Clock tree                  19.89        12.41        13.48
+   SRAMs                       17.42        17.32        17.32
+   Logic                       10.41        6.67         6.59
+   ``u_bin``                   29.16        8.53         8.48
+   ``u_tf``                    22.21        16.22        15.97
+   ``u_dec``                   5.41         4.84         4.79
+   ``u_seq``                   3.98         1.22         1.14
+   ``u_ups``, ``u_ups_rx``     3.41         1.91         1.77
+   Spare groups                                          0.72
+   Transform banks (four)      14.69        14.65        14.65
+   Other SRAMs (five)          3.23         3.18         3.17
+   Total                       84.11        52.72        54.31
+   ==========================  ===========  ===========  ===========
 
 121 clock gates, each the library's integrated gate ``sg13g2_slgcp_1``, hold 5,288 of the 6,279 registers
 while their units have nothing to load. Every gate's test enable is on the ``scan_en`` network, so shift clocks
 every register, and in capture the gates follow their functional enables. The gates' latches are not on the
 chains. The chip needs to do nothing for the gates beyond the test sequence of the test-control note.
 
+Spare cells
+-----------
+
+Release 2.1 carries 70 groups of spare cells, so that a later fix of the function can be made in metal
+alone once the base layers are on masks. Each group is one instance of ``ec_spare_group`` at the top level,
+named ``u_spare_<domain>_<number>``, with 32 kit cells in a fixed block of 40.32 x 11.34 um (three rows):
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Instances
+   * - ``sg13g2_sdfrbpq_1``, the scan flop that the design uses
+     - 2
+     - ``u_flop0``, ``u_flop1``
+   * - ``inv_1``, ``nand2_1``, ``nor2_1``, ``and2_1``, ``nor2b_1``
+     - 2 each
+     - ``u_inv0``, ``u_inv1``, ``u_nand2_0``, ``u_nand2_1`` and so on
+   * - ``or2_1``, ``and4_1``, ``nor3_1``, ``nor4_1``, ``a21oi_1``, ``a21o_1``, ``o21ai_1``, ``a22oi_1``,
+       ``mux2_1``, ``xor2_1``
+     - 1 each
+     - ``u_or2``, ``u_and4``, ``u_nor3`` and so on
+   * - ``buf_2``, ``dlygate4sd3_1`` (a delay cell, for a hold fix)
+     - 1 each
+     - ``u_buf``, ``u_delay``
+   * - ``tielo``, ``tiehi``
+     - 7 and 1
+     - ``u_tie_low0`` to ``u_tie_low6``, ``u_tie_high``
+
+Every input is tied by the group's own tie cells, at most eight pins a tie, and every output is open. The
+flops are on their domain's clock behind its controller and ahead of every clock gate (61 sym groups on
+``sym_clk``, 5 rx groups on ``rx_clk``, 4 pclk groups on ``pclk``), with D tied low and the reset tied
+inactive. Their SCE is on ``scan_en`` and they are on their domain's chains, so a spare flop that a change
+takes into use stays scanned. The groups stand at the places of ``flow/spare_groups.csv``, which
+``scripts/spare_table.py`` generates from release 2.0's placed layout (``make spare-table``): the sym groups
+reach every row of the core within 200 um (Manhattan), the rx groups the rows round the rx logic, and the pclk
+groups the region into which the floorplan draws u_apb and the pclk reset synchronizers. Three pclk groups
+stand within 200 um of u_apb's registers. No group stands in an SRAM's halo, in a bank corridor or within
+30 um of an SRAM's pin edge. The groups take 28,500 um2, 3.1% of the cell area, and draw about 0.8 mW, mostly
+in their flops' clock pins.
+
+A metal-only change uses them by a list of pin connections: spare input pins joined to existing or new nets,
+existing load pins moved to the new drivers, and every pin that the change cuts tied again to its group's
+ties. It adds, moves, resizes and removes no cell, fill and antenna diodes included, so the base layers stay
+as released. The change is also written into a copy of the RTL on the spare instances that it uses, under
+their names, so that the equivalence checks pair every register of the changed layout. A new register is a
+spare flop, whose reset pin is then moved from its tie to the domain's reset net. A change that needs a hold
+fix uses the group's delay cell.
+
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views of the final layout in one folder:
 
-.. table:: Hand-off views (run 16)
+.. table:: Hand-off views (run 19)
 
    ====================================  ================================================================
    File                                  Content
@@ -244,11 +299,11 @@ Hand-off views
    ``dragonera_ec_<mode>_<corner>.lib``  timing models, six in all (below)
    ``dragonera_ec_<mode>.sdc``           constraints of each mode, written out on the final layout
    ``dragonera_ec_scan_chains.csv``      the eight chains in shift order
-   ``dragonera_ec_capture_masks.csv``    registers to mask in the capture compare (1,105 of 6,234)
+   ``dragonera_ec_capture_masks.csv``    registers to mask in the capture compare (1,104 of 6,374)
    ``README.txt``                        the files, the chains and the masks by clock and reason
    ====================================  ================================================================
 
-The target fails unless the LEF, every model and every written SDC pass their checks. On run 16's layout the
+The target fails unless the LEF, every model and every written SDC pass their checks. On run 19's layout the
 LEF check found no shape in the keep-out, nothing above TopMetal1 and the supply pins on TopMetal1 (29 VDD and
 26 VSS shapes). Each of the final DEF's 159 signal ports has a pin of its direction, on its edge and layer,
 every pin has the layer and rectangle of release 1.1's pin table, and each of the 35 APB outputs lies within
@@ -257,18 +312,18 @@ every pin has the layer and rectangle of release 1.1's pin table, and each of th
 Each model is compared with flat timing of the final layout in its own mode and corner, and no arc may be
 optimistic by over 20 ps or pessimistic by over 50 ps.
 
-.. table:: Largest optimism and pessimism of each model against flat timing (run 16)
+.. table:: Largest optimism and pessimism of each model against flat timing (run 19)
 
-   ============  ====  ===============  ====================================  ================  =======================
-   Model         Arcs  Optimistic (ps)  Arc                                   Pessimistic (ps)  Arc
-   ============  ====  ===============  ====================================  ================  =======================
-   func slow     519   5.3              setup, ``apb_pstrb[1]``               40.8              hold, ``apb_pstrb[1]``
-   func fast     519   4.0              setup, ``apb_pwrite``                 16.4              hold, ``apb_pstrb[1]``
-   shift slow    525   3.6              setup, ``scan_in[2]``                 40.0              hold, ``apb_pstrb[1]``
-   shift fast    525   4.3              setup, ``scan_in[1]``                 16.0              hold, ``apb_pstrb[1]``
-   capture slow  530   1.6              clock-to-output min, ``scan_out[5]``  42.2              setup, ``sym_rst_n``
-   capture fast  530   0.7              clock-to-output min, ``scan_out[4]``  16.0              hold, ``apb_pstrb[1]``
-   ============  ====  ===============  ====================================  ================  =======================
+   ============  ====  ===============  ========================  ================  ======================
+   Model         Arcs  Optimistic (ps)  Arc                       Pessimistic (ps)  Arc
+   ============  ====  ===============  ========================  ================  ======================
+   func slow     519   5.6              setup, ``apb_pwdata[9]``  40.6              hold, ``apb_paddr[2]``
+   func fast     519   3.7              setup, ``apb_paddr[4]``   16.6              hold, ``apb_paddr[2]``
+   shift slow    525   4.1              setup, ``scan_in[2]``     39.7              hold, ``apb_paddr[2]``
+   shift fast    525   5.0              setup, ``scan_in[2]``     16.4              hold, ``apb_paddr[2]``
+   capture slow  530   1.5              setup, ``tx_sym[5]``      39.7              hold, ``apb_paddr[2]``
+   capture fast  530   1.1              hold, ``scan_in[7]``      16.4              hold, ``apb_paddr[2]``
+   ============  ====  ===============  ========================  ================  ======================
 
 The models have the arcs of release 1.1's, ``apb_irq`` included, and the clock tree paths agree with flat
 timing within 0.3 ps.
@@ -301,8 +356,8 @@ The committed constraints source a helper of the sign-off command, so they canno
 The hand-off SDC of each mode is instead read on the final layout and written out with every command resolved.
 Port delays there count from the register nearest the clock's mean arrival, which the file's header gives for
 each corner. Each written SDC must read back without warnings or errors and give the committed constraints'
-worst slack within 10 ps at both corners, for setup and hold. On run 16's layout the largest gap was 5.7 ps
-(func and capture, slow corner, hold), against 8.1 ps in run 13. ``apb_irq`` has the 9 ns budget of the APB outputs in func and
+worst slack within 10 ps at both corners, for setup and hold. On run 19's layout the largest gap was 2.2 ps
+(func and capture, fast corner, setup), against 5.7 ps in run 16 and 8.1 ps in run 13. ``apb_irq`` has the 9 ns budget of the APB outputs in func and
 the 7.0 ns bound of the other outputs in shift and capture. The port budgets of the interface document, and
 those of the scan ports in shift in the test-control note (Shift timing), are the contract between block and
 chip. The models give the block's own setup, hold and clock-to-output at its pins.
@@ -314,7 +369,8 @@ Not checked by the block's sign-off
   cover it.
 - The release run leaves the kit's extra DRC rules out, because the sign-off does so for a release of over
   10,000 cells (590 rules run). Run 16, without the release bars, ran all 862 rules on release 2.0's GDS and
-  found nothing.
+  found nothing. They were not run on release 2.1's GDS, whose spare groups add 2,240 cells of kinds that the
+  design already uses.
 - The SRAMs are black boxes to DRC and LVS, as the kit gives them, so their insides were not checked.
 - The kit's extraction rules are nominal only. The sign-off's maximum and minimum RC corners are the nominal
   capacitance times 1.12 and 0.88.
@@ -325,16 +381,19 @@ Not checked by the block's sign-off
 - Crossings inside the two-port SRAMs that take unrelated clocks (u_adcq and u_usq) are not seen by the
   crossing check, and shift mode was not searched for crossings.
 - ``scan_en`` is held constant in every sign-off mode, so its network is timed only by the layout flow, in a
-  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. In run 16
-  the worst arrival with setup was 2.886 ns against the test sequence's budgets of 5.0 ns in shift and 25.0 ns
-  in capture, over 6,375 scan-enable pins (the 121 gates' test enables among them), none of them untimed.
+  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. In run 19
+  the worst arrival with setup was 2.935 ns against the test sequence's budgets of 5.0 ns in shift and 25.0 ns
+  in capture, over 6,515 scan-enable pins (the 121 gates' and 140 spare flops' among them), none of them
+  untimed.
 - Equivalence and the RTL comparison ran with ``scan_en`` at 0 and left out ``scan_out[7:0]``. The chains were
   checked by our own shift simulation of the final netlist, in which all eight shifted without a mismatch
-  (run 16).
+  (run 19).
 
 Earlier releases
 ----------------
 
-Releases 1.0 (commit 4b801bf) and 1.1 (commit 9c2d46d) are rebuilt from their own commits with ``make signoff``
-and ``make handoff`` (README, Releases). Release 1.0 has no ``apb_irq`` pin or arcs, 158 signal pins and a
-pclk chain of 276 registers. Release 1.1's pins are release 2.0's, and its views carry the same arcs.
+Releases 1.0 (commit 4b801bf), 1.1 (commit 9c2d46d) and 2.0 (commit 83b3221) are rebuilt from their own
+commits with ``make signoff`` and ``make handoff`` (README, Releases). Release 1.0 has no ``apb_irq`` pin or
+arcs, 158 signal pins and a pclk chain of 276 registers. Releases 1.1 and 2.0 have release 2.1's pins, and
+their views carry the same arcs. Release 2.0 has no spare cell, and its chains are 978 or 979 registers long
+(sym), 81 (rx) and 281 (pclk).

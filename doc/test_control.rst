@@ -194,9 +194,14 @@ Scan chains
 Each chain stays inside one clock domain and shifts on scan_clk. ``make handoff`` writes the full order of
 every chain, from the register next to ``scan_in`` to the one that drives ``scan_out``, into
 ``dragonera_ec_scan_chains.csv``. The registers at the ends follow from the placement, so the table below
-holds for the layout of release 2.0 (run 16) only. Every register clock gate's test enable is on ``scan_en``,
+holds for the layout of release 2.1 (run 19) only. Every register clock gate's test enable is on ``scan_en``,
 so while the chains shift every gate is open and every register on a chain is clocked. The gates' latches are
 not on the chains.
+
+The 140 spare flops, two in each spare group (integration notes, Spare cells), are on their domain's chains
+like any other register: 122 on the sym chains, 10 on the rx chain and 8 on the pclk chain. Their SCE is on
+``scan_en``, and in capture they load their tied-low D, so they need no mask. A spare flop that a
+metal-only change takes into use keeps its place on its chain, and only the masks need to be derived again.
 
 .. list-table::
    :header-rows: 1
@@ -208,44 +213,44 @@ not on the chains.
      - Last register (drives scan_out)
    * - 0
      - sym_clk
-     - 978
-     - ``u_dec.symbols[3]``
-     - ``u_bin.u_datapath.gradient_sum[20]``
+     - 999
+     - ``u_dec.older[0][4]``
+     - ``u_bin.u_datapath.u_gradient.u_mul1.partial_low[29]``
    * - 1
      - sym_clk
-     - 979
-     - ``u_dec.high_sum[2][10]``
-     - ``u_bin.u_datapath.u_square_mul.partial_low[14]``
+     - 999
+     - ``u_dec.delay_high[3][2]``
+     - ``u_bin.u_datapath.u_square_mul.partial_low[23]``
    * - 2
      - sym_clk
-     - 979
-     - ``u_tf.g_unit[0].u_butterfly.s2_k3_low[4]``
+     - 999
+     - ``u_tf.g_stage[0].slot_word_a[1][2]``
      - ``u_bin.u_datapath.u_leak_mul.partial_high[11]``
    * - 3
      - sym_clk
-     - 978
-     - ``u_tf.g_unit[0].u_butterfly.s2_k2_high[4]``
-     - ``u_bin.u_datapath.g_flags[16].word0``
+     - 999
+     - ``u_tf.g_stage[0].g_banks.slot_bank_b[1][1]``
+     - ``u_bin.rb_data[46]``
    * - 4
      - sym_clk
-     - 979
-     - ``u_tf.g_stage[2].slot_word_a[0][1]``
-     - ``u_bin.rb_data[41]``
+     - 999
+     - ``u_ups.queue_value[6]``
+     - ``u_bin.part_old[0]``
    * - 5
      - sym_clk
-     - 979
-     - ``u_ups.g_adc_line[0].value[2]``
-     - ``u_bin.coef_q[63]``
+     - 999
+     - ``u_tf.g_unit[1].u_butterfly.s1_d_minus_c[8]``
+     - ``u_bin.u_datapath.item_power[14]``
    * - 6
      - rx_clk
-     - 81
-     - ``u_ups_rx.sample_count[4]``
-     - ``u_rx_reset_sync.u_sync.g_bit[0].u_second``
+     - 91
+     - ``u_spare_rx_00.u_flop0``
+     - ``u_spare_rx_00.u_flop1``
    * - 7
      - scan_clk (pclk logic)
-     - 281
-     - ``u_apb.cfg_leak[2]``
-     - ``u_apb.prdata_q[23]``
+     - 289
+     - ``u_spare_pclk_00.u_flop0``
+     - ``u_apb.coef_im[7]``
 
 The first stage of every synchronizer and the controllers' own flops are not on the chains. No chain ends
 on a synchronizer's first stage.
@@ -257,8 +262,8 @@ Capture masks
 unknown after a capture and must be masked when the tester compares the unloaded chains. It is found by
 tracing each register's data input back to its sources on the final netlist, with the capture
 constraints. A register behind a clock gate captures only while the gate's enable is high, so its gate's
-enable is traced as well. On the layout of run 16 it lists 1,105 of the 6,234 registers on the chains
-(release 1.1: 1,040 of 6,292, run 13). By reason:
+enable is traced as well. On the layout of run 19 it lists 1,104 of the 6,374 registers on the chains
+(release 2.0: 1,105 of 6,234, run 16; release 1.1: 1,040 of 6,292, run 13). By reason:
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +277,7 @@ enable is traced as well. On the layout of run 16 it lists 1,105 of the 6,234 re
    * - Loads a register that is not on a chain (a synchronizer's first stage)
      - 29
    * - Loads one of the above on the second capture pulse of sym_clk or rx_clk
-     - 674
+     - 673
 
 The pattern generator should take the list as it stands: each row gives the chain and position of the
 register, so the mask is applied to the bit that leaves ``scan_out`` at that position of the unload. The

@@ -856,3 +856,53 @@ two more proved equivalent. Line coverage is 98.3% and branch coverage 96.1%. Th
    * - 107
      - ``u_seq.u_load``'s half-word enable stuck at 1
      - the loads it adds take the SRAM's held output, which equals what the register already holds
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 adds 70 groups of spare cells and has release 2.0's function at every port. The bench is the
+project's own again, no longer a locked copy, and gained no run, because nothing at the ports changed. It
+passes all twelve runs on the RTL, the synthesized netlist and the final netlist. The lockstep check against
+release 1.1's RTL passes on the RTL in CI (seeds 1 to 8) and on the final netlist in the own checks (seeds 1
+to 3, run 19). The spare cells' outputs are open, so no compared output can depend on them.
+
+Reciprocal saturation
+~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 18 holds the reciprocal's clamp (``rounded > 19'd65535`` in ``ec_bin_recip``) at 0. No denominator
+reaches that clamp, so no bench can catch the mutant. The denominator S + DELTA is normalized to a mantissa
+between 2^16 and 2^17 before the table seed and the Newton step, so y1 depends on the mantissa alone, and a bin
+of low power only gives a larger shift n. The largest y1 of all is 65,532, three below the clamp, at a
+denominator of 0 and at every power of two.
+
+The bin unit bench drives ``ec_bin_recip`` with every denominator from 0 to 131,070 and compares y1 and n
+with the bin model. All 131,071 results equal the model, and the largest y1 is 65,532 at 18 denominators.
+Copies with the clamp removed and with the bound at 65,534 or 65,536 pass the same sweep, which shows that
+the mutant is equivalent. With the bound lowered to 65,531 the sweep fails at those 18 denominators, and the
+unit bench runs that copy as its bad input. A seed table entry one LSB high failed the sweep at 707
+denominators while the random bin cases still passed.
+
+The model cases already reach the top of the range. Over the four cases the model takes 9,880 reciprocals,
+34 of them at 65,532, and none is clamped. ``nyquist`` has bins of no power, where the denominator is DELTA
+(16). No case was added, because a transmit spectrum with deeper nulls cannot reach the clamp either. The
+clamp is logic that no input reaches, and it stays in release 2.1, whose RTL changes only by the spare groups.
+
+Spare cells
+~~~~~~~~~~~
+
+``make check-spares-netlist`` counts the spare cells in the synthesized netlist by name and type (70 groups
+of 32, 2,240 cells) and checks that each input is held by its own group's tie cells, at most eight pins a tie,
+with every output open. CI runs it. ``make check-spares`` reads the final layout and the table: every group at
+its table place with all 32 cells fixed inside its block, the 560 spare tie nets with at most eight loads, all
+within the group, the 140 spare flops clocked from their domain's controller, on ``scan_en`` and on a chain,
+the spare flops and cell types within 200 um of each unit's registers, and every register with a group on its
+clock within 200 um. ``make check-spares-placed`` does the same on the placed layout. ``make
+check-spares-bad`` fails the layout check on a table without one group (``u_spare_rx_00``) and the netlist
+count on a copy of the RTL with keep on the 70 group instances instead of their cells, where synthesis keeps
+no spare cell at all.
+
+The RTL lockstep run and the duty elaboration read one file of kit-cell models, ``tests/models/kit_cells.sv``,
+written by ``make kit-cells`` from the kit's Liberty. ``make check-cell-models`` fails when that file differs
+from what the Liberty gives or when a cell of the synthesized or final netlist has no model, and ``make
+check-cell-models-bad`` shows both. The netlist runs (shift, reset, controllers, lockstep) use the kit's own
+cell models.

@@ -153,3 +153,19 @@ SRAMs.
      - 0
      - 0
      - 888,737
+   * - `18 <18_spare_tables.rst>`_ release 2.1's spare group tables, three layouts
+     - final views; the first signed off without the record (28 checks passed)
+     - 0.77, 0.63, 0.59 (flow)
+     - 0
+     - 0.03 to 0.09 (flow)
+     - 0
+     - 0 (router)
+     - 918,690 (first table)
+   * - `19 <19_signoff_2_1.rst>`_ release 2.1 from RTL, 70 spare groups, recorded
+     - SIGNOFF PASS
+     - 0.505
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 920,899

@@ -1,21 +1,21 @@
 name,figure,value
 dragonera_ec,bench_block_cycles,1026
 dragonera_ec,bench_latency_samples,96
-dragonera_ec,cell_area_um2,888737
-dragonera_ec,clock_power,12.4066
-dragonera_ec,combinational_power,6.6697
+dragonera_ec,cell_area_um2,920899
+dragonera_ec,clock_power,13.4814
+dragonera_ec,combinational_power,6.58583
 dragonera_ec,core_area_um2,3.03424e+06
 dragonera_ec,die_area_um2,3.11114e+06
 dragonera_ec,excepted_endpoints,7085
 dragonera_ec,exceptions,44
-dragonera_ec,hold_slack_ns,0.049545
+dragonera_ec,hold_slack_ns,0.046853
 dragonera_ec,latency_spread_samples,0
 dragonera_ec,max_delays_ns,7
 dragonera_ec,period_ns,8.333
-dragonera_ec,power_mw,52.7205
-dragonera_ec,sequential_power,16.3249
-dragonera_ec,setup_slack_ns,0.684076
-dragonera_ec,sram_power,17.3193
-dragonera_ec,synth_cells,46022
-dragonera_ec,timed_endpoints,42970
-dragonera_ec,wire_length_um,2.8746e+06
+dragonera_ec,power_mw,54.3079
+dragonera_ec,sequential_power,16.9172
+dragonera_ec,setup_slack_ns,0.505415
+dragonera_ec,sram_power,17.3235
+dragonera_ec,synth_cells,48213
+dragonera_ec,timed_endpoints,43390
+dragonera_ec,wire_length_um,3.09864e+06

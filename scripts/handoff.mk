@@ -1,7 +1,7 @@
 # HAND-OFF
 # The chip team's views of the final layout, gathered in one folder. The LEF and Liberty checks run on
 # them, and the target fails unless both pass. Their reports go to a folder beside it.
-HANDOFF_RELEASE     ?= 2.0
+HANDOFF_RELEASE     ?= 2.1
 HANDOFF_LAYOUT      := $(BUILD)
 HANDOFF_STAGE       := $(ROUTED_STAGE)
 HANDOFF_CONSTRAINTS := constraints

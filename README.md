@@ -7,23 +7,23 @@ normalized LMS, two partitions of 64 taps), subtracts the replica from the 12-bi
 cancelled samples at a constant latency of 96 samples. It is one flat block in IHP SG13G2 with nine of the kit's
 SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shift, capture).
 
-![Final layout of release 2.0: SRAMs named, units shaded, routing not drawn](runs/layout.png)
+![Final layout of release 2.1: SRAMs named, units shaded, spare groups black, routing not drawn](runs/layout.png)
 
-**Status: signed off, release 2.0.** Release 2.0 recovers power by clock gating. It is a new implementation
-from RTL, pin-compatible with release 1.1 and with the same function at its ports in every cycle: 121 clock
-gates hold 5,288 of the 6,279 registers, the transform's reads of zeroed words are dropped, and every pin
-stands where release 1.1 has it. The release run (run 17) built the layout from a clean checkout of commit
-83b3221 with an empty build folder and gave SIGNOFF PASS with the release bars (30 checks, lock, goals and
-record among them). Every own check passed, the lockstep run of the final netlist against release 1.1's RTL
-among them, and `make handoff` passed its LEF and Liberty checks. The block draws 52.72 mW in the workload's
-steady-state window, 37% below release 1.1's 84.11 mW in the same window (goal at most 63.08 mW). DRC's density
-rules were not run, and IR drop was taken with each rail fed at its TopMetal1 pins. The kit's extra DRC rules,
-which a release of this size leaves out, ran on the same layout in run 16 and found nothing.
+**Status: release 2.1 signed off in run 19; its release run from a clean checkout is open.** Release 2.1 is
+release 2.0 with spare cells for metal-only changes, laid out again from RTL with the same function, pins and
+outline. 70 spare groups of 32 kit cells each (two scan flops, 22 gates, eight ties) stand at fixed places, so
+that every register has a group on its clock within 200 um. Run 19 built the layout from RTL on commit d137055
+and gave SIGNOFF PASS (29 checks) with `--record`, and every own check passed, the spare check and the lockstep
+run of the final netlist against release 1.1's RTL among them. The block draws 54.31 mW in the workload's
+steady-state window (goal at most 63.08 mW), of which the spare cells take 0.72 mW. The metal-only ECO stage
+and its trial change on the spares are open. DRC's density rules were not run, and IR drop was taken with each
+rail fed at its TopMetal1 pins.
 
 **RTL freeze.** The outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of 2,063.5 x
-1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization. Release 2.0 keeps it for pin
-compatibility. Its RTL is frozen at commit f3c21bf, where its placed layout stands at 52.5% (runs 16 and 17). A
-later RTL change needs a reason from a report, a review or a failing test.
+1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization. Releases 2.0 and 2.1 keep it for pin
+compatibility. Release 2.1's RTL is frozen at commit d137055, where its placed layout stands at 53.5% (run 19).
+Its RTL differs from release 2.0's only by the spare groups. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Releases
 
@@ -32,24 +32,24 @@ later RTL change needs a reason from a report, a review or a failing test.
 | 1.0 | 4b801bf | run 11 (`runs/11_release.rst`) | the block as specified |
 | 1.1 | 9c2d46d | run 13 (`runs/13_release_1_1.rst`) | `apb_irq`, IRQ_EN at 0x03C and ID version 0x02, by a functional ECO on the release 1.0 layout |
 | 2.0 | 83b3221 | run 17 (`runs/17_release_2_0.rst`); run 16 with the extra DRC rules | clock gating from RTL, pin-compatible with 1.1, same function at the ports |
+| 2.1 | d137055 (sign-off run 19) | open | 70 spare groups for metal-only changes, laid out again from RTL with 2.0's function, pins and outline |
 
-Release 2.0 is rebuilt and signed off from its commit with
+Release 2.1 is built and signed off with
 
     make signoff SIGNOFF_ARGS=--release
     make handoff
 
-Commits after 83b3221 change only documents, run records, the report target `make report-gating` and the layout
-that CI's floorplan check reads (the placed one, as the own utilization check reads, in place of the global
-placement, which stands at 51.6% before repair).
-
-Releases 1.0 and 1.1 are rebuilt exactly from their own commits with the same two commands, each with
+Releases 1.0, 1.1 and 2.0 are rebuilt exactly from their own commits with the same two commands, each with
 `SIGNOFF_ARGS=--release` for its release bars:
 
     git checkout 4b801bf      # release 1.0
     git checkout 9c2d46d      # release 1.1: make signoff builds release 1.0's layout, then the ECO
+    git checkout 83b3221      # release 2.0
 
 `make power-baseline` rebuilds release 1.1's layout from its commit in a folder of its own and measures its
-power in the steady-state window, the baseline of release 2.0's goal (run 14).
+power in the steady-state window, the baseline of release 2.0's goal (run 14). `make spare-table` rebuilds
+release 2.0's placed layout from its commit the same way and writes the spare groups' place table
+(`flow/spare_groups.csv`) from it.
 
 `make handoff` builds the hand-off views of the final layout into `build/flow/handoff/`, and fails unless the
 LEF and Liberty checks pass. The LEF check compares every pin with release 1.1's pin table
@@ -68,49 +68,55 @@ LEF and Liberty checks pass. The LEF check compares every pin with release 1.1's
 
 ## Targets
 
-Measured on release 2.0's layout in run 17, the release run, except where a row names another run. Run 16, the whole
-sign-off of the same layout (the same final DEF) with `--record`, gave the same figures.
+Measured on release 2.1's layout in run 19, its first whole sign-off with `--record`, except where a row names
+another run.
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.684 ns in func and capture, +2.553 ns in shift | run 17 |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.050 ns (fast corner) | run 17 |
-| Utilization at RTL freeze | 53% (release 1.0's outline) | 52.5% placed, 54.6% final | run 17 |
-| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 17 |
-| Pins | those of release 1.1 | 159 of 159 as in release 1.1's table (LEF check) | run 17 (`make handoff`) |
-| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 17 |
-| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 17 |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.517 ns (sym tree, sym_clk in func) | run 17 |
-| Skew | at most 0.6 ns per domain and mode | 0.427 ns (sym tree), 0.252 ns (rx), 0.014 ns (pclk) | run 17 |
-| Clock-gating setup and hold | met in func and capture at both corners | +3.109 ns setup (slow), +0.269 ns hold (fast) at the 121 gates' enables; sign-off `slack` passes | run 17 (`make report-gating`) |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 978 or 979, 1 rx of 81, 1 pclk of 281 | run 17 |
-| Clock gates | test enable on scan_en, one level, at least 4 registers an enable | 121 gates in 99 enable groups, 5,288 registers | run 17 (`make check-gates`) |
-| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | 2.886 ns over 6,375 pins | run 17 |
-| Static IR drop | at most 3% per rail | 0.067% VDD, 0.116% VSS, ideal supplies at the TopMetal1 pins | run 17 |
-| Block period | 1,280 sym_clk cycles, 1,026 exactly in release 2.0 | 1,026 (BUSY_MAX, bench `workload`) | run 17 |
-| Latency | constant, 96 samples exactly in release 2.0 | 96, spread 0 | run 17 |
-| Function at the ports | release 1.1's in every cycle | lockstep against release 1.1's RTL passes on the RTL (8 seeds) and the final netlist (3 seeds) | run 17 |
-| Power | at most 75% of release 1.1 in the steady-state window (63.08 mW) | 52.72 mW: registers 16.32, clock tree 12.41, SRAMs 17.32, logic 6.67 | runs 14 and 17 |
-| Size | about 31,000 placed cells | 46,022 synthesized cells, 1.5 times the estimate | run 17 |
+| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.505 ns in func and capture, +3.076 ns in shift | run 19 |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.047 ns (fast corner) | run 19 |
+| Utilization at RTL freeze | 53% (release 1.0's outline) | 53.5% placed, 55.7% final (spare cells 3.1% of the cell area) | run 19 |
+| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 19 |
+| Pins | those of release 1.1 | 159 of 159 as in release 1.1's table (LEF check) | run 19 (`make handoff`) |
+| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 19 |
+| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 19 |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.490 ns (sym tree, sym_clk in func) | run 19 |
+| Skew | at most 0.6 ns per domain and mode | 0.384 ns (sym tree), 0.260 ns (rx), 0.034 ns (pclk) | run 19 |
+| Clock-gating setup and hold | met in func and capture at both corners | +1.352 ns setup (slow), +0.235 ns hold (fast) at the 121 gates' enables; sign-off `slack` passes | run 19 (`make report-gating`) |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 999, 1 rx of 91, 1 pclk of 289, the 140 spare flops included | run 19 |
+| Clock gates | test enable on scan_en, one level, at least 4 registers an enable | 121 gates in 99 enable groups, 5,288 registers | run 19 (`make check-gates`) |
+| Spare groups | every register within 200 um of a group on its clock, three pclk groups by u_apb | 70 groups, 2,240 cells at their table places, 6,290 of 6,290 registers in reach | run 19 (`make check-spares`) |
+| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | 2.935 ns over 6,515 pins | run 19 |
+| Static IR drop | at most 3% per rail | 0.054% VDD, 0.040% VSS, ideal supplies at the TopMetal1 pins | run 19 |
+| Block period | 1,280 sym_clk cycles, 1,026 exactly since release 2.0 | 1,026 (BUSY_MAX, bench `workload`) | run 19 |
+| Latency | constant, 96 samples exactly since release 2.0 | 96, spread 0 | run 19 |
+| Function at the ports | release 1.1's in every cycle | lockstep against release 1.1's RTL passes on the RTL (8 seeds) and the final netlist (3 seeds) | run 19 |
+| Power | at most 75% of release 1.1 in the steady-state window (63.08 mW) | 54.31 mW: registers 16.92, clock tree 13.48, SRAMs 17.32, logic 6.59; spare cells 0.72 | runs 14 and 19 |
+| Size | about 31,000 placed cells | 48,213 synthesized cells (2,240 of them spare), 1.6 times the estimate | run 19 |
 
 ## Open items
 
-- The design is about 1.5 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`).
-  Nothing was padded or cut.
-- Mutants 8, 18, 21, 101 and 107 survive sign-off's draw (27 of 30 and 18 of 20 caught). The verification
-  note gives the reason for each.
+- The release run of release 2.1 from a clean checkout, and the metal-only ECO stage with its trial change on
+  the spares and that trial's sign-off, are still to land.
+- The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`), 1.5
+  times without the spare cells. Nothing was padded or cut.
+- The spare groups are 70 and take 3.1% of the cell area, where the plan expected about 2%: a group of the
+  plan's mix is 407 um2, and the sym groups must reach every row of the core, because another placement moves
+  registers by hundreds of micrometres (run 18). They draw 0.72 mW, against the plan's estimate of 0.1 mW,
+  which left out the flops' clock pins.
+- Mutants 8, 18, 21, 101 and 107 survive sign-off's draw (27 of 30 and 18 of 20 caught, run 19). Mutant 18
+  is equivalent: the reciprocal's clamp is never reached, as the bin unit bench shows over every denominator.
+  The verification note gives the reason for each.
 - Synthesis makes no clock gate from this design's load enables (`tools/README.rst`), so the RTL instantiates
   them. The plan expected synthesis to map the enables.
-- The frozen bench's twelve runs take 47 s together on release 2.0's RTL, over the 40 s that sign-off
-  advises, because the gated clocks slow the simulator. Its gate-level and mutant runs take longer for it.
 - The static crossings of capture mode (APB and reset inputs) rest on the tester holding those inputs, as
   the test-control note says. Sign-off lists them and does not verify them.
 - DRC's density rules were not run, and the block draws no metal fill. IR drop uses ideal supplies at the
-  TopMetal1 pins.
+  TopMetal1 pins. The kit's extra DRC rules were last run on release 2.0 (run 16).
 - The capture mask list is conservative: every register behind an unknown source or an unknown gate enable is
   masked on the second capture pulse.
-- Sign-off's rtl check compares 805 of its 21,179 points, all in the bin datapath's products, on random cycles
-  rather than by proof.
+- Sign-off's rtl check compares 825 of its 21,179 points, all in the bin datapath's products, on random cycles
+  rather than by proof (run 19).
 
 ## Using the repository
 
@@ -120,13 +126,16 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the lockstep check against release 1.1's RTL, the flow through placement, equivalence, the early sign-off and the floorplan and scan check on the placed layout |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the lockstep check against release 1.1's RTL, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout |
 | `make final` | RTL to GDS, each stage redone only when its inputs' content changes |
 | `make signoff` | the layout from RTL, its whole sign-off and the project's own checks on it (`make own-checks-bad` and `make lockstep-bad` show the checks failing on their bad inputs) |
 | `make handoff` | the hand-off views and their LEF and Liberty checks (`make handoff-bad` shows both failing) |
 | `make power-baseline` | release 1.1's layout from its commit and its power in the steady-state window |
-| `make power-duty`, `make power-duty-compare` | each register group's duty and each SRAM's accesses in the workload run, and release 1.1's and 2.0's groups side by side with the expected saving |
+| `make power-duty`, `make power-duty-compare` | each register group's duty and each SRAM's accesses in the workload run (`build/power/duty_checkout/`), and release 1.1's groups, made from its own commit in `build/power/duty_release_1_1/`, beside the checkout's with the expected saving |
 | `make power-table` | sign-off's per-instance power by unit and class (`POWER_REPORT`, `POWER_DEF`) |
+| `make spare-table` | release 2.0's placed layout from its commit, and the spare groups' place table from it |
+| `make check-spares` | the spare groups in the final layout against their table, their ties and flops, and every register's reach to a group on its clock (`check-spares-placed` on the placed layout, `check-spares-netlist` by name and type in the synthesized netlist, `check-spares-bad` on a table without one group and an RTL with keep on the group instances only) |
+| `make check-cell-models` | every cell type of the synthesized and final netlists has a model in `tests/models/kit_cells.sv`, which `make kit-cells` writes from the kit's Liberty (`make check-cell-models-bad` shows it failing) |
 | `make image` | the layout picture, `build/flow/layout.png` |
 
 ## Documents
