@@ -169,3 +169,11 @@ SRAMs.
      - 0
      - 0
      - 920,899
+   * - `21 <21_release_2_1.rst>`_ release 2.1 from a clean checkout
+     - SIGNOFF PASS (release)
+     - 0.505
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 920,899

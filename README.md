@@ -9,15 +9,16 @@ SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shif
 
 ![Final layout of release 2.1: SRAMs named, units shaded, spare groups black, routing not drawn](runs/layout.png)
 
-**Status: release 2.1 signed off in run 19; its release run from a clean checkout is open.** Release 2.1 is
-release 2.0 with spare cells for metal-only changes, laid out again from RTL with the same function, pins and
-outline. 70 spare groups of 32 kit cells each (two scan flops, 22 gates, eight ties) stand at fixed places, so
-that every register has a group on its clock within 200 um. Run 19 built the layout from RTL on commit d137055
-and gave SIGNOFF PASS (29 checks) with `--record`, and every own check passed, the spare check and the lockstep
-run of the final netlist against release 1.1's RTL among them. The block draws 54.31 mW in the workload's
+**Status: signed off, release 2.1.** Release 2.1 is release 2.0 with spare cells for metal-only changes,
+laid out again from RTL with the same function, pins and outline. 70 spare groups of 32 kit cells each (two
+scan flops, 22 gates, eight ties) stand at fixed places, so that every register has a group on its clock
+within 200 um. The release run (run 21) built the layout from a clean checkout of commit 7ed42dc with an empty
+build folder and gave SIGNOFF PASS with the release bars (30 checks, lock, goals and record among them). Every
+own check passed, the spare check and the lockstep run of the final netlist against release 1.1's RTL among
+them, and `make handoff` passed its LEF and Liberty checks. The block draws 54.31 mW in the workload's
 steady-state window (goal at most 63.08 mW), of which the spare cells take 0.72 mW. The metal-only ECO stage
-and its trial change on the spares are open. DRC's density rules were not run, and IR drop was taken with each
-rail fed at its TopMetal1 pins.
+and its trial change on the spares are still open. DRC's density rules were not run, and IR drop was taken
+with each rail fed at its TopMetal1 pins.
 
 **RTL freeze.** The outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of 2,063.5 x
 1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization. Releases 2.0 and 2.1 keep it for pin
@@ -32,12 +33,14 @@ review or a failing test.
 | 1.0 | 4b801bf | run 11 (`runs/11_release.rst`) | the block as specified |
 | 1.1 | 9c2d46d | run 13 (`runs/13_release_1_1.rst`) | `apb_irq`, IRQ_EN at 0x03C and ID version 0x02, by a functional ECO on the release 1.0 layout |
 | 2.0 | 83b3221 | run 17 (`runs/17_release_2_0.rst`); run 16 with the extra DRC rules | clock gating from RTL, pin-compatible with 1.1, same function at the ports |
-| 2.1 | d137055 (sign-off run 19) | open | 70 spare groups for metal-only changes, laid out again from RTL with 2.0's function, pins and outline |
+| 2.1 | 7ed42dc | run 21 (`runs/21_release_2_1.rst`); run 19 with `--record` | 70 spare groups for metal-only changes, laid out again from RTL with 2.0's function, pins and outline |
 
-Release 2.1 is built and signed off with
+Release 2.1 is rebuilt and signed off from its commit with
 
     make signoff SIGNOFF_ARGS=--release
     make handoff
+
+Commits after 7ed42dc change only documents, run records and the congestion picture's script.
 
 Releases 1.0, 1.1 and 2.0 are rebuilt exactly from their own commits with the same two commands, each with
 `SIGNOFF_ARGS=--release` for its release bars:
@@ -68,36 +71,36 @@ LEF and Liberty checks pass. The LEF check compares every pin with release 1.1's
 
 ## Targets
 
-Measured on release 2.1's layout in run 19, its first whole sign-off with `--record`, except where a row names
-another run.
+Measured on release 2.1's layout in run 21, the release run, except where a row names another run. Run 19, the
+whole sign-off of the same layout (the same final DEF) with `--record`, gave the same figures, and the own
+clock-gating report and the spare check were read there.
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.505 ns in func and capture, +3.076 ns in shift | run 19 |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.047 ns (fast corner) | run 19 |
-| Utilization at RTL freeze | 53% (release 1.0's outline) | 53.5% placed, 55.7% final (spare cells 3.1% of the cell area) | run 19 |
-| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | run 19 |
+| Clock | sym_clk 120 MHz, rx_clk 96 MHz, pclk 50 MHz, scan_clk 25 MHz | setup slack +0.505 ns in func and capture, +3.076 ns in shift | runs 19 and 21 |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.047 ns (fast corner) | runs 19 and 21 |
+| Utilization at RTL freeze | 53% (release 1.0's outline) | 53.5% placed, 55.7% final (spare cells 3.1% of the cell area) | runs 19 and 21 |
+| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,100 um2 | runs 19 and 21 |
 | Pins | those of release 1.1 | 159 of 159 as in release 1.1's table (LEF check) | run 19 (`make handoff`) |
-| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | run 19 |
-| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | run 19 |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.490 ns (sym tree, sym_clk in func) | run 19 |
-| Skew | at most 0.6 ns per domain and mode | 0.384 ns (sym tree), 0.260 ns (rx), 0.034 ns (pclk) | run 19 |
+| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps | in the SDC of every mode, sign-off `sdc` passes | runs 19 and 21 |
+| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | runs 19 and 21 |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.490 ns (sym tree, sym_clk in func) | runs 19 and 21 |
+| Skew | at most 0.6 ns per domain and mode | 0.384 ns (sym tree), 0.260 ns (rx), 0.034 ns (pclk) | runs 19 and 21 |
 | Clock-gating setup and hold | met in func and capture at both corners | +1.352 ns setup (slow), +0.235 ns hold (fast) at the 121 gates' enables; sign-off `slack` passes | run 19 (`make report-gating`) |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 999, 1 rx of 91, 1 pclk of 289, the 140 spare flops included | run 19 |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 999, 1 rx of 91, 1 pclk of 289, the 140 spare flops included | runs 19 and 21 |
 | Clock gates | test enable on scan_en, one level, at least 4 registers an enable | 121 gates in 99 enable groups, 5,288 registers | run 19 (`make check-gates`) |
 | Spare groups | every register within 200 um of a group on its clock, three pclk groups by u_apb | 70 groups, 2,240 cells at their table places, 6,290 of 6,290 registers in reach | run 19 (`make check-spares`) |
-| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | 2.935 ns over 6,515 pins | run 19 |
-| Static IR drop | at most 3% per rail | 0.054% VDD, 0.040% VSS, ideal supplies at the TopMetal1 pins | run 19 |
-| Block period | 1,280 sym_clk cycles, 1,026 exactly since release 2.0 | 1,026 (BUSY_MAX, bench `workload`) | run 19 |
-| Latency | constant, 96 samples exactly since release 2.0 | 96, spread 0 | run 19 |
-| Function at the ports | release 1.1's in every cycle | lockstep against release 1.1's RTL passes on the RTL (8 seeds) and the final netlist (3 seeds) | run 19 |
+| scan_en against the test sequence | 5.0 ns in shift, 25.0 ns in capture | 2.935 ns over 6,515 pins | runs 19 and 21 |
+| Static IR drop | at most 3% per rail | 0.054% VDD, 0.040% VSS, ideal supplies at the TopMetal1 pins | runs 19 and 21 |
+| Block period | 1,280 sym_clk cycles, 1,026 exactly since release 2.0 | 1,026 (BUSY_MAX, bench `workload`) | runs 19 and 21 |
+| Latency | constant, 96 samples exactly since release 2.0 | 96, spread 0 | runs 19 and 21 |
+| Function at the ports | release 1.1's in every cycle | lockstep against release 1.1's RTL passes on the RTL (8 seeds) and the final netlist (3 seeds) | runs 19 and 21 |
 | Power | at most 75% of release 1.1 in the steady-state window (63.08 mW) | 54.31 mW: registers 16.92, clock tree 13.48, SRAMs 17.32, logic 6.59; spare cells 0.72 | runs 14 and 19 |
-| Size | about 31,000 placed cells | 48,213 synthesized cells (2,240 of them spare), 1.6 times the estimate | run 19 |
+| Size | about 31,000 placed cells | 48,213 synthesized cells (2,240 of them spare), 1.6 times the estimate | runs 19 and 21 |
 
 ## Open items
 
-- The release run of release 2.1 from a clean checkout, and the metal-only ECO stage with its trial change on
-  the spares and that trial's sign-off, are still to land.
+- The metal-only ECO stage, with its trial change on the spares and that trial's sign-off, is still to land.
 - The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`), 1.5
   times without the spare cells. Nothing was padded or cut.
 - The spare groups are 70 and take 3.1% of the cell area, where the plan expected about 2%: a group of the
