@@ -271,8 +271,8 @@ takes into use stays scanned. The groups stand at the places of ``flow/spare_gro
 reach every row of the core within 200 um (Manhattan), the rx groups the rows round the rx logic, and the pclk
 groups the region into which the floorplan draws u_apb and the pclk reset synchronizers. Three pclk groups
 stand within 200 um of u_apb's registers. No group stands in an SRAM's halo, in a bank corridor or within
-30 um of an SRAM's pin edge. The groups take 28,500 um2, 3.1% of the cell area, and draw about 0.8 mW, mostly
-in their flops' clock pins.
+30 um of an SRAM's pin edge. The groups take 28,504 um2, 3.1% of the cell area, and draw 0.72 mW (run 19),
+nearly all in their flops' clock pins.
 
 A metal-only change uses them by a list of pin connections: spare input pins joined to existing or new nets,
 existing load pins moved to the new drivers, and every pin that the change cuts tied again to its group's

@@ -86,7 +86,7 @@ over their adjusted capacity before repair, all with free tracks. Release 2.0's 
 1,565 edges with 4,358 tracks on the same measures. The third layout is the one taken on to sign-off in
 run 19.
 
-The groups are 70 where the plan expected 50 to 70, and their 2,240 cells take 28,500 um2, 3.3% of the cell
-area, against the plan's estimate of about 2%. A group of the plan's mix is 407 um2, of which the two scan
+The groups are 70 where the plan expected 50 to 70, and their 2,240 cells take 28,504 um2, 3.1% of the cell
+area (run 19), against the plan's estimate of about 2%. A group of the plan's mix is 407 um2, of which the two scan
 flops are 127 um2 and the eight tie cells 58 um2. Reaching every row point of the core from a sym group is
 what sets the count; fewer groups would leave registers out of reach in a later placement.
