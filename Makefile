@@ -90,6 +90,7 @@ include scripts/power/duty.mk
 include scripts/power/power_table.mk
 include scripts/power/baseline.mk
 include tests/lockstep/lockstep.mk
+include eco/metal.mk
 
 $(FLOORPLAN): $(BUILD)/floorplan.sig
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)

@@ -1,0 +1,173 @@
+# METAL-ONLY ECO: TRIAL CHANGE
+# The trial change of release 2.1, the TRIAL register at 0x044, made on the spare cells of release 2.1's
+# routed database without a new cell. The release's sources stay as they are. The patches below are
+# applied to a copy under the build folder, which synthesis reads for the equivalence reference.
+TRIAL_DIR     := build/eco_trial
+TRIAL_SRC     := $(TRIAL_DIR)/src
+TRIAL_START   := $(TRIAL_DIR)/start
+TRIAL_BUILD   := $(TRIAL_DIR)/flow
+TRIAL_STAGE   := 7_trial
+TRIAL_PATCHES := eco/trial/rtl.patch eco/trial/bench.patch
+TRIAL_COPIED  := rtl tb constraints flow tools design.json
+TRIAL_CHANGE  ?= eco/trial/change.csv
+TRIAL_BENCH   := eco/trial/trial_tb.sv
+TRIAL_BASE    ?= $(BUILD)
+TRIAL_NETLIST := $(TRIAL_BUILD)/synth/$(DESIGN).v
+TRIAL_RTL      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TRIAL_DIR)/design.json"))["files"]))')
+TRIAL_MAKE    := $(MAKE) --no-print-directory BUILD=$(TRIAL_BUILD) ROUTED_STAGE=$(TRIAL_STAGE)
+TRIAL_BAD     := $(TRIAL_DIR)/bad
+
+.PHONY: trial-start trial-src trial-synth trial-eco trial-layout trial-bench trial-bench-release trial-refusals \
+  trial-frozen-added trial-signoff trial-paths
+
+# The rules below run in the release's build. The trial's views are made by a second make in the trial's
+# build folder, which needs only the release's rules.
+ifneq ($(BUILD),$(TRIAL_BUILD))
+
+# RELEASE LAYOUT
+# The trial starts from copies of release 2.1's routed database and final DEF, so that a rebuild of the
+# release leaves the trial's start and its frozen check as they were.
+trial-start:
+	@test -f $(TRIAL_BASE)/$(ROUTED_STAGE).odb -a -f $(TRIAL_BASE)/final.def || \
+	  { echo "FAIL trial-start: no routed database and final DEF in $(TRIAL_BASE)"; exit 1; }
+	@grep -q u_spare_ $(TRIAL_BASE)/final.def || { echo "FAIL trial-start: $(TRIAL_BASE) has no spare cells"; exit 1; }
+	@mkdir -p $(TRIAL_START)
+	cp $(TRIAL_BASE)/$(ROUTED_STAGE).odb $(TRIAL_BASE)/final.def $(TRIAL_START)/
+
+# PATCHED SOURCES
+# The trial's sign-off configuration reads the design description written here, whose sources and bench
+# lead into the patched copy.
+trial-src:
+	@rm -rf $(TRIAL_SRC) && mkdir -p $(TRIAL_SRC)
+	@cp -r $(TRIAL_COPIED) $(TRIAL_SRC)/
+	@for file in $(TRIAL_PATCHES); do \
+	  patch -s -d $(TRIAL_SRC) -p1 --no-backup-if-mismatch < $$file || exit 1; done
+	@$(PYTHON) eco/design_json.py $(TRIAL_SRC) $(TRIAL_DIR)/design.json
+	@echo "trial-src: $(words $(TRIAL_PATCHES)) patches applied in $(TRIAL_SRC)"
+
+# SYNTHESIS
+# The patched RTL by the release's synthesis script, run inside the copy so that the constraints read
+# their neighbours there. Every register of the change is a spare flop under its own name.
+$(TRIAL_BUILD)/synth.sig: trial-src FORCE
+	$(call signature,$(TRIAL_RTL) $(wildcard $(TRIAL_SRC)/constraints/*.sdc) $(SYNTH_SDC) flow/settings.tcl $(SYNTH_SCRIPT))
+
+$(TRIAL_NETLIST): $(TRIAL_BUILD)/synth.sig
+	@rm -rf $(TRIAL_BUILD)/synth && mkdir -p $(TRIAL_BUILD)/synth $(TRIAL_BUILD)/logs
+	cd $(TRIAL_SRC) && SYNTH_DIR=$(abspath $(TRIAL_BUILD)/synth) SYNTH_SDC=$(SYNTH_SDC) \
+	  RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
+	  $(SYNTHESIS) $(SYNTH_SCRIPT) 2> $(abspath $(TRIAL_BUILD)/logs/0_synth.log)
+
+trial-synth: $(TRIAL_NETLIST)
+
+# ECO STAGE
+# The change list on the copy of the release's routed database
+$(TRIAL_BUILD)/eco.sig: FORCE
+	@test -f $(TRIAL_START)/$(ROUTED_STAGE).odb || { echo "FAIL trial-eco: run make trial-start first"; exit 1; }
+	$(call signature,$(TRIAL_START)/$(ROUTED_STAGE).odb $(TRIAL_CHANGE) $(FLOW_LIB) $(SDC_FILES) flow/eco_metal.tcl)
+
+$(TRIAL_BUILD)/$(TRIAL_STAGE).done: $(TRIAL_BUILD)/eco.sig
+	@mkdir -p $(TRIAL_BUILD)/logs $(TRIAL_BUILD)/reports
+	BUILD=$(TRIAL_BUILD) ECO_START=$(TRIAL_START)/$(ROUTED_STAGE).odb ECO_CHANGE=$(TRIAL_CHANGE) \
+	  ECO_STAGE=$(TRIAL_STAGE) $(PNR) -log $(TRIAL_BUILD)/logs/$(TRIAL_STAGE).log flow/eco_metal.tcl
+	$(LOG_CHECK) $(TRIAL_BUILD)/logs/$(TRIAL_STAGE).log
+	touch $@
+
+trial-eco: $(TRIAL_BUILD)/$(TRIAL_STAGE).done
+
+# Views and GDS of the trial's layout come from the release's own rules, run on the trial's build folder.
+trial-layout: $(TRIAL_BUILD)/$(TRIAL_STAGE).done
+	$(TRIAL_MAKE) final gds
+
+# BENCH
+# The trial's own bench on the patched RTL and on the trial layout's netlist, and on release 2.1's RTL,
+# where 0x044 is unmapped and the bench must fail. $(1) names the run, $(2) holds the design's files and
+# $(3) the simulator's options.
+define trial_bench_run
+	@mkdir -p $(TRIAL_DIR)/bench/$(1)
+	@printf '%s\n' +define+FUNCTIONAL $(TRIAL_BENCH) $(2) $(SRAM_MODELS) \
+	  "-v $(CELL_MODELS)/sg13g2_stdcell.v" "-v $(CELL_MODELS)/sg13g2_udp.v" > $(TRIAL_DIR)/bench/$(1)/files.f
+	@$(SIMULATE) --top trial_tb $(3) --list $(TRIAL_DIR)/bench/$(1)/files.f > $(TRIAL_DIR)/bench/$(1)/run.log 2>&1; \
+	echo $$? > $(TRIAL_DIR)/bench/$(1)/status; grep -E "^(ERROR|BENCH)" $(TRIAL_DIR)/bench/$(1)/run.log || true
+endef
+
+trial_bench_passed = test "$$(cat $(TRIAL_DIR)/bench/$(1)/status)" = 0 && \
+  test "$$(tail -n 1 $(TRIAL_DIR)/bench/$(1)/run.log)" = "BENCH PASS"
+
+trial-bench: trial-src
+	$(call trial_bench_run,rtl,$(TRIAL_RTL),-nospecify)
+	@$(call trial_bench_passed,rtl) || { echo "FAIL trial-bench: patched RTL"; exit 1; }
+	@test -f $(TRIAL_BUILD)/final.v || { echo "FAIL trial-bench: no netlist, run make trial-layout first"; exit 1; }
+	$(call trial_bench_run,netlist,$(TRIAL_BUILD)/final.v,--netlist)
+	@$(call trial_bench_passed,netlist) || { echo "FAIL trial-bench: trial layout's netlist"; exit 1; }
+	@echo "PASS trial-bench: patched RTL and the trial layout's netlist"
+
+trial-bench-release:
+	$(call trial_bench_run,release,$(RTL_FILES),-nospecify)
+	@if $(call trial_bench_passed,release); then echo "FAIL trial-bench-release: the bench passed"; exit 1; fi
+	@grep -m 1 "TRIAL after reset" $(TRIAL_DIR)/bench/release/run.log
+	@echo "PASS trial-bench-release: the bench fails on release 2.1's RTL"
+
+# REFUSED CHANGE LISTS
+# The stage must refuse a change list that reconnects the input of a cell that is not a spare other than as
+# a moved load, one that ties a ninth pin to a tie cell, and one that leaves a spare input open. Each
+# passes only when the stage stops with its reason.
+TRIAL_MOVED_AS_CONNECT := sed 's|^move,u_apb.prdata_q\[0\]/D,|connect,u_apb.prdata_q[0]/D,|'
+TRIAL_NINTH_TIE_LOAD   := sed '$$a connect,u_spare_pclk_00.u_nor2_0/A,pin:u_spare_pclk_00.u_tie_high/L_HI'
+TRIAL_OPEN_SPARE_INPUT := sed 's|^connect,u_spare_pclk_03.u_and4/A,new:trial_upper_zero|connect,u_spare_pclk_03.u_and4/A,pin:u_spare_pclk_03.u_nor4/Y|'
+
+define trial_refused
+	@mkdir -p $(TRIAL_BAD)/$(1)/reports
+	$(2) $(TRIAL_CHANGE) > $(TRIAL_BAD)/$(1)/change.csv
+	@! cmp -s $(TRIAL_CHANGE) $(TRIAL_BAD)/$(1)/change.csv
+	@! BUILD=$(TRIAL_BAD)/$(1) ECO_START=$(TRIAL_START)/$(ROUTED_STAGE).odb ECO_CHANGE=$(TRIAL_BAD)/$(1)/change.csv \
+	  ECO_STAGE=$(TRIAL_STAGE) $(PNR) -log $(TRIAL_BAD)/$(1)/stage.log flow/eco_metal.tcl > /dev/null 2>&1
+	@grep -m 1 "eco_metal: refused: .*$(3)" $(TRIAL_BAD)/$(1)/stage.log || \
+	  { echo "FAIL trial-refusals: $(1) was not refused for its reason"; exit 1; }
+	@echo "PASS trial-refusals: $(1) refused"
+endef
+
+trial-refusals:
+	$(call trial_refused,moved_as_connect,$(TRIAL_MOVED_AS_CONNECT),the input of any other cell changes only as a moved load)
+	$(call trial_refused,ninth_tie_load,$(TRIAL_NINTH_TIE_LOAD),more than 8)
+	$(call trial_refused,open_spare_input,$(TRIAL_OPEN_SPARE_INPUT),spare inputs left open)
+
+# FROZEN CHECK ON A CHANGE WITH A NEW CELL
+# The same trial with one new AND2 cell in place of the spare that decodes the read: sign-off's frozen
+# check must fail on it.
+trial-frozen-added: $(TRIAL_BUILD)/$(TRIAL_STAGE).done
+	@mkdir -p $(TRIAL_BAD)/added/reports
+	BUILD=$(TRIAL_BAD)/added ECO_START=$(TRIAL_BUILD)/$(TRIAL_STAGE).odb \
+	  $(PNR) -log $(TRIAL_BAD)/added/added.log eco/trial/added_cell.tcl
+	@signoff run signoff/$(DESIGN)_trial.toml --only frozen -D trial_def=$(TRIAL_BAD)/added/added.def \
+	  --out $(TRIAL_BAD)/added/signoff > $(TRIAL_BAD)/added/frozen.log 2>&1; \
+	grep -E "^(FAIL|PASS) +frozen|base_layers" $(TRIAL_BAD)/added/frozen.log | head -5; \
+	grep -q "^FAIL  *frozen" $(TRIAL_BAD)/added/frozen.log || \
+	  { echo "FAIL trial-frozen-added: the frozen check passed a new cell"; exit 1; }
+	@echo "PASS trial-frozen-added: the frozen check fails on the change with a new cell"
+
+# SIGN-OFF
+TRIAL_SIGNOFF_OUT ?= $(TRIAL_DIR)/signoff
+
+trial-signoff: trial-synth trial-layout
+	@status=0; signoff run signoff/$(DESIGN)_trial.toml -j $(THREADS) --out $(TRIAL_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  2>&1 | tee $(TRIAL_DIR)/signoff.log; \
+	grep -q "^SIGNOFF PASS" $(TRIAL_DIR)/signoff.log || status=1; exit $$status
+
+# Setup, recovery, hold and removal slack of every register pin that the change list reconnects, in func at
+# the slow and fast corners, from sign-off's timing tables
+trial-paths:
+	@test -d $(TRIAL_SIGNOFF_OUT)/timing/func || { echo "FAIL trial-paths: no sign-off timing in $(TRIAL_SIGNOFF_OUT)"; exit 1; }
+	@pins=$$(awk -F, '$$1 == "move" || $$1 == "connect" && $$2 ~ /\.u_flop[01]\/(D|RESET_B)$$/ { print $$2 }' $(TRIAL_CHANGE) | sort -u); \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  table=$(TRIAL_SIGNOFF_OUT)/timing/func/$$corner/sta.tsv; \
+	  test -f $$table || { echo "FAIL trial-paths: no $$table"; exit 1; }; \
+	  for pin in $$pins; do \
+	    instance=$${pin%/*}; name=$${pin##*/}; \
+	    awk -F'\t' -v instance="$$instance" -v name="$$name" -v corner=$$corner '$$1 == "slack" && \
+	      ($$6 == instance "/" name || index($$6, instance "$$_") == 1 && substr($$6, length($$6) - length(name)) == "/" name) \
+	      { printf "%-16s %-40s %-9s %8.3f ns from %s\n", corner, instance "/" name, $$3, $$5, $$7; found = 1 } \
+	      END { if (!found) { print "FAIL trial-paths: " instance "/" name " not in " corner; exit 1 } }' $$table || exit 1; \
+	  done; \
+	done
+
+endif

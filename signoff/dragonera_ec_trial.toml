@@ -1,0 +1,87 @@
+include = ["signoff/dragonera_ec.limits.toml", "signoff/dragonera_ec.common.toml"]
+name = "dragonera_ec-trial"
+design = "build/eco_trial/design.json"
+
+[vars]
+release_def = "build/eco_trial/start/final.def"
+trial_def = "build/eco_trial/flow/final.def"
+
+# MODES
+# The trial adds no port, so the release's constraints hold.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# LAYOUT FILES
+# The synthesized netlist of the patched RTL is the reference of the equivalence proof.
+[files]
+synth = "build/eco_trial/flow/synth/dragonera_ec.v"
+def = "$trial_def"
+gds = "build/eco_trial/flow/final.gds"
+
+# RELEASE 2.1 LAYOUT
+[frozen]
+start = "$release_def"
+keep = ["base_layers", "pins", "outline"]
+
+# POWER
+# The window of release 2.1's workload run
+[power]
+from_ns = 11306.071
+to_ns = 278413.3
+
+# TRIAL BENCH
+[[extra_bench]]
+top = "trial_tb"
+files = ["eco/trial/trial_tb.sv"]
+plusargs = ["+seed=1"]
+
+# TRIAL CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spare_sym_09.u_flop0"]
+reason = "TX_SEEN is a level that rises once between sym resets and falls only in a sym reset, which also holds both pclk stages in reset"
+
+# RELEASE 2.1 TARGETS
+[[goal]]
+figure = "power_mw"
+max = 63.081
+
+[[goal]]
+figure = "bench_latency_samples"
+min = 96
+max = 96
+
+[[goal]]
+figure = "bench_block_cycles"
+min = 1026
+max = 1026
+
+# METAL-ONLY TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "trial_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "trial_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "trial_nets_rerouted"
+value = "nets_rerouted"
