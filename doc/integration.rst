@@ -282,6 +282,20 @@ their names, so that the equivalence checks pair every register of the changed l
 spare flop, whose reset pin is then moved from its tie to the domain's reset net. A change that needs a hold
 fix uses the group's delay cell.
 
+The project's metal-only ECO stage (``flow/eco_metal.tcl``) makes such a change on a copy of the release's
+routed database. It reads the change as rows of ``change, INSTANCE/PIN, net``: ``connect`` joins a spare
+input to a net, ``drive`` puts a spare output on a new net, ``move`` takes an existing load pin to another
+net, and ``tie`` ties a pin low or high. A port signal or a reset is taken from its nearest buffered copy with
+room for another load. The stage refuses a list that changes any other input of a cell that is not a spare,
+gives a tie or a net more than eight loads, or leaves a spare input open. It removes the wires of the changed
+nets only, routes them again incrementally, repairs antennas by metal jumpers only, compares every cell's
+master, place and orientation with the start, and writes the layout and the views as the release flow does.
+Its sign-off configuration freezes the base layers, the pins and the outline against the release's final
+DEF, with goals of no cell added and none moved, and compares the ECO netlist with the resynthesized copy of
+the RTL. A trial of release 1.1's size, a register at 0x044 with three scratch bits and a synchronized
+sym-domain flag, took 24 spare cells by u_apb, a sym flop, an OR2 and five buffers, rerouted 95 nets and changed no
+cell (run 20). That trial is not part of any release.
+
 Hand-off views
 --------------
 

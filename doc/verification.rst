@@ -906,3 +906,17 @@ written by ``make kit-cells`` from the kit's Liberty. ``make check-cell-models``
 from what the Liberty gives or when a cell of the synthesized or final netlist has no model, and ``make
 check-cell-models-bad`` shows both. The netlist runs (shift, reset, controllers, lockstep) use the kit's own
 cell models.
+
+Trial metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial change of run 20 (TRIAL at 0x044) has a bench of its own, ``eco/trial/trial_tb.sv``, an extra bench
+of the trial's sign-off configuration. It drives all four clocks and the three resets, checks TRIAL's reset
+value, writes and reads the scratch bits with and without byte 0 strobed, sees TX_SEEN rise after
+``tx_valid`` and fall only in a sym reset, checks PSLVERR low at 0x044 and high at 0x040 and 0x048, and reads
+release 2.1's registers (ID, STEP, IRQ_EN) as before. ``make trial-bench`` runs it on the patched RTL and on
+the trial layout's netlist, and ``make trial-bench-release`` shows it failing on release 2.1's RTL, where
+0x044 answers with PSLVERR. The trial's copy of the main bench adds TRIAL to its register table, since the
+sweep of unmapped addresses would read 0x044 as an error. ``make trial-refusals`` shows the ECO stage refusing
+three bad change lists, and ``make trial-frozen-added`` shows sign-off's frozen check failing on the same
+change made with one new cell. The own checks were not run on the trial layout.

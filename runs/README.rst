@@ -169,6 +169,14 @@ SRAMs.
      - 0
      - 0
      - 920,899
+   * - `20 <20_trial_eco.rst>`_ trial metal-only ECO on release 2.1's layout (not released)
+     - SIGNOFF PASS (trial configuration)
+     - 0.506
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 920,899
    * - `21 <21_release_2_1.rst>`_ release 2.1 from a clean checkout
      - SIGNOFF PASS (release)
      - 0.505

@@ -19,3 +19,22 @@ dragonera_ec,sram_power,17.3235
 dragonera_ec,synth_cells,48213
 dragonera_ec,timed_endpoints,43390
 dragonera_ec,wire_length_um,3.09864e+06
+dragonera_ec-trial,bench_block_cycles,1026
+dragonera_ec-trial,bench_latency_samples,96
+dragonera_ec-trial,cell_area_um2,920899
+dragonera_ec-trial,core_area_um2,3.03424e+06
+dragonera_ec-trial,die_area_um2,3.11114e+06
+dragonera_ec-trial,excepted_endpoints,7121
+dragonera_ec-trial,exceptions,44
+dragonera_ec-trial,hold_slack_ns,0.046918
+dragonera_ec-trial,latency_spread_samples,0
+dragonera_ec-trial,max_delays_ns,7
+dragonera_ec-trial,period_ns,8.333
+dragonera_ec-trial,power_mw,54.3122
+dragonera_ec-trial,setup_slack_ns,0.505647
+dragonera_ec-trial,synth_cells,48286
+dragonera_ec-trial,timed_endpoints,43426
+dragonera_ec-trial,trial_cells_removed,0
+dragonera_ec-trial,trial_cells_resized,0
+dragonera_ec-trial,trial_nets_rerouted,95
+dragonera_ec-trial,wire_length_um,3.11051e+06

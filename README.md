@@ -16,9 +16,10 @@ within 200 um. The release run (run 21) built the layout from a clean checkout o
 build folder and gave SIGNOFF PASS with the release bars (30 checks, lock, goals and record among them). Every
 own check passed, the spare check and the lockstep run of the final netlist against release 1.1's RTL among
 them, and `make handoff` passed its LEF and Liberty checks. The block draws 54.31 mW in the workload's
-steady-state window (goal at most 63.08 mW), of which the spare cells take 0.72 mW. The metal-only ECO stage
-and its trial change on the spares are still open. DRC's density rules were not run, and IR drop was taken
-with each rail fed at its TopMetal1 pins.
+steady-state window (goal at most 63.08 mW), of which the spare cells take 0.72 mW. A scripted metal-only ECO
+stage took a trial change of release 1.1's size onto the spares of this layout with no cell added, moved,
+resized or removed, and its own configuration signed it off (run 20); the trial is not released. DRC's density
+rules were not run, and IR drop was taken with each rail fed at its TopMetal1 pins.
 
 **RTL freeze.** The outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of 2,063.5 x
 1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization. Releases 2.0 and 2.1 keep it for pin
@@ -40,7 +41,9 @@ Release 2.1 is rebuilt and signed off from its commit with
     make signoff SIGNOFF_ARGS=--release
     make handoff
 
-Commits after 7ed42dc change only documents, run records and the congestion picture's script.
+Commits after 7ed42dc change only documents, run records, the congestion picture's script, and add the
+metal-only ECO stage with its trial change (`eco/`, `flow/eco_metal.tcl`, `signoff/dragonera_ec_trial.toml`),
+which leave the release's layout as it is.
 
 Releases 1.0, 1.1 and 2.0 are rebuilt exactly from their own commits with the same two commands, each with
 `SIGNOFF_ARGS=--release` for its release bars:
@@ -100,7 +103,11 @@ clock-gating report and the spare check were read there.
 
 ## Open items
 
-- The metal-only ECO stage, with its trial change on the spares and that trial's sign-off, is still to land.
+- The trial's layout was judged by sign-off alone: the own checks (scan shift, chains, four-state reset,
+  lockstep) were not run on it. Its shift setup falls from +3.08 to +1.95 ns on the new read decode, and
+  hold into its sym flop is +0.049 ns at the fast corner (run 20).
+- The reciprocal's clamp in the bin processor is logic that no input reaches (mutant 18). It stays, because
+  release 2.1's RTL changes only by the spare groups.
 - The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`), 1.5
   times without the spare cells. Nothing was padded or cut.
 - The spare groups are 70 and take 3.1% of the cell area, where the plan expected about 2%: a group of the
@@ -139,6 +146,7 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 | `make spare-table` | release 2.0's placed layout from its commit, and the spare groups' place table from it |
 | `make check-spares` | the spare groups in the final layout against their table, their ties and flops, and every register's reach to a group on its clock (`check-spares-placed` on the placed layout, `check-spares-netlist` by name and type in the synthesized netlist, `check-spares-bad` on a table without one group and an RTL with keep on the group instances only) |
 | `make check-cell-models` | every cell type of the synthesized and final netlists has a model in `tests/models/kit_cells.sv`, which `make kit-cells` writes from the kit's Liberty (`make check-cell-models-bad` shows it failing) |
+| `make trial-start trial-synth trial-eco trial-layout`, `make trial-signoff` | the metal-only ECO stage with the trial change of `eco/trial/` on a copy of the release's routed database, and its sign-off (`make trial-bench`, `trial-bench-release`, `trial-refusals` and `trial-frozen-added` show its bench and checks, and their failures) |
 | `make image` | the layout picture, `build/flow/layout.png` |
 
 ## Documents
