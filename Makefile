@@ -12,7 +12,14 @@ MODES      := func shift capture
 # Constraints come from constraints/ once they are written; until then a local copy under the build
 # folder stands in, and nothing of it is committed.
 SDC_DIR    := $(if $(wildcard $(SOURCE_DIR)/constraints/func.sdc),$(SOURCE_DIR)/constraints,$(BUILD)/interim)
-SDC_FILES  := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
+SDC_FILES  := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc $(SDC_DIR)/fast/$(mode).sdc) $(SDC_DIR)/clocks.sdc \
+              $(SDC_DIR)/crossings.sdc $(SDC_DIR)/resets.sdc $(SDC_DIR)/test_io.sdc $(SDC_DIR)/datapath_io.sdc
+
+# GRADES
+# The layout closes against the fast grade (132 MHz), which also holds at the standard grade (120 MHz).
+# GRADE picks the constraints of the own checks and reports: standard, or fast.
+GRADE      ?= standard
+grade_sdc   = $(SDC_DIR)/$(if $(filter fast,$(1)),fast/)$(2).sdc
 
 # The sign-off command takes the cells' views from the flow platform of the IHP kit, and each SRAM's
 # from there where it has one, else from the kit itself. The flow reads the same files.
@@ -30,9 +37,9 @@ KIT_LEFS       := $(KIT_TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
 
 export DESIGN BUILD THREADS RTL_FILES SDC_FILES KIT_LIB_SLOW KIT_LIB_FAST KIT_MACRO_LIBS KIT_MACRO_FAST KIT_LEFS
 export ROUTED_STAGE ?= 6_eco
-export FLOW_SDC_FUNC := $(SDC_DIR)/func.sdc
-export FLOW_SDC_SHIFT := $(SDC_DIR)/shift.sdc
-export FLOW_SDC_CAPTURE := $(SDC_DIR)/capture.sdc
+export FLOW_SDC_FUNC := $(call grade_sdc,fast,func)
+export FLOW_SDC_SHIFT := $(call grade_sdc,fast,shift)
+export FLOW_SDC_CAPTURE := $(call grade_sdc,fast,capture)
 export FLOW_SDC_SCAN_ENABLE := $(SDC_DIR)/scan_enable.sdc
 
 FLOW_LIB := flow/settings.tcl flow/setup.tcl flow/timing.tcl flow/checks.tcl
@@ -58,7 +65,7 @@ define signature
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing image equivalence early signoff clean FORCE
+.PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing paths image equivalence early signoff clean FORCE
 all: final
 
 # Synthesis reads the functional constraints through a view of its own, with a clock on each tree root.
@@ -84,12 +91,14 @@ $(BUILD)/final.sig: $(BUILD)/$(ROUTED_STAGE).done FORCE
 
 include tools/flow.mk
 include scripts/checks.mk
+include scripts/coef_read.mk
 include scripts/handoff.mk
 include scripts/spares.mk
 include scripts/power/duty.mk
 include scripts/power/power_table.mk
 include scripts/power/baseline.mk
 include tests/lockstep/lockstep.mk
+include tests/clear/clear.mk
 include eco/metal.mk
 
 $(FLOORPLAN): $(BUILD)/floorplan.sig
@@ -149,23 +158,57 @@ STAGE ?= 3_place
 timing:
 	STAGE=$(STAGE) $(PNR) -log $(BUILD)/logs/$(STAGE)_timing.log flow/report.tcl
 
+# Setup endpoints within SLACK_WINDOW ns of the limit in one scene, grouped by their units
+SCENE ?= func_slow
+paths:
+	STAGE=$(STAGE) SCENE=$(SCENE) $(PNR) -log $(BUILD)/logs/$(STAGE)_paths.log scripts/paths_by_unit.tcl
+
 image: $(BUILD)/layout.png
 
 early: $(GPL)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_gpl.def --out $(BUILD)/signoff_early
 
-# The whole sign-off of the final layout and the own checks on it; both must pass. Its reports go to a
-# folder of the flow's own, so that a partial run elsewhere cannot empty it. SIGNOFF_ARGS can add --record.
-SIGNOFF_OUT  ?= $(BUILD)/signoff
-SIGNOFF_ARGS ?=
+# SIGN-OFF
+# Both grades sign off the same final layout side by side, each into a folder and log of its own, because
+# a run empties its folder when it starts. The own checks then run at both grades, and all must pass.
+# The reports stay in folders of the flow's own, so that a partial run elsewhere cannot empty them.
+# SIGNOFF_ARGS (--record, --release) applies to both configurations.
+SIGNOFF_OUT      ?= $(BUILD)/signoff
+SIGNOFF_OUT_FAST ?= $(BUILD)/signoff_fast
+SIGNOFF_THREADS  ?= 7
+SIGNOFF_ARGS     ?=
+
+# Configuration, output folder and log name of one grade
+signoff_config = signoff/$(DESIGN)$(if $(filter fast,$(1)),_fast).toml
+signoff_out    = $(if $(filter fast,$(1)),$(SIGNOFF_OUT_FAST),$(SIGNOFF_OUT))
+signoff_log    = $(BUILD)/logs/signoff$(if $(filter fast,$(1)),_fast).log
+signoff_run    = signoff run $(call signoff_config,$(1)) -j $(SIGNOFF_THREADS) --out $(call signoff_out,$(1)) \
+                   $(SIGNOFF_ARGS) > $(call signoff_log,$(1)) 2>&1
+
+# The verdict is the last line of each log.
+define signoff_verdicts
+	status=0; for log in $(foreach grade,$(1),$(call signoff_log,$(grade))); do \
+	  echo "$$log: $$(tail -n 1 $$log)"; tail -n 1 $$log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks GRADES="$(1)" || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL signoff: see the logs and the own checks above"; fi; \
+	exit $$status
+endef
+
+.PHONY: signoff-standard signoff-fast
 
 signoff: $(FINAL) $(GDS)
-	@status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  2>&1 | tee $(BUILD)/logs/signoff.log; \
-	grep -q "^SIGNOFF PASS" $(BUILD)/logs/signoff.log || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "FAIL signoff: see $(BUILD)/logs/signoff.log and the own checks above"; fi; \
-	exit $$status
+	@mkdir -p $(BUILD)/logs
+	@$(call signoff_run,standard) & standard=$$!; \
+	$(call signoff_run,fast) & fast=$$!; \
+	wait $$standard; wait $$fast; \
+	$(call signoff_verdicts,standard fast)
+
+# One grade alone, with the own checks at that grade
+signoff-standard signoff-fast: signoff-%: $(FINAL) $(GDS)
+	@mkdir -p $(BUILD)/logs
+	@$(call signoff_run,$*); \
+	$(call signoff_verdicts,$*)
 
 ci: tools-present
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage

@@ -34,8 +34,8 @@ source [file join [file dirname [info script]] resets.sdc]
 # APB
 # The pclk logic captures on one scan_clk pulse. The specification gives these ports no budget in this
 # mode, so they are bounded like asynchronous ports.
-set_max_delay -ignore_clock_latency 7.0 -from [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-set_max_delay -ignore_clock_latency 7.0 -to [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+set_max_delay -ignore_clock_latency $max_delay -from [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set_max_delay -ignore_clock_latency $max_delay -to [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 
 # CROSSINGS
 # The sym_clk pulses, the rx_clk pulses and the scan_clk pulse of one capture have no fixed relation, so
@@ -48,3 +48,6 @@ bound_crossing rx_clk sym_clk    ;# u_adcq write pointer, rx reset level
 bound_crossing sym_clk scan_clk  ;# pclk logic: snapshot and readback handshakes, status events
 bound_crossing scan_clk sym_clk  ;# pclk logic: snapshot bundle, readback request
 bound_crossing rx_clk scan_clk   ;# pclk logic: underrun and overrun events
+
+# The next mode read into this session starts from the standard grade.
+unset speed_grade

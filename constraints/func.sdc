@@ -43,3 +43,6 @@ bound_crossing rx_clk sym_clk    ;# u_adcq write pointer, rx reset level
 bound_crossing sym_clk pclk      ;# snapshot and readback handshakes, status events
 bound_crossing pclk sym_clk      ;# snapshot bundle, readback request
 bound_crossing rx_clk pclk       ;# underrun and overrun events
+
+# The next mode read into this session starts from the standard grade.
+unset speed_grade

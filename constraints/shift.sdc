@@ -33,8 +33,8 @@ source [file join [file dirname [info script]] resets.sdc]
 # FUNCTIONAL PORTS
 # Held by the tester while the chains shift. The specification gives them no budget in this mode, so
 # they are bounded like asynchronous ports.
-set_max_delay -ignore_clock_latency 7.0 -from [get_ports {tx_sym[*] tx_valid adc_data[*] adc_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-set_max_delay -ignore_clock_latency 7.0 -to [get_ports {us_data[*] us_valid apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+set_max_delay -ignore_clock_latency $max_delay -from [get_ports {tx_sym[*] tx_valid adc_data[*] adc_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set_max_delay -ignore_clock_latency $max_delay -to [get_ports {us_data[*] us_valid apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 
 # SCAN CHAINS
 # The tester's own timing, against the mean scan_clk arrival at the chains' registers (about 2 ns after the
@@ -45,3 +45,6 @@ set_input_delay {*}$scan_outside -max 23.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_outside -min 13.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_outside -max 7.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 3.0 [get_ports {scan_out[*]}]
+
+# The next mode read into this session starts from the standard grade.
+unset speed_grade

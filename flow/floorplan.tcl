@@ -223,6 +223,12 @@ draw_units_to u_pclk_tm u_pclk_tm [expr {$die_width / 2 - $::flow(keepout) / 2}]
 # Done before the power grid, because replacing cells on a block with a grid has crashed the tool.
 swap_scan_flops
 
+# COEFFICIENT READ
+# u_coef's clock-to-output leaves its capture registers in u_bin little time at 132 MHz, so repair must
+# not put a buffer on its data outputs, and placement draws the registers to the pins instead. Set after
+# the swap, which reconnects the registers' pins.
+set_dont_touch [get_nets -of_objects [get_pins u_coef.u_macro/A_DOUT*]]
+
 # PCLK REGISTERS
 # The APB unit and the pclk reset synchronizers are drawn to where release 2.0's placement put u_apb, so
 # that the spare groups on pclk stay in reach of them: without the region u_apb moved by 170 um between

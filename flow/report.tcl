@@ -11,7 +11,7 @@ if {[string match "*cts*" $stage] || [string match "*route*" $stage] || [string 
 
 # Routed stages are timed on extracted wires, earlier ones on wires estimated from placement.
 if {[string match "*route*" $stage] || [string match "*eco*" $stage]} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. constraints func.sdc]
+source [file join [file dirname [info script]] .. constraints fast func.sdc]
 
 # TREE CLOCKS
 # Synthesis times clocks as ideal, and behind each controller's gates it traces the clock through the

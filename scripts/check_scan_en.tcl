@@ -20,9 +20,10 @@ if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
 
 # BUDGETS
 # In capture, scan_en may fall at the end of cycle 0 and the first functional pulse comes 3T later (sym_clk,
-# the shorter period). In shift, scan_en rises by 155 ns and the next shift edge is at 160 ns. Both are
-# taken at the port, without the tree's insertion at the sink, which only adds time.
-set budgets {capture 25.0 shift 5.0}
+# the shorter period, of the grade). In shift, scan_en rises by 155 ns and the next shift edge is at 160 ns.
+# Both are taken at the port, without the tree's insertion at the sink, which only adds time.
+set capture_budget [format %.3f [expr {3 * $::env(SYM_PERIOD)}]]
+set budgets [list capture $capture_budget shift 5.0]
 
 # TIMING
 # Every mode holds scan_en by case analysis, so its network is timed here on its own: scan_en is the only

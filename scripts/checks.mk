@@ -12,37 +12,53 @@ SHIFT_BENCH   ?= scripts/scan_shift_tb.sv
 CHAIN_FILE    := $(CHECKS)/chains.txt
 CHECKS_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+# GRADES
+# A grade's periods come from its design file. The standard grade's figures keep their file names, and
+# the fast grade's carry _fast.
+GRADES       ?= standard fast
+grade_design  = $(if $(filter fast,$(1)),designs/$(DESIGN)_fast.json,design.json)
+grade_period  = $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in \
+                  json.load(open("$(call grade_design,$(1))"))["clocks"] if c["port"] == "$(2)"))')
+GRADE_TAG     = $(if $(filter fast,$(GRADE)),_fast)
+
 CHECK_OPENROAD := openroad -exit -no_splash -threads 1
 SIMULATE       := tools/simulate.sh --threads 4
 CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS    := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS     := check-clocks check-chains check-shift check-controllers check-reset check-reset-netlist \
-                  check-utilization check-scan-en check-gates check-lockstep-netlist check-spares check-cell-models
+OWN_CHECKS     := check-chains check-shift check-reset check-reset-netlist check-utilization check-gates \
+                  check-lockstep-netlist check-spares check-cell-models check-clear
+GRADED_CHECKS  := check-clocks check-scan-en check-controllers report-resets check-coef-read
 
 export KIT_LEFS KIT_LIB_SLOW KIT_MACRO_LIBS
 
-.PHONY: own-checks own-checks-bad report-gating $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad report-gating report-resets $(OWN_CHECKS) $(GRADED_CHECKS)
 
+# The checks whose figures depend on the period run once for each grade of GRADES, the rest once.
 own-checks:
-	$(CHECKS_MAKE) -k $(OWN_CHECKS)
+	@status=0; $(CHECKS_MAKE) -k $(OWN_CHECKS) || status=1; \
+	for grade in $(GRADES); do $(CHECKS_MAKE) -k $(GRADED_CHECKS) GRADE=$$grade || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "FAIL own-checks"; exit 1; fi; echo "PASS own-checks ($(GRADES))"
 
 # CLOCK TREES
-# Insertion delay and skew per tree, clock and mode at the slow corner
+# Insertion delay and skew per tree, clock and mode at the slow corner, with the constraints of GRADE
+CLOCKS_OUT = $(CHECKS)/clocks$(GRADE_TAG)
+
 check-clocks:
 	@mkdir -p $(CHECKS)
-	@rm -f $(CHECKS)/clocks*.txt
-	@printf '%-8s %-9s %-5s %6s %7s %7s %7s  %s\n' mode clock tree sinks min_ns max_ns skew_ns result > $(CHECKS)/clocks.txt
+	@rm -f $(CLOCKS_OUT).txt $(foreach mode,$(MODES),$(CHECKS)/clocks_$(mode)$(GRADE_TAG).txt)
+	@printf '%-8s %-9s %-5s %6s %7s %7s %7s  %s\n' mode clock tree sinks min_ns max_ns skew_ns result > $(CLOCKS_OUT).txt
 	@status=0; for mode in $(MODES); do \
-	  MODE=$$mode CHECK_SDC=$(SDC_DIR)/$$mode.sdc CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
-	    CLOCK_FILE=$(CHECKS)/clocks_$$mode.txt $(CHECK_OPENROAD) scripts/check_clocks.tcl \
-	    > $(CHECKS)/clocks_$$mode.log 2>&1; \
-	  grep -q "^CHECK PASS" $(CHECKS)/clocks_$$mode.log || status=1; \
-	  grep -E "^(clocks|fault|CHECK|Error)" $(CHECKS)/clocks_$$mode.log; \
-	  cat $(CHECKS)/clocks_$$mode.txt >> $(CHECKS)/clocks.txt 2> /dev/null || status=1; \
-	done; cat $(CHECKS)/clocks.txt; \
-	if [ $$status -ne 0 ]; then echo "FAIL check-clocks"; exit 1; fi; echo "PASS check-clocks"
+	  result=$(CHECKS)/clocks_$${mode}$(GRADE_TAG); \
+	  MODE=$$mode CHECK_SDC=$(call grade_sdc,$(GRADE),$$mode) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	    CLOCK_FILE=$$result.txt $(CHECK_OPENROAD) scripts/check_clocks.tcl > $$result.log 2>&1; \
+	  grep -q "^CHECK PASS" $$result.log || status=1; \
+	  grep -E "^(clocks|fault|CHECK|Error)" $$result.log; \
+	  cat $$result.txt >> $(CLOCKS_OUT).txt 2> /dev/null || status=1; \
+	done; cat $(CLOCKS_OUT).txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-clocks ($(GRADE) grade)"; exit 1; fi; \
+	echo "PASS check-clocks ($(GRADE) grade)"
 
 # SCAN CHAINS
 # Count, domains, balance and ends, with the lengths kept for the shift simulation
@@ -69,21 +85,26 @@ check-shift: check-chains
 	  echo "PASS check-shift"; else echo "FAIL check-shift (see $(CHECKS)/shift/run.log)"; exit 1; fi
 
 # CLOCK CONTROLLERS
-# Shift, capture and shift again on the netlist, at every trigger phase
+# Shift, capture and shift again on the netlist, at every trigger phase, at the periods of GRADE
 check-controllers:
-	@tests/unit/occ/run_netlist.sh $(CHECK_NETLIST) && echo "PASS check-controllers" || \
-	  { echo "FAIL check-controllers"; exit 1; }
+	@OCC_BUILD=$(CHECKS)/controllers$(GRADE_TAG) OCC_SYM_PERIOD=$(call grade_period,$(GRADE),sym_clk) \
+	  OCC_RX_PERIOD=$(call grade_period,$(GRADE),rx_clk) tests/unit/occ/run_netlist.sh $(CHECK_NETLIST) \
+	  && echo "PASS check-controllers ($(GRADE) grade)" || { echo "FAIL check-controllers ($(GRADE) grade)"; exit 1; }
 
 # SCAN ENABLE
-# Arrival of scan_en at every pin that it reaches, against the capture and shift budgets, at the slow corner
+# Arrival of scan_en at every pin that it reaches, against the capture and shift budgets, at the slow
+# corner. The capture budget is three sym_clk periods of GRADE.
+SCAN_EN_OUT = $(CHECKS)/scan_en$(GRADE_TAG)
+
 check-scan-en:
 	@mkdir -p $(CHECKS)
-	@rm -f $(CHECKS)/scan_en.txt
-	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) SCAN_EN_FILE=$(CHECKS)/scan_en.txt \
-	  $(CHECK_OPENROAD) scripts/check_scan_en.tcl > $(CHECKS)/scan_en.log 2>&1; \
-	grep -E "^(scan_en|fault|CHECK|Error)" $(CHECKS)/scan_en.log; \
-	if grep -q "^CHECK PASS" $(CHECKS)/scan_en.log; then echo "PASS check-scan-en"; \
-	else echo "FAIL check-scan-en"; exit 1; fi
+	@rm -f $(SCAN_EN_OUT).txt
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) SCAN_EN_FILE=$(SCAN_EN_OUT).txt \
+	  SYM_PERIOD=$(call grade_period,$(GRADE),sym_clk) \
+	  $(CHECK_OPENROAD) scripts/check_scan_en.tcl > $(SCAN_EN_OUT).log 2>&1; \
+	grep -E "^(scan_en|fault|CHECK|Error)" $(SCAN_EN_OUT).log; \
+	if grep -q "^CHECK PASS" $(SCAN_EN_OUT).log; then echo "PASS check-scan-en ($(GRADE) grade)"; \
+	else echo "FAIL check-scan-en ($(GRADE) grade)"; exit 1; fi
 
 # CLOCK GATES
 # Every gate outside the controllers has its test enable on the scan_en network, one gate level only, and
@@ -96,21 +117,48 @@ check-gates:
 	else echo "FAIL check-gates"; exit 1; fi
 
 # CLOCK-GATING SLACK
-# Setup and hold at the gates' enables in func and capture at both corners, from sign-off's parasitics.
-# Sign-off's own slack check judges them among all endpoints; this prints the gates' share.
+# Setup and hold at the gates' enables in func and capture at both corners and for each grade of GRADES,
+# from sign-off's parasitics, which are the same for both grades. Sign-off's own slack check judges them
+# among all endpoints; this prints the gates' share.
 GATING_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
 report-gating:
 	@mkdir -p $(CHECKS)
-	@for mode in func capture; do for corner in slow fast; do \
+	@for grade in $(GRADES); do for mode in func capture; do for corner in slow fast; do \
 	  spef=$$(ls $(GATING_SPEF_DIR)/$${corner}_*.spef 2>/dev/null | head -1); \
 	  test -n "$$spef" || { echo "report-gating: no $$corner parasitics in $(GATING_SPEF_DIR)"; exit 1; }; \
-	  MODE=$$mode CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$$spef CHECK_SDC=$(SDC_DIR)/$$mode.sdc \
+	  sdc=$(SDC_DIR)/$$mode.sdc; tag=; \
+	  if [ $$grade = fast ]; then sdc=$(SDC_DIR)/fast/$$mode.sdc; tag=_fast; fi; \
+	  log=$(CHECKS)/gating$${tag}_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner GRADE=$$grade CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$$spef CHECK_SDC=$$sdc \
 	    KIT_LIB_FAST=$(KIT_LIB_FAST) KIT_MACRO_FAST="$(KIT_MACRO_FAST)" \
-	    $(CHECK_OPENROAD) scripts/report_gating.tcl > $(CHECKS)/gating_$${mode}_$$corner.log 2>&1 || \
-	    { tail -3 $(CHECKS)/gating_$${mode}_$$corner.log; exit 1; }; \
-	  grep "^gating:" $(CHECKS)/gating_$${mode}_$$corner.log; \
-	done; done
+	    $(CHECK_OPENROAD) scripts/report_gating.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	  grep "^gating:" $$log; \
+	done; done; done
+
+# RESET RECOVERY
+# In shift and capture the reset ports bypass their synchronizers and reach every register of their
+# domain. Their latest arrival with recovery, per port and mode, is held to the grade's bound on the
+# placed layout with estimated wires.
+RESET_DEF    ?= $(BUILD)/3_place.def
+RESET_SCRIPT ?= scripts/report_resets.tcl
+RESETS_OUT    = $(CHECKS)/resets$(GRADE_TAG)
+grade_limits  = signoff/$(DESIGN)$(if $(filter fast,$(1)),_fast).limits.toml
+grade_bound   = $(shell $(PYTHON) -c 'import tomllib; \
+                  print(tomllib.load(open("$(call grade_limits,$(1))", "rb"))["timing"]["max_delay_ns"])')
+
+report-resets:
+	@mkdir -p $(CHECKS)
+	@rm -f $(RESETS_OUT).txt
+	@status=0; for mode in shift capture; do \
+	  MODE=$$mode CHECK_SDC=$(call grade_sdc,$(GRADE),$$mode) CHECK_DEF=$(RESET_DEF) \
+	    RESET_BOUND=$(call grade_bound,$(GRADE)) RESET_FILE=$(RESETS_OUT).txt \
+	    $(CHECK_OPENROAD) $(RESET_SCRIPT) > $(RESETS_OUT)_$$mode.log 2>&1; \
+	  grep -E "^(resets|fault|CHECK|Error)" $(RESETS_OUT)_$$mode.log; \
+	  grep -q "^CHECK PASS" $(RESETS_OUT)_$$mode.log || status=1; \
+	done; cat $(RESETS_OUT).txt 2> /dev/null || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL report-resets ($(GRADE) grade)"; exit 1; fi; \
+	echo "PASS report-resets ($(GRADE) grade)"
 
 # UNKNOWN OUTPUTS AFTER RESET
 # Four-state run of the RTL from power-up, with the filter enabled and the registers read in turn
@@ -151,10 +199,13 @@ check-utilization:
 # the clock tree, the floorplan before the chains are stitched, a netlist with one scan data pin tied
 # low, a netlist whose sym_clk controller opens its capture window for one cycle only, an rx side that
 # presents queue words without the tag check, IRQ_EN without its reset in the RTL and in the netlist, a
-# shift bench without the pclk reset that ends test mode, a netlist with one gate's test enable tied low, the placement before scan_en gets its tree, and
-# the final layout in place of the placed one. The reset bench never writes IRQ_EN, so without its reset
-# apb_irq goes unknown once a flag is set. The interrupt register alone is not used, because it loads
-# known flags and enables on the first pclk edge after the reset.
+# shift bench without the pclk reset that ends test mode, a netlist with one gate's test enable tied low,
+# the placement before scan_en gets its tree, the floorplan before the reset nets are buffered, the
+# final layout in place of the placed one, a buffer on one of u_coef's data outputs, and an APB unit whose
+# snapshot does not start the clear. The clock, scan_en, controller and reset checks fail at both grades. The reset
+# bench never writes IRQ_EN, so without its reset apb_irq goes unknown once a flag is set. The interrupt
+# register alone is not used, because it loads known flags and enables on the first pclk edge after the
+# reset.
 BAD    := $(CHECKS)/bad
 RX_RTL := $(filter %/ec_ups_rx.sv,$(CHECK_RTL))
 APB_RTL := $(filter %/ec_apb.sv,$(CHECK_RTL))
@@ -181,12 +232,18 @@ own-checks-bad:
 	! cmp -s $(SHIFT_BENCH) $(BAD)/scan_shift_tb.sv
 	! $(CHECKS_MAKE) check-clocks CHECKS=$(BAD) CHECK_DEF=$(BUILD)/3_place.def CHECK_SPEF= > $(BAD)/clocks.out 2>&1
 	grep -m 1 "on the sym tree: insertion" $(BAD)/clocks.out
+	! $(CHECKS_MAKE) check-clocks CHECKS=$(BAD) GRADE=fast CHECK_DEF=$(BUILD)/3_place.def CHECK_SPEF= \
+	  > $(BAD)/clocks_fast.out 2>&1
+	grep -m 1 "on the sym tree: insertion" $(BAD)/clocks_fast.out
 	! $(CHECKS_MAKE) check-chains CHECKS=$(BAD) CHECK_DEF=$(BUILD)/1_floorplan.def > $(BAD)/chains.out 2>&1
 	grep -m 1 "^FAIL scan_chains" $(BAD)/chains.out
 	! $(CHECKS_MAKE) check-shift CHECKS=$(BAD) CHECK_NETLIST=$(BAD)/broken_chain.v > $(BAD)/shift.out 2>&1
 	grep -E -m 1 "^chain .*, [1-9][0-9]* mismatches" $(BAD)/shift.out
-	! $(CHECKS_MAKE) check-controllers CHECK_NETLIST=$(BAD)/short_window.v > $(BAD)/controllers.out 2>&1
+	! $(CHECKS_MAKE) check-controllers CHECKS=$(BAD) CHECK_NETLIST=$(BAD)/short_window.v > $(BAD)/controllers.out 2>&1
 	grep -m 1 "^sym: 1 capture pulses" $(BAD)/controllers.out
+	! $(CHECKS_MAKE) check-controllers CHECKS=$(BAD) GRADE=fast CHECK_NETLIST=$(BAD)/short_window.v \
+	  > $(BAD)/controllers_fast.out 2>&1
+	grep -m 1 "^sym: 1 capture pulses" $(BAD)/controllers_fast.out
 	! $(CHECKS_MAKE) check-reset CHECKS=$(BAD) \
 	  CHECK_RTL="$(patsubst %/ec_ups_rx.sv,$(BAD)/ec_ups_rx.sv,$(CHECK_RTL))" > $(BAD)/reset.out 2>&1
 	grep -m 1 "us_data is unknown" $(BAD)/reset.out
@@ -202,8 +259,18 @@ own-checks-bad:
 	grep -m 1 "test enable not on the scan_en network" $(BAD)/gates.out
 	! $(CHECKS_MAKE) check-scan-en CHECKS=$(BAD) CHECK_DEF=$(BUILD)/2_gpl.def CHECK_SPEF= > $(BAD)/scan_en.out 2>&1
 	grep -m 1 "^scan_en: FAIL shift" $(BAD)/scan_en.out
+	! $(CHECKS_MAKE) check-scan-en CHECKS=$(BAD) GRADE=fast CHECK_DEF=$(BUILD)/2_gpl.def CHECK_SPEF= \
+	  > $(BAD)/scan_en_fast.out 2>&1
+	grep -m 1 "^scan_en: FAIL capture" $(BAD)/scan_en_fast.out
+	! $(CHECKS_MAKE) report-resets CHECKS=$(BAD) RESET_DEF=$(BUILD)/1_floorplan.def > $(BAD)/resets.out 2>&1
+	grep -m 1 "^fault: sym_rst_n in shift mode" $(BAD)/resets.out
+	! $(CHECKS_MAKE) report-resets CHECKS=$(BAD) GRADE=fast RESET_DEF=$(BUILD)/1_floorplan.def \
+	  > $(BAD)/resets_fast.out 2>&1
+	grep -m 1 "^fault: sym_rst_n in shift mode" $(BAD)/resets_fast.out
 	! $(CHECKS_MAKE) check-utilization CHECKS=$(BAD) UTILIZATION_DEF=$(BUILD)/final.def > $(BAD)/utilization.out 2>&1
 	grep -m 1 "^placed: FAIL utilisation" $(BAD)/utilization.out
 	$(CHECKS_MAKE) check-spares-bad
+	$(CHECKS_MAKE) check-coef-read-bad
+	$(CHECKS_MAKE) check-clear-bad
 	$(CHECKS_MAKE) check-cell-models-bad
 	@echo "PASS own-checks-bad: every check failed on its bad input"

@@ -34,7 +34,7 @@ foreach delay {max min} {
     exit 1
   }
   set path [lindex $paths 0]
-  puts [format "gating: %s %s %s %.3f ns at %s over %d gates" $::env(MODE) $::env(CORNER) \
+  puts [format "gating: %s %s, %s grade, %s %.3f ns at %s over %d gates" $::env(MODE) $::env(CORNER) $::env(GRADE) \
     [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack] \
     [get_full_name [get_property $path endpoint]] [llength $pins]]
 }

@@ -5,8 +5,10 @@
 # gate's enable and its own enable are both true. Include after the Makefile's own settings
 # (RTL_FILES, BUILD, PYTHON, MACROS, SRAM_VIEWS). The checkout's tables go to a folder of their own, so
 # that no run of the working tree can take the place of release 1.1's.
+# The run's clock is the sym_clk period of GRADE, and each grade keeps its own folder.
 DUTY_ROOT     := $(dir $(BUILD))power
-DUTY_OUT      ?= $(DUTY_ROOT)/duty_checkout
+DUTY_OUT      ?= $(DUTY_ROOT)/duty_checkout$(GRADE_TAG)
+DUTY_PERIOD   ?= $(call grade_period,$(GRADE),sym_clk)
 DUTY_WORK     := $(DUTY_OUT)/duty
 DUTY_BAD      := $(DUTY_OUT)/duty_bad
 DUTY_THREADS  ?= 4
@@ -14,7 +16,7 @@ DUTY_CELLS    := tests/models/kit_cells.sv
 DUTY_NETLIST  := $(PYTHON) scripts/power/duty_netlist.py
 DUTY_REPORT   := $(PYTHON) scripts/power/duty_report.py
 DUTY_BENCH    := tb/ec_tb_pkg.sv tb/dragonera_ec_tb.sv
-DUTY_RUN      := +verilator+seed+1 +test=workload +period_ns=8.333
+DUTY_RUN       = +verilator+seed+1 +test=workload +period_ns=$(DUTY_PERIOD)
 DUTY_LIBS     := $(foreach m,$(MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
 DUTY_MODELS   := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                  $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -69,7 +71,7 @@ $(DUTY_WORK)/pass2.log: $(DUTY_WORK)/obj/bench $(DUTY_OUT)/window.txt
 	$(call duty_run,$@,$(shell awk '/^(from|to)_ns/ {printf "+duty_%s=%s ", $$1, $$2}' $(DUTY_OUT)/window.txt))
 
 $(DUTY_TABLES) &: $(DUTY_WORK)/pass2.log $(DUTY_OUT)/window.txt scripts/power/duty_report.py
-	$(DUTY_REPORT) tables $< --map $(DUTY_WORK)/map.json --window $(DUTY_OUT)/window.txt \
+	$(DUTY_REPORT) tables $< --map $(DUTY_WORK)/map.json --window $(DUTY_OUT)/window.txt --period-ns $(DUTY_PERIOD) \
 	  --liberty $(SRAM_VIEWS)/lib --pass-enum $(filter %/ec_seq.sv,$(RTL_FILES)) \
 	  --duty $(DUTY_OUT)/duty.csv --sram $(DUTY_OUT)/sram_access.csv --summary $(DUTY_OUT)/duty_summary.txt
 

@@ -8,7 +8,6 @@ import sys
 from collections import Counter, defaultdict
 
 BLOCK_CYCLES = 1280
-SYM_HZ = 120.0e6
 BANDS = [(0.0, 0.01, "<1%"), (0.01, 0.10, "1-10%"), (0.10, 0.25, "10-25%"), (0.25, 0.50, "25-50%"), (0.50, 1.01, ">=50%")]
 
 
@@ -130,6 +129,7 @@ def tables_command(args):
             fail(f"clock {clock['net']} has no cycles in the window")
     sym_clock = next(c["index"] for c in clocks if c["net"] == "sym_clk_tree")
     blocks = cycles[sym_clock] / BLOCK_CYCLES
+    sym_hz = 1.0e9 / args.period_ns
 
     # CLOCK GATES
     gates = design.get("gates", [])
@@ -231,7 +231,7 @@ def tables_command(args):
         read_pj, write_pj = liberty_energy(f"{args.liberty}/{macro}_typ_1p20V_25C.lib", port["port"])
         unused_per_block = uses["unused"] / blocks
         dead_per_block = dead[index] / blocks
-        waste_mw = (unused_per_block * read_pj + dead_per_block * write_pj) * 1e-12 * SYM_HZ / BLOCK_CYCLES * 1e3
+        waste_mw = (unused_per_block * read_pj + dead_per_block * write_pj) * 1e-12 * sym_hz / BLOCK_CYCLES * 1e3
         sram_rows.append({
             "instance": port["instance"], "port": port["port"], "clock": port["domain"],
             "reads_per_block": round(len(reads) / blocks, 1), "writes_per_block": round(len(writes) / blocks, 1),
@@ -296,6 +296,7 @@ def main():
     tables.add_argument("--window", required=True)
     tables.add_argument("--liberty", required=True)
     tables.add_argument("--pass-enum")
+    tables.add_argument("--period-ns", type=float, default=8.333, help="sym_clk period of the run")
     tables.add_argument("--duty", required=True)
     tables.add_argument("--sram", required=True)
     tables.add_argument("--summary", required=True)

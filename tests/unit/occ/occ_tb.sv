@@ -1,9 +1,10 @@
 `timescale 1ns/1ps
 // Shift, capture and shift again through the three clock controllers, over every trigger phase.
-module occ_tb;
+module occ_tb #(
+  parameter real SYM_PERIOD = 8.334,     // 8.333 ns at the bench's 1 ps resolution; 7.576 at the fast grade
+  parameter real RX_PERIOD  = 10.416     // 9.470 at the fast grade
+);
 
-  localparam real SYM_PERIOD  = 8.334;   // 8.333 ns at the bench's 1 ps resolution
-  localparam real RX_PERIOD   = 10.416;
   localparam real PCLK_PERIOD = 20.0;
   localparam real SCAN_PERIOD = 40.0;
   localparam int  TRIGGERS    = 600;
@@ -156,7 +157,10 @@ module occ_tb;
     #(SCAN_PERIOD / 2.0);
 
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
-      fall_at = 0.5 + (trigger * 3.7183) - 39.0 * $floor(trigger * 3.7183 / 39.0);
+      // The tester lowers scan_en from 2 ns after the last shift edge to the end of that cycle. Earlier
+      // falls are left out, because at 7.576 ns the first capture pulse can then follow the end of a
+      // shift pulse by less than half a period.
+      fall_at = 2.0 + (trigger * 3.7183) - 37.5 * $floor(trigger * 3.7183 / 37.5);
       rise_at = 1.0 + (trigger * 1.9131) - 17.0 * $floor(trigger * 1.9131 / 17.0);
       for (int pulse = 0; pulse < 3; pulse++) begin
         scan_pulse();

@@ -35,7 +35,7 @@ result $? "600 patterns: two pulses per trigger, full widths, every phase"
 sed 's/assign capture_window = .*/assign capture_window = (scan_en_delay[0] \& ~scan_en_func) | (scan_en_delay[1] \& ~scan_en_delay[0]);/' \
   rtl/ec_occ.sv > "$build/early_window.sv"
 simulate "$build/early_window.sv" "$build/early_window.log"
-grep -q "^sym: narrowest high .* low 0.180 ns" "$build/early_window.log" && grep -q "^OCC FAIL" "$build/early_window.log"
+grep -q "^sym: narrowest high .* low 0.074 ns" "$build/early_window.log" && grep -q "^OCC FAIL" "$build/early_window.log"
 result $? "a window one cycle early is reported"
 
 sed 's/assign scan_enable    = test_mode \& scan_en;/assign scan_enable    = test_mode;/' rtl/ec_occ.sv > "$build/free_scan.sv"

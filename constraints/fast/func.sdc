@@ -1,0 +1,2 @@
+set speed_grade fast
+source [file join [file dirname [info script]] .. func.sdc]
