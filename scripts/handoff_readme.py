@@ -1,12 +1,21 @@
 import argparse
 import csv
 import os
+import re
 import sys
+
+from handoff_grades import GRADES, MODES, minimum_periods, sdc_clocks, sdc_name
 
 
 def rows(path):
     with open(path) as file:
         return list(csv.DictReader(line for line in file if not line.startswith("#")))
+
+
+def max_delays(path):
+    """The bounds of the SDC's set_max_delay commands, in ns."""
+    text = open(path).read().replace("\\\n", " ")
+    return [float(found) for found in re.findall(r"^set_max_delay .* ([0-9.]+)$", text, flags=re.M)]
 
 
 def main():
@@ -26,13 +35,25 @@ def main():
     for mode in ("func", "shift", "capture"):
         for corner in ("slow", "fast"):
             files.append((f"{design}_{mode}_{corner}.lib", f"timing model, {mode} mode, {corner} corner"))
-    for mode in ("func", "shift", "capture"):
-        files.append((f"{design}_{mode}.sdc", f"constraints of the {mode} mode"))
+    for grade in GRADES:
+        for mode in MODES:
+            files.append((sdc_name(design, grade, mode), f"constraints of the {mode} mode, {grade} grade"))
     files.append((f"{design}_scan_chains.csv", "scan chains in shift order"))
     files.append((f"{design}_capture_masks.csv", "registers to mask in the capture compare"))
     missing = [name for name, _ in files if not os.path.exists(os.path.join(folder, name))]
     if missing:
         sys.exit(f"missing from {folder}: {', '.join(missing)}")
+
+    periods = {grade: sdc_clocks(os.path.join(folder, sdc_name(design, grade, "func"))) for grade in GRADES}
+    bounds = {grade: sorted({bound for mode in MODES
+                             for bound in max_delays(os.path.join(folder, sdc_name(design, grade, mode)))})
+              for grade in GRADES}
+    minimum = {}
+    for mode in MODES:
+        for corner in ("slow", "fast"):
+            for port, value in minimum_periods(os.path.join(folder, f"{design}_{mode}_{corner}.lib")).items():
+                if value > minimum.get((port, corner), (0.0, ""))[0]:
+                    minimum[(port, corner)] = (value, mode)
 
     chains = {}
     for row in rows(os.path.join(folder, f"{design}_scan_chains.csv")):
@@ -55,6 +76,46 @@ def main():
     ]
     width = max(len(name) for name, _ in files)
     lines += [f"  {name:<{width}}  {text}" for name, text in files]
+    clocks = list(periods["standard"])
+    lines += [
+        "",
+        "Speed grades",
+        "------------",
+        "The one layout is signed off at two speed grades, and each grade has its own",
+        "SDC for every mode. Every other file of this folder serves both grades. The",
+        "grades differ only in the functional clocks' periods and in the bound on",
+        "crossings, resets and idle ports (set_max_delay). Port budgets, clock",
+        "uncertainties and derates are the same at both, which make handoff checks on",
+        "the written SDCs. Periods and bounds in ns:",
+        "",
+        "  grade     " + "".join(f"{clock:>10}" for clock in clocks) + "  max_delay",
+    ]
+    for grade in GRADES:
+        row = "".join(f"{periods[grade][clock][0]:10.3f}" if clock in periods[grade] else f"{'-':>10}"
+                      for clock in clocks)
+        lines.append(f"  {grade:<8}  {row}  {', '.join(f'{bound:.3f}' for bound in bounds[grade])}")
+    lines += [
+        "",
+        "The timing models serve both grades. A model holds no period and no",
+        "max_delay bound, and make handoff writes the models again from each grade's",
+        "constraints and requires them to equal these within 0.1 ps. Each clock pin's",
+        "minimum_period is the shortest period at which the block's own paths meet",
+        "setup at that corner, with the block's uncertainty and derates, and it must",
+        "not exceed the clock's period at either grade. The largest over the modes, in",
+        "ns, is:",
+        "",
+        "  clock       slow corner         fast corner",
+    ]
+    for clock in clocks:
+        port = periods["standard"][clock][1]
+        cells = []
+        for corner in ("slow", "fast"):
+            if (port, corner) in minimum:
+                value, mode = minimum[(port, corner)]
+                cells.append(f"{value:6.3f} ({mode})")
+            else:
+                cells.append("-")
+        lines.append(f"  {clock:<10}  {cells[0]:<18}  {cells[1]}")
     lines += [
         "",
         "Parasitics",
@@ -81,10 +142,10 @@ def main():
         "",
         "Constraints",
         "-----------",
-        "Each SDC is the committed constraints of its mode, read on the final layout and",
-        "written out with every command resolved. Port delays count from a reference",
-        "register (-reference_pin) at the mean clock arrival, and the file's header gives",
-        "that arrival in ns at both corners.",
+        "Each SDC is the committed constraints of its mode and grade, read on the final",
+        "layout and written out with every command resolved. Port delays count from a",
+        "reference register (-reference_pin) at the mean clock arrival, and the file's",
+        "header gives that arrival in ns at both corners.",
         "",
         "Scan chains",
         "-----------",
