@@ -212,6 +212,8 @@ signoff-standard signoff-fast: signoff-%: $(FINAL) $(GDS)
 
 ci: tools-present
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(DESIGN)_fast.toml --only lock,design
+	$(MAKE) check-clear
 	$(MAKE) check-lockstep
 	$(MAKE) gpl
 	$(MAKE) check-spares-netlist
