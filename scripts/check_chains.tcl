@@ -112,8 +112,12 @@ for {set chain 0} {$chain < $::flow(scan_chains)} {incr chain} {
       }
       continue
     }
-    set port [lindex [lsearch -all -inline [scan_loads $net] {port *}] 0 1]
-    set end $port
+    # The last flop may also drive a functional output, so the chain's own port is looked for among them.
+    set ports [lmap load [lsearch -all -inline [scan_loads $net] {port *}] { lindex $load 1 }]
+    set end [lindex $ports 0]
+    if {"scan_out\[$chain\]" in $ports} {
+      set end "scan_out\[$chain\]"
+    }
     break
   }
   if {$end ne "scan_out\[$chain\]"} {
