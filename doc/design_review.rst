@@ -424,3 +424,72 @@ plan. They continue the numbering above.
        and re-tied pins, a 30 um band along each SRAM's pin edge free of groups, and group places generated
        from release 2.0's placed layout.
      - the trial's ``frozen`` check (run 20), ``make check-spares`` (places inside their blocks)
+
+Release 3.0 review
+------------------
+
+Release 3.0 signs one layout off at two grades: the standard grade at 120 MHz with the requirements' limits,
+and a fast grade at 132 MHz (sym_clk 7.576 ns, rx_clk 9.470 ns) with limits of its own. Its plan was read
+against the requirements, both limits files, the constraints, the schedule and bin processor chapters of the
+specification, and the records of runs 02, 03, 06, 19 and 20. Five findings changed the plan. They continue
+the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The bin pass reads u_coef in every even cycle and writes it in every odd one (128P + 24 cycles). A
+       two-cycle read that held address and enable for two cycles would take one item every three cycles,
+       128 more cycles at P = 2. The subtract would then start at cycle 711 where latency 96 allows 620,
+       and BUSY_MAX would become 1,154, so both exact goals fail at both grades.
+     - serious
+     - The single-cycle read is closed first. Repair leaves the A_DOUT nets alone (dont_touch after the
+       scan swap), the macro's clock pin arrives no later than its capture registers, and the margin is
+       read on the gated tree at the real clock slew. Had it still missed, one read with REN high for one
+       cycle would load the capture register on the second edge (setup 2, hold 1, with an assertion), at
+       the cost of one pipeline cycle out of the 37 by which the subtract start is ahead of latency 96. It
+       was not needed.
+     - ``make check-coef-read`` at both grades (run 22: A_CLK 1.989 ns, capture registers 2.226 to
+       2.250 ns, worst setup +0.371 ns at 132 MHz and +1.128 ns at 120 MHz; ``check-coef-read-bad`` fails
+       on a buffer on A_DOUT[0]), the fast configuration's ``slack`` at u_bin's capture registers, sign-off
+       ``goals`` on the bench's block cycles (1,026) and latency (96)
+   * - 34
+     - Only the crossing bound moved to 6.3 ns. The standard constraints also bound the resets in every
+       mode, the scan ports in func and capture, the APB ports in capture and the functional ports in shift
+       at 7.0 ns. The fast configuration's ``sdc`` check would fail in every mode, and the reset ports'
+       recovery across the die in shift and capture would never be read at 6.3 ns.
+     - serious
+     - One grade variable (``speed_grade``) sets the periods and every ``set_max_delay`` bound of every
+       mode. Recovery and removal of the reset ports are read at the grade's bound on the placed layout,
+       and the test-control note gives the bounds per grade.
+     - the fast configuration's ``sdc`` and ``slack`` checks (run 22), ``make report-resets`` at both
+       grades on the placed layout (run 22: latest recovery 3.425 ns from ``sym_rst_n``, +2.875 ns at
+       6.3 ns; fails at both grades on the floorplan, before the reset nets are buffered)
+   * - 35
+     - Port budgets scaled with the period (3.0, 5.2 and 4.3 ns) would leave the chip up to 0.5 ns less
+       than the requirements give at 120 MHz, although its launch flops and wires outside the block are no
+       faster at the same corner.
+     - minor
+     - The fast limits keep 3.3 ns (tx in), 5.7 ns (adc in), 4.7 ns (us out) and 9 ns (APB each way).
+     - the fast configuration's ``sdc`` and ``slack`` checks (run 22)
+   * - 36
+     - A metal-only fix to a fast part would be signed off by the trial configuration, which holds only the
+       standard limits, with x1 spare gates up to 200 um away on sym paths that close near zero at 132 MHz.
+     - minor
+     - A fast twin of the trial configuration, ``signoff/dragonera_ec_trial_fast.toml``, with the fast
+       limits, constraints, power window and goals and the same frozen base layers.
+     - both trial configurations to SIGNOFF PASS on release 3.0's trial layout
+   * - 37
+     - Sign-off empties its output folder when it starts, so ``make signoff`` with one folder and one log
+       for both configurations would erase the first run's reports.
+     - minor
+     - ``make signoff`` runs the two configurations side by side at seven threads each, into
+       ``build/flow/signoff`` and ``build/flow/signoff_fast`` with the logs ``logs/signoff.log`` and
+       ``logs/signoff_fast.log``, and reads the verdict of each.
+     - the two reports of run 22 and of the release run

@@ -6,12 +6,66 @@ rectangle of 2,083.68 x 1,493.10 um whose north-east corner is a 160 x 160 um ke
 its process monitor beside the line driver. The block routes its signals on Metal2 to Metal5 and its clock
 trees on Metal4 and Metal5, takes its supplies on TopMetal1 straps and leaves TopMetal2 to the chip.
 
-This note describes release 2.1, which is release 2.0 with spare cells for metal-only changes, laid out
-again from RTL. Release 2.0 recovered power by clock gating and has the function of release 1.1 at its ports
-in every cycle, and release 2.1 keeps that function: the outline, the keep-out, the SRAMs' places and every
-pin are those of release 1.1, so its LEF differs from release 1.1's only inside the block. Figures marked run
-19 were measured on release 2.1's layout in its first whole sign-off, by sign-off, by our own checks and by
-``make handoff``. Figures marked run 16 are release 2.0's and run 13 release 1.1's.
+This note describes release 3.0. It is release 2.1's RTL, with its clock gates and spare cells, laid out
+again to close at 132 MHz, and the one layout is signed off at two speed grades. Release 2.0 recovered power
+by clock gating and has the function of release 1.1 at its ports in every cycle, and releases 2.1 and 3.0
+keep that function. The outline, the keep-out, the SRAMs' places and every pin are those of release 1.1, so
+the LEF differs from release 1.1's only inside the block. Figures marked run 22 were measured on release
+3.0's layout by sign-off at both grades and by our own checks. Figures marked run 19 are release 2.1's and
+were not measured again on release 3.0's layout, run 16 marks release 2.0's and run 13 release 1.1's.
+
+Speed grades
+------------
+
+The same block runs at either grade, and the chip chooses the grade by the clocks that it gives. The block has
+no pin or register for it. Every ratio of the design is fixed (four symbols a sym_clk cycle, 80:1 to the
+upstream grid, 16 rx_clk cycles a sample, 1,280 sym_clk cycles a block), so the link, the upstream grid and
+the block rate all scale with sym_clk. Latency stays 96 samples and a block's passes take 1,026 cycles at
+both grades.
+
+.. table:: Clocks and constraints per grade
+
+   ==============================================  ===========================  ===============================
+   Figure                                          Standard grade               Fast grade
+   ==============================================  ===========================  ===============================
+   sym_clk                                         8.333 ns (120 MHz)           7.576 ns (132 MHz)
+   rx_clk                                          10.416 ns (96 MHz)           9.470 ns (105.6 MHz)
+   pclk, scan_clk                                  20 ns, 40 ns                 20 ns, 40 ns
+   Symbol rate, upstream grid                      480 MBd, 6 MS/s              528 MBd, 6.6 MS/s
+   Latency of 96 samples                           16.0 us                      14.5 us
+   Bound on crossings, resets and untimed ports    7.0 ns                       6.3 ns
+   Constraints of a mode                           ``constraints/MODE.sdc``     ``constraints/fast/MODE.sdc``
+   Sign-off configuration                          ``dragonera_ec.toml``        ``dragonera_ec_fast.toml``
+   ==============================================  ===========================  ===============================
+
+The port budgets of the interface document (Ports and APB) hold unchanged at both grades, and so do the
+clock uncertainties (250 ps on sym_clk, 310 ps on rx_clk, 50 ps hold). The PLL's and the interpolator's
+jitter do not shrink with the period, nor do the chip's launch flops and wires outside the block. At 132 MHz
+the chip therefore keeps the external budgets that it has at 120 MHz, and the shorter cycle comes out of
+the block's own share. The 6.3 ns bound concerns paths inside the block and asks nothing of the chip.
+
+The fast grade's constraints are the standard ones with one variable, ``speed_grade``, set to ``fast`` before
+each mode's file is read. It sets the functional periods and every ``set_max_delay`` bound, and nothing else
+differs. The layout was closed against the fast grade, so the standard grade holds with more margin:
+
+.. table:: Worst slack per mode at each grade (run 22, sign-off, ns)
+
+   ===========================  ========  ========  ======  ====================================================
+   Check                        Standard  Fast      Corner  Worst path
+   ===========================  ========  ========  ======  ====================================================
+   Setup, func and capture      +1.090    +0.333    slow    u_tf butterfly, ``s2_k1_low`` to ``s3_p_im``
+   Hold, func and capture       +0.055    +0.055    fast    scan connection from ``u_ups.issue_index`` into u_seq
+   Setup, shift                 +2.651    +1.951    slow    ``apb_psel`` to ``u_apb.prdata_q``, under the bound
+   Hold, shift                  +0.055    +0.055    fast    as in func
+   ===========================  ========  ========  ======  ====================================================
+
+In shift the worst setup path is one that the bound limits, so it moves by the bound's 0.7 ns between the
+grades. The coefficient read from u_coef into u_bin's capture registers, the slowest SRAM read of the block,
+has +0.371 ns at the fast grade and +1.128 ns at the standard grade (our coefficient read check, run 22).
+
+In capture each controller releases its two pulses at the functional period of the clocks that the tester
+gives, so at-speed test at the fast grade runs at 7.576 and 9.470 ns. The test-control note gives the
+tester's clocks and sequence for both grades.
 
 Outline
 -------
@@ -103,26 +157,28 @@ block. The supply pins are the TopMetal1 straps themselves.
 The TopMetal1 straps run from y = 11.12 to 1,481.98 (some reach 0.41 um further at one end), with VSS centred
 at x = 30.08 + 80 k and VDD at x = 70.08 + 80 k (k = 0 to 25). VDD also has three short pieces in the gaps
 between SRAMs, so the LEF has 29 VDD and 26 VSS pin shapes. The chip's grid lands on the straps through
-TopVia2, and there is no ring. At the workload's power (below) each instance draws about 44 mA on average from
-1.20 V.
+TopVia2, and there is no ring. At the workload's power (below) each instance draws about 45 mA on average from
+1.20 V at the standard grade and about 50 mA at the fast grade.
 
 IR drop
 -------
 
-The specification allows a static drop of 3% per rail. The sign-off's static analysis (run 19) feeds each rail
-at all its TopMetal1 pin shapes as ideal supplies, at 1.20 V, and finds:
+The specification allows a static drop of 3% per rail. The sign-off's static analysis feeds each rail at all
+its TopMetal1 pin shapes as ideal supplies, at 1.20 V, with the power of the grade's workload window
+(below), and finds:
 
-.. table:: Static IR drop in the block (run 19)
+.. table:: Static IR drop in the block (run 22)
 
-   ====  ==========  ===============
-   Rail  Worst drop  Share of supply
-   ====  ==========  ===============
-   VDD   0.651 mV    0.054%
-   VSS   0.474 mV    0.040%
-   ====  ==========  ===============
+   ====  ====================  ====================
+   Rail  Standard grade        Fast grade
+   ====  ====================  ====================
+   VDD   0.606 mV, 0.051%      0.666 mV, 0.056%
+   VSS   0.705 mV, 0.059%      0.776 mV, 0.065%
+   ====  ====================  ====================
 
-Release 2.0 dropped 0.067% and 0.116% (run 16) and release 1.1 0.055% and 0.058% (run 13). The worst VDD drop
-sits at an input port buffer on the west edge, the worst VSS drop in the transform's area. The figures cover only the block, from its TopMetal1 pins
+Release 2.1 dropped 0.054% and 0.040% (run 19), release 2.0 0.067% and 0.116% (run 16) and release 1.1
+0.055% and 0.058% (run 13). The worst VDD drop sits at a root buffer of the sym_clk tree near the die's
+centre, the worst VSS drop south of the transform channel at about (960, 351) um. The figures cover only the block, from its TopMetal1 pins
 to its cells. Drops in a hierarchy add, so the chip's own drop from its supply to those pins comes on top. The
 block takes under 0.1% of each rail's 3%, which leaves the chip about 2.9% (34 mV at 1.20 V) for its grid,
 TopMetal2 and the vias down to TopMetal1.
@@ -133,26 +189,27 @@ Clocks
 Each clock port drives one controller at the root of its tree. The table gives the insertion delay from the
 clock port to every sink, registers and SRAM clock pins, and the skew between them. It comes from our clock
 check at the slow corner (1.08 V, 125 C), rising edge, with extracted wires, the 5% late derate and a
-``sg13g2_buf_4`` driving the port. The specification allows at most 2.7 ns and 0.6 ns.
+``sg13g2_buf_4`` driving the port. The specification allows at most 2.7 ns and 0.6 ns. The figures are the
+same with either grade's constraints, since the grades differ only in periods and bounds.
 
-.. table:: Insertion delay and skew per mode (run 19, slow corner)
+.. table:: Insertion delay and skew per mode (run 22, slow corner)
 
    =======  ==========  ======================  =====  ========  ========  =========
    Mode     Clock port  Sinks                   Count  Min (ns)  Max (ns)  Skew (ns)
    =======  ==========  ======================  =====  ========  ========  =========
-   func     sym_clk     sym tree                6,029  2.106     2.490     0.384
-   func     rx_clk      rx tree                 103    0.848     1.109     0.260
-   func     pclk        pclk tree               303    1.126     1.160     0.034
-   shift    scan_clk    sym tree                6,022  2.073     2.457     0.384
-   shift    scan_clk    rx tree                 96     2.078     2.339     0.260
-   shift    scan_clk    pclk tree               301    2.339     2.363     0.024
-   shift    sym_clk     u_occ_sym's own flops   7      2.355     2.357     0.003
-   shift    rx_clk      u_occ_rx's own flops    7      1.086     1.087     0.001
-   shift    pclk        u_pclk_tm's own flops   2      1.126     1.126     0.000
-   capture  sym_clk     sym tree                6,029  2.106     2.490     0.384
-   capture  rx_clk      rx tree                 103    0.848     1.109     0.260
-   capture  scan_clk    pclk tree               301    2.339     2.363     0.024
-   capture  pclk        u_pclk_tm's own flops   2      1.126     1.126     0.000
+   func     sym_clk     sym tree                6,029  1.980     2.394     0.415
+   func     rx_clk      rx tree                 103    0.948     1.131     0.183
+   func     pclk        pclk tree               303    1.235     1.298     0.063
+   shift    scan_clk    sym tree                6,022  1.949     2.364     0.415
+   shift    scan_clk    rx tree                 96     2.059     2.242     0.183
+   shift    scan_clk    pclk tree               301    2.303     2.343     0.040
+   shift    sym_clk     u_occ_sym's own flops   7      2.257     2.259     0.002
+   shift    rx_clk      u_occ_rx's own flops    7      1.099     1.102     0.003
+   shift    pclk        u_pclk_tm's own flops   2      1.235     1.235     0.000
+   capture  sym_clk     sym tree                6,029  1.980     2.394     0.415
+   capture  rx_clk      rx tree                 103    0.948     1.131     0.183
+   capture  scan_clk    pclk tree               301    2.303     2.343     0.040
+   capture  pclk        u_pclk_tm's own flops   2      1.235     1.235     0.000
    =======  ==========  ======================  =====  ========  ========  =========
 
 The func rows and the capture rows of sym_clk and rx_clk include the controllers' own flops (seven in
@@ -162,7 +219,8 @@ subtree behind it, and the tree builder balances the gated branches against the 
 Power). The gates add about one stage, so the sym tree's insertion rose from 2.120 ns in release 1.1 (run 13)
 to 2.517 ns in release 2.0 (run 16), and its skew fell from 0.535 to 0.427 ns under the tree's tighter
 bound. The spare flops are ordinary sinks of their domain's tree, ahead of every gate: 122 on the sym tree,
-10 on the rx tree and 8 on the pclk tree. With them release 2.1's sym tree reads 2.490 ns and 0.384 ns.
+10 on the rx tree and 8 on the pclk tree. With them release 2.1's sym tree read 2.490 ns and 0.384 ns (run
+19), and release 3.0's reads 2.394 ns and 0.415 ns.
 
 The timing models carry the same paths at both corners, without the derate, as minimum and maximum clock
 tree paths against the port's transition. In func at the fast corner, rising edge and zero input transition
@@ -174,8 +232,8 @@ Resets
 ------
 
 ``sym_rst_n``, ``rx_rst_n`` and ``pclk_rst_n`` are active low. Each asserts its domain at once and is released
-by a two-flop synchronizer on the domain's tree clock. The block bounds every reset port at 7.0 ns to its
-registers and checks no hold, so the chip needs no timing relation between a reset edge and a clock.
+by a two-flop synchronizer on the domain's tree clock. The block bounds every reset port at the grade's
+bound (Speed grades) to its registers and checks no hold, so the chip needs no timing relation between a reset edge and a clock.
 
 - Every reset port must stay low for at least 80 ns (four pclk cycles) while the three functional clocks run,
   because the other domains see each reset through two flops of their own clock.
@@ -199,23 +257,40 @@ leaving test mode).
 Power
 -----
 
-The sign-off's power check (run 19) gives 54.31 mW per instance at the typical corner (1.20 V, 25 C) in func
-mode, with the activity of the testbench's workload run (continuous traffic at two partitions) over its
-steady-state window, from the first block after initialisation to the end of the run. Of this, 43.46 mW is
-internal, 10.83 mW switching and 0.014 mW leakage. Release 2.0 drew 52.72 mW in the same window (run 16) and
-release 1.1 84.11 mW (run 14). The activity comes from a simulation without cell delays, so glitch power is
-left out. The spare groups draw 0.72 mW, nearly all in their flops' clock pins, since their inputs never
-change.
+Each grade's power comes from sign-off's power check at the typical corner (1.20 V, 25 C) in func mode, with
+the activity of the testbench's workload run (continuous traffic at two partitions) at that grade's periods.
+It is taken over the run's steady-state window, from the first block after initialisation to the end of the
+run: 11,306 to 278,413 ns at the standard grade and 10,293 to 253,153 ns at the fast grade, which are the
+same block boundaries. On release 3.0's layout (run 22) the block draws 54.46 mW at the standard grade
+(43.51 mW internal, 10.94 mW switching, 0.014 mW leakage) and 59.78 mW at the fast grade (47.75, 12.01 and
+0.014 mW). The goals are at most 63.08 mW and 69.39 mW, the standard grade's goal scaled by 132/120 for the
+same energy a block. The energy over the window is 14.55 uJ and 14.52 uJ, so a block costs the same at both grades and
+power follows the clock. The activity comes from a simulation without cell delays, so glitch power is left
+out.
 
-.. table:: Power by class and unit, release 1.1 (run 14), release 2.0 (run 16) and release 2.1 (run 19), mW
+.. table:: Power by class, mW
+
+   ==========  ===========  ===========  ===========  =====================  =====================
+   Class       Release 1.1  Release 2.0  Release 2.1  Release 3.0, standard  Release 3.0, fast
+   ==========  ===========  ===========  ===========  =====================  =====================
+   Registers   36.39        16.32        16.92        16.87                  18.50
+   Clock tree  19.89        12.41        13.48        13.53                  14.83
+   SRAMs       17.42        17.32        17.32        17.33                  19.06
+   Logic       10.41        6.67         6.59         6.73                   7.40
+   Total       84.11        52.72        54.31        54.46                  59.78
+   Run         14           16           19           22                     22
+   ==========  ===========  ===========  ===========  =====================  =====================
+
+Release 3.0 draws 0.15 mW more than release 2.1 at the standard grade, nearly all in logic, where synthesis
+for the shorter period gave 707 more cells. The split by unit was last measured on release 2.1, at the
+standard grade (run 19). There the spare groups drew 0.72 mW, nearly all in their flops' clock pins, since
+their inputs never change.
+
+.. table:: Power by unit at the standard grade, release 1.1 (run 14), release 2.0 (run 16) and release 2.1 (run 19), mW
 
    ==========================  ===========  ===========  ===========
-   Class or unit               Release 1.1  Release 2.0  Release 2.1
+   Unit                        Release 1.1  Release 2.0  Release 2.1
    ==========================  ===========  ===========  ===========
-   Registers                   36.39        16.32        16.92
-   Clock tree                  19.89        12.41        13.48
-   SRAMs                       17.42        17.32        17.32
-   Logic                       10.41        6.67         6.59
    ``u_bin``                   29.16        8.53         8.48
    ``u_tf``                    22.21        16.22        15.97
    ``u_dec``                   5.41         4.84         4.79
@@ -235,8 +310,8 @@ chains. The chip needs to do nothing for the gates beyond the test sequence of t
 Spare cells
 -----------
 
-Release 2.1 carries 70 groups of spare cells, so that a later fix of the function can be made in metal
-alone once the base layers are on masks. Each group is one instance of ``ec_spare_group`` at the top level,
+Releases 2.1 and 3.0 carry 70 groups of spare cells, so that a later fix of the function can be made in
+metal alone once the base layers are on masks. Each group is one instance of ``ec_spare_group`` at the top level,
 named ``u_spare_<domain>_<number>``, with 32 kit cells in a fixed block of 40.32 x 11.34 um (three rows):
 
 .. list-table:: Cells of one spare group
@@ -294,14 +369,16 @@ Its sign-off configuration freezes the base layers, the pins and the outline aga
 DEF, with goals of no cell added and none moved, and compares the ECO netlist with the resynthesized copy of
 the RTL. A trial of release 1.1's size, a register at 0x044 with three scratch bits and a synchronized
 sym-domain flag, took 24 spare cells by u_apb, a sym flop, an OR2 and five buffers, rerouted 95 nets and changed no
-cell (run 20). That trial is not part of any release.
+cell (run 20). That trial is not part of any release. On release 3.0's layout the trial is signed off by
+its configuration and by a fast twin of it (``signoff/dragonera_ec_trial_fast.toml``), so that a metal-only
+fix is held to the fast grade's limits as well.
 
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views of the final layout in one folder:
 
-.. table:: Hand-off views (run 19)
+.. table:: Hand-off views
 
    ====================================  ================================================================
    File                                  Content
@@ -311,7 +388,9 @@ Hand-off views
    ``dragonera_ec.v``                    netlist of the final layout, scan chains included
    ``dragonera_ec.spef``                 parasitics from the kit's nominal extraction rules
    ``dragonera_ec_<mode>_<corner>.lib``  timing models, six in all (below)
-   ``dragonera_ec_<mode>.sdc``           constraints of each mode, written out on the final layout
+   ``dragonera_ec_<mode>.sdc``           constraints of each mode at the standard grade, written out on
+                                         the final layout
+   ``dragonera_ec_fast_<mode>.sdc``      the same at the fast grade
    ``dragonera_ec_scan_chains.csv``      the eight chains in shift order
    ``dragonera_ec_capture_masks.csv``    registers to mask in the capture compare (1,104 of 6,374)
    ``README.txt``                        the files, the chains and the masks by clock and reason
@@ -325,6 +404,11 @@ every pin has the layer and rectangle of release 1.1's pin table, and each of th
 
 Each model is compared with flat timing of the final layout in its own mode and corner, and no arc may be
 optimistic by over 20 ps or pessimistic by over 50 ps.
+
+One set of models serves both grades, because a model holds neither the clock periods nor the bounds, which
+are all that differs between the grades' constraints. ``make handoff`` checks this. The written SDCs of the
+two grades may differ only in those lines, each corner's models are written again from both grades'
+constraints and must equal the views, and each model's minimum periods must fit both grades' clocks.
 
 .. table:: Largest optimism and pessimism of each model against flat timing (run 19)
 
@@ -360,8 +444,8 @@ arc. The block's wires come from the kit's nominal extraction rules at both corn
 The models leave out:
 
 - every path exception with ``-through`` or ``-to``, as the timing tool warns when it writes them, so a model
-  may be too tight. These are the 7.0 ns bounds and hold waivers between the block's clocks, which stay inside
-  the block, and the 7.0 ns bounds to output ports in modes that give them no budget,
+  may be too tight. These are the grade's bounds and hold waivers between the block's clocks, which stay
+  inside the block, and the bounds to output ports in modes that give them no budget,
 - the relation between the block's clocks, which the chip must treat as asynchronous, as the block does,
 - any arc on ``scan_en`` and ``test_mode``, because every mode holds both constant. The scan_en network is
   measured on its own instead (below).
@@ -372,7 +456,7 @@ Port delays there count from the register nearest the clock's mean arrival, whic
 each corner. Each written SDC must read back without warnings or errors and give the committed constraints'
 worst slack within 10 ps at both corners, for setup and hold. On run 19's layout the largest gap was 2.2 ps
 (func and capture, fast corner, setup), against 5.7 ps in run 16 and 8.1 ps in run 13. ``apb_irq`` has the 9 ns budget of the APB outputs in func and
-the 7.0 ns bound of the other outputs in shift and capture. The port budgets of the interface document, and
+the grade's bound of the other outputs in shift and capture. The port budgets of the interface document, and
 those of the scan ports in shift in the test-control note (Shift timing), are the contract between block and
 chip. The models give the block's own setup, hold and clock-to-output at its pins.
 
@@ -382,9 +466,9 @@ Not checked by the block's sign-off
 - DRC density rules were not run, and the block has no metal fill. The chip's fill and density check must
   cover it.
 - The release run leaves the kit's extra DRC rules out, because the sign-off does so for a release of over
-  10,000 cells (590 rules run). Run 16, without the release bars, ran all 862 rules on release 2.0's GDS and
-  found nothing. They were not run on release 2.1's GDS, whose spare groups add 2,240 cells of kinds that the
-  design already uses.
+  10,000 cells (590 rules run). Run 22, without the release bars, ran all 862 rules on release 3.0's GDS in
+  both configurations and found nothing, as run 16 did on release 2.0's. They were not run on release 2.1's
+  GDS.
 - The SRAMs are black boxes to DRC and LVS, as the kit gives them, so their insides were not checked.
 - The kit's extraction rules are nominal only. The sign-off's maximum and minimum RC corners are the nominal
   capacitance times 1.12 and 0.88.
@@ -395,10 +479,14 @@ Not checked by the block's sign-off
 - Crossings inside the two-port SRAMs that take unrelated clocks (u_adcq and u_usq) are not seen by the
   crossing check, and shift mode was not searched for crossings.
 - ``scan_en`` is held constant in every sign-off mode, so its network is timed only by the layout flow, in a
-  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. In run 19
-  the worst arrival with setup was 2.935 ns against the test sequence's budgets of 5.0 ns in shift and 25.0 ns
-  in capture, over 6,515 scan-enable pins (the 121 gates' and 140 spare flops' among them), none of them
-  untimed.
+  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. The
+  budgets are those of the test sequence, 5.0 ns in shift and three sym_clk periods in capture (25.0 ns at
+  the standard grade, 22.7 ns at the fast grade). In run 22 the worst arrival with setup was 2.815 ns over
+  6,515 scan-enable pins (the 121 gates' and 140 spare flops' among them), none of them untimed.
+- At the fast grade the frozen testbench's ``apb`` run fails on a timing assumption of its own, not of the
+  design (verification note, Release 3.0). Sign-off's bench check, and with it coverage, mutants and the
+  netlist simulations, therefore stand open in the fast configuration, and the clear rule that the run
+  misjudges is checked at both grades by a monitor of our own.
 - Equivalence and the RTL comparison ran with ``scan_en`` at 0 and left out ``scan_out[7:0]``. The chains were
   checked by our own shift simulation of the final netlist, in which all eight shifted without a mismatch
   (run 19).
@@ -406,8 +494,9 @@ Not checked by the block's sign-off
 Earlier releases
 ----------------
 
-Releases 1.0 (commit 4b801bf), 1.1 (commit 9c2d46d) and 2.0 (commit 83b3221) are rebuilt from their own
-commits with ``make signoff`` and ``make handoff`` (README, Releases). Release 1.0 has no ``apb_irq`` pin or
-arcs, 158 signal pins and a pclk chain of 276 registers. Releases 1.1 and 2.0 have release 2.1's pins, and
-their views carry the same arcs. Release 2.0 has no spare cell, and its chains are 978 or 979 registers long
-(sym), 81 (rx) and 281 (pclk).
+Releases 1.0 (commit 4b801bf), 1.1 (commit 9c2d46d), 2.0 (commit 83b3221) and 2.1 (commit 7ed42dc) are
+rebuilt from their own commits with ``make signoff`` and ``make handoff`` (README, Releases). They are signed
+off at the standard grade only. Release 1.0 has no ``apb_irq`` pin or arcs, 158 signal pins and a pclk chain
+of 276 registers. Releases 1.1, 2.0 and 2.1 have release 3.0's pins, and their views carry the same arcs.
+Release 2.0 has no spare cell, and its chains are 978 or 979 registers long (sym), 81 (rx) and 281 (pclk).
+Release 2.1 has release 3.0's spare groups and chain lengths, and closes at 120 MHz only (+0.505 ns, run 19).

@@ -7,6 +7,10 @@ functional pulses. ``u_pclk_tm`` drives the pclk tree and uses scan_clk for both
 The controllers' own flip-flops are not on the scan chains, and they have no reset, so a reset port
 that the tester pulses never disturbs a capture.
 
+The block is released at two speed grades, 120 MHz and 132 MHz, with one layout. The test sequence is
+the same at both. Only the functional clocks that the tester gives, and so the capture pulses, follow the
+grade under test.
+
 Test ports
 ----------
 
@@ -26,7 +30,8 @@ Test ports
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - Eight chains, each inside one clock domain.
    * - ``sym_clk``, ``rx_clk``
-     - Must run at their functional periods throughout a test, because they time the capture.
+     - Must run at the functional periods of the grade under test throughout a test, because they time
+       the capture (Speed grades, below).
    * - ``pclk``
      - May run or stop in test mode. It is not used there.
    * - ``apb_*`` inputs
@@ -71,6 +76,65 @@ two-flop synchronizer and three more flip-flops, and opens for exactly two cycle
 clock, one cycle after the synchronizer shows scan_en low. In u_pclk_tm the scan_clk gate follows
 test_mode alone. Every gate is latch based, so an enable that changes at any time only starts or
 ends a whole pulse.
+
+Speed grades
+------------
+
+The tester runs sym_clk and rx_clk at the grade's periods, and scan_clk at 40 ns at both grades. Each
+controller then releases its two capture pulses one functional period apart, so a pattern set that
+passes at the fast grade has tested the captured paths at 7.576 ns (sym_clk) and 9.470 ns (rx_clk).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - sym_clk period T
+     - 8.333 ns (120 MHz)
+     - 7.576 ns (132 MHz)
+   * - rx_clk period
+     - 10.416 ns (96 MHz)
+     - 9.470 ns (105.6 MHz)
+   * - scan_clk period
+     - 40 ns
+     - 40 ns
+   * - ``set_max_delay`` bound (below)
+     - 7.0 ns
+     - 6.3 ns
+   * - scan_en budget in capture, 3T
+     - 25.0 ns
+     - 22.7 ns
+   * - First capture pulse after scan_en falls, at least 3 periods (sym_clk, rx_clk)
+     - 25.0 ns, 31.2 ns
+     - 22.7 ns, 28.4 ns
+   * - Last capture pulse ends after scan_en falls, at most 6.5 periods (sym_clk, rx_clk)
+     - 54.2 ns, 67.7 ns
+     - 49.2 ns, 61.6 ns
+
+The constraints carry one bound for every path that has no clock relation, in the modes below. It is
+about the sym_clk period less skew and OCV, because the u_usq pointer can change once every sym_clk
+cycle, and no hold is checked on these paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Paths bounded by ``set_max_delay``
+   * - Functional
+     - crossings between sym_clk, rx_clk and pclk, the reset ports, ``scan_in`` and ``scan_out``
+   * - Shift
+     - the reset ports, the functional and APB inputs and outputs
+   * - Capture
+     - crossings between sym_clk, rx_clk and scan_clk, the reset ports, ``scan_in`` and ``scan_out``, the
+       APB inputs and outputs
+
+In shift and capture the reset ports bypass their synchronizers and reach every register of their domain.
+Their recovery at the grade's bound is read on the placed layout by ``make report-resets``, one of the own
+checks that run at both grades.
+
+The capture masks and the chains do not depend on the grade, because the constraints of the two grades
+differ only in the periods and the bound.
 
 Entering and leaving test mode
 ------------------------------
@@ -118,7 +182,7 @@ from it:
 
 The shift constraints carry these figures as input and output delays, so the timer checks setup and hold of
 the scan ports at both corners, with the tree's insertion to each chain's end. In the other modes the scan
-ports carry no data and have only the 7.0 ns bound of an asynchronous port.
+ports carry no data and have only the grade's bound of an asynchronous port.
 
 scan_en reaches about 6,300 scan-enable pins through a buffer tree of its own. Every mode holds it constant
 by case analysis, so the timer never sees it switch. ``make check-scan-en`` times its network alone on the
@@ -126,8 +190,8 @@ final layout at the slow corner, against an ideal capture edge, and fails if the
 reaches, with that pin's setup time, exceeds either budget of the test sequence:
 
 - shift, 5.0 ns: scan_en rises by 155 ns and the first shift edge of the next pattern comes at 160 ns;
-- capture, 25.0 ns: scan_en may fall at the end of cycle 0, and the first sym_clk capture pulse comes at
-  least 3T later (below).
+- capture, 3T of the grade's sym_clk period (Speed grades): scan_en may fall at the end of cycle 0, and
+  the first sym_clk capture pulse comes at least 3T later (below).
 
 Both budgets are taken at the port, so the tree's insertion at the sink adds margin that the check does not
 count.
@@ -166,10 +230,14 @@ Cycles are counted in scan_clk periods from the last shift edge, which is the ri
 The timing of the functional pulses follows from the synchronizer. With scan_en falling at time t,
 the first sampling edge lies within one period T of t, one more period may be lost to
 metastability, and the window then passes the third and fourth edges after the synchronizer output
-falls. So the first capture pulse rises at least 3T after t (25.0 ns for sym_clk, 31.2 ns for
-rx_clk), later than the end of a shift pulse that was high when scan_en fell. The last capture pulse
-falls at most 6.5T after t, which is 54.2 ns for sym_clk and 67.7 ns for rx_clk. With t at most
-40 ns, every functional pulse is over by 108 ns, before the pclk capture edge at 120 ns.
+falls. So the first capture pulse rises at least 3T after t, later than the end of a shift pulse that
+was high when scan_en fell, and the last capture pulse falls at most 6.5T after t (Speed grades gives
+both at each grade). With t at most 40 ns, every functional pulse is over by 108 ns at the standard grade
+and by 102 ns at the fast grade, before the pclk capture edge at 120 ns.
+
+scan_en must not fall in the first 2 ns of cycle 0. At the fast grade a fall at 0.5 ns would let the
+first sym_clk capture pulse rise 3.2 ns after the last shift pulse ends at 20 ns, which is less than half
+of the 7.576 ns period. A fall at 2 ns leaves 4.7 ns.
 
 Every pulse on a tree is a whole pulse of its source clock: high for half of the functional period
 during capture and for 20 ns during shift.
@@ -180,7 +248,7 @@ Crossings during capture
 The three domains capture on unrelated edges, so a register that receives data from another domain
 (the first stage of every synchronizer, and the handshake data registers behind them) captures an
 unknown value. Such registers must be masked in the capture compare. Paths between domains have no
-synchronous check in the capture constraints for the same reason, only the 7.0 ns bound that they
+synchronous check in the capture constraints for the same reason, only the grade's bound that they
 also have in functional mode.
 
 The APB inputs and the reset ports have no clock in capture, because the pclk logic runs on
@@ -194,9 +262,9 @@ Scan chains
 Each chain stays inside one clock domain and shifts on scan_clk. ``make handoff`` writes the full order of
 every chain, from the register next to ``scan_in`` to the one that drives ``scan_out``, into
 ``dragonera_ec_scan_chains.csv``. The registers at the ends follow from the placement, so the table below
-holds for the layout of release 2.1 (run 19) only. Every register clock gate's test enable is on ``scan_en``,
-so while the chains shift every gate is open and every register on a chain is clocked. The gates' latches are
-not on the chains.
+holds for release 3.0's layout (run 22, read from its final netlist) only. The lengths are the same as in release 2.1.
+Every register clock gate's test enable is on ``scan_en``, so while the chains shift every gate is open and
+every register on a chain is clocked. The gates' latches are not on the chains.
 
 The 140 spare flops, two in each spare group (integration notes, Spare cells), are on their domain's chains
 like any other register: 122 on the sym chains, 10 on the rx chain and 8 on the pclk chain. Their SCE is on
@@ -214,43 +282,43 @@ metal-only change takes into use keeps its place on its chain, and only the mask
    * - 0
      - sym_clk
      - 999
-     - ``u_dec.older[0][4]``
-     - ``u_bin.u_datapath.u_gradient.u_mul1.partial_low[29]``
+     - ``u_dec.term[4][12]``
+     - ``u_bin.u_datapath.u_gradient.u_mul1.partial_high[25]``
    * - 1
      - sym_clk
      - 999
-     - ``u_dec.delay_high[3][2]``
-     - ``u_bin.u_datapath.u_square_mul.partial_low[23]``
+     - ``u_dec.delay_high[1][11]``
+     - ``u_bin.u_datapath.u_square_mul.partial_high[19]``
    * - 2
      - sym_clk
      - 999
-     - ``u_tf.g_stage[0].slot_word_a[1][2]``
-     - ``u_bin.u_datapath.u_leak_mul.partial_high[11]``
+     - ``u_seq.u_init.bank_count[3]``
+     - ``u_bin.u_datapath.u_leak_mul.partial_low[12]``
    * - 3
      - sym_clk
      - 999
-     - ``u_tf.g_stage[0].g_banks.slot_bank_b[1][1]``
-     - ``u_bin.rb_data[46]``
+     - ``u_tf.dec_word_a[0][0]``
+     - ``u_bin.coef_q[11]``
    * - 4
      - sym_clk
      - 999
-     - ``u_ups.queue_value[6]``
-     - ``u_bin.part_old[0]``
+     - ``u_tf.g_stage[0].g_control.slot_twiddle[1][4]``
+     - ``u_seq.snap_delta_q[8]``
    * - 5
      - sym_clk
      - 999
-     - ``u_tf.g_unit[1].u_butterfly.s1_d_minus_c[8]``
-     - ``u_bin.u_datapath.item_power[14]``
+     - ``u_tf.g_unit[1].u_butterfly.s3_p_im[14]``
+     - ``u_spare_sym_54.u_flop1``
    * - 6
      - rx_clk
      - 91
      - ``u_spare_rx_00.u_flop0``
-     - ``u_spare_rx_00.u_flop1``
+     - ``u_rx_reset_sync.u_sync.g_bit[0].u_second``
    * - 7
      - scan_clk (pclk logic)
      - 289
      - ``u_spare_pclk_00.u_flop0``
-     - ``u_apb.coef_im[7]``
+     - ``u_apb.prdata_q[28]``
 
 The first stage of every synchronizer and the controllers' own flops are not on the chains. No chain ends
 on a synchronizer's first stage.
@@ -258,12 +326,13 @@ on a synchronizer's first stage.
 Capture masks
 -------------
 
-``make handoff`` also writes ``dragonera_ec_capture_masks.csv``, the registers whose captured value is
-unknown after a capture and must be masked when the tester compares the unloaded chains. It is found by
-tracing each register's data input back to its sources on the final netlist, with the capture
-constraints. A register behind a clock gate captures only while the gate's enable is high, so its gate's
-enable is traced as well. On the layout of run 19 it lists 1,104 of the 6,374 registers on the chains
-(release 2.0: 1,105 of 6,234, run 16; release 1.1: 1,040 of 6,292, run 13). By reason:
+``make handoff`` also writes ``dragonera_ec_capture_masks.csv``, the registers whose captured value is unknown
+after a capture and must be masked when the tester compares the unloaded chains. It is found by tracing each
+register's data input back to its sources on the final netlist, with the capture constraints. A register
+behind a clock gate captures only while the gate's enable is high, so its gate's enable is traced as well. On
+release 2.1's layout (run 19) it lists 1,104 of the 6,374 registers on the chains (release 2.0: 1,105 of
+6,234, run 16; release 1.1: 1,040 of 6,292, run 13). The list of release 3.0's layout comes with its hand-off.
+By reason, on release 2.1's layout:
 
 .. list-table::
    :header-rows: 1
@@ -287,27 +356,30 @@ pulse, whatever the logic between them.
 Verification
 ------------
 
-``tests/unit/occ/run.sh`` simulates the three controllers with the kit's cell models through functional
-mode, 600 patterns of shift, capture and shift, and functional mode again. The scan_en falling edge
-moves over the whole of cycle 0 and, as the functional clocks drift against scan_clk, over every
-phase of sym_clk and rx_clk. For each pattern and each controller the testbench counts the capture
-pulses (exactly two for sym and rx, one for pclk), checks that the two functional pulses are one
-period apart, and checks that every shift pulse reaches the tree. Over the whole run it checks that
-no high or low phase on any tree is narrower than half of that controller's functional period, and
-that all 64 combinations of eight scan_clk phases and eight functional phases were reached.
+``tests/unit/occ/run.sh`` simulates the three controllers with the kit's cell models through functional mode,
+600 patterns of shift, capture and shift, and functional mode again. The scan_en falling edge moves over cycle
+0 from 2 ns after the last shift edge to its end and, as the functional clocks drift against scan_clk, over
+every phase of sym_clk and rx_clk. For each pattern and each controller the testbench counts the capture
+pulses (exactly two for sym and rx, one for pclk), checks that the two functional pulses are one period apart,
+and checks that every shift pulse reaches the tree. Over the whole run it checks that no high or low phase on
+any tree is narrower than half of that controller's functional period, and that all 64 combinations of eight
+scan_clk phases and eight functional phases were reached.
 
-The checks were seen to fail on faulty controllers. With the capture window opened one cycle earlier,
-a sym_clk pulse merged with the last shift pulse in 10 of the 600 patterns (a low phase of 0.18 ns),
-and an rx_clk low phase shrank to 2.8 ns. With the scan_clk gate enabled by test_mode alone, every
-pattern failed its pulse count. The script repeats both faults on every run.
+The checks were seen to fail on faulty controllers. With the capture window opened one cycle earlier, a
+sym_clk pulse merged with the last shift pulse (a low phase of 0.074 ns), and an rx_clk low phase shrank to
+3.0 ns. With the scan_clk gate enabled by test_mode alone, every pattern failed its pulse count. The script
+repeats both faults on every run.
 
 ``tests/unit/occ/run_netlist.sh`` runs the same testbench on a netlist of the whole block, by default the
 synthesized one, with the tree clocks taken at the output of each controller's OR cell. The reset ports are
 held low, so only the controllers and the trees move, and every flop starts unknown. It passed on the
 synthesized netlist, on the placed netlist with scan chains (global placement) and on the routed netlist, with
-600 patterns at each controller and no pulse narrower than half a functional period.
+600 patterns at each controller and no pulse narrower than half a functional period. The periods are
+parameters of the testbench, and ``make check-controllers`` runs the final netlist at the periods of each
+grade, so the fast grade's pulses are checked at 7.576 and 9.470 ns.
 
 The top-level testbench's ``scan`` run drives the whole block through test mode at RTL: 129 patterns of
 shift, capture and shift, with the scan_en fall moved over every eighth of cycle 0, of sym_clk and of rx_clk.
 It counts the tree edges through registers that keep their function at the ports, and is described in the
-verification note.
+verification note. It passes at both grades' periods on the RTL and on the synthesized and final netlists
+(run 22).

@@ -408,10 +408,11 @@ Own sign-off scripts
 
 These scripts measure what the sign-off command does not. They read the final layout as the flow leaves it
 under ``build/flow`` (``final.def``, ``final.v`` and the extracted ``views/dragonera_ec.spef``), so
-``make final`` must have run first. ``make own-checks`` runs all seven and fails if any fails. Each has a
-target of its own in ``scripts/checks.mk`` and writes its figures under ``build/checks``. A missing file,
-a tool that does not start, or a result line that is not found fails the check. ``make own-checks-bad``
-runs each check on a bad input and passes only when every one of them fails, each on the fault that its input carries.
+``make final`` must have run first. ``make own-checks`` runs all of them, those whose figures depend on the period
+once for each grade (release 3.0, below), and fails if any fails. Each has a target of its own in
+``scripts/checks.mk`` and writes its figures under ``build/checks``. A missing file, a tool that does not
+start, or a result line that is not found fails the check. ``make own-checks-bad`` runs each check on a bad
+input and passes only when every one of them fails, each on the fault that its input carries.
 
 Clock trees
 ~~~~~~~~~~~
@@ -920,3 +921,187 @@ the trial layout's netlist, and ``make trial-bench-release`` shows it failing on
 sweep of unmapped addresses would read 0x044 as an error. ``make trial-refusals`` shows the ECO stage refusing
 three bad change lists, and ``make trial-frozen-added`` shows sign-off's frozen check failing on the same
 change made with one new cell. The own checks were not run on the trial layout.
+
+Release 3.0: fast grade
+-----------------------
+
+Release 3.0 has release 2.1's RTL, laid out again to close at 132 MHz, and signs the one layout off at two
+grades. The standard configuration runs the bench at 8.333 ns as before. The fast configuration
+(``signoff/dragonera_ec_fast.toml``, with ``designs/dragonera_ec_fast.json``) passes ``+period_ns=7.576``,
+so every bench run has sym_clk at 7.576 ns and rx_clk at 9.470 ns, with pclk and scan_clk unchanged. The
+bench and its case data are frozen at release 2.1's version for this release. The table gives what runs at
+which grade on release 3.0's layout (run 22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Standard grade
+     - Fast grade
+   * - sign-off ``bench``, twelve runs on the RTL
+     - pass
+     - eleven pass, ``apb`` fails (below)
+   * - sign-off ``gatesim``, the runs on the synthesized and final netlists
+     - pass
+     - ``apb`` fails on both netlists, the other runs pass
+   * - sign-off ``coverage`` and ``mutants``
+     - pass (98.3% of lines, 96.1% of branches; 27 of 30 and 18 of 20 mutants)
+     - not run, because they need every bench run to pass
+   * - block cycles and latency, exact goals
+     - 1,026 and 96
+     - 1,026 and 96
+   * - sign-off ``equiv`` and ``rtl``
+     - pass
+     - pass
+   * - ``make check-lockstep`` and ``check-lockstep-netlist``
+     - pass, at the standard periods as in release 2.1
+     - not run
+   * - ``make check-clear``
+     - pass
+     - pass
+   * - ``check-coef-read``, ``check-clocks``, ``check-scan-en``, ``check-controllers``, ``report-resets``
+     - standard constraints and periods
+     - fast constraints and periods
+   * - the other own checks
+     - once, since their figures do not depend on the period
+     - as standard
+
+The sign-off checks of layout, timing and power ran in both configurations on the same final layout, each in
+its own folder, and every one passed.
+
+The apb run at 132 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 7.576 ns the ``apb`` run fails with ``CTRL before the clear's bin pass: read 00000000``, from 168,513 ns
+on. The run writes CTRL.CLEAR 2,000 ns after an ADC block ends, and then expects CTRL.CLEAR to read 1 until
+165 sym_clk cycles after the next ADC block boundary, so it assumes that the clear's block starts after that
+boundary. The bench's offsets are fixed in nanoseconds and do not scale with the period, so the write lands
+at a different place in the design's block schedule at each grade. The monitor of the next section shows
+where:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - CLEAR written
+     - First snapshot after the write
+     - Clear done
+   * - standard, 8.333 ns
+     - 172,972 ns
+     - 181,532 ns (8.56 us later)
+     - 185,272 ns
+   * - fast, 7.576 ns
+     - 163,672 ns
+     - 165,052 ns (1.38 us later)
+     - 168,472 ns
+
+At the fast grade the write comes 1.38 us before the design's next snapshot, and that snapshot carries the
+clear, exactly as the interface document's Concurrent requests table says (the first snapshot after the
+write). The clear is done at 168,472 ns and CTRL.CLEAR reads 0, while the bench still expects 1 until 165
+cycles after the next ADC block boundary, and it reports the read at 168,513 ns as an error. At 8.333 ns the
+next snapshot comes 8.56 us after the write, the clear ends after the point that the bench waits for, and
+its expectation holds. The design follows the interface at both grades. The bench is frozen, so the miss stands in ``tb/pending`` for the fast configuration: its ``bench``
+check on ``apb`` and, because they need every bench run to pass, its ``coverage``, ``mutants`` and
+``gatesim`` checks.
+
+CTRL.CLEAR monitor
+~~~~~~~~~~~~~~~~~~
+
+``make check-clear`` (``tests/clear/``) binds a monitor into the frozen bench and runs its ``apb`` run on the
+RTL at 8.333 ns and at 7.576 ns. The monitor follows each CLEAR write from the pending flag that it sets to
+the first configuration snapshot after it and to the end of the clear that the snapshot starts. CTRL.CLEAR
+(pending or busy) must read 1 from the write until the clear reports done, the clear must not be dropped
+before a snapshot takes it, and it must end within one block of its snapshot. The bench's own verdict is not
+judged there. It passes at both periods with the figures of the table above, and CI runs it.
+``make check-clear-bad`` runs a copy of u_apb whose snapshot does not start the clear, and the monitor fails
+with ``CTRL.CLEAR fell before the clear was done``.
+
+Coefficient read
+~~~~~~~~~~~~~~~~
+
+u_coef's clock-to-output at the slow corner leaves its capture registers in u_bin the least margin of any
+SRAM read, so ``make check-coef-read`` reads it on the final layout in functional mode at the slow corner,
+with extracted wires and the grade's constraints. Each of the 64 ``A_DOUT`` nets must reach one capture
+register (``u_bin.coef_q``) at its D pin with no cell between, ``A_CLK`` must arrive no later than the
+earliest capture register and within 0.6 ns of the latest, and setup must be met at every capture register.
+On run 22's layout ``A_CLK`` arrives at 1.989 ns and the capture registers at 2.226 to 2.250 ns, and the
+worst setup slack is +0.371 ns at the fast grade and +1.128 ns at the standard grade.
+``make check-coef-read-bad`` puts one buffer on ``A_DOUT[0]`` of a copy of the routed layout, and the check fails
+there. It also fails on release 2.1's layout, where repair had put a buffer on each of the 64 ``A_DOUT``
+nets.
+
+Reset recovery
+~~~~~~~~~~~~~~
+
+In shift and capture the reset ports bypass their synchronizers and reach every register of their domain
+across the die. ``make report-resets`` reads the placed layout (``3_place.def``, estimated wires) with each
+mode's constraints of the grade, sets the grade's bound (7.0 or 6.3 ns, from the grade's limits) on every
+reset port again, and reports per port and mode the number of endpoints, the latest arrival with recovery and
+the earliest arrival at a reset pin. It fails where recovery misses the bound or a port reaches no endpoint.
+On run 22's placed layout the arrivals are the same in shift and capture and at both grades, so only the
+slack moves with the bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Endpoints
+     - Earliest at a reset pin (ns)
+     - Latest with recovery (ns)
+     - Slack at 7.0 ns, 6.3 ns
+   * - ``sym_rst_n``
+     - 1,228
+     - 0.255
+     - 3.425 (``u_apb.clear_busy``)
+     - +3.575, +2.875
+   * - ``rx_rst_n``
+     - 65
+     - 0.221
+     - 2.440
+     - +4.560, +3.860
+   * - ``pclk_rst_n``
+     - 155
+     - 0.342
+     - 1.636
+     - +5.364, +4.664
+
+On the floorplan, before the reset nets are buffered, the check fails at both grades on ``sym_rst_n`` in
+shift mode (``make own-checks-bad``).
+
+Controllers and scan_en at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller testbench takes its functional periods as parameters. ``make check-controllers`` runs the
+final netlist at the periods of each grade's design file, so at the fast grade every trigger must give two
+sym_clk pulses 7.576 ns apart and two rx_clk pulses 9.470 ns apart, none narrower than half of that period.
+On run 22's final netlist every one of the 600 triggers gave two pulses at the sym_clk and rx_clk switches
+and one at the pclk switch, and the narrowest phases were exactly half a period: 4.167 and 5.208 ns at the
+standard grade, 3.788 and 4.735 ns at the fast grade. With the capture window cut to one cycle in the netlist
+the check fails at both grades.
+
+The testbench now lowers scan_en from 2 ns after the last shift edge, as the test sequence allows, because
+at 7.576 ns an earlier fall can put the first capture pulse within half a period of the end of the shift
+pulse. With the capture window opened one cycle early, the unit test now sees a sym_clk low phase of
+0.074 ns.
+
+``make check-scan-en`` holds the scan_en network to 5.0 ns in shift and to three sym_clk periods of the grade
+in capture (25.0 ns and 22.7 ns). On run 22's layout the worst arrival with setup is 2.815 ns, at a spare
+flop's scan enable (``u_spare_sym_39.u_flop1``), over 6,515 endpoints. The network is timed without clocks,
+so the arrival is the same at both grades. On the placement before scan_en gets its tree the check fails in
+shift at the standard grade and in capture at the fast grade.
+
+Lockstep
+~~~~~~~~
+
+The lockstep check against release 1.1's RTL is unchanged. It runs at the standard periods, on the RTL in CI
+(seeds 1 to 8) and on the final netlist among the own checks (seeds 1 to 3). The RTL is release 2.1's, so
+the RTL run shows what it showed there. The netlist run covers release 3.0's netlist, which synthesis built
+for the shorter period, and it passes on run 22's final netlist with latency 96 and BUSY_MAX 1,026 on every
+seed.
+
+Not run
+~~~~~~~
+
+- The fast configuration's ``coverage`` and ``mutants``, which need every bench run to pass.
+- The lockstep check at the fast grade's periods.
+- The hand-off's model and constraint checks on release 3.0's layout, and the unit split of power.

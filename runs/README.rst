@@ -185,3 +185,11 @@ SRAMs.
      - 0
      - 0
      - 920,899
+   * - `22 <22_fast_grade.rst>`_ release 3.0's first layout, closed at 132 MHz, signed off at both grades
+     - GDS; SIGNOFF PASS (standard), SIGNOFF FAIL (fast: bench ``apb`` with coverage, mutants and gatesim, now in ``tb/pending``)
+     - 0.35 at 7.576 ns (flow); sign-off 0.333 at 7.576 ns, 1.090 at 8.333 ns
+     - 0
+     - 0.055
+     - 0
+     - 0 (extra rules too)
+     - 924,497

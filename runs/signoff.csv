@@ -1,24 +1,24 @@
 name,figure,value
 dragonera_ec,bench_block_cycles,1026
 dragonera_ec,bench_latency_samples,96
-dragonera_ec,cell_area_um2,920899
-dragonera_ec,clock_power,13.4814
-dragonera_ec,combinational_power,6.58583
+dragonera_ec,cell_area_um2,924497
+dragonera_ec,clock_power,13.5339
+dragonera_ec,combinational_power,6.72616
 dragonera_ec,core_area_um2,3.03424e+06
 dragonera_ec,die_area_um2,3.11114e+06
 dragonera_ec,excepted_endpoints,7085
 dragonera_ec,exceptions,44
-dragonera_ec,hold_slack_ns,0.046853
+dragonera_ec,hold_slack_ns,0.055434
 dragonera_ec,latency_spread_samples,0
 dragonera_ec,max_delays_ns,7
 dragonera_ec,period_ns,8.333
-dragonera_ec,power_mw,54.3079
-dragonera_ec,sequential_power,16.9172
-dragonera_ec,setup_slack_ns,0.505415
-dragonera_ec,sram_power,17.3235
-dragonera_ec,synth_cells,48213
+dragonera_ec,power_mw,54.4609
+dragonera_ec,sequential_power,16.8745
+dragonera_ec,setup_slack_ns,1.09036
+dragonera_ec,sram_power,17.3263
+dragonera_ec,synth_cells,48920
 dragonera_ec,timed_endpoints,43390
-dragonera_ec,wire_length_um,3.09864e+06
+dragonera_ec,wire_length_um,3.07716e+06
 dragonera_ec-trial,bench_block_cycles,1026
 dragonera_ec-trial,bench_latency_samples,96
 dragonera_ec-trial,cell_area_um2,920899
@@ -38,3 +38,23 @@ dragonera_ec-trial,trial_cells_removed,0
 dragonera_ec-trial,trial_cells_resized,0
 dragonera_ec-trial,trial_nets_rerouted,95
 dragonera_ec-trial,wire_length_um,3.11051e+06
+dragonera_ec_fast,bench_block_cycles,1026
+dragonera_ec_fast,bench_latency_samples,96
+dragonera_ec_fast,cell_area_um2,924497
+dragonera_ec_fast,clock_power,14.8252
+dragonera_ec_fast,combinational_power,7.39784
+dragonera_ec_fast,core_area_um2,3.03424e+06
+dragonera_ec_fast,die_area_um2,3.11114e+06
+dragonera_ec_fast,excepted_endpoints,7085
+dragonera_ec_fast,exceptions,44
+dragonera_ec_fast,hold_slack_ns,0.055434
+dragonera_ec_fast,latency_spread_samples,0
+dragonera_ec_fast,max_delays_ns,6.3
+dragonera_ec_fast,period_ns,7.576
+dragonera_ec_fast,power_mw,59.7765
+dragonera_ec_fast,sequential_power,18.495
+dragonera_ec_fast,setup_slack_ns,0.333356
+dragonera_ec_fast,sram_power,19.0585
+dragonera_ec_fast,synth_cells,48920
+dragonera_ec_fast,timed_endpoints,43390
+dragonera_ec_fast,wire_length_um,3.07716e+06
