@@ -92,3 +92,77 @@ adjusted capacity, all with free tracks (release 2.1: 880), and detailed routing
 The coefficient read on the final layout (``make check-coef-read``): ``A_CLK`` at 1.989 ns, the capture
 registers at 2.226 to 2.250 ns, worst setup at them +0.371 ns at the fast grade and +1.128 ns at the
 standard grade.
+
+Sign-off
+--------
+
+Both configurations ran side by side on this layout with ``--record`` at seven threads each, into
+``build/flow/signoff`` and ``build/flow/signoff_fast`` (lines in ``22_signoff_excerpt.txt``). The standard
+grade gave ``SIGNOFF PASS`` (29 checks). The fast grade passed 25 checks and failed four: the frozen bench's
+``apb`` run, and coverage, mutants and gatesim, which need every bench run to pass. Its ``tb/pending`` rows
+were written during the run, and a later ``--only bench,coverage`` run with them read ``OPEN``. Both ran the
+kit's extra DRC rules (862 rules, no marker).
+
+The ``apb`` run writes CLEAR 2,000 ns after an ADC block end and expects CTRL.CLEAR to read 1 until 165
+cycles after the next ADC block end. A monitor bound into the same run (``make check-clear``) shows what the
+design does at each grade:
+
+.. code-block:: text
+
+   standard: clear: written at 172972.3 ns, taken by the first snapshot after it at 181532.3 ns, done at 185272.3 ns
+   fast: clear: written at 163672.3 ns, taken by the first snapshot after it at 165052.3 ns, done at 168472.3 ns
+
+At 8.333 ns the write comes 8.6 us before the next snapshot, at 7.576 ns 1.38 us before it. In both the
+first snapshot after the write takes the clear and CTRL.CLEAR reads 1 until its block reports the clear done,
+as the interface note's concurrent-request table says. The bench's delay is in nanoseconds while the block
+follows cycles, so its expectation holds only at the standard period. The bench is frozen, so the item stays
+open for the fast configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (run 19)
+     - Run 22, standard grade
+     - Run 22, fast grade
+   * - Setup slack, func and capture; shift
+     - +0.505 ns; +3.076 ns
+     - +1.090 ns; +2.651 ns
+     - +0.333 ns; +1.951 ns
+   * - Hold slack, fast corner
+     - +0.047 ns
+     - +0.055 ns
+     - +0.055 ns
+   * - sym tree insertion and skew (func)
+     - 2.490 ns, 0.384 ns
+     - 2.394 ns, 0.415 ns
+     - the same
+   * - Power in the window (registers, clock tree, SRAMs, logic)
+     - 54.31 mW
+     - 54.46 mW (16.87, 13.53, 17.33, 6.73)
+     - 59.78 mW (18.50, 14.83, 19.06, 7.40); goal 69.39 mW
+   * - IR drop, VSS
+     - 0.054%
+     - 0.059%
+     - 0.065%
+   * - Synthesized cells, cell area
+     - 48,213, 920,899 um2
+     - 48,920, 924,497 um2
+     - the same
+   * - Utilization, placed and final
+     - 53.5%, 55.7%
+     - 53.6%, 55.8%
+     - the same
+   * - Coefficient read, worst setup at the capture registers
+     - +0.143 ns at 7.576 ns (buffered)
+     - +1.128 ns
+     - +0.371 ns
+
+The own checks passed at both grades once the chain check looked for a chain's scan_out among all the ports
+that its last register reaches (chain 7 now ends on ``u_apb.prdata_q[28]``, which also drives
+``apb_prdata[28]``). The controllers' narrowest pulses were 4.167 and 5.208 ns at the standard grade and 3.788
+and 4.735 ns at the fast grade, half a period each. The reset ports' latest arrival with recovery on the placed
+layout was 3.425 ns (sym_rst_n), inside 6.3 ns.
+
+Not run on this layout: ``make handoff``, ``make own-checks-bad`` and the trial. They run on release 3.0's
+release layout.
