@@ -1,14 +1,14 @@
 # METAL-ONLY ECO: TRIAL CHANGE
-# The trial change of release 2.1, the TRIAL register at 0x044, made on the spare cells of release 2.1's
-# routed database without a new cell. The release's sources stay as they are. The patches below are
-# applied to a copy under the build folder, which synthesis reads for the equivalence reference.
+# The trial change, the TRIAL register at 0x044, made on the spare cells of release 3.0's routed database
+# without a new cell. The release's sources stay as they are. The patches below are applied to a copy
+# under the build folder, which synthesis reads for the equivalence reference.
 TRIAL_DIR     := build/eco_trial
 TRIAL_SRC     := $(TRIAL_DIR)/src
 TRIAL_START   := $(TRIAL_DIR)/start
 TRIAL_BUILD   := $(TRIAL_DIR)/flow
 TRIAL_STAGE   := 7_trial
 TRIAL_PATCHES := eco/trial/rtl.patch eco/trial/bench.patch
-TRIAL_COPIED  := rtl tb constraints flow tools design.json
+TRIAL_COPIED  := rtl tb constraints flow tools design.json designs
 TRIAL_CHANGE  ?= eco/trial/change.csv
 TRIAL_BENCH   := eco/trial/trial_tb.sv
 TRIAL_BASE    ?= $(BUILD)
@@ -18,14 +18,14 @@ TRIAL_MAKE    := $(MAKE) --no-print-directory BUILD=$(TRIAL_BUILD) ROUTED_STAGE=
 TRIAL_BAD     := $(TRIAL_DIR)/bad
 
 .PHONY: trial-start trial-src trial-synth trial-eco trial-layout trial-bench trial-bench-release trial-refusals \
-  trial-frozen-added trial-signoff trial-paths
+  trial-frozen-added trial-own-checks trial-signoff trial-paths
 
 # The rules below run in the release's build. The trial's views are made by a second make in the trial's
 # build folder, which needs only the release's rules.
 ifneq ($(BUILD),$(TRIAL_BUILD))
 
 # RELEASE LAYOUT
-# The trial starts from copies of release 2.1's routed database and final DEF, so that a rebuild of the
+# The trial starts from copies of release 3.0's routed database and final DEF, so that a rebuild of the
 # release leaves the trial's start and its frozen check as they were.
 trial-start:
 	@test -f $(TRIAL_BASE)/$(ROUTED_STAGE).odb -a -f $(TRIAL_BASE)/final.def || \
@@ -35,14 +35,15 @@ trial-start:
 	cp $(TRIAL_BASE)/$(ROUTED_STAGE).odb $(TRIAL_BASE)/final.def $(TRIAL_START)/
 
 # PATCHED SOURCES
-# The trial's sign-off configuration reads the design description written here, whose sources and bench
-# lead into the patched copy.
+# The trial's sign-off configurations read the design descriptions written here, one for each grade, whose
+# sources, bench and constraints lead into the patched copy.
 trial-src:
 	@rm -rf $(TRIAL_SRC) && mkdir -p $(TRIAL_SRC)
 	@cp -r $(TRIAL_COPIED) $(TRIAL_SRC)/
 	@for file in $(TRIAL_PATCHES); do \
 	  patch -s -d $(TRIAL_SRC) -p1 --no-backup-if-mismatch < $$file || exit 1; done
 	@$(PYTHON) eco/design_json.py $(TRIAL_SRC) $(TRIAL_DIR)/design.json
+	@$(PYTHON) eco/design_json.py $(TRIAL_SRC) $(TRIAL_DIR)/design_fast.json designs/$(DESIGN)_fast.json
 	@echo "trial-src: $(words $(TRIAL_PATCHES)) patches applied in $(TRIAL_SRC)"
 
 # SYNTHESIS
@@ -79,7 +80,7 @@ trial-layout: $(TRIAL_BUILD)/$(TRIAL_STAGE).done
 	$(TRIAL_MAKE) final gds
 
 # BENCH
-# The trial's own bench on the patched RTL and on the trial layout's netlist, and on release 2.1's RTL,
+# The trial's own bench on the patched RTL and on the trial layout's netlist, and on release 3.0's RTL,
 # where 0x044 is unmapped and the bench must fail. $(1) names the run, $(2) holds the design's files and
 # $(3) the simulator's options.
 define trial_bench_run
@@ -105,7 +106,7 @@ trial-bench-release:
 	$(call trial_bench_run,release,$(RTL_FILES),-nospecify)
 	@if $(call trial_bench_passed,release); then echo "FAIL trial-bench-release: the bench passed"; exit 1; fi
 	@grep -m 1 "TRIAL after reset" $(TRIAL_DIR)/bench/release/run.log
-	@echo "PASS trial-bench-release: the bench fails on release 2.1's RTL"
+	@echo "PASS trial-bench-release: the bench fails on release 3.0's RTL"
 
 # REFUSED CHANGE LISTS
 # The stage must refuse a change list that reconnects the input of a cell that is not a spare other than as
@@ -145,28 +146,59 @@ trial-frozen-added: $(TRIAL_BUILD)/$(TRIAL_STAGE).done
 	  { echo "FAIL trial-frozen-added: the frozen check passed a new cell"; exit 1; }
 	@echo "PASS trial-frozen-added: the frozen check fails on the change with a new cell"
 
+# OWN CHECKS
+# The checks that do not read the register map, on the trial layout: chains, scan shift, the four-state
+# reset of the netlist, and the controllers' pulses at both grades. They run in the trial's build folder.
+TRIAL_CHECKS := $(TRIAL_MAKE) -k CHECKS=$(TRIAL_DIR)/checks CHECK_DEF=$(TRIAL_BUILD)/final.def \
+  CHECK_NETLIST=$(TRIAL_BUILD)/final.v
+
+trial-own-checks:
+	@test -f $(TRIAL_BUILD)/final.def -a -f $(TRIAL_BUILD)/final.v || \
+	  { echo "FAIL trial-own-checks: no trial layout, run make trial-layout first"; exit 1; }
+	@status=0; $(TRIAL_CHECKS) check-chains check-shift check-reset-netlist || status=1; \
+	for grade in standard fast; do $(TRIAL_CHECKS) check-controllers GRADE=$$grade || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "FAIL trial-own-checks"; exit 1; fi; \
+	echo "PASS trial-own-checks: chains, shift, reset on the netlist, controllers at both grades"
+
 # SIGN-OFF
-TRIAL_SIGNOFF_OUT ?= $(TRIAL_DIR)/signoff
+# The trial configuration holds the change to the standard grade, and the fast trial configuration holds it
+# to 132 MHz. Both run side by side, each into a folder and log of its own, because a run empties its
+# folder when it starts.
+TRIAL_SIGNOFF_OUT      ?= $(TRIAL_DIR)/signoff
+TRIAL_SIGNOFF_OUT_FAST ?= $(TRIAL_DIR)/signoff_fast
+TRIAL_SIGNOFF_THREADS  ?= 7
+
+trial_config = signoff/$(DESIGN)_trial$(if $(filter fast,$(1)),_fast).toml
+trial_out    = $(if $(filter fast,$(1)),$(TRIAL_SIGNOFF_OUT_FAST),$(TRIAL_SIGNOFF_OUT))
+trial_log    = $(TRIAL_DIR)/signoff$(if $(filter fast,$(1)),_fast).log
+trial_run    = signoff run $(call trial_config,$(1)) -j $(TRIAL_SIGNOFF_THREADS) --out $(call trial_out,$(1)) \
+                 $(SIGNOFF_ARGS) > $(call trial_log,$(1)) 2>&1
 
 trial-signoff: trial-synth trial-layout
-	@status=0; signoff run signoff/$(DESIGN)_trial.toml -j $(THREADS) --out $(TRIAL_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  2>&1 | tee $(TRIAL_DIR)/signoff.log; \
-	grep -q "^SIGNOFF PASS" $(TRIAL_DIR)/signoff.log || status=1; exit $$status
+	@$(call trial_run,standard) & standard=$$!; \
+	$(call trial_run,fast) & fast=$$!; \
+	wait $$standard; wait $$fast; \
+	status=0; for log in $(call trial_log,standard) $(call trial_log,fast); do \
+	  echo "$$log: $$(tail -n 1 $$log)"; tail -n 1 $$log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; exit $$status
 
 # Setup, recovery, hold and removal slack of every register pin that the change list reconnects, in func at
-# the slow and fast corners, from sign-off's timing tables
+# the slow and fast corners of both grades, from sign-off's timing tables
 trial-paths:
-	@test -d $(TRIAL_SIGNOFF_OUT)/timing/func || { echo "FAIL trial-paths: no sign-off timing in $(TRIAL_SIGNOFF_OUT)"; exit 1; }
 	@pins=$$(awk -F, '$$1 == "move" || $$1 == "connect" && $$2 ~ /\.u_flop[01]\/(D|RESET_B)$$/ { print $$2 }' $(TRIAL_CHANGE) | sort -u); \
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  table=$(TRIAL_SIGNOFF_OUT)/timing/func/$$corner/sta.tsv; \
-	  test -f $$table || { echo "FAIL trial-paths: no $$table"; exit 1; }; \
-	  for pin in $$pins; do \
-	    instance=$${pin%/*}; name=$${pin##*/}; \
-	    awk -F'\t' -v instance="$$instance" -v name="$$name" -v corner=$$corner '$$1 == "slack" && \
-	      ($$6 == instance "/" name || index($$6, instance "$$_") == 1 && substr($$6, length($$6) - length(name)) == "/" name) \
-	      { printf "%-16s %-40s %-9s %8.3f ns from %s\n", corner, instance "/" name, $$3, $$5, $$7; found = 1 } \
-	      END { if (!found) { print "FAIL trial-paths: " instance "/" name " not in " corner; exit 1 } }' $$table || exit 1; \
+	for grade in standard fast; do \
+	  out=$$(test $$grade = fast && echo $(TRIAL_SIGNOFF_OUT_FAST) || echo $(TRIAL_SIGNOFF_OUT)); \
+	  test -d $$out/timing/func || { echo "FAIL trial-paths: no sign-off timing in $$out"; exit 1; }; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    table=$$out/timing/func/$$corner/sta.tsv; \
+	    test -f $$table || { echo "FAIL trial-paths: no $$table"; exit 1; }; \
+	    for pin in $$pins; do \
+	      instance=$${pin%/*}; name=$${pin##*/}; \
+	      awk -F'\t' -v instance="$$instance" -v name="$$name" -v grade=$$grade -v corner=$$corner '$$1 == "slack" && \
+	        ($$6 == instance "/" name || index($$6, instance "$$_") == 1 && substr($$6, length($$6) - length(name)) == "/" name) \
+	        { printf "%-8s %-16s %-40s %-9s %8.3f ns from %s\n", grade, corner, instance "/" name, $$3, $$5, $$7; found = 1 } \
+	        END { if (!found) { print "FAIL trial-paths: " instance "/" name " not in " grade " " corner; exit 1 } }' $$table || exit 1; \
+	    done; \
 	  done; \
 	done
 

@@ -3,22 +3,23 @@ name = "dragonera_ec-trial"
 design = "build/eco_trial/design.json"
 
 [vars]
+source = "build/eco_trial/src"
 release_def = "build/eco_trial/start/final.def"
 trial_def = "build/eco_trial/flow/final.def"
 
 # MODES
-# The trial adds no port, so the release's constraints hold.
+# The trial's copy of the constraints, which its patches leave as the release's, since it adds no port
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$source/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$source/constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["$source/constraints/capture.sdc"]
 
 # LAYOUT FILES
 # The synthesized netlist of the patched RTL is the reference of the equivalence proof.
@@ -27,13 +28,13 @@ synth = "build/eco_trial/flow/synth/dragonera_ec.v"
 def = "$trial_def"
 gds = "build/eco_trial/flow/final.gds"
 
-# RELEASE 2.1 LAYOUT
+# RELEASE 3.0 LAYOUT
 [frozen]
 start = "$release_def"
 keep = ["base_layers", "pins", "outline"]
 
 # POWER
-# The window of release 2.1's workload run
+# The standard grade's window of the workload run
 [power]
 from_ns = 11306.071
 to_ns = 278413.3
@@ -50,7 +51,7 @@ scheme = "synchroniser"
 from = ["u_spare_sym_09.u_flop0"]
 reason = "TX_SEEN is a level that rises once between sym resets and falls only in a sym reset, which also holds both pclk stages in reset"
 
-# RELEASE 2.1 TARGETS
+# STANDARD GRADE TARGETS
 [[goal]]
 figure = "power_mw"
 max = 63.081
