@@ -21,23 +21,42 @@ dragonera_ec,timed_endpoints,43390
 dragonera_ec,wire_length_um,3.07716e+06
 dragonera_ec-trial,bench_block_cycles,1026
 dragonera_ec-trial,bench_latency_samples,96
-dragonera_ec-trial,cell_area_um2,920899
+dragonera_ec-trial,cell_area_um2,924497
 dragonera_ec-trial,core_area_um2,3.03424e+06
 dragonera_ec-trial,die_area_um2,3.11114e+06
 dragonera_ec-trial,excepted_endpoints,7121
 dragonera_ec-trial,exceptions,44
-dragonera_ec-trial,hold_slack_ns,0.046918
+dragonera_ec-trial,hold_slack_ns,0.042804
 dragonera_ec-trial,latency_spread_samples,0
 dragonera_ec-trial,max_delays_ns,7
 dragonera_ec-trial,period_ns,8.333
-dragonera_ec-trial,power_mw,54.3122
-dragonera_ec-trial,setup_slack_ns,0.505647
-dragonera_ec-trial,synth_cells,48286
+dragonera_ec-trial,power_mw,54.4659
+dragonera_ec-trial,setup_slack_ns,1.09036
+dragonera_ec-trial,synth_cells,49061
 dragonera_ec-trial,timed_endpoints,43426
 dragonera_ec-trial,trial_cells_removed,0
 dragonera_ec-trial,trial_cells_resized,0
-dragonera_ec-trial,trial_nets_rerouted,95
-dragonera_ec-trial,wire_length_um,3.11051e+06
+dragonera_ec-trial,trial_nets_rerouted,97
+dragonera_ec-trial,wire_length_um,3.08905e+06
+dragonera_ec-trial-fast,bench_block_cycles,1026
+dragonera_ec-trial-fast,bench_latency_samples,96
+dragonera_ec-trial-fast,cell_area_um2,924497
+dragonera_ec-trial-fast,core_area_um2,3.03424e+06
+dragonera_ec-trial-fast,die_area_um2,3.11114e+06
+dragonera_ec-trial-fast,excepted_endpoints,7121
+dragonera_ec-trial-fast,exceptions,44
+dragonera_ec-trial-fast,hold_slack_ns,0.042804
+dragonera_ec-trial-fast,latency_spread_samples,0
+dragonera_ec-trial-fast,max_delays_ns,6.3
+dragonera_ec-trial-fast,period_ns,7.576
+dragonera_ec-trial-fast,power_mw,59.7819
+dragonera_ec-trial-fast,setup_slack_ns,0.333356
+dragonera_ec-trial-fast,synth_cells,49061
+dragonera_ec-trial-fast,timed_endpoints,43426
+dragonera_ec-trial-fast,trial_cells_removed,0
+dragonera_ec-trial-fast,trial_cells_resized,0
+dragonera_ec-trial-fast,trial_nets_rerouted,97
+dragonera_ec-trial-fast,wire_length_um,3.08905e+06
 dragonera_ec_fast,bench_block_cycles,1026
 dragonera_ec_fast,bench_latency_samples,96
 dragonera_ec_fast,cell_area_um2,924497
