@@ -67,6 +67,30 @@ puts $out "# mode $::env(CHECK_MODE) corner $::env(CHECK_CORNER)"
 # is the late latency plus the hold time less the early data delay. Both carry the SDC's derates,
 # which the model's checks include.
 # An edge given at the port itself is not kept apart, so it is given at the pins that the port drives.
+# Each figure is the largest over the port's endpoints, as the model takes it, and need not lie on the
+# worst-slack path. The reset ports' max_delay ignores clock latency, so their slack ranks the endpoints
+# without the latency that the figure subtracts.
+proc input_figure {side args} {
+  set worst ""
+  foreach end [find_timing_paths {*}$args -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    set target [$end target_clk_edge]
+    if {$target eq "NULL" || [$target transition] ne "^"} {
+      continue
+    }
+    set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+    set latency [$end target_clk_delay]
+    if {$side eq "max"} {
+      set figure [expr {$delay + [$end margin] - $latency}]
+    } else {
+      set figure [expr {$latency + [$end margin] - $delay}]
+    }
+    if {$worst eq "" || $figure > [lindex $worst 0]} {
+      set worst [list $figure [get_full_name [$end pin]]]
+    }
+  }
+  return $worst
+}
+
 foreach port $inputs {
   set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
   if {![llength $loads]} {
@@ -76,19 +100,11 @@ foreach port $inputs {
   foreach clock $clocks {
     foreach edge {rise fall} {
       set launch [list -from [get_clocks $clock] -${edge}_through $loads -to [get_clocks $clock]]
-      set path [worst_path {*}$launch -path_delay max]
-      if {$path ne "" && [dict get $path target_clock_edge] eq "rise"} {
-        set source [dict get $path source_path]
-        set delay [expr {[dict get [lindex $source end] arrival] - [dict get [lindex $source 0] arrival]}]
-        set latency [dict get [lindex [dict get $path target_clock_path] end] arrival]
-        puts $out "setup $port $clock $edge [ns [expr {$delay + [dict get $path margin] - $latency}]] [dict get $path endpoint]"
-      }
-      set path [worst_path {*}$launch -path_delay min]
-      if {$path ne "" && [dict get $path target_clock_edge] eq "rise"} {
-        set source [dict get $path source_path]
-        set delay [expr {[dict get [lindex $source end] arrival] - [dict get [lindex $source 0] arrival]}]
-        set latency [dict get [lindex [dict get $path target_clock_path] end] arrival]
-        puts $out "hold $port $clock $edge [ns [expr {$latency + [dict get $path margin] - $delay}]] [dict get $path endpoint]"
+      foreach {side kind} {max setup min hold} {
+        set worst [input_figure $side {*}$launch]
+        if {$worst ne ""} {
+          puts $out "$kind $port $clock $edge [ns [lindex $worst 0]] [lindex $worst 1]"
+        }
       }
     }
   }
