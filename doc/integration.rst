@@ -369,9 +369,12 @@ Its sign-off configuration freezes the base layers, the pins and the outline aga
 DEF, with goals of no cell added and none moved, and compares the ECO netlist with the resynthesized copy of
 the RTL. A trial of release 1.1's size, a register at 0x044 with three scratch bits and a synchronized
 sym-domain flag, took 24 spare cells by u_apb, a sym flop, an OR2 and five buffers, rerouted 95 nets and changed no
-cell (run 20). That trial is not part of any release. On release 3.0's layout the trial is signed off by
-its configuration and by a fast twin of it (``signoff/dragonera_ec_trial_fast.toml``), so that a metal-only
-fix is held to the fast grade's limits as well.
+cell (run 20). That trial is not part of any release. On release 3.0's layout the same change list routed 87
+nets again and changed no cell (run 24). There the trial is signed off by its configuration (SIGNOFF PASS)
+and by a fast twin of it (``signoff/dragonera_ec_trial_fast.toml``), so that a metal-only fix is held to the
+fast grade's limits as well. The twin passed every check but the frozen bench's ``apb`` run and the three
+that need every bench run, as the fast configuration does, and its worst hold is +0.043 ns into the TX_SEEN
+flop at the fast corner.
 
 Hand-off views
 --------------

@@ -920,7 +920,10 @@ the trial layout's netlist, and ``make trial-bench-release`` shows it failing on
 0x044 answers with PSLVERR. The trial's copy of the main bench adds TRIAL to its register table, since the
 sweep of unmapped addresses would read 0x044 as an error. ``make trial-refusals`` shows the ECO stage refusing
 three bad change lists, and ``make trial-frozen-added`` shows sign-off's frozen check failing on the same
-change made with one new cell. The own checks were not run on the trial layout.
+change made with one new cell. On release 3.0's layout (run 24) ``make trial-own-checks`` runs the own checks
+that do not read the register map on the trial layout (chains, scan shift, the four-state reset of the
+netlist, the controllers' pulses at both grades), and all pass. The lockstep check is not run there, since
+the trial adds a register that release 1.1 does not have.
 
 Release 3.0: fast grade
 -----------------------
