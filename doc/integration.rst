@@ -426,6 +426,11 @@ constraints and must equal the views, and each model's minimum periods must fit 
    capture fast  530   1.1              hold, ``scan_in[7]``      16.4              hold, ``apb_paddr[2]``
    ============  ====  ===============  ========================  ================  ======================
 
+On release 3.0's layout (run 23) every model passes, with model and flat timing at most 43.3 ps apart at the
+slow corner and 17.8 ps at the fast one. The flat figure of an input arc is the largest over all endpoints of
+the port, as the model takes it. Taken from the worst-slack path, it would have come from another endpoint
+for ``sym_rst_n`` in shift, where the reset ports' bound ranks endpoints without their clock latency.
+
 The models have the arcs of release 1.1's, ``apb_irq`` included, and the clock tree paths agree with flat
 timing within 0.3 ps.
 

@@ -193,3 +193,19 @@ SRAMs.
      - 0
      - 0 (extra rules too)
      - 924,497
+   * - `23 <23_release_3_0.rst>`_ release 3.0 from a clean checkout, both grades
+     - SIGNOFF PASS (standard, release); fast: every check but bench ``apb``, coverage, mutants and gatesim
+     - 1.090 at 8.333 ns, 0.333 at 7.576 ns
+     - 0
+     - 0.055
+     - 0
+     - 0
+     - 924,497
+   * - `24 <24_trial_eco_3_0.rst>`_ trial metal-only ECO on release 3.0's layout (not released)
+     - SIGNOFF PASS (trial configuration), SIGNOFF OPEN (fast twin: the same bench items)
+     - 1.090 at 8.333 ns, 0.333 at 7.576 ns
+     - 0
+     - 0.043
+     - 0
+     - 0 (extra rules too)
+     - 924,497
