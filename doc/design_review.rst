@@ -484,7 +484,8 @@ the numbering above.
      - minor
      - A fast twin of the trial configuration, ``signoff/dragonera_ec_trial_fast.toml``, with the fast
        limits, constraints, power window and goals and the same frozen base layers.
-     - both trial configurations to SIGNOFF PASS on release 3.0's trial layout
+     - both trial configurations on release 3.0's trial layout (run 24): the trial configuration SIGNOFF
+       PASS, the fast twin SIGNOFF OPEN on the frozen bench's ``apb`` run only, as the fast configuration
    * - 37
      - Sign-off empties its output folder when it starts, so ``make signoff`` with one folder and one log
        for both configurations would erase the first run's reports.
@@ -492,4 +493,4 @@ the numbering above.
      - ``make signoff`` runs the two configurations side by side at seven threads each, into
        ``build/flow/signoff`` and ``build/flow/signoff_fast`` with the logs ``logs/signoff.log`` and
        ``logs/signoff_fast.log``, and reads the verdict of each.
-     - the two reports of run 22 and of the release run
+     - the two reports of runs 22 and 23, and of the trial's two configurations in run 24
