@@ -143,6 +143,9 @@ reaches its last pin at 2.815 ns, inside the shift budget of 5.0 ns and the capt
 same ends of the bank corridors and by u_bin's east edge. Every edge has free tracks, and detailed routing
 ended with no violation. ``layout.png`` is release 3.0's final layout.
 
+``.ci/run`` (``make ci``, now with the fast configuration's lock and design checks and the CTRL.CLEAR
+monitor at both periods) passed in a clean clone of commit 796ba7f with an empty HOME in 6 minutes.
+
 Releases 1.0, 1.1, 2.0 and 2.1 were built again from their commits in fresh folders (``make gds``, and
 ``make irq-layout`` for release 1.1, at eight threads), and each final DEF equals the one recorded for that
 release byte for byte. A sign-off of release 2.1's commit beside today's lock fails its lock check only, on
