@@ -42,19 +42,6 @@ foreach port $outputs {
   }
 }
 
-proc worst_path {args} {
-  with_output_to_variable text [list report_checks {*}$args -format json -group_path_count 1]
-  set start [string first "\{" $text]
-  if {$start < 0} {
-    return ""
-  }
-  set paths [dict get [json::json2dict [string range $text $start end]] checks]
-  if {![llength $paths]} {
-    return ""
-  }
-  return [lindex $paths 0]
-}
-
 proc ns {seconds} {
   return [format %.4f [expr {$seconds * 1e9}]]
 }
@@ -117,13 +104,43 @@ set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
 
+# Each figure is the latest (max) or earliest (min) arrival over the port's paths from the clock's rising
+# edge, as the model takes it. It need not lie on the worst-slack path, since a max_delay bound or a
+# falling launch edge ranks the paths by other figures than this arrival.
+set path_limit 10000
+
+proc output_figure {side args} {
+  global path_limit
+  with_output_to_variable text [list report_checks {*}$args -path_delay $side -format json \
+    -group_path_count $path_limit -endpoint_path_count $path_limit]
+  set start [string first "\{" $text]
+  if {$start < 0} {
+    return ""
+  }
+  set paths [dict get [json::json2dict [string range $text $start end]] checks]
+  if {[llength $paths] >= $path_limit} {
+    error "over $path_limit paths for $args"
+  }
+  set best ""
+  foreach path $paths {
+    if {[dict get $path source_clock_edge] ne "rise"} {
+      continue
+    }
+    set arrival [dict get [lindex [dict get $path source_path] end] arrival]
+    if {$best eq "" || ($side eq "max" && $arrival > [lindex $best 0]) || ($side eq "min" && $arrival < [lindex $best 0])} {
+      set best [list $arrival [dict get $path startpoint]]
+    }
+  }
+  return $best
+}
+
 foreach port $outputs {
   foreach clock $clocks {
     foreach edge {rise fall} {
       foreach {side kind} {max clock_to_output_max min clock_to_output_min} {
-        set path [worst_path -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $side]
-        if {$path ne "" && [dict get $path source_clock_edge] eq "rise"} {
-          puts $out "$kind $port $clock $edge [ns [dict get [lindex [dict get $path source_path] end] arrival]] [dict get $path startpoint]"
+        set best [output_figure $side -from [get_clocks $clock] -${edge}_to [get_ports $port]]
+        if {$best ne ""} {
+          puts $out "$kind $port $clock $edge [ns [lindex $best 0]] [lindex $best 1]"
         }
       }
     }

@@ -152,13 +152,15 @@ check-grades: handoff-files
 # Each check must fail on a bad copy: the router's own abstract, which obstructs the keep-out and
 # TopMetal2; the hand-off LEF with tx_sym[0] on Metal2 and VDD on Metal5; the hand-off LEF without the
 # pin HANDOFF_PIN; the same pin moved 400 um west along the north edge, away from the other APB outputs;
-# the slow func model in place of the fast one, as a session with both corners loaded would write it; a
-# fast grade whose sym_clk setup uncertainty was scaled with the period (0.227 ns), which changes the
-# models' minimum periods; a fast func SDC with the ADC input budget scaled with the period (5.2 ns); and
-# a standard func SDC with sym_clk at 5 ns, below every model's minimum period.
+# the slow func model in place of the fast one, as a session with both corners loaded would write it; the
+# slow func model with the rising clock-to-output arc of HANDOFF_PIN lowered by 25 ps, past the 20 ps
+# that the Liberty check allows; a fast grade whose sym_clk setup uncertainty was scaled with the period
+# (0.227 ns), which changes the models' minimum periods; a fast func SDC with the ADC input budget scaled
+# with the period (5.2 ns); and a standard func SDC with sym_clk at 5 ns, below every model's minimum
+# period.
 HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
 
-handoff-bad: handoff-files $(HANDOFF_CHECKS)/flat_func_fast.txt
+handoff-bad: handoff-files $(HANDOFF_CHECKS)/flat_func_fast.txt $(HANDOFF_CHECKS)/flat_func_slow.txt
 	@mkdir -p $(HANDOFF_BAD)
 	awk '/^  PIN tx_sym\[0\]$$/ { pin = 1 } pin && /^ *LAYER Metal3 ;/ { sub("Metal3", "Metal2"); pin = 0 } \
 	  /^  PIN VDD$$/ { supply = 1 } supply && /^ *LAYER TopMetal1 ;/ { sub("TopMetal1", "Metal5"); supply = 0 } { print }' \
@@ -187,6 +189,17 @@ handoff-bad: handoff-files $(HANDOFF_CHECKS)/flat_func_fast.txt
 	  > $(HANDOFF_BAD)/liberty.out 2>&1
 	grep -m 1 "^CHECK FAIL" $(HANDOFF_BAD)/liberty.out
 	grep -m 1 "^FAIL clock_to_output_max us_valid" $(HANDOFF_BAD)/liberty.txt
+	awk -v pin=$(HANDOFF_PIN) -v delta=0.025 'function lower(line, out) { out = ""; \
+	    while (match(line, /[0-9]+\.[0-9]+/)) { out = out substr(line, 1, RSTART - 1) \
+	      sprintf("%.5f", substr(line, RSTART, RLENGTH) - delta); line = substr(line, RSTART + RLENGTH) } return out line } \
+	  /^ *pin\(/ { inside = index($$0, "pin(\"" pin "\")") > 0 } inside && /^ *timing\(\)/ { early = 0 } \
+	  inside && /sdf_cond/ { early = 1 } inside && !early && /^ *cell_rise\(/ { table = 1; arcs++ } \
+	  table && /values|^ *"/ { $$0 = lower($$0); lowered++ } table && /}/ { table = 0 } { print } \
+	  END { if (arcs != 1 || !lowered) exit 1 }' $(HANDOFF)/$(DESIGN)_func_slow.lib > $(HANDOFF_BAD)/lowered.lib
+	! $(PYTHON) scripts/check_liberty.py --model $(HANDOFF_BAD)/lowered.lib \
+	  --flat $(HANDOFF_CHECKS)/flat_func_slow.txt --load $(HANDOFF_LOAD) --report $(HANDOFF_BAD)/lowered.txt \
+	  > $(HANDOFF_BAD)/lowered.out 2>&1
+	grep -m 1 "^FAIL clock_to_output_max $(HANDOFF_PIN) *pclk *rise" $(HANDOFF_BAD)/lowered.txt
 	@$(call grade_sdc_copies,$(HANDOFF_BAD)/models/sdc)
 	echo "set_clock_uncertainty -setup 0.227 [get_clocks sym_clk]" >> $(HANDOFF_BAD)/models/sdc/fast/func.sdc
 	@$(call grade_models,$(HANDOFF_BAD)/models,slow)
