@@ -501,12 +501,50 @@ A handler reads STATUS, serves the flags that it finds set, and writes them back
 ``apb_irq`` falls one pclk cycle after the end of that write's access phase, so a handler that returns at once
 can still see it high for that cycle.
 
+Blocks in the sample stream
+---------------------------
+
+The rx side counts the ADC samples that it takes. ``rx_rst_n`` is synchronized, so the rx logic leaves reset on
+the second rising edge of rx_clk after the port rises, and the first sample that it can take is one whose
+``adc_valid`` is high at the third rising edge. Block ``k`` holds the samples ``64 k`` to ``64 k + 63`` that the
+rx side has taken since its reset ended. A sample given before that third edge, or refused as an overrun, is not
+counted, so an overrun moves every later block boundary by one sample. A sym or pclk reset alone leaves the count
+and the boundaries where they were.
+
+A block starts in sym_clk once the rx side's count, seen through the write pointer's synchronizer, reaches a
+multiple of 64, and the datapath then requests the configuration snapshot.
+
 Configuration snapshot
 ----------------------
 
 The snapshot takes ENABLE, FREEZE, STEP, LEAK, DELTA and a pending CLEAR at the pclk edge on which the
 synchronized snapshot request is first seen. The request is raised at every block start and after a sym reset.
 The datapath keeps the snapshot for the whole block.
+
+The snapshot edge follows the rising rx_clk edge that takes a block's last sample by two rx_clk cycles (the
+input register and the write pointer), five to six sym_clk cycles (the pointer's synchronizer, the block start
+and the request) and two to three pclk cycles (the request's synchronizer). A write whose access phase ends
+before the snapshot edge is carried by that snapshot, and one that ends on it or later by the next block's.
+
+.. list-table:: Snapshot window after the edge that takes a block's last sample
+   :header-rows: 1
+
+   * - Grade
+     - sym_clk, rx_clk
+     - Earliest snapshot edge
+     - Latest snapshot edge
+   * - standard
+     - 8.333 ns, 10.416 ns
+     - 102.5 ns
+     - 130.8 ns
+   * - fast
+     - 7.576 ns, 9.470 ns
+     - 96.8 ns
+     - 124.4 ns
+
+The bounds are ``2 Trx + 5 Tsym + 2 Tpclk`` and ``2 Trx + 6 Tsym + 3 Tpclk`` with pclk at 20 ns, before clock
+insertion delays. A write that ends inside the window can be taken by either block. Software that needs to know
+which block takes a write keeps it at least one sample period away from the window.
 
 Concurrent requests
 -------------------
@@ -518,8 +556,8 @@ Concurrent requests
      - Outcome
    * - APB write near a block start
      - A write whose access phase ends before the snapshot edge is used from this block on, a later one from
-       the next block. Which of the two applies is not visible to software for a write within about four pclk
-       cycles of a block start.
+       the next block. For a write inside the snapshot window (see Configuration snapshot) software cannot
+       know which of the two applies.
    * - Several fields written across a block start
      - Each register is taken as it stands at the snapshot, so a block can use a new STEP with an old LEAK. To
        change several fields together, set FREEZE first and clear it after the last write.
