@@ -1,7 +1,7 @@
 diff --git a/tb/dragonera_ec_tb.sv b/tb/dragonera_ec_tb.sv
 --- a/tb/dragonera_ec_tb.sv
 +++ b/tb/dragonera_ec_tb.sv
-@@ -1113,6 +1113,8 @@ module dragonera_ec_tb;
+@@ -1146,6 +1146,8 @@ module dragonera_ec_tb;
  
      // unmapped addresses: PSLVERR, read data 0, no effect
      for (int address = 12'h040; address < 4096; address += 4) begin
