@@ -6,6 +6,7 @@ LOCKSTEP_COMMIT    := 9c2d46d
 LOCKSTEP_REFERENCE := $(LOCKSTEP)/release_1.1
 LOCKSTEP_SEEDS     ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_NETLIST_SEEDS ?= 1 2 3
+LOCKSTEP_PERIODS   ?= 8.333 7.576
 CHECK_NETLIST      ?= $(BUILD)/final.v
 LOCKSTEP_SRAMS     := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                       $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -13,6 +14,7 @@ LOCKSTEP_SRAMS     := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
 LOCKSTEP_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_MODELS         := tests/models/kit_cells.sv
 LOCKSTEP_SIMULATE  := tools/simulate.sh --threads 4
+LOCKSTEP_JOBS      ?= 2
 
 .PHONY: lockstep-reference check-lockstep check-lockstep-netlist lockstep-bad
 
@@ -21,7 +23,7 @@ lockstep-reference:
 
 # RTL AGAINST RTL
 check-lockstep: lockstep-reference
-	@LOCKSTEP_SEEDS="$(LOCKSTEP_SEEDS)" tests/lockstep/run_rtl.sh $(LOCKSTEP)/rtl $(LOCKSTEP_REFERENCE)/files.f \
+	@LOCKSTEP_SEEDS="$(LOCKSTEP_SEEDS)" LOCKSTEP_PERIODS="$(LOCKSTEP_PERIODS)" tests/lockstep/run_rtl.sh $(LOCKSTEP)/rtl $(LOCKSTEP_REFERENCE)/files.f \
 	  $(KIT_MODELS) $(LOCKSTEP_SRAMS) $(RTL_FILES) && echo "PASS check-lockstep" || { echo "FAIL check-lockstep"; exit 1; }
 
 # NETLIST AGAINST RTL
@@ -33,15 +35,18 @@ check-lockstep-netlist: lockstep-reference
 	@printf '%s\n' +define+FUNCTIONAL tests/lockstep/lockstep_tb.sv $$(cat $(LOCKSTEP_REFERENCE)/files.f) \
 	  $(CHECK_NETLIST) $(LOCKSTEP_SRAMS) "-v $(LOCKSTEP_CELLS)/sg13g2_stdcell.v" "-v $(LOCKSTEP_CELLS)/sg13g2_udp.v" \
 	  > $(LOCKSTEP)/netlist/files.f
-	@status=0; for seed in $(LOCKSTEP_NETLIST_SEEDS); do \
-	  log=$(LOCKSTEP)/netlist/seed_$$seed.log; \
-	  timeout 900 $(LOCKSTEP_SIMULATE) --top lockstep_tb --netlist --list $(LOCKSTEP)/netlist/files.f \
-	    +netlist +seed=$$seed > $$log 2>&1; \
-	  if [ $$? -eq 0 ] && grep -q "^LOCKSTEP PASS" $$log; then \
-	    echo "PASS lockstep netlist seed $$seed: $$(grep -m 1 '^compared' $$log | cut -d' ' -f2) comparisons"; \
+	@for period in $(LOCKSTEP_PERIODS); do for seed in $(LOCKSTEP_NETLIST_SEEDS); do \
+	  echo "timeout 900 $(LOCKSTEP_SIMULATE) --top lockstep_tb --netlist --list $(LOCKSTEP)/netlist/files.f" \
+	    "+netlist +seed=$$seed +period_ns=$$period > $(LOCKSTEP)/netlist/seed_$${seed}_$$period.log 2>&1;" \
+	    "echo simulator exit \$$? >> $(LOCKSTEP)/netlist/seed_$${seed}_$$period.log"; \
+	done; done | xargs -P $(LOCKSTEP_JOBS) -I COMMAND sh -c 'COMMAND'; \
+	status=0; for period in $(LOCKSTEP_PERIODS); do for seed in $(LOCKSTEP_NETLIST_SEEDS); do \
+	  log=$(LOCKSTEP)/netlist/seed_$${seed}_$$period.log; \
+	  if grep -q "^LOCKSTEP PASS" $$log && grep -q "^simulator exit 0$$" $$log && grep -q "^lockstep seed $$seed, sym_clk $$(printf %.3f $$period) ns," $$log; then \
+	    echo "PASS lockstep netlist seed $$seed at $$period ns: $$(grep -m 1 '^compared' $$log | cut -d' ' -f2) comparisons"; \
 	  else grep -m 10 "^MISMATCH" $$log; grep -m 1 "^LOCKSTEP FAIL" $$log; \
-	    echo "FAIL lockstep netlist seed $$seed (see $$log)"; status=1; fi; \
-	done; \
+	    echo "FAIL lockstep netlist seed $$seed at $$period ns (see $$log)"; status=1; fi; \
+	done; done; \
 	if [ $$status -ne 0 ]; then echo "FAIL check-lockstep-netlist ($(CHECK_NETLIST))"; exit 1; fi; \
 	echo "PASS check-lockstep-netlist ($(CHECK_NETLIST))"
 
@@ -72,7 +77,7 @@ lockstep-bad: lockstep-reference
 	  END { if (cut != 1) exit 1 }' $(CHECK_NETLIST) > $(LOCKSTEP_BAD)/final.v || \
 	  { echo "FAIL lockstep-bad: no single driver of apb_irq in $(CHECK_NETLIST)"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-lockstep-netlist CHECK_NETLIST=$(LOCKSTEP_BAD)/final.v \
-	  LOCKSTEP_NETLIST_SEEDS=1 LOCKSTEP=$(LOCKSTEP_BAD) > $(LOCKSTEP_BAD)/netlist.out 2>&1; \
+	  LOCKSTEP_NETLIST_SEEDS=1 LOCKSTEP_PERIODS=8.333 LOCKSTEP=$(LOCKSTEP_BAD) > $(LOCKSTEP_BAD)/netlist.out 2>&1; \
 	  status=$$?; grep -E "^(MISMATCH|PASS|FAIL)" $(LOCKSTEP_BAD)/netlist.out; \
 	  if [ $$status -eq 0 ] || ! grep -q "^MISMATCH .*: apb_irq is" $(LOCKSTEP_BAD)/netlist.out; then \
 	    echo "FAIL lockstep-bad: the netlist check passed apb_irq tied low"; exit 1; fi

@@ -149,7 +149,8 @@ module lockstep_tb;
   int  rx_ppm     = 0;
   int  timeout_us = 1000;
   bit  netlist    = 1'b0;
-  real sym_half   = SYM_PERIOD_NS / 2.0;
+  real sym_period = SYM_PERIOD_NS;   // 7.576 at the fast grade
+  real sym_half;
   real rx_half;
 
   // The bench draws every random number from one generator of its own, so that a seed gives the same
@@ -172,13 +173,15 @@ module lockstep_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_us=%d", timeout_us));
     netlist = $test$plusargs("netlist");
+    void'($value$plusargs("period_ns=%f", sym_period));
+    sym_half = sym_period / 2.0;
     random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
 
     // A drift of up to 0.6% between rx_clk and sym_clk moves the block starts against the decimator, so
     // transmit slips also come without the slip event.
     rx_ppm = random_range(0, 12000) - 6000;
     void'($value$plusargs("rx_ppm=%d", rx_ppm));
-    rx_half = SYM_PERIOD_NS * 1.25 * (1.0 - rx_ppm * 1.0e-6) / 2.0;
+    rx_half = sym_period * 1.25 * (1.0 - rx_ppm * 1.0e-6) / 2.0;
     configured = 1'b1;
   end
 
@@ -805,9 +808,10 @@ module lockstep_tb;
     pclk_rst_n = 1'b1;
     #0.5;
     if (netlist)
-      $display("lockstep seed %0d, rx_clk %0d ppm against sym_clk, netlist run", seed, rx_ppm);
+      $display("lockstep seed %0d, sym_clk %0.3f ns, rx_clk %0d ppm against sym_clk, netlist run", seed, sym_period,
+               rx_ppm);
     else
-      $display("lockstep seed %0d, rx_clk %0d ppm against sym_clk", seed, rx_ppm);
+      $display("lockstep seed %0d, sym_clk %0.3f ns, rx_clk %0d ppm against sym_clk", seed, sym_period, rx_ppm);
 
     // POWER-UP
     // Every register and memory of both releases starts at random, so nothing is judged before the resets
