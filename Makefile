@@ -99,6 +99,7 @@ include scripts/power/power_table.mk
 include scripts/power/baseline.mk
 include tests/lockstep/lockstep.mk
 include tests/clear/clear.mk
+include tests/probe/probe.mk
 include eco/metal.mk
 
 $(FLOORPLAN): $(BUILD)/floorplan.sig
@@ -214,6 +215,7 @@ ci: tools-present
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/$(DESIGN)_fast.toml --only lock,design
 	$(MAKE) check-clear
+	$(MAKE) check-apb-bad
 	$(MAKE) check-lockstep
 	$(MAKE) gpl
 	$(MAKE) check-spares-netlist
