@@ -2,7 +2,7 @@
 # The baseline of the release 2.0 power goal. Release 1.1's layout is rebuilt from its own commit in a
 # folder of its own, and its sign-off configuration is read with the window added, so that the power
 # run differs from run 13's only in the window. POWER_FROM_NS and POWER_TO_NS are the window that
-# power-duty finds in the frozen bench's workload run.
+# power-duty finds in the bench's workload run.
 BASELINE_COMMIT  := 9c2d46d
 BASELINE_DIR     := $(dir $(BUILD))release_1_1
 BASELINE_OUT     := $(dir $(BUILD))power/baseline_signoff

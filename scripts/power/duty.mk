@@ -1,6 +1,6 @@
 # REGISTER DUTY AND SRAM ACCESSES
 # The RTL is elaborated with each register's load condition as synthesis infers it, probed and run
-# under the frozen bench's workload. The first run finds the steady-state window, the second counts
+# under the bench's workload. The first run finds the steady-state window, the second counts
 # in it. A register on a clock gate's output is counted on the gate's input clock and loads while the
 # gate's enable and its own enable are both true. Include after the Makefile's own settings
 # (RTL_FILES, BUILD, PYTHON, MACROS, SRAM_VIEWS). The checkout's tables go to a folder of their own, so

@@ -1,5 +1,5 @@
 # CTRL.CLEAR AT BOTH GRADES
-# The frozen bench's apb run with a monitor bound in, which follows each CLEAR write to the snapshot that
+# The bench's apb run with a monitor bound in, which follows each CLEAR write to the snapshot that
 # takes it and the end of its clear. The bench's own verdict is not judged here.
 CLEAR_DIR    := $(BUILD)/clear
 CLEAR_RTL    ?= $(RTL_FILES)

@@ -1,4 +1,4 @@
-// Follows every CLEAR write in the frozen bench's run and checks it against the interface's snapshot rules.
+// Follows every CLEAR write in the bench's apb run and checks it against the interface's snapshot rules.
 module clear_monitor;
 
   // PROBES
