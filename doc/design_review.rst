@@ -494,3 +494,50 @@ the numbering above.
        ``build/flow/signoff`` and ``build/flow/signoff_fast`` with the logs ``logs/signoff.log`` and
        ``logs/signoff_fast.log``, and reads the verdict of each.
      - the two reports of runs 22 and 23, and of the trial's two configurations in run 24
+   * - 38
+     - The block rule's first sample is one that the design refuses. The rx side takes its first sample on
+       the third rx_clk edge after its reset ends. At 7.576 ns bench sample 1 is driven on the release edge
+       and refused, so the design's blocks begin at bench sample 2, while the bench's power-up and
+       all-resets paths set their origin one sample early. With the phase taken from that origin the collide
+       run's first exact block takes in the changed block's last word, and stepped resets fall before the
+       pointer crossing instead of after it.
+     - serious
+     - The interface counts only the samples that the rx side has taken since its reset ended, and not one
+       refused as an overrun (Blocks in the sample stream). The bench keeps its origin by that rule after
+       every reset and takes every run's block phase from it. A changed block with an exact first or last
+       word fails as straddling a boundary.
+     - the bench at both grades (runs 25 and 26), ``make probe-phase`` (design and bench phases agree in
+       every run at both grades), the stepped resets' ranges printed by each reset run
+   * - 39
+     - The final read passes a clear taken one block late. At 8.333 ns a design whose clear is taken by the
+       second snapshot after the write is done at about 195,940 ns, the polls end at about 182,800 ns reading
+       1 on both designs, and the read of 0 two blocks later also passes the late design.
+     - serious
+     - CTRL.CLEAR must read 0 at the first bench block end after the polls, where the late design still
+       reads 1.
+     - ``make check-apb-bad``: the copy whose clear is taken by the second snapshot fails the ``apb`` run at
+       both grades
+   * - 40
+     - Polling to 165 cycles misses CTRL.CLEAR falling during the bin pass, which runs 128P + 24 cycles after
+       the load and first transform. A copy whose clear is reported done when the bin pass starts drops
+       CTRL.CLEAR about 280 cycles early, after the last poll at both grades, and passes.
+     - serious
+     - The run polls until 165 + 128P sym_clk cycles after the earliest start of the clearing block, and
+       that copy is a bad input.
+     - ``make check-apb-bad``: all four bad copies fail the ``apb`` run at both grades
+   * - 41
+     - A write next to a block end cannot be placed by the sample count. The snapshot follows a block's
+       last sample by about 3 rx_clk, 7 sym_clk and 3 pclk cycles, so a write issued at a bench block end
+       lands before the snapshot and the block just ended takes the clear, and a correct design fails.
+     - serious
+     - The interface gives the snapshot window at both grades (Configuration snapshot). Every CLEAR write
+       of the bench lands at least one sample period outside it, or the run fails, and the run writes once
+       early (sample 8) and once late (sample 56) in a block.
+     - the ``apb`` run at both grades on the RTL and both netlists (runs 25 and 26)
+   * - 42
+     - The probe's figures. The design's output turns exact at bench sample 226 at 8.333 ns and 227 at
+       7.576 ns, one sample after a block start at both, and the bench's phase at 8.333 ns is one sample
+       after the design's, not two.
+     - minor
+     - The figures are corrected in the verification note from a probe run of the project's own.
+     - ``make probe-phase`` on release 3.0's bench and on the corrected bench at both grades (run 25)

@@ -34,6 +34,14 @@ Inputs change 1 ns after the clock edge that launches them. The transmit driver 
 ``tx_sym`` every sym_clk cycle. The ADC driver gives one ``adc_valid`` pulse every 16 rx_clk cycles and
 keeps every sample it sent, indexed from the start of the run.
 
+The bench places blocks by the interface's rule (Blocks in the sample stream) and never by a design signal
+or a judged word. After every rx reset its origin is the first sample that it drives on the second rx_clk
+edge after the release or later, and every sample driven fewer than 12 rx_clk cycles after the last one
+counted is an overrun that moves the origin on by one. The block phase is the origin modulo 64, and the
+rx_clk edge that takes a block's last sample is the bench's block end. A block that a run classes as
+changed must not have an exact first or last word, which would mean that the bench's blocks straddle the
+design's.
+
 How cancelled samples are judged
 --------------------------------
 
@@ -151,9 +159,11 @@ Runs
      - reset values, written values and masks, byte strobes, ignored address bits, PSLVERR and read data
        0 on every unmapped word address, read-only registers, write-one-to-clear flags with their
        counters, clear-on-read BUSY_MAX, COEF_SEL refused before INIT_DONE, during a readback and for
-       partition 2, CLEAR reading 1 until its block is done; an ADC sample 8 rx_clk cycles after the one
-       before is not answered and gives STATUS.OVERRUN and an OVERRUN_COUNT of 1
-     - interface document, Registers; the overrun rule
+       partition 2, CLEAR written at samples 8 and 56 of a block, each at least a sample period from a
+       snapshot window, reading 1 until 165 + 128P sym_clk cycles after the earliest start of the next block
+       and 0 at the block end after that; an ADC sample 8 rx_clk cycles after the one before is not answered
+       and gives STATUS.OVERRUN and an OVERRUN_COUNT of 1
+     - interface document, Registers, Configuration snapshot; the overrun rule
    * - ``collide``
      - register writes against block starts and coefficient updates, each block's words classed as
        exact or changed by the replica
@@ -978,9 +988,7 @@ The apb run at 132 MHz
 At 7.576 ns the ``apb`` run fails with ``CTRL before the clear's bin pass: read 00000000``, from 168,513 ns
 on. The run writes CTRL.CLEAR 2,000 ns after an ADC block ends, and then expects CTRL.CLEAR to read 1 until
 165 sym_clk cycles after the next ADC block boundary, so it assumes that the clear's block starts after that
-boundary. The bench's offsets are fixed in nanoseconds and do not scale with the period, so the write lands
-at a different place in the design's block schedule at each grade. The monitor of the next section shows
-where:
+boundary. The monitor of the next section shows where the write landed in the design's block schedule:
 
 .. list-table::
    :header-rows: 1
@@ -1003,9 +1011,15 @@ clear, exactly as the interface document's Concurrent requests table says (the f
 write). The clear is done at 168,472 ns and CTRL.CLEAR reads 0, while the bench still expects 1 until 165
 cycles after the next ADC block boundary, and it reports the read at 168,513 ns as an error. At 8.333 ns the
 next snapshot comes 8.56 us after the write, the clear ends after the point that the bench waits for, and
-its expectation holds. The design follows the interface at both grades. The bench is frozen, so the miss stands in ``tb/pending`` for the fast configuration: its ``bench``
-check on ``apb`` and, because they need every bench run to pass, its ``coverage``, ``mutants`` and
-``gatesim`` checks.
+its expectation holds. The design follows the interface at both grades. The bench was frozen for release
+3.0, so the miss stood in ``tb/pending`` for the fast configuration: its ``bench`` check on ``apb`` and,
+because they need every bench run to pass, its ``coverage``, ``mutants`` and ``gatesim`` checks.
+
+Release 3.0's account gave the write's delay in nanoseconds as the cause. The probe of release 3.1 shows
+the real one: the run took its block phase from the first exact word that it judged after its register
+sweep, 2 at 8.333 ns and 44 at 7.576 ns, where the design's blocks start at bench samples 64k + 1 and
+64k + 2. Its "ADC block end" at the fast grade was 42 samples after the design's, so the write landed 9
+samples before the design's next block start. Release 3.1 corrects the bench (see below).
 
 CTRL.CLEAR monitor
 ~~~~~~~~~~~~~~~~~~
@@ -1108,3 +1122,161 @@ Not run
 - The fast configuration's ``coverage`` and ``mutants``, which need every bench run to pass.
 - The lockstep check at the fast grade's periods.
 - The hand-off's model and constraint checks on release 3.0's layout, and the unit split of power.
+
+Release 3.1: block phase
+------------------------
+
+Release 3.1 is release 3.0's RTL, constraints and layout with the testbench corrected. Its final DEF is run
+22's. The bench is the project's again, and the change touches only how it places blocks and the ``apb``
+run's CLEAR check. Every other check of the bench stands as it was.
+
+Block phase probe
+~~~~~~~~~~~~~~~~~
+
+``make probe-phase`` binds a monitor into the bench (``tests/probe/``) and runs, at both grades, every run
+that places waits or resets by the bench's phase: ``apb``, ``collide``, both ``drift`` runs, ``reset_sym``,
+``reset_rx``, ``reset_pclk`` and ``scan``. The monitor takes the design's block starts from u_seq and the
+rx side's count, and reports each start against the bench's ``block_phase`` and ``rx_origin``, the snapshot
+edge's distance from the rx_clk edge that took the block's last sample, and the stepped resets' distance
+from the pointer crossing. ``make probe-phase-before`` runs the same on release 3.0's bench, taken from its
+commit. The probe judges nothing. It fails only when a run cannot be built or gives no verdict or no
+monitor row.
+
+.. list-table:: Bench phase against the design's, before and after the correction
+   :header-rows: 1
+
+   * - Run
+     - Design's phase, 8.333 / 7.576 ns
+     - Release 3.0's bench
+     - Corrected bench
+   * - ``apb``
+     - 1 / 2
+     - 2 / 44, no block start agrees (the run fails at 7.576 ns)
+     - 1 / 2, every start agrees
+   * - ``scan``
+     - 1 / 2
+     - one sample early after every all-resets round, 78 of 86 starts disagree
+     - every start agrees
+   * - ``reset_sym``, ``reset_rx``, ``reset_pclk``
+     - 1 / 2
+     - one sample early for the 3 blocks after power-up, then corrected by the first exact word
+     - every start agrees
+   * - ``collide``, ``drift``
+     - 1 / 2
+     - agree
+     - agree
+
+The design's blocks start one sample later at 7.576 ns because the bench drives one sample before the rx
+side can take its first one after power-up at that period, not because the design behaves differently.
+Over all runs the snapshot edge came 103.0 to 130.1 ns after the rx_clk edge that took a block's last
+sample at 8.333 ns, and 97.0 to 124.0 ns at 7.576 ns, inside the interface's window (102.5 to 130.8 ns and
+96.8 to 124.4 ns).
+
+.. list-table:: Stepped resets from the pointer crossing, in sym_clk cycles (rx_clk for ``reset_rx``)
+   :header-rows: 1
+
+   * - Run
+     - Release 3.0's bench, 8.333 / 7.576 ns
+     - Corrected bench, 8.333 / 7.576 ns
+   * - ``reset_sym`` (40 rounds)
+     - -1.4 to 36.0 / -1.9 to 36.0
+     - -2.6 to 35.0 / -3.6 to 34.0
+   * - ``reset_pclk`` (40 rounds)
+     - -1.6 to 36.0 / -1.9 to 36.0
+     - -2.8 to 35.0 / -3.6 to 34.0
+   * - ``reset_rx`` (16 stepped rounds)
+     - -17.1 to 16.6 / -16.5 to 17.0
+     - -17.1 to 15.6 / -16.5 to 16.0
+   * - ``scan`` (7 all-resets rounds)
+     - -12.4 to 12.1 / -12.5 to 12.1
+     - 1.0 to 30.1 / 1.0 to 30.1
+
+The reset runs also print their stepped resets' range from the bench's own block end. The corrected ranges
+cover the crossing, the block start and the snapshot handshake in every run. Some crossings are estimated
+from the block before, where a reset stopped the pointer, to about one sym_clk cycle.
+
+CLEAR check of the ``apb`` run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run writes CLEAR once at sample 8 and once at sample 56 of a block. It fails if a write's access phase
+ends less than one sample period (16 rx_clk cycles) from the snapshot window of the block end before or
+after it. CTRL.CLEAR must read 1 in every poll until 165 + 128P sym_clk cycles after the earliest start of
+the next block (its block end plus 2 Trx + 3 Tsym), the bin pass's earliest end, and 0 at the bench's next
+block end. The table gives the bench's figures from sign-off's runs and the CTRL.CLEAR monitor's
+(``make check-clear``), in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, write
+     - Written
+     - Block end after it
+     - Snapshot
+     - Last poll
+     - Clear done
+     - Read 0
+   * - standard, sample 8
+     - 172,292
+     - 181,414
+     - 181,532
+     - 184,932
+     - 185,272
+     - 192,092
+   * - standard, sample 56
+     - 212,292
+     - 213,412
+     - 213,532
+     - 216,952
+     - 217,272
+     - 224,092
+   * - fast, sample 8
+     - 166,352
+     - 174,645
+     - 174,752
+     - 177,852
+     - 178,172
+     - 184,372
+   * - fast, sample 56
+     - 202,732
+     - 203,737
+     - 203,852
+     - 206,912
+     - 207,252
+     - 213,452
+
+The last poll comes 320 to 340 ns before the clear is done. ``make check-apb-bad`` (in CI) runs the ``apb``
+run on the design and on four copies with one fault each, at both grades. The design passes, and every copy
+fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fault
+     - First error at both grades
+   * - ``no_start``
+     - the snapshot that takes the clear does not start it
+     - CTRL before the clear's bin pass reads 0
+   * - ``second_snapshot``
+     - the snapshot carries the running clear instead of the pending one, so the second snapshot takes it
+     - CTRL after the clearing block reads 4
+   * - ``early_fall``
+     - CTRL.CLEAR is a flag set by the write and ended by the next block's end report, so it falls a block
+       before the clear is done
+     - CTRL before the clear's bin pass reads 0 (the write at sample 8)
+   * - ``bin_start``
+     - the clear is reported done when its bin pass starts
+     - CTRL before the clear's bin pass reads 0
+
+Release 3.0's bench passes ``second_snapshot`` at both grades, ``early_fall`` at 7.576 ns and ``bin_start``
+at 8.333 ns. The ``early_fall`` copy is caught only through the write at sample 8. Each new check of the bench was seen to fail on a
+scratch copy: a write at sample 63 (inside the window), a narrowed margin at sample 62, and an origin one
+sample early (the ``collide`` run reports a straddling block).
+
+Lockstep at both grades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lockstep bench takes ``+period_ns`` and sets rx_clk from it as the testbench does. ``make check-lockstep``
+and ``check-lockstep-netlist`` run every seed at 8.333 ns and 7.576 ns (``LOCKSTEP_PERIODS``), and each log
+must name the period that was asked for. On the RTL seeds 1 to 8 pass at both periods (about 300,000
+comparisons a seed), and on release 3.0's final netlist seeds 1 to 3 pass at both.

@@ -2,7 +2,7 @@
 # The chip team's views of the final layout, gathered in one folder, with constraints for each speed
 # grade. The LEF, Liberty and grade checks run on them, and the target fails unless all pass. Their
 # reports go to a folder beside it.
-HANDOFF_RELEASE     ?= 3.0
+HANDOFF_RELEASE     ?= 3.1
 HANDOFF_LAYOUT      := $(BUILD)
 HANDOFF_STAGE       := $(ROUTED_STAGE)
 HANDOFF_CONSTRAINTS := constraints
