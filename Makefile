@@ -213,7 +213,7 @@ signoff-standard signoff-fast: signoff-%: $(FINAL) $(GDS)
 
 ci: tools-present
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
-	signoff run signoff/$(DESIGN)_fast.toml --only lock,design
+	signoff run signoff/$(DESIGN)_fast.toml --only lock,design,bench
 	$(MAKE) check-clear
 	$(MAKE) check-apb-bad
 	$(MAKE) check-lockstep

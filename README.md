@@ -11,28 +11,27 @@ with sym_clk at 132 MHz and 6.6 MS/s.
 
 ![Final layout of release 3.0: SRAMs named, units shaded, spare groups black, routing not drawn](runs/layout.png)
 
-**Status: release 3.0.** Release 3.0 is release 2.1's RTL laid out again to close at 132 MHz, with 2.1's
-outline, pins, SRAM places and spare groups. Its one layout is signed off at both grades:
-`signoff/dragonera_ec.toml` at 120 MHz with the requirements' limits, and `signoff/dragonera_ec_fast.toml` at
-132 MHz with the fast grade's own (sym_clk 7.576 ns, rx_clk 9.470 ns, every `set_max_delay` bound 6.3 ns
-instead of 7.0 ns, port budgets and uncertainties unchanged). The release run (run 23) built the layout from
-a clean checkout of commit b77e257 with an empty build folder. The standard grade gave SIGNOFF PASS with the
-release bars (30 checks) and +1.090 ns of setup slack. The fast grade passed every check with +0.333 ns of
-setup slack and +0.055 ns of hold, except the frozen testbench's `apb` run and the three checks that need
-every bench run to pass (coverage, mutants, gatesim), which are open items. That run expects a CLEAR to take
-effect one block later than the interface's snapshot rule gives at 7.576 ns, because its delay is in
-nanoseconds. The design follows the rule at both grades (`make check-clear`, verification note, Release
-3.0). Every own check passed at both grades, and `make handoff` passed with constraints for both grades.
-The block draws 54.46 mW at 120 MHz (goal at most 63.08 mW) and 59.78 mW at 132 MHz (goal at most 69.39 mW).
-The metal-only ECO stage's trial change ran on this layout from a clean clone and was signed off at the
-standard grade; its fast twin fails only on the same bench items (run 24). DRC's density rules were not run,
-and IR drop was taken with each rail fed at its TopMetal1 pins.
+**Status: release 3.1.** Release 3.1 is release 3.0's RTL, constraints and layout with the testbench
+corrected, and both grades are signed off on it: `signoff/dragonera_ec.toml` at 120 MHz with the
+requirements' limits, and `signoff/dragonera_ec_fast.toml` at 132 MHz with the fast grade's own (sym_clk
+7.576 ns, rx_clk 9.470 ns, every `set_max_delay` bound 6.3 ns instead of 7.0 ns, port budgets and
+uncertainties unchanged). Release 3.0's testbench placed its blocks one sample early after power-up and all
+resets, and its `apb` run took the block phase from the first word that it judged, 44 samples off the
+design's at 132 MHz, so it failed a correct design there. The bench now counts samples by the interface's
+block rule and checks CLEAR against the snapshot window at both grades (verification note, Release 3.1).
+The release run (run 26) built the layout from a clean checkout of commit a0319a4 with an empty build
+folder. Its final DEF equals run 22's. Both grades gave SIGNOFF PASS with the release bars, with +1.090 ns
+of setup slack at 120 MHz, +0.333 ns at 132 MHz and +0.055 ns of hold, every own check passed at both
+grades, and `make handoff` passed with constraints for both grades. The block draws 54.46 mW at 120 MHz
+(goal at most 63.08 mW) and 59.78 mW at 132 MHz (goal at most 69.39 mW). The metal-only ECO stage's trial
+change, on this layout from a clean clone, was signed off at both grades (run 27). DRC's density rules were
+not run, and IR drop was taken with each rail fed at its TopMetal1 pins.
 
 **RTL freeze.** The outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of 2,063.5 x
 1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization. Releases 2.0 and 2.1 keep it for pin
 compatibility. Release 2.1's RTL is frozen at commit d137055, where its placed layout stands at 53.5% (run 19).
-Its RTL differs from release 2.0's only by the spare groups. Release 3.0 keeps that RTL unchanged, and its
-placed layout stands at 53.6% (run 22). A later RTL change needs a reason from a report, a review or a
+Its RTL differs from release 2.0's only by the spare groups. Releases 3.0 and 3.1 keep that RTL unchanged,
+and their placed layout stands at 53.6% (run 22). A later RTL change needs a reason from a report, a review or a
 failing test.
 
 ## Releases
@@ -44,28 +43,33 @@ failing test.
 | 2.0 | 83b3221 | run 17 (`runs/17_release_2_0.rst`); run 16 with the extra DRC rules | clock gating from RTL, pin-compatible with 1.1, same function at the ports |
 | 2.1 | 7ed42dc | run 21 (`runs/21_release_2_1.rst`); run 19 with `--record` | 70 spare groups for metal-only changes, laid out again from RTL with 2.0's function, pins and outline |
 | 3.0 | b77e257 | run 23 (`runs/23_release_3_0.rst`); run 22 with `--record` and the extra DRC rules | a fast grade at 132 MHz beside the standard grade, one layout signed off at both, with 2.1's RTL, pins and outline |
+| 3.1 | a0319a4 | run 26 (`runs/26_release_3_1.rst`); run 25 with `--record` | release 3.0's layout with the testbench's block phase corrected, both grades signed off |
 
-Release 3.0 is rebuilt and signed off from its commit with
+Release 3.1 is rebuilt and signed off from its commit with
 
     make signoff SIGNOFF_ARGS=--release
     make handoff
 
 `make signoff` builds the layout and runs both configurations side by side, each into a folder and log of its
 own (`build/flow/signoff` with `logs/signoff.log`, `build/flow/signoff_fast` with `logs/signoff_fast.log`),
-and then the own checks at both grades. It exits with an error while the fast grade has open items.
-`make signoff-standard` and `make signoff-fast` run one grade alone. Commits after b77e257 change only
-documents and run records.
+and then the own checks at both grades. It exits with an error unless both give SIGNOFF PASS and every own
+check passes. `make signoff-standard` and `make signoff-fast` run one grade alone. Commits after a0319a4
+change only documents and run records.
 
-Releases 1.0, 1.1, 2.0 and 2.1 are rebuilt exactly from their own commits with the same two commands, each
-with `SIGNOFF_ARGS=--release` for its release bars:
+Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt exactly from their own commits with the same two commands,
+each with `SIGNOFF_ARGS=--release` for its release bars:
 
     git checkout 4b801bf      # release 1.0
     git checkout 9c2d46d      # release 1.1: make signoff builds release 1.0's layout, then the ECO
     git checkout 83b3221      # release 2.0
     git checkout 7ed42dc      # release 2.1
+    git checkout b77e257      # release 3.0
 
 A sign-off of an older commit beside today's lock fails only its lock check where the lock has changed
 since. Release 2.1's commit fails it on the fast grade's limits file, which it does not have (run 23).
+Release 3.0's commit passes it at both grades, since today's lock holds only the two limits files (run 26),
+so its sign-off gives run 23's verdicts: SIGNOFF PASS at the standard grade, and at the fast grade its own
+bench's `apb` run fails, with coverage, mutants and gatesim.
 
 `make power-baseline` rebuilds release 1.1's layout from its commit in a folder of its own and measures its
 power in the steady-state window, the baseline of release 2.0's goal (run 14). `make spare-table` rebuilds
@@ -89,9 +93,9 @@ LEF and Liberty checks pass. The LEF check compares every pin with release 1.1's
 
 ## Targets
 
-Measured on release 3.0's layout in run 23, the release run, except where a row names another run. Run 22, the
-whole sign-off of the same layout (the same final DEF) with `--record`, gave the same figures. Where one value
-is given, it holds at both grades.
+Measured on release 3.1's layout in run 26, the release run, except where a row names another run. The final
+DEF is run 22's, and runs 22, 23 and 25 gave the same figures on it. Where one value is given, it holds at
+both grades.
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Standard grade | Fast grade |
 |---|---|---|---|
@@ -115,39 +119,36 @@ is given, it holds at both grades.
 | Static IR drop | at most 3% per rail | 0.051% VDD, 0.059% VSS, ideal supplies at the TopMetal1 pins | 0.056%, 0.065% |
 | Block period | 1,280 sym_clk cycles, 1,026 exactly since release 2.0 | 1,026 (BUSY_MAX, bench `workload`) | 1,026 |
 | Latency | constant, 96 samples exactly since release 2.0 | 96, spread 0 | 96, spread 0 |
-| Function at the ports | release 1.1's in every cycle | lockstep against release 1.1's RTL passes on the RTL (8 seeds) and the final netlist (3 seeds) | |
+| Function at the ports | release 1.1's in every cycle | lockstep against release 1.1's RTL passes on the RTL (8 seeds) and the final netlist (3 seeds) | the same at 7.576 ns |
 | Power | standard at most 63.08 mW (75% of release 1.1), fast at most 69.39 mW (the same energy a block) | 54.46 mW: registers 16.87, clock tree 13.53, SRAMs 17.33, logic 6.73 | 59.78 mW: 18.50, 14.83, 19.06, 7.40 |
 | Size | about 31,000 placed cells | 48,920 synthesized cells (2,240 of them spare), 1.6 times the estimate | |
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks | 26 checks pass; bench, coverage, mutants and gatesim fail on the frozen bench's `apb` run (open items) |
+| Testbench | twelve runs on the RTL and both netlists, coverage 90%, mutants 26 of 30 and 14 of 20 | all pass; lines 98.3%, branches 96.1%; mutants 27 of 30 and 18 of 20 | the same |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 
-Release 2.1's figures are in run 21's record.
+Release 2.1's figures are in run 21's record, release 3.0's in run 23's.
 
 ## Open items
 
-- The fast grade is not signed off. The frozen testbench's `apb` run fails at 7.576 ns, because it expects a
-  CLEAR written 2,000 ns after an ADC block end to take effect after the next block boundary. At the fast
-  grade the design's next snapshot comes first and takes the clear, as the interface specifies. The item
-  stands in `tb/pending` for the fast configuration and the trial's fast twin (bench `apb`, and coverage,
-  mutants and gatesim, which need every bench run to pass), so a non-release run of either reads OPEN and the
-  release run FAIL on those four checks. `make check-clear` shows the clear rule holding at both grades (runs
-  22 and 23). The bench is frozen for this release, so the item stays open until it changes.
 - The trial's layout on release 3.0 was checked by both trial configurations and by the own checks that do
-  not read the register map (run 24). The lockstep check is not run on it, since the change adds a register.
-  Its hold into the TX_SEEN flop is +0.043 ns at the fast corner, below the release's +0.055 ns.
-- The Liberty check's figures for clock-to-output arcs still come from the worst-slack path, as its input
-  arcs did until run 23. Model and flat timing agree there within 7 ps today, but an output under a
-  max-delay bound could show the same difference.
+  not read the register map (runs 24 and 27). The lockstep check is not run on it, since the change adds a
+  register. Its hold into the TX_SEEN flop is +0.043 ns at the fast corner, below the release's +0.055 ns.
+- The bad copy whose CTRL.CLEAR falls a block before its clear is done is caught only by the `apb` run's
+  write early in a block (`make check-apb-bad`). The `apb` run keeps the coefficients at zero, so a clear
+  that runs a block late while CTRL.CLEAR falls in time is seen by no bench run.
+- The new checks of the testbench (a write inside the snapshot window, an origin one sample early) were seen
+  to fail on scratch copies of the bench that are not kept in the project.
 - The reciprocal's clamp in the bin processor is logic that no input reaches (mutant 18). It stays, because
-  release 2.1's RTL changes only by the spare groups and release 3.0 keeps that RTL.
+  release 2.1's RTL changes only by the spare groups and releases 3.0 and 3.1 keep that RTL.
 - The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`), 1.5
   times without the spare cells. Nothing was padded or cut.
 - The spare groups are 70 and take 3.1% of the cell area, where the plan expected about 2%: a group of the
   plan's mix is 407 um2, and the sym groups must reach every row of the core, because another placement moves
   registers by hundreds of micrometres (run 18). They draw 0.72 mW, against the plan's estimate of 0.1 mW,
   which left out the flops' clock pins.
-- Mutants 8, 18, 21, 101 and 107 survive sign-off's draw (27 of 30 and 18 of 20 caught, runs 19 and 22). Mutant 18
-  is equivalent: the reciprocal's clamp is never reached, as the bin unit bench shows over every denominator.
-  The verification note gives the reason for each.
+- Mutants 8, 18, 21, 101 and 107 survive sign-off's draw at both grades (27 of 30 and 18 of 20 caught, runs
+  19, 22, 25 and 26). Mutant 18 is equivalent: the reciprocal's clamp is never reached, as the bin unit bench
+  shows over every denominator. The verification note gives the reason for each. Release 3.1 changes the
+  bench only where its block phase was wrong, so they have no new test.
 - Synthesis makes no clock gate from this design's load enables (`tools/README.rst`), so the RTL instantiates
   them. The plan expected synthesis to map the enables.
 - The static crossings of capture mode (APB and reset inputs) rest on the tester holding those inputs, as
@@ -168,10 +169,11 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock and design checks, the CTRL.CLEAR monitor at both grades, the lockstep check against release 1.1's RTL, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor and the `apb` run's four bad copies at both grades, the lockstep check against release 1.1's RTL at both grades' periods, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout |
 | `make final` | RTL to GDS, each stage redone only when its inputs' content changes |
 | `make signoff` | the layout from RTL, its whole sign-off at both grades side by side and the project's own checks on it at both grades (`make own-checks-bad` and `make lockstep-bad` show the checks failing on their bad inputs) |
 | `make check-coef-read`, `make report-resets` | u_coef's read into its capture registers on the final layout, and the reset ports' recovery in shift and capture on the placed layout, at the grade of `GRADE` (`standard` or `fast`) |
+| `make probe-phase`, `make probe-phase-before` | a monitor bound into the bench that lists where the design's blocks start against the bench's phase, the snapshot window and the stepped resets' range, in every run that uses the phase at both grades, on the checkout's bench or on release 3.0's |
 | `make paths` | the setup endpoints near the limit in one scene (`SCENE`, `STAGE`), grouped by the units at both ends |
 | `make handoff` | the hand-off views and their LEF and Liberty checks (`make handoff-bad` shows both failing) |
 | `make power-baseline` | release 1.1's layout from its commit and its power in the steady-state window |
