@@ -485,7 +485,8 @@ the numbering above.
      - A fast twin of the trial configuration, ``signoff/dragonera_ec_trial_fast.toml``, with the fast
        limits, constraints, power window and goals and the same frozen base layers.
      - both trial configurations on release 3.0's trial layout (run 24): the trial configuration SIGNOFF
-       PASS, the fast twin SIGNOFF OPEN on the frozen bench's ``apb`` run only, as the fast configuration
+       PASS, the fast twin SIGNOFF OPEN on the frozen bench's ``apb`` run only, as the fast configuration;
+       both SIGNOFF PASS with the corrected bench (run 27)
    * - 37
      - Sign-off empties its output folder when it starts, so ``make signoff`` with one folder and one log
        for both configurations would erase the first run's reports.

@@ -6,8 +6,9 @@ rectangle of 2,083.68 x 1,493.10 um whose north-east corner is a 160 x 160 um ke
 its process monitor beside the line driver. The block routes its signals on Metal2 to Metal5 and its clock
 trees on Metal4 and Metal5, takes its supplies on TopMetal1 straps and leaves TopMetal2 to the chip.
 
-This note describes release 3.0. It is release 2.1's RTL, with its clock gates and spare cells, laid out
-again to close at 132 MHz, and the one layout is signed off at two speed grades. Release 2.0 recovered power
+This note describes release 3.1. It is release 2.1's RTL, with its clock gates and spare cells, laid out
+again in release 3.0 to close at 132 MHz, and the one layout is signed off at two speed grades. Release 3.1
+corrects only the testbench, so its views are release 3.0's. Release 2.0 recovered power
 by clock gating and has the function of release 1.1 at its ports in every cycle, and releases 2.1 and 3.0
 keep that function. The outline, the keep-out, the SRAMs' places and every pin are those of release 1.1, so
 the LEF differs from release 1.1's only inside the block. Figures marked run 22 were measured on release
@@ -372,9 +373,8 @@ sym-domain flag, took 24 spare cells by u_apb, a sym flop, an OR2 and five buffe
 cell (run 20). That trial is not part of any release. On release 3.0's layout the same change list routed 87
 nets again and changed no cell (run 24). There the trial is signed off by its configuration (SIGNOFF PASS)
 and by a fast twin of it (``signoff/dragonera_ec_trial_fast.toml``), so that a metal-only fix is held to the
-fast grade's limits as well. The twin passed every check but the frozen bench's ``apb`` run and the three
-that need every bench run, as the fast configuration does, and its worst hold is +0.043 ns into the TX_SEEN
-flop at the fast corner.
+fast grade's limits as well. With release 3.1's testbench both give SIGNOFF PASS on that layout (run 27),
+and the worst hold is +0.043 ns into the TX_SEEN flop at the fast corner.
 
 Hand-off views
 --------------
@@ -429,7 +429,10 @@ constraints and must equal the views, and each model's minimum periods must fit 
 On release 3.0's layout (run 23) every model passes, with model and flat timing at most 43.3 ps apart at the
 slow corner and 17.8 ps at the fast one. The flat figure of an input arc is the largest over all endpoints of
 the port, as the model takes it. Taken from the worst-slack path, it would have come from another endpoint
-for ``sym_rst_n`` in shift, where the reset ports' bound ranks endpoints without their clock latency.
+for ``sym_rst_n`` in shift, where the reset ports' bound ranks endpoints without their clock latency. Since
+release 3.1 the flat figure of a clock-to-output arc is likewise the latest (or earliest) arrival over the
+port's paths from the clock's rising edge. On this layout it equals the worst-slack path's at every arc of
+the six views.
 
 The models have the arcs of release 1.1's, ``apb_irq`` included, and the clock tree paths agree with flat
 timing within 0.3 ps.
@@ -491,10 +494,9 @@ Not checked by the block's sign-off
   budgets are those of the test sequence, 5.0 ns in shift and three sym_clk periods in capture (25.0 ns at
   the standard grade, 22.7 ns at the fast grade). In run 22 the worst arrival with setup was 2.815 ns over
   6,515 scan-enable pins (the 121 gates' and 140 spare flops' among them), none of them untimed.
-- At the fast grade the frozen testbench's ``apb`` run fails on a timing assumption of its own, not of the
-  design (verification note, Release 3.0). Sign-off's bench check, and with it coverage, mutants and the
-  netlist simulations, therefore stand open in the fast configuration, and the clear rule that the run
-  misjudges is checked at both grades by a monitor of our own.
+- A register write inside the snapshot window after a block's last sample (about 100 to 130 ns, interface
+  document, Configuration snapshot) can be taken by either block. Software that needs a known block for a
+  CLEAR or a configuration change keeps its writes at least one sample period from that window.
 - Equivalence and the RTL comparison ran with ``scan_en`` at 0 and left out ``scan_out[7:0]``. The chains were
   checked by our own shift simulation of the final netlist, in which all eight shifted without a mismatch
   (run 19).

@@ -1280,3 +1280,25 @@ The lockstep bench takes ``+period_ns`` and sets rx_clk from it as the testbench
 and ``check-lockstep-netlist`` run every seed at 8.333 ns and 7.576 ns (``LOCKSTEP_PERIODS``), and each log
 must name the period that was asked for. On the RTL seeds 1 to 8 pass at both periods (about 300,000
 comparisons a seed), and on release 3.0's final netlist seeds 1 to 3 pass at both.
+
+Sign-off at both grades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations gave SIGNOFF PASS on run 22's layout with ``--record`` (run 25) and with the release bars
+from a clean checkout (run 26), with ``tb/pending`` gone. At both grades the twelve runs pass on the RTL and,
+from three random starts and from all ones, on the synthesized and final netlists. Coverage is 98.3% of
+lines and 96.1% of branches, and 27 of 30 mutants and 18 of 20 control mutants are caught. The survivors are
+8, 18, 21, 101 and 107 at both grades, those of release 2.0's table above, with the same reasons. A better
+test for them would change the bench beyond the block phase, which release 3.1 leaves alone.
+
+The trial's two configurations, on release 3.0's layout with the trial change and the corrected bench, both
+gave SIGNOFF PASS with 31 checks (run 27), so the fast twin's bench, coverage, mutants and gatesim pass as well.
+
+Not run in release 3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Better tests for the five surviving mutants.
+- The lockstep check on the trial's layout, whose change adds a register.
+- The new checks of the bench were seen to fail on scratch copies (a write inside the window, a narrowed
+  margin, an origin one sample early), which are not kept as targets. The four design copies of
+  ``make check-apb-bad`` are.

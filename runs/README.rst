@@ -209,3 +209,27 @@ SRAMs.
      - 0
      - 0 (extra rules too)
      - 924,497
+   * - `25 <25_bench_phase.rst>`_ testbench's block phase corrected, both grades on run 22's layout with ``--record``
+     - SIGNOFF PASS (standard and fast), no pending row
+     - 1.090 at 8.333 ns, 0.333 at 7.576 ns
+     - 0
+     - 0.055
+     - 0
+     - 0
+     - 924,497
+   * - `26 <26_release_3_1.rst>`_ release 3.1 from a clean checkout, both grades
+     - SIGNOFF PASS (standard and fast, release bars)
+     - 1.090 at 8.333 ns, 0.333 at 7.576 ns
+     - 0
+     - 0.055
+     - 0
+     - 0
+     - 924,497
+   * - `27 <27_trial_eco_3_1.rst>`_ trial metal-only ECO on release 3.1's layout with the corrected bench (not released)
+     - SIGNOFF PASS (trial configuration and its fast twin)
+     - 1.090 at 8.333 ns, 0.333 at 7.576 ns
+     - 0
+     - 0.043
+     - 0
+     - 0
+     - 924,497

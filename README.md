@@ -9,7 +9,7 @@ SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shif
 two speed grades: the standard grade with sym_clk at 120 MHz and a 6 MS/s upstream grid, and the fast grade
 with sym_clk at 132 MHz and 6.6 MS/s.
 
-![Final layout of release 3.0: SRAMs named, units shaded, spare groups black, routing not drawn](runs/layout.png)
+![Final layout of releases 3.0 and 3.1: SRAMs named, units shaded, spare groups black, routing not drawn](runs/layout.png)
 
 **Status: release 3.1.** Release 3.1 is release 3.0's RTL, constraints and layout with the testbench
 corrected, and both grades are signed off on it: `signoff/dragonera_ec.toml` at 120 MHz with the
