@@ -54,7 +54,7 @@ Release 3.1 is rebuilt and signed off from its commit with
 own (`build/flow/signoff` with `logs/signoff.log`, `build/flow/signoff_fast` with `logs/signoff_fast.log`),
 and then the own checks at both grades. It exits with an error unless both give SIGNOFF PASS and every own
 check passes. `make signoff-standard` and `make signoff-fast` run one grade alone. Commits after a0319a4
-change only documents and run records.
+change only documents, run records and `make ci`, which also runs the fast configuration's bench since then.
 
 Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt exactly from their own commits with the same two commands,
 each with `SIGNOFF_ARGS=--release` for its release bars:
