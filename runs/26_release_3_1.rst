@@ -90,3 +90,11 @@ Own checks and bad inputs
 
 Not run here: DRC's density rules and the kit's extra DRC rules (run 22 ran the latter on the same GDS), and
 IR drop with real supply bumps. The trial's sign-off ran from its own clean clone (run 27).
+
+CI
+--
+
+``.ci/run`` (``make ci``, now with the fast configuration's bench and ``make check-apb-bad``, and the lockstep
+check at both periods) passed from a clean clone of commit 20dbabd with an empty HOME in 6 min 50 s. The
+bench's twelve runs took 44 s in all, over the 40 s that sign-off advises for gatesim and mutants, as since
+release 2.0.
