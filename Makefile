@@ -216,6 +216,7 @@ ci: tools-present
 	signoff run signoff/$(DESIGN)_fast.toml --only lock,design,bench
 	$(MAKE) check-clear
 	$(MAKE) check-apb-bad
+	$(MAKE) check-bench-bad
 	$(MAKE) check-lockstep
 	$(MAKE) gpl
 	$(MAKE) check-spares-netlist

@@ -1269,9 +1269,13 @@ fails:
      - CTRL before the clear's bin pass reads 0
 
 Release 3.0's bench passes ``second_snapshot`` at both grades, ``early_fall`` at 7.576 ns and ``bin_start``
-at 8.333 ns. The ``early_fall`` copy is caught only through the write at sample 8. Each new check of the bench was seen to fail on a
-scratch copy: a write at sample 63 (inside the window), a narrowed margin at sample 62, and an origin one
-sample early (the ``collide`` run reports a straddling block).
+at 8.333 ns. The ``early_fall`` copy is caught only through the write at sample 8.
+
+``make check-bench-bad`` (in CI, added after the release commit) runs two copies of the bench on the design at
+both grades, and each must fail with its own message. In the first the late write moves to sample 63, and the
+window check refuses it (``within a sample period of the snapshot window``). In the second the origin is set
+one sample early after a reset, as release 3.0's bench did, and the ``collide`` run finds block 8 straddling
+the design's boundary.
 
 Lockstep at both grades
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1299,6 +1303,4 @@ Not run in release 3.1
 
 - Better tests for the five surviving mutants.
 - The lockstep check on the trial's layout, whose change adds a register.
-- The new checks of the bench were seen to fail on scratch copies (a write inside the window, a narrowed
-  margin, an origin one sample early), which are not kept as targets. The four design copies of
-  ``make check-apb-bad`` are.
+- The narrowed window margin (a write at sample 62) was seen to fail only on a scratch copy of the bench.

@@ -99,3 +99,38 @@ check-apb-bad:
 	    echo "FAIL apb-bad $$copy at $$grade ns: no verdict from the apb run (see $$log)"; status=1; \
 	  fi; done; done; \
 	if [ $$status -eq 0 ]; then echo "PASS check-apb-bad"; else echo "FAIL check-apb-bad"; exit 1; fi
+
+# BAD COPIES OF THE BENCH
+# The bench's own checks must fail on two copies of it, run on the design at both grades:
+# - late_write: the late CLEAR written at sample 63, next to the snapshot window, fails the window check of
+#   the apb run
+# - early_origin: the origin set one sample early after a reset, as release 3.0's bench did, makes the
+#   collide run find a changed block that straddles the design's boundary
+BENCH_BAD_DIR := $(CLEAR_DIR)/bench_bad
+BENCH_SOURCE  := $(filter %/dragonera_ec_tb.sv,$(CLEAR_BENCH))
+
+.PHONY: check-bench-bad
+
+check-bench-bad:
+	@mkdir -p $(BENCH_BAD_DIR)/late_write $(BENCH_BAD_DIR)/early_origin
+	sed 's/^\( *localparam int CLEAR_LATE *= \)56;/\163;/' $(BENCH_SOURCE) > $(BENCH_BAD_DIR)/late_write/dragonera_ec_tb.sv
+	test $$(diff $(BENCH_SOURCE) $(BENCH_BAD_DIR)/late_write/dragonera_ec_tb.sv | grep -c '^>') -eq 1
+	sed 's/^\( *rx_origin   = adc_sent\);/\1 - 1;/' $(BENCH_SOURCE) > $(BENCH_BAD_DIR)/early_origin/dragonera_ec_tb.sv
+	test $$(diff $(BENCH_SOURCE) $(BENCH_BAD_DIR)/early_origin/dragonera_ec_tb.sv | grep -c '^>') -eq 1
+	@for copy in late_write early_origin; do \
+	  printf '%s\n' +define+FUNCTIONAL $(CLEAR_MODELS) $(CLEAR_RTL) \
+	    $(patsubst %/dragonera_ec_tb.sv,$(BENCH_BAD_DIR)/$$copy/dragonera_ec_tb.sv,$(CLEAR_BENCH)) \
+	    > $(BENCH_BAD_DIR)/$$copy/files.f; done
+	@for grade in $(APB_BAD_GRADES); do echo "late_write $$grade +test=apb"; \
+	  echo "early_origin $$grade +test=collide +seed=8"; done | \
+	  xargs -P 4 -L 1 sh -c 'copy=$$0; grade=$$1; shift 1; rm -f $(BENCH_BAD_DIR)/$$copy/$$grade.log; \
+	    timeout 900 $(SIMULATE) --top dragonera_ec_tb --list $(BENCH_BAD_DIR)/$$copy/files.f "$$@" +period_ns=$$grade \
+	    > $(BENCH_BAD_DIR)/$$copy/$$grade.log 2>&1; true'
+	@status=0; for grade in $(APB_BAD_GRADES); do \
+	  for check in "late_write:within a sample period of the snapshot window" "early_origin:straddles a block boundary"; do \
+	    copy=$${check%%:*}; message=$${check#*:}; log=$(BENCH_BAD_DIR)/$$copy/$$grade.log; \
+	    if grep -qs '^BENCH FAIL' $$log && grep -qs "^ERROR.*$$message" $$log; then \
+	      echo "PASS bench-bad $$copy at $$grade ns: $$(grep -m 1 "^ERROR.*$$message" $$log)"; \
+	    else echo "FAIL bench-bad $$copy at $$grade ns: no '$$message' failure (see $$log)"; status=1; fi; \
+	  done; done; \
+	if [ $$status -eq 0 ]; then echo "PASS check-bench-bad"; else echo "FAIL check-bench-bad"; exit 1; fi

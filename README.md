@@ -54,7 +54,8 @@ Release 3.1 is rebuilt and signed off from its commit with
 own (`build/flow/signoff` with `logs/signoff.log`, `build/flow/signoff_fast` with `logs/signoff_fast.log`),
 and then the own checks at both grades. It exits with an error unless both give SIGNOFF PASS and every own
 check passes. `make signoff-standard` and `make signoff-fast` run one grade alone. Commits after a0319a4
-change only documents, run records and `make ci`, which also runs the fast configuration's bench since then.
+change only documents, run records and `make ci`, which since then also runs the fast configuration's bench
+and `make check-bench-bad`.
 
 Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt exactly from their own commits with the same two commands,
 each with `SIGNOFF_ARGS=--release` for its release bars:
@@ -135,8 +136,6 @@ Release 2.1's figures are in run 21's record, release 3.0's in run 23's.
 - The bad copy whose CTRL.CLEAR falls a block before its clear is done is caught only by the `apb` run's
   write early in a block (`make check-apb-bad`). The `apb` run keeps the coefficients at zero, so a clear
   that runs a block late while CTRL.CLEAR falls in time is seen by no bench run.
-- The new checks of the testbench (a write inside the snapshot window, an origin one sample early) were seen
-  to fail on scratch copies of the bench that are not kept in the project.
 - The reciprocal's clamp in the bin processor is logic that no input reaches (mutant 18). It stays, because
   release 2.1's RTL changes only by the spare groups and releases 3.0 and 3.1 keep that RTL.
 - The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`), 1.5
@@ -169,7 +168,7 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor and the `apb` run's four bad copies at both grades, the lockstep check against release 1.1's RTL at both grades' periods, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor, the `apb` run's four bad copies of the design and two bad copies of the bench at both grades, the lockstep check against release 1.1's RTL at both grades' periods, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout |
 | `make final` | RTL to GDS, each stage redone only when its inputs' content changes |
 | `make signoff` | the layout from RTL, its whole sign-off at both grades side by side and the project's own checks on it at both grades (`make own-checks-bad` and `make lockstep-bad` show the checks failing on their bad inputs) |
 | `make check-coef-read`, `make report-resets` | u_coef's read into its capture registers on the final layout, and the reset ports' recovery in shift and capture on the placed layout, at the grade of `GRADE` (`standard` or `fast`) |
