@@ -508,7 +508,8 @@ the numbering above.
        every reset and takes every run's block phase from it. A changed block with an exact first or last
        word fails as straddling a boundary.
      - the bench at both grades (runs 25 and 26), ``make probe-phase`` (design and bench phases agree in
-       every run at both grades), the stepped resets' ranges printed by each reset run
+       every run at both grades), the stepped resets' ranges printed by each reset run, ``make
+       check-bench-bad`` (an origin one sample early fails the ``collide`` run)
    * - 39
      - The final read passes a clear taken one block late. At 8.333 ns a design whose clear is taken by the
        second snapshot after the write is done at about 195,940 ns, the polls end at about 182,800 ns reading
@@ -534,7 +535,8 @@ the numbering above.
      - The interface gives the snapshot window at both grades (Configuration snapshot). Every CLEAR write
        of the bench lands at least one sample period outside it, or the run fails, and the run writes once
        early (sample 8) and once late (sample 56) in a block.
-     - the ``apb`` run at both grades on the RTL and both netlists (runs 25 and 26)
+     - the ``apb`` run at both grades on the RTL and both netlists (runs 25 and 26), ``make
+       check-bench-bad`` (a write at sample 63 fails the window check)
    * - 42
      - The probe's figures. The design's output turns exact at bench sample 226 at 8.333 ns and 227 at
        7.576 ns, one sample after a block start at both, and the bench's phase at 8.333 ns is one sample
