@@ -94,7 +94,8 @@ IR drop with real supply bumps. The trial's sign-off ran from its own clean clon
 CI
 --
 
-``.ci/run`` (``make ci``, now with the fast configuration's bench and ``make check-apb-bad``, and the lockstep
-check at both periods) passed from a clean clone of commit 20dbabd with an empty HOME in 6 min 50 s. The
+``.ci/run`` (``make ci``, now with the fast configuration's bench, ``make check-apb-bad`` and the lockstep
+check at both periods) passed from a clean clone of commit 20dbabd with an empty HOME in 6 min 50 s, and
+again at e1cbf90, with ``make check-bench-bad`` added, in 6 min 30 s. The
 bench's twelve runs took 44 s in all, over the 40 s that sign-off advises for gatesim and mutants, as since
 release 2.0.
