@@ -1,7 +1,23 @@
 DESIGN   := dragonera_ec
-BUILD    := build/flow
 THREADS  ?= 8
 PYTHON   ?= python3
+
+# OUTLINES
+# OUTLINE chooses the block's outline: released (release 1.0's, which keeps building release 3.1's
+# layout) or compact (release 4.0's derivative). Each builds into a folder of its own, and its figures
+# come from flow/outlines/OUTLINE.tcl, which every stage and check reads.
+OUTLINES      := released compact
+OUTLINE       ?= released
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is '$(OUTLINE)', not one of $(OUTLINES))
+endif
+outline_build  = build/$(if $(filter released,$(1)),flow,$(1))
+ifneq ($(origin BUILD),command line)
+BUILD         := $(call outline_build,$(OUTLINE))
+endif
+OUTLINE_FILE  := flow/outlines/$(OUTLINE).tcl
+setting        = $(shell OUTLINE=$(OUTLINE) tclsh flow/setting.tcl $(1))
+export OUTLINE FLOW_SPARES
 
 design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 # SOURCE_DIR can point at an exported commit, to build it while the checkout moves on.
@@ -42,7 +58,7 @@ export FLOW_SDC_SHIFT := $(call grade_sdc,fast,shift)
 export FLOW_SDC_CAPTURE := $(call grade_sdc,fast,capture)
 export FLOW_SDC_SCAN_ENABLE := $(SDC_DIR)/scan_enable.sdc
 
-FLOW_LIB := flow/settings.tcl flow/setup.tcl flow/timing.tcl flow/checks.tcl
+FLOW_LIB := flow/settings.tcl $(OUTLINE_FILE) flow/setup.tcl flow/timing.tcl flow/checks.tcl
 
 # STAGES
 # Each stage depends on a signature of its inputs' content, which is rewritten only when that content
@@ -58,6 +74,10 @@ ROUTED    := $(BUILD)/5_route.done
 ECO       := $(BUILD)/6_eco.done
 FINAL     := $(BUILD)/6_final.done
 
+# The outline's pin and spare tables, where it has them; a layout that chooses the spare places has none.
+PIN_TABLE        := $(call setting,pin_table)
+FLOW_SPARE_TABLE := $(if $(filter placer,$(FLOW_SPARES)),,$(call setting,spare_table))
+
 define signature
 	@mkdir -p $(dir $@)
 	@sha1sum $(sort $(1)) > $@.new
@@ -65,7 +85,7 @@ define signature
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing paths image equivalence early signoff clean FORCE
+.PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing paths image groute equivalence early signoff clean FORCE
 all: final
 
 # Synthesis reads the functional constraints through a view of its own, with a clock on each tree root.
@@ -74,8 +94,8 @@ SYNTH_SDC := flow/synth.sdc
 $(BUILD)/synth.sig: FORCE
 	$(call signature,design.json $(RTL_FILES) $(SYNTH_SDC) $(wildcard constraints/*.sdc) flow/settings.tcl $(SYNTH_SCRIPT))
 $(BUILD)/floorplan.sig: $(NETLIST) FORCE
-	$(call signature,$(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pins.tcl flow/pins_release_1_1.csv flow/pdn.tcl flow/scan.tcl \
-	  flow/spares.tcl flow/spare_groups.csv)
+	$(call signature,$(NETLIST) $(FLOW_LIB) flow/floorplan.tcl flow/pins.tcl $(PIN_TABLE) flow/pdn.tcl flow/scan.tcl \
+	  flow/spares.tcl $(FLOW_SPARE_TABLE))
 $(BUILD)/gpl.sig: $(FLOORPLAN) FORCE
 	$(call signature,$(BUILD)/1_floorplan.odb $(FLOW_LIB) $(SDC_FILES) flow/gpl.tcl flow/scan.tcl flow/spares.tcl)
 $(BUILD)/place.sig: $(GPL) FORCE
@@ -166,8 +186,14 @@ paths:
 
 image: $(BUILD)/layout.png
 
+# The tree's database through global routing alone, to judge a floorplan before detailed routing: the
+# congestion report and each scene's timing on the global routes (logs/4_groute.log).
+groute: $(CTS)
+	$(PNR) -log $(BUILD)/logs/4_groute.log flow/groute.tcl
+	@grep -E "GRT-9010|GRT-0096|^timing:" $(BUILD)/logs/4_groute.log || true
+
 early: $(GPL)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_gpl.def --out $(BUILD)/signoff_early
+	signoff run signoff/$(DESIGN)$(OUTLINE_TAG).toml --early $(BUILD)/2_gpl.def --out $(BUILD)/signoff_early
 
 # SIGN-OFF
 # Both grades sign off the same final layout side by side, each into a folder and log of its own, because
@@ -180,7 +206,9 @@ SIGNOFF_THREADS  ?= 7
 SIGNOFF_ARGS     ?=
 
 # Configuration, output folder and log name of one grade
-signoff_config = signoff/$(DESIGN)$(if $(filter fast,$(1)),_fast).toml
+# Each outline has a configuration of each grade: dragonera_ec(_fast) and dragonera_ec_compact(_fast).
+OUTLINE_TAG     = $(if $(filter released,$(OUTLINE)),,_$(OUTLINE))
+signoff_config = signoff/$(DESIGN)$(OUTLINE_TAG)$(if $(filter fast,$(1)),_fast).toml
 signoff_out    = $(if $(filter fast,$(1)),$(SIGNOFF_OUT_FAST),$(SIGNOFF_OUT))
 signoff_log    = $(BUILD)/logs/signoff$(if $(filter fast,$(1)),_fast).log
 signoff_run    = signoff run $(call signoff_config,$(1)) -j $(SIGNOFF_THREADS) --out $(call signoff_out,$(1)) \

@@ -24,7 +24,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[setup_margin_args]
 repair_timing -hold -hold_margin $::flow(hold_margin)
 detailed_placement
 check_placement -verbose

@@ -76,7 +76,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[setup_margin_args]
 repair_timing -hold -hold_margin 0.03
 
 set locked {}

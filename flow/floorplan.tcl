@@ -134,7 +134,7 @@ put_macro $macro(u_coef) [expr {$keepout_x - $::flow(edge_gap) - [macro_width $m
 put_macro $macro(u_txh) $core_x0 $core_y0 MX
 set queue_width [macro_width $macro(u_adcq)]
 put_macro $macro(u_adcq) [expr {$core_x1 - $queue_width}] $core_y0 MX
-put_macro $macro(u_usq) [expr {$core_x1 - 2 * $queue_width - $::flow(corridor)}] $core_y0 MX
+put_macro $macro(u_usq) [expr {$core_x1 - 2 * $queue_width - $::flow(queue_gap)}] $core_y0 MX
 
 # KEEP-OUT
 # Nothing may be placed, routed or strapped in the north-east corner, so the corner gets a placement
@@ -181,8 +181,37 @@ foreach row [$block getRows] {
   }
 }
 
+# ROW AREA
+# What the rows hold once the macros' halos, the corridors and the keep-out are cut: the room for cells.
+# Rows under a placement blockage (the corridors) hold no cell and are counted apart.
+set row_area 0.0
+set blocked_rows 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+  foreach blockage [$block getBlockages] {
+    set other [$blockage getBBox]
+    set dx [expr {min([$box xMax], [$other xMax]) - max([$box xMin], [$other xMin])}]
+    set dy [expr {min([$box yMax], [$other yMax]) - max([$box yMin], [$other yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set blocked_rows [expr {$blocked_rows + [um $dx] * [um $dy]}]
+    }
+  }
+}
+set free_core [expr {$core_width * $core_height - $keepout_in_core}]
+puts [format "floorplan: outline %s, die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, core less keep-out %.0f um2, rows %.0f um2 (%.0f um2 of them free of blockages)" \
+  $::flow(outline) $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height $free_core $row_area \
+  [expr {$row_area - $blocked_rows}]]
+puts [format "floorplan: bands south %.2f, channel %.2f, north %.2f um; corridor %.1f um, queue gap %.1f um" \
+  $south_band $channel $north_band $::flow(corridor) $::flow(queue_gap)]
+
 # SPARE GROUPS
-place_spare_groups
+# A layout made to choose the groups' places leaves them to the placer.
+if {$::flow(spare_table) ne ""} {
+  place_spare_groups
+} else {
+  puts "spares: no table, the groups are left to the placer"
+}
 
 # CLOCK CONTROLLERS
 # Each controller sits at its tree's root: u_occ_sym at the centre of the die, in the channel between

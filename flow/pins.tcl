@@ -155,8 +155,11 @@ constrain_pins {apb_* pclk pclk_rst_n} top [widest [free_stretches top $edge_gap
 set south [widest [free_stretches bottom $edge_gap [expr {$die_x - $edge_gap}]]]
 set middle [expr {$die_x / 2}]
 if {$middle < [lindex $south 0] || $middle > [lindex $south 1]} {
-  set middle [expr {([lindex $south 0] + [lindex $south 1]) / 2}]
+  error [format "pins: the middle of the south edge (%.2f um) is outside its free stretch %.2f to %.2f um; move u_usq with ::flow(queue_gap) rather than sym_clk" \
+    $middle {*}$south]
 }
+puts [format "pins: sym_clk at the middle, %.2f um, %.2f um inside the south stretch %.2f to %.2f um" $middle \
+  [expr {min($middle - [lindex $south 0], [lindex $south 1] - $middle)}] {*}$south]
 # The location is the pin's centre, so it stands half its depth inside the die.
 place_pin -pin_name sym_clk -layer $::flow(pin_layer_ver) -location [list $middle 0.3] \
   -pin_size {0.3 0.6}

@@ -13,7 +13,7 @@ foreach {layer adjustment} $::flow(layer_adjust) {
 }
 global_route -congestion_report_file $build/reports/5_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[setup_margin_args]
 repair_timing -hold -hold_margin $::flow(hold_margin)
 detailed_placement
 global_route -start_incremental

@@ -64,3 +64,11 @@ proc report_scenes {stage} {
   close $summary_file
   return $summary
 }
+
+# Setup repair behind the tree aims the outline's margin above zero. The released outline has none.
+proc setup_margin_args {} {
+  if {$::flow(setup_margin) > 0} {
+    return [list -setup_margin $::flow(setup_margin)]
+  }
+  return {}
+}

@@ -125,7 +125,7 @@ set inside_y [expr {max(0, [$core yMax] - [lindex $keepout_box 1])}]
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - [um $inside_x] * [um $inside_y]}]
 set utilisation [expr {($cell_area + $macro_area) / $free_area}]
 result utilisation [expr {abs($utilisation - $::flow(utilization)) <= 0.01}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2; target %.0f%%)" \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2; target %.1f%%)" \
     [expr {100 * $utilisation}] $cell_area $macro_area $free_area [expr {100 * $::flow(utilization)}]]
 
 set aspect [expr {double([$core dx]) / [$core dy]}]

@@ -201,12 +201,13 @@ check-utilization:
 # presents queue words without the tag check, IRQ_EN without its reset in the RTL and in the netlist, a
 # shift bench without the pclk reset that ends test mode, a netlist with one gate's test enable tied low,
 # the placement before scan_en gets its tree, the floorplan before the reset nets are buffered, the
-# final layout in place of the placed one, a buffer on one of u_coef's data outputs, and an APB unit whose
+# final layout in place of the placed one, the placed layout against the other outline's utilization target, a buffer on one of u_coef's data outputs, and an APB unit whose
 # snapshot does not start the clear. The clock, scan_en, controller and reset checks fail at both grades. The reset
 # bench never writes IRQ_EN, so without its reset apb_irq goes unknown once a flag is set. The interrupt
 # register alone is not used, because it loads known flags and enables on the first pclk edge after the
 # reset.
 BAD    := $(CHECKS)/bad
+OTHER_OUTLINE := $(firstword $(filter-out $(OUTLINE),$(OUTLINES)))
 RX_RTL := $(filter %/ec_ups_rx.sv,$(CHECK_RTL))
 APB_RTL := $(filter %/ec_apb.sv,$(CHECK_RTL))
 
@@ -269,6 +270,9 @@ own-checks-bad:
 	grep -m 1 "^fault: sym_rst_n in shift mode" $(BAD)/resets_fast.out
 	! $(CHECKS_MAKE) check-utilization CHECKS=$(BAD) UTILIZATION_DEF=$(BUILD)/final.def > $(BAD)/utilization.out 2>&1
 	grep -m 1 "^placed: FAIL utilisation" $(BAD)/utilization.out
+	! $(CHECKS_MAKE) check-utilization CHECKS=$(BAD)/outline OUTLINE=$(OTHER_OUTLINE) BUILD=$(BUILD) \
+	  UTILIZATION_DEF=$(BUILD)/3_place.def CHECK_DEF=$(CHECK_DEF) > $(BAD)/utilization_outline.out 2>&1
+	grep -m 1 "^placed: FAIL utilisation" $(BAD)/utilization_outline.out
 	$(CHECKS_MAKE) check-spares-bad
 	$(CHECKS_MAKE) check-coef-read-bad
 	$(CHECKS_MAKE) check-clear-bad

@@ -26,6 +26,9 @@ foreach {domain pattern} $::flow(scan_domains) {
   foreach clock [get_clocks -quiet $pattern] {
     foreach cell [all_registers -clock $clock -edge_triggered] {
       set name [get_full_name $cell]
+      if {[string match "u_spare_*" $name]} {
+        continue
+      }
       set inst [$block findInst $name]
       set box [$inst getBBox]
       set unit [lindex [split $name .] 0]
@@ -36,6 +39,23 @@ foreach {domain pattern} $::flow(scan_domains) {
   }
 }
 close $file
+
+# SPARE GROUPS OF THE NETLIST
+# The groups that the RTL instantiates, by domain, which a layout with the groups left to the placer
+# holds; a layout built before the spares has none, and the table script then chooses the count.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_spare_([a-z]+)_[0-9]+)\.} [$inst getName] -> group domain]} {
+    dict set groups $group $domain
+  }
+}
+set file [open $out/groups.csv w]
+puts $file "group,domain"
+foreach group [lsort [dict keys $groups]] {
+  puts $file "$group,[dict get $groups $group]"
+}
+close $file
+puts "spare sites: [dict size $groups] spare groups in the layout"
 if {$count == 0} {
   error "spare sites: no registers found"
 }
@@ -56,7 +76,7 @@ foreach row [$block getRows] {
 close $file
 
 # KEEP-OUT BOXES
-# Placement blockages (keep-out, bank corridors), the controllers' regions, and each macro's halo with
+# Placement blockages (keep-out, bank corridors), the clock controllers' regions, and each macro's halo with
 # a band along its pin edge: south in R0, north in MX.
 set keep_out {}
 foreach blockage [$block getBlockages] {
@@ -67,7 +87,11 @@ set file [open $out/regions.csv w]
 puts $file "region,x0_um,y0_um,x1_um,y1_um"
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
-    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    # A clock controller's region is only large enough for its own cells. The pclk region draws u_apb
+    # and leaves room for groups among its registers.
+    if {[$region getName] ne "pclk_region"} {
+      lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     puts $file [format "%s,%.3f,%.3f,%.3f,%.3f" [$region getName] [um [$box xMin]] [um [$box yMin]] \
       [um [$box xMax]] [um [$box yMax]]]
   }

@@ -142,6 +142,18 @@ def main():
         sys.exit("spare table: no registers, candidate places or rows")
     places = Places(candidates)
 
+    # GROUP COUNTS
+    # A layout that holds the netlist's spare groups fixes each domain's count; one built before the
+    # spares has none, and the cover chooses it.
+    counts = {}
+    try:
+        for row in read_rows(f"{args.sites}/groups.csv"):
+            counts[row["domain"]] = counts.get(row["domain"], 0) + 1
+    except FileNotFoundError:
+        pass
+    if counts and set(counts) != set(DOMAINS):
+        sys.exit(f"spare table: the layout's groups are of domains {sorted(counts)}, not {DOMAINS}")
+
     # REGIONS
     # Another placement puts a register elsewhere, so each domain's groups reach every row point of the
     # region where its registers can stand: the whole core, the rows within a margin of its registers
@@ -200,6 +212,28 @@ def main():
                     sys.exit(f"spare table: no free place near {unit_name}")
                 picks.append(best)
                 places.taken.append(best)
+
+        # SURPLUS
+        # Groups beyond what reach needs go where the domain's registers are densest, each register
+        # counting less for every group already in reach of it.
+        if counts:
+            if len(picks) > counts[domain]:
+                sys.exit(f"spare table: reach needs {len(picks)} {domain} groups, the netlist has {counts[domain]}")
+            surplus = counts[domain] - len(picks)
+            reached = numpy.zeros((len(places.centres), len(own)), dtype=bool)
+            for first in range(0, len(own), 2000):
+                part = own[first:first + 2000]
+                reached[:, first:first + 2000] = ((numpy.abs(places.centres[:, None, 0] - part[None, :, 0]) +
+                                                   numpy.abs(places.centres[:, None, 1] - part[None, :, 1])) <= args.reach)
+            for _ in range(surplus):
+                weight = 1.0 / (1.0 + reached[picks].sum(axis=0))
+                score = numpy.where(places.free(), reached.astype(numpy.float32) @ weight, -1.0)
+                best = int(score.argmax())
+                if score[best] <= 0:
+                    sys.exit(f"spare table: no free place for a surplus {domain} group")
+                picks.append(best)
+                places.taken.append(best)
+            print(f"spare table: {domain}: {len(picks) - surplus} groups for reach, {surplus} where registers are densest")
         groups += [(domain, index) for index in picks]
 
     # TABLE
@@ -215,8 +249,8 @@ def main():
             for number, index in enumerate(members):
                 writer.writerow([f"u_spare_{domain}_{number:02d}", domain,
                                  f"{places.corners[index, 0]:.2f}", f"{places.corners[index, 1]:.2f}"])
-    counts = [f"{sum(1 for group_domain, _ in groups if group_domain == domain)} {domain}" for domain in DOMAINS]
-    print(f"spare table: {', '.join(counts)}, {len(groups)} groups")
+    summary = [f"{sum(1 for group_domain, _ in groups if group_domain == domain)} {domain}" for domain in DOMAINS]
+    print(f"spare table: {', '.join(summary)}, {len(groups)} groups")
 
 
 if __name__ == "__main__":

@@ -1,32 +1,45 @@
 # SPARE GROUP TABLE
-# The groups' places come from release 2.0's placed layout, rebuilt from its own commit in a folder of its
-# own. The table is committed, and this target writes it again.
+# Each outline has its own table, committed, which this target writes again. The released outline's
+# places come from release 2.0's placed layout, rebuilt from its own commit in a folder of its own. The
+# compact outline's come from a placement of that outline with the groups left to the placer
+# (FLOW_SPARES=placer), and the table has as many groups of each domain as the netlist.
 SPARE_BASE_COMMIT := 83b3221
-SPARE_BASE_DIR    := $(dir $(BUILD))release_2_0
-SPARE_SITES       := $(dir $(BUILD))spares/sites
-SPARE_TABLE       := $(shell sed -n 's/^set ::flow(spare_table) *//p' flow/settings.tcl)
-SPARE_AIM         := $(shell sed -n 's/^set ::flow(spare_aim) *\([0-9.]*\).*/\1/p' flow/settings.tcl)
-SPARE_REACH       := $(shell sed -n 's/^set ::flow(spare_reach) *\([0-9.]*\).*/\1/p' flow/settings.tcl)
-SPARE_MARGIN      := $(shell sed -n 's/^set ::flow(spare_margin) *{\([^}]*\)}.*/\1/p' flow/settings.tcl | \
-                       awk '{for (i = 1; i < NF; i += 2) printf "%s=%s ", $$i, $$(i + 1)}')
-PCLK_BOX          := $(shell sed -n 's/^set ::flow(pclk_region) *{\([^}]*\)}.*/\1/p' flow/settings.tcl | \
+SPARE_SITES       := $(dir $(BUILD))spares/$(OUTLINE)/sites
+SPARE_TABLE       := $(call setting,spare_table)
+SPARE_AIM         := $(call setting,spare_aim)
+SPARE_REACH       := $(call setting,spare_reach)
+SPARE_MARGIN      := $(shell echo '$(call setting,spare_margin)' | awk '{for (i = 1; i < NF; i += 2) printf "%s=%s ", $$i, $$(i + 1)}')
+PCLK_BOX          := $(shell echo '$(call setting,pclk_region)' | \
                        awk '{half = $$3 / 2; printf "%.2f,%.2f,%.2f,%.2f", $$1 - half, $$2 - half, $$1 + half, $$2 + half}')
+ifeq ($(OUTLINE),released)
+SPARE_BASE_DIR    := $(dir $(BUILD))release_2_0
+SPARE_LAYOUT      := $(SPARE_BASE_DIR)/build/flow/3_place.odb
+SPARE_SOURCE      := release 2.0's placed layout (commit $(SPARE_BASE_COMMIT))
+else
+SPARE_BASE_DIR    := $(dir $(BUILD))spares/$(OUTLINE)/layout
+SPARE_LAYOUT      := $(SPARE_BASE_DIR)/3_place.odb
+SPARE_SOURCE      := the $(OUTLINE) outline's placed layout with the groups left to the placer
+endif
 
 .PHONY: spare-table spare-table-layout
 
 spare-table-layout:
+ifeq ($(OUTLINE),released)
 	@git cat-file -e $(SPARE_BASE_COMMIT)^{commit} || { echo "FAIL spare-table: commit $(SPARE_BASE_COMMIT) is not in this checkout"; exit 1; }
 	@mkdir -p $(SPARE_BASE_DIR)
 	@git archive $(SPARE_BASE_COMMIT) | tar -x -C $(SPARE_BASE_DIR)
 	$(MAKE) -C $(SPARE_BASE_DIR) --no-print-directory place THREADS=$(THREADS)
+else
+	$(MAKE) --no-print-directory place OUTLINE=$(OUTLINE) BUILD=$(SPARE_BASE_DIR) FLOW_SPARES=placer THREADS=$(THREADS)
+endif
 
 spare-table: spare-table-layout
 	@mkdir -p $(SPARE_SITES)
-	SPARE_LAYOUT=$(SPARE_BASE_DIR)/build/flow/3_place.odb SPARE_SITES=$(SPARE_SITES) \
+	SPARE_LAYOUT=$(SPARE_LAYOUT) SPARE_SITES=$(SPARE_SITES) \
 	  $(PNR) -log $(SPARE_SITES)/sites.log scripts/spare_sites.tcl > /dev/null
 	$(PYTHON) scripts/spare_table.py $(SPARE_SITES) --reach $(SPARE_AIM) --limit $(SPARE_REACH) \
 	  --everywhere sym --margin $(SPARE_MARGIN) --box pclk=$(PCLK_BOX) --region pclk=u_pclk_tm_region --near-unit u_apb:pclk:3 \
-	  --source "release 2.0's placed layout (commit $(SPARE_BASE_COMMIT))" --output $(SPARE_TABLE)
+	  --source "$(SPARE_SOURCE)" --output $(SPARE_TABLE)
 
 # SPARE CELL CHECKS
 # Groups at their table places with all 32 cells fixed, tie loads, spare flops on their domain's clock,
