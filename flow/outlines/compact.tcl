@@ -22,4 +22,4 @@ set ::flow(spare_margin)       {rx 120}   ;# um round the registers of a domain 
 
 # PLACEMENT AND REPAIR
 set ::flow(place_density)      0.60
-set ::flow(setup_margin)       0.1      ;# ns above zero that setup repair behind the tree aims at
+set ::flow(setup_margin)       0.4      ;# ns above zero that setup repair behind the tree aims at
