@@ -38,8 +38,11 @@ equivalence: $(GPL)
 	  status=$$?; tail -5 run.log; exit $$status
 
 # PICTURE
+# Both outlines are drawn at the scale that makes the released one 1,200 pixels wide with its margins.
+PICTURE_SCALE ?= 0.4951
+
 $(BUILD)/layout.png: $(FINAL)
-	PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ $(OPENROAD) -python scripts/picture.py
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ PICTURE_SCALE=$(PICTURE_SCALE) $(OPENROAD) -python scripts/picture.py
 
 # The tools that CI needs, all installed on the machine
 tools-present:
