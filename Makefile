@@ -252,6 +252,9 @@ ci: tools-present
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check
+	signoff run signoff/$(DESIGN)_compact.toml --only lock,design
+	signoff run signoff/$(DESIGN)_compact_fast.toml --only lock,design
+	$(MAKE) check OUTLINE=compact
 
 clean:
 	rm -rf $(BUILD)

@@ -37,6 +37,7 @@ proc report_electrical {stage} {
     }
   }
   puts "eco: $stage: $count slew, load or fanout violations on the flow's wires"
+  return $count
 }
 
 report_scenes 6_eco_before
@@ -67,66 +68,81 @@ proc net_signatures {} {
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's rules, which showed
 # nine slew and two load misses that the flow did not see, so slew and load keep 20% of each limit
 # in hand here. New and resized cells are legalized while the others stay locked, and only the nets
-# whose pins changed lose their wires and are routed again.
-set before [net_signatures]
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 {*}[setup_margin_args]
-repair_timing -hold -hold_margin 0.03
+# whose pins changed lose their wires and are routed again. The repairs run in the caller's script.
+proc repair_round {stage repairs} {
+  set before [net_signatures]
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  uplevel #0 $repairs
 
-set locked {}
-set changed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  set locked {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr changed
     }
-  } else {
-    incr changed
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-set after [net_signatures]
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {![dict exists $after $name]} {
-    continue
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set after [net_signatures]
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $after $name]} {
+      continue
     }
-    incr rerouted
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
   }
-}
-puts "eco: $changed cells added or resized, $rerouted nets to route again"
+  puts "eco: $changed cells added or resized, $rerouted nets to route again"
 
-global_route -end_incremental
-filler_placement $::flow(fill_cells)
-global_connect
-check_placement
-if {$rerouted > 0} {
-  detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 0
-  check_antennas -report_file $build/reports/6_eco_antennas.rpt
+  global_route -end_incremental
+  filler_placement $::flow(fill_cells)
+  global_connect
+  check_placement
+  if {$rerouted > 0} {
+    detailed_route -output_drc $::build/reports/${stage}_drc.rpt -verbose 0
+    check_antennas -report_file $::build/reports/${stage}_antennas.rpt
+  }
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  return [report_electrical $stage]
+}
+
+set misses [repair_round 6_eco {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -repair_tns 100 {*}[setup_margin_args]
+  repair_timing -hold -hold_margin 0.03
+}]
+
+# Setup repair toward a margin rebuffers with small cells, and a new net that detours round the bank
+# rows once routed can miss its slew or load limit. Such misses get a second round on the extracted
+# wires, with the limits alone.
+if {$misses > 0 && $::flow(setup_margin) > 0} {
+  set misses [repair_round 6_eco_second {
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -hold -hold_margin 0.03
+  }]
 }
 
 # RESULT
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-report_electrical 6_eco
-
 # Sign-off allows 150 ps of slew at a clock pin at the typical corner. The flow has no such limit, so
 # the sinks near it are named here.
 set slow_sinks {}

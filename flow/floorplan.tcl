@@ -67,7 +67,7 @@ set keepout_in_core [expr {($::flow(keepout) - $margin_x) * ($::flow(keepout) - 
 set core_area [expr {($sized_area + $macro_area) / $::flow(utilization) + $keepout_in_core}]
 set sized_height [expr {$row_height * round(sqrt($core_area / $::flow(aspect)) / $row_height)}]
 set sized_width [expr {$site_width * round($core_area / $sized_height / $site_width)}]
-puts [format "floorplan: cells %.0f um2 placed (scan %.0f, sized for %.0f), macros %.0f um2, core for %.0f%%: %.2f x %.2f um" \
+puts [format "floorplan: cells %.0f um2 placed (scan %.0f, sized for %.0f), macros %.0f um2, core for %.1f%%: %.2f x %.2f um" \
   $cell_area $scan_growth $sized_area $macro_area [expr {100 * $::flow(utilization)}] $sized_width $sized_height]
 
 # The outline is fixed at RTL freeze. A netlist that needs more shows here and in the utilization check.

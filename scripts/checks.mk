@@ -33,7 +33,7 @@ GRADED_CHECKS  := check-clocks check-scan-en check-controllers report-resets che
 
 export KIT_LEFS KIT_LIB_SLOW KIT_MACRO_LIBS
 
-.PHONY: own-checks own-checks-bad report-gating report-resets $(OWN_CHECKS) $(GRADED_CHECKS)
+.PHONY: own-checks own-checks-bad report-gating report-resets report-bands $(OWN_CHECKS) $(GRADED_CHECKS)
 
 # The checks whose figures depend on the period run once for each grade of GRADES, the rest once.
 own-checks:
@@ -193,6 +193,16 @@ check-utilization:
 	grep -E "^(PASS|FAIL) +utilisation" $(CHECKS)/utilization_final.log | sed 's/^[A-Z]* */final, not judged: /'; \
 	if grep -q "^placed: PASS" $(CHECKS)/utilization.txt; then echo "PASS check-utilization (placed layout)"; \
 	else echo "FAIL check-utilization (placed layout)"; exit 1; fi
+
+# BAND FILL
+# Placed cell area over row area in each band between the macro rows, which sets the bands' shares. A
+# report, not a check.
+report-bands:
+	@mkdir -p $(CHECKS)
+	@CHECK_DEF=$(UTILIZATION_DEF) $(CHECK_OPENROAD) scripts/band_density.tcl > $(CHECKS)/bands.log 2>&1 || \
+	  { tail -3 $(CHECKS)/bands.log; echo "FAIL report-bands"; exit 1; }
+	@sed -n '/^band /,/^all /p' $(CHECKS)/bands.log | tee $(CHECKS)/bands.txt | grep -q "^all " || \
+	  { echo "FAIL report-bands: no total in $(CHECKS)/bands.log"; exit 1; }
 
 # BAD INPUTS
 # Every check must fail on its own bad input, with the fault it was built for: the placed layout before

@@ -108,11 +108,16 @@ for name in group_names + ["wrapper", "spare", "other"]:
 
 # PICTURE LAYOUT
 # The picture is 1200 pixels wide by default, with a fixed margin beside the die for the pin names, so
-# the scale is known before anything is placed.
+# the scale is known before anything is placed. PICTURE_SCALE (pixels per um) draws layouts of two
+# outlines at one scale.
 um = block.getDefUnits()
-width = int(os.environ.get("PICTURE_WIDTH", "1200"))
 margin = 170 * um
-scale = width / (die.dx() + 2 * margin)
+if os.environ.get("PICTURE_SCALE"):
+    scale = float(os.environ["PICTURE_SCALE"]) / um
+    width = int(round(scale * (die.dx() + 2 * margin)))
+else:
+    width = int(os.environ.get("PICTURE_WIDTH", "1200"))
+    scale = width / (die.dx() + 2 * margin)
 
 layout = kdb.Layout()
 layout.dbu = 1.0 / um

@@ -15,8 +15,9 @@ set ::flow(north_share)        0.38     ;# u_bin is the largest unit
 set ::flow(pclk_region)        {680.0 1080.0 240.0}   ;# um, centre and side: u_apb under the APB pins, clear of u_coef's pin band
 
 # PINS AND SPARES
-# No pin table yet: the pins take release 1.1's edges and stretches from the pin script.
-set ::flow(pin_table)          ""
+# The pin script placed the pins once on release 1.1's edges and stretches; the table written from
+# the final DEF (make pin-table) fixes them.
+set ::flow(pin_table)          flow/pins_compact.csv
 set ::flow(spare_table)        flow/spare_groups_compact.csv
 set ::flow(spare_margin)       {rx 120}   ;# um round the registers of a domain that has no region; 130 and more need six rx groups
 
