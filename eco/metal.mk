@@ -1,15 +1,22 @@
 # METAL-ONLY ECO: TRIAL CHANGE
-# The trial change, the TRIAL register at 0x044, made on the spare cells of release 3.0's routed database
+# The trial change, the TRIAL register at 0x044, made on the spare cells of an outline's routed database
 # without a new cell. The release's sources stay as they are. The patches below are applied to a copy
 # under the build folder, which synthesis reads for the equivalence reference.
-TRIAL_DIR     := build/eco_trial
+
+# OUTLINES
+# The change list and the RTL patch name spare groups, and a group's name stands at another place in each
+# outline's table, so each outline has its own of both (eco/trial for the released outline,
+# eco/trial/OUTLINE for the others) and a trial folder of its own. The bench patch is shared.
+TRIAL_SUFFIX  := $(if $(filter released,$(OUTLINE)),,_$(OUTLINE))
+TRIAL_FILES   := eco/trial$(if $(filter released,$(OUTLINE)),,/$(OUTLINE))
+TRIAL_DIR     := build/eco_trial$(TRIAL_SUFFIX)
 TRIAL_SRC     := $(TRIAL_DIR)/src
 TRIAL_START   := $(TRIAL_DIR)/start
 TRIAL_BUILD   := $(TRIAL_DIR)/flow
 TRIAL_STAGE   := 7_trial
-TRIAL_PATCHES := eco/trial/rtl.patch eco/trial/bench.patch
+TRIAL_PATCHES := $(TRIAL_FILES)/rtl.patch eco/trial/bench.patch
 TRIAL_COPIED  := rtl tb constraints flow tools design.json designs
-TRIAL_CHANGE  ?= eco/trial/change.csv
+TRIAL_CHANGE  ?= $(TRIAL_FILES)/change.csv
 TRIAL_BENCH   := eco/trial/trial_tb.sv
 TRIAL_BASE    ?= $(BUILD)
 TRIAL_NETLIST := $(TRIAL_BUILD)/synth/$(DESIGN).v
@@ -24,9 +31,9 @@ TRIAL_BAD     := $(TRIAL_DIR)/bad
 # build folder, which needs only the release's rules.
 ifneq ($(BUILD),$(TRIAL_BUILD))
 
-# RELEASE LAYOUT
-# The trial starts from copies of release 3.0's routed database and final DEF, so that a rebuild of the
-# release leaves the trial's start and its frozen check as they were.
+# START LAYOUT
+# The trial starts from copies of the outline's routed database and final DEF, so that a rebuild of the
+# layout leaves the trial's start and its frozen check as they were.
 trial-start:
 	@test -f $(TRIAL_BASE)/$(ROUTED_STAGE).odb -a -f $(TRIAL_BASE)/final.def || \
 	  { echo "FAIL trial-start: no routed database and final DEF in $(TRIAL_BASE)"; exit 1; }
@@ -80,7 +87,7 @@ trial-layout: $(TRIAL_BUILD)/$(TRIAL_STAGE).done
 	$(TRIAL_MAKE) final gds
 
 # BENCH
-# The trial's own bench on the patched RTL and on the trial layout's netlist, and on release 3.0's RTL,
+# The trial's own bench on the patched RTL and on the trial layout's netlist, and on the release's RTL,
 # where 0x044 is unmapped and the bench must fail. $(1) names the run, $(2) holds the design's files and
 # $(3) the simulator's options.
 define trial_bench_run
@@ -112,9 +119,16 @@ trial-bench-release:
 # The stage must refuse a change list that reconnects the input of a cell that is not a spare other than as
 # a moved load, one that ties a ninth pin to a tie cell, and one that leaves a spare input open. Each
 # passes only when the stage stops with its reason.
-TRIAL_MOVED_AS_CONNECT := sed 's|^move,u_apb.prdata_q\[0\]/D,|connect,u_apb.prdata_q[0]/D,|'
-TRIAL_NINTH_TIE_LOAD   := sed '$$a connect,u_spare_pclk_00.u_nor2_0/A,pin:u_spare_pclk_00.u_tie_high/L_HI'
-TRIAL_OPEN_SPARE_INPUT := sed 's|^connect,u_spare_pclk_03.u_and4/A,new:trial_upper_zero|connect,u_spare_pclk_03.u_and4/A,pin:u_spare_pclk_03.u_nor4/Y|'
+# The ninth tie load goes to the first pclk group of the outline's table that the change list leaves
+# untouched, whose tie-high already drives 8 pins. The open input is left in whichever group decodes the
+# word, so both lists follow the outline's change list.
+trial_used_groups = $(sort $(shell grep -v '^\#' $(TRIAL_CHANGE) | grep -o 'u_spare_[a-z]*_[0-9]*'))
+trial_free_group  = $(firstword $(filter-out $(trial_used_groups),$(shell awk -F, '$$2 == "pclk" { print $$1 }' \
+                      $(call setting,spare_table))))
+
+TRIAL_MOVED_AS_CONNECT  = sed 's|^move,u_apb.prdata_q\[0\]/D,|connect,u_apb.prdata_q[0]/D,|'
+TRIAL_NINTH_TIE_LOAD    = sed '$$a connect,$(trial_free_group).u_nor2_0/A,pin:$(trial_free_group).u_tie_high/L_HI'
+TRIAL_OPEN_SPARE_INPUT  = sed 's|^connect,\(u_spare_[a-z]*_[0-9]*\)\.u_and4/A,new:trial_upper_zero|connect,\1.u_and4/A,pin:\1.u_nor4/Y|'
 
 define trial_refused
 	@mkdir -p $(TRIAL_BAD)/$(1)/reports
@@ -139,7 +153,7 @@ trial-frozen-added: $(TRIAL_BUILD)/$(TRIAL_STAGE).done
 	@mkdir -p $(TRIAL_BAD)/added/reports
 	BUILD=$(TRIAL_BAD)/added ECO_START=$(TRIAL_BUILD)/$(TRIAL_STAGE).odb \
 	  $(PNR) -log $(TRIAL_BAD)/added/added.log eco/trial/added_cell.tcl
-	@signoff run signoff/$(DESIGN)_trial.toml --only frozen -D trial_def=$(TRIAL_BAD)/added/added.def \
+	@signoff run $(call trial_config,standard) --only frozen -D trial_def=$(TRIAL_BAD)/added/added.def \
 	  --out $(TRIAL_BAD)/added/signoff > $(TRIAL_BAD)/added/frozen.log 2>&1; \
 	grep -E "^(FAIL|PASS) +frozen|base_layers" $(TRIAL_BAD)/added/frozen.log | head -5; \
 	grep -q "^FAIL  *frozen" $(TRIAL_BAD)/added/frozen.log || \
@@ -163,12 +177,12 @@ trial-own-checks:
 # SIGN-OFF
 # The trial configuration holds the change to the standard grade, and the fast trial configuration holds it
 # to 132 MHz. Both run side by side, each into a folder and log of its own, because a run empties its
-# folder when it starts.
+# folder when it starts. Each outline has its pair: dragonera_ec(_compact)_trial(_fast).
 TRIAL_SIGNOFF_OUT      ?= $(TRIAL_DIR)/signoff
 TRIAL_SIGNOFF_OUT_FAST ?= $(TRIAL_DIR)/signoff_fast
 TRIAL_SIGNOFF_THREADS  ?= 7
 
-trial_config = signoff/$(DESIGN)_trial$(if $(filter fast,$(1)),_fast).toml
+trial_config = signoff/$(DESIGN)$(TRIAL_SUFFIX)_trial$(if $(filter fast,$(1)),_fast).toml
 trial_out    = $(if $(filter fast,$(1)),$(TRIAL_SIGNOFF_OUT_FAST),$(TRIAL_SIGNOFF_OUT))
 trial_log    = $(TRIAL_DIR)/signoff$(if $(filter fast,$(1)),_fast).log
 trial_run    = signoff run $(call trial_config,$(1)) -j $(TRIAL_SIGNOFF_THREADS) --out $(call trial_out,$(1)) \

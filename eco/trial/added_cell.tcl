@@ -4,8 +4,21 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # The AND2 that decodes a read of TRIAL goes to a new cell on the site of the nearest fill cell wide
-# enough, and the spare is tied again as the release had it.
-set spare [$block findInst u_spare_pclk_02.u_and2_0]
+# enough, and the spare is tied again as the release had it. The spare is the one that drives trial_read,
+# so that the script follows each outline's change list.
+set spare ""
+set read_net [$block findNet trial_read]
+if {$read_net ne "NULL"} {
+  foreach iterm [$read_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set spare [$iterm getInst]
+    }
+  }
+}
+if {$spare eq "" || [[$spare getMaster] getName] ne "sg13g2_and2_1"} {
+  error "added_cell: no spare AND2 drives trial_read in $::env(ECO_START)"
+}
+set group [lindex [split [$spare getName] .] 0]
 set master [$db findMaster sg13g2_and2_1]
 set place [$spare getLocation]
 set best ""
@@ -42,8 +55,8 @@ foreach pin {A B X} {
   [$cell findITerm $pin] connect $net
   lappend nets $net
 }
-set low [[[$block findInst u_spare_pclk_02.u_tie_low1] findITerm L_LO] getNet]
-set high [[[$block findInst u_spare_pclk_02.u_tie_high] findITerm L_HI] getNet]
+set low [[[$block findInst $group.u_tie_low1] findITerm L_LO] getNet]
+set high [[[$block findInst $group.u_tie_high] findITerm L_HI] getNet]
 foreach {pin net} [list A $low B $high] {
   $net setDoNotTouch 0
   [$spare findITerm $pin] connect $net

@@ -1,0 +1,94 @@
+include = ["signoff/dragonera_ec_fast.limits.toml", "signoff/dragonera_ec.common.toml"]
+name = "dragonera_ec_compact-trial-fast"
+design = "build/eco_trial_compact/design_fast.json"
+
+[vars]
+source = "build/eco_trial_compact/src"
+release_def = "build/eco_trial_compact/start/final.def"
+trial_def = "build/eco_trial_compact/flow/final.def"
+
+# MODES
+# The trial's copy of the fast grade's constraints, which its patches leave as the release's
+[[mode]]
+name = "func"
+sdc = ["$source/constraints/fast/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$source/constraints/fast/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["$source/constraints/fast/capture.sdc"]
+
+# LAYOUT FILES
+# The same trial layout and equivalence reference as the standard grade's configuration
+[files]
+synth = "build/eco_trial_compact/flow/synth/dragonera_ec.v"
+def = "$trial_def"
+gds = "build/eco_trial_compact/flow/final.gds"
+
+# COMPACT LAYOUT
+[frozen]
+start = "$release_def"
+keep = ["base_layers", "pins", "outline"]
+
+# POWER
+# The fast grade's window of the workload run at 7.576 ns
+[power]
+from_ns = 10292.996
+to_ns = 253153.3
+
+# TRIAL BENCH
+[[extra_bench]]
+top = "trial_tb"
+files = ["eco/trial/trial_tb.sv"]
+plusargs = ["+seed=1"]
+
+# TRIAL CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spare_sym_04.u_flop0"]
+reason = "TX_SEEN is a level that rises once between sym resets and falls only in a sym reset, which also holds both pclk stages in reset"
+
+# COMPACT FAST GRADE TARGETS
+# The compact derivative's own goals: at most 80% of the released die, and no more power than release 3.1
+# recorded at this grade in the same window.
+[[goal]]
+figure = "die_area_um2"
+max = 2488914
+
+[[goal]]
+figure = "power_mw"
+max = 59.777
+
+[[goal]]
+figure = "bench_latency_samples"
+min = 96
+max = 96
+
+[[goal]]
+figure = "bench_block_cycles"
+min = 1026
+max = 1026
+
+# METAL-ONLY TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "trial_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "trial_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "trial_nets_rerouted"
+value = "nets_rerouted"
