@@ -113,7 +113,7 @@ trial-bench-release:
 	$(call trial_bench_run,release,$(RTL_FILES),-nospecify)
 	@if $(call trial_bench_passed,release); then echo "FAIL trial-bench-release: the bench passed"; exit 1; fi
 	@grep -m 1 "TRIAL after reset" $(TRIAL_DIR)/bench/release/run.log
-	@echo "PASS trial-bench-release: the bench fails on release 3.0's RTL"
+	@echo "PASS trial-bench-release: the bench fails on the release's own RTL"
 
 # REFUSED CHANGE LISTS
 # The stage must refuse a change list that reconnects the input of a cell that is not a spare other than as

@@ -112,13 +112,22 @@ foreach net {VDD VSS} {
 }
 result supply_pins $faults "on TopMetal1 ([join $straps {, }] shapes)"
 
-# PORTS
-# Every port of the final DEF has a pin of the same direction, and every signal pin is a port.
+# FINAL DEF
+# The die, the rows and the ports of the layout that the abstract was written from
+set def_unit 1000.0
+set die {}
+set def_rows {}
 set ports {}
 set input [open $::env(CHECK_DEF)]
 set section 0
 while {[gets $input line] >= 0} {
-  if {[regexp {^PINS } $line]} {
+  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> value]} {
+    set def_unit [expr {double($value)}]
+  } elseif {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x0 y0 x1 y1]} {
+    set die [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / $def_unit}}]
+  } elseif {[regexp {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0} $line -> x y count step]} {
+    lappend def_rows [list [expr {$x / $def_unit}] [expr {$y / $def_unit}] [expr {($x + $count * $step) / $def_unit}]]
+  } elseif {[regexp {^PINS } $line]} {
     set section 1
   } elseif {[regexp {^END PINS} $line]} {
     break
@@ -129,6 +138,40 @@ while {[gets $input line] >= 0} {
   }
 }
 close $input
+
+# DIE AND CORE
+# The abstract has the final DEF's die, and the DEF's rows span the core that the outline sets, so
+# that views of one outline are never checked against another outline's settings and pin table.
+set faults {}
+set core_text "no rows"
+if {[llength $die] != 4} {
+  lappend faults "no rectangular DIEAREA in [file tail $::env(CHECK_DEF)]"
+} else {
+  lassign $die x0 y0 x1 y1
+  if {abs(($x1 - $x0) - [um $width]) > 0.001 || abs(($y1 - $y0) - [um $height]) > 0.001} {
+    lappend faults [format "abstract of %s x %s um, DEF die of %.2f x %.2f um" [um $width] [um $height] \
+      [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+}
+if {[llength $def_rows] < 2} {
+  lappend faults "[llength $def_rows] rows in [file tail $::env(CHECK_DEF)]"
+} else {
+  set heights [lsort -real -unique [lmap row $def_rows {lindex $row 1}]]
+  set pitch [expr {[lindex $heights 1] - [lindex $heights 0]}]
+  set core_width [expr {[tcl::mathfunc::max {*}[lmap row $def_rows {lindex $row 2}]] - \
+    [tcl::mathfunc::min {*}[lmap row $def_rows {lindex $row 0}]]}]
+  set core_height [expr {[lindex $heights end] + $pitch - [lindex $heights 0]}]
+  lassign $::flow(core_size) outline_width outline_height
+  set core_text [format "core %.2f x %.2f um" $core_width $core_height]
+  if {abs($core_width - $outline_width) > 0.001 || abs($core_height - $outline_height) > 0.001} {
+    lappend faults [format "rows span %.2f x %.2f um, the %s outline's core is %.2f x %.2f um" \
+      $core_width $core_height $::flow(outline) $outline_width $outline_height]
+  }
+}
+result die $faults "[um $width] x [um $height] um as the final DEF's die, $core_text as the $::flow(outline) outline sets"
+
+# PORTS
+# Every port of the final DEF has a pin of the same direction, and every signal pin is a port.
 set faults {}
 dict for {name direction} $ports {
   set mterm [$master findMTerm $name]
@@ -145,21 +188,27 @@ foreach mterm [$master getMTerms] {
 }
 result ports $faults "[dict size $ports] signal ports of [file tail $::env(CHECK_DEF)], each with its pin"
 
-# PINS OF THE EARLIER RELEASE
-# Every signal pin stands where the earlier release's table puts it, on the same layer, and the
-# abstract has no signal pin that the table lacks.
+# PIN TABLE
+# Every signal pin stands where the outline's pin table puts it, on the same layer, and the abstract
+# has no signal pin that the table lacks. An outline without a table fails here.
 set faults {}
 set table {}
-set input [open $::env(CHECK_PINS)]
-while {[gets $input line] >= 0} {
-  if {[string match "#*" $line] || [string match "name,*" $line]} {
-    continue
+set pin_file [expr {[info exists ::env(CHECK_PINS)] ? $::env(CHECK_PINS) : ""}]
+if {$pin_file eq "" || ![file isfile $pin_file]} {
+  result pin_table [list "the $::flow(outline) outline has no pin table ('$pin_file')"] ""
+  set pin_file ""
+} else {
+  set input [open $pin_file]
+  while {[gets $input line] >= 0} {
+    if {[string match "#*" $line] || [string match "name,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] pin_name direction layer x0 y0 x1 y1
+    dict lappend table $pin_name [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   }
-  lassign [split $line ,] pin_name direction layer x0 y0 x1 y1
-  dict lappend table $pin_name [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  close $input
 }
-close $input
 dict for {pin_name rows} $table {
   set mterm [$master findMTerm $pin_name]
   if {$mterm eq "NULL"} {
@@ -182,12 +231,17 @@ dict for {pin_name rows} $table {
     lappend faults "$pin_name has [llength $pin_boxes] shapes, not [llength $rows]"
   }
 }
-foreach mterm [$master getMTerms] {
-  if {[$mterm getSigType] ni {POWER GROUND} && ![dict exists $table [$mterm getName]]} {
-    lappend faults "[$mterm getName] is not in [file tail $::env(CHECK_PINS)]"
+if {$pin_file ne ""} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND} && ![dict exists $table [$mterm getName]]} {
+      lappend faults "[$mterm getName] is not in [file tail $pin_file]"
+    }
   }
+  if {![dict size $table]} {
+    lappend faults "[file tail $pin_file] has no rows"
+  }
+  result pin_table $faults "[dict size $table] pins as in [file tail $pin_file]"
 }
-result pin_table $faults "[dict size $table] pins as in [file tail $::env(CHECK_PINS)]"
 
 # SIGNAL PINS
 # Sides as the floorplan places them; horizontal pins on the east and west edges, vertical ones on the

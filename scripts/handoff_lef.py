@@ -1,5 +1,5 @@
 import argparse
-import re
+import subprocess
 import sys
 
 import klayout.db as db
@@ -20,12 +20,13 @@ def routing_layers(tech_lef):
     return names
 
 
+# The outline that OUTLINE names, as every stage reads it
 def setting(name):
-    text = open("flow/settings.tcl").read()
-    found = re.search(r"set ::flow\(%s\)\s+([0-9.]+)" % re.escape(name), text)
-    if not found:
-        raise SystemExit(f"flow/settings.tcl sets no ::flow({name})")
-    return float(found.group(1))
+    result = subprocess.run(["tclsh", "flow/setting.tcl", name], capture_output=True, text=True)
+    if result.returncode != 0 or not result.stdout.strip():
+        message = result.stderr.strip().splitlines() or ["no value"]
+        raise SystemExit(f"flow/setting.tcl {name}: {message[0]}")
+    return result.stdout.strip()
 
 
 def main():
@@ -75,7 +76,7 @@ def main():
 
     unit = 1000
     width, height = size
-    keepout = setting("keepout")
+    keepout = float(setting("keepout"))
     die = db.Region(db.Box(0, 0, round(width * unit), round(height * unit)))
     corner = db.Region(db.Box(round((width - keepout) * unit), round((height - keepout) * unit),
                               round(width * unit), round(height * unit)))

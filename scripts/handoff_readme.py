@@ -18,11 +18,20 @@ def max_delays(path):
     return [float(found) for found in re.findall(r"^set_max_delay .* ([0-9.]+)$", text, flags=re.M)]
 
 
+def lef_size(path):
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["SIZE"] and len(words) >= 4:
+            return float(words[1]), float(words[3])
+    sys.exit(f"{path}: no SIZE")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--release", required=True)
+    parser.add_argument("--outline", default="released")
     arguments = parser.parse_args()
     folder, design, release = arguments.folder, arguments.design, arguments.release
 
@@ -74,6 +83,10 @@ def main():
         "and carries no note of its origin; make handoff copies it from the layout flow.",
         "",
     ]
+    # The released outline's note stays as in earlier releases; another outline is named with its die.
+    if arguments.outline != "released":
+        die_width, die_height = lef_size(os.path.join(folder, f"{design}.lef"))
+        lines[-1:-1] = [f"The layout is the block's {arguments.outline} outline, a {die_width:.2f} x {die_height:.2f} um die."]
     width = max(len(name) for name, _ in files)
     lines += [f"  {name:<{width}}  {text}" for name, text in files]
     clocks = list(periods["standard"])
