@@ -146,9 +146,10 @@ constrain_pins {tx_*} left [nearest [free_stretches left $edge_gap [expr {$die_y
 # Upstream samples and their clock on the lower half of the east edge
 constrain_pins {adc_* us_* rx_clk} right [widest [free_stretches right $edge_gap [expr {$die_y / 2}]]]
 
-# APB on the widest stretch of the north edge west of the keep-out
+# APB on the widest stretch of the north edge west of the keep-out, its outputs side by side
 set north_end [expr {$die_x - $::flow(keepout) - $edge_gap}]
 constrain_pins {apb_* pclk pclk_rst_n} top [widest [free_stretches top $edge_gap $north_end]]
+set_io_pin_constraint -group -pin_names [ports_matching {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
 # Test control and the sym_clk domain's inputs on the south edge. sym_clk enters at the middle
 # because its tree root is at the centre of the die.

@@ -22,5 +22,5 @@ set ::flow(spare_table)        flow/spare_groups_compact.csv
 set ::flow(spare_margin)       {rx 120}   ;# um round the registers of a domain that has no region; 130 and more need six rx groups
 
 # PLACEMENT AND REPAIR
-set ::flow(place_density)      0.60
+set ::flow(place_density)      0.75     ;# packs each unit tighter than the rows' 58% fill: shorter wires and less power than at 0.60
 set ::flow(setup_margin)       0.4      ;# ns above zero that setup repair behind the tree aims at
