@@ -544,3 +544,84 @@ the numbering above.
      - minor
      - The figures are corrected in the verification note from a probe run of the project's own.
      - ``make probe-phase`` on release 3.0's bench and on the corrected bench at both grades (run 25)
+
+Release 4.0 review
+------------------
+
+Release 4.0 is a compact derivative of release 3.1 in at most 80% of the released die, with the same RTL,
+SRAMs, function, clocks, modes, port budgets and limits, signed off at both grades beside the released
+outline, which keeps building release 3.1's layout. The plan was read with the flow's settings,
+floorplan, pin, grid and spare scripts, the spare table and its checks, the trial's change list, the
+floorplan note, runs 18, 22, 23 and 26, the sign-off configurations and the recorded figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - No compact spare table can be made as planned. The floorplan fixes every group from the table before
+       placement, and with the released table 15 of the 70 groups lie outside the compact core. The table
+       script's own group count for the compact rows would not match the RTL's 61 sym, 5 rx and 4 pclk
+       groups.
+     - serious
+     - One compact placement with the groups left to the placer (``FLOW_SPARES=placer``), read by the table
+       script with each domain's count taken from the groups in that layout, the surplus placed where the
+       domain's registers are densest. The compact table is committed with its generator.
+     - ``make spare-table OUTLINE=compact`` (run 28), ``make check-spares`` and ``check-spares-bad`` on the
+       compact layout
+   * - 44
+     - The utilization check holds the compact outline to 53%. The compact layout measures about 67.5%
+       and fails, and raising the one setting would move the released outline's target with it.
+     - serious
+     - Each outline's utilization target is in its own settings: 53% released, as the requirements set it
+       at RTL freeze, and 67.5% compact, derived from the die goal in the floorplan note.
+     - ``make check-utilization`` on both outlines, and ``make own-checks-bad``: each outline's placed
+       layout fails against the other outline's target
+   * - 45
+     - The trial change names the released spare places. On the compact database the same names land
+       elsewhere, the TX_SEEN chain could hop across the die on a crossing held to 6.3 ns, and the compact
+       trial would overwrite the released trial's start in the one trial folder.
+     - serious
+     - The same logical change is written onto the compact groups that play the same roles, in a trial
+       folder of each outline's own. The released trial still gives run 24's final DEF.
+     - the compact trial's twins at sign-off, its changed paths, refusals and frozen check, and the
+       released trial's final DEF
+   * - 46
+     - sym_clk moves off the south edge's middle when the corridor widens. u_usq's place followed the
+       corridor, and the pin script moved sym_clk to the middle of the free stretch when the die's middle
+       lay outside it.
+     - serious
+     - The gap between u_usq and u_adcq is a setting of its own (``queue_gap``), and the pin script stops
+       with an error instead of moving sym_clk.
+     - the compact floorplans at corridors of 60 and 76.8 um with sym_clk at the middle (run 28), ``make
+       check`` (sym_clk within 10% of the middle) and sym insertion in every mode
+   * - 47
+     - The die goal and the core were off the grid. A core of 1,846 x 1,311 um snaps to 347 rows and
+       gives a 2,490,219 um2 die, over the goal.
+     - minor
+     - The goal is 2,488,914 um2 (80.0% of 3,111,143 um2), and the core is 346 rows by 3,855 sites
+       (1,850.40 x 1,307.88 um), a 2,488,892 um2 die.
+     - sign-off's die_area_um2 goal in both compact configurations
+   * - 48
+     - The power goal was below release 3.1's own figure. The standard grade's recorded power is
+       54.4609 mW, so a compact layout that draws the same would fail a 54.46 mW goal.
+     - minor
+     - The goals are release 3.1's recorded figures, 54.461 and 59.777 mW, in the same windows.
+     - the goals of both compact configurations
+   * - 49
+     - The row fill figures disagreed. The macros, halos and corridors are the same in both outlines, so
+       the rows lose exactly the core area lost.
+     - minor
+     - Each floorplan log gives its row area (2,104,524 and 1,490,384 um2), and the floorplan note
+       takes the figures from them.
+     - the floorplan logs of both outlines, ``make report-bands``
+   * - 50
+     - Four sign-offs at once oversubscribe the machine, 32 threads on 15 cores.
+     - minor
+     - Sign-offs run in pairs at seven threads each, each into a folder and log of its own.
+     - the release run's logs

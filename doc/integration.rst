@@ -501,6 +501,60 @@ Not checked by the block's sign-off
   checked by our own shift simulation of the final netlist, in which all eight shifted without a mismatch
   (run 19).
 
+Compact outline (release 4.0)
+-----------------------------
+
+Release 4.0 is the same block in a compact outline for the cost-reduced product, at most 80% of the
+released die. Its RTL, SRAMs, function, clocks, modes, constraints, port budgets and register map are
+release 3.1's, and both grades are signed off on its one layout with the same configurations' limits
+(``signoff/dragonera_ec_compact.toml`` and ``signoff/dragonera_ec_compact_fast.toml``). The released outline
+stays as it was, and a chip places either one. ``make handoff OUTLINE=compact`` writes the compact views into
+``build/compact/handoff/`` with the files and checks of the released views.
+
+.. table:: Compact outline (final DEF)
+
+   ===========  ====================  ====================  ===================
+   Area         From                  To                    Size
+   ===========  ====================  ====================  ===================
+   Die          (0, 0)                (1,870.56, 1,330.56)  1,870.56 x 1,330.56
+   Core (rows)  (10.08, 11.34)        (1,860.48, 1,319.22)  1,850.40 x 1,307.88
+   Keep-out     (1,710.56, 1,170.56)  (1,870.56, 1,330.56)  160.00 x 160.00
+   ===========  ====================  ====================  ===================
+
+What stays the same for the chip team:
+
+- the keep-out at the north-east corner, with its obstruction on every layer and no pin on its edges,
+- signals on Metal2 to Metal5, supplies on TopMetal1 straps of 4 um at an 80 um pitch, nothing on TopMetal2,
+- every port on the same edge and layer as in release 1.1's table (transmit symbols on the lower west edge,
+  ADC and cancelled samples with rx_clk on the lower east edge, APB on the north edge between u_xdl and
+  u_coef, clocks, resets and test control on the south edge with sym_clk in the middle),
+- the timing models' arcs, the constraints of every mode at both grades, the scan chains' count and lengths.
+
+What differs:
+
+- the die, 1,870.56 x 1,330.56 um (2,488,892 um2, 80.0% of 3,111,143 um2), and so the keep-out's corner,
+- the pins' positions along their edges. The compact outline has a pin table of its own
+  (``flow/pins_compact.csv``, written from its final DEF by ``make pin-table OUTLINE=compact``), and the
+  hand-off's LEF check compares the compact abstract with it:
+
+.. table:: Compact signal pins by edge
+
+   =====  =========================================================  ======  ====================
+   Edge   Ports                                                      Layer   Position (um)
+   =====  =========================================================  ======  ====================
+   west   ``tx_sym[15:0]``, ``tx_valid``                             Metal3  278.88 to 308.64
+   east   ``adc_*``, ``us_*``, ``rx_clk``                            Metal3  168.48 to 250.08
+   north  every APB port, ``pclk``, ``pclk_rst_n``                   Metal2  447.30 to 884.94
+   north  of these, the APB outputs side by side                     Metal2  706.86 to 735.42
+   south  ``sym_clk`` (the middle of the edge)                       Metal2  935.28
+   south  resets, test control and scan ports                        Metal2  453.18 to 940.38
+   =====  =========================================================  ======  ====================
+
+- the spare groups' places, from a table of the compact outline (``flow/spare_groups_compact.csv``). A
+  metal-only change names other groups on the compact layout than on the released one (the compact trial's
+  change list, ``eco/trial/compact/change.csv``, gives the groups that play each role),
+- timing, power and the clock trees, which the figures of the release run give (README, Targets).
+
 Earlier releases
 ----------------
 

@@ -57,6 +57,46 @@ dragonera_ec-trial-fast,trial_cells_removed,0
 dragonera_ec-trial-fast,trial_cells_resized,0
 dragonera_ec-trial-fast,trial_nets_rerouted,97
 dragonera_ec-trial-fast,wire_length_um,3.08905e+06
+dragonera_ec_compact,bench_block_cycles,1026
+dragonera_ec_compact,bench_latency_samples,96
+dragonera_ec_compact,cell_area_um2,930279
+dragonera_ec_compact,clock_power,12.9239
+dragonera_ec_compact,combinational_power,6.84265
+dragonera_ec_compact,core_area_um2,2.4201e+06
+dragonera_ec_compact,die_area_um2,2.48889e+06
+dragonera_ec_compact,excepted_endpoints,7085
+dragonera_ec_compact,exceptions,44
+dragonera_ec_compact,hold_slack_ns,0.040542
+dragonera_ec_compact,latency_spread_samples,0
+dragonera_ec_compact,max_delays_ns,7
+dragonera_ec_compact,period_ns,8.333
+dragonera_ec_compact,power_mw,54.1518
+dragonera_ec_compact,sequential_power,17.0606
+dragonera_ec_compact,setup_slack_ns,1.08224
+dragonera_ec_compact,sram_power,17.3246
+dragonera_ec_compact,synth_cells,48920
+dragonera_ec_compact,timed_endpoints,43390
+dragonera_ec_compact,wire_length_um,2.99575e+06
+dragonera_ec_compact_fast,bench_block_cycles,1026
+dragonera_ec_compact_fast,bench_latency_samples,96
+dragonera_ec_compact_fast,cell_area_um2,930279
+dragonera_ec_compact_fast,clock_power,14.1601
+dragonera_ec_compact_fast,combinational_power,7.52598
+dragonera_ec_compact_fast,core_area_um2,2.4201e+06
+dragonera_ec_compact_fast,die_area_um2,2.48889e+06
+dragonera_ec_compact_fast,excepted_endpoints,7085
+dragonera_ec_compact_fast,exceptions,44
+dragonera_ec_compact_fast,hold_slack_ns,0.040542
+dragonera_ec_compact_fast,latency_spread_samples,0
+dragonera_ec_compact_fast,max_delays_ns,6.3
+dragonera_ec_compact_fast,period_ns,7.576
+dragonera_ec_compact_fast,power_mw,59.4425
+dragonera_ec_compact_fast,sequential_power,18.6998
+dragonera_ec_compact_fast,setup_slack_ns,0.325239
+dragonera_ec_compact_fast,sram_power,19.0566
+dragonera_ec_compact_fast,synth_cells,48920
+dragonera_ec_compact_fast,timed_endpoints,43390
+dragonera_ec_compact_fast,wire_length_um,2.99575e+06
 dragonera_ec_fast,bench_block_cycles,1026
 dragonera_ec_fast,bench_latency_samples,96
 dragonera_ec_fast,cell_area_um2,924497
