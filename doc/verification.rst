@@ -1304,3 +1304,27 @@ Not run in release 3.1
 - Better tests for the five surviving mutants.
 - The lockstep check on the trial's layout, whose change adds a register.
 - The narrowed window margin (a write at sample 62) was seen to fail only on a scratch copy of the bench.
+
+Release 4.0: compact outline
+----------------------------
+
+Release 4.0 has release 3.1's RTL, bench, case data and constraints, laid out in a compact outline beside
+the released one. The bench is the locked release 3.1 bench and was not changed. What we verified on the
+compact layout, at both grades (runs 28 and 30):
+
+- sign-off's bench (twelve runs on the RTL), gatesim (both netlists), coverage and mutants, with the same
+  results as release 3.1: 18 of 18 runs, 24 of 24 gate-level runs, lines 98.3% and branches 96.1%, mutants
+  27 of 30 and 18 of 20 with survivors 8, 18, 21, 101 and 107,
+- equivalence and the RTL comparison of the compact final netlist,
+- the lockstep check against release 1.1's RTL on the compact final netlist, seeds 1 to 3 at 8.333 ns and
+  at 7.576 ns,
+- every own check, among them the spares against the compact table, the utilization against the compact
+  outline's own 67.5% target, and the shift run through the eight chains of the compact netlist,
+- the bad inputs of every own check on the compact layout (``make own-checks-bad OUTLINE=compact``), with
+  one more for the utilization check: each outline's placed layout judged against the other outline's
+  target fails,
+- the metal-only trial change on the compact routed database, with its own bench on the patched RTL and
+  on the trial layout's netlist, the stage's three refusals and sign-off's frozen check on the same change
+  with a new cell (run 29).
+
+The released outline's final DEF is run 22's byte for byte, so its verification stands as in release 3.1.

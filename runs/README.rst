@@ -233,3 +233,11 @@ SRAMs.
      - 0
      - 0
      - 924,497
+   * - `28 <28_compact_outline.rst>`_ compact outline of release 4.0: floorplans tried, power closed by placement density, SIGNOFF PASS at both grades with --record
+     - SIGNOFF PASS (compact standard and fast)
+     - 1.082 at 8.333 ns, 0.325 at 7.576 ns
+     - 0
+     - 0.041
+     - 0
+     - 0
+     - 930,280
