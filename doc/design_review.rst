@@ -573,7 +573,7 @@ floorplan note, runs 18, 22, 23 and 26, the sign-off configurations and the reco
        script with each domain's count taken from the groups in that layout, the surplus placed where the
        domain's registers are densest. The compact table is committed with its generator.
      - ``make spare-table OUTLINE=compact`` (run 28), ``make check-spares`` and ``check-spares-bad`` on the
-       compact layout
+       compact layout (runs 28 and 30)
    * - 44
      - The utilization check holds the compact outline to 53%. The compact layout measures about 67.5%
        and fails, and raising the one setting would move the released outline's target with it.
@@ -581,7 +581,7 @@ floorplan note, runs 18, 22, 23 and 26, the sign-off configurations and the reco
      - Each outline's utilization target is in its own settings: 53% released, as the requirements set it
        at RTL freeze, and 67.5% compact, derived from the die goal in the floorplan note.
      - ``make check-utilization`` on both outlines, and ``make own-checks-bad``: each outline's placed
-       layout fails against the other outline's target
+       layout fails against the other outline's target (run 30)
    * - 45
      - The trial change names the released spare places. On the compact database the same names land
        elsewhere, the TX_SEEN chain could hop across the die on a crossing held to 6.3 ns, and the compact
@@ -589,8 +589,8 @@ floorplan note, runs 18, 22, 23 and 26, the sign-off configurations and the reco
      - serious
      - The same logical change is written onto the compact groups that play the same roles, in a trial
        folder of each outline's own. The released trial still gives run 24's final DEF.
-     - the compact trial's twins at sign-off, its changed paths, refusals and frozen check, and the
-       released trial's final DEF
+     - the compact trial's twins at sign-off, its changed paths, refusals and frozen check (run 29), and
+       the released trial's final DEF, rebuilt equal to run 24's
    * - 46
      - sym_clk moves off the south edge's middle when the corridor widens. u_usq's place followed the
        corridor, and the pin script moved sym_clk to the middle of the free stretch when the die's middle
@@ -598,8 +598,9 @@ floorplan note, runs 18, 22, 23 and 26, the sign-off configurations and the reco
      - serious
      - The gap between u_usq and u_adcq is a setting of its own (``queue_gap``), and the pin script stops
        with an error instead of moving sym_clk.
-     - the compact floorplans at corridors of 60 and 76.8 um with sym_clk at the middle (run 28), ``make
-       check`` (sym_clk within 10% of the middle) and sym insertion in every mode
+     - the compact floorplans at corridors of 60, 76.8 and 80.16 um with sym_clk at the middle, and the
+       stop at a queue gap of 70.08 um (run 28), ``make check`` (sym_clk within 10% of the middle) and sym
+       insertion in every mode
    * - 47
      - The die goal and the core were off the grid. A core of 1,846 x 1,311 um snaps to 347 rows and
        gives a 2,490,219 um2 die, over the goal.
@@ -624,4 +625,4 @@ floorplan note, runs 18, 22, 23 and 26, the sign-off configurations and the reco
      - Four sign-offs at once oversubscribe the machine, 32 threads on 15 cores.
      - minor
      - Sign-offs run in pairs at seven threads each, each into a folder and log of its own.
-     - the release run's logs
+     - the release run's logs (run 30)

@@ -132,6 +132,17 @@ What each showed:
   the 20 um that the integration notes give. The pin script now keeps the 35 APB outputs side by side
   (706.86 to 735.42 um), and the compact pin table was written again from the final DEF.
 
+sym_clk at the middle
+---------------------
+
+The free stretch of the compact south edge between u_txh and u_usq ends 5.2 um past the die's middle.
+The floorplan was run with the pin script at two more settings: corridors of 80.16 um (u_usq does not move,
+since its gap to u_adcq is ``queue_gap``; sym_clk at 935.28 um, 5.20 um inside the stretch) and a queue gap
+of 70.08 um, where the floorplan stopped as it must::
+
+    Error: floorplan.tcl, 270 pins: the middle of the south edge (935.28 um) is outside its free stretch
+    450.03 to 930.40 um; move u_usq with ::flow(queue_gap) rather than sym_clk
+
 Sign-off with --record
 ----------------------
 
