@@ -598,7 +598,7 @@ floorplan note, runs 18, 22, 23 and 26, the sign-off configurations and the reco
      - serious
      - The gap between u_usq and u_adcq is a setting of its own (``queue_gap``), and the pin script stops
        with an error instead of moving sym_clk.
-     - the compact floorplans at corridors of 60, 76.8 and 80.16 um with sym_clk at the middle, and the
+     - the compact floorplans at corridors of 60 and 80.16 um with sym_clk at the middle, and the
        stop at a queue gap of 70.08 um (run 28), ``make check`` (sym_clk within 10% of the middle) and sym
        insertion in every mode
    * - 47
