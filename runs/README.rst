@@ -241,3 +241,11 @@ SRAMs.
      - 0
      - 0
      - 930,280
+   * - `29 <29_trial_eco_compact.rst>`_ trial metal-only ECO on the compact layout, compact twins of both trial configurations (not released)
+     - SIGNOFF PASS (compact trial configuration and its fast twin)
+     - 1.082 at 8.333 ns, 0.325 at 7.576 ns
+     - 0
+     - 0.041
+     - 0
+     - 0
+     - 930,280

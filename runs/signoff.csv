@@ -77,6 +77,44 @@ dragonera_ec_compact,sram_power,17.3246
 dragonera_ec_compact,synth_cells,48920
 dragonera_ec_compact,timed_endpoints,43390
 dragonera_ec_compact,wire_length_um,2.99575e+06
+dragonera_ec_compact-trial,bench_block_cycles,1026
+dragonera_ec_compact-trial,bench_latency_samples,96
+dragonera_ec_compact-trial,cell_area_um2,930279
+dragonera_ec_compact-trial,core_area_um2,2.4201e+06
+dragonera_ec_compact-trial,die_area_um2,2.48889e+06
+dragonera_ec_compact-trial,excepted_endpoints,7121
+dragonera_ec_compact-trial,exceptions,44
+dragonera_ec_compact-trial,hold_slack_ns,0.04054
+dragonera_ec_compact-trial,latency_spread_samples,0
+dragonera_ec_compact-trial,max_delays_ns,7
+dragonera_ec_compact-trial,period_ns,8.333
+dragonera_ec_compact-trial,power_mw,54.1545
+dragonera_ec_compact-trial,setup_slack_ns,1.08224
+dragonera_ec_compact-trial,synth_cells,48710
+dragonera_ec_compact-trial,timed_endpoints,43426
+dragonera_ec_compact-trial,trial_cells_removed,0
+dragonera_ec_compact-trial,trial_cells_resized,0
+dragonera_ec_compact-trial,trial_nets_rerouted,108
+dragonera_ec_compact-trial,wire_length_um,3.00302e+06
+dragonera_ec_compact-trial-fast,bench_block_cycles,1026
+dragonera_ec_compact-trial-fast,bench_latency_samples,96
+dragonera_ec_compact-trial-fast,cell_area_um2,930279
+dragonera_ec_compact-trial-fast,core_area_um2,2.4201e+06
+dragonera_ec_compact-trial-fast,die_area_um2,2.48889e+06
+dragonera_ec_compact-trial-fast,excepted_endpoints,7121
+dragonera_ec_compact-trial-fast,exceptions,44
+dragonera_ec_compact-trial-fast,hold_slack_ns,0.04054
+dragonera_ec_compact-trial-fast,latency_spread_samples,0
+dragonera_ec_compact-trial-fast,max_delays_ns,6.3
+dragonera_ec_compact-trial-fast,period_ns,7.576
+dragonera_ec_compact-trial-fast,power_mw,59.4454
+dragonera_ec_compact-trial-fast,setup_slack_ns,0.325237
+dragonera_ec_compact-trial-fast,synth_cells,48710
+dragonera_ec_compact-trial-fast,timed_endpoints,43426
+dragonera_ec_compact-trial-fast,trial_cells_removed,0
+dragonera_ec_compact-trial-fast,trial_cells_resized,0
+dragonera_ec_compact-trial-fast,trial_nets_rerouted,108
+dragonera_ec_compact-trial-fast,wire_length_um,3.00302e+06
 dragonera_ec_compact_fast,bench_block_cycles,1026
 dragonera_ec_compact_fast,bench_latency_samples,96
 dragonera_ec_compact_fast,cell_area_um2,930279
