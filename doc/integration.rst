@@ -6,9 +6,10 @@ rectangle of 2,083.68 x 1,493.10 um whose north-east corner is a 160 x 160 um ke
 its process monitor beside the line driver. The block routes its signals on Metal2 to Metal5 and its clock
 trees on Metal4 and Metal5, takes its supplies on TopMetal1 straps and leaves TopMetal2 to the chip.
 
-This note describes release 3.1. It is release 2.1's RTL, with its clock gates and spare cells, laid out
-again in release 3.0 to close at 132 MHz, and the one layout is signed off at two speed grades. Release 3.1
-corrects only the testbench, so its views are release 3.0's. Release 2.0 recovered power
+This note describes release 4.0 in its released outline, which is release 3.1's layout, and the compact
+outline that release 4.0 adds (Compact outline, below). Release 3.1 is release 2.1's RTL, with its clock
+gates and spare cells, laid out again in release 3.0 to close at 132 MHz, and the one layout is signed off at
+two speed grades. Release 3.1 corrected only the testbench, so its views are release 3.0's. Release 2.0 recovered power
 by clock gating and has the function of release 1.1 at its ports in every cycle, and releases 2.1 and 3.0
 keep that function. The outline, the keep-out, the SRAMs' places and every pin are those of release 1.1, so
 the LEF differs from release 1.1's only inside the block. Figures marked run 22 were measured on release

@@ -11,28 +11,34 @@ with sym_clk at 132 MHz and 6.6 MS/s.
 
 ![Final layout of releases 3.0 and 3.1: SRAMs named, units shaded, spare groups black, routing not drawn](runs/layout.png)
 
-**Status: release 3.1.** Release 3.1 is release 3.0's RTL, constraints and layout with the testbench
-corrected, and both grades are signed off on it: `signoff/dragonera_ec.toml` at 120 MHz with the
-requirements' limits, and `signoff/dragonera_ec_fast.toml` at 132 MHz with the fast grade's own (sym_clk
-7.576 ns, rx_clk 9.470 ns, every `set_max_delay` bound 6.3 ns instead of 7.0 ns, port budgets and
-uncertainties unchanged). Release 3.0's testbench placed its blocks one sample early after power-up and all
-resets, and its `apb` run took the block phase from the first word that it judged, 44 samples off the
-design's at 132 MHz, so it failed a correct design there. The bench now counts samples by the interface's
-block rule and checks CLEAR against the snapshot window at both grades (verification note, Release 3.1).
-The release run (run 26) built the layout from a clean checkout of commit a0319a4 with an empty build
-folder. Its final DEF equals run 22's. Both grades gave SIGNOFF PASS with the release bars, with +1.090 ns
-of setup slack at 120 MHz, +0.333 ns at 132 MHz and +0.055 ns of hold, every own check passed at both
-grades, and `make handoff` passed with constraints for both grades. The block draws 54.46 mW at 120 MHz
-(goal at most 63.08 mW) and 59.78 mW at 132 MHz (goal at most 69.39 mW). The metal-only ECO stage's trial
-change, on this layout from a clean clone, was signed off at both grades (run 27). DRC's density rules were
-not run, and IR drop was taken with each rail fed at its TopMetal1 pins.
+**Status: release 4.0.** Release 4.0 is a compact derivative of release 3.1 for the chip's cost-reduced
+product: the same RTL, SRAMs, function, clocks, modes, constraints, port budgets and limits in a die of
+1,870.56 x 1,330.56 um (2,488,892 um2), 80.0% of the released outline's. The flow keeps both outlines, chosen
+by `OUTLINE` (`released`, the default, or `compact`), each built into a folder of its own (`build/flow`,
+`build/compact`). The released outline still builds release 3.1's layout byte for byte (run 22's final DEF),
+and its configurations `signoff/dragonera_ec.toml` and `signoff/dragonera_ec_fast.toml` are unchanged. The
+compact layout is signed off at both grades by `signoff/dragonera_ec_compact.toml` (120 MHz) and
+`signoff/dragonera_ec_compact_fast.toml` (132 MHz), which include the same locked limits and add the die goal
+(at most 2,488,914 um2) and release 3.1's recorded power as goals (54.461 and 59.777 mW). The floorplan note
+(`doc/plan/floorplan.rst`, Compact outline) derives the compact core, and run 28 records the floorplans
+tried. The release run (run 30) built both outlines from a clean checkout of commit 071becc with an empty
+build folder: the released outline's final DEF equals run 22's and the compact one's equals run 28's. All
+four configurations gave SIGNOFF PASS with the release bars, every own check passed on both outlines at
+both grades, and `make handoff` passed for both outlines. On the compact layout the block closes with
++1.082 ns of setup at 120 MHz, +0.325 ns at 132 MHz and +0.041 ns of hold, and draws 54.15 mW and 59.44 mW.
+The metal-only ECO stage's trial change, written onto the compact layout's own spare groups, was signed off
+at both grades by the compact twins of the trial configurations (run 29). DRC's density rules were not run,
+and IR drop was taken with each rail fed at its TopMetal1 pins.
 
-**RTL freeze.** The outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of 2,063.5 x
-1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization. Releases 2.0 and 2.1 keep it for pin
-compatibility. Release 2.1's RTL is frozen at commit d137055, where its placed layout stands at 53.5% (run 19).
-Its RTL differs from release 2.0's only by the spare groups. Releases 3.0 and 3.1 keep that RTL unchanged,
-and their placed layout stands at 53.6% (run 22). A later RTL change needs a reason from a report, a review or a
-failing test.
+![Final layout of release 4.0's compact outline at the same scale](runs/layout_compact.png)
+
+**RTL freeze.** The released outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of
+2,063.5 x 1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization, the requirements' figure
+at RTL freeze. Releases 2.0 to 3.1 keep it for pin compatibility, and their placed layout stands at 53.6% (run
+22). Release 2.1's RTL is frozen at commit d137055 and differs from release 2.0's only by the spare groups;
+releases 3.0, 3.1 and 4.0 keep it unchanged. The compact outline's utilization target is its own sizing,
+67.5% placed, derived from its die goal in the floorplan note; each outline's check reads its own target.
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Releases
 
@@ -44,42 +50,49 @@ failing test.
 | 2.1 | 7ed42dc | run 21 (`runs/21_release_2_1.rst`); run 19 with `--record` | 70 spare groups for metal-only changes, laid out again from RTL with 2.0's function, pins and outline |
 | 3.0 | b77e257 | run 23 (`runs/23_release_3_0.rst`); run 22 with `--record` and the extra DRC rules | a fast grade at 132 MHz beside the standard grade, one layout signed off at both, with 2.1's RTL, pins and outline |
 | 3.1 | a0319a4 | run 26 (`runs/26_release_3_1.rst`); run 25 with `--record` | release 3.0's layout with the testbench's block phase corrected, both grades signed off |
+| 4.0 | 071becc | run 30 (`runs/30_release_4_0.rst`); run 28 with `--record` | a compact outline in 80% of the die beside the released one, both signed off at both grades |
 
-Release 3.1 is rebuilt and signed off from its commit with
+Release 4.0 is rebuilt and signed off from its commit with
 
-    make signoff SIGNOFF_ARGS=--release
+    make signoff SIGNOFF_ARGS=--release                  # the released outline, build/flow
+    make signoff SIGNOFF_ARGS=--release OUTLINE=compact  # the compact outline, build/compact
     make handoff
+    make handoff OUTLINE=compact
 
-`make signoff` builds the layout and runs both configurations side by side, each into a folder and log of its
-own (`build/flow/signoff` with `logs/signoff.log`, `build/flow/signoff_fast` with `logs/signoff_fast.log`),
-and then the own checks at both grades. It exits with an error unless both give SIGNOFF PASS and every own
-check passes. `make signoff-standard` and `make signoff-fast` run one grade alone. Commits after a0319a4
-change only documents, run records and `make ci`, which since then also runs the fast configuration's bench
-and `make check-bench-bad`.
+`make signoff` builds the outline's layout and runs its two configurations side by side, each into a folder
+and log of its own (`signoff` with `logs/signoff.log` and `signoff_fast` with `logs/signoff_fast.log` in the
+outline's build folder), and then the own checks at both grades. It exits with an error unless both give
+SIGNOFF PASS and every own check passes. `make signoff-standard` and `make signoff-fast` run one grade alone.
+Run the two outlines one after the other, so that no more than two sign-offs run at once.
 
-Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt exactly from their own commits with the same two commands,
-each with `SIGNOFF_ARGS=--release` for its release bars:
+Releases 1.0 to 3.1 are rebuilt exactly from their own commits with `make signoff SIGNOFF_ARGS=--release`
+and `make handoff`:
 
     git checkout 4b801bf      # release 1.0
     git checkout 9c2d46d      # release 1.1: make signoff builds release 1.0's layout, then the ECO
     git checkout 83b3221      # release 2.0
     git checkout 7ed42dc      # release 2.1
     git checkout b77e257      # release 3.0
+    git checkout a0319a4      # release 3.1
 
 A sign-off of an older commit beside today's lock fails only its lock check where the lock has changed
 since. Release 2.1's commit fails it on the fast grade's limits file, which it does not have (run 23).
-Release 3.0's commit passes it at both grades, since today's lock holds only the two limits files (run 26),
-so its sign-off gives run 23's verdicts: SIGNOFF PASS at the standard grade, and at the fast grade its own
-bench's `apb` run fails, with coverage, mutants and gatesim.
+Today's lock holds the two limits files and release 3.1's testbench and case data, which release 3.1's
+commit holds as they are.
 
 `make power-baseline` rebuilds release 1.1's layout from its commit in a folder of its own and measures its
 power in the steady-state window, the baseline of release 2.0's goal (run 14). `make spare-table` rebuilds
-release 2.0's placed layout from its commit the same way and writes the spare groups' place table
-(`flow/spare_groups.csv`) from it.
+release 2.0's placed layout from its commit the same way and writes the released outline's spare table
+(`flow/spare_groups.csv`) from it. `make spare-table OUTLINE=compact` places the compact outline with the
+spare groups left to the placer and writes `flow/spare_groups_compact.csv` from it, with each domain's count
+taken from the netlist.
 
-`make handoff` builds the hand-off views of the final layout into `build/flow/handoff/`, and fails unless the
-LEF and Liberty checks pass. The LEF check compares every pin with release 1.1's pin table
-(`flow/pins_release_1_1.csv`, generated by `scripts/pin_table.tcl` from release 1.1's final DEF).
+`make handoff` builds the hand-off views of the outline's final layout into its build folder's `handoff/`
+(`build/flow/handoff/`, or `build/compact/handoff/` with `OUTLINE=compact`), and fails unless the LEF,
+Liberty and grade checks pass. The LEF check compares every pin with the outline's pin table: release 1.1's
+for the released outline (`flow/pins_release_1_1.csv`) and the compact outline's own
+(`flow/pins_compact.csv`, written from its final DEF by `make pin-table OUTLINE=compact`), both generated by
+`scripts/pin_table.tcl`.
 
 | View | File |
 |---|---|
@@ -94,50 +107,61 @@ LEF and Liberty checks pass. The LEF check compares every pin with release 1.1's
 
 ## Targets
 
-Measured on release 3.1's layout in run 26, the release run, except where a row names another run. The final
-DEF is run 22's, and runs 22, 23 and 25 gave the same figures on it. Where one value is given, it holds at
-both grades.
+The released outline's figures were measured on release 3.1's layout in run 26 and again in run 30, whose
+final DEF is run 22's byte for byte. The compact outline's were measured in run 28 and again in run 30 on
+the same final DEF. Where one value is given in a column pair, it holds at both grades. Each outline's
+utilization is judged against its own target: 53% at RTL freeze for the released outline, as the
+requirements set it, and 67.5% for the compact one, derived from its die goal.
 
-| Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Standard grade | Fast grade |
-|---|---|---|---|
-| Clocks | standard: sym_clk 120 MHz, rx_clk 96 MHz; fast: 132 MHz, 105.6 MHz; pclk 50 MHz, scan_clk 25 MHz | setup slack +1.090 ns in func and capture, +2.651 ns in shift | +0.333 ns in func and capture, +1.951 ns in shift |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.055 ns (fast corner) | |
-| Bound on crossings, resets and idle ports | 7.0 ns standard, 6.3 ns fast | sign-off `constrained` and `slack` pass | the same; reset recovery on the placed layout 3.425 ns (`make report-resets`) |
-| Setup uncertainty | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps, at both grades | in the SDC of every mode, sign-off `sdc` passes | |
-| Port budgets | tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns, at both grades | sign-off `sdc` and `slack` pass | |
-| Utilization at RTL freeze | 53% (release 1.0's outline) | 53.6% placed, 55.8% final | |
-| Outline | die at most 3,112,000 um2 | 2,083.7 x 1,493.1 um, 3,111,143 um2 | |
-| Pins | those of release 1.1 | 159 of 159 as in release 1.1's table (LEF check of `make handoff`) | |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.394 ns (sym tree, sym_clk in func) | |
-| Skew | at most 0.6 ns per domain and mode | 0.415 ns (sym tree), 0.183 ns (rx), 0.063 ns (pclk) | |
-| Clock-gating setup and hold | met in func and capture at both corners | +2.762 ns setup (slow), +0.251 ns hold (fast) at the 121 gates' enables | +2.005 ns setup, +0.251 ns hold (`make report-gating`) |
-| Coefficient read | no cell between u_coef and its capture registers, its clock no later than theirs | A_CLK 1.989 ns, registers 2.226 to 2.250 ns, setup +1.128 ns | setup +0.371 ns (`make check-coef-read`) |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 999, 1 rx of 91, 1 pclk of 289, the 140 spare flops included | |
-| Clock gates | test enable on scan_en, one level, at least 4 registers an enable | 121 gates in 97 enable groups, 5,288 registers (`make check-gates`) | |
-| Spare groups | every register within 200 um of a group on its clock, three pclk groups by u_apb | 70 groups, 2,240 cells at their table places, 6,290 of 6,290 registers in reach (`make check-spares`) | |
-| scan_en against the test sequence | 5.0 ns in shift, three sym_clk periods in capture | 2.815 ns over 6,515 pins, against 5.0 and 25.0 ns | against 5.0 and 22.7 ns |
-| Capture pulses | two per trigger, none under half a period | 4.167 ns (sym), 5.208 ns (rx) | 3.788 ns, 4.735 ns (`make check-controllers`) |
-| Static IR drop | at most 3% per rail | 0.051% VDD, 0.059% VSS, ideal supplies at the TopMetal1 pins | 0.056%, 0.065% |
-| Block period | 1,280 sym_clk cycles, 1,026 exactly since release 2.0 | 1,026 (BUSY_MAX, bench `workload`) | 1,026 |
-| Latency | constant, 96 samples exactly since release 2.0 | 96, spread 0 | 96, spread 0 |
-| Function at the ports | release 1.1's in every cycle | lockstep against release 1.1's RTL passes on the RTL (8 seeds) and the final netlist (3 seeds) | the same at 7.576 ns |
-| Power | standard at most 63.08 mW (75% of release 1.1), fast at most 69.39 mW (the same energy a block) | 54.46 mW: registers 16.87, clock tree 13.53, SRAMs 17.33, logic 6.73 | 59.78 mW: 18.50, 14.83, 19.06, 7.40 |
-| Size | about 31,000 placed cells | 48,920 synthesized cells (2,240 of them spare), 1.6 times the estimate | |
-| Testbench | twelve runs on the RTL and both netlists, coverage 90%, mutants 26 of 30 and 14 of 20 | all pass; lines 98.3%, branches 96.1%; mutants 27 of 30 and 18 of 20 | the same |
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Released, standard | Released, fast | Compact, standard | Compact, fast |
+|---|---|---|---|---|---|
+| Clocks | standard: sym_clk 120 MHz, rx_clk 96 MHz; fast: 132 MHz, 105.6 MHz; pclk 50 MHz, scan_clk 25 MHz | setup +1.090 ns in func and capture, +2.651 ns in shift | +0.333 ns, +1.951 ns | +1.082 ns, +3.250 ns | +0.325 ns, +2.550 ns |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.055 ns (fast corner) | | +0.041 ns (fast corner) | |
+| Bound on crossings, resets and idle ports | 7.0 ns standard, 6.3 ns fast | sign-off `constrained` and `slack` pass; reset recovery slack 3.575 ns | the same at 6.3 ns | the same; reset recovery slack 3.341 ns | the same at 6.3 ns |
+| Setup uncertainty, port budgets | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps; tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | | the same | |
+| Utilization | 53% released (RTL freeze), 67.5% compact | 53.6% placed, 55.8% final | | 67.4% placed, 70.4% final | |
+| Outline | die at most 3,112,000 um2; compact at most 2,488,914 um2 | 2,083.68 x 1,493.10 um, 3,111,143 um2 | | 1,870.56 x 1,330.56 um, 2,488,892 um2 | |
+| Pins | release 1.1's edges, stretches and layers | 159 of 159 as in release 1.1's table | | 159 of 159 as in the compact table, APB outputs side by side | |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.394 ns (sym tree, sym_clk in func) | | 2.460 ns | |
+| Skew | at most 0.6 ns per domain and mode | 0.415 ns (sym), 0.183 ns (rx), 0.063 ns (pclk) | | 0.426 ns, 0.247 ns, 0.048 ns | |
+| Clock-gating setup and hold | met in func and capture at both corners | +2.762 ns setup, +0.251 ns hold | +2.005 ns, +0.251 ns | +1.744 ns setup, +0.214 ns hold | +0.987 ns, +0.214 ns |
+| Coefficient read | no cell between u_coef and its capture registers, its clock no later than theirs | setup +1.128 ns | +0.371 ns | A_CLK 2.033 ns, registers 2.299 to 2.320 ns, setup +1.135 ns | +0.378 ns |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 999, 1 rx of 91, 1 pclk of 289, the 140 spare flops included | | the same | |
+| Spare groups | every register within 200 um of a group on its clock, three pclk groups by u_apb | 70 groups, 6,290 of 6,290 registers in reach | | 70 groups from the compact table, 6,290 of 6,290 in reach, u_spare_pclk_01 to 03 by u_apb | |
+| scan_en against the test sequence | 5.0 ns in shift, three sym_clk periods in capture | 2.815 ns over 6,515 pins | | 3.742 ns | |
+| Static IR drop | at most 3% per rail | 0.051% VDD, 0.059% VSS | 0.056%, 0.065% | 0.074%, 0.054% | 0.082%, 0.059% |
+| Block period, latency | 1,026 cycles and 96 samples exactly | 1,026, 96, spread 0 | the same | the same | the same |
+| Function at the ports | release 1.1's in every cycle | lockstep on the RTL (8 seeds) and the final netlist (3 seeds) | the same at 7.576 ns | final netlist, 3 seeds | the same at 7.576 ns |
+| Power | standard at most 63.08 mW, fast at most 69.39 mW; compact at most 54.461 and 59.777 mW (release 3.1's) | 54.46 mW: registers 16.87, clock tree 13.53, SRAMs 17.33, logic 6.73 | 59.78 mW: 18.50, 14.83, 19.06, 7.40 | 54.15 mW: 17.06, 12.92, 17.33, 6.84 | 59.44 mW: 18.70, 14.16, 19.06, 7.53 |
+| Size | about 31,000 placed cells | 48,920 synthesized cells (2,240 spare), cell area 924,497 um2 | | the same netlist, cell area 930,280 um2 | |
+| Testbench | twelve runs, coverage 90%, mutants 26 of 30 and 14 of 20 | all pass; lines 98.3%, branches 96.1%; mutants 27 of 30, 18 of 20 | the same | the same | the same |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Release 2.1's figures are in run 21's record, release 3.0's in run 23's.
 
 ## Open items
 
+- The compact outline's fast grade closes with +0.325 ns of setup, 8 ps short of the released outline's
+  +0.333 ns (run 28), at the same path (u_coef's read into u_bin). Its hold is +0.041 ns at the fast corner
+  against +0.055 ns released, and its clock-gating setup at 132 MHz is +0.987 ns against +2.005 ns.
+- The compact outline's power fits release 3.1's figures with 0.31 and 0.34 mW to spare (54.15 and 59.44 mW),
+  and only at the placement density of 0.75. A compact layout placed at the released 0.60 drew 55.34 mW
+  (run 28).
+- The compact pclk region leaves part of its 240 um square empty, since it keeps other cells out and u_apb
+  needs about a third of it. A smaller region was tried with a wider corridor and not kept (run 28).
+- The compact trial's layout was checked by both of its configurations and by the own checks that do not
+  read the register map (run 29), as on the released outline; the lockstep check is not run on it, since
+  the change adds a register.
+- The compact layout picture's legend is cut at its right edge, since the picture is drawn narrower at the
+  released layout's scale.
 - The trial's layout on release 3.0 was checked by both trial configurations and by the own checks that do
-  not read the register map (runs 24 and 27). The lockstep check is not run on it, since the change adds a
-  register. Its hold into the TX_SEEN flop is +0.043 ns at the fast corner, below the release's +0.055 ns.
+  not read the register map (runs 24 and 27). Its hold into the TX_SEEN flop is +0.043 ns at the fast corner,
+  below the release's +0.055 ns.
 - The bad copy whose CTRL.CLEAR falls a block before its clear is done is caught only by the `apb` run's
   write early in a block (`make check-apb-bad`). The `apb` run keeps the coefficients at zero, so a clear
   that runs a block late while CTRL.CLEAR falls in time is seen by no bench run.
 - The reciprocal's clamp in the bin processor is logic that no input reaches (mutant 18). It stays, because
-  release 2.1's RTL changes only by the spare groups and releases 3.0 and 3.1 keep that RTL.
+  release 2.1's RTL changes only by the spare groups and releases 3.0 to 4.0 keep that RTL.
 - The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`), 1.5
   times without the spare cells. Nothing was padded or cut.
 - The spare groups are 70 and take 3.1% of the cell area, where the plan expected about 2%: a group of the
@@ -145,16 +169,18 @@ Release 2.1's figures are in run 21's record, release 3.0's in run 23's.
   registers by hundreds of micrometres (run 18). They draw 0.72 mW, against the plan's estimate of 0.1 mW,
   which left out the flops' clock pins.
 - Mutants 8, 18, 21, 101 and 107 survive sign-off's draw at both grades (27 of 30 and 18 of 20 caught, runs
-  19, 22, 25 and 26). Mutant 18 is equivalent: the reciprocal's clamp is never reached, as the bin unit bench
-  shows over every denominator. The verification note gives the reason for each. Release 3.1 changes the
-  bench only where its block phase was wrong, so they have no new test.
+  19, 22, 25, 26 and 28, and on the compact layout). Mutant 18 is equivalent: the reciprocal's clamp is never
+  reached, as the bin unit bench shows over every denominator. The verification note gives the reason for
+  each. Release 3.1 changed the bench only where its block phase was wrong, and release 4.0 keeps that bench
+  as locked, so they have no new test.
 - Synthesis makes no clock gate from this design's load enables (`tools/README.rst`), so the RTL instantiates
   them. The plan expected synthesis to map the enables.
 - The static crossings of capture mode (APB and reset inputs) rest on the tester holding those inputs, as
   the test-control note says. Sign-off lists them and does not verify them.
-- DRC's density rules were not run, and the block draws no metal fill. IR drop uses ideal supplies at the
-  TopMetal1 pins. The kit's extra DRC rules ran on release 3.0's final GDS (run 22, 862 rules, nothing
-  found), on its trial (run 24) and on release 2.0 (run 16), not on release 2.1.
+- DRC's density rules were not run on either outline, and the block draws no metal fill. IR drop uses ideal
+  supplies at the TopMetal1 pins. The kit's extra DRC rules ran on release 3.0's final GDS (run 22, 862 rules,
+  nothing found), on its trial (run 24), on release 2.0 (run 16) and on the compact layout at both grades
+  (run 28, 862 rules, nothing found), not on release 2.1.
 - The capture mask list is conservative: every register behind an unknown source or an unknown gate enable is
   masked on the second capture pulse.
 - Sign-off's rtl check compares 830 of its 21,179 points, all in the bin datapath's products, on random cycles
@@ -168,8 +194,11 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor, the `apb` run's four bad copies of the design and two bad copies of the bench at both grades, the lockstep check against release 1.1's RTL at both grades' periods, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout |
-| `make final` | RTL to GDS, each stage redone only when its inputs' content changes |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor, the `apb` run's four bad copies of the design and two bad copies of the bench at both grades, the lockstep check against release 1.1's RTL at both grades' periods, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout, the compact configurations' lock and design checks, and the floorplan and scan check on the compact outline's placed layout |
+| `make final` | RTL to GDS, each stage redone only when its inputs' content changes; every target takes `OUTLINE=compact` for the compact outline (`build/compact`) |
+| `make groute` | a global route of the tree's database with its congestion report and timing, to judge a floorplan before detailed routing |
+| `make report-bands` | the placed cells' fill of each band between the macro rows |
+| `make pin-table OUTLINE=compact` | the compact outline's pin table from its final DEF |
 | `make signoff` | the layout from RTL, its whole sign-off at both grades side by side and the project's own checks on it at both grades (`make own-checks-bad` and `make lockstep-bad` show the checks failing on their bad inputs) |
 | `make check-coef-read`, `make report-resets` | u_coef's read into its capture registers on the final layout, and the reset ports' recovery in shift and capture on the placed layout, at the grade of `GRADE` (`standard` or `fast`) |
 | `make probe-phase`, `make probe-phase-before` | a monitor bound into the bench that lists where the design's blocks start against the bench's phase, the snapshot window and the stepped resets' range, in every run that uses the phase at both grades, on the checkout's bench or on release 3.0's |
@@ -178,11 +207,11 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 | `make power-baseline` | release 1.1's layout from its commit and its power in the steady-state window |
 | `make power-duty`, `make power-duty-compare` | each register group's duty and each SRAM's accesses in the workload run (`build/power/duty_checkout/`), and release 1.1's groups, made from its own commit in `build/power/duty_release_1_1/`, beside the checkout's with the expected saving |
 | `make power-table` | sign-off's per-instance power by unit and class (`POWER_REPORT`, `POWER_DEF`) |
-| `make spare-table` | release 2.0's placed layout from its commit, and the spare groups' place table from it |
+| `make spare-table` | the spare groups' place table of the outline: from release 2.0's placed layout (released), or from a compact placement with the groups left to the placer |
 | `make check-spares` | the spare groups in the final layout against their table, their ties and flops, and every register's reach to a group on its clock (`check-spares-placed` on the placed layout, `check-spares-netlist` by name and type in the synthesized netlist, `check-spares-bad` on a table without one group and an RTL with keep on the group instances only) |
 | `make check-cell-models` | every cell type of the synthesized and final netlists has a model in `tests/models/kit_cells.sv`, which `make kit-cells` writes from the kit's Liberty (`make check-cell-models-bad` shows it failing) |
-| `make trial-start trial-synth trial-eco trial-layout`, `make trial-signoff` | the metal-only ECO stage with the trial change of `eco/trial/` on a copy of the release's routed database, and its sign-off (`make trial-bench`, `trial-bench-release`, `trial-refusals` and `trial-frozen-added` show its bench and checks, and their failures) |
-| `make image` | the layout picture, `build/flow/layout.png` |
+| `make trial-start trial-synth trial-eco trial-layout`, `make trial-signoff` | the metal-only ECO stage with the trial change of `eco/trial/` (`eco/trial/compact/` with `OUTLINE=compact`) on a copy of the outline's routed database in a trial folder of its own (`build/eco_trial`, `build/eco_trial_compact`), and its sign-off (`make trial-bench`, `trial-bench-release`, `trial-refusals` and `trial-frozen-added` show its bench and checks, and their failures) |
+| `make image` | the layout picture, `build/flow/layout.png` (`build/compact/layout.png`), both outlines at one scale |
 
 ## Documents
 
