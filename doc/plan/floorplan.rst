@@ -126,8 +126,8 @@ Utilization target
 ~~~~~~~~~~~~~~~~~~
 
 The floorplan estimates 856,373 um2 of placed cells (the netlist, the scan swap and placement's growth) and
-the SRAMs take 757,219 um2. Over the compact core less the keep-out that is 67.3%, and the placed layout
-measures 67.5%, so the compact outline's target is 67.5%. The check holds the placed layout within one
+the SRAMs take 757,219 um2. Over the compact core less the keep-out that is 67.3%, and we set the compact
+outline's target at 67.5% to leave room for placement's repair. The placed layout measures 67.4% (run 28). The check holds the placed layout within one
 point of its own outline's target: 53% for the released outline, as the requirements set it at RTL freeze,
 and 67.5% for the compact one. The final layouts, with the clock trees and repair, are printed beside it.
 
