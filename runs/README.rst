@@ -249,3 +249,11 @@ SRAMs.
      - 0
      - 0
      - 930,280
+   * - `30 <30_release_4_0.rst>`_ release 4.0 from a clean checkout: both outlines, four configurations with the release bars
+     - SIGNOFF PASS (released standard and fast, compact standard and fast, release bars)
+     - released 1.090 and 0.333, compact 1.082 and 0.325
+     - 0
+     - released 0.055, compact 0.041
+     - 0
+     - 0
+     - 924,497 and 930,280

@@ -63,7 +63,8 @@ Release 4.0 is rebuilt and signed off from its commit with
 and log of its own (`signoff` with `logs/signoff.log` and `signoff_fast` with `logs/signoff_fast.log` in the
 outline's build folder), and then the own checks at both grades. It exits with an error unless both give
 SIGNOFF PASS and every own check passes. `make signoff-standard` and `make signoff-fast` run one grade alone.
-Run the two outlines one after the other, so that no more than two sign-offs run at once.
+Run the two outlines one after the other, so that no more than two sign-offs run at once. Commits after
+071becc change only documents and run records.
 
 Releases 1.0 to 3.1 are rebuilt exactly from their own commits with `make signoff SIGNOFF_ARGS=--release`
 and `make handoff`:
