@@ -132,6 +132,25 @@ What each showed:
   the 20 um that the integration notes give. The pin script now keeps the 35 APB outputs side by side
   (706.86 to 735.42 um), and the compact pin table was written again from the final DEF.
 
+Fast grade's paths at placement
+-------------------------------
+
+``make paths STAGE=3_place SCENE=func_slow SLACK_WINDOW=0.4`` on the final placed layouts, with the fast
+grade's constraints that the flow times:
+
+.. code-block:: text
+
+   compact:   paths: func_slow at 3_place, 66 endpoints with setup slack under 0.4 ns
+              units: u_coef -> u_bin     64 endpoints, worst 0.213 ns
+              units: u_tf -> u_tf         1 endpoints, worst 0.352 ns
+              units: u_bin -> u_bin       1 endpoints, worst 0.376 ns
+   released:  paths: func_slow at 3_place, 69 endpoints with setup slack under 0.4 ns
+              units: u_coef -> u_bin     64 endpoints, worst 0.152 ns
+              units: u_tf -> u_tf         5 endpoints, worst 0.268 ns
+
+The denser rows cost no unit its margin at placement. The coefficient read, whose 64 data outputs are
+the closest paths in both outlines, stays the worst path after routing at both grades.
+
 sym_clk at the middle
 ---------------------
 
