@@ -73,6 +73,7 @@ CTS       := $(BUILD)/4_cts.done
 ROUTED    := $(BUILD)/5_route.done
 ECO       := $(BUILD)/6_eco.done
 FINAL     := $(BUILD)/6_final.done
+FILLED    := $(BUILD)/7_fill.done
 
 # The outline's pin and spare tables, where it has them; a layout that chooses the spare places has none.
 PIN_TABLE        := $(call setting,pin_table)
@@ -85,7 +86,7 @@ define signature
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: tools-present eco gds all synth floorplan gpl place cts route final ci check timing paths image groute equivalence early signoff clean FORCE
+.PHONY: tools-present eco gds fill all synth floorplan gpl place cts route final ci check timing paths image groute equivalence early signoff clean FORCE
 all: final
 
 # Synthesis reads the functional constraints through a view of its own, with a clock on each tree root.
@@ -108,9 +109,13 @@ $(BUILD)/eco.sig: $(ROUTED) FORCE
 	$(call signature,$(BUILD)/5_route.odb $(FLOW_LIB) $(SDC_FILES) flow/eco.tcl)
 $(BUILD)/final.sig: $(BUILD)/$(ROUTED_STAGE).done FORCE
 	$(call signature,$(BUILD)/$(ROUTED_STAGE).odb $(FLOW_LIB) $(SDC_FILES) flow/views.tcl flow/view_corner.tcl)
+$(BUILD)/fill.sig: $(BUILD)/final.gds FORCE
+	$(call signature,$(BUILD)/$(ROUTED_STAGE).odb $(BUILD)/final.def $(FLOW_LIB) flow/fill.tcl flow/fill_rules.py \
+	  scripts/fill.py)
 
 include tools/flow.mk
 include scripts/checks.mk
+include scripts/fill.mk
 include scripts/coef_read.mk
 include scripts/handoff.mk
 include scripts/spares.mk
@@ -159,6 +164,26 @@ $(GDS): $(FINAL)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(KIT_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/views/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1
+
+# FILL
+# The fill stage draws the fill from the routed GDS and writes the routed database with its metal fill
+# and fill obstructions as 7_fill (final.def stays the routed layout before fill). The filled GDS is
+# streamed from that DEF, and the Activ and GatPoly fill, which the database does not hold, is added to
+# its top cell.
+FILLED_DEF := $(BUILD)/7_fill.def
+FILLED_GDS := $(BUILD)/final_fill.gds
+
+$(FILLED): $(BUILD)/fill.sig
+	$(call run_stage,7_fill,flow/fill.tcl)
+
+fill: $(FILLED_GDS)
+$(FILLED_GDS): $(FILLED)
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FILLED_DEF) -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(BUILD)/fill/streamed.gds -rd tech_file=$(BUILD)/views/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/7_fill_gds.log 2>&1
+	klayout -b -r scripts/fill_merge.py -rd gds=$(BUILD)/fill/streamed.gds -rd front=$(BUILD)/fill/front.gds \
+	  -rd out=$@ >> $(BUILD)/logs/7_fill_gds.log 2>&1
+	rm -f $(BUILD)/fill/streamed.gds
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)

@@ -36,10 +36,11 @@ def main():
     folder, design, release = arguments.folder, arguments.design, arguments.release
 
     files = [
-        (f"{design}.gds", "layout, with the cells' and SRAMs' layouts merged"),
+        (f"{design}.gds", "layout, with the cells' and SRAMs' layouts merged and the block's fill on Activ, "
+                          "GatPoly and Metal1 to TopMetal1 (none on TopMetal2)"),
         (f"{design}.lef", "abstract: pins, and obstructions up to TopMetal1 outside the keep-out"),
         (f"{design}.v", "netlist of the final layout, scan chains included"),
-        (f"{design}.spef", "parasitics of the final layout"),
+        (f"{design}.spef", "parasitics of the final layout, without the fill"),
     ]
     for mode in ("func", "shift", "capture"):
         for corner in ("slow", "fast"):
