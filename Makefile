@@ -116,6 +116,7 @@ $(BUILD)/fill.sig: $(BUILD)/final.gds FORCE
 include tools/flow.mk
 include scripts/checks.mk
 include scripts/fill.mk
+include scripts/feed.mk
 include scripts/coef_read.mk
 include scripts/handoff.mk
 include scripts/spares.mk

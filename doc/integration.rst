@@ -158,32 +158,104 @@ block. The supply pins are the TopMetal1 straps themselves.
 
 The TopMetal1 straps run from y = 11.12 to 1,481.98 (some reach 0.41 um further at one end), with VSS centred
 at x = 30.08 + 80 k and VDD at x = 70.08 + 80 k (k = 0 to 25). VDD also has three short pieces in the gaps
-between SRAMs, so the LEF has 29 VDD and 26 VSS pin shapes. The chip's grid lands on the straps through
-TopVia2, and there is no ring. At the workload's power (below) each instance draws about 45 mA on average from
-1.20 V at the standard grade and about 50 mA at the fast grade.
+between SRAMs, so the LEF has 29 VDD and 26 VSS pin shapes. There is no ring. At the workload's power (below)
+each instance draws about 45 mA on average from 1.20 V at the standard grade and about 50 mA at the fast grade.
+
+The block assumes that the chip feeds it from TopMetal2 stripes that run east to west across the straps, with
+a TopVia2 array wherever a stripe crosses a strap of its own net. Sign-off feeds each net at these crossings
+(IR drop, below), so a chip grid that differs from the one below must be checked again.
+
+.. table:: Chip feed assumed by the block
+
+   ==============  ==========================================  ===================================================
+   Item            Assumed                                     Reason
+   ==============  ==========================================  ===================================================
+   Layer           TopMetal2, east to west                     across the TopMetal1 straps, and TopMetal2's
+                                                               preferred direction
+   Width           12 um                                       under the 35 um from which Slt.i asks for slits,
+                                                               and room for six rows of cuts
+   Pitch           80 um per net, VDD and VSS alternating      28 um of space, over TM2.b (2 um) and TM2.bR
+                   40 um apart                                 (5 um beside a line wider than 5 um)
+   Offsets         VSS centred at y = 30 + 80 k um, VDD at     every strap meets a stripe of its net every
+                   y = 70 + 80 k um, from the die's south      80 um, and the lowest arrays fit above the
+                   edge                                        straps' south ends at y = 11.12 um
+   Keep-out        a stripe that comes within 5 um of the      TM2.bR towards the chip's own TopMetal2 in the
+                   keep-out stops 5 um short of its west edge  keep-out
+   Density         30% of the block                            within TM2.c and TM2.d (25 to 70%)
+   Via array       2 x 6 TopVia2 cuts of 0.9 um at a 1.96 um   TV2.a and TV2.b. The 4 um strap less TV2.c's
+                   pitch (2.86 x 10.70 um), centred on the     0.5 um on each side leaves 3.0 um, which holds
+                   crossing                                    two cuts but not three. The 12 um stripe less
+                                                               TV2.d's 0.5 um holds six.
+   ==============  ==========================================  ===================================================
+
+The arrays leave 0.57 um of TopMetal1 on each side across the strap and 0.65 um of TopMetal2 on each side across
+the stripe. An array is drawn only where it fits whole on the strap. The four straps under the keep-out end south of it, so
+only the stripes south of the keep-out reach them. ``scripts/feed_sources.py`` finds the crossings in the final
+DEF, checks the stripes against the kit's rule values and writes the feed points for sign-off
+(``make feed-sources``, once for each outline).
+
+.. table:: Crossings of the assumed feed (final DEF of each outline)
+
+   ========  ============================  ============================  ==============================
+   Outline   VDD                           VSS                           Stripes cut at the keep-out
+   ========  ============================  ============================  ==============================
+   released  470 arrays on 29 pin shapes   490 arrays on 26 pin shapes   y = 1,350 to 1,470 um, at x =
+                                                                         1,918.68 um
+   compact   371 arrays on 26 pin shapes   389 arrays on 24 pin shapes   y = 1,190 to 1,310 um, at x =
+                                                                         1,705.56 um
+   ========  ============================  ============================  ==============================
 
 IR drop
 -------
 
-The specification allows a static drop of 3% per rail. The sign-off's static analysis feeds each rail at all
-its TopMetal1 pin shapes as ideal supplies, at 1.20 V, with the power of the grade's workload window
-(below), and finds:
+The specification allows a static drop of 3% per rail. Sign-off's static analysis holds each rail at 1.20 V
+at its feed points and draws the power of the grade's workload window (below). It ran with three feeds:
 
-.. table:: Static IR drop in the block (run 22)
+- all straps: every TopMetal1 pin shape is an ideal supply along its whole length, as up to release 4.0,
+- crossings: a 4 x 4 um square of the strap at the centre of each TopVia2 array of the assumed feed (above),
+  shorter than the array, so the figure errs high. The four release configurations include these points (``signoff/dragonera_ec.feed.toml`` and
+  ``signoff/dragonera_ec_compact.feed.toml``),
+- bound: each strap fed only at its north end, and the four straps under the keep-out, which it cuts off from
+  the north edge, at their south end. This is what a chip would give that brings the supply to one edge and
+  draws no stripe over the block. The short VDD pieces between the SRAMs (and the compact outline's VSS
+  piece) are then fed only through the lower layers. The bound ran at the fast grade only
+  (``signoff/dragonera_ec_fast_edge.toml`` and ``signoff/dragonera_ec_compact_fast_edge.toml``, with
+  ``--only power,ir``).
 
-   ====  ====================  ====================
-   Rail  Standard grade        Fast grade
-   ====  ====================  ====================
-   VDD   0.606 mV, 0.051%      0.666 mV, 0.056%
-   VSS   0.705 mV, 0.059%      0.776 mV, 0.065%
-   ====  ====================  ====================
+.. table:: Static IR drop in the block for each feed
 
-Release 2.1 dropped 0.054% and 0.040% (run 19), release 2.0 0.067% and 0.116% (run 16) and release 1.1
-0.055% and 0.058% (run 13). The worst VDD drop sits at a root buffer of the sym_clk tree near the die's
-centre, the worst VSS drop south of the transform channel at about (960, 351) um. The figures cover only the block, from its TopMetal1 pins
-to its cells. Drops in a hierarchy add, so the chip's own drop from its supply to those pins comes on top. The
-block takes under 0.1% of each rail's 3%, which leaves the chip about 2.9% (34 mV at 1.20 V) for its grid,
-TopMetal2 and the vias down to TopMetal1.
+   ========  ==========  ====  ====================  ====================  ======
+   Outline   Feed        Rail  Standard grade        Fast grade            Run
+   ========  ==========  ====  ====================  ====================  ======
+   released  all straps  VDD   0.606 mV, 0.051%      0.666 mV, 0.056%      22
+   released  all straps  VSS   0.705 mV, 0.059%      0.776 mV, 0.065%      22
+   released  crossings   VDD   0.619 mV, 0.052%      0.681 mV, 0.057%      32
+   released  crossings   VSS   0.705 mV, 0.059%      0.776 mV, 0.065%      32
+   released  bound       VDD   not run               8.62 mV, 0.718%       32
+   released  bound       VSS   not run               8.40 mV, 0.700%       32
+   compact   all straps  VDD   0.893 mV, 0.074%      0.983 mV, 0.082%      28
+   compact   all straps  VSS   0.651 mV, 0.054%      0.713 mV, 0.059%      28
+   compact   crossings   VDD   0.905 mV, 0.075%      0.995 mV, 0.083%      32
+   compact   crossings   VSS   0.652 mV, 0.054%      0.714 mV, 0.060%      32
+   compact   bound       VDD   not run               8.45 mV, 0.704%       32
+   compact   bound       VSS   not run               7.71 mV, 0.642%       32
+   ========  ==========  ====  ====================  ====================  ======
+
+With the crossings the drop rises by at most 0.015 mV over the all-straps feed, since the arrays are 80 um
+apart along each strap and nearly all of the drop lies in the layers below TopMetal1. The worst VDD drop of
+the released outline sits at a root buffer of the sym_clk tree near the die's centre, (1,015, 666) um, and its
+worst VSS drop south of the transform channel at about (960, 351) um. On the compact outline the worst VDD drop
+is at an input buffer on the west edge, (11, 302) um. The bound moves the worst drop of both rails to the
+south-west of the die, far from the straps' north ends.
+
+These figures are the block's own drop, from its feed points to its cells. Drops in a hierarchy add, so the
+chip's drop from its supply to the feed points, the TopMetal2 stripes and the TopVia2 arrays included, comes on
+top, and the two together must stay within 3%. With the assumed feed the block takes under 0.09% of each rail,
+which leaves the chip about 2.9% (35 mV at 1.20 V). A chip that feeds the straps at one edge alone leaves
+itself 2.28% (27.38 mV) on the released outline and 2.30% (27.55 mV) on the compact one, at the fast grade.
+
+Release 2.1 dropped 0.054% and 0.040% with the all-straps feed (run 19), release 2.0 0.067% and 0.116% (run 16)
+and release 1.1 0.055% and 0.058% (run 13).
 
 Clocks
 ------
@@ -484,7 +556,8 @@ Not checked by the block's sign-off
 - The SRAMs are black boxes to DRC and LVS, as the kit gives them, so their insides were not checked.
 - The kit's extraction rules are nominal only. The sign-off's maximum and minimum RC corners are the nominal
   capacitance times 1.12 and 0.88.
-- IR drop was taken with ideal supplies at the TopMetal1 pins, without the chip's grid or pads.
+- IR drop was taken with ideal supplies at the assumed TopVia2 arrays (or at the straps' ends for the bound),
+  without the chip's grid or pads. The bound ran at the fast grade only, which draws more current.
 - In capture, the APB inputs and the reset ports are listed as static crossings, which rests on the tester
   holding them from before ``scan_en`` falls until after it rises. Sign-off lists them with that reason and
   does not verify it.

@@ -288,4 +288,5 @@ own-checks-bad:
 	$(CHECKS_MAKE) check-clear-bad
 	$(CHECKS_MAKE) check-cell-models-bad
 	$(CHECKS_MAKE) check-fill-bad
+	$(CHECKS_MAKE) check-feed-bad
 	@echo "PASS own-checks-bad: every check failed on its bad input"

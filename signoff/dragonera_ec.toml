@@ -1,4 +1,4 @@
-include = ["signoff/dragonera_ec.limits.toml", "signoff/dragonera_ec.common.toml"]
+include = ["signoff/dragonera_ec.limits.toml", "signoff/dragonera_ec.common.toml", "signoff/dragonera_ec.feed.toml"]
 design = "design.json"
 
 # MODES
@@ -15,12 +15,20 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # LAYOUT FILES
+# The filled layout (make fill): the routed database with its metal fill, and its GDS with
+# the Activ and GatPoly fill as well. filled_def can name the fill-aware view for a power and timing run
+# (make signoff-fill-rc).
+[vars]
+filled_def = "build/flow/7_fill.def"
+
 [files]
 synth = "build/flow/synth/dragonera_ec.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$filled_def"
+gds = "build/flow/final_fill.gds"
 
 # POWER
+# Each net is fed where the chip's TopMetal2 stripes cross its TopMetal1 straps (dragonera_ec.feed.toml,
+# written from the final DEF by make feed-sources).
 # The steady-state window of the workload run: from the first block start after initialisation to the
 # end of the run (make power-duty finds it).
 [power]

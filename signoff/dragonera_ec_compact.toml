@@ -1,5 +1,4 @@
-include = ["signoff/dragonera_ec.limits.toml", "signoff/dragonera_ec.common.toml"]
-name = "dragonera_ec_compact"
+include = ["signoff/dragonera_ec.limits.toml", "signoff/dragonera_ec.common.toml", "signoff/dragonera_ec_compact.feed.toml"]
 design = "design.json"
 
 # MODES
@@ -16,13 +15,20 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # LAYOUT FILES
-# The compact outline's layout (make final OUTLINE=compact)
+# The compact outline's filled layout (make fill OUTLINE=compact): the routed database with its metal fill, and its GDS with
+# the Activ and GatPoly fill as well. filled_def can name the fill-aware view for a power and timing run
+# (make signoff-fill-rc).
+[vars]
+filled_def = "build/compact/7_fill.def"
+
 [files]
 synth = "build/compact/synth/dragonera_ec.v"
-def = "build/compact/final.def"
-gds = "build/compact/final.gds"
+def = "$filled_def"
+gds = "build/compact/final_fill.gds"
 
 # POWER
+# Each net is fed where the chip's TopMetal2 stripes cross its TopMetal1 straps
+# (dragonera_ec_compact.feed.toml, written from the final DEF by make feed-sources OUTLINE=compact).
 # The steady-state window of the workload run: from the first block start after initialisation to the
 # end of the run (make power-duty finds it).
 [power]
