@@ -14,6 +14,7 @@ TRIAL_SRC     := $(TRIAL_DIR)/src
 TRIAL_START   := $(TRIAL_DIR)/start
 TRIAL_BUILD   := $(TRIAL_DIR)/flow
 TRIAL_STAGE   := 7_trial
+TRIAL_FROM    := 7_fill
 TRIAL_PATCHES := $(TRIAL_FILES)/rtl.patch eco/trial/bench.patch
 TRIAL_COPIED  := rtl tb constraints flow tools design.json designs
 TRIAL_CHANGE  ?= $(TRIAL_FILES)/change.csv
@@ -24,7 +25,7 @@ TRIAL_RTL      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 TRIAL_MAKE    := $(MAKE) --no-print-directory BUILD=$(TRIAL_BUILD) ROUTED_STAGE=$(TRIAL_STAGE)
 TRIAL_BAD     := $(TRIAL_DIR)/bad
 
-.PHONY: trial-start trial-src trial-synth trial-eco trial-layout trial-bench trial-bench-release trial-refusals \
+.PHONY: trial-start trial-src trial-synth trial-eco trial-layout trial-front-fill trial-bench trial-bench-release trial-refusals \
   trial-frozen-added trial-own-checks trial-signoff trial-paths
 
 # The rules below run in the release's build. The trial's views are made by a second make in the trial's
@@ -32,14 +33,14 @@ TRIAL_BAD     := $(TRIAL_DIR)/bad
 ifneq ($(BUILD),$(TRIAL_BUILD))
 
 # START LAYOUT
-# The trial starts from copies of the outline's routed database and final DEF, so that a rebuild of the
-# layout leaves the trial's start and its frozen check as they were.
+# The trial starts from copies of the outline's filled database, its DEF and its GDS-only front-end fill,
+# so that a rebuild of the layout leaves the trial's start and its frozen checks as they were.
 trial-start:
-	@test -f $(TRIAL_BASE)/$(ROUTED_STAGE).odb -a -f $(TRIAL_BASE)/final.def || \
-	  { echo "FAIL trial-start: no routed database and final DEF in $(TRIAL_BASE)"; exit 1; }
-	@grep -q u_spare_ $(TRIAL_BASE)/final.def || { echo "FAIL trial-start: $(TRIAL_BASE) has no spare cells"; exit 1; }
+	@test -f $(TRIAL_BASE)/$(TRIAL_FROM).odb -a -f $(TRIAL_BASE)/$(TRIAL_FROM).def -a -f $(TRIAL_BASE)/fill/front.gds || \
+	  { echo "FAIL trial-start: no filled database, DEF and front-end fill in $(TRIAL_BASE) (make fill)"; exit 1; }
+	@grep -q u_spare_ $(TRIAL_BASE)/$(TRIAL_FROM).def || { echo "FAIL trial-start: $(TRIAL_BASE) has no spare cells"; exit 1; }
 	@mkdir -p $(TRIAL_START)
-	cp $(TRIAL_BASE)/$(ROUTED_STAGE).odb $(TRIAL_BASE)/final.def $(TRIAL_START)/
+	cp $(TRIAL_BASE)/$(TRIAL_FROM).odb $(TRIAL_BASE)/$(TRIAL_FROM).def $(TRIAL_BASE)/fill/front.gds $(TRIAL_START)/
 
 # PATCHED SOURCES
 # The trial's sign-off configurations read the design descriptions written here, one for each grade, whose
@@ -70,21 +71,33 @@ trial-synth: $(TRIAL_NETLIST)
 # ECO STAGE
 # The change list on the copy of the release's routed database
 $(TRIAL_BUILD)/eco.sig: FORCE
-	@test -f $(TRIAL_START)/$(ROUTED_STAGE).odb || { echo "FAIL trial-eco: run make trial-start first"; exit 1; }
-	$(call signature,$(TRIAL_START)/$(ROUTED_STAGE).odb $(TRIAL_CHANGE) $(FLOW_LIB) $(SDC_FILES) flow/eco_metal.tcl)
+	@test -f $(TRIAL_START)/$(TRIAL_FROM).odb || { echo "FAIL trial-eco: run make trial-start first"; exit 1; }
+	$(call signature,$(TRIAL_START)/$(TRIAL_FROM).odb $(TRIAL_CHANGE) $(FLOW_LIB) $(SDC_FILES) flow/eco_metal.tcl)
 
 $(TRIAL_BUILD)/$(TRIAL_STAGE).done: $(TRIAL_BUILD)/eco.sig
 	@mkdir -p $(TRIAL_BUILD)/logs $(TRIAL_BUILD)/reports
-	BUILD=$(TRIAL_BUILD) ECO_START=$(TRIAL_START)/$(ROUTED_STAGE).odb ECO_CHANGE=$(TRIAL_CHANGE) \
+	BUILD=$(TRIAL_BUILD) ECO_START=$(TRIAL_START)/$(TRIAL_FROM).odb ECO_CHANGE=$(TRIAL_CHANGE) \
 	  ECO_STAGE=$(TRIAL_STAGE) $(PNR) -log $(TRIAL_BUILD)/logs/$(TRIAL_STAGE).log flow/eco_metal.tcl
 	$(LOG_CHECK) $(TRIAL_BUILD)/logs/$(TRIAL_STAGE).log
 	touch $@
 
 trial-eco: $(TRIAL_BUILD)/$(TRIAL_STAGE).done
 
-# Views and GDS of the trial's layout come from the release's own rules, run on the trial's build folder.
+# Views, GDS and fill of the trial's layout come from the release's own rules, run on the trial's build
+# folder: the fill stage draws the fill again on the layers that the change routed on.
 trial-layout: $(TRIAL_BUILD)/$(TRIAL_STAGE).done
-	$(TRIAL_MAKE) final gds
+	$(TRIAL_MAKE) final gds fill
+
+# FRONT-END FILL
+# The trial's Activ and GatPoly fill, which lies in the GDS alone, must equal the start's; the comparison
+# must fail when one shape of the trial's is left out.
+trial-front-fill:
+	@test -f $(TRIAL_BUILD)/fill/front.gds || { echo "FAIL trial-front-fill: no trial fill, run make trial-layout first"; exit 1; }
+	klayout -b -r scripts/compare_front_fill.py -rd start=$(TRIAL_START)/front.gds -rd trial=$(TRIAL_BUILD)/fill/front.gds
+	@! klayout -b -r scripts/compare_front_fill.py -rd start=$(TRIAL_START)/front.gds -rd trial=$(TRIAL_BUILD)/fill/front.gds \
+	  -rd drop_one=1 > $(TRIAL_DIR)/front_fill_bad.log 2>&1 || { echo "FAIL trial-front-fill: the comparison passed a missing shape"; exit 1; }
+	@grep -m 1 "^FAIL front-end fill" $(TRIAL_DIR)/front_fill_bad.log
+	@echo "PASS trial-front-fill: the trial's front-end fill equals the start's, and a missing shape fails"
 
 # BENCH
 # The trial's own bench on the patched RTL and on the trial layout's netlist, and on the release's RTL,
@@ -134,7 +147,7 @@ define trial_refused
 	@mkdir -p $(TRIAL_BAD)/$(1)/reports
 	$(2) $(TRIAL_CHANGE) > $(TRIAL_BAD)/$(1)/change.csv
 	@! cmp -s $(TRIAL_CHANGE) $(TRIAL_BAD)/$(1)/change.csv
-	@! BUILD=$(TRIAL_BAD)/$(1) ECO_START=$(TRIAL_START)/$(ROUTED_STAGE).odb ECO_CHANGE=$(TRIAL_BAD)/$(1)/change.csv \
+	@! BUILD=$(TRIAL_BAD)/$(1) ECO_START=$(TRIAL_START)/$(TRIAL_FROM).odb ECO_CHANGE=$(TRIAL_BAD)/$(1)/change.csv \
 	  ECO_STAGE=$(TRIAL_STAGE) $(PNR) -log $(TRIAL_BAD)/$(1)/stage.log flow/eco_metal.tcl > /dev/null 2>&1
 	@grep -m 1 "eco_metal: refused: .*$(3)" $(TRIAL_BAD)/$(1)/stage.log || \
 	  { echo "FAIL trial-refusals: $(1) was not refused for its reason"; exit 1; }

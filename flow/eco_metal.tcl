@@ -4,6 +4,26 @@ set stage $::env(ECO_STAGE)
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 
+# FILL
+# A filled start loses its fill on the layers that the change may route on, and every fill obstruction;
+# the fill stage draws both again on the trial's routed database. TopMetal1's fill stays.
+set fill_removed 0
+foreach fill [$block getFills] {
+  set layer [$fill getTechLayer]
+  if {[$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $::flow(max_layer)] getRoutingLevel]} {
+    odb::dbFill_destroy $fill
+    incr fill_removed
+  }
+}
+set obstructions_removed 0
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction isFillObstruction]} {
+    odb::dbObstruction_destroy $obstruction
+    incr obstructions_removed
+  }
+}
+puts "eco_metal: $fill_removed fill shapes on Metal1 to $::flow(max_layer) and $obstructions_removed fill obstructions removed"
+
 # The library's fanout limit, which binds tie nets too
 set fanout_limit 8
 

@@ -104,6 +104,11 @@ proc read_boxes {file} {
   return $boxes
 }
 
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction isFillObstruction]} {
+    error "fill: the routed database already has fill obstructions"
+  }
+}
 set count 0
 foreach line [read_boxes $fill_dir/obstructions.txt] {
   lassign $line name x0 y0 x1 y1
@@ -118,10 +123,22 @@ foreach line [read_boxes $fill_dir/obstructions.txt] {
 puts "fill: $count fill obstructions"
 
 # METAL FILL
+# A layer that already holds fill keeps it: after a metal-only ECO only the layers that the change
+# routed on lost theirs.
+set kept [dict create]
+foreach fill [$block getFills] {
+  dict incr kept [[$fill getTechLayer] getName]
+}
+dict for {name number} $kept {
+  puts "fill: $name keeps its $number fill shapes"
+}
 set count 0
 set per_layer [dict create]
 foreach line [read_boxes $fill_dir/metal.txt] {
   lassign $line name x0 y0 x1 y1
+  if {[dict exists $kept $name]} {
+    continue
+  }
   set layer [$tech findLayer $name]
   if {$layer eq "NULL"} {
     error "fill: no layer $name"

@@ -233,8 +233,8 @@ for name, rule in rules["METAL"].items():
         area += b.area()
     drawn_area = (drawn & pya.Region(die)).area() * dbu * dbu
     summary.append((name, len(pieces), area * dbu * dbu, drawn_area))
-    print("fill: %-9s %7d shapes %10.0f um2 of fill, %10.0f um2 drawn outside the SRAMs" % (name, len(pieces), area * dbu * dbu,
-                                                                            drawn_area))
+    print("fill: %-9s %7d shapes %10.0f um2 of fill, %10.0f um2 drawn outside the SRAMs" % (
+        name, len(pieces), area * dbu * dbu, drawn_area))
     sys.stdout.flush()
 
 # ACTIV AND GATPOLY FILL (GDS alone)

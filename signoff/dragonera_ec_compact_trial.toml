@@ -4,8 +4,8 @@ design = "build/eco_trial_compact/design.json"
 
 [vars]
 source = "build/eco_trial_compact/src"
-release_def = "build/eco_trial_compact/start/final.def"
-trial_def = "build/eco_trial_compact/flow/final.def"
+release_def = "build/eco_trial_compact/start/7_fill.def"
+trial_def = "build/eco_trial_compact/flow/7_fill.def"
 
 # MODES
 # The trial's copy of the constraints, which its patches leave as the release's, since it adds no port
@@ -26,9 +26,11 @@ sdc = ["$source/constraints/capture.sdc"]
 [files]
 synth = "build/eco_trial_compact/flow/synth/dragonera_ec.v"
 def = "$trial_def"
-gds = "build/eco_trial_compact/flow/final.gds"
+gds = "build/eco_trial_compact/flow/final_fill.gds"
 
-# COMPACT LAYOUT
+# START
+# The compact outline's filled layout, from which the trial starts; the trial's own layout is filled
+# again after its change is routed.
 [frozen]
 start = "$release_def"
 keep = ["base_layers", "pins", "outline"]

@@ -4,8 +4,8 @@ design = "build/eco_trial/design_fast.json"
 
 [vars]
 source = "build/eco_trial/src"
-release_def = "build/eco_trial/start/final.def"
-trial_def = "build/eco_trial/flow/final.def"
+release_def = "build/eco_trial/start/7_fill.def"
+trial_def = "build/eco_trial/flow/7_fill.def"
 
 # MODES
 # The trial's copy of the fast grade's constraints, which its patches leave as the release's
@@ -26,9 +26,11 @@ sdc = ["$source/constraints/fast/capture.sdc"]
 [files]
 synth = "build/eco_trial/flow/synth/dragonera_ec.v"
 def = "$trial_def"
-gds = "build/eco_trial/flow/final.gds"
+gds = "build/eco_trial/flow/final_fill.gds"
 
-# RELEASE 3.0 LAYOUT
+# START
+# The released outline's filled layout, from which the trial starts; the trial's own layout is filled
+# again after its change is routed.
 [frozen]
 start = "$release_def"
 keep = ["base_layers", "pins", "outline"]
