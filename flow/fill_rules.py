@@ -4,45 +4,52 @@
 # Lengths in um. Fill shapes are drawn on datatype 22 (filler) of each layer.
 #
 # tile:      fill shapes are cut from a grid of tiles of this width and height (x, y)
-# gap:       space between tiles, so also the least space between two fill shapes
+# gap:       space between tiles (x and y, or one figure for both), so also the least space between two
+#            fill shapes
 # min_width: pieces narrower than this are dropped
 # space:     space to any drawn shape of the layer (wires, vias, pins, cell shapes)
-# clock:     space to the clock nets' wires and vias (the clock keep-away)
+# clock:     space to the clock nets' wires and vias of the layer (the clock keep-away)
+# across:    the keep-away over or under the clock wires of the layers named
 # edge:      keep-back from the die's edge
 # pin:       keep-back from the block's pin shapes
 # sram:      no fill over an SRAM on this layer
 
 # METAL
 # M(n)Fil.c: 0.42 from Metal(n); M(n)Fil.b: 0.42 between fill shapes; M(n)Fil.a1 and a2: 1 to 5 um wide.
+# The figures below meet each layer's global minimum (M(n).j, 35%) on both outlines with as little
+# capacitance as the compact outline's power allows (run 33). Sign-off's extraction leaves fill out, so the
+# fill-aware view (fill drawn as grounded metal) judged each choice; clock wires cost about twelve times
+# more power per femtofarad than data wires, so the clock keep-away is the first lever.
 # Metal1 fill lies between the rails over filler cells, whose Metal1 is their rails alone, and where no
-# cell lies; the tiles follow the rows, so one tile row fits between two rails. Its space is the kit's
-# 0.42 um: the only Metal1 beside it is the rails' and the neighbouring cells'. Tiles 2 um long with 1 um
-# between them fill two thirds of that room, which with the cells' own 26 to 30% clears M1.j's 35% by
-# some points; filling all of it took Metal1 to 52% and added capacitance under the Metal2 wires, and
-# 2 um between tiles left the released outline at 36%.
-# Metal2 to Metal4 carry most of the signal wiring, and the space between wires that is more than the
-# kit's 0.42 um from them holds little more than the 35% of the layer's global minimum (M(n).j): on the
-# compact outline Metal2 reaches 36.8% with 2 um tiles at 0.42 um and 34.6% at 0.6 um. They keep the
-# kit's 0.42 um. Metal4, with more room, keeps 1.0 um: at 0.6 um it came to 49% on the released outline.
-# Small tiles fill the narrow gaps between wires.
-# Metal5 has room to spare and keeps 1.0 um. The clock nets, whose switching costs most per femtofarad,
-# keep fill 1.0 um away on Metal1 to Metal4 and 2.0 um on Metal5.
+# cell lies; the tiles follow the rows, so one tile row fits between two rails. It keeps the kit's 0.42 um:
+# the only Metal1 beside it is the rails' and the neighbouring cells'. Tiles 2 um long with 1.5 um between
+# them take Metal1 to about 40% with the cells' own 26 to 30%; filling all the room took it to 52%.
+# Metal2 and Metal3 carry most of the signal wiring, and the room farther than the kit's 0.42 um from their
+# wires holds little more than 35%: the compact outline's Metal2 reaches 36.8% with 2 um tiles at 0.42 um
+# and 34.6% at 0.6 um. They keep the kit's 0.42 um, with small tiles for the narrow gaps.
+# Metal4 keeps 1.2 um and Metal5 1.0 um, which leaves both at 37 to 38% on the compact outline; Metal5 at
+# 1.5 um fell to 34.9%.
+# The clock keep-away: 1.0 um beside the clock wires on Metal1 to Metal3, 2.0 um on Metal4 and Metal5,
+# where the trees run, and over or under the clock wires of the next layer where it has room: Metal3 under
+# Metal4's, Metal4 under Metal5's, Metal5 over Metal4's (0.5 um each), and TopMetal1 2.0 um over
+# Metal5's. Metal2 has no room for it.
 # TopMetal1 carries only the supply straps: TM1Fil.c 3.0 um to TopMetal1, TM1Fil.b 3.0 um between fill
-# shapes, TM1Fil.a and a1 5 to 10 um wide.
+# shapes, TM1Fil.a and a1 5 to 10 um wide. Tiles 8 um wide with 6 um between them give about 32% against
+# TM1.c's 25%; 10 um tiles 3 um apart gave 50% and added as much to the clock wires below as Metal4's fill.
 # TopMetal2 is the chip's: no fill.
 METAL = {
-    "Metal1": dict(gds=8, tile=(2.0, 3.0), gap=1.0, rows=True, min_width=1.0, space=0.42, clock=1.0,
+    "Metal1": dict(gds=8, tile=(2.0, 3.0), gap=1.5, rows=True, min_width=1.0, space=0.42, clock=1.0,
                    edge=1.0, pin=1.0, sram=True),
     "Metal2": dict(gds=10, tile=(2.0, 2.0), gap=0.42, rows=False, min_width=1.0, space=0.42, clock=1.0,
                    edge=1.0, pin=1.0, sram=True),
     "Metal3": dict(gds=30, tile=(2.0, 2.0), gap=0.42, rows=False, min_width=1.0, space=0.42, clock=1.0,
-                   edge=1.0, pin=1.0, sram=True),
-    "Metal4": dict(gds=50, tile=(3.0, 3.0), gap=0.42, rows=False, min_width=1.0, space=1.0, clock=1.0,
-                   edge=1.0, pin=1.0, sram=True),
+                   across={"Metal4": 0.5}, edge=1.0, pin=1.0, sram=True),
+    "Metal4": dict(gds=50, tile=(3.0, 3.0), gap=0.42, rows=False, min_width=1.0, space=1.2, clock=2.0,
+                   across={"Metal5": 0.5}, edge=1.0, pin=1.0, sram=True),
     "Metal5": dict(gds=67, tile=(4.0, 4.0), gap=1.0, rows=False, min_width=1.0, space=1.0, clock=2.0,
-                   edge=1.0, pin=1.0, sram=False),
-    "TopMetal1": dict(gds=126, tile=(10.0, 10.0), gap=3.0, rows=False, min_width=5.0, space=3.0, clock=3.0,
-                      edge=3.0, pin=3.0, sram=False),
+                   across={"Metal4": 0.5}, edge=1.0, pin=1.0, sram=False),
+    "TopMetal1": dict(gds=126, tile=(8.0, 10.0), gap=(6.0, 3.0), rows=False, min_width=5.0, space=3.0, clock=3.0,
+                      across={"Metal5": 2.0}, edge=3.0, pin=3.0, sram=False),
 }
 
 # ACTIV AND GATPOLY

@@ -182,14 +182,23 @@ metal_lines = []
 obstruction_lines = []
 
 # FILL OBSTRUCTIONS
-# The keep-out on every filled layer, and the clock keep-away on every layer with clock wires.
+# The keep-out on every filled layer, and the clock keep-away on every layer: around the layer's own clock
+# wires, and over or under the clock wires of the layers that the rule's "across" names.
 for name in rules["METAL"]:
     obstruction_lines.append("%s %d %d %d %d" % (name, keepout.left, keepout.bottom, keepout.right, keepout.top))
-clock_away = {}
-for name, rule in rules["METAL"].items():
+
+
+def clock_shapes(name):
     shapes = pya.Region([box(v) for v in context["clock"].get(name, [])])
     shapes.merge()
-    away = shapes.sized(um(rule["clock"]))
+    return shapes
+
+
+clock_away = {}
+for name, rule in rules["METAL"].items():
+    away = clock_shapes(name).sized(um(rule["clock"]))
+    for other, distance in rule.get("across", {}).items():
+        away += clock_shapes(other).sized(um(distance))
     away.merge()
     away &= pya.Region(die)
     clock_away[name] = away
@@ -218,15 +227,15 @@ for name, rule in rules["METAL"].items():
         blocked += srams.sized(um(rule["space"]))
     blocked.merge()
     free = allowed - blocked
-    gap = rule["gap"]
+    gap_x, gap_y = rule["gap"] if isinstance(rule["gap"], tuple) else (rule["gap"], rule["gap"])
     if rule["rows"]:
         # One tile row a cell row, centred between the rails
-        height = row_pitch * dbu - gap
-        grid = tiles(free, (rule["tile"][0], height), (rule["tile"][0] + gap, row_pitch * dbu),
-                     (die.left, row_y0 + um(gap / 2.0)))
+        height = row_pitch * dbu - gap_y
+        grid = tiles(free, (rule["tile"][0], height), (rule["tile"][0] + gap_x, row_pitch * dbu),
+                     (die.left, row_y0 + um(gap_y / 2.0)))
     else:
-        grid = tiles(free, rule["tile"], (rule["tile"][0] + gap, rule["tile"][1] + gap), (die.left, die.bottom))
-    pieces = rectangles(free & grid, rule["min_width"], gap)
+        grid = tiles(free, rule["tile"], (rule["tile"][0] + gap_x, rule["tile"][1] + gap_y), (die.left, die.bottom))
+    pieces = rectangles(free & grid, rule["min_width"], min(gap_x, gap_y))
     area = 0
     for b in pieces:
         metal_lines.append("%s %d %d %d %d" % (name, b.left, b.bottom, b.right, b.top))
