@@ -626,3 +626,95 @@ floorplan note, runs 18, 22, 23 and 26, the sign-off configurations and the reco
      - minor
      - Sign-offs run in pairs at seven threads each, each into a folder and log of its own.
      - the release run's logs (run 30)
+
+Release 4.1 review
+------------------
+
+Release 4.1 makes both outlines fill-ready and density-checked on the layers that the block owns, measures
+IR drop with the chip's TopMetal2 feed, and closes the bench gaps left open since release 3.1, with release
+4.0's RTL, netlist, placement and routing. The plan was read with the flow's grid, ECO and view scripts,
+the four release configurations, the bench runs, the verification note's survivors and CTRL.CLEAR checks,
+run 30, sign-off's rules on decks, the power grid and the lock, the kit's density and fill rule decks and
+the platform's fill rules, and the layer coverage of the kit's cells was measured in their GDS. No layout
+was built for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 51
+     - Metal1 and Activ global density cannot be met as planned: the platform's fill rules (2 um shapes,
+       1 um clearance) do not fit between the rails, so Metal1 would stay near 27% of the released die
+       against M1.j's 35%, and Activ near 33 to 35% against AFil.g's 35%.
+     - serious
+     - Every density rule measured on release 4.0's GDS, with and without a scratch fill from the
+       platform's rules, before any bar was set. The block's own fill rules put Metal1 fill between the
+       rails over filler cells at the kit's 0.42 um, and Activ fill where no cell lies. The measurement
+       showed that the kit's filler cells do carry Activ and GatPoly (sg13g2_fill_8: 5.33 um2 of Activ in
+       14.52 um2), so no filler cell had to be replaced.
+     - ``make density-scratch`` (run 33), ``make report-density`` and the density configurations
+       (run 34)
+   * - 52
+     - Fill lands in the keep-out and on TopMetal2, and no check sees it: the keep-out's obstructions are
+       routing obstructions, which fill ignores, the platform's rules fill TopMetal2, and the LEF check
+       passes whatever the layout holds.
+     - serious
+     - The block's own fill rules have no TopMetal2, keep every shape back from the die edge, the pins
+       and the keep-out by the layer's keep-back, and fill obstructions cover the keep-out and the clock
+       keep-away. ``check-fill`` reads the filled GDS. On the first fill it failed on shapes that abutted
+       the keep-out, which then got the edge keep-back.
+     - ``make check-fill`` on both outlines, and ``check-fill-bad``: a fill shape in the keep-out, on
+       TopMetal2, at the die edge, beside a pin, over an SRAM and on Activ over a cell each fail
+       (runs 33 and 34)
+   * - 53
+     - The compact power goals would be judged without the fill: sign-off's extraction does not read the
+       database's fill, and the compact layout has 0.31 and 0.34 mW to spare.
+     - serious
+     - Settled first: sign-off's extraction gives the same parasitics with and without fill. A
+       fill-aware view draws each fill shape as grounded metal, which bounds the floating fill's
+       capacitance from above, and sign-off's power and slack checks read it at both grades. The fill's
+       spacing and the clock keep-away were set from that budget (run 33).
+     - ``make fill-extraction`` and ``make signoff-fill-rc`` on both outlines (runs 33 and 34)
+   * - 54
+     - The bench has no room for another run: a thirteenth run fails the design check, and without FREEZE
+       a correct design adapts again after a clear, so a zero readback is no check.
+     - serious
+     - The late-clear case is folded into an existing run with FREEZE set; the coefficients are read in
+       the block in which a copy that takes the clear a block late still holds them. Survivors 8, 21, 101
+       and 107 get changes to existing runs or proofs.
+     - the new bad copy in ``check-apb-bad`` at both grades, and the mutant draw at both grades (run 31)
+   * - 55
+     - The new configurations have no recorded figures, so their record check fails in a clean release
+       run.
+     - minor
+     - A ``--record`` run of each density configuration before the release run.
+     - run 34's record lines
+   * - 56
+     - A metal-only ECO cannot route through fill, and the frozen check compares cells and places only, so
+       a change to the GDS-only front-end fill would pass unseen.
+     - minor
+     - The ECO stage removes the fill on Metal1 to Metal5 and the fill obstructions, routes, and the fill
+       stage fills the trial's database again; TopMetal1 keeps its fill. ``trial-front-fill`` compares the
+       trial's Activ and GatPoly fill with the start's and fails on a copy without one shape.
+     - the compact trial from its filled database (run 33); both outlines' trial configurations (open,
+       see the README)
+   * - 57
+     - The feed claim leaves out the chip's own drop, and a one-edge bound from the north edge cannot feed
+       the straps under the keep-out.
+     - minor
+     - The integration notes give the block's drop for each feed as its share of the 3%, the assumed
+       TopMetal2 stripes keep the kit's TopMetal2 rules (TM2.bR included), and the bound feeds the straps
+       under the keep-out from the south edge.
+     - ``make feed-sources`` and ``check-feed-bad``, the bound's runs at the fast grade on both outlines
+       (run 32)
+   * - 58
+     - The release run's length is not planned: four release configurations, two density runs and the
+       bound's runs are four pairs of sign-offs or more.
+     - minor
+     - The README gives the order and a time estimate, with sign-offs in pairs at seven threads.
+     - the release run's logs (open, see the README)
