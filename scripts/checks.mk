@@ -28,7 +28,7 @@ SRAM_MODELS    := $(foreach m,$(MACROS),$(SRAM_VIEWS)/verilog/$(m).v) \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 OWN_CHECKS     := check-chains check-shift check-reset check-reset-netlist check-utilization check-gates \
-                  check-lockstep-netlist check-spares check-cell-models check-clear check-fill
+                  check-lockstep-netlist check-spares check-cell-models check-clear check-fill check-fill-routed
 GRADED_CHECKS  := check-clocks check-scan-en check-controllers report-resets check-coef-read
 
 export KIT_LEFS KIT_LIB_SLOW KIT_MACRO_LIBS
@@ -288,5 +288,6 @@ own-checks-bad:
 	$(CHECKS_MAKE) check-clear-bad
 	$(CHECKS_MAKE) check-cell-models-bad
 	$(CHECKS_MAKE) check-fill-bad
+	$(CHECKS_MAKE) check-fill-routed-bad
 	$(CHECKS_MAKE) check-feed-bad
 	@echo "PASS own-checks-bad: every check failed on its bad input"

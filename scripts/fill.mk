@@ -83,7 +83,7 @@ KIT_DRC     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 density-scratch: $(GDS)
 	@mkdir -p $(DENSITY_DIR)
 	$(PNR) -log $(BUILD)/logs/density_scratch.log flow/fill_scratch.tcl
-	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(DENSITY_DIR)/scratch.def \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/density_scratch.def \
 	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(DENSITY_DIR)/scratch.gds \
 	  -rd tech_file=$(BUILD)/views/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(DENSITY_DIR)/scratch_gds.log 2>&1
 	for gds in $(GDS) $(DENSITY_DIR)/scratch.gds; do name=$$(basename $$gds .gds); \
@@ -111,3 +111,39 @@ fill-extraction: $(FILLED)
 	  test -s $(EXTRACT_DIR)/$$run/parasitics/slow_1p08V_125C.spef || { echo "FAIL fill-extraction: no parasitics from $$run"; exit 1; }; done
 	@$(PYTHON) scripts/spef_compare.py $(EXTRACT_DIR)/before/parasitics/slow_1p08V_125C.spef \
 	  $(EXTRACT_DIR)/filled/parasitics/slow_1p08V_125C.spef '$(EXTRACT_NET)' | tee $(EXTRACT_DIR)/compare.txt
+
+# FILL CAPACITANCE BY LAYER
+# One extraction without fill, one with all of it and one with each layer's alone, the fill drawn as
+# grounded metal (flow/fill_cap.tcl), four at a time; scripts/fill_cap.py gives what each adds to the clock
+# nets and to the others.
+FILL_CAP_DIR   := $(BUILD)/fill_cap
+FILL_CAP_CASES := none:none all:Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 Metal1:Metal1 Metal2:Metal2 \
+                  Metal3:Metal3 Metal4:Metal4 Metal5:Metal5 TopMetal1:TopMetal1
+
+.PHONY: fill-cap
+fill-cap: $(FILLED)
+	@mkdir -p $(FILL_CAP_DIR)
+	@for case in $(FILL_CAP_CASES); do echo $$case; done | xargs -P 4 -I CASE sh -c 'case=CASE; tag=$${case%%:*}; \
+	  FILL_CAP_LAYERS=$${case#*:} FILL_CAP_OUT=$(FILL_CAP_DIR)/$$tag laypnr -exit -no_splash -threads 1 \
+	    -log $(FILL_CAP_DIR)/$$tag.log flow/fill_cap.tcl > /dev/null 2>&1 || echo "FAIL fill-cap: $$tag (see $(FILL_CAP_DIR)/$$tag.log)"'
+	$(PYTHON) scripts/fill_cap.py $(FILL_CAP_DIR)/none.clocks $(FILL_CAP_DIR)/none.spef \
+	  $(foreach case,$(FILL_CAP_CASES),$(if $(filter none:%,$(case)),,$(FILL_CAP_DIR)/$(firstword $(subst :, ,$(case))).spef)) \
+	  | tee $(FILL_CAP_DIR)/summary.txt
+
+# THE FILL CHANGES NOTHING ELSE
+# The filled DEF holds every line of the routed DEF (final.def) in order, the fill and its obstructions
+# aside: no cell, place, net, wire or pin changed (scripts/def_fill_diff.py). Its bad input moves one cell
+# of the filled DEF by one site.
+.PHONY: check-fill-routed check-fill-routed-bad
+check-fill-routed:
+	@test -f $(FILLED_DEF) || { echo "FAIL check-fill-routed: no filled DEF (make fill)"; exit 1; }
+	@$(PYTHON) scripts/def_fill_diff.py $(BUILD)/final.def $(FILLED_DEF)
+
+check-fill-routed-bad:
+	@mkdir -p $(FILL_BAD)
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  new = re.sub(r"(\+ PLACED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1); \
+	  assert new != text; open(sys.argv[2], "w").write(new)' $(FILLED_DEF) $(FILL_BAD)/moved_cell.def
+	@if $(PYTHON) scripts/def_fill_diff.py $(BUILD)/final.def $(FILL_BAD)/moved_cell.def > $(FILL_BAD)/moved_cell.out; then \
+	  echo "FAIL check-fill-routed-bad: a moved cell passed"; exit 1; fi
+	@echo "PASS check-fill-routed-bad: $$(head -n 1 $(FILL_BAD)/moved_cell.out)"
