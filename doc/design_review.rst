@@ -667,7 +667,9 @@ was built for the review.
      - The block's own fill rules have no TopMetal2, keep every shape back from the die edge, the pins
        and the keep-out by the layer's keep-back, and fill obstructions cover the keep-out and the clock
        keep-away. ``check-fill`` reads the filled GDS. On the first fill it failed on shapes that abutted
-       the keep-out, which then got the edge keep-back.
+       the keep-out, which then got the edge keep-back. Sign-off's router check reads a fill obstruction
+       as a routing obstruction, so the keep-away's obstructions cover only the room where fill could lie,
+       not the wires in it (run 34).
      - ``make check-fill`` on both outlines, and ``check-fill-bad``: a fill shape in the keep-out, on
        TopMetal2, at the die edge, beside a pin, over an SRAM and on Activ over a cell each fail
        (runs 33 and 34)

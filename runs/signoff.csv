@@ -115,6 +115,26 @@ dragonera_ec_compact-trial-fast,trial_cells_removed,0
 dragonera_ec_compact-trial-fast,trial_cells_resized,0
 dragonera_ec_compact-trial-fast,trial_nets_rerouted,108
 dragonera_ec_compact-trial-fast,wire_length_um,3.00302e+06
+dragonera_ec_compact_density,bench_block_cycles,1026
+dragonera_ec_compact_density,bench_latency_samples,96
+dragonera_ec_compact_density,cell_area_um2,930279
+dragonera_ec_compact_density,clock_power,12.9239
+dragonera_ec_compact_density,combinational_power,6.84265
+dragonera_ec_compact_density,core_area_um2,2.4201e+06
+dragonera_ec_compact_density,die_area_um2,2.48889e+06
+dragonera_ec_compact_density,excepted_endpoints,7085
+dragonera_ec_compact_density,exceptions,44
+dragonera_ec_compact_density,hold_slack_ns,0.040542
+dragonera_ec_compact_density,latency_spread_samples,0
+dragonera_ec_compact_density,max_delays_ns,7
+dragonera_ec_compact_density,period_ns,8.333
+dragonera_ec_compact_density,power_mw,54.1518
+dragonera_ec_compact_density,sequential_power,17.0606
+dragonera_ec_compact_density,setup_slack_ns,1.08224
+dragonera_ec_compact_density,sram_power,17.3246
+dragonera_ec_compact_density,synth_cells,48920
+dragonera_ec_compact_density,timed_endpoints,43390
+dragonera_ec_compact_density,wire_length_um,2.99575e+06
 dragonera_ec_compact_fast,bench_block_cycles,1026
 dragonera_ec_compact_fast,bench_latency_samples,96
 dragonera_ec_compact_fast,cell_area_um2,930279
@@ -135,6 +155,26 @@ dragonera_ec_compact_fast,sram_power,19.0566
 dragonera_ec_compact_fast,synth_cells,48920
 dragonera_ec_compact_fast,timed_endpoints,43390
 dragonera_ec_compact_fast,wire_length_um,2.99575e+06
+dragonera_ec_density,bench_block_cycles,1026
+dragonera_ec_density,bench_latency_samples,96
+dragonera_ec_density,cell_area_um2,924497
+dragonera_ec_density,clock_power,13.5339
+dragonera_ec_density,combinational_power,6.72616
+dragonera_ec_density,core_area_um2,3.03424e+06
+dragonera_ec_density,die_area_um2,3.11114e+06
+dragonera_ec_density,excepted_endpoints,7085
+dragonera_ec_density,exceptions,44
+dragonera_ec_density,hold_slack_ns,0.055434
+dragonera_ec_density,latency_spread_samples,0
+dragonera_ec_density,max_delays_ns,7
+dragonera_ec_density,period_ns,8.333
+dragonera_ec_density,power_mw,54.4609
+dragonera_ec_density,sequential_power,16.8745
+dragonera_ec_density,setup_slack_ns,1.09036
+dragonera_ec_density,sram_power,17.3263
+dragonera_ec_density,synth_cells,48920
+dragonera_ec_density,timed_endpoints,43390
+dragonera_ec_density,wire_length_um,3.07716e+06
 dragonera_ec_fast,bench_block_cycles,1026
 dragonera_ec_fast,bench_latency_samples,96
 dragonera_ec_fast,cell_area_um2,924497

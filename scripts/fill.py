@@ -120,27 +120,32 @@ def tiles(area, size, pitch, origin):
 
 
 def rectangles(region, min_width, gap):
-    """Fill boxes from the region's pieces: each piece is opened by min_width, and one that is not a box is
-    cut into boxes, of which the largest are kept that stay gap apart and min_width wide."""
+    """Fill boxes from the region's pieces. The region is opened by min_width, and a piece that is not a box
+    is cut into boxes. Of all boxes at least min_width wide, the largest are kept first, each at least gap
+    from every box kept before it: opening can split a piece at a neck into parts closer than gap."""
     half = um(min_width / 2.0) - 1
     opened = region.sized(-half).sized(half)
     opened.merge()
-    kept = []
+    candidates = []
     for polygon in opened.each():
-        if polygon.is_box():
-            b = polygon.bbox()
-            if min(b.width(), b.height()) >= um(min_width):
-                kept.append(b)
+        parts = [polygon.bbox()] if polygon.is_box() else \
+            [p.bbox() for p in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids) if p.is_box()]
+        candidates.extend(b for b in parts if min(b.width(), b.height()) >= um(min_width))
+    candidates.sort(key=lambda b: (-b.area(), b.left, b.bottom))
+    cell = um(10.0)
+    grid = {}
+    kept = []
+    space = um(gap)
+    for b in candidates:
+        grown = b.enlarged(space - 1, space - 1)
+        keys = [(i, j) for i in range(grown.left // cell, grown.right // cell + 1)
+                for j in range(grown.bottom // cell, grown.top // cell + 1)]
+        if any(grown.touches(other) for key in keys for other in grid.get(key, ())):
             continue
-        parts = [p.bbox() for p in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids) if p.is_box()]
-        parts = [b for b in parts if min(b.width(), b.height()) >= um(min_width)]
-        parts.sort(key=lambda b: -b.area())
-        chosen = []
-        for b in parts:
-            grown = b.enlarged(um(gap) - 1, um(gap) - 1)
-            if all(not grown.overlaps(c) for c in chosen):
-                chosen.append(b)
-        kept.extend(chosen)
+        kept.append(b)
+        for i in range(b.left // cell, b.right // cell + 1):
+            for j in range(b.bottom // cell, b.top // cell + 1):
+                grid.setdefault((i, j), []).append(b)
     return kept
 
 
@@ -183,7 +188,9 @@ obstruction_lines = []
 
 # FILL OBSTRUCTIONS
 # The keep-out on every filled layer, and the clock keep-away on every layer: around the layer's own clock
-# wires, and over or under the clock wires of the layers that the rule's "across" names.
+# wires, and over or under the clock wires of the layers that the rule's "across" names. The router's
+# checker reads a fill obstruction as a routing obstruction, so the keep-away's obstructions leave out the
+# layer's drawn shapes, kept the layer's fill space away; they cover only room where fill could lie.
 for name in rules["METAL"]:
     obstruction_lines.append("%s %d %d %d %d" % (name, keepout.left, keepout.bottom, keepout.right, keepout.top))
 
@@ -202,12 +209,6 @@ for name, rule in rules["METAL"].items():
     away.merge()
     away &= pya.Region(die)
     clock_away[name] = away
-    pieces = away.decompose_trapezoids_to_region(pya.Polygon.TD_htrapezoids)
-    for polygon in pieces.each():
-        if not polygon.is_box():
-            sys.exit("fill: a clock keep-away piece on %s is not a box" % name)
-        b = polygon.bbox()
-        obstruction_lines.append("%s %d %d %d %d" % (name, b.left, b.bottom, b.right, b.top))
 
 # METAL FILL
 for name, rule in rules["METAL"].items():
@@ -221,6 +222,13 @@ for name, rule in rules["METAL"].items():
     else:
         allowed = inside
     allowed.merge()
+    obstruction = clock_away[name] - drawn.sized(um(rule["space"]))
+    obstruction.merge()
+    for polygon in obstruction.decompose_trapezoids_to_region(pya.Polygon.TD_htrapezoids).each():
+        if not polygon.is_box():
+            sys.exit("fill: a clock keep-away piece on %s is not a box" % name)
+        b = polygon.bbox()
+        obstruction_lines.append("%s %d %d %d %d" % (name, b.left, b.bottom, b.right, b.top))
     blocked = drawn.sized(um(rule["space"])) + clock_away[name] + pins.sized(um(rule["pin"]))
     blocked += pya.Region(keepout.enlarged(um(rule["edge"]), um(rule["edge"])))
     if rule["sram"]:
