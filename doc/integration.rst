@@ -629,6 +629,89 @@ What differs:
   change list, ``eco/trial/compact/change.csv``, gives the groups that play each role),
 - timing, power and the clock trees, which the figures of the release run give (README, Targets).
 
+Fill and density (release 4.1)
+------------------------------
+
+From release 4.1 the GDS of both outlines carries the block's fill, and the kit's density rules run on it in
+two sign-off configurations of their own (``signoff/dragonera_ec_density.toml`` and
+``signoff/dragonera_ec_compact_density.toml``). The fill stage (``make fill``) runs after routing and the
+ECO stage. The metal fill goes into the routed database (``7_fill.def``), where sign-off's router check and
+trace read it, and the Activ and GatPoly fill into the GDS's top cell alone (``final_fill.gds``, the GDS of
+the hand-off). ``final.def`` stays the routed layout before fill. The LEF is unchanged, since its
+obstructions already cover Metal1 to TopMetal1 outside the keep-out.
+
+.. table:: Fill keep-backs and spaces (flow/fill_rules.py)
+
+   ==========  ===========  ========  ============  ======================================================
+   Layer       Die edge,    Pins      Drawn shapes  Clock wires
+               keep-out
+   ==========  ===========  ========  ============  ======================================================
+   Activ       1.1          none      the kit's     none; only where no cell lies
+               (GatPoly              AFil/GFil
+               too)                  rules
+   Metal1      1.0          1.0       0.42          1.0; only over filler cells and where no cell lies
+   Metal2      1.0          1.0       0.42          1.0
+   Metal3      1.0          1.0       0.42          1.0, and 0.5 under Metal4's
+   Metal4      1.0          1.0       1.2           2.0, and 0.5 under Metal5's
+   Metal5      1.0          1.0       1.0           2.0, and 0.5 over Metal4's
+   TopMetal1   3.0          3.0       3.0           2.0 over Metal5's
+   TopMetal2   no fill
+   ==========  ===========  ========  ============  ======================================================
+
+Figures are in um. No fill lies over an SRAM on Metal1 to Metal4, nor on Activ or GatPoly over any cell.
+The database holds fill obstructions over the keep-out on every filled layer and over the clock keep-away.
+``make check-fill`` holds the filled GDS to the keep-out, TopMetal2, the keep-backs and the SRAMs.
+
+.. table:: Global density of each layer over the block, and its lowest 800 um window (run 34)
+
+   ==========  ====================  ====================  ==============
+   Layer       Released outline      Compact outline       Kit's bounds,
+                                                           global (window)
+   ==========  ====================  ====================  ==============
+   Activ       35.73% (33.83%)       37.94% (36.35%)       35 to 55% (25)
+   GatPoly     22.88% (20.35%)       19.64% (18.07%)       15% or more
+   Metal1      40.51% (39.37%)       39.55% (38.47%)       35 to 60% (25)
+   Metal2      40.65% (34.27%)       36.75% (31.62%)       35 to 60% (25)
+   Metal3      40.41% (31.98%)       36.96% (31.41%)       35 to 60% (25)
+   Metal4      40.77% (29.88%)       37.54% (31.14%)       35 to 60% (25)
+   Metal5      40.06% (31.20%)       37.94% (30.17%)       35 to 60% (25)
+   TopMetal1   32.86% (28.58%)       32.01% (27.64%)       25 to 70%
+   TopMetal2   0%                    0%                    25 to 70%
+   ==========  ====================  ====================  ==============
+
+The kit's density rules find only TM2.c on either outline (runs 33 and 34): TopMetal2 is the chip's. The assumed
+feed (Supplies and power grid) covers 30% of the block with TopMetal2, so the chip's fill or grid must bring
+TopMetal2 over the block to 25% or more. What the chip's fill must leave alone:
+
+- the block's outline on every layer up to TopMetal1: the block's fill keeps its keep-backs inside it,
+  and the chip's fill must keep its own spaces to the block's pins and shapes, which the LEF obstructs,
+- the keep-out's edge, to which the block keeps 1.0 um (3.0 um on TopMetal1) of fill back,
+- TopMetal2 over the block, which is the chip's to fill, with 3.0 um to the feed's stripes (TM2Fil.c).
+
+Sign-off's extraction does not read the database's fill (run 33: the same parasitics with and without it),
+so sign-off judges timing and power without the fill. A fill-aware view draws every fill shape as grounded
+metal, which bounds the floating fill's capacitance from above, and sign-off's power and slack checks read
+it at both grades (``make signoff-fill-rc``):
+
+.. table:: With the fill drawn as grounded metal (run 34)
+
+   ==================  ====================  ====================  ====================  ====================
+   Figure              Released, standard    Released, fast        Compact, standard     Compact, fast
+   ==================  ====================  ====================  ====================  ====================
+   power               54.875 mW (54.461)    60.232 mW (59.777)    54.452 mW (54.152)    59.773 mW (59.442)
+   power goal          63.081 mW             69.389 mW             54.461 mW             59.777 mW
+   clock tree power    13.670 mW (13.534)    14.975 mW (14.825)    13.020 mW (12.924)    14.265 mW (14.160)
+   setup               +0.903 ns (+1.090)    +0.146 ns (+0.333)    +1.004 ns (+1.082)    +0.247 ns (+0.325)
+   hold                +0.057 ns (+0.055)    +0.057 ns (+0.055)    +0.037 ns (+0.041)    +0.037 ns (+0.041)
+   ==================  ====================  ====================  ====================  ====================
+
+The figures in brackets are without fill (runs 26 and 28), and hold includes the limits' 50 ps of
+uncertainty. The fill's spaces were set from the compact outline's budget: clock wires cost about twelve
+times more power per femtofarad than data wires, so the clock keep-away reaches over and under the next
+layer's clock wires where the layer's density leaves room, and each layer keeps the widest space that
+still meets its 35%. With the bound the compact outline meets its power goals by 9 and 4 uW, and the
+released outline by more than 8 mW.
+
 Earlier releases
 ----------------
 

@@ -11,7 +11,22 @@ with sym_clk at 132 MHz and 6.6 MS/s.
 
 ![Final layout of releases 3.0 and 3.1: SRAMs named, units shaded, spare groups black, routing not drawn](runs/layout.png)
 
-**Status: release 4.0.** Release 4.0 is a compact derivative of release 3.1 for the chip's cost-reduced
+**Status: release 4.0; release 4.1 in progress.** Release 4.1 makes both outlines fill-ready and
+density-checked on the layers that the block owns, and measures IR drop with the chip's TopMetal2 feed,
+with release 4.0's RTL, netlist, placement and routing: the routed databases before the new fill stage
+still give run 22's and run 28's final DEF byte for byte. What has landed (runs 31 to 34, commits after
+b214e59): the fill stage on both outlines from the block's own fill rules (`flow/fill_rules.py`), with the
+metal fill in the routed database (`7_fill.def`), fill obstructions over the keep-out and the clock
+keep-away, and Activ and GatPoly fill in the GDS's top cell; the fill check with its bad inputs; the
+density configurations `signoff/dragonera_ec_density.toml` and `signoff/dragonera_ec_compact_density.toml`,
+whose density rules find only TM2.c, which stands in `tb/pending` for them alone since TopMetal2 is the
+chip's; the chip's feed at the TopVia2 arrays where its assumed TopMetal2 stripes cross the straps, which
+the four release configurations now use, and the one-edge bound; the fill-aware view for power and timing;
+and the metal-only ECO from the filled database. The release run of 4.1 has not been made; what is open
+is listed under Open items. Figures of release 4.1 name their run; the rest of this README is release
+4.0's.
+
+**Release 4.0.** Release 4.0 is a compact derivative of release 3.1 for the chip's cost-reduced
 product: the same RTL, SRAMs, function, clocks, modes, constraints, port budgets and limits in a die of
 1,870.56 x 1,330.56 um (2,488,892 um2), 80.0% of the released outline's. The flow keeps both outlines, chosen
 by `OUTLINE` (`released`, the default, or `compact`), each built into a folder of its own (`build/flow`,
@@ -140,7 +155,46 @@ requirements set it, and 67.5% for the compact one, derived from its die goal.
 
 Release 2.1's figures are in run 21's record, release 3.0's in run 23's.
 
+### Release 4.1 figures so far (runs 32 to 34)
+
+Measured on the filled layouts, whose routed databases before fill are release 4.0's. These are not yet
+release figures: the release run has not been made.
+
+| Figure | Limit | Released, standard | Released, fast | Compact, standard | Compact, fast |
+|---|---|---|---|---|---|
+| Density, the kit's rules | every rule of a layer the block owns | all pass; TM2.c open (TopMetal2 is the chip's) | | all pass; TM2.c open | |
+| Lowest global density: Activ, Metal1 to Metal5, TopMetal1 | 35%, 35%, 25% | Activ 35.73%, Metal 40.06% (Metal5), TopMetal1 32.86% | | Activ 37.94%, Metal 36.75% (Metal2), TopMetal1 32.01% | |
+| Lowest 800 um window: Activ, Metal1 to Metal5 | 25% | 33.83%, 29.88% (Metal4) | | 36.35%, 30.17% (Metal5) | |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.052% VDD, 0.059% VSS | 0.057%, 0.065% | 0.075%, 0.054% | 0.083%, 0.060% |
+| Static IR drop, each strap fed at one end | not a limit: the bound | | 0.718%, 0.700% | | 0.704%, 0.642% |
+| Power with the fill drawn as grounded metal | 63.081 and 69.389 mW; compact 54.461 and 59.777 mW | 54.875 mW | 60.232 mW | 54.452 mW | 59.773 mW |
+| Setup and hold with the fill drawn as grounded metal | 0 ns, hold with 50 ps uncertainty | +0.903 ns, +0.057 ns | +0.146 ns, +0.057 ns | +1.004 ns, +0.037 ns | +0.247 ns, +0.037 ns |
+| Fill shapes (metal in the database, Activ and GatPoly in the GDS) | | 754,255 and 6,037 | | 446,562 and 5,578 | |
+| GDS size, before and after fill | | 79.5 MB, 128.1 MB | | 76.7 MB, 105.6 MB | |
+
+Sign-off judges timing and power without the fill, since its extraction does not read it (run 33), so
+its own figures stay release 4.0's. The density configurations' first runs (run 34) failed the router
+check on the fill obstructions and the extra rules on fill shapes closer than 0.42 um (20 markers); both
+were mended in the fill stage, and the router check and the kit's filler rules then passed on both
+outlines. The whole configurations run again in the release run.
+
 ## Open items
+
+Release 4.1, not yet done:
+
+- The release run from a clean checkout of the release commit with an empty build folder: both outlines
+  built and filled, the four release configurations with the release bars, the two density
+  configurations, the bound's runs, `make handoff` and `make own-checks-bad` for both outlines.
+- TopMetal2's global density (TM2.c) stands open in both density configurations, since the block draws no
+  TopMetal2: the chip's stripes and fill must bring it to 25% over the block (integration notes, Fill and
+  density).
+- The compact outline meets its power goals with the fill drawn as grounded metal by 9 uW (standard) and
+  4 uW (fast): 54.452 and 59.773 mW (run 33). Sign-off itself judges the power without the fill, since its
+  extraction does not read it; floating fill couples less than the bound.
+- Current density on the supply grid is not checked: it is not a target of the requirements, and sign-off
+  does not judge it.
+
+Earlier releases:
 
 - The compact outline's fast grade closes with +0.325 ns of setup, 8 ps short of the released outline's
   +0.333 ns (run 28), at the same path (u_coef's read into u_bin). Its hold is +0.041 ns at the fast corner
@@ -178,8 +232,8 @@ Release 2.1's figures are in run 21's record, release 3.0's in run 23's.
   them. The plan expected synthesis to map the enables.
 - The static crossings of capture mode (APB and reset inputs) rest on the tester holding those inputs, as
   the test-control note says. Sign-off lists them and does not verify them.
-- DRC's density rules were not run on either outline, and the block draws no metal fill. IR drop uses ideal
-  supplies at the TopMetal1 pins. The kit's extra DRC rules ran on release 3.0's final GDS (run 22, 862 rules,
+- Release 4.0 and earlier carry no fill and were never held to the kit's density rules; release 4.1 adds
+  both (runs 33 and 34). The kit's extra DRC rules ran on release 3.0's final GDS (run 22, 862 rules,
   nothing found), on its trial (run 24), on release 2.0 (run 16) and on the compact layout at both grades
   (run 28, 862 rules, nothing found), not on release 2.1.
 - The capture mask list is conservative: every register behind an unknown source or an unknown gate enable is
@@ -212,6 +266,12 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 | `make check-spares` | the spare groups in the final layout against their table, their ties and flops, and every register's reach to a group on its clock (`check-spares-placed` on the placed layout, `check-spares-netlist` by name and type in the synthesized netlist, `check-spares-bad` on a table without one group and an RTL with keep on the group instances only) |
 | `make check-cell-models` | every cell type of the synthesized and final netlists has a model in `tests/models/kit_cells.sv`, which `make kit-cells` writes from the kit's Liberty (`make check-cell-models-bad` shows it failing) |
 | `make trial-start trial-synth trial-eco trial-layout`, `make trial-signoff` | the metal-only ECO stage with the trial change of `eco/trial/` (`eco/trial/compact/` with `OUTLINE=compact`) on a copy of the outline's routed database in a trial folder of its own (`build/eco_trial`, `build/eco_trial_compact`), and its sign-off (`make trial-bench`, `trial-bench-release`, `trial-refusals` and `trial-frozen-added` show its bench and checks, and their failures) |
+| `make fill` | the fill stage on the outline's routed database (`7_fill.def`, metal fill and fill obstructions) and the filled GDS (`final_fill.gds`, with the Activ and GatPoly fill), from the block's fill rules (`flow/fill_rules.py`) |
+| `make check-fill`, `make report-density` | where fill may not lie, on the filled GDS (`make check-fill-bad` shows it failing on six bad inputs), and each layer's global density and lowest and highest 800 um window (`report-density-routed` before fill) |
+| `make density-scratch` | the kit's density rules and each layer's density on the routed GDS and on a scratch fill from the platform's fill rules |
+| `make fill-extraction`, `make fill-rc`, `make signoff-fill-rc`, `make fill-cap` | sign-off's parasitics with and without fill; the fill-aware view (fill drawn as grounded metal) and sign-off's power, slack and goals on it at both grades; the capacitance that each layer's fill adds to the clock nets and the others |
+| `make feed-sources`, `make signoff-edge` | the chip's feed points for sign-off from the final DEF (`check-feed-bad` shows the script failing on three bad inputs), and the one-edge bound's power and ir run at the fast grade |
+| `make trial-front-fill` | the trial's GDS-only front-end fill against the start's, and its failure on a missing shape |
 | `make image` | the layout picture, `build/flow/layout.png` (`build/compact/layout.png`), both outlines at one scale |
 
 ## Documents
