@@ -71,3 +71,49 @@ After the fixes
      - run 28's, MD5 bf6f27ae5fd62642e248b2f1da08cf4a
 
 The whole density configurations were not run again after the fixes; the release run runs them.
+
+Scratch fill from the platform's fill rules
+-------------------------------------------
+
+``make density-scratch`` with its DEF beside ``final.def`` (run 33 found the first scratch GDS incomplete):
+the platform's fill rules over the core (``density_fill`` with the platform's rules file), 237,194 shapes
+on the released outline and 154,855 on the compact one, then the kit's density rules and the density
+report on the routed GDS and on the scratch GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Released, scratch fill
+     - Compact, scratch fill
+   * - Activ (no fill in the platform's rules)
+     - 33.21%
+     - 34.57%
+   * - Metal1
+     - 28.38% (24.68%)
+     - 32.68% (30.86%)
+   * - Metal2
+     - 24.96% (20.57%)
+     - 24.55% (21.11%)
+   * - Metal3
+     - 28.22% (24.06%)
+     - 28.22% (26.01%)
+   * - Metal4
+     - 30.23% (26.02%)
+     - 29.88% (26.86%)
+   * - Metal5
+     - 33.49% (28.37%)
+     - 33.07% (28.47%)
+   * - TopMetal1
+     - 37.96%
+     - 37.80%
+   * - TopMetal2 (the chip's)
+     - 46.72%
+     - 46.50%
+   * - rules missed
+     - AFil.g, M1.j to M5.j, M1Fil.h (1 window), M2Fil.h (12), M3Fil.h (3)
+     - AFil.g, M1.j to M5.j, M2Fil.h (11)
+
+The platform's rules reach none of the metal layers' 35% (Metal1 near the review's 27% estimate on the
+released die), add no Activ, and fill TopMetal2, which is the chip's. The routed GDS
+before fill gave the rules of run 33 again.
