@@ -703,8 +703,8 @@ was built for the review.
      - The ECO stage removes the fill on Metal1 to Metal5 and the fill obstructions, routes, and the fill
        stage fills the trial's database again; TopMetal1 keeps its fill. ``trial-front-fill`` compares the
        trial's Activ and GatPoly fill with the start's and fails on a copy without one shape.
-     - the compact trial from its filled database (run 33); both outlines' trial configurations (open,
-       see the README)
+     - both outlines' trials from their filled databases and ``make trial-front-fill`` (run 35); the
+       compact trial configurations at both grades (run 35, SIGNOFF PASS); the released ones in run 35
    * - 57
      - The feed claim leaves out the chip's own drop, and a one-edge bound from the north edge cannot feed
        the straps under the keep-out.
@@ -713,7 +713,8 @@ was built for the review.
        TopMetal2 stripes keep the kit's TopMetal2 rules (TM2.bR included), and the bound feeds the straps
        under the keep-out from the south edge.
      - ``make feed-sources`` and ``check-feed-bad``, the bound's runs at the fast grade on both outlines
-       (run 32)
+       (run 32, and run 35 on the filled layouts), the release configurations' ir check at the crossings
+       (run 34)
    * - 58
      - The release run's length is not planned: four release configurations, two density runs and the
        bound's runs are four pairs of sign-offs or more.

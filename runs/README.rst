@@ -257,3 +257,35 @@ SRAMs.
      - 0
      - 0
      - 924,497 and 930,280
+   * - 32 chip feed at the TopMetal2 crossings and the one-edge bound, power and ir checks only (record in ``runs/32_feed_excerpt.txt``)
+     - SIGNOFF PARTIAL (power, ir)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 924,497 and 930,280
+   * - `33 <33_fill_density.rst>`_ density measured on release 4.0, fill rules and fill stage, fill-aware power of the compact outline
+     - fill stage, kit's density deck, fill-aware power and slack
+     - compact with fill: 1.004 at 8.333 ns, 0.247 at 7.576 ns
+     - 0
+     - compact with fill 0.037
+     - 0
+     - density: TM2.c only
+     - 930,280
+   * - `34 <34_density_signoff.rst>`_ density configurations on the filled layouts with --record, router check and filler spacing mended, scratch fill
+     - SIGNOFF FAIL (routing on fill obstructions, M4Fil.b and M5Fil.b), then routing and filler rules PASS
+     - released 1.090, compact 1.082 (sign-off, no fill); with fill 0.903 and 1.004
+     - 0
+     - released 0.055, compact 0.041
+     - 0
+     - 20 filler-space markers, then 0
+     - 924,497 and 930,280
+   * - `35 <35_trial_from_fill.rst>`_ trial change from the filled databases, trial configurations with --record, the bound on the filled layouts
+     - SIGNOFF PASS (compact trial configuration and its fast twin)
+     - compact 1.082 at 8.333 ns, 0.325 at 7.576 ns
+     - 0
+     - 0.041
+     - 0
+     - 0
+     - 930,280

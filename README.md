@@ -184,7 +184,14 @@ Release 4.1, not yet done:
 
 - The release run from a clean checkout of the release commit with an empty build folder: both outlines
   built and filled, the four release configurations with the release bars, the two density
-  configurations, the bound's runs, `make handoff` and `make own-checks-bad` for both outlines.
+  configurations, the bound's runs, `make handoff` and `make own-checks-bad` for both outlines. The planned
+  order, from this session's timings (runs 33 and 34): `make final fill` for both outlines side by side at
+  four threads (about 20 minutes); `make signoff SIGNOFF_ARGS=--release` for the released outline, then
+  for the compact one, each a pair at seven threads with the own checks after it (about 35 minutes each);
+  the two density configurations as a pair, whole and without the release bars, since TM2.c stays open
+  (about 47 minutes, most of it the extra DRC rules), with `make signoff-edge SIGNOFF_THREADS=2` for each outline beside them
+  at two threads; then `make handoff` and `make own-checks-bad` for both outlines (about 30 minutes).
+  About three hours in all.
 - TopMetal2's global density (TM2.c) stands open in both density configurations, since the block draws no
   TopMetal2: the chip's stripes and fill must bring it to 25% over the block (integration notes, Fill and
   density).
