@@ -703,8 +703,8 @@ was built for the review.
      - The ECO stage removes the fill on Metal1 to Metal5 and the fill obstructions, routes, and the fill
        stage fills the trial's database again; TopMetal1 keeps its fill. ``trial-front-fill`` compares the
        trial's Activ and GatPoly fill with the start's and fails on a copy without one shape.
-     - both outlines' trials from their filled databases and ``make trial-front-fill`` (run 35); the
-       compact trial configurations at both grades (run 35, SIGNOFF PASS); the released ones in run 35
+     - both outlines' trials from their filled databases and ``make trial-front-fill``, and their
+       trial configurations at both grades (run 35, SIGNOFF PASS)
    * - 57
      - The feed claim leaves out the chip's own drop, and a one-edge bound from the north edge cannot feed
        the straps under the keep-out.

@@ -3,7 +3,7 @@
 ============================================================
 
 Run 35 made the trial change of each outline from its filled database (run 34's fill, after the fixes),
-signed off both compact trial configurations and the released ones with ``--record``, and ran the one-edge
+signed off the trial configurations of both outlines with ``--record``, and ran the one-edge
 bound on both filled layouts, from a checkout of commit 8968eba with release 4.0's bench. The lines are in
 ``runs/35_trial_excerpt.txt``.
 
@@ -29,15 +29,17 @@ Trial change from the filled database
      - PASS: Activ 4,899 and GatPoly 1,138 shapes equal to the start's; the copy without one shape fails
      - PASS: 5,256 and 322 shapes equal; the copy without one shape fails
    * - trial configuration, standard grade (``--record``)
-     - see below
+     - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
    * - trial configuration, fast grade (``--record``)
-     - see below
+     - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
 
-On the compact outline the trial's figures are those of run 29 but for the rerouted nets, 109 against 108:
-setup +1.082 and +0.325 ns, hold +0.041 ns, power 54.155 and 59.445 mW, no cell removed or resized. The
-frozen check held the base layers, pins and outline against the filled start.
+The trials' figures are those of runs 24 and 29 but for the rerouted nets, 98 against 97 on the released
+outline and 109 against 108 on the compact one: released setup +1.090 and +0.333 ns, hold +0.043 ns, power
+54.466 and 59.782 mW; compact setup +1.082 and +0.325 ns, hold +0.041 ns, power 54.155 and 59.445 mW; no
+cell removed or resized. The frozen check held the base layers, pins and outline against the filled start.
+The trials' configurations judge the layout without the fill, as sign-off's extraction leaves it out.
 
 The bound
 ---------

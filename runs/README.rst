@@ -257,6 +257,14 @@ SRAMs.
      - 0
      - 0
      - 924,497 and 930,280
+   * - `31 <31_bench_gaps.rst>`_ bench gaps of release 4.1: clear under FREEZE in ``converge``, the late-clear copy, proofs of mutants 101 and 107
+     - SIGNOFF PARTIAL (lock, design, bench, coverage, mutants, gatesim at both grades)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 30
    * - 32 chip feed at the TopMetal2 crossings and the one-edge bound, power and ir checks only (record in ``runs/32_feed_excerpt.txt``)
      - SIGNOFF PARTIAL (power, ir)
      - not timed
@@ -282,10 +290,10 @@ SRAMs.
      - 20 filler-space markers, then 0
      - 924,497 and 930,280
    * - `35 <35_trial_from_fill.rst>`_ trial change from the filled databases, trial configurations with --record, the bound on the filled layouts
-     - SIGNOFF PASS (compact trial configuration and its fast twin)
-     - compact 1.082 at 8.333 ns, 0.325 at 7.576 ns
+     - SIGNOFF PASS (both outlines' trial configurations and their fast twins)
+     - released 1.090 and 0.333, compact 1.082 and 0.325
      - 0
-     - 0.041
+     - released 0.043, compact 0.041
      - 0
      - 0
-     - 930,280
+     - 924,497 and 930,280

@@ -36,7 +36,7 @@ dragonera_ec-trial,synth_cells,49061
 dragonera_ec-trial,timed_endpoints,43426
 dragonera_ec-trial,trial_cells_removed,0
 dragonera_ec-trial,trial_cells_resized,0
-dragonera_ec-trial,trial_nets_rerouted,97
+dragonera_ec-trial,trial_nets_rerouted,98
 dragonera_ec-trial,wire_length_um,3.08905e+06
 dragonera_ec-trial-fast,bench_block_cycles,1026
 dragonera_ec-trial-fast,bench_latency_samples,96
@@ -55,7 +55,7 @@ dragonera_ec-trial-fast,synth_cells,49061
 dragonera_ec-trial-fast,timed_endpoints,43426
 dragonera_ec-trial-fast,trial_cells_removed,0
 dragonera_ec-trial-fast,trial_cells_resized,0
-dragonera_ec-trial-fast,trial_nets_rerouted,97
+dragonera_ec-trial-fast,trial_nets_rerouted,98
 dragonera_ec-trial-fast,wire_length_um,3.08905e+06
 dragonera_ec_compact,bench_block_cycles,1026
 dragonera_ec_compact,bench_latency_samples,96
@@ -94,7 +94,7 @@ dragonera_ec_compact-trial,synth_cells,48710
 dragonera_ec_compact-trial,timed_endpoints,43426
 dragonera_ec_compact-trial,trial_cells_removed,0
 dragonera_ec_compact-trial,trial_cells_resized,0
-dragonera_ec_compact-trial,trial_nets_rerouted,108
+dragonera_ec_compact-trial,trial_nets_rerouted,109
 dragonera_ec_compact-trial,wire_length_um,3.00302e+06
 dragonera_ec_compact-trial-fast,bench_block_cycles,1026
 dragonera_ec_compact-trial-fast,bench_latency_samples,96
@@ -113,7 +113,7 @@ dragonera_ec_compact-trial-fast,synth_cells,48710
 dragonera_ec_compact-trial-fast,timed_endpoints,43426
 dragonera_ec_compact-trial-fast,trial_cells_removed,0
 dragonera_ec_compact-trial-fast,trial_cells_resized,0
-dragonera_ec_compact-trial-fast,trial_nets_rerouted,108
+dragonera_ec_compact-trial-fast,trial_nets_rerouted,109
 dragonera_ec_compact-trial-fast,wire_length_um,3.00302e+06
 dragonera_ec_compact_density,bench_block_cycles,1026
 dragonera_ec_compact_density,bench_latency_samples,96
