@@ -126,6 +126,7 @@ include scripts/power/baseline.mk
 include tests/lockstep/lockstep.mk
 include tests/clear/clear.mk
 include tests/probe/probe.mk
+include tests/mutants/mutants.mk
 include eco/metal.mk
 
 $(FLOORPLAN): $(BUILD)/floorplan.sig

@@ -89,10 +89,11 @@ Runs
        and ``FIGURE latency_samples``
      - block schedule and throughput, latency rule, review findings 8 and 9
    * - ``converge``
-     - model case ``converge`` at two partitions
+     - model case ``converge`` at two partitions, then FREEZE and a CLEAR of the adapted coefficients
      - every word against the model, and the residual echo power over the case's last window against
-       the case's time-domain NLMS figure
-     - review finding 1
+       the case's time-domain NLMS figure; eight coefficients nonzero under FREEZE, zero from the end of
+       the clearing block's bin pass to the end of that block, and still zero a block later
+     - review findings 1 and 54
    * - ``nyquist``
      - model case ``nyquist`` from a random start state: a transmit spectrum that falls from DC to Nyquist
      - every word against the model
@@ -1328,3 +1329,255 @@ compact layout, at both grades (runs 28 and 30):
   with a new cell (run 29).
 
 The released outline's final DEF is run 22's byte for byte, so its verification stands as in release 3.1.
+
+Release 4.1: bench gaps
+-----------------------
+
+Release 4.1 keeps release 4.0's RTL. The bench gains one check inside the ``converge`` run, CI gains one bad
+copy of the design, and two of the five surviving mutants are answered by proofs. ``design.json`` still
+lists twelve runs, the most that sign-off's design check accepts, so nothing was added as a run of its own.
+
+Clear under FREEZE
+~~~~~~~~~~~~~~~~~~
+
+A clear must zero every coefficient in the bin pass of the block whose snapshot carries it, and CTRL.CLEAR
+falls when that pass has ended (interface document, CTRL). The ``apb`` run checks when CTRL.CLEAR falls,
+but its transmitter is silent, so its coefficients are zero throughout. ``collide`` reads the coefficients
+three blocks after a clear, and ``config`` judges the clear through the model's words. No run read the
+coefficients right after the clear, which is what software does once CTRL.CLEAR reads 0.
+
+``converge`` ends with adapted coefficients, so the check is placed there, after the model comparison and
+the residual check:
+
+- CTRL is written with ENABLE and FREEZE at sample 32 of a block. Two blocks later, eight coefficients (bins
+  3, 17, 31 and 45 of both partitions) are read back and must all be nonzero.
+- CTRL is written with ENABLE, FREEZE and CLEAR at sample 32 of the next block, at least a sample period
+  from either snapshot window, as in the ``apb`` run.
+- From the earliest end of the clearing block's bin pass (165 + 128P sym_clk cycles after its earliest
+  start) CTRL is polled until CLEAR reads 0, and it must then read ENABLE and FREEZE alone. The same eight
+  coefficients are read at once and must be zero, and the last read must end before the bench's next block
+  end.
+- Two block ends later the eight coefficients must still be zero.
+
+FREEZE is needed for the last step. Without it a correct design adapts again from the block after the
+clear, and the coefficients are no longer zero. With FREEZE set the bin pass writes them back unchanged, so
+they stay at zero.
+
+.. list-table:: The check at both grades, in ns (run 31, ``make check-apb-bad``)
+   :header-rows: 1
+
+   * - Grade
+     - CLEAR written
+     - Block end after it
+     - CTRL.CLEAR read 0
+     - Last coefficient read
+     - Next block end
+   * - standard
+     - 752,752
+     - 757,877
+     - 761,752
+     - 764,632
+     - 768,543
+   * - fast
+     - 684,412
+     - 689,055
+     - 692,612
+     - 695,372
+     - 698,752
+
+Each coefficient read takes 360 ns, so the eight reads end 3.9 us (standard) and 3.4 us (fast) before the
+block end. ``converge`` now simulates 784 us instead of 705 us, about 0.3 s more in Verilator. In run 31
+sign-off noted that the twelve runs took 46 s (standard) and 42 s (fast) together, over its 40-second guide,
+while other sign-offs loaded the machine. The same runs took 30 s in the last standard sign-off before the
+change.
+
+The bad copy ``late_clear`` of ``make check-apb-bad`` (in CI) delays u_bin's clear flag by one bin pass in
+a copy of ``ec_seq``, so the coefficients are cleared a block late while CTRL.CLEAR falls at the normal
+time. ``converge`` fails on it at both grades, with all eight coefficients still at their adapted values
+after CTRL.CLEAR has read 0. The design passes at both grades.
+
+.. list-table:: Runs on ``late_clear`` (run 31)
+   :header-rows: 1
+
+   * - Run
+     - Standard grade
+     - Fast grade
+   * - ``converge``
+     - fails: ``ERROR at 762133.3 ns: in the clearing block after its bin pass: coefficient 0/3 reads
+       000049bc 000067c1``
+     - fails: ``ERROR at 692933.3 ns``, the same coefficient
+   * - ``apb``
+     - passes, CTRL.CLEAR falls in time
+     - passes
+   * - ``collide``
+     - passes, its read three blocks after the clear finds zeros
+     - passes
+   * - ``config``
+     - fails on the words of block 19, whose snapshot carries the case's clear
+     - fails, as standard
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Sign-off's draw left mutants 8, 18, 21, 101 and 107 standing at both grades since release 3.1 (release 2.0's
+table above gives each change). Mutant 18, the reciprocal's clamp, was shown unreachable by the bin unit
+bench's sweep in release 2.1. For the other four we looked for a change to an existing run that tells the
+mutant at the ports, and where none exists, for a proof that finishes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+     - Reason
+   * - 8, BUSY_MAX's comparison with bit 0 of BUSY_MAX inverted
+     - stays listed
+     - The comparison's bit 0 decides only when a block takes exactly one cycle more than an even BUSY_MAX.
+       Every block takes 1,026 cycles, at every decimator phase (``drift``), so no stimulus reaches it. On
+       u_apb alone the mutant is not equivalent, since the block length is then a free input. A proof that
+       the block length never changes would have to cover u_seq and the four units whose busy signals it
+       waits for, and we have none that finishes.
+   * - 21, ``~scan_en`` stuck at 1 in u_xdl's memory enable
+     - stays listed
+     - The mutant lets u_xdl be read and written while scan_en is high. In the RTL the datapath runs on
+       scan_clk while shifting, so u_xdl then holds other words, but the registers hold shifted data when
+       test mode ends and the specification defines no function until the resets, after which the
+       initialisation writes every u_xdl word before a block reads it. No run can judge the difference at
+       the ports, and an equivalence proof does not hold, since the mutant does change u_xdl.
+   * - 101, ``busy || lane_valid[stage]`` stuck at 0 in the bin datapath's busy term
+     - proved to change no output of u_bin (``bin_pass_end``)
+     - see below
+   * - 107, ``!load_start && b_valid[1]`` stuck at 1 in the load's ``half_load``
+     - proved to change no output of the load unit in u_seq (``seq_load_start`` and ``seq_load_half``)
+     - see below
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+``make check-mutant-proofs`` (``tests/mutants/``) runs three SBY proofs on the RTL as Yosys reads it
+(``read_slang`` without the RTL's assertions), with ABC's PDR engine, which either proves a property for every
+reachable state or gives a counterexample. Each proof takes one unit from a reset, with every input free after
+it, so it covers any behaviour of the rest of the design. The units' registers sit behind the kit's clock gates,
+so the proofs run with ``multiclock on`` and the gate's latch model from ``tests/models/kit_cells.sv``. A
+proof passes only when the engine returns PASS, and a time-out or an undecided proof fails the target.
+
+The properties are written on the design's RTL, each with the mutant's exact change, and are bound into the
+unit, so the RTL is not copied or edited:
+
+- ``bin_pass_end``. u_bin ends a bin pass when ``pass_cycle`` has passed the Nyquist write, ``it_run`` is
+  low, ``item_event`` is empty and the datapath's busy term, the OR of ``lane_valid`` over its 17 stages, is
+  low. Mutant 101 drops stages 0 to 2 from that OR. Wherever the other three terms hold, the busy term must
+  equal the OR over stages 3 to 16. The busy term is read nowhere else, so every register of u_bin takes the
+  same values with the mutant.
+- ``seq_load_half``. Mutant 107 also loads the load's held half in cycles without a B sample and at the
+  load start. A copy of the half register with the mutant's load rule must equal the register wherever a word
+  takes the half (``half_valid`` and ``b_valid[1]``), which is the only place where it is read, so every word
+  written to the banks is the same. On the load unit alone this fails: a load start while the unit is still
+  busy leaves a gap in the B samples, and the copy then takes an A sample. The proof therefore assumes that no
+  load starts while ``load_busy`` is high.
+- ``seq_load_start`` proves that assumption on u_seq with all its inputs free. The sequencer waits for
+  ``load_busy`` to fall before it leaves the load pass, and starts the next load a block later.
+
+``make check-mutant-proofs-bad`` runs each proof on a bad input, and each must end with a counterexample:
+``bin_pass_end`` with the busy term dropped whole, ``seq_load_start`` on the load unit alone, whose load start is
+a free input, and ``seq_load_half`` with the copy taking its sample from the other port.
+
+.. list-table:: Proofs (run 31)
+   :header-rows: 1
+
+   * - Proof
+     - Result
+     - Bad input
+   * - ``bin_pass_end``
+     - PASS after 1 s, in both runs of the target
+     - counterexample at step 540 or 542 after 56 s, a pass that ends with results still in the datapath
+   * - ``seq_load_start``
+     - PASS after 17 s and after 1,561 s
+     - counterexample at step 2 after 1 s
+   * - ``seq_load_half``
+     - PASS after 1,087 s and after 1,018 s
+     - counterexample at step 8 after 1 s
+
+The proofs' times vary between runs on the shared machine: ``seq_load_start`` took 6 to 1,561 s and
+``seq_load_half`` 792 to 1,087 s over four runs each. ``make check-mutant-proofs`` therefore gives each proof
+3,600 s, and it runs outside CI.
+
+In run 31 we tried the team's equivalence checker first, on u_bin's RTL against a synthesized copy of the unit with
+mutant 101. The unmutated unit passed, from any start state and from the reset, but the mutant was left
+undecided after 421 s from any start state and with 9,288 compare points open after 300 s from the reset.
+An undecided proof is a miss, so the property proofs stand in.
+
+Sign-off still reports 101 and 107 as survivors, because its own analysis did not decide them. The proofs
+answer them outside sign-off, and the draw is not changed.
+
+Draw at both grades
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's bench groups ran at both grades with the changed bench (run 31). Both grades drew the same 30
+mutants over all modules (0 to 30, with 19 proved equivalent and replaced) and the same 20 in control logic
+(90 to 111, with 96 and 98 proved equivalent), as in release 4.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Standard grade
+     - Fast grade
+   * - all modules
+     - 27 of 30 caught, first by ``workload`` (24 mutants), ``scan`` (10 and 11) and ``apb`` (16)
+     - 27 of 30, the same runs
+   * - control logic
+     - 18 of 20 caught, first by ``workload`` (13 mutants), ``apb`` (102 and 104), ``config`` (103) and
+       ``scan`` (105 and 106)
+     - 18 of 20, with ``config`` first on 102 to 104 and the rest as standard
+   * - survivors
+     - 8, 18 and 21 (all), 101 and 107 (control)
+     - the same
+
+Coverage is 98.3% of lines (1,790 of 1,821) and 96.1% of branches (694 of 722) at both grades, and gatesim
+passes all twelve runs on both netlists from all four starts.
+
+Not run in release 4.1's bench work
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's layout, timing and deck groups, which the bench does not touch. The bench groups ran with
+  ``--only``, so both verdicts are PARTIAL.
+- In the four-state simulator only the runs of ``make check-apb-bad``, ``check-bench-bad`` and
+  ``check-clear`` ran, at both grades, with ``apb``, ``collide`` and ``config`` also on ``late_clear``. The
+  other runs did not change, and they passed in Verilator and in gatesim.
+- The lockstep check, since the RTL did not change.
+- Mutants 8 and 21 stay listed with the reasons above, and 18 as in release 2.1.
+
+Release 4.1: fill, density and the chip's feed
+----------------------------------------------
+
+Release 4.1's layouts are release 4.0's with the fill stage's fill; the routed databases before fill give
+run 22's and run 28's final DEF byte for byte. What was checked on the filled layouts of both outlines (runs
+32 to 34):
+
+- ``make check-fill``: no fill on TopMetal2, in the keep-out or within each layer's keep-back of it, of the
+  die edge or of a pin, over an SRAM on Metal1 to Metal4, or on Activ and GatPoly over a cell. It fails on
+  six bad inputs, one fill shape each (``make check-fill-bad``), and it failed once on the real layout, on
+  fill that abutted the keep-out (run 33).
+- ``make check-fill-routed``: the filled DEF holds every line of the routed DEF, the fill and its
+  obstructions aside, so no cell, place, net, wire or pin changed. It fails on a copy with one cell moved by
+  a site (``make check-fill-routed-bad``).
+- the kit's density rules in the density configurations (run 34) and on their own (run 33): only TM2.c
+  fails, and it stands in ``tb/pending`` under the two density configurations alone.
+- the kit's filler rules, extra rules included, after the fill spacing was mended (run 34), and sign-off's
+  router check with the fill and its obstructions (run 34).
+- LVS with the fill in both density configurations (run 34, 13 of 13 on each outline).
+- sign-off's extraction against the fill: the same parasitics with and without it (run 33), so sign-off's
+  timing and power leave the fill out. The fill-aware view, with the fill drawn as grounded metal, gave
+  each outline's power, setup and hold with the fill at both grades (``make signoff-fill-rc``, run 34).
+- the chip's feed: the release configurations feed each net at the crossings of the assumed TopMetal2
+  stripes, and the feed script fails on stripes that break TM2.a or TM2.bR and on a DEF without the
+  keep-out (``make check-feed-bad``, run 32). The bound's runs at the fast grade (run 32).
+- the metal-only ECO from the filled database on both outlines: the stage removes the fill on Metal1 to
+  Metal5 and the fill obstructions, the fill stage fills the trial's database again, and
+  ``make trial-front-fill`` finds the trial's Activ and GatPoly fill equal to the start's and fails on a copy
+  without one shape. The trial configurations of both outlines gave SIGNOFF PASS at both grades (run 35).
+
+Not run in this release yet: the whole density configurations after the fill was mended, the four release
+configurations on the filled layouts with the release bars, ``make handoff`` for the released outline with
+the filled GDS, and the release run from a clean checkout.

@@ -35,7 +35,7 @@ check-clear-bad:
 	@grep -q "^CLEAR CHECK FAIL" $(CLEAR_DIR)/bad/run.log || { echo "FAIL check-clear-bad: the monitor passed"; exit 1; }
 	@echo "PASS check-clear-bad: the monitor fails on a snapshot that does not start the clear"
 
-# BAD COPIES FOR THE APB RUN
+# BAD COPIES FOR THE APB AND CONVERGE RUNS
 # The bench's own apb run must fail at both grades on each of four copies of the design with one fault in the
 # clear's handshake:
 # - no_start: the snapshot that takes the clear does not start it, so CTRL.CLEAR falls at the snapshot
@@ -44,11 +44,16 @@ check-clear-bad:
 # - early_fall: CTRL.CLEAR shows a flag set by the write and ended by the next block's end report, so it falls
 #   at the end of the block before the one that clears
 # - bin_start: the clear is reported done when its bin pass starts
+# Its converge run must fail at both grades on a fifth copy:
+# - late_clear: u_bin takes the clear one bin pass after the one that reports it done, so the coefficients are
+#   cleared a block late while CTRL.CLEAR falls in time
 # A copy that does not build, crashes or times out gives no verdict, and that fails the target as well. The
 # design as it stands must pass the same runs, so that a bench failing on every design catches nothing.
 APB_BAD_DIR    := $(CLEAR_DIR)/apb_bad
 APB_BAD_COPIES := no_start second_snapshot early_fall bin_start
 APB_BAD_GRADES := 8.333 7.576
+APB_BAD_RUNS   := $(addsuffix :apb,$(APB_BAD_COPIES)) late_clear:converge
+APB_GOOD_RUNS  := reference:apb reference:converge
 CLEAR_APB_RTL  := $(filter %/ec_apb.sv,$(CLEAR_RTL))
 CLEAR_SEQ_RTL  := $(filter %/ec_seq.sv,$(CLEAR_RTL))
 
@@ -57,7 +62,7 @@ apb_bad_rtl = $(patsubst %/$(2),$(APB_BAD_DIR)/$(1)/$(2),$(CLEAR_RTL))
 .PHONY: check-apb-bad
 
 check-apb-bad:
-	@mkdir -p $(addprefix $(APB_BAD_DIR)/,reference $(APB_BAD_COPIES))
+	@mkdir -p $(addprefix $(APB_BAD_DIR)/,reference $(APB_BAD_COPIES) late_clear)
 	sed '/end else if (snap_capture && clear_pending) begin/{n;s/clear_busy <= 1.b1;/clear_busy <= 1'"'"'b0;/}' \
 	  $(CLEAR_APB_RTL) > $(APB_BAD_DIR)/no_start/ec_apb.sv
 	! cmp -s $(CLEAR_APB_RTL) $(APB_BAD_DIR)/no_start/ec_apb.sv
@@ -72,6 +77,9 @@ check-apb-bad:
 	sed 's/clear_done <= cfg_clear && (pass == S_BIN) && (phase == P_WAIT) && !bin_busy;/clear_done <= cfg_clear \&\& (pass == S_BIN) \&\& (phase == P_ISSUE);/' \
 	  $(CLEAR_SEQ_RTL) > $(APB_BAD_DIR)/bin_start/ec_seq.sv
 	! cmp -s $(CLEAR_SEQ_RTL) $(APB_BAD_DIR)/bin_start/ec_seq.sv
+	sed 's/^  assign bin_cfg_clear       = cfg_clear;/  logic clear_late;\n  always_ff @(posedge clk or negedge rst_n) if (!rst_n) clear_late <= 1'"'"'b0; else if (bin_pass_start) clear_late <= cfg_clear;\n  assign bin_cfg_clear       = clear_late;/' \
+	  $(CLEAR_SEQ_RTL) > $(APB_BAD_DIR)/late_clear/ec_seq.sv
+	test $$(diff $(CLEAR_SEQ_RTL) $(APB_BAD_DIR)/late_clear/ec_seq.sv | grep -c '^>') -eq 3
 	@printf '%s\n' +define+FUNCTIONAL $(CLEAR_MODELS) $(call apb_bad_rtl,no_start,ec_apb.sv) $(CLEAR_BENCH) \
 	  > $(APB_BAD_DIR)/no_start/files.f
 	@printf '%s\n' +define+FUNCTIONAL $(CLEAR_MODELS) $(call apb_bad_rtl,second_snapshot,ec_apb.sv) $(CLEAR_BENCH) \
@@ -80,23 +88,26 @@ check-apb-bad:
 	  > $(APB_BAD_DIR)/early_fall/files.f
 	@printf '%s\n' +define+FUNCTIONAL $(CLEAR_MODELS) $(call apb_bad_rtl,bin_start,ec_seq.sv) $(CLEAR_BENCH) \
 	  > $(APB_BAD_DIR)/bin_start/files.f
+	@printf '%s\n' +define+FUNCTIONAL $(CLEAR_MODELS) $(call apb_bad_rtl,late_clear,ec_seq.sv) $(CLEAR_BENCH) \
+	  > $(APB_BAD_DIR)/late_clear/files.f
 	@printf '%s\n' +define+FUNCTIONAL $(CLEAR_MODELS) $(CLEAR_RTL) $(CLEAR_BENCH) > $(APB_BAD_DIR)/reference/files.f
-	@for copy in reference $(APB_BAD_COPIES); do for grade in $(APB_BAD_GRADES); do echo $$copy $$grade; done; done | \
-	  xargs -P 4 -L 1 sh -c 'rm -f $(APB_BAD_DIR)/$$0/$$1.log; timeout 900 $(SIMULATE) --top dragonera_ec_tb \
-	    --list $(APB_BAD_DIR)/$$0/files.f +test=apb +period_ns=$$1 > $(APB_BAD_DIR)/$$0/$$1.log 2>&1; true'
-	@status=0; for grade in $(APB_BAD_GRADES); do \
-	  log=$(APB_BAD_DIR)/reference/$$grade.log; \
-	  if grep -qs '^BENCH PASS' $$log; then echo "PASS apb-bad reference at $$grade ns: the apb run passes on the design"; \
-	  else echo "FAIL apb-bad reference at $$grade ns: the apb run does not pass on the design (see $$log)"; status=1; fi; \
-	done; \
-	for copy in $(APB_BAD_COPIES); do for grade in $(APB_BAD_GRADES); do \
-	  log=$(APB_BAD_DIR)/$$copy/$$grade.log; \
+	@for run in $(APB_GOOD_RUNS) $(APB_BAD_RUNS); do for grade in $(APB_BAD_GRADES); do \
+	  echo $${run%%:*} $${run#*:} $$grade; done; done | \
+	  xargs -P 4 -L 1 sh -c 'rm -f $(APB_BAD_DIR)/$$0/$$1_$$2.log; timeout 900 $(SIMULATE) --top dragonera_ec_tb \
+	    --list $(APB_BAD_DIR)/$$0/files.f +test=$$1 +period_ns=$$2 > $(APB_BAD_DIR)/$$0/$$1_$$2.log 2>&1; true'
+	@status=0; for run in $(APB_GOOD_RUNS); do for grade in $(APB_BAD_GRADES); do \
+	  copy=$${run%%:*}; name=$${run#*:}; log=$(APB_BAD_DIR)/$$copy/$${name}_$$grade.log; \
+	  if grep -qs '^BENCH PASS' $$log; then echo "PASS apb-bad $$copy at $$grade ns: the $$name run passes on the design"; \
+	  else echo "FAIL apb-bad $$copy at $$grade ns: the $$name run does not pass on the design (see $$log)"; status=1; fi; \
+	done; done; \
+	for run in $(APB_BAD_RUNS); do for grade in $(APB_BAD_GRADES); do \
+	  copy=$${run%%:*}; name=$${run#*:}; log=$(APB_BAD_DIR)/$$copy/$${name}_$$grade.log; \
 	  if grep -qs '^BENCH FAIL' $$log && ! grep -qs '^BENCH PASS' $$log; then \
-	    echo "PASS apb-bad $$copy at $$grade ns: the apb run fails, first $$(grep -s -m 1 '^ERROR' $$log)"; \
+	    echo "PASS apb-bad $$copy at $$grade ns: the $$name run fails, first $$(grep -s -m 1 '^ERROR' $$log)"; \
 	  elif grep -qs '^BENCH PASS' $$log; then \
-	    echo "FAIL apb-bad $$copy at $$grade ns: the apb run passes"; status=1; \
+	    echo "FAIL apb-bad $$copy at $$grade ns: the $$name run passes"; status=1; \
 	  else \
-	    echo "FAIL apb-bad $$copy at $$grade ns: no verdict from the apb run (see $$log)"; status=1; \
+	    echo "FAIL apb-bad $$copy at $$grade ns: no verdict from the $$name run (see $$log)"; status=1; \
 	  fi; done; done; \
 	if [ $$status -eq 0 ]; then echo "PASS check-apb-bad"; else echo "FAIL check-apb-bad"; exit 1; fi
 

@@ -22,8 +22,9 @@ density configurations `signoff/dragonera_ec_density.toml` and `signoff/dragoner
 whose density rules find only TM2.c, which stands in `tb/pending` for them alone since TopMetal2 is the
 chip's; the chip's feed at the TopVia2 arrays where its assumed TopMetal2 stripes cross the straps, which
 the four release configurations now use, and the one-edge bound; the fill-aware view for power and timing;
-and the metal-only ECO from the filled database. The release run of 4.1 has not been made; what is open
-is listed under Open items. Figures of release 4.1 name their run; the rest of this README is release
+and the metal-only ECO from the filled database, whose trial change both outlines' trial configurations
+signed off at both grades (run 35). The release run of 4.1 has not been made; what is open is listed under
+Open items. Figures of release 4.1 name their run; the rest of this README is release
 4.0's.
 
 **Release 4.0.** Release 4.0 is a compact derivative of release 3.1 for the chip's cost-reduced
@@ -192,6 +193,10 @@ Release 4.1, not yet done:
   (about 47 minutes, most of it the extra DRC rules), with `make signoff-edge SIGNOFF_THREADS=2` for each outline beside them
   at two threads; then `make handoff` and `make own-checks-bad` for both outlines (about 30 minutes).
   About three hours in all.
+- The four release configurations were not run whole on the filled layouts in this release yet. The
+  density configurations, which are the standard ones with the density rules, were (run 34): their first
+  runs failed the router check on the fill obstructions and the extra rules on fill spacing, which were
+  mended and then passed alone (routing check, the kit's filler rules), not in a whole run.
 - TopMetal2's global density (TM2.c) stands open in both density configurations, since the block draws no
   TopMetal2: the chip's stripes and fill must bring it to 25% over the block (integration notes, Fill and
   density).
@@ -220,8 +225,8 @@ Earlier releases:
   not read the register map (runs 24 and 27). Its hold into the TX_SEEN flop is +0.043 ns at the fast corner,
   below the release's +0.055 ns.
 - The bad copy whose CTRL.CLEAR falls a block before its clear is done is caught only by the `apb` run's
-  write early in a block (`make check-apb-bad`). The `apb` run keeps the coefficients at zero, so a clear
-  that runs a block late while CTRL.CLEAR falls in time is seen by no bench run.
+  write early in a block (`make check-apb-bad`). A clear that runs a block late while CTRL.CLEAR falls in
+  time is caught by the `converge` run from release 4.1 (run 31).
 - The reciprocal's clamp in the bin processor is logic that no input reaches (mutant 18). It stays, because
   release 2.1's RTL changes only by the spare groups and releases 3.0 to 4.0 keep that RTL.
 - The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`), 1.5
@@ -231,10 +236,12 @@ Earlier releases:
   registers by hundreds of micrometres (run 18). They draw 0.72 mW, against the plan's estimate of 0.1 mW,
   which left out the flops' clock pins.
 - Mutants 8, 18, 21, 101 and 107 survive sign-off's draw at both grades (27 of 30 and 18 of 20 caught, runs
-  19, 22, 25, 26 and 28, and on the compact layout). Mutant 18 is equivalent: the reciprocal's clamp is never
-  reached, as the bin unit bench shows over every denominator. The verification note gives the reason for
-  each. Release 3.1 changed the bench only where its block phase was wrong, and release 4.0 keeps that bench
-  as locked, so they have no new test.
+  19, 22, 25, 26, 28 and 31). Mutant 18 is equivalent: the reciprocal's clamp is never reached, as the bin
+  unit bench shows over every denominator. Mutants 101 and 107 change no output of their units, by proofs
+  that finish (`make check-mutant-proofs`, run 31, with SBY; about 20 minutes, so not in CI). Mutants 8 and 21
+  have neither a test at the ports nor a proof: every block busies the sym side for the same 1,026 cycles,
+  and mutant 21 changes u_xdl only while shifting, which initialisation rewrites. The verification note
+  gives the reason for each.
 - Synthesis makes no clock gate from this design's load enables (`tools/README.rst`), so the RTL instantiates
   them. The plan expected synthesis to map the enables.
 - The static crossings of capture mode (APB and reset inputs) rest on the tester holding those inputs, as
@@ -256,7 +263,7 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor, the `apb` run's four bad copies of the design and two bad copies of the bench at both grades, the lockstep check against release 1.1's RTL at both grades' periods, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout, the compact configurations' lock and design checks, and the floorplan and scan check on the compact outline's placed layout |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor, the `apb` run's four bad copies of the design, the `converge` run's late-clear copy and two bad copies of the bench at both grades, the lockstep check against release 1.1's RTL at both grades' periods, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout, the compact configurations' lock and design checks, and the floorplan and scan check on the compact outline's placed layout |
 | `make final` | RTL to GDS, each stage redone only when its inputs' content changes; every target takes `OUTLINE=compact` for the compact outline (`build/compact`) |
 | `make groute` | a global route of the tree's database with its congestion report and timing, to judge a floorplan before detailed routing |
 | `make report-bands` | the placed cells' fill of each band between the macro rows |
@@ -279,6 +286,7 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 | `make fill-extraction`, `make fill-rc`, `make signoff-fill-rc`, `make fill-cap` | sign-off's parasitics with and without fill; the fill-aware view (fill drawn as grounded metal) and sign-off's power, slack and goals on it at both grades; the capacitance that each layer's fill adds to the clock nets and the others |
 | `make feed-sources`, `make signoff-edge` | the chip's feed points for sign-off from the final DEF (`check-feed-bad` shows the script failing on three bad inputs), and the one-edge bound's power and ir run at the fast grade |
 | `make trial-front-fill` | the trial's GDS-only front-end fill against the start's, and its failure on a missing shape |
+| `make check-mutant-proofs` | the proofs that mutants 101 and 107 change no output of their units, with SBY (`check-mutant-proofs-bad` shows each proof failing on its bad input) |
 | `make image` | the layout picture, `build/flow/layout.png` (`build/compact/layout.png`), both outlines at one scale |
 
 ## Documents
