@@ -61,3 +61,11 @@ power and ir checks alone):
      - 7.71 mV, 0.642%, at (118.64, 261.15)
 
 The figures equal run 32's on the layouts before fill, as the fill does not touch the grid.
+
+Hand-off with the filled GDS
+----------------------------
+
+``make handoff OUTLINE=compact`` copied the filled GDS (``final_fill.gds``) into the hand-off and passed:
+the LEF check (unchanged abstract: obstructions on Metal1 to TopMetal1, TopMetal2 left out), every
+Liberty model against flat timing, and every written SDC read back at both grades. The released outline's
+hand-off ran after it.
