@@ -1579,5 +1579,5 @@ run 22's and run 28's final DEF byte for byte. What was checked on the filled la
   without one shape. The trial configurations of both outlines gave SIGNOFF PASS at both grades (run 35).
 
 Not run in this release yet: the whole density configurations after the fill was mended, the four release
-configurations on the filled layouts with the release bars, ``make handoff`` for the released outline with
-the filled GDS, and the release run from a clean checkout.
+configurations on the filled layouts with the release bars, ``make own-checks-bad`` as a whole, and the
+release run from a clean checkout. ``make handoff`` passed on both outlines with the filled GDS (run 35).

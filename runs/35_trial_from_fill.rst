@@ -67,5 +67,5 @@ Hand-off with the filled GDS
 
 ``make handoff OUTLINE=compact`` copied the filled GDS (``final_fill.gds``) into the hand-off and passed:
 the LEF check (unchanged abstract: obstructions on Metal1 to TopMetal1, TopMetal2 left out), every
-Liberty model against flat timing, and every written SDC read back at both grades. The released outline's
-hand-off ran after it.
+Liberty model against flat timing, and every written SDC read back at both grades. ``make handoff`` for
+the released outline passed the same way after it.

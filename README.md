@@ -183,6 +183,9 @@ outlines. The whole configurations run again in the release run.
 
 Release 4.1, not yet done:
 
+- `make handoff` passed for both outlines with the filled GDS in the working build (run 35), and the bad
+  inputs of the fill, filled-DEF and feed checks failed as they must on both outlines; `make own-checks-bad`
+  was not run whole.
 - The release run from a clean checkout of the release commit with an empty build folder: both outlines
   built and filled, the four release configurations with the release bars, the two density
   configurations, the bound's runs, `make handoff` and `make own-checks-bad` for both outlines. The planned
