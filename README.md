@@ -189,7 +189,7 @@ Release 4.1, not yet done:
 - The release run from a clean checkout of the release commit with an empty build folder: both outlines
   built and filled, the four release configurations with the release bars, the two density
   configurations, the bound's runs, `make handoff` and `make own-checks-bad` for both outlines. The planned
-  order, from this session's timings (runs 33 and 34): `make final fill` for both outlines side by side at
+  order, from the timings of runs 33 to 35: `make final fill` for both outlines side by side at
   four threads (about 20 minutes); `make signoff SIGNOFF_ARGS=--release` for the released outline, then
   for the compact one, each a pair at seven threads with the own checks after it (about 35 minutes each);
   the two density configurations as a pair, whole and without the release bars, since TM2.c stays open
