@@ -320,14 +320,16 @@ bound (Speed grades) to its registers and checks no hold, so the chip needs no t
   fourth rising edge of pclk. Earlier transfers get ``apb_pslverr`` and have no effect.
 - ``pclk_rst_n`` also clears IRQ_EN and the ``apb_irq`` register. ``sym_rst_n`` and ``rx_rst_n`` leave both as
   they are, so an enabled flag keeps ``apb_irq`` high through them.
-- After ``sym_rst_n`` rises, the sym side initialises its memories and then sets STATUS.INIT_DONE (272 sym_clk
-  cycles after the release in the testbench). Until then a coefficient readback is refused and ``us_data``
-  gives 0 with an underrun counted.
+- After ``sym_rst_n`` rises, the sym side initialises its memories. Its initialisation-done flag rises on the
+  272nd rising sym_clk edge after the port rises, counting the two edges of the reset synchronizer, and
+  STATUS.INIT_DONE follows two to three pclk cycles later. Until then a coefficient readback is refused and
+  ``us_data`` gives 0 with an underrun counted.
 
 In test mode the synchronizers are bypassed, and the tester holds the reset ports high while ``scan_en`` is
-low (test-control note, Test ports). The interrupt register and IRQ_EN are on the pclk chain and keep shifted
-data when test mode ends. The test exit sequence therefore ends with a ``pclk_rst_n`` pulse, and the chip must
-ignore ``apb_irq`` from the rise of ``test_mode`` until that pulse has ended (test-control note, Entering and
+low (test-control note, Test ports). Every register keeps shifted data when test mode ends, and the SRAMs keep
+what the captures wrote. The test exit sequence therefore ends with ``sym_rst_n``, ``rx_rst_n`` and
+``pclk_rst_n`` each low for at least 80 ns with the functional clocks running, and the chip must ignore
+``apb_irq`` from the rise of ``test_mode`` until those resets have ended (test-control note, Entering and
 leaving test mode).
 
 Power

@@ -350,7 +350,8 @@ ENABLE, FREEZE and CLEAR.
      - 2
      - W1C
      - 0
-     - the rx side refused an ADC sample that came too soon after the one before
+     - the rx side refused an ADC sample that came fewer than 12 rx_clk cycles after the last sample taken. A
+       refused pulse does not restart the count, and the refusals between two samples taken are one event
    * - RESTART
      - 3
      - W1C
@@ -363,7 +364,8 @@ ENABLE, FREEZE and CLEAR.
      - the sym side has finished its initialisation after reset
 
 Writing 1 to SLIP, UNDERRUN or OVERRUN also clears its counter. An event in the same cycle as the clear sets
-the flag again and leaves the counter at 1.
+the flag again and leaves the counter at 1. A flag and its counter show an event at most one cycle of the
+event's clock and four pclk cycles after the edge that raises it.
 
 .. list-table:: SLIP_COUNT (0x01C), UNDERRUN_COUNT (0x020), OVERRUN_COUNT (0x024)
    :header-rows: 1
@@ -432,7 +434,8 @@ COEF_IM) are cleared by a sym reset and kept over an APB reset.
      - 1
      - RO
      - 0
-     - a readback is in progress, and COEF_SEL writes are refused
+     - a readback is in progress, and COEF_SEL writes are refused. BUSY can still read 1 for up to four pclk
+       cycles after DONE rises, and COEF_SEL writes are refused until it falls
 
 .. list-table:: COEF_RE (0x034), COEF_IM (0x038)
    :header-rows: 1
@@ -564,8 +567,9 @@ Concurrent requests
    * - FREEZE, CLEAR, STEP, LEAK, DELTA or ENABLE changed during a block
      - The running block finishes with its snapshot. The change applies from the next block start.
    * - CLEAR written
-     - Exactly one snapshot carries the clear, the first after the write. A second write of 1 before CTRL.CLEAR
-       reads 0 again requests one more clear, in a later block.
+     - Exactly one snapshot carries the clear, the first after the write. Writes before one snapshot request
+       one clear. A write after that snapshot, while CTRL.CLEAR still reads 1, requests one more, carried by the
+       next snapshot.
    * - Readback of a coefficient that the bin pass is updating
      - The word is read from u_coef in a cycle that the bin pass does not use, so it is the value before or
        after this block's update, never a mix. Both parts come from one word. With FREEZE set the value is
@@ -602,7 +606,7 @@ Resets
        does, and its result then appears with DONE 1. Events that arrive during the reset are not counted.
    * - ``sym_rst_n``
      - ``apb_irq`` and IRQ_EN are kept. INIT_DONE reads 0 at once. A readback in progress is cancelled: BUSY and DONE read 0 and COEF_SEL, COEF_RE and
-       COEF_IM read 0, so the readback must be started again once INIT_DONE is 1. A clear in progress ends and CTRL.CLEAR reads 0. Flags and counters
+       COEF_IM read 0, so the readback must be started again once INIT_DONE is 1. A clear that no block has performed yet, or one written during the reset, is performed by the first block after initialisation, and CTRL.CLEAR reads 1 until that block's bin pass ends. Flags and counters
        keep their values, and sym events in flight are lost. After the reset the datapath takes a snapshot of
        the registers as they stand.
    * - ``rx_rst_n``
@@ -611,9 +615,10 @@ Resets
 
 In test mode the reset synchronizers are bypassed and each reset port acts on its registers directly.
 
-In test mode ``apb_irq`` carries no request. Its register and IRQ_EN hold shifted data when test mode ends, so
-the test exit sequence ends with a ``pclk_rst_n`` pulse, and the chip ignores ``apb_irq`` from the rise of
-``test_mode`` until that reset has ended (see the test-control note).
+In test mode ``apb_irq`` carries no request. When test mode ends every register holds shifted data and the
+SRAMs hold what the captures wrote, so the test exit sequence ends with ``sym_rst_n``, ``rx_rst_n`` and
+``pclk_rst_n`` each low for at least 80 ns with the functional clocks running. The chip ignores ``apb_irq``
+from the rise of ``test_mode`` until those resets have ended (see the test-control note).
 
 Release 1.0
 -----------

@@ -148,12 +148,15 @@ To leave test mode:
 
 #. Lower ``scan_en`` and then ``test_mode`` while ``scan_clk`` is low, and hold ``scan_clk`` low. Each
    tree returns to its functional clock within three cycles of that clock.
-#. Pulse ``pclk_rst_n`` low for at least two pclk cycles, with pclk running.
+#. Hold ``sym_rst_n``, ``rx_rst_n`` and ``pclk_rst_n`` each low for at least 80 ns, with the functional
+   clocks running.
 
-The registers keep the last shifted data when test mode ends. Release 1.1 adds the interrupt register
-and IRQ_EN to the pclk chain, so a last load can leave an enabled flag set and ``apb_irq`` high. The chip
-must ignore ``apb_irq`` from the rise of ``test_mode`` until the end of that ``pclk_rst_n`` pulse, which
-clears both.
+The registers keep the last shifted data when test mode ends, in every domain. u_seq's initialisation-done
+flag and the second stage of each reset synchronizer are on the chains, and the SRAMs are written during
+captures, so without the three resets STATUS.INIT_DONE can read 1 from a datapath that never initialised,
+and u_usq words whose tags match are sent as cancelled samples. The interrupt register and IRQ_EN are on the
+pclk chain, so a last load can also leave an enabled flag set and ``apb_irq`` high. The chip must ignore
+``apb_irq`` from the rise of ``test_mode`` until those resets have ended.
 
 Shift timing
 ------------

@@ -48,7 +48,8 @@ pipeline once for both.
 
 The counts below were measured in the top-level smoke run (``tests/unit/top``), from the start of the load to
 the start of the next pass. They include the two cycles of each start handshake and the drain after each client
-pass. The load takes 40 cycles plus one for each decimator write during it (one or two), and 41 in the run.
+pass. The load always takes 41 cycles. A decimator write costs it one read slot, and its read window always
+holds one or two writes, so the 64 reads take 33 cycles either way.
 
 .. list-table:: Block schedule in sym_clk cycles
    :header-rows: 1
@@ -116,7 +117,8 @@ tracks:
 * During initialisation no block starts. Starts resume at the next multiple of 64.
 
 For eight cycles after a sym reset the pointer is taken as it is, because the synchroniser and the converter
-come out of reset at 0. A restart is reported (STATUS.RESTART) only once initialisation is done, and a restart
+come out of reset at 0. It counts as aligned, because a sym reset leaves the rx count and its block boundaries
+where they were, so the first multiple of 64 after initialisation starts a block. A restart is reported (STATUS.RESTART) only once initialisation is done, and a restart
 that lasts several cycles (an rx reset) is reported once.
 
 Transmit alignment
@@ -150,8 +152,7 @@ The rx side reads the first sample of block ``b`` (sample ``64 b``) when sample 
 
 * the pointer of sample ``64 b + 63`` crosses to sym_clk and starts the block (two rx_clk cycles to the pointer
   register, two or three synchroniser flops, the converter and the start register),
-* the passes before the subtract pass run (454 + 128 (P - 1) cycles, table above, one more with a second
-  decimator write during the load),
+* the passes before the subtract pass run (454 + 128 (P - 1) cycles, table above),
 * the subtract pass writes its first word to u_usq (9 cycles after its start),
 * and one sample period (20 cycles) is kept for rx_clk phase steps and the crossing itself.
 
@@ -170,17 +171,17 @@ take ``L`` in steps of 8 per partition:
      - L
      - measured write-to-read margin
    * - 1
-     - 455
+     - 454
      - 88
      - 88
      - 257 ns
    * - 2
-     - 583
+     - 582
      - 95
      - 96
      - 523 ns
    * - 3
-     - 711
+     - 710
      - 101
      - 104
      - 790 ns
@@ -212,9 +213,10 @@ reads u_usq at ``(n - L) mod 256`` and presents the word's 14 bits with ``us_val
 * initialisation is not done (``init_done`` seen through two rx_clk flops) or the sym side is in reset,
 * or the sample counter has not yet reached ``L`` since the rx side left reset.
 
-A sample that arrives fewer than 12 rx_clk cycles after the previous one is refused: it is neither written nor
-answered, and ``overrun`` pulses. This keeps the Gray pointer moving at most once every 12 rx_clk cycles, which
-the +1 step rule relies on.
+A sample that arrives fewer than 12 rx_clk cycles after the last sample taken is refused: it is neither written
+nor answered. A refused pulse does not restart the count. This keeps the Gray pointer moving at most once every
+12 rx_clk cycles, which the +1 step rule relies on. ``overrun`` pulses for the first refusal after each sample
+taken, so the event crossing into pclk never gets two pulses closer than 12 rx_clk cycles.
 
 Start-up and restarts
 ---------------------
@@ -249,7 +251,9 @@ Initialisation
 --------------
 
 After sym_rst_n u_seq clears every memory region that a block reads before it writes it. The clears run side by
-side, and INIT_DONE rises when all have finished, 272 cycles after sym_rst_n rises.
+side, and u_seq's initialisation-done flag rises when all have finished, on the 272nd rising sym_clk edge after
+sym_rst_n rises, counting the two edges of the reset synchronizer. STATUS.INIT_DONE follows two to three pclk
+cycles later.
 
 .. list-table:: Initialisation
    :header-rows: 1
@@ -303,7 +307,8 @@ does this:
    * - ``sym_rst_n``
      - u_dec, u_tf, u_bin, u_seq and u_ups stop and clear their state. After release the transmit history
        restarts at address 0, initialisation runs, a snapshot is taken and blocks start at the next multiple of
-       64 of the ADC pointer. The coefficients start again from zero.
+       64 of the ADC pointer. The coefficients start again from zero. A CLEAR that this snapshot carries is
+       kept until the first block's bin pass performs it.
      - The rx side sees the sym side in reset and INIT_DONE low, and presents 0 with an underrun for every
        sample until the first blocks after initialisation have written u_usq. It keeps writing u_adcq. The APB
        registers keep their values, and STATUS.INIT_DONE reads 0.

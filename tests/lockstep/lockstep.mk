@@ -4,6 +4,7 @@
 LOCKSTEP           := $(BUILD)/lockstep
 LOCKSTEP_COMMIT    := 9c2d46d
 LOCKSTEP_REFERENCE := $(LOCKSTEP)/release_1.1
+LOCKSTEP_MENDS     := tests/lockstep/mends.patch
 LOCKSTEP_SEEDS     ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_NETLIST_SEEDS ?= 1 2 3
 LOCKSTEP_PERIODS   ?= 8.333 7.576
@@ -19,7 +20,7 @@ LOCKSTEP_JOBS      ?= 2
 .PHONY: lockstep-reference check-lockstep check-lockstep-netlist lockstep-bad
 
 lockstep-reference:
-	@$(PYTHON) tests/lockstep/reference.py $(LOCKSTEP_COMMIT) $(LOCKSTEP_REFERENCE) r11_
+	@$(PYTHON) tests/lockstep/reference.py $(LOCKSTEP_COMMIT) $(LOCKSTEP_REFERENCE) r11_ $(LOCKSTEP_MENDS)
 
 # RTL AGAINST RTL
 check-lockstep: lockstep-reference

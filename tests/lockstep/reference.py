@@ -21,9 +21,10 @@ def git_text(commit, path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: reference.py COMMIT OUTPUT_FOLDER PREFIX")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: reference.py COMMIT OUTPUT_FOLDER PREFIX [MENDS_PATCH]")
     commit, output, prefix = sys.argv[1], pathlib.Path(sys.argv[2]), sys.argv[3]
+    mends = pathlib.Path(sys.argv[4]) if len(sys.argv) == 5 else None
 
     # COMMIT
     found = git("rev-parse", "--verify", "--quiet", f"{commit}^{{commit}}")
@@ -44,6 +45,17 @@ def main():
     if applied.returncode != 0:
         sys.exit(f"FAIL reference: eco/rtl.patch of {commit} does not apply: {applied.stdout}{applied.stderr}")
 
+    # LATER MENDS
+    # Mends that change the ports on purpose are ported to the release's RTL, so that the comparison
+    # holds every other cycle to the release.
+    if mends is not None:
+        if not mends.is_file():
+            sys.exit(f"FAIL reference: no patch {mends}")
+        applied = subprocess.run(["patch", "-s", "-p1", "--no-backup-if-mismatch", "-d", str(output)],
+                                 input=mends.read_text(), capture_output=True, text=True)
+        if applied.returncode != 0:
+            sys.exit(f"FAIL reference: {mends} does not apply: {applied.stdout}{applied.stderr}")
+
     # RENAMING
     # Kit cells and SRAM macros keep their names, so both releases share one model of each.
     texts = {path: (output / path).read_text() for path in files}
@@ -57,8 +69,8 @@ def main():
         (output / path).write_text(pattern.sub(lambda match: prefix + match.group(1), text))
 
     (output / "files.f").write_text("".join(f"{output / path}\n" for path in files))
-    print(f"reference: {len(files)} files of {commit}, {len(declared)} modules and packages renamed "
-          f"with {prefix}")
+    print(f"reference: {len(files)} files of {commit}{f' with {mends}' if mends else ''}, {len(declared)} "
+          f"modules and packages renamed with {prefix}")
 
 
 if __name__ == "__main__":
