@@ -120,6 +120,7 @@ include scripts/feed.mk
 include scripts/coef_read.mk
 include scripts/handoff.mk
 include scripts/spares.mk
+include scripts/resets.mk
 include scripts/power/duty.mk
 include scripts/power/power_table.mk
 include scripts/power/baseline.mk
@@ -273,6 +274,8 @@ ci: tools-present
 	$(MAKE) check-apb-bad
 	$(MAKE) check-bench-bad
 	$(MAKE) check-lockstep
+	$(MAKE) check-reset-crossings
+	$(MAKE) check-reset-crossings-bad
 	$(MAKE) gpl
 	$(MAKE) check-spares-netlist
 	$(MAKE) check-cell-models CELL_NETLISTS=$(NETLIST)

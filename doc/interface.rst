@@ -452,8 +452,8 @@ COEF_IM) are cleared by a sym reset and kept over an APB reset.
      - real or imaginary part of the coefficient, 24 bits two's complement, sign-extended to 32 bits
 
 A readback is used as follows: write COEF_SEL, poll COEF_STATUS until DONE is 1, then read COEF_RE and COEF_IM.
-It takes about 2 pclk cycles and 2 sym_clk cycles each way, plus the wait for a cycle in which u_coef is free,
-which is at most one bin pass.
+It takes about 3 pclk cycles and 2 sym_clk cycles on the way out and 2 of each on the way back, plus the wait for
+a cycle in which u_coef is free, which is at most one bin pass.
 
 .. list-table:: IRQ_EN (0x03C)
    :header-rows: 1
@@ -602,15 +602,17 @@ Resets
        the pclk logic is in reset is answered with PSLVERR and has no effect. The reset ends two or three pclk
        edges after the port rises, so the first transfer served is the one whose setup phase ends on the third or
        fourth rising edge after that. The datapath keeps its snapshot until the next block start, which takes
-       the reset values (ENABLE 0). A readback in progress completes during or after the reset, with BUSY 1 until it
+       the reset values (ENABLE 0). A snapshot whose edge comes less than one pclk cycle before the reset also
+       takes the reset values. A readback in progress completes during or after the reset, with BUSY 1 until it
        does, and its result then appears with DONE 1. Events that arrive during the reset are not counted.
    * - ``sym_rst_n``
-     - ``apb_irq`` and IRQ_EN are kept. INIT_DONE reads 0 at once. A readback in progress is cancelled: BUSY and DONE read 0 and COEF_SEL, COEF_RE and
-       COEF_IM read 0, so the readback must be started again once INIT_DONE is 1. A clear that no block has performed yet, or one written during the reset, is performed by the first block after initialisation, and CTRL.CLEAR reads 1 until that block's bin pass ends. Flags and counters
-       keep their values, and sym events in flight are lost. After the reset the datapath takes a snapshot of
+     - ``apb_irq`` and IRQ_EN are kept. INIT_DONE reads 0 at once. A readback in progress is cancelled: within
+       three pclk cycles BUSY and DONE read 0 and COEF_SEL, COEF_RE and COEF_IM read 0, so the readback must be
+       started again once INIT_DONE is 1. A clear that no block has performed yet, or one written during the reset, is performed by the first block after initialisation, and CTRL.CLEAR reads 1 until that block's bin pass ends. Flags and counters
+       keep their values, and sym events in flight can be lost. After the reset the datapath takes a snapshot of
        the registers as they stand.
    * - ``rx_rst_n``
-     - ``apb_irq`` and IRQ_EN are kept. Underrun and overrun events in flight are lost. Flags and counters keep
+     - ``apb_irq`` and IRQ_EN are kept. Underrun and overrun events in flight can be lost. Flags and counters keep
        their values.
 
 In test mode the reset synchronizers are bypassed and each reset port acts on its registers directly.

@@ -101,7 +101,7 @@ from = ["u_sym_reset_sync.u_sync.g_bit[0].u_second", "u_rx_reset_sync.u_sync.g_b
 to = ["u_sym_reset_pclk.u_sync.g_bit[0].u_first", "u_sym_reset_pclk.u_sync.g_bit[0].u_second",
       "u_rx_reset_pclk.u_sync.g_bit[0].u_first", "u_rx_reset_pclk.u_sync.g_bit[0].u_second"]
 modes = ["func"]
-reason = "the synchronized sym and rx resets enter a reset synchronizer of their own in pclk, which clears the pclk side of their handshakes and status events at once and releases it on pclk"
+reason = "the synchronized sym and rx resets enter a reset synchronizer of their own in pclk: the sym one clears the pclk side of the snapshot handshake at once and releases it on pclk, and both are sampled as levels for the readback registers and the status events"
 
 # TEST MODE
 [[crossing]]

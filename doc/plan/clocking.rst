@@ -103,24 +103,33 @@ the tree clock release it. In test mode a library multiplexer passes the port st
 the tester controls every reset. The synchronized resets are ``sym_rst_sync_n``, ``rx_rst_sync_n`` and
 ``pclk_rst_sync_n``.
 
-Some pclk registers of u_apb take the reset of another domain:
+The sym and rx resets reach u_apb through a second reset synchronizer on the pclk tree (``u_sym_reset_pclk``
+and ``u_rx_reset_pclk``, outputs ``sym_rst_pclk_n`` and ``rx_rst_pclk_n``), which asserts as soon as the source
+domain's reset does and releases two pclk edges later. In test mode it is bypassed like the others.
 
-- The receiving flops of each status event take the reset of the event's source. The source's toggle and the
-  receiver return to 0 together, so a reset never shows as an event.
-- The pclk side of the snapshot and readback handshakes, with the readback registers, takes the sym reset and
-  not the APB reset. An APB reset therefore never changes the snapshot bundle or an acknowledge while the sym
-  side is reading them, and no reset is used as data.
+A register that captures from a register which another reset clears at once can take a value torn between the
+old one and the reset value. u_apb keeps every such capture whole:
 
-Each of these resets passes through a second reset synchronizer on the pclk tree (``u_sym_reset_pclk`` and
-``u_rx_reset_pclk``, outputs ``sym_rst_pclk_n`` and ``rx_rst_pclk_n``). It asserts as soon as the source
-domain's reset does and releases two pclk edges later, so every one of these registers leaves reset on a pclk
-edge. The later release loses nothing: a toggle or a request that the source raises in the meantime is a
-level, and the pclk side sees it on its first cycle out of reset. In test mode the synchronizer is bypassed like
-the others, and the reset port reaches these registers directly.
+- The sym, rx and APB resets are also sampled as levels by flops with no reset (``sym_level``,
+  ``sym_running_pclk``, ``rx_level``, ``rx_running_pclk``, ``apb_level``). A reader takes a sampled level one
+  cycle after the flop that caught the reset edge, which has that cycle to settle.
+- The snapshot stages the registers on the snapshot edge into a copy that only the sym reset clears. Two edges
+  later the bundle takes the staged copy if ``apb_level`` is high, or the reset values if an APB reset came in
+  between, and the acknowledge rises with the bundle. The sym side takes the bundle 91 to 114 ns after its
+  request at 132 MHz, long before the bin pass that uses it.
+- A COEF_SEL write is staged from the bus, and one flop records whether the write was taken. The request, the
+  selection and DONE's clear commit together on the next edge.
+- The readback registers and the receiving flops of each status event take no reset. The sampled sym level
+  clears the readback registers on a pclk edge, so a read never meets them halfway through a clear. An event
+  is passed only while both samples of its source's reset level are high, which hides a toggle that the
+  source's reset cleared, so a flag, a counter, BUSY_MAX or the clear-in-progress flag takes one whole event
+  or none.
+- The snapshot edge reaches the CLEAR flags through one flop (``clear_take``), so that the pending and
+  in-progress flags change together. While the sampled sym level is low a clear that is in progress or just
+  taken returns to pending, so the first block after initialisation performs it.
 
-The synchronizer chains among these flops (the event receivers' first stages, ``snap_req``, ``rb_ack``,
-``init_done``) take a changing input as any synchronizer does. ``sym_rst_pclk_n`` also ends a clear in
-progress, as the clear-in-progress flag reads it as a level.
+``make check-reset-crossings`` lists every such capture in the RTL, with test mode off, and fails unless each
+is covered by a reasoned entry of ``scripts/reset_crossings.toml``.
 
 A reset port must stay low for at least four pclk cycles (80 ns). The other domains see a reset as a level
 through two flops of their own clock, which takes at most three cycles of the slowest of them (pclk).

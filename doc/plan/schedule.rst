@@ -288,7 +288,7 @@ u_seq requests a snapshot at every block start and after its own reset, with a f
 it raises ``snap_req``, takes the bundle when the synchronised ``snap_ack`` is high, drops ``snap_req`` and waits
 for ``snap_ack`` to fall. A block start while a handshake is open requests nothing new. The bundle takes effect at
 the start of the next bin pass, so that a block never works with two configurations. The handshake completes
-with the bundle about 10 sym_clk cycles after the request, well before the bin pass, so a block runs on the
+with the bundle 91 to 114 ns after the request at 132 MHz (12 to 15 sym_clk cycles), well before the bin pass, so a block runs on the
 snapshot taken at its own start. Until the first snapshot the sym side uses ENABLE = 0, FREEZE = 0 and zero step, leakage and delta, and the
 first blocks update nothing in any case.
 
@@ -320,7 +320,8 @@ does this:
        set.
    * - ``pclk_rst_n``
      - u_apb returns every register to its reset value.
-     - An open snapshot handshake finishes with its bundle, because its pclk side takes the sym reset. The next
+     - An open snapshot handshake finishes with its bundle, because its pclk side takes the sym reset, or with
+       the reset values if the reset came less than one pclk cycle after the snapshot edge. The next
        snapshot (next block start) takes the reset values: ENABLE 0, so u_usq gets ``sat14(d)``, and the reset
        step, leakage and delta. The coefficients are kept.
 

@@ -28,7 +28,7 @@ check-clear:
 # The snapshot that takes a clear does not start it, so CTRL.CLEAR falls before the clear is done
 check-clear-bad:
 	@mkdir -p $(CLEAR_DIR)/bad
-	sed '/end else if (snap_capture && clear_pending) begin/{n;s/clear_busy <= 1.b1;/clear_busy <= 1'"'"'b0;/}' \
+	sed '/end else if (clear_take) begin/{n;s/clear_busy <= 1.b1;/clear_busy <= 1'"'"'b0;/}' \
 	  $(APB_RTL) > $(CLEAR_DIR)/bad/ec_apb.sv
 	! cmp -s $(APB_RTL) $(CLEAR_DIR)/bad/ec_apb.sv
 	$(call clear_run,bad,7.576,$(patsubst %/ec_apb.sv,$(CLEAR_DIR)/bad/ec_apb.sv,$(CLEAR_RTL)))
@@ -63,13 +63,13 @@ apb_bad_rtl = $(patsubst %/$(2),$(APB_BAD_DIR)/$(1)/$(2),$(CLEAR_RTL))
 
 check-apb-bad:
 	@mkdir -p $(addprefix $(APB_BAD_DIR)/,reference $(APB_BAD_COPIES) late_clear)
-	sed '/end else if (snap_capture && clear_pending) begin/{n;s/clear_busy <= 1.b1;/clear_busy <= 1'"'"'b0;/}' \
+	sed '/end else if (clear_take) begin/{n;s/clear_busy <= 1.b1;/clear_busy <= 1'"'"'b0;/}' \
 	  $(CLEAR_APB_RTL) > $(APB_BAD_DIR)/no_start/ec_apb.sv
 	! cmp -s $(CLEAR_APB_RTL) $(APB_BAD_DIR)/no_start/ec_apb.sv
-	sed 's/cfg_clear  <= clear_pending;/cfg_clear  <= clear_busy;/' \
+	sed 's/staged_clear  <= clear_pending;/staged_clear  <= clear_busy;/' \
 	  $(CLEAR_APB_RTL) > $(APB_BAD_DIR)/second_snapshot/ec_apb.sv
 	! cmp -s $(CLEAR_APB_RTL) $(APB_BAD_DIR)/second_snapshot/ec_apb.sv
-	sed -e 's/end else if (snap_capture && clear_pending) begin/end else if (ctrl_write \&\& apb_pwdata[2]) begin/' \
+	sed -e 's/end else if (clear_take) begin/end else if (ctrl_write \&\& apb_pwdata[2]) begin/' \
 	  -e 's/end else if (clear_done_pclk) begin/end else if (busy_valid_pclk) begin/' \
 	  -e 's/{29.d0, clear_pending | clear_busy,/{29'"'"'d0, clear_busy,/' \
 	  $(CLEAR_APB_RTL) > $(APB_BAD_DIR)/early_fall/ec_apb.sv

@@ -132,6 +132,46 @@ module apb_tb;
     penable = 1'b0;
   endtask
 
+  // A write and a read with no idle cycle between them: the read's setup phase ends on the edge after the
+  // write's access phase.
+  task automatic write_then_read(input logic [11:0] write_address, input logic [31:0] data,
+                                 input logic [11:0] read_address, input logic [31:0] expected);
+    @(posedge pclk);
+    #1;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b1;
+    paddr   = write_address;
+    pwdata  = data;
+    pstrb   = 4'hF;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    @(posedge pclk);
+    if (pslverr !== 1'b0) begin
+      $display("write %03h: PSLVERR %b before a read", write_address, pslverr);
+      errors++;
+    end
+    #1;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = read_address;
+    pwdata  = 32'd0;
+    pstrb   = 4'd0;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    @(posedge pclk);
+    if (pslverr !== 1'b0 || prdata !== expected) begin
+      $display("read %03h: %08h PSLVERR %b right after a write, expected %08h", read_address, prdata, pslverr,
+               expected);
+      errors++;
+    end
+    #1;
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
   task automatic write_reg(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
     logic [31:0] unused;
     logic        error;
@@ -281,6 +321,16 @@ module apb_tb;
     check_reg(12'h034, 32'hFFA1_0005);
     check_reg(12'h038, 32'h0051_0005);
 
+    // A read in the cycle after a COEF_SEL write sees the new selection, BUSY and no DONE
+    write_then_read(12'h02C, 32'h0000_0104, 12'h030, 32'h2);
+    #600;
+    check_reg(12'h030, 32'h1);
+    check_reg(12'h034, 32'hFFA1_0004);
+    write_then_read(12'h02C, 32'h0000_0003, 12'h02C, 32'h0000_0003);
+    #600;
+    check_reg(12'h030, 32'h1);
+    check_reg(12'h038, 32'h0050_0003);
+
     // Status events and counters
     repeat (3) pulse(SLIP);
     pulse(UNDERRUN);
@@ -340,6 +390,22 @@ module apb_tb;
     snapshot();
     check(cfg_step == 16'h4000 && !cfg_enable, "snapshot of reset values");
 
+    // An APB reset just after the snapshot edge gives the sym side the reset values, never a mix
+    write_reg(12'h008, 32'h0000_0123);
+    write_reg(12'h004, 32'h1);
+    @(posedge sym_clk);
+    snap_req = 1'b1;
+    wait (dut.snap_loaded === 1'b1);
+    #1;
+    pclk_rst_n = 1'b0;
+    wait (snap_ack === 1'b1);
+    check(cfg_step == 16'h4000 && !cfg_enable && !cfg_clear, "snapshot after an APB reset on its edge");
+    @(posedge sym_clk);
+    snap_req = 1'b0;
+    wait (snap_ack === 1'b0);
+    pclk_rst_n = 1'b1;
+    #100;
+
     // A readback open over an APB reset completes after it
     write_reg(12'h02C, 32'h0000_0107);
     pclk_rst_n = 1'b0;
@@ -349,6 +415,44 @@ module apb_tb;
     check_reg(12'h030, 32'h1);
     check_reg(12'h034, 32'hFFA1_0007);
     check_reg(12'h02C, 32'h0000_0107);
+
+    // A sym reset before clear_done returns the clear to pending, and the first snapshot after it carries it
+    write_reg(12'h004, 32'h5);
+    snapshot();
+    check(cfg_clear, "snapshot with clear before a sym reset");
+    sym_rst_n = 1'b0;
+    #100;
+    check_reg(12'h004, 32'h5);
+    sym_rst_n = 1'b1;
+    #200;
+    check_reg(12'h004, 32'h5);
+    snapshot();
+    check(cfg_clear && cfg_enable, "clear carried by the first snapshot after a sym reset");
+    pulse(CLEAR_DONE);
+    #200;
+    check_reg(12'h004, 32'h1);
+    snapshot();
+    check(!cfg_clear, "clear carried twice after a sym reset");
+
+    // A source reset neither makes an event nor loses one that comes as it ends: the slip toggle is high
+    // over a sym reset, and an underrun follows the end of an rx reset at once.
+    write_reg(12'h018, 32'hF);
+    pulse(SLIP);
+    #200;
+    check_reg(12'h01C, 32'd1);
+    sym_rst_n = 1'b0;
+    #100;
+    sym_rst_n = 1'b1;
+    #200;
+    check_reg(12'h01C, 32'd1);
+    check_reg(12'h020, 32'd0);
+    rx_rst_n = 1'b0;
+    #100;
+    rx_rst_n = 1'b1;
+    pulse(UNDERRUN);
+    #200;
+    check_reg(12'h020, 32'd1);
+    write_reg(12'h018, 32'hF);
 
     // A sym reset clears INIT_DONE at once and cancels a readback
     write_reg(12'h02C, 32'h0000_0001);
