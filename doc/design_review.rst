@@ -169,7 +169,8 @@ was run for the review. Each finding was closed at its cause in one rebuild, sig
      - serious
      - The flow times the scan_en network in a mode of its own against the shift budget, so placement
        and repair size it like any other path. ``make check-scan-en`` measures it on the final layout at
-       the slow corner against both budgets of the test sequence (5.0 ns shift, 25.0 ns capture).
+       the slow corner against both budgets of the test sequence (5.0 ns shift, 25.0 ns capture), and its
+       hold against the last shift edge and the pclk capture edge at both corners.
      - ``make check-scan-en`` (run 10: 2.848 ns worst arrival with setup; fails on the placement before the
        tree and on the layout of run 08)
    * - I3

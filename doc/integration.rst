@@ -568,10 +568,10 @@ Not checked by the block's sign-off
 - Crossings inside the two-port SRAMs that take unrelated clocks (u_adcq and u_usq) are not seen by the
   crossing check, and shift mode was not searched for crossings.
 - ``scan_en`` is held constant in every sign-off mode, so its network is timed only by the layout flow, in a
-  mode of its own, and by our own check on the final layout, at the slow corner and for setup only. The
-  budgets are those of the test sequence, 5.0 ns in shift and three sym_clk periods in capture (25.0 ns at
-  the standard grade, 22.7 ns at the fast grade). In run 22 the worst arrival with setup was 2.815 ns over
-  6,515 scan-enable pins (the 121 gates' and 140 spare flops' among them), none of them untimed.
+  mode of its own and for setup only, and by our own check on the final layout, for setup at the slow corner
+  and for the hold of its fall and rise at both corners (test-control note, Shift timing). In run 22 the worst
+  arrival with setup was 2.815 ns over 6,515 scan-enable pins (the 121 gates' and 140 spare flops' among
+  them), none of them untimed.
 - A register write inside the snapshot window after a block's last sample (about 100 to 130 ns, interface
   document, Configuration snapshot) can be taken by either block. Software that needs a known block for a
   CLEAR or a configuration change keeps its writes at least one sample period from that window.

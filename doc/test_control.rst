@@ -187,17 +187,50 @@ The shift constraints carry these figures as input and output delays, so the tim
 the scan ports at both corners, with the tree's insertion to each chain's end. In the other modes the scan
 ports carry no data and have only the grade's bound of an asynchronous port.
 
-scan_en reaches about 6,300 scan-enable pins through a buffer tree of its own. Every mode holds it constant
-by case analysis, so the timer never sees it switch. ``make check-scan-en`` times its network alone on the
-final layout at the slow corner, against an ideal capture edge, and fails if the arrival at any pin that it
-reaches, with that pin's setup time, exceeds either budget of the test sequence:
+scan_en reaches about 6,500 pins through a buffer tree of its own: the SCE pins of the scan flops and of the
+121 register clock gates, the SRAMs' MEN pins and the scan_clk gates of u_occ_sym and u_occ_rx. Every
+mode holds it constant by case analysis, so sign-off never sees it switch. ``make check-scan-en`` times its
+network alone on the final layout instead, on both sides of the window in the table above, and fails if
+either side is short at any pin.
 
-- shift, 5.0 ns: scan_en rises by 155 ns and the first shift edge of the next pattern comes at 160 ns;
-- capture, 3T of the grade's sym_clk period (Speed grades): scan_en may fall at the end of cycle 0, and
-  the first sym_clk capture pulse comes at least 3T later (below).
+The setup side is timed at the slow corner against an ideal capture edge. The arrival at each pin, with that
+pin's setup time, must fit both budgets of the test sequence:
 
-Both budgets are taken at the port, so the tree's insertion at the sink adds margin that the check does not
-count.
+- shift, 5.0 ns: scan_en rises by 155 ns, before the first shift edge of the next pattern at 160 ns, and
+  falls by 35 ns, before the edge at 40 ns that the scan_clk gates of u_occ_sym and u_occ_rx must not pass;
+- capture, 3T of the grade's sym_clk period (Speed grades): the first sym_clk capture pulse comes at least 3T
+  after scan_en falls (Capture sequence).
+
+Both budgets are taken at the port, so the tree's insertion at the sink adds margin that the setup side does
+not count.
+
+The hold side is timed in the shift and capture constraints, with the trees' insertion, the 5% derates and
+the 50 ps hold uncertainty, at the slow and at the fast corner, each corner in a session of its own. The
+earliest fall of scan_en, at 20 ns, must reach every pin after the last shift edge has arrived there at its
+latest and the pin's hold time has passed. The earliest rise, at 140 ns, is held in the same way against the
+pclk capture edge at 120 ns, at the 289 registers of the pclk tree. The controllers' trigger synchronizers
+take scan_en with no timing relation to scan_clk and are left out, as are the sym and rx registers during
+the rise, since their last capture pulse is over by 103 ns (Capture sequence).
+
+.. list-table:: check-scan-en on the final layout of the current flow, with the nominal extraction
+   :header-rows: 1
+
+   * - Outline
+     - Worst arrival with setup, slow corner
+     - Fall hold margin, slow and fast corner
+     - Rise hold margin, slow and fast corner
+   * - Released
+     - 2.421 ns
+     - 18.397 ns, 19.218 ns
+     - 18.708 ns, 19.410 ns
+   * - Compact
+     - 2.908 ns
+     - 18.285 ns, 19.195 ns
+     - 18.768 ns, 19.430 ns
+
+The figures are the same at both grades, because the arrivals and scan_clk's edges do not depend on the
+functional periods. The worst setup arrival lies at a bank's MEN pin, and the worst hold margins at the SCE
+pins of a butterfly register (fall) and of an APB register (rise).
 
 Capture sequence
 ----------------
@@ -214,16 +247,16 @@ Cycles are counted in scan_clk periods from the last shift edge, which is the ri
      - Effect
    * - 0
      - Last shift pulse
-     - Falls between 2 ns after the rising edge and the end of the cycle (2 to 40 ns)
-     - The scan_clk gates of u_occ_sym and u_occ_rx close. The gate's latch lets a pulse that is
-       high when scan_en falls finish at full width.
+     - Falls while scan_clk is low, 20 to 35 ns (Shift timing)
+     - The scan_clk gates of u_occ_sym and u_occ_rx close. Where the last shift pulse is still high at
+       a gate when scan_en arrives, the gate's latch lets it finish at full width.
    * - 1, 2
      - Held low
      - Low
      - Each of u_occ_sym and u_occ_rx gives two functional pulses, one functional period apart.
    * - 3
      - One pulse, rising at 120 ns
-     - Low, then rises while scan_clk is low, between 142 and 155 ns
+     - Low, then rises while scan_clk is low, 140 to 155 ns
      - The pclk logic captures on this edge.
    * - 4
      - Pulse
@@ -233,14 +266,11 @@ Cycles are counted in scan_clk periods from the last shift edge, which is the ri
 The timing of the functional pulses follows from the synchronizer. With scan_en falling at time t,
 the first sampling edge lies within one period T of t, one more period may be lost to
 metastability, and the window then passes the third and fourth edges after the synchronizer output
-falls. So the first capture pulse rises at least 3T after t, later than the end of a shift pulse that
-was high when scan_en fell, and the last capture pulse falls at most 6.5T after t (Speed grades gives
-both at each grade). With t at most 40 ns, every functional pulse is over by 108 ns at the standard grade
-and by 102 ns at the fast grade, before the pclk capture edge at 120 ns.
-
-scan_en must not fall in the first 2 ns of cycle 0. At the fast grade a fall at 0.5 ns would let the
-first sym_clk capture pulse rise 3.2 ns after the last shift pulse ends at 20 ns, which is less than half
-of the 7.576 ns period. A fall at 2 ns leaves 4.7 ns.
+falls. So the first capture pulse rises at least 3T after t, and the last capture pulse falls at most 6.5T
+after t (Speed grades gives both at each grade). Since t lies between 20 and 35 ns, the first sym_clk capture
+pulse rises at least 3T after the last shift pulse has ended at the port (25.0 ns at the standard grade and
+22.7 ns at the fast grade), and every functional pulse is over by 103 ns at the standard grade and by 97 ns at
+the fast grade, before the pclk capture edge at 120 ns.
 
 Every pulse on a tree is a whole pulse of its source clock: high for half of the functional period
 during capture and for 20 ns during shift.
@@ -361,12 +391,12 @@ Verification
 
 ``tests/unit/occ/run.sh`` simulates the three controllers with the kit's cell models through functional mode,
 600 patterns of shift, capture and shift, and functional mode again. The scan_en falling edge moves over cycle
-0 from 2 ns after the last shift edge to its end and, as the functional clocks drift against scan_clk, over
-every phase of sym_clk and rx_clk. For each pattern and each controller the testbench counts the capture
-pulses (exactly two for sym and rx, one for pclk), checks that the two functional pulses are one period apart,
-and checks that every shift pulse reaches the tree. Over the whole run it checks that no high or low phase on
-any tree is narrower than half of that controller's functional period, and that all 64 combinations of eight
-scan_clk phases and eight functional phases were reached.
+0 from 2 ns after the last shift edge to its end, a wider range than the capture sequence allows, and, as the
+functional clocks drift against scan_clk, over every phase of sym_clk and rx_clk. For each pattern and each
+controller the testbench counts the capture pulses (exactly two for sym and rx, one for pclk), checks that the
+two functional pulses are one period apart, and checks that every shift pulse reaches the tree. Over the whole
+run it checks that no high or low phase on any tree is narrower than half of that controller's functional
+period, and that all 64 combinations of eight scan_clk phases and eight functional phases were reached.
 
 The checks were seen to fail on faulty controllers. With the capture window opened one cycle earlier, a
 sym_clk pulse merged with the last shift pulse (a low phase of 0.074 ns), and an rx_clk low phase shrank to

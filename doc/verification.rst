@@ -214,7 +214,9 @@ shifting. This holds at RTL and in the synthesized netlist, where the chains are
 
 scan_en falls at a random time 2 to 39 ns into cycle 0, and over the 129 patterns its fall must reach
 every eighth of cycle 0 and of the sym_clk and rx_clk periods. With the fall held to 2 to 6 ns the run
-failed on six eighths of cycle 0.
+failed on six eighths of cycle 0. The run sweeps a wider window than the test-control note allows (20 to
+35 ns, while scan_clk is low), since an early fall is the harder case for the capture pulses and a
+zero-delay simulation sees no hold time.
 
 The patterns give the rx side one sample each, 18 to 24 rx tree edges apart, so none is refused as an
 overrun. After 127 samples rx_rst_n is pulsed for 10 ns while scan_clk is low. No tree edge sees that
@@ -493,12 +495,16 @@ With the tag check removed from the rx side, so that it presents queue words tha
 Scan enable
 ~~~~~~~~~~~
 
-``check-scan-en`` times the scan_en network alone on the final layout at the slow corner, with extracted
-wires, because every mode holds scan_en constant by case analysis. One ideal clock stands for the capture
-edge at every sink, and scan_en switches one budget before it, so the setup slack at each pin that scan_en
-reaches (about 6,300 scan-enable pins, the controllers' scan gates and the SRAM enables) is the budget
-left over. The budgets are those of the test sequence in the test-control note: 5.0 ns in shift and
-25.0 ns in capture. Every scan-enable pin must be among the timed endpoints.
+``check-scan-en`` times the scan_en network alone on the final layout, with extracted wires, because every
+mode holds scan_en constant by case analysis. For setup, at the slow corner, one ideal clock stands for the
+capture edge at every sink, and scan_en switches one budget before it, so the setup slack at each pin that
+scan_en reaches (about 6,500 scan-enable pins, the controllers' scan gates and the SRAM enables) is the
+budget left over. The budgets are those of the test sequence in the test-control note: 5.0 ns in shift and
+25.0 ns in capture. Every scan-enable pin must be among the timed endpoints. For hold, at the slow and fast
+corners in sessions of their own, scan_en's earliest fall (20 ns after the last shift edge, when scan_clk
+falls) is timed at every pin clocked by scan_clk against that edge's latest arrival through the shift
+trees, with the pin's hold time, and its earliest rise (140 ns) against the pclk capture edge at 120 ns.
+A fall at 0 ns or a rise at 120 ns fails it (``make own-checks-bad``).
 
 On the placement before scan_en gets its tree (``2_gpl.def``, estimated wires) the check failed with
 96.8 ns. It also failed on the layout of run 08, where repair had sized the tree down, with 10.9 ns.
@@ -1097,9 +1103,9 @@ and one at the pclk switch, and the narrowest phases were exactly half a period:
 standard grade, 3.788 and 4.735 ns at the fast grade. With the capture window cut to one cycle in the netlist
 the check fails at both grades.
 
-The testbench now lowers scan_en from 2 ns after the last shift edge, as the test sequence allows, because
-at 7.576 ns an earlier fall can put the first capture pulse within half a period of the end of the shift
-pulse. With the capture window opened one cycle early, the unit test now sees a sym_clk low phase of
+The testbench lowers scan_en from 2 ns after the last shift edge, earlier than the test sequence allows,
+because at 7.576 ns an earlier fall can put the first capture pulse within half a period of the end of the
+shift pulse. With the capture window opened one cycle early, the unit test now sees a sym_clk low phase of
 0.074 ns.
 
 ``make check-scan-en`` holds the scan_en network to 5.0 ns in shift and to three sym_clk periods of the grade

@@ -92,18 +92,33 @@ check-controllers:
 	  && echo "PASS check-controllers ($(GRADE) grade)" || { echo "FAIL check-controllers ($(GRADE) grade)"; exit 1; }
 
 # SCAN ENABLE
-# Arrival of scan_en at every pin that it reaches, against the capture and shift budgets, at the slow
-# corner. The capture budget is three sym_clk periods of GRADE.
-SCAN_EN_OUT = $(CHECKS)/scan_en$(GRADE_TAG)
+# Arrival of scan_en at every pin that it reaches, against the capture and shift budgets at the slow
+# corner, and its hold at the pins that scan_clk clocks, at both corners: the fall against the last shift
+# edge in shift and the rise against the pclk capture edge in capture. Times count from the last shift edge,
+# and the window's earliest fall and rise are those of the test-control note's capture sequence. The capture
+# budget is three sym_clk periods of GRADE. Each session reads one corner and one mode, and the two corners
+# run side by side.
+SCAN_EN_OUT   = $(CHECKS)/scan_en$(GRADE_TAG)
+SCAN_EN_FALL ?= 20.0
+SCAN_EN_RISE ?= 140.0
 
 check-scan-en:
 	@mkdir -p $(CHECKS)
-	@rm -f $(SCAN_EN_OUT).txt
-	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) SCAN_EN_FILE=$(SCAN_EN_OUT).txt \
-	  SYM_PERIOD=$(call grade_period,$(GRADE),sym_clk) \
-	  $(CHECK_OPENROAD) scripts/check_scan_en.tcl > $(SCAN_EN_OUT).log 2>&1; \
-	grep -E "^(scan_en|fault|CHECK|Error)" $(SCAN_EN_OUT).log; \
-	if grep -q "^CHECK PASS" $(SCAN_EN_OUT).log; then echo "PASS check-scan-en ($(GRADE) grade)"; \
+	@for corner in slow fast; do \
+	  modes="shift capture"; if [ $$corner = slow ]; then modes="budget $$modes"; fi; \
+	  for mode in $$modes; do \
+	    out=$(SCAN_EN_OUT)_$${mode}_$$corner; rm -f $$out.txt $$out.log; \
+	    MODE=$$mode CORNER=$$corner CHECK_SDC=$(call grade_sdc,$(GRADE),$$mode) \
+	      CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) SCAN_EN_FILE=$$out.txt \
+	      SYM_PERIOD=$(call grade_period,$(GRADE),sym_clk) SCAN_EN_FALL=$(SCAN_EN_FALL) SCAN_EN_RISE=$(SCAN_EN_RISE) \
+	      $(CHECK_OPENROAD) scripts/check_scan_en.tcl > $$out.log 2>&1; \
+	  done & \
+	done; wait; \
+	status=0; for session in budget_slow shift_slow shift_fast capture_slow capture_fast; do \
+	  log=$(SCAN_EN_OUT)_$$session.log; \
+	  grep -E "^(scan_en|fault|CHECK|Error)" $$log; grep -q "^CHECK PASS" $$log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS check-scan-en ($(GRADE) grade)"; \
 	else echo "FAIL check-scan-en ($(GRADE) grade)"; exit 1; fi
 
 # CLOCK GATES
@@ -210,7 +225,8 @@ report-bands:
 # low, a netlist whose sym_clk controller opens its capture window for one cycle only, an rx side that
 # presents queue words without the tag check, IRQ_EN without its reset in the RTL and in the netlist, a
 # shift bench without the pclk reset that ends test mode, a netlist with one gate's test enable tied low,
-# the placement before scan_en gets its tree, the floorplan before the reset nets are buffered, the
+# the placement before scan_en gets its tree, scan_en falling with the last shift edge and rising with the
+# pclk capture edge, the floorplan before the reset nets are buffered, the
 # final layout in place of the placed one, the placed layout against the other outline's utilization target, a buffer on one of u_coef's data outputs, and an APB unit whose
 # snapshot does not start the clear. The clock, scan_en, controller and reset checks fail at both grades. The reset
 # bench never writes IRQ_EN, so without its reset apb_irq goes unknown once a flag is set. The interrupt
@@ -273,6 +289,10 @@ own-checks-bad:
 	! $(CHECKS_MAKE) check-scan-en CHECKS=$(BAD) GRADE=fast CHECK_DEF=$(BUILD)/2_gpl.def CHECK_SPEF= \
 	  > $(BAD)/scan_en_fast.out 2>&1
 	grep -m 1 "^scan_en: FAIL capture" $(BAD)/scan_en_fast.out
+	! $(CHECKS_MAKE) check-scan-en CHECKS=$(BAD)/scan_en_fall SCAN_EN_FALL=0.0 > $(BAD)/scan_en_fall.out 2>&1
+	grep -m 1 "^scan_en: FAIL fall hold" $(BAD)/scan_en_fall.out
+	! $(CHECKS_MAKE) check-scan-en CHECKS=$(BAD)/scan_en_rise GRADE=fast SCAN_EN_RISE=120.0 > $(BAD)/scan_en_rise.out 2>&1
+	grep -m 1 "^scan_en: FAIL rise hold" $(BAD)/scan_en_rise.out
 	! $(CHECKS_MAKE) report-resets CHECKS=$(BAD) RESET_DEF=$(BUILD)/1_floorplan.def > $(BAD)/resets.out 2>&1
 	grep -m 1 "^fault: sym_rst_n in shift mode" $(BAD)/resets.out
 	! $(CHECKS_MAKE) report-resets CHECKS=$(BAD) GRADE=fast RESET_DEF=$(BUILD)/1_floorplan.def \
