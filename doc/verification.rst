@@ -114,15 +114,21 @@ Runs
        every block's report must show in exactly one read
      - slip rule, review finding 4 (the u_txh wrapper's assertion runs here)
    * - ``reset_sym``
-     - power-up from a random state, then sym_rst_n alone at 80 ns, 72 times: stepped by one sym_clk
-       cycle over the 40 cycles after the design takes the last sample of a block (pointer crossing,
-       block start, snapshot handshake), then by one sym_clk cycle over 32 cycles after a COEF_SEL write
-       (readback handshake)
+     - power-up from a random state with sym_rst_n released 210 to 390 ns after rx_rst_n and pclk_rst_n,
+       then sym_rst_n alone at 80 ns, 72 times: stepped by one sym_clk cycle over the 40 cycles after the
+       design takes the last sample of a block (pointer crossing, block start, snapshot handshake), then by
+       one sym_clk cycle over 32 cycles after a COEF_SEL write (readback handshake), the last rounds about
+       600 cycles after a block end; then CTRL written with ENABLE and CLEAR 100 ns before a 1 us sym reset,
+       during one, 40 ns after one, and taken by a block start's snapshot with the reset 0.85 us into that
+       block
      - only exact words or 0 reach ``us_data``; CTRL and STEP keep their values; COEF_SEL, COEF_STATUS,
        COEF_RE and COEF_IM read 0 after each reset; the datapath keeps the programmed STEP of 0 and not
        the reset value (coefficients read back zero, words stay exact); INIT_DONE rises 272 sym_clk cycles
-       after release; UNDERRUN_COUNT moves; no slip, overrun or restart
-     - review findings 6, 7 and 8
+       after release; UNDERRUN_COUNT moves; no slip, overrun or restart; after power-up and every full round
+       the first block after initialisation starts at the next multiple of 64 of the ADC pointer, so exactly
+       the first P blocks give 0; CTRL.CLEAR reads 1 until the bin pass of the first block after
+       initialisation can have ended and 0x1 at the next block end
+     - review findings 6, 7 and 8; schedule chapter, Block start; interface, Resets (``sym_rst_n``)
    * - ``reset_rx``
      - power-up from a random state, then rx_rst_n alone at 80 ns, 18 times, with an ADC sample on the
        port in the first rx_clk cycle after release: at sample 1,100 since the rx side left reset (stale
@@ -163,7 +169,9 @@ Runs
        partition 2, CLEAR written at samples 8 and 56 of a block, each at least a sample period from a
        snapshot window, reading 1 until 165 + 128P sym_clk cycles after the earliest start of the next block
        and 0 at the block end after that; an ADC sample 8 rx_clk cycles after the one before is not answered
-       and gives STATUS.OVERRUN and an OVERRUN_COUNT of 1
+       and gives STATUS.OVERRUN and an OVERRUN_COUNT of 1; eight times a sample taken with two more pulses
+       1 and 2 rx_clk cycles after it, 10 samples apart so that the pclk phase moves, each giving
+       STATUS.OVERRUN and an OVERRUN_COUNT of 1 or 2
      - interface document, Registers, Configuration snapshot; the overrun rule
    * - ``collide``
      - register writes against block starts and coefficient updates, each block's words classed as
