@@ -254,7 +254,7 @@ endef
 
 .PHONY: signoff-standard signoff-fast
 
-signoff: $(FINAL) $(GDS)
+signoff: $(FINAL) $(GDS) $(FILLED_GDS)
 	@mkdir -p $(BUILD)/logs
 	@$(call signoff_run,standard) & standard=$$!; \
 	$(call signoff_run,fast) & fast=$$!; \
@@ -262,7 +262,7 @@ signoff: $(FINAL) $(GDS)
 	$(call signoff_verdicts,standard fast)
 
 # One grade alone, with the own checks at that grade
-signoff-standard signoff-fast: signoff-%: $(FINAL) $(GDS)
+signoff-standard signoff-fast: signoff-%: $(FINAL) $(GDS) $(FILLED_GDS)
 	@mkdir -p $(BUILD)/logs
 	@$(call signoff_run,$*); \
 	$(call signoff_verdicts,$*)

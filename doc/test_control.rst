@@ -212,7 +212,7 @@ pclk capture edge at 120 ns, at the 289 registers of the pclk tree. The controll
 take scan_en with no timing relation to scan_clk and are left out, as are the sym and rx registers during
 the rise, since their last capture pulse is over by 103 ns (Capture sequence).
 
-.. list-table:: check-scan-en on the final layout of the current flow, with the nominal extraction
+.. list-table:: check-scan-en on release 4.1's final layouts (run 37), with the nominal extraction
    :header-rows: 1
 
    * - Outline
@@ -220,17 +220,17 @@ the rise, since their last capture pulse is over by 103 ns (Capture sequence).
      - Fall hold margin, slow and fast corner
      - Rise hold margin, slow and fast corner
    * - Released
-     - 2.421 ns
-     - 18.397 ns, 19.218 ns
-     - 18.708 ns, 19.410 ns
+     - 3.105 ns
+     - 18.372 ns, 19.246 ns
+     - 18.830 ns, 19.444 ns
    * - Compact
-     - 2.908 ns
-     - 18.285 ns, 19.195 ns
-     - 18.768 ns, 19.430 ns
+     - 2.761 ns
+     - 18.318 ns, 19.225 ns
+     - 18.703 ns, 19.397 ns
 
 The figures are the same at both grades, because the arrivals and scan_clk's edges do not depend on the
-functional periods. The worst setup arrival lies at a bank's MEN pin, and the worst hold margins at the SCE
-pins of a butterfly register (fall) and of an APB register (rise).
+functional periods. The worst setup arrival lies at an SRAM's MEN pin, and the worst hold margins at the SCE
+pins of a datapath register (fall) and of an APB register (rise).
 
 Capture sequence
 ----------------

@@ -101,8 +101,9 @@ Runs
    * - ``config``
      - model case ``config`` from a random start state of every register and memory: leakage from the
        first block, then LEAK, STEP, DELTA, FREEZE, ENABLE and CLEAR written between two snapshots at the
-       blocks that the case gives, with every bit of the three values both set and clear in some block; the
-       case ends frozen
+       blocks that the case gives, with every bit of the three values both set and clear in some block, each
+       DELTA change written to end 3 to 23 ns after the latest snapshot edge of the block before; the case
+       ends frozen
      - every word against the model; CTRL.CLEAR reads 1 after its write and 0 a block later; all 128
        coefficients read back and compared with the model's final u_coef
      - leakage, the snapshot rule, CLEAR, FREEZE and ENABLE at block boundaries, COEF_RE and COEF_IM
@@ -1565,9 +1566,9 @@ Not run in release 4.1's bench work
 Release 4.1: fill, density and the chip's feed
 ----------------------------------------------
 
-Release 4.1's layouts are release 4.0's with the fill stage's fill; the routed databases before fill give
-run 22's and run 28's final DEF byte for byte. What was checked on the filled layouts of both outlines (runs
-32 to 34):
+This section's checks ran on release 4.0's layouts with the fill stage's fill (runs 32 to 35). The fill
+checks ran again on release 4.1's new layouts (run 37), as own checks. What was checked on the filled
+layouts of both outlines:
 
 - ``make check-fill``: no fill on TopMetal2, in the keep-out or within each layer's keep-back of it, of the
   die edge or of a pin, over an SRAM on Metal1 to Metal4, or on Activ and GatPoly over a cell. It fails on
@@ -1592,6 +1593,37 @@ run 22's and run 28's final DEF byte for byte. What was checked on the filled la
   ``make trial-front-fill`` finds the trial's Activ and GatPoly fill equal to the start's and fails on a copy
   without one shape. The trial configurations of both outlines gave SIGNOFF PASS at both grades (run 35).
 
-Not run in this release yet: the whole density configurations after the fill was mended, the four release
-configurations on the filled layouts with the release bars, ``make own-checks-bad`` as a whole, and the
-release run from a clean checkout. ``make handoff`` passed on both outlines with the filled GDS (run 35).
+On release 4.1's layouts the four release configurations read the filled layouts (run 37). Not run on them:
+the density configurations, the fill-aware view and the bound's runs.
+
+Release 4.1: mends after resets
+-------------------------------
+
+Release 4.1 mends the first block after a sym reset, a CLEAR that meets a sym reset, the overrun event, the
+pclk logic's reset crossings and the scan_en rule (run 36). The tests:
+
+- the ``reset_sym``, ``apb`` and ``config`` rows above: the first block after power-up with a late sym
+  release and after each full round of sym resets, four CLEAR cases around a sym reset, eight bursts of two
+  refused samples, and DELTA writes just after the snapshot window. Each new check failed on release 4.0's
+  RTL at both grades, except the DELTA writes, which release 4.0 already met and which fail on a copy whose
+  bundle bypasses the staged copy.
+- ``make check-reset-crossings`` (``scripts/check_reset_crossings.py``): the RTL is elaborated with test mode
+  and scan_en held low, each register's asynchronous reset is traced through gates and reset synchronizers
+  to its ports, and every register that captures, through logic alone, from a register that a reset clears
+  while it is not cleared by that reset is grouped by destination, source reset and destination reset. Each
+  group must be covered by an entry of ``scripts/reset_crossings.toml`` with a scheme and a written reason;
+  an unlisted group, an entry that matches nothing, an entry without a reason, or a ``single`` or
+  ``synchroniser`` entry whose structure does not fit fails it. SRAM inputs are not judged. It reads 139
+  groups, each covered, on release 4.1's RTL. ``check-reset-crossings-bad`` runs it on release 4.0's
+  ``ec_apb.sv`` (22 unlisted groups, the snapshot bundle from the APB registers among them) and on four
+  broken lists; both run in CI.
+- the unit bench of u_apb (``tests/unit/apb``): a read in the cycle after a COEF_SEL write, a pclk reset just
+  after the snapshot edge, CLEAR across a sym reset, and no event from a cleared toggle, each with a faulty
+  copy that it catches.
+- the lockstep check: release 1.1's RTL gets the same mends (``tests/lockstep/mends.patch``), and all 16 runs
+  on the RTL and the 6 on each final netlist pass. Without the patch the RTL runs fail where the mends act.
+- ``make check-scan-en`` with the hold side at both corners (Scan enable above), and its two bad inputs in
+  ``make own-checks-bad``.
+
+No simulation here has delays, so none shows the reset-crossing hazard itself; the crossing report stands as
+its test. The bench's ``scan`` run keeps its wider scan_en window and its exit with a pclk reset alone.

@@ -297,3 +297,19 @@ SRAMs.
      - 0
      - 0
      - 924,497 and 930,280
+   * - `36 <36_reset_mends.rst>`_ block start, CLEAR and overrun after resets, reset crossings, scan_en hold side (RTL, bench and checks)
+     - bench at both grades, reset-crossing check, lockstep
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as run 37
+   * - `37 <37_layout_4_1.rst>`_ release 4.1's layouts from RTL, both outlines, filled, signed off at both grades
+     - SIGNOFF PASS (``--record`` on both outlines, release bars on the released outline)
+     - released 0.994 and 0.237, compact 0.953 and 0.196
+     - 0
+     - released 0.049, compact 0.047
+     - 0
+     - 0
+     - 931,426 and 931,446
