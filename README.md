@@ -9,23 +9,32 @@ SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shif
 two speed grades: the standard grade with sym_clk at 120 MHz and a 6 MS/s upstream grid, and the fast grade
 with sym_clk at 132 MHz and 6.6 MS/s.
 
-![Final layout of releases 3.0 and 3.1: SRAMs named, units shaded, spare groups black, routing not drawn](runs/layout.png)
+![Final layout of release 4.1, released outline (run 37): SRAMs named, units shaded, spare groups black, routing and fill not drawn](runs/layout.png)
 
-**Status: release 4.0; release 4.1 in progress.** Release 4.1 makes both outlines fill-ready and
-density-checked on the layers that the block owns, and measures IR drop with the chip's TopMetal2 feed,
-with release 4.0's RTL, netlist, placement and routing: the routed databases before the new fill stage
-still give run 22's and run 28's final DEF byte for byte. What has landed (runs 31 to 34, commits after
-b214e59): the fill stage on both outlines from the block's own fill rules (`flow/fill_rules.py`), with the
-metal fill in the routed database (`7_fill.def`), fill obstructions over the keep-out and the clock
-keep-away, and Activ and GatPoly fill in the GDS's top cell; the fill check with its bad inputs; the
-density configurations `signoff/dragonera_ec_density.toml` and `signoff/dragonera_ec_compact_density.toml`,
-whose density rules find only TM2.c, which stands in `tb/pending` for them alone since TopMetal2 is the
-chip's; the chip's feed at the TopVia2 arrays where its assumed TopMetal2 stripes cross the straps, which
-the four release configurations now use, and the one-edge bound; the fill-aware view for power and timing;
-and the metal-only ECO from the filled database, whose trial change both outlines' trial configurations
-signed off at both grades (run 35). The release run of 4.1 has not been made; what is open is listed under
-Open items. Figures of release 4.1 name their run; the rest of this README is release
-4.0's.
+**Status: release 4.1, signed off on a new layout of both outlines (runs 36 and 37); not yet released.**
+Release 4.1 mends five faults of release 4.0, found after its release, and adds the fill, density and
+supply-feed work of runs 31 to 35:
+
+- The first block after a sym reset, and after power-up with `sym_rst_n` released after `rx_rst_n`, starts at
+  the first multiple of 64 of the ADC pointer after initialisation. It started one block later.
+- A CLEAR written before, during or just after a sym reset, or taken by a snapshot whose block had not yet
+  performed it, is performed by the first block after initialisation, and CTRL.CLEAR falls when that block's
+  bin pass ends. It stayed 1 for good, or fell with no clear performed.
+- The refusals between two ADC samples taken are one overrun event, so two refusals on consecutive rx_clk
+  cycles can no longer both vanish in the crossing into pclk.
+- The pclk logic takes every value that another reset can clear as a whole: the snapshot and the readback
+  request across an APB reset, and the status events, counters, BUSY_MAX and read data across a sym or rx
+  reset (clocking chapter, Resets). `make check-reset-crossings` lists each such crossing with its reason.
+- The test-control note gives scan_en one rule (it changes only while scan_clk is low), and
+  `make check-scan-en` also times its hold side at the chains at both corners.
+
+The RTL changed in `ec_seq_start`, `ec_seq`, `ec_ups_rx`, `ec_apb` and `ec_sync_event`, so both outlines
+were laid out again from RTL with release 4.0's floorplans, flow and spare tables, then filled (run 37).
+The ports differ from release 1.1's, and from release 4.0's, only in the cases listed under Function at the
+ports below. The layouts of release 4.0 are no longer built by this checkout: release 4.0 is rebuilt from its
+commit. The metal-only ECO trial (`eco/trial/`, the trial configurations) is not needed by the new layouts and
+stays outside the build and CI. Its records are from commit 87ae54f on release 4.0's layouts (run 35), where
+it runs as recorded. Its RTL patch still applies to this RTL, but the trial was not run on the new layouts.
 
 **Release 4.0.** Release 4.0 is a compact derivative of release 3.1 for the chip's cost-reduced
 product: the same RTL, SRAMs, function, clocks, modes, constraints, port budgets and limits in a die of
@@ -46,7 +55,7 @@ The metal-only ECO stage's trial change, written onto the compact layout's own s
 at both grades by the compact twins of the trial configurations (run 29). DRC's density rules were not run,
 and IR drop was taken with each rail fed at its TopMetal1 pins.
 
-![Final layout of release 4.0's compact outline at the same scale](runs/layout_compact.png)
+![Final layout of release 4.1, compact outline (run 37), at the same scale](runs/layout_compact.png)
 
 **RTL freeze.** The released outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of
 2,063.5 x 1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization, the requirements' figure
@@ -81,6 +90,9 @@ outline's build folder), and then the own checks at both grades. It exits with a
 SIGNOFF PASS and every own check passes. `make signoff-standard` and `make signoff-fast` run one grade alone.
 Run the two outlines one after the other, so that no more than two sign-offs run at once. Commits after
 071becc change only documents and run records.
+
+Release 4.1's layouts are built and signed off from the current commit with the same commands; `make signoff`
+builds the filled layout as well, which the configurations read.
 
 Releases 1.0 to 3.1 are rebuilt exactly from their own commits with `make signoff SIGNOFF_ARGS=--release`
 and `make handoff`:
@@ -124,99 +136,117 @@ for the released outline (`flow/pins_release_1_1.csv`) and the compact outline's
 
 ## Targets
 
-The released outline's figures were measured on release 3.1's layout in run 26 and again in run 30, whose
-final DEF is run 22's byte for byte. The compact outline's were measured in run 28 and again in run 30 on
-the same final DEF. Where one value is given in a column pair, it holds at both grades. Each outline's
-utilization is judged against its own target: 53% at RTL freeze for the released outline, as the
-requirements set it, and 67.5% for the compact one, derived from its die goal.
+Release 4.1's figures were measured on the new layouts of run 37, built from commit 10e4878's RTL (the
+same at every later commit), by sign-off with `--record` on both outlines (commit 4bc3d52 for the compact
+outline) and the own checks at both grades; the released outline's standard and fast grades were then
+signed off with the release bars at commit 0505906. Where one value is given in a column pair, it holds
+at both grades. Each outline's utilization is judged against its own target: 53% at RTL freeze for the
+released outline, as the requirements set it, and 67.5% for the compact one, derived from its die goal.
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Released, standard | Released, fast | Compact, standard | Compact, fast |
 |---|---|---|---|---|---|
-| Clocks | standard: sym_clk 120 MHz, rx_clk 96 MHz; fast: 132 MHz, 105.6 MHz; pclk 50 MHz, scan_clk 25 MHz | setup +1.090 ns in func and capture, +2.651 ns in shift | +0.333 ns, +1.951 ns | +1.082 ns, +3.250 ns | +0.325 ns, +2.550 ns |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.055 ns (fast corner) | | +0.041 ns (fast corner) | |
-| Bound on crossings, resets and idle ports | 7.0 ns standard, 6.3 ns fast | sign-off `constrained` and `slack` pass; reset recovery slack 3.575 ns | the same at 6.3 ns | the same; reset recovery slack 3.341 ns | the same at 6.3 ns |
+| Clocks | standard: sym_clk 120 MHz, rx_clk 96 MHz; fast: 132 MHz, 105.6 MHz; pclk 50 MHz, scan_clk 25 MHz | setup +0.994 ns in func and capture, +2.665 ns in shift | +0.237 ns | +0.953 ns, +3.605 ns | +0.196 ns, +2.905 ns |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.049 ns (fast corner) | | +0.047 ns (fast corner) | |
+| Bound on crossings, resets and idle ports | 7.0 ns standard, 6.3 ns fast | sign-off `constrained` and `slack` pass; reset recovery slack 2.719 ns | the same at 6.3 ns, 2.019 ns | the same; 4.071 ns | the same at 6.3 ns, 3.371 ns |
 | Setup uncertainty, port budgets | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps; tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | | the same | |
-| Utilization | 53% released (RTL freeze), 67.5% compact | 53.6% placed, 55.8% final | | 67.4% placed, 70.4% final | |
+| Utilization | 53% released (RTL freeze), 67.5% compact | 53.9% placed, 55.7% final | | 67.6% placed, 69.8% final | |
 | Outline | die at most 3,112,000 um2; compact at most 2,488,914 um2 | 2,083.68 x 1,493.10 um, 3,111,143 um2 | | 1,870.56 x 1,330.56 um, 2,488,892 um2 | |
-| Pins | release 1.1's edges, stretches and layers | 159 of 159 as in release 1.1's table | | 159 of 159 as in the compact table, APB outputs side by side | |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.394 ns (sym tree, sym_clk in func) | | 2.460 ns | |
-| Skew | at most 0.6 ns per domain and mode | 0.415 ns (sym), 0.183 ns (rx), 0.063 ns (pclk) | | 0.426 ns, 0.247 ns, 0.048 ns | |
-| Clock-gating setup and hold | met in func and capture at both corners | +2.762 ns setup, +0.251 ns hold | +2.005 ns, +0.251 ns | +1.744 ns setup, +0.214 ns hold | +0.987 ns, +0.214 ns |
-| Coefficient read | no cell between u_coef and its capture registers, its clock no later than theirs | setup +1.128 ns | +0.371 ns | A_CLK 2.033 ns, registers 2.299 to 2.320 ns, setup +1.135 ns | +0.378 ns |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 999, 1 rx of 91, 1 pclk of 289, the 140 spare flops included | | the same | |
-| Spare groups | every register within 200 um of a group on its clock, three pclk groups by u_apb | 70 groups, 6,290 of 6,290 registers in reach | | 70 groups from the compact table, 6,290 of 6,290 in reach, u_spare_pclk_01 to 03 by u_apb | |
-| scan_en against the test sequence | 5.0 ns in shift, three sym_clk periods in capture | 2.815 ns over 6,515 pins | | 3.742 ns | |
-| Static IR drop | at most 3% per rail | 0.051% VDD, 0.059% VSS | 0.056%, 0.065% | 0.074%, 0.054% | 0.082%, 0.059% |
+| Pins | release 1.1's edges, stretches and layers | 159 of 159 as in release 1.1's table | | 159 of 159 as in the compact table | |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.527 ns (sym tree, sym_clk in func) | | 2.475 ns | |
+| Skew | at most 0.6 ns per domain and mode | 0.430 ns (sym), 0.216 ns (rx), 0.028 ns (pclk) | | 0.431 ns, 0.256 ns, 0.069 ns | |
+| Clock-gating setup and hold | met in func and capture at both corners | +2.939 ns setup, +0.239 ns hold | +2.182 ns, +0.239 ns | +3.013 ns setup, +0.282 ns hold | +2.256 ns, +0.282 ns |
+| Coefficient read | no cell between u_coef and its capture registers, its clock no later than theirs | A_CLK 2.179 ns, registers 2.338 to 2.376 ns, setup +1.019 ns | +0.262 ns | A_CLK 2.064 ns, registers 2.290 to 2.319 ns, setup +1.137 ns | +0.380 ns |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 999, 1 rx of 92, 1 pclk of 358, the 140 spare flops included | | the same | |
+| Spare groups | every register within 200 um of a group on its clock, three pclk groups by u_apb | 70 groups, 6,360 of 6,360 registers in reach | | 70 groups from the compact table, 6,360 of 6,360 registers in reach | |
+| scan_en against the test sequence | 5.0 ns in shift, three sym_clk periods in capture; hold at the chains at both corners | 3.105 ns over 6,585 pins; hold margin 18.372 ns (fall) and 18.830 ns (rise) | | 2.761 ns; 18.318 ns and 18.703 ns | |
+| Static IR drop, fed at the chip's TopMetal2 crossings | at most 3% per rail | 0.061% VDD, 0.053% VSS | 0.062%, 0.057% | 0.100%, 0.050% | 0.110%, 0.055% |
 | Block period, latency | 1,026 cycles and 96 samples exactly | 1,026, 96, spread 0 | the same | the same | the same |
-| Function at the ports | release 1.1's in every cycle | lockstep on the RTL (8 seeds) and the final netlist (3 seeds) | the same at 7.576 ns | final netlist, 3 seeds | the same at 7.576 ns |
-| Power | standard at most 63.08 mW, fast at most 69.39 mW; compact at most 54.461 and 59.777 mW (release 3.1's) | 54.46 mW: registers 16.87, clock tree 13.53, SRAMs 17.33, logic 6.73 | 59.78 mW: 18.50, 14.83, 19.06, 7.40 | 54.15 mW: 17.06, 12.92, 17.33, 6.84 | 59.44 mW: 18.70, 14.16, 19.06, 7.53 |
-| Size | about 31,000 placed cells | 48,920 synthesized cells (2,240 spare), cell area 924,497 um2 | | the same netlist, cell area 930,280 um2 | |
-| Testbench | twelve runs, coverage 90%, mutants 26 of 30 and 14 of 20 | all pass; lines 98.3%, branches 96.1%; mutants 27 of 30, 18 of 20 | the same | the same | the same |
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Function at the ports | release 1.1's in every cycle, except the mends below | lockstep on the RTL (8 seeds) and the final netlist (3 seeds) against release 1.1 with the mends | the same at 7.576 ns | final netlist, 3 seeds | the same at 7.576 ns |
+| Power | standard at most 63.08 mW, fast at most 69.39 mW; compact at most 54.461 and 59.777 mW (release 3.1's) | 54.73 mW: registers 17.06, clock tree 13.63, SRAMs 17.33, logic 6.71 | 60.05 mW: 18.69, 14.93, 19.06, 7.38 | 54.17 mW: 17.26, 12.73, 17.33, 6.86 | 59.43 mW: 18.90, 13.93, 19.06, 7.54 |
+| Size | about 31,000 placed cells | 49,320 synthesized cells (2,240 spare), cell area 931,426 um2 | | the same netlist, cell area 931,446 um2 | |
+| Testbench | twelve runs, coverage 90%, mutants 26 of 30 and 14 of 20 | all pass; lines 98.2%, branches 96.0%; mutants 27 of 30, 17 of 20 | the same | lines 98.3%, branches 96.2%; the same | the same |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS (`--record`) | SIGNOFF PASS (`--record`) |
 
-Release 2.1's figures are in run 21's record, release 3.0's in run 23's.
+Function at the ports differs from release 1.1's, and from release 4.0's, in these cases alone, which the
+lockstep check ports to release 1.1's RTL (`tests/lockstep/mends.patch`):
 
-### Release 4.1 figures so far (runs 32 to 34)
+- After a sym reset, and at power-up with `sym_rst_n` released after `rx_rst_n`, the first block starts one
+  block earlier, so one block fewer of cancelled samples is 0 with an underrun.
+- A CLEAR that meets a sym reset is performed by the first block after initialisation, and CTRL.CLEAR falls
+  after its bin pass. It used to stay 1, or to fall with no clear.
+- The refusals between two samples taken count as one overrun event.
+- A readback takes one more pclk cycle from the COEF_SEL write, and COEF_STATUS reads BUSY from the write on.
+  After a sym reset the readback registers read 0 within three pclk cycles, not at once.
+- A snapshot whose edge comes less than one pclk cycle before a pclk reset takes the reset values, and events
+  in flight at a sym or rx reset can be counted or lost.
 
-Measured on the filled layouts, whose routed databases before fill are release 4.0's. These are not yet
-release figures: the release run has not been made.
+Release 4.0's figures are in run 30's record, release 3.0's in run 23's.
+
+### Fill and density (runs 32 to 34, release 4.0's layouts)
+
+The fill stage runs on the new layouts as it did on release 4.0's (run 37: 759,017 metal fill shapes and
+200,349 fill obstructions on the released outline, and `check-fill` and `check-fill-routed` pass on both
+outlines). The density figures below were measured on release 4.0's filled layouts and were not taken again.
 
 | Figure | Limit | Released, standard | Released, fast | Compact, standard | Compact, fast |
 |---|---|---|---|---|---|
 | Density, the kit's rules | every rule of a layer the block owns | all pass; TM2.c open (TopMetal2 is the chip's) | | all pass; TM2.c open | |
 | Lowest global density: Activ, Metal1 to Metal5, TopMetal1 | 35%, 35%, 25% | Activ 35.73%, Metal 40.06% (Metal5), TopMetal1 32.86% | | Activ 37.94%, Metal 36.75% (Metal2), TopMetal1 32.01% | |
 | Lowest 800 um window: Activ, Metal1 to Metal5 | 25% | 33.83%, 29.88% (Metal4) | | 36.35%, 30.17% (Metal5) | |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail | 0.052% VDD, 0.059% VSS | 0.057%, 0.065% | 0.075%, 0.054% | 0.083%, 0.060% |
 | Static IR drop, each strap fed at one end | not a limit: the bound | | 0.718%, 0.700% | | 0.704%, 0.642% |
 | Power with the fill drawn as grounded metal | 63.081 and 69.389 mW; compact 54.461 and 59.777 mW | 54.875 mW | 60.232 mW | 54.452 mW | 59.773 mW |
 | Setup and hold with the fill drawn as grounded metal | 0 ns, hold with 50 ps uncertainty | +0.903 ns, +0.057 ns | +0.146 ns, +0.057 ns | +1.004 ns, +0.037 ns | +0.247 ns, +0.037 ns |
-| Fill shapes (metal in the database, Activ and GatPoly in the GDS) | | 754,255 and 6,037 | | 446,562 and 5,578 | |
-| GDS size, before and after fill | | 79.5 MB, 128.1 MB | | 76.7 MB, 105.6 MB | |
 
-Sign-off judges timing and power without the fill, since its extraction does not read it (run 33), so
-its own figures stay release 4.0's. The density configurations' first runs (run 34) failed the router
-check on the fill obstructions and the extra rules on fill shapes closer than 0.42 um (20 markers); both
-were mended in the fill stage, and the router check and the kit's filler rules then passed on both
-outlines. The whole configurations run again in the release run.
+Sign-off judges timing and power without the fill, since its extraction does not read it (run 33).
 
 ## Open items
 
-Release 4.1, not yet done:
+Release 4.1:
 
-- `make handoff` passed for both outlines with the filled GDS in the working build (run 35), and the bad
-  inputs of the fill, filled-DEF and feed checks failed as they must on both outlines; `make own-checks-bad`
-  was not run whole.
-- The release run from a clean checkout of the release commit with an empty build folder: both outlines
-  built and filled, the four release configurations with the release bars, the two density
-  configurations, the bound's runs, `make handoff` and `make own-checks-bad` for both outlines. The planned
-  order, from the timings of runs 33 to 35: `make final fill` for both outlines side by side at
-  four threads (about 20 minutes); `make signoff SIGNOFF_ARGS=--release` for the released outline, then
-  for the compact one, each a pair at seven threads with the own checks after it (about 35 minutes each);
-  the two density configurations as a pair, whole and without the release bars, since TM2.c stays open
-  (about 47 minutes, most of it the extra DRC rules), with `make signoff-edge SIGNOFF_THREADS=2` for each outline beside them
-  at two threads; then `make handoff` and `make own-checks-bad` for both outlines (about 30 minutes).
-  About three hours in all.
-- The four release configurations were not run whole on the filled layouts in this release yet. The
-  density configurations, which are the standard ones with the density rules, were (run 34): their first
-  runs failed the router check on the fill obstructions and the extra rules on fill spacing, which were
-  mended and then passed alone (routing check, the kit's filler rules), not in a whole run.
-- TopMetal2's global density (TM2.c) stands open in both density configurations, since the block draws no
+- Release 4.1 has not been released: no run from a clean checkout with an empty build folder was made.
+  Its layouts were built in the working build folder, whose stages are redone when their inputs' content
+  changes, from the committed RTL. The compact outline was signed off with `--record` (SIGNOFF PASS at
+  both grades) and not again with the release bars; the released outline's standard and fast grades
+  were signed off with the release bars at commit 0505906 (run 37). A release run takes about four
+  hours: each sign-off pair takes about an hour, most of it the kit's extra DRC rules on the filled GDS.
+- The density configurations (`signoff/dragonera_ec_density.toml`, `..._compact_density.toml`) and the
+  one-edge bound (`make signoff-edge`) were not run on the new layouts; their figures are release 4.0's
+  (runs 32 to 34). TopMetal2's global density (TM2.c) stays open in both, since the block draws no
   TopMetal2: the chip's stripes and fill must bring it to 25% over the block (integration notes, Fill and
   density).
-- The compact outline meets its power goals with the fill drawn as grounded metal by 9 uW (standard) and
-  4 uW (fast): 54.452 and 59.773 mW (run 33). Sign-off itself judges the power without the fill, since its
-  extraction does not read it; floating fill couples less than the bound.
+- The fill-aware power and timing (`make signoff-fill-rc`) and `make fill-extraction` were not run on the new
+  layouts. On release 4.0's compact layout the fill drawn as grounded metal left 9 and 4 uW of the power
+  goals (run 33); the new compact layout draws 54.167 and 59.430 mW without fill, 15 uW more at the standard
+  grade than release 4.0's.
+- Sign-off's mutant draw changed with the RTL. Mutants 19, 21, 25, 90, 102 and 109 survive at both grades
+  (27 of 30 and 17 of 20 caught). 19 is the reciprocal's clamp, which no input reaches (release 4.0's 18), and
+  21 is u_xdl's memory enable under scan_en (release 4.0's 21). 102 and 109 are the mutations that
+  `make check-mutant-proofs` proves change no output of their units (release 4.0's 101 and 107). 25 holds
+  the test-mode select of the sym reset's pclk synchronizer at 1 in functional mode, which releases the pclk
+  side of the sym reset two pclk edges earlier during initialisation; no port shows that in a simulation
+  without delays, and no test or proof covers it. 90 loads the staged DELTA on every pclk edge; it differs
+  only for a DELTA write whose access phase ends exactly on the snapshot edge, inside the snapshot window,
+  where the interface lets either block take the write, so no port test written from the specification
+  can catch it. The `config` run now writes each DELTA change just after the window, which catches a copy
+  whose bundle bypasses the staged copy.
+- The reset-crossing check (`make check-reset-crossings`) stands in for a reset-domain check that sign-off
+  does not make: its crossings check judges clock crossings only, and an entry for a reset crossing
+  matches no crossing there. Four of its 21 entries cover the sym datapath's registers by unit with one
+  reason (initialisation rewrites the memory regions and each pass reloads its registers); those registers
+  were not read one by one.
+- The bench's `scan` run lowers scan_en 2 to 39 ns into cycle 0, wider than the test-control note's 20 to 35
+  ns, and ends test mode with a pclk reset alone, where the note now asks for all three resets; the lockstep
+  bench does the same. Both still pass.
 - Current density on the supply grid is not checked: it is not a target of the requirements, and sign-off
   does not judge it.
 
 Earlier releases:
 
-- The compact outline's fast grade closes with +0.325 ns of setup, 8 ps short of the released outline's
-  +0.333 ns (run 28), at the same path (u_coef's read into u_bin). Its hold is +0.041 ns at the fast corner
-  against +0.055 ns released, and its clock-gating setup at 132 MHz is +0.987 ns against +2.005 ns.
-- The compact outline's power fits release 3.1's figures with 0.31 and 0.34 mW to spare (54.15 and 59.44 mW),
-  and only at the placement density of 0.75. A compact layout placed at the released 0.60 drew 55.34 mW
-  (run 28).
+- The compact outline's power fits release 3.1's figures with 0.29 and 0.35 mW to spare in release 4.1 (54.17
+  and 59.43 mW, run 37), and only at the placement density of 0.75. A compact layout placed at the released
+  0.60 drew 55.34 mW (run 28).
+- Release 4.1's fast grade closes with +0.237 ns (released) and +0.196 ns (compact) of setup, against +0.333
+  and +0.325 ns in release 4.0, on the same flow and floorplans (run 37).
 - The compact pclk region leaves part of its 240 um square empty, since it keeps other cells out and u_apb
   needs about a third of it. A smaller region was tried with a wider corridor and not kept (run 28).
 - The compact trial's layout was checked by both of its configurations and by the own checks that do not
@@ -230,21 +260,16 @@ Earlier releases:
 - The bad copy whose CTRL.CLEAR falls a block before its clear is done is caught only by the `apb` run's
   write early in a block (`make check-apb-bad`). A clear that runs a block late while CTRL.CLEAR falls in
   time is caught by the `converge` run from release 4.1 (run 31).
-- The reciprocal's clamp in the bin processor is logic that no input reaches (mutant 18). It stays, because
-  release 2.1's RTL changes only by the spare groups and releases 3.0 to 4.0 keep that RTL.
+- The reciprocal's clamp in the bin processor is logic that no input reaches (mutant 19 in release 4.1's
+  draw). It stays, because release 4.1 changes only the RTL that its mends need.
 - The design is about 1.6 times the requirements' estimate of 31,000 cells (see `runs/00_sizing.rst`), 1.5
   times without the spare cells. Nothing was padded or cut.
 - The spare groups are 70 and take 3.1% of the cell area, where the plan expected about 2%: a group of the
   plan's mix is 407 um2, and the sym groups must reach every row of the core, because another placement moves
   registers by hundreds of micrometres (run 18). They draw 0.72 mW, against the plan's estimate of 0.1 mW,
   which left out the flops' clock pins.
-- Mutants 8, 18, 21, 101 and 107 survive sign-off's draw at both grades (27 of 30 and 18 of 20 caught, runs
-  19, 22, 25, 26, 28 and 31). Mutant 18 is equivalent: the reciprocal's clamp is never reached, as the bin
-  unit bench shows over every denominator. Mutants 101 and 107 change no output of their units, by proofs
-  that finish (`make check-mutant-proofs`, run 31, with SBY; about 20 minutes, so not in CI). Mutants 8 and 21
-  have neither a test at the ports nor a proof: every block busies the sym side for the same 1,026 cycles,
-  and mutant 21 changes u_xdl only while shifting, which initialisation rewrites. The verification note
-  gives the reason for each.
+- In release 4.0's draw, mutants 8, 18, 21, 101 and 107 survived at both grades (27 of 30 and 18 of 20, runs
+  19 to 31); the verification note gives the reason for each.
 - Synthesis makes no clock gate from this design's load enables (`tools/README.rst`), so the RTL instantiates
   them. The plan expected synthesis to map the enables.
 - The static crossings of capture mode (APB and reset inputs) rest on the tester holding those inputs, as
@@ -266,7 +291,7 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor, the `apb` run's four bad copies of the design, the `converge` run's late-clear copy and two bad copies of the bench at both grades, the lockstep check against release 1.1's RTL at both grades' periods, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout, the compact configurations' lock and design checks, and the floorplan and scan check on the compact outline's placed layout |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor, the `apb` run's four bad copies of the design, the `converge` run's late-clear copy and two bad copies of the bench at both grades, the lockstep check against release 1.1's RTL with the later mends at both grades' periods, the reset-crossing check and its bad inputs, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout, the compact configurations' lock and design checks, and the floorplan and scan check on the compact outline's placed layout |
 | `make final` | RTL to GDS, each stage redone only when its inputs' content changes; every target takes `OUTLINE=compact` for the compact outline (`build/compact`) |
 | `make groute` | a global route of the tree's database with its congestion report and timing, to judge a floorplan before detailed routing |
 | `make report-bands` | the placed cells' fill of each band between the macro rows |
@@ -289,6 +314,7 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 | `make fill-extraction`, `make fill-rc`, `make signoff-fill-rc`, `make fill-cap` | sign-off's parasitics with and without fill; the fill-aware view (fill drawn as grounded metal) and sign-off's power, slack and goals on it at both grades; the capacitance that each layer's fill adds to the clock nets and the others |
 | `make feed-sources`, `make signoff-edge` | the chip's feed points for sign-off from the final DEF (`check-feed-bad` shows the script failing on three bad inputs), and the one-edge bound's power and ir run at the fast grade |
 | `make trial-front-fill` | the trial's GDS-only front-end fill against the start's, and its failure on a missing shape |
+| `make check-reset-crossings` | every register that captures from one that another reset clears at once, in the RTL with test mode off, each covered by a reasoned entry of `scripts/reset_crossings.toml` (`check-reset-crossings-bad` shows it failing on release 4.0's `ec_apb.sv` and on four broken lists) |
 | `make check-mutant-proofs` | the proofs that mutants 101 and 107 change no output of their units, with SBY (`check-mutant-proofs-bad` shows each proof failing on its bad input) |
 | `make image` | the layout picture, `build/flow/layout.png` (`build/compact/layout.png`), both outlines at one scale |
 
