@@ -36,7 +36,7 @@ Flow
      - 447,889 and 180,052
    * - final DEF, MD5
      - c085c66f55e83692a19c86f0e150efdf
-     - written in the excerpt
+     - 36aa736358bba0d22d476f08d4231c80
 
 The flow needed no change. The mends add about 70 registers, all in u_apb on pclk.
 
