@@ -10,6 +10,7 @@ minutes each, filled GDS included), and the sign-offs ran one pair at a time at 
     make signoff SIGNOFF_ARGS=--record                      # released, commit 3116203, with its own checks
     signoff run signoff/dragonera_ec_compact(_fast).toml --record    # compact, commit 4bc3d52
     signoff run signoff/dragonera_ec(_fast).toml --release           # released, commit 0505906
+    signoff run signoff/dragonera_ec_compact(_fast).toml --release   # compact, commit 92bde77
     make handoff, make own-checks-bad                       # both outlines
 
 The compact outline's own checks at both grades ran after its first sign-off pair, which stopped at once
@@ -54,8 +55,8 @@ Sign-off
    * - verdict
      - SIGNOFF PASS (``--record``, then release bars)
      - SIGNOFF PASS (``--record``, then release bars)
-     - SIGNOFF PASS (``--record``)
-     - SIGNOFF PASS (``--record``)
+     - SIGNOFF PASS (``--record``, then release bars)
+     - SIGNOFF PASS (``--record``, then release bars)
    * - setup, func and capture
      - +0.994 ns
      - +0.237 ns
@@ -81,6 +82,11 @@ Sign-off
      - the same
      - the same
      - the same
+   * - own checks, both grades; ``make handoff``; ``make own-checks-bad``
+     - PASS; PASS; PASS (every check failed on its bad input)
+     -
+     - PASS; PASS; PASS
+     -
 
 Before and after
 ----------------
@@ -126,8 +132,7 @@ by the mends, some of which have no enable), and the compact outline's stayed wi
 Not run
 -------
 
-- A release run from a clean checkout with an empty build folder, and the compact outline's sign-off with
-  the release bars.
+- A release run from a clean checkout with an empty build folder.
 - The density configurations, the fill-aware view, ``make fill-extraction`` and the one-edge bound on the
   new layouts.
 - The metal-only ECO trial on the new layouts.

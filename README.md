@@ -11,7 +11,7 @@ with sym_clk at 132 MHz and 6.6 MS/s.
 
 ![Final layout of release 4.1, released outline (run 37): SRAMs named, units shaded, spare groups black, routing and fill not drawn](runs/layout.png)
 
-**Status: release 4.1, signed off on a new layout of both outlines (runs 36 and 37); not yet released.**
+**Status: release 4.1, signed off with the release bars on new layouts of both outlines at both grades (runs 36 and 37); not released from a clean checkout.**
 Release 4.1 mends five faults of release 4.0, found after its release, and adds the fill, density and
 supply-feed work of runs 31 to 35:
 
@@ -137,9 +137,9 @@ for the released outline (`flow/pins_release_1_1.csv`) and the compact outline's
 ## Targets
 
 Release 4.1's figures were measured on the new layouts of run 37, built from commit 10e4878's RTL (the
-same at every later commit), by sign-off with `--record` on both outlines (commit 4bc3d52 for the compact
-outline) and the own checks at both grades; the released outline's standard and fast grades were then
-signed off with the release bars at commit 0505906. Where one value is given in a column pair, it holds
+same at every later commit), by sign-off with `--record` on both outlines and the own checks at both grades.
+Both outlines were then signed off with the release bars at both grades, the released outline at commit
+0505906 and the compact one at commit 92bde77, with the same figures. Where one value is given in a column pair, it holds
 at both grades. Each outline's utilization is judged against its own target: 53% at RTL freeze for the
 released outline, as the requirements set it, and 67.5% for the compact one, derived from its die goal.
 
@@ -165,7 +165,7 @@ released outline, as the requirements set it, and 67.5% for the compact one, der
 | Power | standard at most 63.08 mW, fast at most 69.39 mW; compact at most 54.461 and 59.777 mW (release 3.1's) | 54.73 mW: registers 17.06, clock tree 13.63, SRAMs 17.33, logic 6.71 | 60.05 mW: 18.69, 14.93, 19.06, 7.38 | 54.17 mW: 17.26, 12.73, 17.33, 6.86 | 59.43 mW: 18.90, 13.93, 19.06, 7.54 |
 | Size | about 31,000 placed cells | 49,320 synthesized cells (2,240 spare), cell area 931,426 um2 | | the same netlist, cell area 931,446 um2 | |
 | Testbench | twelve runs, coverage 90%, mutants 26 of 30 and 14 of 20 | all pass; lines 98.2%, branches 96.0%; mutants 27 of 30, 17 of 20 | the same | lines 98.3%, branches 96.2%; the same | the same |
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS (`--record`) | SIGNOFF PASS (`--record`) |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars |
 
 Function at the ports differs from release 1.1's, and from release 4.0's, in these cases alone, which the
 lockstep check ports to release 1.1's RTL (`tests/lockstep/mends.patch`):
@@ -205,10 +205,9 @@ Release 4.1:
 
 - Release 4.1 has not been released: no run from a clean checkout with an empty build folder was made.
   Its layouts were built in the working build folder, whose stages are redone when their inputs' content
-  changes, from the committed RTL. The compact outline was signed off with `--record` (SIGNOFF PASS at
-  both grades) and not again with the release bars; the released outline's standard and fast grades
-  were signed off with the release bars at commit 0505906 (run 37). A release run takes about four
-  hours: each sign-off pair takes about an hour, most of it the kit's extra DRC rules on the filled GDS.
+  changes, from the committed RTL, and signed off there (run 37). A release run takes about three and a
+  half hours: each sign-off pair takes 40 to 60 minutes, most of it the kit's extra DRC rules on the filled
+  GDS.
 - The density configurations (`signoff/dragonera_ec_density.toml`, `..._compact_density.toml`) and the
   one-edge bound (`make signoff-edge`) were not run on the new layouts; their figures are release 4.0's
   (runs 32 to 34). TopMetal2's global density (TM2.c) stays open in both, since the block draws no
