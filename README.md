@@ -40,8 +40,8 @@ it runs as recorded. Its RTL patch still applies to this RTL, but the trial was 
 product: the same RTL, SRAMs, function, clocks, modes, constraints, port budgets and limits in a die of
 1,870.56 x 1,330.56 um (2,488,892 um2), 80.0% of the released outline's. The flow keeps both outlines, chosen
 by `OUTLINE` (`released`, the default, or `compact`), each built into a folder of its own (`build/flow`,
-`build/compact`). The released outline still builds release 3.1's layout byte for byte (run 22's final DEF),
-and its configurations `signoff/dragonera_ec.toml` and `signoff/dragonera_ec_fast.toml` are unchanged. The
+`build/compact`). At release 4.0's commit the released outline builds release 3.1's layout byte for byte (run 22's final
+DEF), and its configurations `signoff/dragonera_ec.toml` and `signoff/dragonera_ec_fast.toml` are unchanged. The
 compact layout is signed off at both grades by `signoff/dragonera_ec_compact.toml` (120 MHz) and
 `signoff/dragonera_ec_compact_fast.toml` (132 MHz), which include the same locked limits and add the die goal
 (at most 2,488,914 um2) and release 3.1's recorded power as goals (54.461 and 59.777 mW). The floorplan note
@@ -63,7 +63,8 @@ at RTL freeze. Releases 2.0 to 3.1 keep it for pin compatibility, and their plac
 22). Release 2.1's RTL is frozen at commit d137055 and differs from release 2.0's only by the spare groups;
 releases 3.0, 3.1 and 4.0 keep it unchanged. The compact outline's utilization target is its own sizing,
 67.5% placed, derived from its die goal in the floorplan note; each outline's check reads its own target.
-A later RTL change needs a reason from a report, a review or a failing test.
+A later RTL change needs a reason from a report, a review or a failing test. Release 4.1 changes it for the
+five faults above, each with a failing test or the reset-crossing report (run 36).
 
 ## Releases
 
