@@ -216,7 +216,8 @@ reads u_usq at ``(n - L) mod 256`` and presents the word's 14 bits with ``us_val
 A sample that arrives fewer than 12 rx_clk cycles after the last sample taken is refused: it is neither written
 nor answered. A refused pulse does not restart the count. This keeps the Gray pointer moving at most once every
 12 rx_clk cycles, which the +1 step rule relies on. ``overrun`` pulses for the first refusal after each sample
-taken, so the event crossing into pclk never gets two pulses closer than 12 rx_clk cycles.
+taken. Two pulses can still come two rx_clk cycles apart (a refusal, a sample taken and a refusal), but no three
+come within 14 cycles, and the event crossing into pclk carries both (clocking chapter, Crossings).
 
 Start-up and restarts
 ---------------------

@@ -20,10 +20,11 @@ result() {
 }
 
 # Runs the testbench with ec_apb.sv taken from $1 and ec_sync_event.sv from $3 if given; leaves the log in $2.
+# This simulator cannot run concurrent assertions and skips them; the top-level bench runs them.
 simulate() {
   sed -e "s#^rtl/ec_apb.sv\$#$1#" -e "s#^rtl/ec_sync_event.sv\$#${3:-rtl/ec_sync_event.sv}#" tests/unit/apb/apb.f \
     > "$build/files.f"
-  iverilog -g2012 -o "$build/sim" -s apb_tb -f "$build/files.f" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+  iverilog -g2012 -gsupported-assertions -o "$build/sim" -s apb_tb -f "$build/files.f" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
     > "$2.build" 2>&1 && vvp -n "$build/sim" > "$2" 2>&1
 }
 
