@@ -272,6 +272,7 @@ ci: tools-present
 	signoff run signoff/$(DESIGN)_fast.toml --only lock,design,bench
 	$(MAKE) check-clear
 	$(MAKE) check-apb-bad
+	$(MAKE) check-event-merge-bad
 	$(MAKE) check-bench-bad
 	$(MAKE) check-lockstep
 	$(MAKE) check-reset-crossings

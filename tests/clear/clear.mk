@@ -145,3 +145,24 @@ check-bench-bad:
 	    else echo "FAIL bench-bad $$copy at $$grade ns: no '$$message' failure (see $$log)"; status=1; fi; \
 	  done; done; \
 	if [ $$status -eq 0 ]; then echo "PASS check-bench-bad"; else echo "FAIL check-bench-bad"; exit 1; fi
+
+# EVENT CROSSING ASSERTION
+# The no_merge assertion of ec_sync_event must fail the apb run on a copy whose held pulse is never
+# released, since the overrun pairs then meet a held pulse.
+MERGE_BAD_DIR := $(CLEAR_DIR)/merge_bad
+EVENT_RTL     := $(filter %/ec_sync_event.sv,$(CLEAR_RTL))
+
+.PHONY: check-event-merge-bad
+
+check-event-merge-bad:
+	@mkdir -p $(MERGE_BAD_DIR)
+	sed '/^ *since  <= .0;$$/{n;/^ *held   <= 1.b0;$$/d}' $(EVENT_RTL) > $(MERGE_BAD_DIR)/ec_sync_event.sv
+	test $$(diff $(EVENT_RTL) $(MERGE_BAD_DIR)/ec_sync_event.sv | grep -c '^<') -eq 1
+	@printf '%s\n' +define+FUNCTIONAL $(CLEAR_MODELS) \
+	  $(patsubst %/ec_sync_event.sv,$(MERGE_BAD_DIR)/ec_sync_event.sv,$(CLEAR_RTL)) $(CLEAR_BENCH) \
+	  > $(MERGE_BAD_DIR)/files.f
+	@timeout 900 $(SIMULATE) --top dragonera_ec_tb --list $(MERGE_BAD_DIR)/files.f +test=apb +period_ns=7.576 \
+	  > $(MERGE_BAD_DIR)/apb.log 2>&1; \
+	if grep -A1 -m 1 'ProcAssertFail' $(MERGE_BAD_DIR)/apb.log | grep -q 'u_overrun_event\.no_merge'; then \
+	  echo "PASS check-event-merge-bad: no_merge fails on a held pulse that is never released"; \
+	else echo "FAIL check-event-merge-bad: no no_merge failure (see $(MERGE_BAD_DIR)/apb.log)"; exit 1; fi
