@@ -722,3 +722,19 @@ was built for the review.
      - minor
      - The README gives the order and a time estimate, with sign-offs in pairs at seven threads.
      - the release run's logs (open, see the README)
+   * - 59
+     - A refusal, a sample taken and a refusal give two overrun events two rx_clk cycles apart (18.9 ns at
+       the fast grade), and the event crossing's toggle changes twice before a pclk edge can fall between
+       them, so both events are lost. The schedule chapter claimed no two pulses closer than 12 cycles.
+     - major
+     - ``ec_sync_event`` changes its toggle at most once every four source cycles and holds one pulse back;
+       every source's closest pulses are listed in the clocking chapter (Crossings) with the margin at both
+       grades.
+     - the ``apb`` run's overrun pairs, the ``no_merge`` assertion and ``make check-event-merge-bad``
+       (run 38)
+   * - 60
+     - A sample exactly 12 rx_clk cycles after the last one taken is refused, where the schedule chapter
+       takes it, because the spacing count starts at 0 on the edge that takes a sample.
+     - minor
+     - The count starts at 1.
+     - the ``apb`` run's sample at the spacing limit (run 38)

@@ -172,7 +172,11 @@ Runs
        and 0 at the block end after that; an ADC sample 8 rx_clk cycles after the one before is not answered
        and gives STATUS.OVERRUN and an OVERRUN_COUNT of 1; eight times a sample taken with two more pulses
        1 and 2 rx_clk cycles after it, 10 samples apart so that the pclk phase moves, each giving
-       STATUS.OVERRUN and an OVERRUN_COUNT of 1 or 2
+       STATUS.OVERRUN and an OVERRUN_COUNT of 1 or 2; a pulse exactly 12 rx_clk cycles after a regular
+       sample is answered, and the regular one 4 cycles after it is refused as one overrun; pulses 11, 12 and
+       13 cycles after a regular sample, repeated until their phase against pclk covers the pclk period in
+       steps of 0.5 ns (60 tries at the fast grade, 96 at the standard one), each giving STATUS.OVERRUN and
+       an OVERRUN_COUNT of 2
      - interface document, Registers, Configuration snapshot; the overrun rule
    * - ``collide``
      - register writes against block starts and coefficient updates, each block's words classed as
@@ -1627,3 +1631,25 @@ pclk logic's reset crossings and the scan_en rule (run 36). The tests:
 
 No simulation here has delays, so none shows the reset-crossing hazard itself; the crossing report stands as
 its test. The bench's ``scan`` run keeps its wider scan_en window and its exit with a pclk reset alone.
+
+Release 4.1: overrun spacing and crossing
+-----------------------------------------
+
+Two more faults of the rx side are mended in release 4.1 (run 38). A sample exactly 12 rx_clk cycles after the
+last sample taken was refused, because the spacing count started at 0 on the edge that took a sample. Two
+overrun events two rx_clk cycles apart (a refusal, a sample taken and a refusal) could both vanish in the
+crossing into pclk, because its toggle changed twice within one pclk period. The crossing now changes its
+toggle at most once every four source cycles and holds one pulse back (clocking chapter, Crossings). The tests:
+
+- the ``apb`` row above: the sample at the spacing limit fails on the earlier RTL at both grades. The overrun
+  pairs fail there at both grades as well, since the first two pulses were one event, and on a copy with the
+  spacing mend alone they fail at the fast grade, where both events vanished in 3 of 60 tries. The mended
+  RTL counts two in every try at both grades.
+- the ``no_merge`` assertion in ``ec_sync_event`` runs in every simulation of the bench, and
+  ``make check-event-merge-bad`` shows it failing the apb run on a copy whose held pulse is never released.
+- the lockstep check: release 1.1's RTL gets both mends, and the 16 RTL runs pass. Its stimulus reaches
+  neither case, so they pass without them as well.
+
+No simulation here has delays, so the crossing's margin rests on the spacing table of the clocking chapter and
+the bound on the crossing, which sign-off checks.
+
