@@ -229,7 +229,16 @@ proc draw_units_to {name units x y side {except {}}} {
     set count 0
     foreach inst [$block getInsts] {
       set inst_name [$inst getName]
-      if {[string match "$unit.*" $inst_name] && ![string match $except $inst_name]} {
+      if {![string match "$unit.*" $inst_name]} {
+        continue
+      }
+      set kept 1
+      foreach pattern $except {
+        if {[string match $pattern $inst_name]} {
+          set kept 0
+        }
+      }
+      if {$kept} {
         $group addInst $inst
         incr count
       }
@@ -261,11 +270,12 @@ set_dont_touch [get_nets -of_objects [get_pins u_coef.u_macro/A_DOUT*]]
 # PCLK REGISTERS
 # The APB unit and the pclk reset synchronizers are drawn to where release 2.0's placement put u_apb, so
 # that the spare groups on pclk stay in reach of them: without the region u_apb moved by 170 um between
-# two placements. It comes after the swap, because a replaced flop leaves its group. The event toggles
-# in u_apb are clocked by their source's domain and stay beside the source.
+# two placements. It comes after the swap, because a replaced flop leaves its group. The event crossings'
+# source registers in u_apb (toggle, spacing count, held pulse) are clocked by their source's domain and
+# stay beside the source.
 lassign $::flow(pclk_region) pclk_x pclk_y pclk_side
 draw_units_to pclk {u_apb u_pclk_reset_sync u_sym_reset_pclk u_rx_reset_pclk} $pclk_x $pclk_y $pclk_side \
-  {u_apb.u_*_event.toggle*}
+  {u_apb.u_*_event.toggle* u_apb.u_*_event.since* u_apb.u_*_event.held*}
 
 source flow/pins.tcl
 source flow/pdn.tcl
