@@ -727,8 +727,8 @@ was built for the review.
        the fast grade), and the event crossing's toggle changes twice before a pclk edge can fall between
        them, so both events are lost. The schedule chapter claimed no two pulses closer than 12 cycles.
      - major
-     - ``ec_sync_event`` changes its toggle at most once every four source cycles and holds one pulse back;
-       every source's closest pulses are listed in the clocking chapter (Crossings) with the margin at both
+     - The overrun crossing changes its toggle at most once every four rx_clk cycles and holds one pulse
+       back. The clocking chapter (Crossings) gives every source's closest pulses and the margin at both
        grades.
      - the ``apb`` run's overrun pairs, the ``no_merge`` assertion and ``make check-event-merge-bad``
        (run 38)

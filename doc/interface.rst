@@ -366,8 +366,8 @@ ENABLE, FREEZE and CLEAR.
 Writing 1 to SLIP, UNDERRUN or OVERRUN also clears its counter. An event in the same cycle as the clear sets
 the flag again and leaves the counter at 1. A flag and its counter show an event at most one cycle of the
 event's clock and four pclk cycles after the edge that raises it. The second of two overrun events two rx_clk
-cycles apart takes two rx_clk cycles more, because the crossing into pclk spaces its events four cycles of
-their clock apart.
+cycles apart takes two rx_clk cycles more, because the overrun crossing into pclk spaces its events four
+rx_clk cycles apart.
 
 .. list-table:: SLIP_COUNT (0x01C), UNDERRUN_COUNT (0x020), OVERRUN_COUNT (0x024)
    :header-rows: 1
@@ -581,10 +581,9 @@ Concurrent requests
    * - COEF_SEL written during a readback
      - Refused with PSLVERR. The readback in progress completes.
    * - Two events of one kind close together
-     - Every event is counted unless three events of one kind come within eight cycles of their clock. The
-       datapath gives at most one slip or restart a block and one underrun a sample taken. Two overrun events
-       can come two rx_clk cycles apart (a refusal, a sample taken and a refusal), and no three come within
-       14 rx_clk cycles.
+     - Every event that the datapath gives is counted. It gives at most one slip or restart a block and one
+       underrun a sample taken. Two overrun events can come two rx_clk cycles apart (a refusal, a sample
+       taken and a refusal), and no three come within 14 rx_clk cycles.
    * - BUSY_MAX read as a block reports
      - The new figure is kept for the next read.
    * - Event and W1C of its flag in one cycle

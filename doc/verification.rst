@@ -1638,14 +1638,15 @@ Release 4.1: overrun spacing and crossing
 Two more faults of the rx side are mended in release 4.1 (run 38). A sample exactly 12 rx_clk cycles after the
 last sample taken was refused, because the spacing count started at 0 on the edge that took a sample. Two
 overrun events two rx_clk cycles apart (a refusal, a sample taken and a refusal) could both vanish in the
-crossing into pclk, because its toggle changed twice within one pclk period. The crossing now changes its
-toggle at most once every four source cycles and holds one pulse back (clocking chapter, Crossings). The tests:
+crossing into pclk, because its toggle changed twice within one pclk period. The overrun crossing now changes
+its toggle at most once every four rx_clk cycles and holds one pulse back (clocking chapter, Crossings). The
+tests:
 
 - the ``apb`` row above: the sample at the spacing limit fails on the earlier RTL at both grades. The overrun
   pairs fail there at both grades as well, since the first two pulses were one event, and on a copy with the
   spacing mend alone they fail at the fast grade, where both events vanished in 3 of 60 tries. The mended
   RTL counts two in every try at both grades.
-- the ``no_merge`` assertion in ``ec_sync_event`` runs in every simulation of the bench, and
+- the ``no_merge`` assertion of the overrun crossing runs in every simulation of the bench, and
   ``make check-event-merge-bad`` shows it failing the apb run on a copy whose held pulse is never released.
 - the lockstep check: release 1.1's RTL gets both mends, and the 16 RTL runs pass. Its stimulus reaches
   neither case, so they pass without them as well.

@@ -271,11 +271,11 @@ set_dont_touch [get_nets -of_objects [get_pins u_coef.u_macro/A_DOUT*]]
 # The APB unit and the pclk reset synchronizers are drawn to where release 2.0's placement put u_apb, so
 # that the spare groups on pclk stay in reach of them: without the region u_apb moved by 170 um between
 # two placements. It comes after the swap, because a replaced flop leaves its group. The event crossings'
-# source registers in u_apb (toggle, spacing count, held pulse) are clocked by their source's domain and
-# stay beside the source.
+# source registers in u_apb (the toggle, and the overrun crossing's spacing count and held pulse) are
+# clocked by their source's domain and stay beside the source.
 lassign $::flow(pclk_region) pclk_x pclk_y pclk_side
 draw_units_to pclk {u_apb u_pclk_reset_sync u_sym_reset_pclk u_rx_reset_pclk} $pclk_x $pclk_y $pclk_side \
-  {u_apb.u_*_event.toggle* u_apb.u_*_event.since* u_apb.u_*_event.held*}
+  {u_apb.u_*_event.toggle* u_apb.u_*_event.g_spaced.*}
 
 source flow/pins.tcl
 source flow/pdn.tcl

@@ -348,44 +348,32 @@ whether it was written for the sample that reads it (schedule chapter).
 Each status event crosses into pclk as a change of a toggle in its source domain, which a synchroniser samples
 and an edge detector turns into one pclk pulse (``ec_sync_event``). The synchroniser sees every change only if
 the toggle holds each level for a pclk period plus the setup and hold of its first flop and the pclk
-uncertainty, at most 21.2 ns at the slow corner, after the spread of the crossing's delay, which the bound caps.
-The toggle therefore changes at most once every four cycles of its source clock, and a pulse that comes sooner
-is held until then.
+uncertainty, at most 21.2 ns at the slow corner, after the spread of the crossing's delay, which the bound
+caps. slip, restart, clear_done and busy_valid pulse at most once a block and underrun at most once a sample
+taken, 12 rx_clk cycles apart at the least, so their toggles change on each pulse. overrun gives two pulses
+two rx_clk cycles apart for a refusal, a sample taken and a refusal, and never three within 14 cycles
+(schedule chapter, Upstream path). Its crossing therefore changes the toggle at most once every four rx_clk
+cycles and holds a pulse that comes sooner until then.
 
-.. list-table:: Event toggle spacing, in ns
+.. list-table:: Overrun toggle spacing, in ns
    :header-rows: 1
 
-   * - Source clock
-     - Grade
-     - Four cycles
+   * - Grade
+     - Four rx_clk cycles
      - Less the bound
      - Margin over 21.2 ns
-   * - sym_clk
-     - standard
-     - 33.3
-     - 26.3
-     - 5.1
-   * - sym_clk
-     - fast
-     - 30.3
-     - 24.0
-     - 2.8
-   * - rx_clk
-     - standard
+   * - standard
      - 41.7
      - 34.7
      - 13.5
-   * - rx_clk
-     - fast
+   * - fast
      - 37.9
      - 31.6
      - 10.4
 
-One pulse is held at most. A pulse that comes while one is held merges into it, which needs three pulses
-within eight source cycles. slip, restart, clear_done and busy_valid come at most once a block and underrun at
-most once a sample taken. overrun gives two pulses two rx_clk cycles apart for a refusal, a sample taken and a
-refusal, and never three within 14 cycles (schedule chapter, Upstream path), so no event is lost. An assertion
-in ``ec_sync_event`` fails every simulation in which a pulse meets a held one.
+One pulse is held at most. A pulse that comes while one is held would merge into it, which needs three pulses
+within eight rx_clk cycles, so no overrun event is lost. An assertion in ``ec_sync_event`` fails every
+simulation in which a pulse meets a held one.
 
 test_mode and scan_en are held by case analysis in every timed mode, so the controllers' synchronizers on them
 are not crossings there. They are static during a test, and scan_en falls only between shift and capture.

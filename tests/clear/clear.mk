@@ -163,6 +163,6 @@ check-event-merge-bad:
 	  > $(MERGE_BAD_DIR)/files.f
 	@timeout 900 $(SIMULATE) --top dragonera_ec_tb --list $(MERGE_BAD_DIR)/files.f +test=apb +period_ns=7.576 \
 	  > $(MERGE_BAD_DIR)/apb.log 2>&1; \
-	if grep -A1 -m 1 'ProcAssertFail' $(MERGE_BAD_DIR)/apb.log | grep -q 'u_overrun_event\.no_merge'; then \
+	if grep -A1 -m 1 'ProcAssertFail' $(MERGE_BAD_DIR)/apb.log | grep -q 'u_overrun_event\.g_spaced\.no_merge'; then \
 	  echo "PASS check-event-merge-bad: no_merge fails on a held pulse that is never released"; \
 	else echo "FAIL check-event-merge-bad: no no_merge failure (see $(MERGE_BAD_DIR)/apb.log)"; exit 1; fi

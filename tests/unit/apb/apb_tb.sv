@@ -332,11 +332,7 @@ module apb_tb;
     check_reg(12'h038, 32'h0050_0003);
 
     // Status events and counters
-    // Three events of one kind within eight source cycles may merge, so the slips are spaced.
-    repeat (3) begin
-      pulse(SLIP);
-      repeat (4) @(posedge sym_clk);
-    end
+    repeat (3) pulse(SLIP);
     pulse(UNDERRUN);
     pulse(OVERRUN);
     pulse(OVERRUN);
