@@ -1,24 +1,24 @@
 name,figure,value
 dragonera_ec,bench_block_cycles,1026
 dragonera_ec,bench_latency_samples,96
-dragonera_ec,cell_area_um2,931426
-dragonera_ec,clock_power,13.6318
-dragonera_ec,combinational_power,6.71173
+dragonera_ec,cell_area_um2,928312
+dragonera_ec,clock_power,13.2943
+dragonera_ec,combinational_power,6.74419
 dragonera_ec,core_area_um2,3.03424e+06
 dragonera_ec,die_area_um2,3.11114e+06
-dragonera_ec,excepted_endpoints,6865
+dragonera_ec,excepted_endpoints,6877
 dragonera_ec,exceptions,44
-dragonera_ec,hold_slack_ns,0.04909
+dragonera_ec,hold_slack_ns,0.041492
 dragonera_ec,latency_spread_samples,0
 dragonera_ec,max_delays_ns,7
 dragonera_ec,period_ns,8.333
-dragonera_ec,power_mw,54.7303
-dragonera_ec,sequential_power,17.0614
-dragonera_ec,setup_slack_ns,0.994133
-dragonera_ec,sram_power,17.3254
-dragonera_ec,synth_cells,49320
-dragonera_ec,timed_endpoints,43711
-dragonera_ec,wire_length_um,2.99153e+06
+dragonera_ec,power_mw,54.487
+dragonera_ec,sequential_power,17.1274
+dragonera_ec,setup_slack_ns,0.972976
+dragonera_ec,sram_power,17.3211
+dragonera_ec,synth_cells,49134
+dragonera_ec,timed_endpoints,43738
+dragonera_ec,wire_length_um,3.07192e+06
 dragonera_ec-trial,bench_block_cycles,1026
 dragonera_ec-trial,bench_latency_samples,96
 dragonera_ec-trial,cell_area_um2,924497
@@ -59,24 +59,24 @@ dragonera_ec-trial-fast,trial_nets_rerouted,98
 dragonera_ec-trial-fast,wire_length_um,3.08905e+06
 dragonera_ec_compact,bench_block_cycles,1026
 dragonera_ec_compact,bench_latency_samples,96
-dragonera_ec_compact,cell_area_um2,931446
-dragonera_ec_compact,clock_power,12.7259
-dragonera_ec_compact,combinational_power,6.8567
+dragonera_ec_compact,cell_area_um2,931156
+dragonera_ec_compact,clock_power,12.4697
+dragonera_ec_compact,combinational_power,6.78769
 dragonera_ec_compact,core_area_um2,2.4201e+06
 dragonera_ec_compact,die_area_um2,2.48889e+06
-dragonera_ec_compact,excepted_endpoints,6865
+dragonera_ec_compact,excepted_endpoints,6877
 dragonera_ec_compact,exceptions,44
-dragonera_ec_compact,hold_slack_ns,0.046849
+dragonera_ec_compact,hold_slack_ns,0.061742
 dragonera_ec_compact,latency_spread_samples,0
 dragonera_ec_compact,max_delays_ns,7
 dragonera_ec_compact,period_ns,8.333
-dragonera_ec_compact,power_mw,54.1669
-dragonera_ec_compact,sequential_power,17.2591
-dragonera_ec_compact,setup_slack_ns,0.952838
-dragonera_ec_compact,sram_power,17.3253
-dragonera_ec_compact,synth_cells,49320
-dragonera_ec_compact,timed_endpoints,43711
-dragonera_ec_compact,wire_length_um,3.00562e+06
+dragonera_ec_compact,power_mw,53.7504
+dragonera_ec_compact,sequential_power,17.1696
+dragonera_ec_compact,setup_slack_ns,1.10508
+dragonera_ec_compact,sram_power,17.3234
+dragonera_ec_compact,synth_cells,49134
+dragonera_ec_compact,timed_endpoints,43738
+dragonera_ec_compact,wire_length_um,2.99459e+06
 dragonera_ec_compact-trial,bench_block_cycles,1026
 dragonera_ec_compact-trial,bench_latency_samples,96
 dragonera_ec_compact-trial,cell_area_um2,930279
@@ -137,24 +137,24 @@ dragonera_ec_compact_density,timed_endpoints,43390
 dragonera_ec_compact_density,wire_length_um,2.99575e+06
 dragonera_ec_compact_fast,bench_block_cycles,1026
 dragonera_ec_compact_fast,bench_latency_samples,96
-dragonera_ec_compact_fast,cell_area_um2,931446
-dragonera_ec_compact_fast,clock_power,13.9285
-dragonera_ec_compact_fast,combinational_power,7.54141
+dragonera_ec_compact_fast,cell_area_um2,931156
+dragonera_ec_compact_fast,clock_power,13.6453
+dragonera_ec_compact_fast,combinational_power,7.46546
 dragonera_ec_compact_fast,core_area_um2,2.4201e+06
 dragonera_ec_compact_fast,die_area_um2,2.48889e+06
-dragonera_ec_compact_fast,excepted_endpoints,6865
+dragonera_ec_compact_fast,excepted_endpoints,6877
 dragonera_ec_compact_fast,exceptions,44
-dragonera_ec_compact_fast,hold_slack_ns,0.046849
+dragonera_ec_compact_fast,hold_slack_ns,0.061742
 dragonera_ec_compact_fast,latency_spread_samples,0
 dragonera_ec_compact_fast,max_delays_ns,6.3
 dragonera_ec_compact_fast,period_ns,7.576
-dragonera_ec_compact_fast,power_mw,59.4304
-dragonera_ec_compact_fast,sequential_power,18.9031
-dragonera_ec_compact_fast,setup_slack_ns,0.195837
-dragonera_ec_compact_fast,sram_power,19.0574
-dragonera_ec_compact_fast,synth_cells,49320
-dragonera_ec_compact_fast,timed_endpoints,43711
-dragonera_ec_compact_fast,wire_length_um,3.00562e+06
+dragonera_ec_compact_fast,power_mw,58.9707
+dragonera_ec_compact_fast,sequential_power,18.8047
+dragonera_ec_compact_fast,setup_slack_ns,0.348076
+dragonera_ec_compact_fast,sram_power,19.0553
+dragonera_ec_compact_fast,synth_cells,49134
+dragonera_ec_compact_fast,timed_endpoints,43738
+dragonera_ec_compact_fast,wire_length_um,2.99459e+06
 dragonera_ec_density,bench_block_cycles,1026
 dragonera_ec_density,bench_latency_samples,96
 dragonera_ec_density,cell_area_um2,924497
@@ -177,21 +177,21 @@ dragonera_ec_density,timed_endpoints,43390
 dragonera_ec_density,wire_length_um,3.07716e+06
 dragonera_ec_fast,bench_block_cycles,1026
 dragonera_ec_fast,bench_latency_samples,96
-dragonera_ec_fast,cell_area_um2,931426
-dragonera_ec_fast,clock_power,14.9259
-dragonera_ec_fast,combinational_power,7.38198
+dragonera_ec_fast,cell_area_um2,928312
+dragonera_ec_fast,clock_power,14.5575
+dragonera_ec_fast,combinational_power,7.41766
 dragonera_ec_fast,core_area_um2,3.03424e+06
 dragonera_ec_fast,die_area_um2,3.11114e+06
-dragonera_ec_fast,excepted_endpoints,6865
+dragonera_ec_fast,excepted_endpoints,6877
 dragonera_ec_fast,exceptions,44
-dragonera_ec_fast,hold_slack_ns,0.04909
+dragonera_ec_fast,hold_slack_ns,0.041492
 dragonera_ec_fast,latency_spread_samples,0
 dragonera_ec_fast,max_delays_ns,6.3
 dragonera_ec_fast,period_ns,7.576
-dragonera_ec_fast,power_mw,60.051
-dragonera_ec_fast,sequential_power,18.6856
-dragonera_ec_fast,setup_slack_ns,0.237132
-dragonera_ec_fast,sram_power,19.0575
-dragonera_ec_fast,synth_cells,49320
-dragonera_ec_fast,timed_endpoints,43711
-dragonera_ec_fast,wire_length_um,2.99153e+06
+dragonera_ec_fast,power_mw,59.7861
+dragonera_ec_fast,sequential_power,18.7582
+dragonera_ec_fast,setup_slack_ns,0.215976
+dragonera_ec_fast,sram_power,19.0527
+dragonera_ec_fast,synth_cells,49134
+dragonera_ec_fast,timed_endpoints,43738
+dragonera_ec_fast,wire_length_um,3.07192e+06
