@@ -277,13 +277,6 @@ lassign $::flow(pclk_region) pclk_x pclk_y pclk_side
 draw_units_to pclk {u_apb u_pclk_reset_sync u_sym_reset_pclk u_rx_reset_pclk} $pclk_x $pclk_y $pclk_side \
   {u_apb.u_*_event.toggle* u_apb.u_*_event.g_spaced.*}
 
-# RX RESET SYNCHRONIZER
-# On the compact outline the placer drew u_rx_reset_sync to the rx_rst_n pin, 223 um from the nearest rx
-# spare group, past the 200 um reach, so a box between the pin and the groups holds it there.
-if {[llength $::flow(rx_reset_region)] == 3} {
-  draw_units_to rx_reset u_rx_reset_sync {*}$::flow(rx_reset_region)
-}
-
 source flow/pins.tcl
 source flow/pdn.tcl
 

@@ -68,8 +68,8 @@ if {![file exists $outline_file]} {
   error "settings: no outline $::flow(outline) (flow/outlines/ has [lmap f [glob -tails -directory [file dirname $outline_file] *.tcl] {file rootname $f}])"
 }
 source $outline_file
-foreach key {utilization core_size corridor queue_gap channel_share north_share pclk_region rx_reset_region
-             pin_table spare_table place_density spare_margin setup_margin} {
+foreach key {utilization core_size corridor queue_gap channel_share north_share pclk_region pin_table spare_table
+             place_density spare_margin setup_margin} {
   if {![info exists ::flow($key)]} {
     error "settings: $outline_file sets no ::flow($key)"
   }

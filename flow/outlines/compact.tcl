@@ -13,7 +13,6 @@ set ::flow(queue_gap)          60.0     ;# um between u_usq and u_adcq; sym_clk'
 set ::flow(channel_share)      0.36     ;# of the height left over by macros
 set ::flow(north_share)        0.38     ;# u_bin is the largest unit
 set ::flow(pclk_region)        {680.0 1080.0 240.0}   ;# um, centre and side: u_apb under the APB pins, clear of u_coef's pin band
-set ::flow(rx_reset_region)    {1000.0 190.0 40.0}   ;# um, centre and side: u_rx_reset_sync over u_usq, between rx_rst_n and the rx spare groups
 
 # PINS AND SPARES
 # The pin script placed the pins once on release 1.1's edges and stretches; the table written from

@@ -10,7 +10,6 @@ set ::flow(queue_gap)          60.0     ;# um between u_usq and u_adcq on the so
 set ::flow(channel_share)      0.36     ;# of the height left over by macros
 set ::flow(north_share)        0.38     ;# u_bin is the largest unit
 set ::flow(pclk_region)        {1402.8 1162.4 240.0}   ;# um, centre and side, at u_apb's registers in release 2.0
-set ::flow(rx_reset_region)    {}       ;# the placer keeps u_rx_reset_sync in reach of the rx spare groups
 
 # PINS AND SPARES
 set ::flow(pin_table)          flow/pins_release_1_1.csv   ;# release 1.1's pins, for pin compatibility
