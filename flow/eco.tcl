@@ -69,7 +69,7 @@ proc net_signatures {} {
 # nine slew and two load misses that the flow did not see, so slew and load keep 20% of each limit
 # in hand here. New and resized cells are legalized while the others stay locked, and only the nets
 # whose pins changed lose their wires and are routed again. The repairs run in the caller's script.
-proc repair_round {stage repairs} {
+proc repair_round {stage repairs {moved {}}} {
   set before [net_signatures]
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -83,7 +83,9 @@ proc repair_round {stage repairs} {
   set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {$name in $moved} {
+      incr changed
+    } elseif {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -140,6 +142,30 @@ if {$misses > 0 && $::flow(setup_margin) > 0} {
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -hold -hold_margin 0.03
   }]
+}
+
+# RX RESET SYNCHRONIZER
+# On the compact outline the placer draws u_rx_reset_sync to the rx_rst_n pin, west of u_usq and 223 um from
+# the nearest rx spare group, past the 200 um reach. A floorplan box for it gave a placement that missed
+# setup by 0.35 ns, so the routed layout moves its three cells over u_usq instead, where they are legalized
+# with every other cell locked, and only their nets are routed again.
+proc move_cells {names x y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach name $names {
+    [$block findInst $name] setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  }
+}
+
+if {[llength $::flow(rx_reset_place)] == 2} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_rx_reset_sync.* [$inst getName]]} {
+      lappend moved [$inst getName]
+    }
+  }
+  set misses [repair_round 6_eco_move [list move_cells $moved {*}$::flow(rx_reset_place)] $moved]
+  puts "eco: moved [llength $moved] cells of u_rx_reset_sync to ($::flow(rx_reset_place))"
 }
 
 # RESULT

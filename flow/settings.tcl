@@ -69,7 +69,7 @@ if {![file exists $outline_file]} {
 }
 source $outline_file
 foreach key {utilization core_size corridor queue_gap channel_share north_share pclk_region pin_table spare_table
-             place_density spare_margin setup_margin} {
+             place_density spare_margin setup_margin rx_reset_place} {
   if {![info exists ::flow($key)]} {
     error "settings: $outline_file sets no ::flow($key)"
   }

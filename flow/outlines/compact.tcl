@@ -24,3 +24,4 @@ set ::flow(spare_margin)       {rx 120}   ;# um round the registers of a domain 
 # PLACEMENT AND REPAIR
 set ::flow(place_density)      0.75     ;# packs each unit tighter than the rows' 58% fill: shorter wires and less power than at 0.60
 set ::flow(setup_margin)       0.4      ;# ns above zero that setup repair behind the tree aims at
+set ::flow(rx_reset_place)     {1030.0 175.0}   ;# um: the routed layout moves u_rx_reset_sync over u_usq, in reach of the rx spare groups

@@ -19,3 +19,4 @@ set ::flow(spare_margin)       {rx 150}   ;# um round the registers of a domain 
 # PLACEMENT AND REPAIR
 set ::flow(place_density)      0.60
 set ::flow(setup_margin)       0.0      ;# none: setup repair aims at zero
+set ::flow(rx_reset_place)     {}       ;# u_rx_reset_sync stays where the placer put it
