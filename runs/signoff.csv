@@ -60,23 +60,23 @@ dragonera_ec-trial-fast,wire_length_um,3.08905e+06
 dragonera_ec_compact,bench_block_cycles,1026
 dragonera_ec_compact,bench_latency_samples,96
 dragonera_ec_compact,cell_area_um2,931156
-dragonera_ec_compact,clock_power,12.4697
-dragonera_ec_compact,combinational_power,6.78769
+dragonera_ec_compact,clock_power,12.4751
+dragonera_ec_compact,combinational_power,6.78772
 dragonera_ec_compact,core_area_um2,2.4201e+06
 dragonera_ec_compact,die_area_um2,2.48889e+06
 dragonera_ec_compact,excepted_endpoints,6877
 dragonera_ec_compact,exceptions,44
-dragonera_ec_compact,hold_slack_ns,0.061742
+dragonera_ec_compact,hold_slack_ns,0.061734
 dragonera_ec_compact,latency_spread_samples,0
 dragonera_ec_compact,max_delays_ns,7
 dragonera_ec_compact,period_ns,8.333
-dragonera_ec_compact,power_mw,53.7504
+dragonera_ec_compact,power_mw,53.7558
 dragonera_ec_compact,sequential_power,17.1696
 dragonera_ec_compact,setup_slack_ns,1.10508
 dragonera_ec_compact,sram_power,17.3234
 dragonera_ec_compact,synth_cells,49134
 dragonera_ec_compact,timed_endpoints,43738
-dragonera_ec_compact,wire_length_um,2.99459e+06
+dragonera_ec_compact,wire_length_um,2.99615e+06
 dragonera_ec_compact-trial,bench_block_cycles,1026
 dragonera_ec_compact-trial,bench_latency_samples,96
 dragonera_ec_compact-trial,cell_area_um2,930279
@@ -138,23 +138,23 @@ dragonera_ec_compact_density,wire_length_um,2.99575e+06
 dragonera_ec_compact_fast,bench_block_cycles,1026
 dragonera_ec_compact_fast,bench_latency_samples,96
 dragonera_ec_compact_fast,cell_area_um2,931156
-dragonera_ec_compact_fast,clock_power,13.6453
-dragonera_ec_compact_fast,combinational_power,7.46546
+dragonera_ec_compact_fast,clock_power,13.6511
+dragonera_ec_compact_fast,combinational_power,7.4655
 dragonera_ec_compact_fast,core_area_um2,2.4201e+06
 dragonera_ec_compact_fast,die_area_um2,2.48889e+06
 dragonera_ec_compact_fast,excepted_endpoints,6877
 dragonera_ec_compact_fast,exceptions,44
-dragonera_ec_compact_fast,hold_slack_ns,0.061742
+dragonera_ec_compact_fast,hold_slack_ns,0.061734
 dragonera_ec_compact_fast,latency_spread_samples,0
 dragonera_ec_compact_fast,max_delays_ns,6.3
 dragonera_ec_compact_fast,period_ns,7.576
-dragonera_ec_compact_fast,power_mw,58.9707
+dragonera_ec_compact_fast,power_mw,58.9766
 dragonera_ec_compact_fast,sequential_power,18.8047
 dragonera_ec_compact_fast,setup_slack_ns,0.348076
 dragonera_ec_compact_fast,sram_power,19.0553
 dragonera_ec_compact_fast,synth_cells,49134
 dragonera_ec_compact_fast,timed_endpoints,43738
-dragonera_ec_compact_fast,wire_length_um,2.99459e+06
+dragonera_ec_compact_fast,wire_length_um,2.99615e+06
 dragonera_ec_density,bench_block_cycles,1026
 dragonera_ec_density,bench_latency_samples,96
 dragonera_ec_density,cell_area_um2,924497
