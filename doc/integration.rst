@@ -7,12 +7,13 @@ its process monitor beside the line driver. The block routes its signals on Meta
 trees on Metal4 and Metal5, takes its supplies on TopMetal1 straps and leaves TopMetal2 to the chip.
 
 This note describes release 4.0 in its released outline, which is release 3.1's layout, and the compact
-outline that release 4.0 adds (Compact outline, below). Release 4.1, not yet released, adds the block's fill
-and the kit's density rules on both outlines (Fill and density) and the chip's TopMetal2 feed that the block
-assumes (Supplies and power grid). It also mends the block start, CLEAR and the overrun event after resets
-and the pclk logic's reset crossings, so both outlines were laid out again from RTL with the same outline,
-keep-out, SRAM places and pins (run 37). Where a figure of this note names an earlier run, it was measured
-on release 4.0's layouts and was not taken again; run 37's sign-off figures are in the README. Release 3.1 is release 2.1's RTL, with its clock
+outline that release 4.0 adds (Compact outline, below). Release 4.1 adds the block's fill and the kit's
+density rules on both outlines (Fill and density) and the chip's TopMetal2 feed that the block assumes
+(Supplies and power grid). It also mends the block start, CLEAR and the overrun event after resets, the pclk
+logic's reset crossings, a sample at the 12-cycle spacing limit and the overrun crossing, so both outlines
+were laid out again from RTL with the same outline, keep-out, SRAM places and pins (run 38). Where a figure
+of this note names an earlier run, it was measured on release 4.0's layouts and was not taken again; the
+sign-off figures of release 4.1's layouts are in the README. Release 3.1 is release 2.1's RTL, with its clock
 gates and spare cells, laid out again in release 3.0 to close at 132 MHz, and the one layout is signed off at
 two speed grades. Release 3.1 corrected only the testbench, so its views are release 3.0's. Release 2.0 recovered power
 by clock gating and has the function of release 1.1 at its ports in every cycle, and releases 2.1 and 3.0

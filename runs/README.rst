@@ -313,3 +313,20 @@ SRAMs.
      - 0
      - 0
      - 931,426 and 931,446
+   * - `38 <38_overrun_mends.rst>`_ overrun spacing and crossing mends; five layouts from RTL, layout C (released) and E (compact) kept
+     - sign-off figure checks with ``--record`` at both grades; layout A released in full, SIGNOFF PASS
+     - released 0.973 and 0.216, compact 1.105 and 0.348 (layout C)
+     - 0
+     - released 0.041, compact 0.062
+     - 0
+     - not run (layout A: 0)
+     - 928,312 and 931,156
+   * - `39 <39_release_4_1.rst>`_ release 4.1 from clean checkouts, release bars
+     - SIGNOFF PASS at both grades on the released outline, own checks pass
+     - released 0.973 and 0.216
+     - 0
+     - released 0.041
+     - 0
+     - 0
+     - 928,312
+

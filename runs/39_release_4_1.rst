@@ -1,0 +1,52 @@
+=====================================================
+39 Release 4.1 from a clean checkout
+=====================================================
+
+Run 39 rebuilds release 4.1's layouts from clean clones of the repository, each with an empty build folder,
+and signs them off with the release bars at both grades, the two configurations of an outline side by side
+at six threads and the outlines one after the other::
+
+    git clone ... && ln -s /var/cache/... build            # empty build folder
+    make final fill THREADS=4 [OUTLINE=compact]
+    make signoff SIGNOFF_ARGS=--release THREADS=4 [OUTLINE=compact] SIGNOFF_THREADS=6
+    make handoff
+
+The lines of both logs and of the own checks are in ``runs/39_signoff_excerpt.txt``.
+
+Released outline
+----------------
+
+The clone of commit 8a4d02d built the released outline's layout C of run 38 again, with the same final DEF
+(MD5 0f19c5d25d96317fc577262eee2c2871) and filled DEF (d9581eac599e2cadac7d22e52bf40aa7). Sign-off took 43
+minutes for both grades, the own checks 17 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - verdict
+     - SIGNOFF PASS, 30 checks, release bars
+     - SIGNOFF PASS, 30 checks, release bars
+   * - setup, func and capture; shift
+     - +0.973 ns; +3.341 ns
+     - +0.216 ns; +2.641 ns
+   * - hold, fast corner
+     - +0.041 ns
+     - +0.041 ns
+   * - power
+     - 54.487 mW (limit 63.081)
+     - 59.786 mW (limit 69.389)
+   * - static IR drop, VDD and VSS
+     - 0.067%, 0.039%
+     - 0.069%, 0.041%
+   * - record
+     - every figure within 2% of run 38's
+     - the same
+   * - own checks
+     - PASS at both grades
+     -
+
+The commits after 8a4d02d leave the released outline's flow as it was or move nothing on it: at commit
+7b8458b the working build folder built the same final DEF again.

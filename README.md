@@ -9,10 +9,13 @@ SRAMs, four clocks (sym_clk, rx_clk, pclk, scan_clk) and three modes (func, shif
 two speed grades: the standard grade with sym_clk at 120 MHz and a 6 MS/s upstream grid, and the fast grade
 with sym_clk at 132 MHz and 6.6 MS/s.
 
-![Final layout of release 4.1, released outline (run 37): SRAMs named, units shaded, spare groups black, routing and fill not drawn](runs/layout.png)
+![Final layout of release 4.1, released outline (run 38, layout C): SRAMs named, units shaded, spare groups black, routing and fill not drawn](runs/layout.png)
 
-**Status: release 4.1, signed off with the release bars on new layouts of both outlines at both grades (runs 36 and 37); not released from a clean checkout.**
-Release 4.1 mends five faults of release 4.0, found after its release, and adds the fill, density and
+**Status: release 4.1. The released outline is released: `make signoff SIGNOFF_ARGS=--release THREADS=4` from a
+clean checkout of commit 8a4d02d with an empty build folder gave SIGNOFF PASS at both grades and passed every
+own check (run 39). The compact outline's layout (run 38, layout E) passes sign-off's figure checks at both grades and
+`make check-spares`; its release run from a clean checkout had not ended at this commit (Open items).**
+Release 4.1 mends seven faults of release 4.0, found after its release, and adds the fill, density and
 supply-feed work of runs 31 to 35:
 
 - The first block after a sym reset, and after power-up with `sym_rst_n` released after `rx_rst_n`, starts at
@@ -22,6 +25,11 @@ supply-feed work of runs 31 to 35:
   bin pass ends. It stayed 1 for good, or fell with no clear performed.
 - The refusals between two ADC samples taken are one overrun event, so two refusals on consecutive rx_clk
   cycles can no longer both vanish in the crossing into pclk.
+- A sample exactly 12 rx_clk cycles after the last sample taken is taken and answered, as the schedule
+  chapter has it. It was refused.
+- Two overrun events two rx_clk cycles apart (a refusal, a sample taken and a refusal) are both counted at
+  both grades, because the overrun crossing into pclk changes its toggle at most once every four rx_clk
+  cycles. Both could vanish at the fast grade.
 - The pclk logic takes every value that another reset can clear as a whole: the snapshot and the readback
   request across an APB reset, and the status events, counters, BUSY_MAX and read data across a sym or rx
   reset (clocking chapter, Resets). `make check-reset-crossings` lists each such crossing with its reason.
@@ -29,7 +37,9 @@ supply-feed work of runs 31 to 35:
   `make check-scan-en` also times its hold side at the chains at both corners.
 
 The RTL changed in `ec_seq_start`, `ec_seq`, `ec_ups_rx`, `ec_apb` and `ec_sync_event`, so both outlines
-were laid out again from RTL with release 4.0's floorplans, flow and spare tables, then filled (run 37).
+were laid out again from RTL with release 4.0's floorplans, flow and spare tables, then filled: run 37 for the
+first five mends, and run 38 for all seven. The pclk region now leaves out the overrun crossing's source
+registers as well as the event toggles.
 The ports differ from release 1.1's, and from release 4.0's, only in the cases listed under Function at the
 ports below. The layouts of release 4.0 are no longer built by this checkout: release 4.0 is rebuilt from its
 commit. The metal-only ECO trial (`eco/trial/`, the trial configurations) is not needed by the new layouts and
@@ -55,7 +65,7 @@ The metal-only ECO stage's trial change, written onto the compact layout's own s
 at both grades by the compact twins of the trial configurations (run 29). DRC's density rules were not run,
 and IR drop was taken with each rail fed at its TopMetal1 pins.
 
-![Final layout of release 4.1, compact outline (run 37), at the same scale](runs/layout_compact.png)
+![Final layout of release 4.1, compact outline (run 38, layout C), at the same scale](runs/layout_compact.png)
 
 **RTL freeze.** The released outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of
 2,063.5 x 1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization, the requirements' figure
@@ -64,7 +74,7 @@ at RTL freeze. Releases 2.0 to 3.1 keep it for pin compatibility, and their plac
 releases 3.0, 3.1 and 4.0 keep it unchanged. The compact outline's utilization target is its own sizing,
 67.5% placed, derived from its die goal in the floorplan note; each outline's check reads its own target.
 A later RTL change needs a reason from a report, a review or a failing test. Release 4.1 changes it for the
-five faults above, each with a failing test or the reset-crossing report (run 36).
+seven faults above, each with a failing test or the reset-crossing report (runs 36 and 38).
 
 ## Releases
 
@@ -77,6 +87,7 @@ five faults above, each with a failing test or the reset-crossing report (run 36
 | 3.0 | b77e257 | run 23 (`runs/23_release_3_0.rst`); run 22 with `--record` and the extra DRC rules | a fast grade at 132 MHz beside the standard grade, one layout signed off at both, with 2.1's RTL, pins and outline |
 | 3.1 | a0319a4 | run 26 (`runs/26_release_3_1.rst`); run 25 with `--record` | release 3.0's layout with the testbench's block phase corrected, both grades signed off |
 | 4.0 | 071becc | run 30 (`runs/30_release_4_0.rst`); run 28 with `--record` | a compact outline in 80% of the die beside the released one, both signed off at both grades |
+| 4.1 | 8a4d02d (released outline) | run 39 (`runs/39_release_4_1.rst`); run 38 with `--record` | seven mends of release 4.0's function, fill and density, both outlines laid out again from RTL |
 
 Release 4.0 is rebuilt and signed off from its commit with
 
@@ -92,8 +103,9 @@ SIGNOFF PASS and every own check passes. `make signoff-standard` and `make signo
 Run the two outlines one after the other, so that no more than two sign-offs run at once. Commits after
 071becc change only documents and run records.
 
-Release 4.1's layouts are built and signed off from the current commit with the same commands; `make signoff`
-builds the filled layout as well, which the configurations read.
+Release 4.1 is rebuilt and signed off from its commit with the same commands and `THREADS=4`, the thread
+count at which its layouts were made; the flow gives the same layout again only at the same count.
+`make signoff` builds the filled layout as well, which the configurations read.
 
 Releases 1.0 to 3.1 are rebuilt exactly from their own commits with `make signoff SIGNOFF_ARGS=--release`
 and `make handoff`:
@@ -137,36 +149,37 @@ for the released outline (`flow/pins_release_1_1.csv`) and the compact outline's
 
 ## Targets
 
-Release 4.1's figures were measured on the new layouts of run 37, built from commit 10e4878's RTL (the
-same at every later commit), by sign-off with `--record` on both outlines and the own checks at both grades.
-Both outlines were then signed off with the release bars at both grades, the released outline at commit
-0505906 and the compact one at commit 92bde77, with the same figures. Where one value is given in a column pair, it holds
+Release 4.1's released figures come from the release run (run 39), which built the layouts of run 38 (layout C)
+again from a clean checkout of commit 8a4d02d, with the same final DEF, and signed them off with the release bars
+and the own checks at both grades. The compact figures come from run 38 in the working build folder: sign-off's
+figure checks with `--record` on layout E, and the own checks at both grades and `make report-gating` on
+layout C, from which layout E differs only by three cells of `u_rx_reset_sync` and their 11 nets. Where one value is given in a column pair, it holds
 at both grades. Each outline's utilization is judged against its own target: 53% at RTL freeze for the
 released outline, as the requirements set it, and 67.5% for the compact one, derived from its die goal.
 
 | Target (slow corner 1.08 V, 125 C, with OCV) | Limit | Released, standard | Released, fast | Compact, standard | Compact, fast |
 |---|---|---|---|---|---|
-| Clocks | standard: sym_clk 120 MHz, rx_clk 96 MHz; fast: 132 MHz, 105.6 MHz; pclk 50 MHz, scan_clk 25 MHz | setup +0.994 ns in func and capture, +2.665 ns in shift | +0.237 ns | +0.953 ns, +3.605 ns | +0.196 ns, +2.905 ns |
-| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.049 ns (fast corner) | | +0.047 ns (fast corner) | |
-| Bound on crossings, resets and idle ports | 7.0 ns standard, 6.3 ns fast | sign-off `constrained` and `slack` pass; reset recovery slack 2.719 ns | the same at 6.3 ns, 2.019 ns | the same; 4.071 ns | the same at 6.3 ns, 3.371 ns |
+| Clocks | standard: sym_clk 120 MHz, rx_clk 96 MHz; fast: 132 MHz, 105.6 MHz; pclk 50 MHz, scan_clk 25 MHz | setup +0.973 ns in func and capture, +3.341 ns in shift | +0.216 ns, +2.641 ns | +1.105 ns, +2.902 ns | +0.348 ns, +2.202 ns |
+| Hold, slow and fast corner | 0 ns with 50 ps uncertainty | +0.041 ns (fast corner) | | +0.062 ns (fast corner) | |
+| Bound on crossings, resets and idle ports | 7.0 ns standard, 6.3 ns fast | sign-off `constrained` and `slack` pass; reset recovery slack 2.041 ns | the same at 6.3 ns, 1.341 ns | `constrained` and `slack` pass; 3.716 ns | the same at 6.3 ns, 3.016 ns |
 | Setup uncertainty, port budgets | 250 ps sym_clk, 310 ps rx_clk, hold 50 ps; tx 3.3 ns, adc 5.7 ns in, us 4.7 ns out, APB 9 ns | sign-off `sdc` and `slack` pass | | the same | |
-| Utilization | 53% released (RTL freeze), 67.5% compact | 53.9% placed, 55.7% final | | 67.6% placed, 69.8% final | |
+| Utilization | 53% released (RTL freeze), 67.5% compact | 53.9% placed, 56.0% final | | 67.5% placed, 70.4% final | |
 | Outline | die at most 3,112,000 um2; compact at most 2,488,914 um2 | 2,083.68 x 1,493.10 um, 3,111,143 um2 | | 1,870.56 x 1,330.56 um, 2,488,892 um2 | |
 | Pins | release 1.1's edges, stretches and layers | 159 of 159 as in release 1.1's table | | 159 of 159 as in the compact table | |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.527 ns (sym tree, sym_clk in func) | | 2.475 ns | |
-| Skew | at most 0.6 ns per domain and mode | 0.430 ns (sym), 0.216 ns (rx), 0.028 ns (pclk) | | 0.431 ns, 0.256 ns, 0.069 ns | |
-| Clock-gating setup and hold | met in func and capture at both corners | +2.939 ns setup, +0.239 ns hold | +2.182 ns, +0.239 ns | +3.013 ns setup, +0.282 ns hold | +2.256 ns, +0.282 ns |
-| Coefficient read | no cell between u_coef and its capture registers, its clock no later than theirs | A_CLK 2.179 ns, registers 2.338 to 2.376 ns, setup +1.019 ns | +0.262 ns | A_CLK 2.064 ns, registers 2.290 to 2.319 ns, setup +1.137 ns | +0.380 ns |
-| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 999, 1 rx of 92, 1 pclk of 358, the 140 spare flops included | | the same | |
-| Spare groups | every register within 200 um of a group on its clock, three pclk groups by u_apb | 70 groups, 6,360 of 6,360 registers in reach | | 70 groups from the compact table, 6,360 of 6,360 registers in reach | |
-| scan_en against the test sequence | 5.0 ns in shift, three sym_clk periods in capture; hold at the chains at both corners | 3.105 ns over 6,585 pins; hold margin 18.372 ns (fall) and 18.830 ns (rise) | | 2.761 ns; 18.318 ns and 18.703 ns | |
-| Static IR drop, fed at the chip's TopMetal2 crossings | at most 3% per rail | 0.061% VDD, 0.053% VSS | 0.062%, 0.057% | 0.100%, 0.050% | 0.110%, 0.055% |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.496 ns (sym tree, sym_clk in func) | | 2.360 ns | |
+| Skew | at most 0.6 ns per domain and mode | 0.406 ns (sym), 0.207 ns (rx), 0.024 ns (pclk) | | 0.354 ns, 0.196 ns, 0.056 ns | |
+| Clock-gating setup and hold | met in func and capture at both corners | +4.887 ns setup, +0.213 ns hold | +4.130 ns, +0.213 ns | +5.093 ns setup, +0.248 ns hold | +4.336 ns, +0.248 ns |
+| Coefficient read | no cell between u_coef and its capture registers, its clock no later than theirs | A_CLK 2.100 ns, registers 2.332 to 2.356 ns, setup +1.096 ns | +0.339 ns | A_CLK 2.011 ns, registers 2.269 to 2.294 ns, setup +1.108 ns | +0.351 ns |
+| Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 999, 1 rx of 95, 1 pclk of 358, the 140 spare flops included | | the same | |
+| Spare groups | every register within 200 um of a group on its clock, three pclk groups by u_apb | 70 groups, 6,363 of 6,363 registers in reach | | 70 groups from the compact table, 6,363 of 6,363 registers in reach (layout E) | |
+| scan_en against the test sequence | 5.0 ns in shift, three sym_clk periods in capture; hold at the chains at both corners | 2.720 ns over 6,588 pins; hold margin 18.341 ns (fall) and 18.800 ns (rise) | | 2.865 ns; 18.451 ns and 18.908 ns | |
+| Static IR drop, fed at the chip's TopMetal2 crossings | at most 3% per rail | 0.067% VDD, 0.039% VSS | 0.069%, 0.041% | not run | not run |
 | Block period, latency | 1,026 cycles and 96 samples exactly | 1,026, 96, spread 0 | the same | the same | the same |
 | Function at the ports | release 1.1's in every cycle, except the mends below | lockstep on the RTL (8 seeds) and the final netlist (3 seeds) against release 1.1 with the mends | the same at 7.576 ns | final netlist, 3 seeds | the same at 7.576 ns |
-| Power | standard at most 63.08 mW, fast at most 69.39 mW; compact at most 54.461 and 59.777 mW (release 3.1's) | 54.73 mW: registers 17.06, clock tree 13.63, SRAMs 17.33, logic 6.71 | 60.05 mW: 18.69, 14.93, 19.06, 7.38 | 54.17 mW: 17.26, 12.73, 17.33, 6.86 | 59.43 mW: 18.90, 13.93, 19.06, 7.54 |
-| Size | about 31,000 placed cells | 49,320 synthesized cells (2,240 spare), cell area 931,426 um2 | | the same netlist, cell area 931,446 um2 | |
-| Testbench | twelve runs, coverage 90%, mutants 26 of 30 and 14 of 20 | all pass; lines 98.2%, branches 96.0%; mutants 27 of 30, 17 of 20 | the same | lines 98.3%, branches 96.2%; the same | the same |
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars |
+| Power | standard at most 63.08 mW, fast at most 69.39 mW; compact at most 54.461 and 59.777 mW (release 3.1's) | 54.49 mW: registers 17.13, clock tree 13.29, SRAMs 17.32, logic 6.74 | 59.79 mW: 18.76, 14.56, 19.05, 7.42 | 53.76 mW: 17.17, 12.48, 17.32, 6.79 | 58.98 mW: 18.81, 13.65, 19.06, 7.47 |
+| Size | about 31,000 placed cells | 49,134 synthesized cells (2,240 spare), cell area 928,312 um2 | | the same netlist, cell area 931,156 um2 | |
+| Testbench | twelve runs, coverage 90%, mutants 26 of 30 and 14 of 20 | all pass; lines 98.35%, branches 96.21%; mutants 27 of 30, 17 of 20 | the same | the same (run 38) | the same |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, release bars (run 39) | SIGNOFF PASS, release bars (run 39) | figure checks pass (run 38); release run not ended | figure checks pass (run 38); release run not ended |
 
 Function at the ports differs from release 1.1's, and from release 4.0's, in these cases alone, which the
 lockstep check ports to release 1.1's RTL (`tests/lockstep/mends.patch`):
@@ -176,6 +189,10 @@ lockstep check ports to release 1.1's RTL (`tests/lockstep/mends.patch`):
 - A CLEAR that meets a sym reset is performed by the first block after initialisation, and CTRL.CLEAR falls
   after its bin pass. It used to stay 1, or to fall with no clear.
 - The refusals between two samples taken count as one overrun event.
+- A sample exactly 12 rx_clk cycles after the last sample taken is taken, answered and counted, so the next
+  sample fewer than 12 cycles after it is refused. Release 1.1 refused it.
+- Two overrun events two rx_clk cycles apart are both counted, and the second takes two rx_clk cycles more
+  to reach STATUS and OVERRUN_COUNT.
 - A readback takes one more pclk cycle from the COEF_SEL write, and COEF_STATUS reads BUSY from the write on.
   After a sym reset the readback registers read 0 within three pclk cycles, not at once.
 - A snapshot whose edge comes less than one pclk cycle before a pclk reset takes the reset values, and events
@@ -185,8 +202,8 @@ Release 4.0's figures are in run 30's record, release 3.0's in run 23's.
 
 ### Fill and density (runs 32 to 34, release 4.0's layouts)
 
-The fill stage runs on the new layouts as it did on release 4.0's (run 37: 759,017 metal fill shapes and
-200,349 fill obstructions on the released outline, and `check-fill` and `check-fill-routed` pass on both
+The fill stage runs on the new layouts as it did on release 4.0's (run 38: 755,564 metal fill shapes and
+200,387 fill obstructions on the released outline, and `check-fill` and `check-fill-routed` pass on both
 outlines). The density figures below were measured on release 4.0's filled layouts and were not taken again.
 
 | Figure | Limit | Released, standard | Released, fast | Compact, standard | Compact, fast |
@@ -204,11 +221,10 @@ Sign-off judges timing and power without the fill, since its extraction does not
 
 Release 4.1:
 
-- Release 4.1 has not been released: no run from a clean checkout with an empty build folder was made.
-  Its layouts were built in the working build folder, whose stages are redone when their inputs' content
-  changes, from the committed RTL, and signed off there (run 37). A release run takes about three and a
-  half hours: each sign-off pair takes 40 to 60 minutes, most of it the kit's extra DRC rules on the filled
-  GDS.
+- The compact outline's release run from a clean checkout (run 39) had not ended at this commit, so the
+  compact outline is not yet signed off with all checks on its layout E.
+- A release run takes about two and a half hours on this machine: each sign-off pair takes 50 to 60
+  minutes, most of it the kit's extra DRC rules on the filled GDS, and the layouts about 15 minutes.
 - The density configurations (`signoff/dragonera_ec_density.toml`, `..._compact_density.toml`) and the
   one-edge bound (`make signoff-edge`) were not run on the new layouts; their figures are release 4.0's
   (runs 32 to 34). TopMetal2's global density (TM2.c) stays open in both, since the block draws no
@@ -218,7 +234,7 @@ Release 4.1:
   layouts. On release 4.0's compact layout the fill drawn as grounded metal left 9 and 4 uW of the power
   goals (run 33); the new compact layout draws 54.167 and 59.430 mW without fill, 15 uW more at the standard
   grade than release 4.0's.
-- Sign-off's mutant draw changed with the RTL. Mutants 19, 21, 25, 90, 102 and 109 survive at both grades
+- Mutants 19, 21, 25, 90, 102 and 109 survive at both grades
   (27 of 30 and 17 of 20 caught). 19 is the reciprocal's clamp, which no input reaches (release 4.0's 18), and
   21 is u_xdl's memory enable under scan_en (release 4.0's 21). 102 and 109 are the mutations that
   `make check-mutant-proofs` proves change no output of their units (release 4.0's 101 and 107). 25 holds
@@ -234,6 +250,10 @@ Release 4.1:
   matches no crossing there. Four of its 21 entries cover the sym datapath's registers by unit with one
   reason (initialisation rewrites the memory regions and each pass reloads its registers); those registers
   were not read one by one.
+- The overrun crossing's margin for setup, hold and jitter (clocking chapter, Crossings) is derived from the
+  crossing bound and the flop's Liberty figures; no simulation with delays shows it.
+- The bench's twelve runs take about 55 s in all, over the 40 s that sign-off advises (45 s before the
+  overrun checks).
 - The bench's `scan` run lowers scan_en 2 to 39 ns into cycle 0, wider than the test-control note's 20 to 35
   ns, and ends test mode with a pclk reset alone, where the note now asks for all three resets; the lockstep
   bench does the same. Both still pass.
@@ -242,11 +262,15 @@ Release 4.1:
 
 Earlier releases:
 
-- The compact outline's power fits release 3.1's figures with 0.29 and 0.35 mW to spare in release 4.1 (54.17
-  and 59.43 mW, run 37), and only at the placement density of 0.75. A compact layout placed at the released
-  0.60 drew 55.34 mW (run 28).
-- Release 4.1's fast grade closes with +0.237 ns (released) and +0.196 ns (compact) of setup, against +0.333
-  and +0.325 ns in release 4.0, on the same flow and floorplans (run 37).
+- The compact outline's power fits release 3.1's figures with 0.71 and 0.80 mW to spare in release 4.1 (53.76
+  and 58.98 mW, run 38), and only at the placement density of 0.75. A compact layout placed at the released
+  0.60 drew 55.34 mW (run 28), and two of run 38's compact layouts missed the goals by 0.19 to 0.24 mW.
+- The compact outline's fast-grade setup binds on one path in u_bin's datapath (`g_flags[8].imaginary` into
+  `u_error_mul.partial_low[24]`), whose slack moved between -0.352 and +0.348 ns over run 38's layouts of the
+  same floorplan. The compact placer also draws `u_rx_reset_sync` out of the rx spare groups' reach, so the
+  ECO stage moves it after routing (run 38).
+- Release 4.1's fast grade closes with +0.216 ns of setup on the released outline, against +0.333 ns in
+  release 4.0, on the same flow and floorplan (run 38).
 - The compact pclk region leaves part of its 240 um square empty, since it keeps other cells out and u_apb
   needs about a third of it. A smaller region was tried with a wider corridor and not kept (run 28).
 - The compact trial's layout was checked by both of its configurations and by the own checks that do not
