@@ -315,7 +315,7 @@ OpenROAD flow scripts under `$FLOW_HOME`, and the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor, the `apb` run's four bad copies of the design, the `converge` run's late-clear copy and two bad copies of the bench at both grades, the lockstep check against release 1.1's RTL with the later mends at both grades' periods, the reset-crossing check and its bad inputs, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout, the compact configurations' lock and design checks, and the floorplan and scan check on the compact outline's placed layout |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the fast configuration's lock, design and bench checks, the CTRL.CLEAR monitor, the `apb` run's four bad copies of the design and its copy with a stuck held overrun pulse, the `converge` run's late-clear copy and two bad copies of the bench at both grades, the lockstep check against release 1.1's RTL with the later mends at both grades' periods, the reset-crossing check and its bad inputs, the flow through placement, the spare count and the cell models' check on the synthesized netlist, equivalence, the early sign-off and the floorplan and scan check on the placed layout, the compact configurations' lock and design checks, and the floorplan and scan check on the compact outline's placed layout |
 | `make final` | RTL to GDS, each stage redone only when its inputs' content changes; every target takes `OUTLINE=compact` for the compact outline (`build/compact`) |
 | `make groute` | a global route of the tree's database with its congestion report and timing, to judge a floorplan before detailed routing |
 | `make report-bands` | the placed cells' fill of each band between the macro rows |
