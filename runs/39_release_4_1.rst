@@ -44,9 +44,9 @@ minutes for both grades, the own checks 17 more.
    * - record
      - every figure within 2% of run 38's
      - the same
-   * - own checks
-     - PASS at both grades
+   * - own checks; ``make handoff``
+     - PASS at both grades; PASS (LEF with 159 of 159 pins as in release 1.1's table, Liberty and grade checks)
      -
 
-The commits after 8a4d02d leave the released outline's flow as it was or move nothing on it: at commit
-7b8458b the working build folder built the same final DEF again.
+The commits after 8a4d02d leave the released outline's flow as it was or move nothing on it: with the flow
+of commit 7b8458b the working build folder built the same final and filled DEF again.
