@@ -50,3 +50,45 @@ minutes for both grades, the own checks 17 more.
 
 The commits after 8a4d02d leave the released outline's flow as it was or move nothing on it: with the flow
 of commit 7b8458b the working build folder built the same final and filled DEF again.
+
+Compact outline
+---------------
+
+The clone of commit 7b8458b built the compact outline's layout E of run 38 again, with the same final DEF
+(MD5 373df9b7fe44588ee9573283496ae1c7) and filled DEF (b1f706ae337020b0a77eb0ab6869790f). It was then brought
+to commit 31f110d, which adds only layout E's recorded figures, and signed off there; no stage was redone.
+Sign-off took 44 minutes for both grades, the own checks 17 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - verdict
+     - SIGNOFF PASS, 30 checks, release bars
+     - SIGNOFF PASS, 30 checks, release bars
+   * - setup, func and capture; shift
+     - +1.105 ns; +2.902 ns
+     - +0.348 ns; +2.202 ns
+   * - hold, fast corner
+     - +0.062 ns
+     - +0.062 ns
+   * - power (goal)
+     - 53.756 mW (54.461)
+     - 58.977 mW (59.777)
+   * - static IR drop, VDD and VSS
+     - 0.047%, 0.042%
+     - 0.052%, 0.046%
+   * - record
+     - every figure within 2% of run 38's
+     - the same
+   * - own checks
+     - PASS at both grades, check-spares with 6,363 of 6,363 registers in reach
+     -
+
+Not run
+-------
+
+- The density configurations, the fill-aware view, ``make fill-extraction``, the one-edge bound and the
+  metal-only ECO trial on release 4.1's layouts.

@@ -322,11 +322,11 @@ SRAMs.
      - not run (layout A: 0)
      - 928,312 and 931,156
    * - `39 <39_release_4_1.rst>`_ release 4.1 from clean checkouts, release bars
-     - SIGNOFF PASS at both grades on the released outline, own checks pass
-     - released 0.973 and 0.216
+     - SIGNOFF PASS at both grades on both outlines, own checks pass
+     - released 0.973 and 0.216, compact 1.105 and 0.348
      - 0
-     - released 0.041
+     - released 0.041, compact 0.062
      - 0
      - 0
-     - 928,312
+     - 928,312 and 931,156
 

@@ -11,10 +11,9 @@ with sym_clk at 132 MHz and 6.6 MS/s.
 
 ![Final layout of release 4.1, released outline (run 38, layout C): SRAMs named, units shaded, spare groups black, routing and fill not drawn](runs/layout.png)
 
-**Status: release 4.1. The released outline is released: `make signoff SIGNOFF_ARGS=--release THREADS=4` from a
-clean checkout of commit 8a4d02d with an empty build folder gave SIGNOFF PASS at both grades and passed every
-own check (run 39). The compact outline's layout (run 38, layout E) passes sign-off's figure checks at both grades and
-`make check-spares`; its release run from a clean checkout had not ended at this commit (Open items).**
+**Status: release 4.1, released. `make signoff SIGNOFF_ARGS=--release THREADS=4` from clean checkouts with
+empty build folders gave SIGNOFF PASS at both grades on both outlines, and every own check passed: the
+released outline at commit 8a4d02d and the compact outline at commit 31f110d (run 39).**
 Release 4.1 mends seven faults of release 4.0, found after its release, and adds the fill, density and
 supply-feed work of runs 31 to 35:
 
@@ -65,7 +64,7 @@ The metal-only ECO stage's trial change, written onto the compact layout's own s
 at both grades by the compact twins of the trial configurations (run 29). DRC's density rules were not run,
 and IR drop was taken with each rail fed at its TopMetal1 pins.
 
-![Final layout of release 4.1, compact outline (run 38, layout C), at the same scale](runs/layout_compact.png)
+![Final layout of release 4.1, compact outline (run 38, layout E), at the same scale](runs/layout_compact.png)
 
 **RTL freeze.** The released outline was fixed at release 1.0's RTL freeze (commit b30e20d): a core of
 2,063.5 x 1,470.4 um and a die of 2,083.7 x 1,493.1 um, sized at 53% utilization, the requirements' figure
@@ -87,7 +86,7 @@ seven faults above, each with a failing test or the reset-crossing report (runs 
 | 3.0 | b77e257 | run 23 (`runs/23_release_3_0.rst`); run 22 with `--record` and the extra DRC rules | a fast grade at 132 MHz beside the standard grade, one layout signed off at both, with 2.1's RTL, pins and outline |
 | 3.1 | a0319a4 | run 26 (`runs/26_release_3_1.rst`); run 25 with `--record` | release 3.0's layout with the testbench's block phase corrected, both grades signed off |
 | 4.0 | 071becc | run 30 (`runs/30_release_4_0.rst`); run 28 with `--record` | a compact outline in 80% of the die beside the released one, both signed off at both grades |
-| 4.1 | 8a4d02d (released outline) | run 39 (`runs/39_release_4_1.rst`); run 38 with `--record` | seven mends of release 4.0's function, fill and density, both outlines laid out again from RTL |
+| 4.1 | 8a4d02d (released outline), 31f110d (compact) | run 39 (`runs/39_release_4_1.rst`); run 38 with `--record` | seven mends of release 4.0's function, fill and density, both outlines laid out again from RTL |
 
 Release 4.0 is rebuilt and signed off from its commit with
 
@@ -103,8 +102,10 @@ SIGNOFF PASS and every own check passes. `make signoff-standard` and `make signo
 Run the two outlines one after the other, so that no more than two sign-offs run at once. Commits after
 071becc change only documents and run records.
 
-Release 4.1 is rebuilt and signed off from its commit with the same commands and `THREADS=4`, the thread
-count at which its layouts were made; the flow gives the same layout again only at the same count.
+Release 4.1 is rebuilt and signed off from commit 31f110d with the same commands and `THREADS=4`, the
+thread count at which its layouts were made; the flow gives the same layout again only at the same count.
+The released outline was released from commit 8a4d02d, and commit 31f110d's flow builds the same final DEF
+for it. Commits after 31f110d change only documents and run records.
 `make signoff` builds the filled layout as well, which the configurations read.
 
 Releases 1.0 to 3.1 are rebuilt exactly from their own commits with `make signoff SIGNOFF_ARGS=--release`
@@ -149,11 +150,10 @@ for the released outline (`flow/pins_release_1_1.csv`) and the compact outline's
 
 ## Targets
 
-Release 4.1's released figures come from the release run (run 39), which built the layouts of run 38 (layout C)
-again from a clean checkout of commit 8a4d02d, with the same final DEF, and signed them off with the release bars
-and the own checks at both grades. The compact figures come from run 38 in the working build folder: sign-off's
-figure checks with `--record` on layout E, and the own checks at both grades and `make report-gating` on
-layout C, from which layout E differs only by three cells of `u_rx_reset_sync` and their 11 nets. Where one value is given in a column pair, it holds
+Release 4.1's figures come from the release run (run 39), which built run 38's layouts (layout C on the
+released outline, layout E on the compact one) again from clean checkouts, with the same final DEFs, and
+signed them off with the release bars and the own checks at both grades; the clock-gating figures come from
+`make report-gating` on the same layouts. Where one value is given in a column pair, it holds
 at both grades. Each outline's utilization is judged against its own target: 53% at RTL freeze for the
 released outline, as the requirements set it, and 67.5% for the compact one, derived from its die goal.
 
@@ -166,20 +166,20 @@ released outline, as the requirements set it, and 67.5% for the compact one, der
 | Utilization | 53% released (RTL freeze), 67.5% compact | 53.9% placed, 56.0% final | | 67.5% placed, 70.4% final | |
 | Outline | die at most 3,112,000 um2; compact at most 2,488,914 um2 | 2,083.68 x 1,493.10 um, 3,111,143 um2 | | 1,870.56 x 1,330.56 um, 2,488,892 um2 | |
 | Pins | release 1.1's edges, stretches and layers | 159 of 159 as in release 1.1's table | | 159 of 159 as in the compact table | |
-| Insertion delay | at most 2.7 ns per clock and mode | 2.496 ns (sym tree, sym_clk in func) | | 2.360 ns | |
-| Skew | at most 0.6 ns per domain and mode | 0.406 ns (sym), 0.207 ns (rx), 0.024 ns (pclk) | | 0.354 ns, 0.196 ns, 0.056 ns | |
+| Insertion delay | at most 2.7 ns per clock and mode | 2.496 ns (sym tree, sym_clk in func) | | 2.362 ns | |
+| Skew | at most 0.6 ns per domain and mode | 0.406 ns (sym), 0.207 ns (rx), 0.024 ns (pclk) | | 0.355 ns, 0.201 ns, 0.056 ns | |
 | Clock-gating setup and hold | met in func and capture at both corners | +4.887 ns setup, +0.213 ns hold | +4.130 ns, +0.213 ns | +5.093 ns setup, +0.248 ns hold | +4.336 ns, +0.248 ns |
-| Coefficient read | no cell between u_coef and its capture registers, its clock no later than theirs | A_CLK 2.100 ns, registers 2.332 to 2.356 ns, setup +1.096 ns | +0.339 ns | A_CLK 2.011 ns, registers 2.269 to 2.294 ns, setup +1.108 ns | +0.351 ns |
+| Coefficient read | no cell between u_coef and its capture registers, its clock no later than theirs | A_CLK 2.100 ns, registers 2.332 to 2.356 ns, setup +1.096 ns | +0.339 ns | A_CLK 2.011 ns, registers 2.269 to 2.295 ns, setup +1.108 ns | +0.351 ns |
 | Scan chains | 8, none crossing a domain, within 5% per domain | 6 sym of 999, 1 rx of 95, 1 pclk of 358, the 140 spare flops included | | the same | |
-| Spare groups | every register within 200 um of a group on its clock, three pclk groups by u_apb | 70 groups, 6,363 of 6,363 registers in reach | | 70 groups from the compact table, 6,363 of 6,363 registers in reach (layout E) | |
+| Spare groups | every register within 200 um of a group on its clock, three pclk groups by u_apb | 70 groups, 6,363 of 6,363 registers in reach | | 70 groups from the compact table, 6,363 of 6,363 registers in reach | |
 | scan_en against the test sequence | 5.0 ns in shift, three sym_clk periods in capture; hold at the chains at both corners | 2.720 ns over 6,588 pins; hold margin 18.341 ns (fall) and 18.800 ns (rise) | | 2.865 ns; 18.451 ns and 18.908 ns | |
-| Static IR drop, fed at the chip's TopMetal2 crossings | at most 3% per rail | 0.067% VDD, 0.039% VSS | 0.069%, 0.041% | not run | not run |
+| Static IR drop, fed at the chip's TopMetal2 crossings | at most 3% per rail | 0.067% VDD, 0.039% VSS | 0.069%, 0.041% | 0.047%, 0.042% | 0.052%, 0.046% |
 | Block period, latency | 1,026 cycles and 96 samples exactly | 1,026, 96, spread 0 | the same | the same | the same |
 | Function at the ports | release 1.1's in every cycle, except the mends below | lockstep on the RTL (8 seeds) and the final netlist (3 seeds) against release 1.1 with the mends | the same at 7.576 ns | final netlist, 3 seeds | the same at 7.576 ns |
 | Power | standard at most 63.08 mW, fast at most 69.39 mW; compact at most 54.461 and 59.777 mW (release 3.1's) | 54.49 mW: registers 17.13, clock tree 13.29, SRAMs 17.32, logic 6.74 | 59.79 mW: 18.76, 14.56, 19.05, 7.42 | 53.76 mW: 17.17, 12.48, 17.32, 6.79 | 58.98 mW: 18.81, 13.65, 19.06, 7.47 |
 | Size | about 31,000 placed cells | 49,134 synthesized cells (2,240 spare), cell area 928,312 um2 | | the same netlist, cell area 931,156 um2 | |
-| Testbench | twelve runs, coverage 90%, mutants 26 of 30 and 14 of 20 | all pass; lines 98.35%, branches 96.21%; mutants 27 of 30, 17 of 20 | the same | the same (run 38) | the same |
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, release bars (run 39) | SIGNOFF PASS, release bars (run 39) | figure checks pass (run 38); release run not ended | figure checks pass (run 38); release run not ended |
+| Testbench | twelve runs, coverage 90%, mutants 26 of 30 and 14 of 20 | all pass; lines 98.35%, branches 96.21%; mutants 27 of 30, 17 of 20 | the same | the same | the same |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, release bars (run 39) | SIGNOFF PASS, release bars (run 39) | SIGNOFF PASS, release bars (run 39) | SIGNOFF PASS, release bars (run 39) |
 
 Function at the ports differs from release 1.1's, and from release 4.0's, in these cases alone, which the
 lockstep check ports to release 1.1's RTL (`tests/lockstep/mends.patch`):
@@ -221,8 +221,6 @@ Sign-off judges timing and power without the fill, since its extraction does not
 
 Release 4.1:
 
-- The compact outline's release run from a clean checkout (run 39) had not ended at this commit, so the
-  compact outline is not yet signed off with all checks on its layout E.
 - A release run takes about two and a half hours on this machine: each sign-off pair takes 50 to 60
   minutes, most of it the kit's extra DRC rules on the filled GDS, and the layouts about 15 minutes.
 - The density configurations (`signoff/dragonera_ec_density.toml`, `..._compact_density.toml`) and the
