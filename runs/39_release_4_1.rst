@@ -83,8 +83,9 @@ Sign-off took 44 minutes for both grades, the own checks 17 more.
    * - record
      - every figure within 2% of run 38's
      - the same
-   * - own checks
-     - PASS at both grades, check-spares with 6,363 of 6,363 registers in reach
+   * - own checks; ``make handoff OUTLINE=compact``
+     - PASS at both grades, check-spares with 6,363 of 6,363 registers in reach; PASS (LEF with 159 of 159
+       pins as in the compact table, Liberty and grade checks)
      -
 
 Not run
