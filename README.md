@@ -14,6 +14,7 @@ with sym_clk at 132 MHz and 6.6 MS/s.
 **Status: release 4.1, released. `make signoff SIGNOFF_ARGS=--release THREADS=4` from clean checkouts with
 empty build folders gave SIGNOFF PASS at both grades on both outlines, and every own check passed: the
 released outline at commit 8a4d02d and the compact outline at commit 31f110d (run 39).**
+
 Release 4.1 mends seven faults of release 4.0, found after its release, and adds the fill, density and
 supply-feed work of runs 31 to 35:
 
@@ -38,7 +39,8 @@ supply-feed work of runs 31 to 35:
 The RTL changed in `ec_seq_start`, `ec_seq`, `ec_ups_rx`, `ec_apb` and `ec_sync_event`, so both outlines
 were laid out again from RTL with release 4.0's floorplans, flow and spare tables, then filled: run 37 for the
 first five mends, and run 38 for all seven. The pclk region now leaves out the overrun crossing's source
-registers as well as the event toggles.
+registers as well as the event toggles, and on the compact outline the ECO stage moves `u_rx_reset_sync` in
+reach of the rx spare groups.
 The ports differ from release 1.1's, and from release 4.0's, only in the cases listed under Function at the
 ports below. The layouts of release 4.0 are no longer built by this checkout: release 4.0 is rebuilt from its
 commit. The metal-only ECO trial (`eco/trial/`, the trial configurations) is not needed by the new layouts and
