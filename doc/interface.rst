@@ -517,7 +517,8 @@ counted, so an overrun moves every later block boundary by one sample. A sym or 
 and the boundaries where they were.
 
 A block starts in sym_clk once the rx side's count, seen through the write pointer's synchronizer, reaches a
-multiple of 64, and the datapath then requests the configuration snapshot.
+multiple of 64, and the datapath then requests the configuration snapshot. No block starts while the sym side
+initialises after its reset, and the schedule chapter (Block start) gives the first block after that.
 
 Configuration snapshot
 ----------------------

@@ -126,9 +126,10 @@ Runs
        COEF_RE and COEF_IM read 0 after each reset; the datapath keeps the programmed STEP of 0 and not
        the reset value (coefficients read back zero, words stay exact); INIT_DONE rises 272 sym_clk cycles
        after release; UNDERRUN_COUNT moves; no slip, overrun or restart; after power-up and every full round
-       the first block after initialisation starts at the next multiple of 64 of the ADC pointer, so exactly
-       the first P blocks give 0; CTRL.CLEAR reads 1 until the bin pass of the first block after
-       initialisation can have ended and 0x1 at the next block end
+       the first block after initialisation is the one that the schedule chapter (Block start) gives, so
+       exactly the first P blocks give 0 (a block end that the design sees within a sample period of the end
+       of initialisation fails the run as a misplaced reset, and no run has one); CTRL.CLEAR reads 1 until
+       the bin pass of the first block after initialisation can have ended and 0x1 at the next block end
      - review findings 6, 7 and 8; schedule chapter, Block start; interface, Resets (``sym_rst_n``)
    * - ``reset_rx``
      - power-up from a random state, then rx_rst_n alone at 80 ns, 18 times, with an ADC sample on the

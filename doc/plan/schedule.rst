@@ -114,11 +114,13 @@ tracks:
 * Any other change is a restart, and so is the rx side being in reset (seen as a level through two sym_clk
   flops). No block starts, and the tracked pointer takes the new value. A new value on a multiple of 64 counts
   as aligned, so after an rx reset (pointer 0) the first block starts at pointer 64.
-* During initialisation no block starts. Starts resume at the next multiple of 64.
+* During initialisation no block starts. Starts resume at the first multiple of 64 that the Gray pointer
+  reaches after the sym_clk edge on which u_seq's initialisation-done flag rises. A pointer change that meets
+  that edge within the first synchroniser flop's setup and hold window can count on either side of it.
 
 For eight cycles after a sym reset the pointer is taken as it is, because the synchroniser and the converter
 come out of reset at 0. It counts as aligned, because a sym reset leaves the rx count and its block boundaries
-where they were, so the first multiple of 64 after initialisation starts a block. A restart is reported (STATUS.RESTART) only once initialisation is done, and a restart
+where they were, so starts resume at the first boundary that the rule above allows and not one block later. A restart is reported (STATUS.RESTART) only once initialisation is done, and a restart
 that lasts several cycles (an rx reset) is reported once.
 
 Transmit alignment
@@ -307,8 +309,8 @@ does this:
      - Seen by the others
    * - ``sym_rst_n``
      - u_dec, u_tf, u_bin, u_seq and u_ups stop and clear their state. After release the transmit history
-       restarts at address 0, initialisation runs, a snapshot is taken and blocks start at the next multiple of
-       64 of the ADC pointer. The coefficients start again from zero. A CLEAR that this snapshot carries is
+       restarts at address 0, initialisation runs, a snapshot is taken and blocks start again as Block start
+       gives. The coefficients start again from zero. A CLEAR that this snapshot carries is
        kept until the first block's bin pass performs it.
      - The rx side sees the sym side in reset and INIT_DONE low, and presents 0 with an underrun for every
        sample until the first blocks after initialisation have written u_usq. It keeps writing u_adcq. The APB
