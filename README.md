@@ -18,8 +18,8 @@ released outline at commit 8a4d02d and the compact outline at commit 31f110d (ru
 Release 4.1 mends seven faults of release 4.0, found after its release, and adds the fill, density and
 supply-feed work of runs 31 to 35:
 
-- The first block after a sym reset, and after power-up with `sym_rst_n` released after `rx_rst_n`, starts at
-  the first multiple of 64 of the ADC pointer after initialisation. It started one block later.
+- The first block after a sym reset, and after power-up with `sym_rst_n` released after `rx_rst_n`, is the one
+  that the schedule chapter (Block start) gives. It came one block later.
 - A CLEAR written before, during or just after a sym reset, or taken by a snapshot whose block had not yet
   performed it, is performed by the first block after initialisation, and CTRL.CLEAR falls when that block's
   bin pass ends. It stayed 1 for good, or fell with no clear performed.
